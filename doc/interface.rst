@@ -1,0 +1,171 @@
+=====================================
+Thistledown-ALC cluster: interface
+=====================================
+
+1 Ports
+=======
+
+``alc_cluster`` has no parameters. Every input goes straight into a flop near
+its pin and every output comes straight from one, with two exceptions:
+``sout_ready`` drives the load enable of the output register (section 4), and
+the four ring inputs act directly on the ring registers (section 5). Port
+drivers are taken as sg13g2_buf_4 and port loads as 20 fF.
+
+The sequencer interface is listed in the following table. It is placed on the
+west edge and timed against ``clk`` with 3.75 ns of input and output delay.
+
+================  ===  =====  ===============================================
+Port              Dir  Width  Description
+================  ===  =====  ===============================================
+``vliw_valid``    in   1      a word is presented in this cycle
+``vliw_word``     in   112    decoded VLIW word (``doc/plan.rst``, section 3)
+``vliw_stall``    out  1      the sequencer must stop presenting words
+================  ===  =====  ===============================================
+
+The stream interfaces are listed in the following table. They are placed on the
+south edge, the inbound stream left of centre and the outbound stream right of
+centre, and timed against ``clk`` with 3.0 ns of input and output delay.
+
+================  ===  =====  ===============================================
+Port              Dir  Width  Description
+================  ===  =====  ===============================================
+``sin_valid``     in   1      an inbound beat is offered
+``sin_data``      in   32     two samples, the earlier one in bits 15:0
+``sin_ready``     out  1      the cluster takes a beat in this cycle
+``sout_valid``    out  1      an outbound beat is offered
+``sout_data``     out  32     two results, the earlier one in bits 15:0
+``sout_ready``    in   1      the stream register file takes the beat
+================  ===  =====  ===============================================
+
+The register ring is listed in the following table. It is placed on the west
+edge and timed against ``clk_ring`` with 18 ns of input and output delay.
+
+================  ===  =====  ===============================================
+Port              Dir  Width  Description
+================  ===  =====  ===============================================
+``ring_in``       in   1      serial data from the previous cluster
+``ring_shift``    in   1      shift one bit toward ``ring_out``
+``ring_capture``  in   1      load status and settings into the shift register
+``ring_update``   in   1      copy the shift register into the settings
+``ring_out``      out  1      serial data to the next cluster
+================  ===  =====  ===============================================
+
+Clocks, resets and test ports are listed in the following table. They are
+placed on the west edge.
+
+================  ===  =====  ===============================================
+Port              Dir  Width  Description
+================  ===  =====  ===============================================
+``clk``           in   1      compute clock, 7.5 ns
+``rst_n``         in   1      compute reset, active low, asynchronous assert
+``clk_ring``      in   1      ring clock, 40 ns, asynchronous to ``clk``
+``rst_ring_n``    in   1      ring reset, active low, asynchronous assert
+``scan_en``       in   1      scan shift enable and clock-gate test enable
+``test_mode``     in   1      bypasses the reset synchronizers
+``scan_in``       in   9      chains 0 to 7 on ``clk``, chain 8 on
+                              ``clk_ring``
+``scan_out``      out  9      chain outputs
+================  ===  =====  ===============================================
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1 and both clocks run at 40 ns.
+
+2 Sequencer interface
+=====================
+
+A word is transferred in every cycle in which ``vliw_valid`` is high, and the
+cluster never drops a word presented under the rule below. Words execute in the
+order presented, one per executed cycle.
+
+The sequencer samples ``vliw_stall`` at each rising edge of ``clk``. When it
+samples it high, it presents no word in the next cycle and none until it
+samples it low again. A word presented in the same cycle as a high
+``vliw_stall`` is still taken.
+
+``vliw_stall`` comes from a flop. It is high in cycle *t*\ +1 when, at the end
+of cycle *t*, three or more words have been taken and not yet loaded into the
+issue register. With a 4-word queue behind the port register this leaves room
+for the one word that the sequencer can still present after the flop rises. In
+steady state, with one word presented per cycle and no freeze, ``vliw_stall``
+stays low and one word executes per cycle.
+
+``vliw_stall`` is also high while the compute domain is in reset and until the
+seventh rising ``clk`` edge after ``rst_n`` rises. A word presented while
+``vliw_stall`` is high for this reason is ignored.
+
+3 Inbound stream
+================
+
+A beat moves on every rising edge of ``clk`` at which ``sin_valid`` and
+``sin_ready`` are both high. ``sin_ready`` comes from a flop. It is high while
+the stream side owns a bank that can take the beat, and the cluster then takes
+one beat per cycle. It is low while the compute domain is in reset and until
+the seventh rising ``clk`` edge after ``rst_n`` rises, and while both inbound
+banks belong to the cluster. Bank hand-over, thresholds and frames are
+specified in ``doc/plan.rst``, section 6.2.
+
+4 Outbound stream
+=================
+
+A beat moves on every rising edge of ``clk`` at which ``sout_valid`` and
+``sout_ready`` are both high. ``sout_valid`` and ``sout_data`` come from flops.
+``sout_ready`` is the load enable of that output register, so with
+``sout_ready`` held high a passed bank drains at one beat per cycle, and a beat
+offered while ``sout_ready`` is low stays on the port unchanged until it is
+taken. The first beat of a passed bank appears within four cycles after the
+bank passes, when the previous bank has drained. ``sout_valid`` is low while
+the compute domain is in reset and until the seventh rising ``clk`` edge after
+``rst_n`` rises.
+
+5 Register ring
+===============
+
+The ring is a serial chain through four clusters. ``ring_out`` of one cluster
+drives ``ring_in`` of the next, and ``ring_shift``, ``ring_capture`` and
+``ring_update`` are common to all. The map and the operation at each edge are
+given in ``doc/plan.rst``, section 8. A settings write shifts 87 bits per
+cluster, least significant bit first, with the last cluster's bits first, and
+then raises ``ring_update`` for one cycle. A read raises ``ring_capture`` for
+one cycle and then shifts.
+
+The ring ignores its inputs while the ring domain is in reset and until the
+third rising ``clk_ring`` edge after ``rst_ring_n`` rises. The settings in use
+follow an update within four ``clk`` cycles.
+
+6 Requests that meet
+====================
+
+Wherever two requests can meet on one address or resource, the outcome is
+fixed as listed in the following table.
+
+================================  ===============================================
+Requests                          Outcome
+================================  ===============================================
+Two writes to one register file   the first of alu0, alu1, mul0, mul1, move
+in one cycle                      writes, the others are dropped, conflict flag
+Write with address at or above    nothing is written, the port is still taken
+``RF_DEPTH``                      and counts in a conflict
+Read of a register being written  bypassed from an ALU that wins the port with an
+in the same cycle                 address below ``RF_DEPTH``, else the old value
+Two writes to ``OUT``             priority as above, one halfword is appended,
+                                  conflict flag
+Two writes to SP0 (or SP1)        priority as above, one access, conflict flag
+Two pointer loads on one bank     priority as above, conflict flag
+Pointer load and access on one    the access uses the old pointer, the load sets
+bank                              the new one, no flag
+Scratchpad read and write on one  one access at the pointer, the read returns
+bank                              the written halfword, the pointer advances
+                                  once, conflict flag
+DIV while the divider is busy     the new DIV is ignored, the running one
+                                  completes, conflict flag
+POP with no inbound word          the cycle freezes until a bank passes
+OUT with no outbound bank         the cycle freezes until a bank returns
+Flag set and cleared in one cycle the flag stays set
+``ring_capture`` with             capture wins, no shift
+``ring_shift``
+``ring_update`` with              the update takes the shift register before the
+``ring_capture`` or               edge, the capture takes the settings before the
+``ring_shift``                    edge, both act
+Ring update during the capture    the ports stay closed until the update reaches
+after a compute reset             the settings in use
+================================  ===============================================

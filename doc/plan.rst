@@ -1,0 +1,576 @@
+=======================================
+Thistledown-ALC cluster: specification
+=======================================
+
+1 Design
+========
+
+``alc_cluster`` is one arithmetic cluster of a stream signal processor,
+hardened as a flat macro on IHP SG13G2 for a 133 MHz compute clock. A
+sequencer broadcasts one decoded 112-bit VLIW word per cycle to four such
+clusters, and each cluster exchanges 32-bit sample streams with the stream
+register file. The cluster contains two ALUs, two pipelined 16 x 16
+multipliers, an iterative divider, ten local register files built in flops,
+an operand crossbar, six 256 x 32 single-port SRAMs and a daisy-chained
+register ring on its own clock.
+
+Data is 16-bit two's complement. The organization follows the reference
+cluster of *An ALU Cluster Design for Media Streaming Processors
+Architecture* (sections 3.1 and 3.3): a local register file at each unit
+input, a scratchpad and an intracluster switch. The compiler schedules against the
+fixed latencies of section 2, and the results of section 4 are bit-exact
+against the reference model in ``model/``.
+
+The macro is one partition. The ALU bypass loop closes in one cycle across all
+ten register files, so no block boundary may cut it. Ports and protocols are
+specified in ``doc/interface.rst``.
+
+2 Units and pipeline
+====================
+
+Word *k* is issued in executed cycle *k*, the cycle in which its register reads
+take place. Every latency counts executed cycles (section 7), so a frozen
+cycle changes no schedule. The units are listed in the following table.
+
+================  =====  ===========================  =========================  ==============================
+Unit              Count  Operations                   Result written             First word that reads it
+================  =====  ===========================  =========================  ==============================
+ALU (alu0, alu1)  2      section 4.1                  end of *k*\ +1             *k*\ +1 by bypass, *k*\ +2 from
+                                                                                 the register file
+Multiplier        2      Q15, low half, high half     end of *k*\ +4             *k*\ +5
+(mul0, mul1)
+Divider (div)     1      signed quotient              result register at end     *k*\ +18, after a move in word
+                                                      of *k*\ +16                *k*\ +17
+Move lane         1      copy of a data register      end of *k*                 *k*\ +1
+Memory read       1      stream pop, scratchpad read  data register at end of    moved by word *k*\ +2, read by
+                                                      *k*\ +1                    *k*\ +3
+================  =====  ===========================  =========================  ==============================
+
+The pipeline stages are named in the following table.
+
+=====  ===================  ====================================================
+Stage  Cycle of word *k*    Work
+=====  ===================  ====================================================
+P      before *k*           port register at the west pins, 4-word queue
+R      *k*                  issue register, register file read, bypass select,
+                            operand registers, memory request, move lane
+X      *k*\ +1              ALU execute, result bus to the ten bypass muxes and
+                            the crossbar, register file write
+M1-M4  *k*\ +1 to *k*\ +4   multiplier: partial products, reduction, final add,
+                            round and select; write at the end of M4
+D      *k*\ +1 to *k*\ +16  divider iterations
+=====  ===================  ====================================================
+
+The multiplier has four execute stages behind its operand registers. The
+divider is radix-2 restoring and not pipelined. It holds its quotient in a
+result register until the next divide ends.
+
+3 Instruction word
+==================
+
+The word is 112 bits. Register specifiers and write addresses are 5 bits, so
+every depth from 12 to 20 fits the same word. Bit 0 is the least significant
+bit of ``vliw_word``. The field positions are given in the following table.
+
+=========  ======  =======  =======  =======  =======  ===========
+Slot       Op      Spec A   Spec B   Dest     Waddr    Width
+=========  ======  =======  =======  =======  =======  ===========
+alu0       3:0     8:4      13:9     17:14    22:18    23
+alu1       26:23   31:27    36:32    40:37    45:41    23
+mul0       47:46   52:48    57:53    61:58    66:62    21
+mul1       68:67   73:69    78:74    82:79    87:83    21
+div        88      93:89    98:94    --       --       11
+memory     100:99  --       --       --       --       2
+move       --      --       --       106:103  111:107  11 (source
+                                                       in 102:101)
+=========  ======  =======  =======  =======  =======  ===========
+
+The sum is 2 x 23 + 2 x 21 + 11 + 2 + 11 = 112 bits. Spec A of a unit reads
+its ``_a`` register file and spec B its ``_b`` register file.
+
+The destination codes, shared by the ALUs, the multipliers and the move lane,
+are listed in the following table.
+
+====  =========  ===================================================
+Code  Name       Effect of a write
+====  =========  ===================================================
+0     NONE       nothing
+1     ALU0_A     register file ``alu0_a``, entry Waddr
+2     ALU0_B     register file ``alu0_b``
+3     ALU1_A     register file ``alu1_a``
+4     ALU1_B     register file ``alu1_b``
+5     MUL0_A     register file ``mul0_a``
+6     MUL0_B     register file ``mul0_b``
+7     MUL1_A     register file ``mul1_a``
+8     MUL1_B     register file ``mul1_b``
+9     DIV_A      register file ``div_a``
+10    DIV_B      register file ``div_b``
+11    OUT        append the halfword to the outbound stream
+12    SP0        write the halfword at the bank 0 pointer, then advance
+13    SP1        write the halfword at the bank 1 pointer, then advance
+14    SP0PTR     load bits 8:0 of the value into the bank 0 pointer
+15    SP1PTR     load bits 8:0 of the value into the bank 1 pointer
+====  =========  ===================================================
+
+Waddr is used only by the ten register-file codes.
+
+4 Operations and results
+========================
+
+4.1 ALU
+-------
+
+Operands *a* and *b* are 16-bit two's complement values. Wrapping results are
+taken modulo 2^16. Saturation clamps to the range -32768 to 32767 and sets the
+overflow flag. The shift amount is *b*\ [3:0]. The operations are listed in the
+following table.
+
+====  ======  ====================================  ===================
+Code  Name    Result                                Side effect
+====  ======  ====================================  ===================
+0     NOP     none, no write                        none
+1     ADD     *a* + *b*, wrapping
+2     SUB     *a* - *b*, wrapping
+3     ADDS    *a* + *b*, saturating                 overflow if clamped
+4     SUBS    *a* - *b*, saturating                 overflow if clamped
+5     SHL     *a* shifted left by *b*\ [3:0]
+6     SRA     *a* shifted right arithmetically
+7     SRL     *a* shifted right logically
+8     MIN     signed minimum of *a* and *b*
+9     MAX     signed maximum of *a* and *b*
+10    CMPLT   1 if *a* < *b* (signed), else 0       predicate := result
+11    CMPEQ   1 if *a* = *b*, else 0                predicate := result
+12    SEL     *a* if the predicate is 1, else *b*
+13    MOV     *a*
+14    --      as NOP
+15    --      as NOP
+====  ======  ====================================  ===================
+
+Each ALU has its own predicate bit, reset to 0. A compare in word *k* sets it
+at the end of *k*\ +1, so a SEL on the same ALU in word *k*\ +1 or later uses
+it. The predicate holds until the next compare on that ALU. A compare sets the
+predicate whatever its destination code.
+
+4.2 Multiplier
+--------------
+
+The product *p* = *a* x *b* is the exact signed 32-bit product. The operations
+are listed in the following table.
+
+====  ======  ==============================================  ===================
+Code  Name    Result                                          Side effect
+====  ======  ==============================================  ===================
+0     NOP     none, no write                                  none
+1     MULQ    (*p* + 2^14) >> 15 (arithmetic), clamped to     overflow if clamped
+              32767
+2     MULL    *p*\ [15:0]
+3     MULH    *p*\ [31:16]
+====  ======  ==============================================  ===================
+
+MULQ is the Q15 product rounded half up. Only -32768 x -32768 exceeds the
+range, and it returns 32767.
+
+4.3 Divider
+-----------
+
+Operation code 1 (DIV) divides *a* by *b* and code 0 does nothing. The
+quotient is truncated toward zero. Special cases are listed in the following
+table.
+
+=======================  ===================  ========================
+Case                     Quotient             Flag
+=======================  ===================  ========================
+*b* = 0, *a* >= 0        32767                divide-by-zero
+*b* = 0, *a* < 0         -32768               divide-by-zero
+*a* = -32768, *b* = -1   32767                overflow
+DIV while busy           ignored              conflict
+=======================  ===================  ========================
+
+A DIV in word *k* is accepted when the divider is idle. It reads its operands
+in cycle *k*, iterates in cycles *k*\ +1 to *k*\ +16 and writes the result
+register at the end of *k*\ +16. The divider is busy for the words *k*\ +1 to
+*k*\ +15, and a DIV in one of them is ignored: the running division completes
+unchanged and the conflict flag is set. A DIV in word *k*\ +16 is accepted. The
+result register is 0 after reset. A move from it in word *k*\ +16 still reads
+the previous quotient, and a move in word *k*\ +17 reads the new one. The flags
+of an accepted division are set when it completes.
+
+4.4 Move lane and memory operations
+-----------------------------------
+
+The move lane copies one 16-bit value to its destination at the end of its own
+cycle. A move whose destination is NONE does nothing. The sources are listed
+in the following table.
+
+====  ==================================================
+Code  Source
+====  ==================================================
+0     stream word register, bits 15:0
+1     stream word register, bits 31:16
+2     scratchpad data register
+3     divider result register
+====  ==================================================
+
+The memory operations are listed in the following table.
+
+====  =======  ===========================================================
+Code  Name     Effect
+====  =======  ===========================================================
+0     none
+1     POP      the next inbound word is loaded into the stream word
+                 register at the end of *k*\ +1
+2     SPRD0    the halfword at the bank 0 pointer is loaded into the
+                 scratchpad data register at the end of *k*\ +1, and the
+                 pointer advances at the end of *k*
+3     SPRD1    the same on bank 1
+====  =======  ===========================================================
+
+The stream word register (32 bits) and the scratchpad data register (16 bits)
+hold their value until their next load and are 0 after reset. The move lane
+reads them as they are at the start of its cycle, so a move in word *k*\ +1
+still sees the value from before the read of word *k*.
+
+5 Operand network
+=================
+
+5.1 Register files
+------------------
+
+Each unit reads two local register files, A and B, of ``RF_DEPTH`` entries by
+16 bits. There are ten, named ``alu0_a``, ``alu0_b``, ``alu1_a``, ``alu1_b``,
+``mul0_a``, ``mul0_b``, ``mul1_a``, ``mul1_b``, ``div_a`` and ``div_b``. Each
+has one read port and one write port and is built in flops with one clock gate
+per entry. Every entry is 0 after reset.
+
+A specifier below ``RF_DEPTH`` reads that entry, and any other value reads
+zero. A write whose address is ``RF_DEPTH`` or more changes nothing, but it
+still occupies the file's write port (section 5.3).
+
+``RF_DEPTH`` is a package constant of the RTL. It is set to 16 after trial
+synthesis (section 11).
+
+5.2 Bypass
+----------
+
+A read port returns an ALU's result bus instead of the stored entry when all
+of the following hold for the word in that ALU's X stage:
+
+* its operation writes (codes 1 to 13) and its destination is that register
+  file,
+* its write address equals the specifier and is below ``RF_DEPTH``,
+* it wins the file's write port in that cycle (section 5.3).
+
+Reads therefore see the register file after the ALU writes of the same cycle
+and before the multiplier and move-lane writes of that cycle. A bypassed read
+always equals what the next word would read from the file. The match uses
+registered fields only, so the only late signal in the loop is the result bus
+itself.
+
+5.3 Crossbar and write priority
+-------------------------------
+
+The write sources in executed cycle *t* are the two ALUs (word *t*\ -1), the
+two multipliers (word *t*\ -4) and the move lane (word *t*). Every register
+file, ``OUT``, each scratchpad bank's data write and each pointer load takes
+one write a cycle. When two or more sources write the same destination code in
+one cycle, the first in the order alu0, alu1, mul0, mul1, move wins. Every
+other write to that destination is dropped and sets the conflict flag. The
+destination code alone decides a conflict, whatever the write addresses.
+
+6 Memories
+==========
+
+6.1 SRAMs
+---------
+
+All six SRAMs are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind one wrapper
+module (``alc_sram_256x32``), which ties A_DLY high and holds the BIST port
+inactive. Their roles are listed in the following table.
+
+=====================  ==================  ===================================
+Instances              Role                Access
+=====================  ==================  ===================================
+``u_ibuf0, u_ibuf1``   inbound ping-pong   stream side writes, POP reads
+``u_obuf0, u_obuf1``   outbound ping-pong  OUT pairs write, stream side reads
+``u_spad0, u_spad1``   scratchpad banks    SP0 and SP1 write, SPRD0 and SPRD1
+                                           read
+=====================  ==================  ===================================
+
+A bank changes owner only as a whole. The cluster side issues no SRAM access in
+a frozen cycle. A read whose data register load falls in a later executed
+cycle is taken from the SRAM output, which holds until that SRAM's next
+access.
+
+6.2 Inbound stream
+------------------
+
+Inbound words are stored and popped in arrival order. After a compute reset
+both inbound banks are empty and belong to the stream side, which fills
+``u_ibuf0`` first and then alternates.
+
+When the first word enters a bank, the bank latches the inbound threshold in
+use (*T*\ :sub:`in`, 1 to 256 words). When a word is the first of a frame, the
+inbound frame length in use (*L*\ :sub:`in`, 1 to 65536 words) is latched for
+that frame. The bank passes to the cluster when it holds *T*\ :sub:`in` words,
+or when the word just written ends the frame. The frame count then restarts.
+
+The cluster pops the passed banks in the order in which they passed. A bank
+returns to the stream side at the end of the executed cycle that loads its last
+popped word into the stream word register, so a freeze between the last pop
+and that load cannot lose the word.
+
+6.3 Outbound stream
+-------------------
+
+OUT halfwords are packed in pairs, the first into bits 15:0 and the second
+into bits 31:16 of an outbound word. After a compute reset both outbound banks
+are empty and belong to the cluster, which fills ``u_obuf0`` first and then
+alternates.
+
+When the first word enters a bank, the bank latches the outbound threshold in
+use (*T*\ :sub:`out`, 1 to 256 words). The first halfword of a frame latches
+the outbound frame length in use (*L*\ :sub:`out`, 1 to 65536 halfwords) for
+that frame. When the frame's last halfword is the first of a pair, the word is
+completed with zero in bits 31:16. The bank passes to the stream side when it
+holds *T*\ :sub:`out` words, or when the frame's last word has been written.
+
+The stream side presents the passed banks in order on ``sout_*``. A bank
+returns to the cluster once its last word has been read from the SRAM.
+
+6.4 Scratchpad
+--------------
+
+Each scratchpad bank is addressed in halfwords by a 9-bit pointer. Halfword
+*h* is bits 15:0 (for even *h*) or 31:16 (for odd *h*) of SRAM word
+*h*\ [8:1]. Each access (SP0 or SP1 write, SPRD0 or SPRD1 read) uses the pointer
+as it is at the start of the cycle and then advances it. The pointer advances
+to the bank's lower bound when it equals the upper bound, and otherwise to
+pointer + 1 modulo 512. The bounds are ring settings, and the pointers are 0
+after reset.
+
+A pointer load (SP0PTR, SP1PTR) takes effect at the end of its cycle and wins
+over the advance of an access in the same cycle. That access still uses the
+old pointer. This is not a conflict.
+
+A read and a write that meet on one bank in one cycle form a single access at
+the pointer. The halfword is written, the read returns the value just written,
+the pointer advances once and the conflict flag is set.
+
+7 Flow control and freeze
+=========================
+
+The execution pipeline advances only in cycles that execute a word. A cycle is
+frozen when any of the following holds at its start:
+
+#. the issue register holds no valid word,
+#. the word in the issue register pops and the cluster has no unpopped inbound
+   word in a passed bank,
+#. a write to ``OUT`` is due in the cycle (an ALU in X, a multiplier in M4 or
+   the move lane of the issued word targets it) and the cluster holds no
+   outbound bank to take it.
+
+In a frozen cycle every stage, unit, predicate, pointer, flag and memory data
+register holds, no register file or memory is written, and no side effect
+happens twice. The queue and the stream sides keep working. The freeze is
+decoded from registered state at the start of the cycle and drives the clock
+gate enables of the pipeline and the stall flop.
+
+A result therefore lands only when later words execute. A program flushes its
+last results with four NOP words after its last multiply and sixteen after its
+last divide.
+
+8 Register ring
+===============
+
+8.1 Map
+-------
+
+The ring is a serial chain through the four clusters on ``clk_ring``. Each
+cluster holds an 87-bit shift register (``RING_BITS``) and an 87-bit settings
+register in the ring domain. The fields are given in the following table.
+Bit 0 is the bit next to ``ring_out``.
+
+=======  ===================  ===========  ==========================================
+Bits     Field                Reset        Meaning
+=======  ===================  ===========  ==========================================
+8:0      sp0_lower            0            bank 0 lower bound (halfword)
+17:9     sp0_upper            511          bank 0 upper bound
+26:18    sp1_lower            0            bank 1 lower bound
+35:27    sp1_upper            511          bank 1 upper bound
+43:36    in_threshold         255          inbound threshold less one (1 to 256 words)
+51:44    out_threshold        255          outbound threshold less one
+67:52    in_frame             65535        inbound frame length less one (words)
+83:68    out_frame            65535        outbound frame length less one (halfwords)
+84       overflow             0            capture: flag; update: 1 clears it
+85       divide_by_zero       0            capture: flag; update: 1 clears it
+86       conflict             0            capture: flag; update: 1 clears it
+=======  ===================  ===========  ==========================================
+
+Bits 84 to 86 of the settings register are clear requests and are never read
+back. A capture loads the three synchronized flags there instead.
+
+8.2 Operation
+-------------
+
+At each rising edge of ``clk_ring`` outside a ring reset the ring does the
+following.
+
+* ``ring_capture`` high: the shift register loads the three synchronized flags
+  and bits 83:0 of the settings register (as they were before this edge).
+* otherwise ``ring_shift`` high: the shift register moves one bit toward
+  ``ring_out`` and takes ``ring_in`` into bit 86.
+* ``ring_update`` high: the settings register takes the shift register as it
+  was before this edge, and the update toggle flips.
+
+``ring_out`` is bit 0 of the shift register. Values are shifted in least
+significant bit first. The four ring inputs act at the edge that samples them
+and have no input flop of their own, so a chain of clusters stays aligned bit
+for bit.
+
+8.3 Settings in use
+-------------------
+
+The compute side keeps its own copy of the settings, the settings in use. It
+captures the ring's settings register when the synchronized update toggle
+changes, at the third rising ``clk`` edge after ``rst_n`` rises, and at the
+third rising ``clk`` edge after ``rst_ring_n`` rises. While the synchronized
+ring reset is asserted it ignores the toggle. The captured clear bits clear
+their flags once, in the capturing cycle.
+
+An update is in use at most four ``clk`` cycles after the ``clk_ring`` edge
+that made it. A clear is seen by a capture three or more ``clk_ring`` edges
+after that update edge. A flag set in the compute domain is seen by a capture
+at the third ``clk_ring`` edge after it is set or later. An earlier capture may
+see either value.
+
+9 Flags
+=======
+
+Three sticky flags live in the compute domain and are 0 after a compute reset.
+
+==============  =====================================================
+Flag            Set by
+==============  =====================================================
+overflow        a clamped ADDS, SUBS or MULQ, and -32768 / -1
+divide_by_zero  an accepted DIV with *b* = 0
+conflict        a write dropped by priority, a scratchpad read and
+                write on one bank in one cycle, a DIV while busy
+==============  =====================================================
+
+A flag is set whether or not the result is written. A flag that is set and
+cleared in the same cycle stays set. Each flag crosses to ``clk_ring`` through
+a two-flop synchronizer.
+
+10 Clocks, resets and test
+==========================
+
+10.1 Clocks and modes
+---------------------
+
+The clocks are listed in the following table.
+
+=========  ============  =============  ===========  ===================
+Clock      Port          func           shift        Relation
+=========  ============  =============  ===========  ===================
+compute    ``clk``       7.5 ns         40 ns
+ring       ``clk_ring``  40 ns          40 ns        asynchronous to clk
+=========  ============  =============  ===========  ===================
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1). Every flop is a scan flop. Chains 0 to 7
+run on ``clk`` and chain 8 on ``clk_ring``, each of at most about 600 flops,
+stitched by placement. No chain ends on the first stage of a synchronizer.
+Clock gates are sg13g2_slgcp_1 behind the wrapper ``alc_clock_gate``, with the
+test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronizers.
+Synchronizers are the wrapper ``alc_sync``.
+
+10.2 Resets
+-----------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through an ``alc_sync`` in that domain, which ends the reset at the second
+rising edge after the pin rises.
+
+A compute reset alone empties the queue, the pipeline and all four stream
+banks, and returns every register file entry, predicate, pointer, data
+register, the divider and the three flags to 0. Words and stream data in
+flight are lost. The ring keeps its shift and settings registers. The settings
+in use are captured from the ring's settings register at the third rising
+``clk`` edge after ``rst_n`` rises. While the domain is in reset and for four
+cycles after that capture, ``vliw_stall`` is high, ``sin_ready`` is low and
+``sout_valid`` is low. The ports open at the seventh rising edge after
+``rst_n`` rises. The window lets a ring update that collides with the capture
+reach the settings in use before any bank latches a threshold.
+
+A ring reset alone returns the shift register, the settings register and the
+update toggle to the values of section 8.1 and makes ``ring_out`` 0. The ring
+ignores its inputs until the third rising ``clk_ring`` edge after
+``rst_ring_n`` rises, which is the first edge that acts. The compute side keeps
+running on its settings in use until the third rising ``clk`` edge after
+``rst_ring_n`` rises, when it captures the defaults. A bank fill or a frame in
+progress keeps the threshold and length that it latched. The flags are kept.
+
+11 Sizes, floorplan and clocking
+================================
+
+11.1 Size
+---------
+
+The requirements estimate 31,000 cells at ``RF_DEPTH`` = 16. One register-file
+entry adds 160 scan flops, ten clock gates and their read-mux inputs, about 330
+cells and 12,000 um2. The trial synthesis counts cells and area at two depths
+and sets the depth within 12 to 20 nearest the estimate. The 16-tap FIR needs
+no more than nine live values in any register file, so every depth in the range
+serves it.
+
+11.2 Floorplan
+--------------
+
+The outline is 1.3:1, wider than tall, at 56% starting utilization (standard
+cells and SRAMs over the core area), fixed at RTL freeze. The six SRAMs (416.64
+x 118.78 um each, 296,931 um2 together) are placed as three stacked pairs whose
+pin edges face a shared channel that holds the wrapper registers and bank
+selects. The inbound pair sits in the south-west corner and the outbound pair
+in the south-east corner, beside their stream pins. The scratchpad pair sits at
+the north edge, centred. The SRAMs block Metal1 to Metal4, so vertical traffic
+goes round the pairs.
+
+The ten register files and both ALUs form one central region, because both
+ALU result buses reach all ten read ports and the crossbar in one cycle. The
+multipliers sit west and east of it, the divider and the ring near the west
+edge, and the queue behind the west pins. The stream logic lies in the south
+pocket between the two corner pairs.
+
+Signals use Metal1 to Metal5. The power grid has Metal1 rails, horizontal
+Metal5 stripes that also cross the SRAMs' Metal4 supply pins (VDD!, VDDARRAY!,
+VSS!) and vertical TopMetal1 stripes that are the block's supply pins.
+TopMetal2 is left to the chip. The static drop budget is 3% of the supply per
+rail.
+
+11.3 Timing budgets
+-------------------
+
+The critical loop runs from an ALU operand register through the ALU, the
+result bus to the farthest bypass mux and into an operand register. At the
+slow corner it has the 7.5 ns period less 0.225 ns of uncertainty, with a 5%
+late derate on the data path and a 5% early derate on the capture clock, less
+clock-to-output and setup.
+
+SRAM read data arrives 5.20 ns after the clock at the slow corner, 5.46 ns with
+the derate, which leaves about 1.1 ns for a two-way select and setup. SRAM
+inputs need 0.97 ns of hold at the slow corner and 0.40 ns at the fast corner
+against about 0.31 ns and 0.14 ns of register clock-to-output. The SRAM clocks
+are therefore planned to arrive early by an offset, and the remainder is
+repaired with delay cells (up to about two per input pin, 432 pins).
+
+``sout_ready`` drives the load enable of the output register and has
+7.5 - 3.0 - 0.225 = 4.3 ns before derate.
+
+12 Verification
+===============
+
+The reference model (``model/``) executes programs word by word and produces
+the expected outbound stream and flags. The testbench (``tb/``) is
+self-checking, reads the model's vectors from ``tests/cases/`` and compares
+every outbound word and the flags read through the ring. Its runs are listed in
+``doc/design_review.rst`` against the cases that they cover.
