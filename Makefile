@@ -1,0 +1,275 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build of the alc_cluster macro
+# ----------------------------------------------------------------------------
+
+DESIGN  := alc_cluster
+BUILD   := build
+RTL_DIR ?= rtl
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+.PHONY: all
+all: place
+
+# ============================================================================
+# Process kit
+# ============================================================================
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM         := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+TECH_LEF   := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+LIBS_SLOW  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+LIBS_FAST  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+RC_FILE    := $(PLATFORM_DIR)/setRC.tcl
+KIT_FILES  := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIBS_SLOW) $(LIBS_FAST) $(RC_FILE)
+
+export DESIGN TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST RC_FILE THREADS
+
+# ============================================================================
+# Sources
+# ============================================================================
+RTL_PACKAGE := $(RTL_DIR)/alc_pkg.sv
+RTL_FILES   := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SDC_FILE    := constraints/alc_cluster.sdc
+SDC_HELPER  := /opt/signoff/sdc.tcl
+
+export SDC_FILE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A step reruns when the content of its inputs changes, not their dates. Each
+# stamp holds the sha256 of the inputs of its step and the words that set it
+# up, and is rewritten only when these change.
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(IN_$*) > $@.new
+	@echo '$(WORDS_$*)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH         := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
+
+IN_synth    = $(RTL_FILES) $(SDC_FILE) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES)
+WORDS_synth = $(TOOL_VERSIONS) $(RTL_FILES)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH)/reports && rm -rf $(SYNTH)/stages
+	@echo "synthesis: $(words $(RTL_FILES)) files from $(RTL_DIR)"
+	@RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  SDC_HELPER_DIR=$(dir $(SDC_HELPER)) SIGNOFF_MODE=func SYNTH_NETLIST=$@.tmp \
+	  SYNTH_STAGES=$(SYNTH)/stages SYNTH_REPORTS=$(SYNTH)/reports \
+	  $(SYNTH_CMD) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@python3 scripts/check_log.py $(SYNTH)/synth.log tools/log_errors.txt
+	@mv $@.tmp $@
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH)/reports/results.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+	@python3 scripts/cell_count.py $(SYNTH_NETLIST) $(LIBS_SLOW)
+
+# Trial synthesis at other register-file depths, on a copy of the RTL
+TRIAL_DEPTHS ?= 12 16 20
+TRIAL        := $(BUILD)/trial
+
+IN_trial    = $(IN_synth)
+WORDS_trial = $(TOOL_VERSIONS) $(RTL_FILES)
+
+$(TRIAL)/depth%/results.txt: $(STAMPS)/trial.sha
+	@rm -rf $(TRIAL)/depth$* && mkdir -p $(TRIAL)/depth$*/rtl $(TRIAL)/depth$*/reports
+	@cp $(RTL_FILES) $(TRIAL)/depth$*/rtl/
+	@sed -i -E 's/(localparam int RF_DEPTH *= *)[0-9]+;/\1$*;/' $(TRIAL)/depth$*/rtl/$(notdir $(RTL_PACKAGE))
+	@grep -q "RF_DEPTH *= *$*;" $(TRIAL)/depth$*/rtl/$(notdir $(RTL_PACKAGE))
+	@echo "synthesis: trial at RF_DEPTH = $*"
+	@RTL_FILES="$(addprefix $(TRIAL)/depth$*/rtl/,$(notdir $(RTL_FILES)))" SYNTH_LIBS="$(LIBS_SLOW)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SDC_HELPER_DIR=$(dir $(SDC_HELPER)) SIGNOFF_MODE=func \
+	  SYNTH_NETLIST=$(TRIAL)/depth$*/$(DESIGN).v SYNTH_STAGES=$(TRIAL)/depth$*/stages \
+	  SYNTH_REPORTS=$(TRIAL)/depth$*/reports $(SYNTH_CMD) > $(TRIAL)/depth$*/synth.log 2>&1 \
+	  || { tail -20 $(TRIAL)/depth$*/synth.log; exit 1; }
+	@python3 scripts/cell_count.py $(TRIAL)/depth$*/$(DESIGN).v $(LIBS_SLOW) > $@
+
+.PHONY: trial
+trial: $(foreach depth,$(TRIAL_DEPTHS),$(TRIAL)/depth$(depth)/results.txt)
+	@for depth in $(TRIAL_DEPTHS); do echo "RF_DEPTH $$depth: $$(cat $(TRIAL)/depth$$depth/results.txt)"; done
+
+# ============================================================================
+# Floorplan and placement
+# ============================================================================
+FLOW := $(BUILD)/flow
+FLOW_TCL := flow/load.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOK)
+
+export RESULTS_DIR := $(FLOW)
+export NETLIST     := $(SYNTH_NETLIST)
+export PNR_HOOK
+
+# stage, script, stage that it reads (- for the netlist)
+define flow_stage
+IN_$(1)    = flow/$(2).tcl $(FLOW_TCL) $(SDC_FILE) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
+             $(KIT_FILES) $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
+WORDS_$(1) = $(TOOL_VERSIONS)
+$(STAMPS)/$(1).sha: $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
+$(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(FLOW)/reports
+	@echo "flow: $(1)"
+	@FLOW_FROM=$(filter-out -,$(3)) $(PNR_CMD) -log $(FLOW)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
+	  || { grep -v "^read " $(FLOW)/$(1).log | tail -20; rm -f $$@; exit 1; }
+	@python3 scripts/check_log.py $(FLOW)/$(1).log tools/log_errors.txt || { rm -f $$@; exit 1; }
+endef
+
+$(eval $(call flow_stage,2_1_floorplan,floorplan,-))
+$(eval $(call flow_stage,2_2_macros,macros,2_1_floorplan))
+$(eval $(call flow_stage,2_3_pins,pins,2_2_macros))
+$(eval $(call flow_stage,2_4_scan,scan,2_3_pins))
+$(eval $(call flow_stage,2_5_pdn,pdn,2_4_scan))
+$(eval $(call flow_stage,3_1_gpl,global_place,2_5_pdn))
+$(eval $(call flow_stage,3_2_repair,repair,3_1_gpl))
+$(eval $(call flow_stage,3_3_place,detail_place,3_2_repair))
+
+$(FLOW)/3_1_gpl.v: $(FLOW)/3_1_gpl.odb
+$(FLOW)/3_3_place.v: $(FLOW)/3_3_place.odb
+
+.PHONY: floorplan gpl place
+floorplan: $(FLOW)/2_5_pdn.odb
+gpl: $(FLOW)/3_1_gpl.odb
+place: $(FLOW)/3_3_place.odb
+
+# ============================================================================
+# Checks and reports of the layout
+# ============================================================================
+REPORTS  := $(FLOW)/reports
+CHECK_FP := python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def \
+            --settings flow/settings.tcl --lef $(SC_LEF) $(MACRO_LEFS)
+TIMING_TCL := scripts/timing_session.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) tools/tools.mk
+
+# Floorplan and scan targets of the placed design, or of the global placement
+.PHONY: check-floorplan check-gpl
+check-floorplan: $(FLOW)/3_3_place.odb
+	@$(CHECK_FP) --def $(FLOW)/3_3_place.def
+check-gpl: $(FLOW)/3_1_gpl.odb
+	@$(CHECK_FP) --def $(FLOW)/3_1_gpl.def --global
+
+# report name, script, stage
+define report_rule
+IN_$(1)    = scripts/$(2).tcl $(TIMING_TCL) $(FLOW)/$(3).odb
+WORDS_$(1) = $(TOOL_VERSIONS)
+$(STAMPS)/$(1).sha: $(FLOW)/$(3).odb
+$(REPORTS)/$(1).txt: $(STAMPS)/$(1).sha
+	@mkdir -p $(REPORTS)
+	@TIMING_DEF=$(FLOW)/$(3).def REPORT_FILE=$$@.tmp $(PNR_CMD) -log $(REPORTS)/$(1).log scripts/$(2).tcl \
+	  > /dev/null 2>&1 || { grep -v "^read " $(REPORTS)/$(1).log | tail -20; exit 1; }
+	@mv $$@.tmp $$@
+	@sed -n '1,/^$$$$/p' $$@ | head -20
+endef
+$(eval $(call report_rule,place_loop,loop_report,3_3_place))
+$(eval $(call report_rule,place_timing,timing_report,3_3_place))
+$(eval $(call report_rule,gpl_loop,loop_report,3_1_gpl))
+
+.PHONY: loop-report timing-report
+loop-report: $(REPORTS)/place_loop.txt
+	@tail -n +4 $< | sed -n '1,/^worst/p'
+timing-report: $(REPORTS)/place_timing.txt
+
+# Each check must fail on a broken input: a pin moved to the wrong edge, and
+# a multicycle path laid over the bypass loop.
+.PHONY: check-selftest
+check-selftest: $(FLOW)/3_3_place.odb
+	@mkdir -p $(FLOW)/selftest
+	@awk '/^ *- sin_valid /{pin=1} pin && /FIXED/{sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 500 400000 )"); pin=0} {print}' \
+	  $(FLOW)/3_3_place.def > $(FLOW)/selftest/pin_moved.def
+	@if $(CHECK_FP) --def $(FLOW)/selftest/pin_moved.def > $(FLOW)/selftest/pin_moved.txt 2>&1; then \
+	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+	@grep "FAIL.*sin_valid" $(FLOW)/selftest/pin_moved.txt
+	@cp $(SDC_FILE) $(FLOW)/selftest/loop_exception.sdc
+	@echo 'set_multicycle_path 2 -setup -to [get_cells u_datapath.u_div.operand_a_q*]' >> $(FLOW)/selftest/loop_exception.sdc
+	@if SDC_FILE=$(FLOW)/selftest/loop_exception.sdc TIMING_DEF=$(FLOW)/3_3_place.def \
+	  REPORT_FILE=$(FLOW)/selftest/loop.txt $(PNR_CMD) scripts/loop_report.tcl > $(FLOW)/selftest/loop.log 2>&1; then \
+	  echo "loop_report passed a multicycle path on the loop"; exit 1; fi
+	@grep -m1 "under an exception" $(FLOW)/selftest/loop.log
+	@echo "check-selftest: both checks fail on broken inputs"
+
+# Picture for the documents
+IMAGE := doc/images/$(DESIGN)_placed.png
+.PHONY: image
+image: $(FLOW)/3_3_place.odb scripts/layout_image.tcl
+	@mkdir -p $(dir $(IMAGE))
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/3_3_place.def IMAGE_FILE=$(IMAGE) IMAGE_WIDTH=900 \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW)/image.log 2>&1
+	@echo "image: $(IMAGE)"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+EARLY_DEF      ?= $(FLOW)/3_1_gpl.def
+
+.PHONY: early
+early: $(EARLY_DEF:.def=.odb)
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# The checker refuses paths through links and inputs in its own folder, so
+# each job runs in the real folder with its inputs one level below.
+EQ := $(BUILD)/eqcheck
+
+IN_eqref    = $(RTL_FILES) tools/tools.mk $(LIBS_SLOW)
+WORDS_eqref = $(TOOL_VERSIONS) $(RTL_FILES)
+
+$(EQ)/reference/ref.v: $(STAMPS)/eqref.sha
+	@mkdir -p $(@D)
+	@$(REF_CMD) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+
+# job name, netlist under test
+define eq_job
+IN_eq_$(1)    = $(2) $(EQ)/reference/ref.v $(EQ_TEMPLATE) scripts/strip_ports.py tools/tools.mk $(SYNTH_NETLIST)
+WORDS_eq_$(1) = $(TOOL_VERSIONS) $(EQ_BUDGET_S)
+$(STAMPS)/eq_$(1).sha: $(2) $(EQ)/reference/ref.v
+$(EQ)/$(1)/passed: $(STAMPS)/eq_$(1).sha
+	@rm -rf $(EQ)/$(1) && mkdir -p $(EQ)/$(1)/ref $(EQ)/$(1)/net
+	@cp $(EQ)/reference/ref.v $(EQ)/reference/ref.v.boxes $(EQ)/$(1)/ref/
+	@cp -r $(SYNTH)/stages $(EQ)/$(1)/st
+	@python3 scripts/strip_ports.py $(2) $(EQ)/$(1)/net/net.v $(DESIGN) scan_out
+	@sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
+	  -e "s|@LIBS@|$(foreach lib,$(LIBS_SLOW),'$(lib)',)|" -e 's|,\]|]|' $(EQ_TEMPLATE) > $(EQ)/$(1)/job.yaml
+	@echo "equivalence: $(2) against the RTL"
+	@cd $$$$(realpath $(EQ)/$(1)) && $(EQ_CMD) > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -m1 "Verdict" $(EQ)/$(1)/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
+	@touch $$@
+endef
+$(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
+$(eval $(call eq_job,gpl,$(FLOW)/3_1_gpl.v))
+$(eval $(call eq_job,place,$(FLOW)/3_3_place.v))
+
+.PHONY: eqcheck-synth eqcheck-gpl eqcheck-place
+eqcheck-synth: $(EQ)/synth/passed
+eqcheck-gpl: $(EQ)/gpl/passed
+eqcheck-place: $(EQ)/place/passed
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# load.tcl  Libraries, design and constraints of a flow stage
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+proc flow_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flow: $name is not set"
+    }
+    return $::env($name)
+}
+
+# Timing corners
+define_corners slow fast
+foreach lib [flow_env LIBS_SLOW] {
+    read_liberty -corner slow $lib
+}
+foreach lib [flow_env LIBS_FAST] {
+    read_liberty -corner fast $lib
+}
+
+# Design from the netlist or from the previous stage
+set flow_results [flow_env RESULTS_DIR]
+if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {
+    read_db $flow_results/$::env(FLOW_FROM).odb
+} else {
+    read_lef [flow_env TECH_LEF]
+    read_lef [flow_env SC_LEF]
+    foreach lef [flow_env MACRO_LEFS] {
+        read_lef $lef
+    }
+    read_verilog [flow_env NETLIST]
+    link_design [flow_env DESIGN]
+}
+
+read_sdc [flow_env SDC_FILE]
+source [flow_env RC_FILE]
+if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {
+    set_routing_layers -signal [lindex $fp_signal_layers 0]-[lindex $fp_signal_layers end]
+}
+
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    source $::env(PNR_HOOK)
+}
+
+proc flow_save {stage} {
+    global flow_results
+    write_db  $flow_results/$stage.odb
+    write_def $flow_results/$stage.def
+}

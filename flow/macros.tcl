@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# macros.tcl  SRAM pairs placed with their pin edges facing
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/checks.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# SRAMs by query
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_cell} {
+        dict set srams [$inst getName] $inst
+    }
+}
+if {[dict size $srams] != 6} {
+    error "macros: expected 6 instances of $macro_cell, found [dict size $srams]"
+}
+set master [[lindex [dict values $srams] 0] getMaster]
+set sram_width  [expr {double([$master getWidth]) / $dbu}]
+set sram_height [expr {double([$master getHeight]) / $dbu}]
+
+proc snap_down {value origin step} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+proc snap_up {value origin step} {
+    expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
+}
+
+# Columns and rows of the pairs
+set west_x        $core_x0
+set east_x        [snap_down [expr {$core_x1 - $sram_width}] $core_x0 $fp_site_width]
+set centre_x      [snap_down [expr {($core_x0 + $core_x1 - $sram_width) / 2}] $core_x0 $fp_site_width]
+set south_lower_y $core_y0
+set south_upper_y [snap_up [expr {$core_y0 + $sram_height + $macro_channel}] $core_y0 $fp_row_height]
+set north_upper_y [snap_down [expr {$core_y1 - $sram_height}] $core_y0 $fp_row_height]
+set north_lower_y [snap_down [expr {$north_upper_y - $macro_channel - $sram_height}] $core_y0 $fp_row_height]
+
+# The SRAM's pins lie on its south edge as drawn, so the lower macro of each
+# pair is mirrored (MX) to turn its pins up into the channel.
+set placements [list \
+    u_ibuf0 $west_x   $south_lower_y MX \
+    u_ibuf1 $west_x   $south_upper_y R0 \
+    u_obuf0 $east_x   $south_lower_y MX \
+    u_obuf1 $east_x   $south_upper_y R0 \
+    u_spad0 $centre_x $north_lower_y MX \
+    u_spad1 $centre_x $north_upper_y R0 ]
+
+foreach {name x y orient} $placements {
+    set inst_name $name.u_macro
+    if {![dict exists $srams $inst_name]} {
+        error "macros: $inst_name not found"
+    }
+    place_macro -macro_name $inst_name -location [list $x $y] -orientation $orient -exact
+    [dict get $srams $inst_name] setPlacementStatus FIRM
+    puts [format "macros: %-16s %8.2f %8.2f %s" $inst_name $x $y $orient]
+}
+
+# Halos
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+check_macros
+flow_save 2_2_macros

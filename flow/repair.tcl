@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# repair.tcl  Port buffers, electrical and setup repair
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/checks.tcl
+
+estimate_parasitics -placement
+
+# Every switching port gets a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell $repair_buffer
+
+# scan_en and test_mode are held by case analysis in func, but their nets
+# still reach every scan flop and clock gate, so they are buffered too.
+repair_design -case_ports
+repair_timing -setup -setup_margin $repair_setup_margin
+
+report_stage_timing 3_2_repair
+flow_save 3_2_repair
