@@ -14,6 +14,7 @@ package alc_pkg;
   localparam int SPEC_BITS  = 5;
   localparam int RING_BITS  = 87;
   localparam int SCAN_CHAINS = 9;
+  localparam int RF_COUNT   = 10;
 
   // ==========================================================================
   // Word fields (low bit of each)
@@ -88,5 +89,16 @@ package alc_pkg;
   localparam logic [1:0] MOVE_STREAM_HIGH = 2'd1;
   localparam logic [1:0] MOVE_SPAD        = 2'd2;
   localparam logic [1:0] MOVE_QUOTIENT    = 2'd3;
+
+  // ==========================================================================
+  // Write sources in priority order
+  // ==========================================================================
+
+  localparam int SOURCE_COUNT = 5;
+  localparam int SOURCE_ALU0  = 0;
+  localparam int SOURCE_ALU1  = 1;
+  localparam int SOURCE_MUL0  = 2;
+  localparam int SOURCE_MUL1  = 3;
+  localparam int SOURCE_MOVE  = 4;
 
 endpackage
