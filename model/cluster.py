@@ -154,10 +154,11 @@ class Cluster:
         self.alu_stage = [None, None]   # operands of the word in X
         self.mul_stages = {}            # landing cycle -> list of writes
         self.div_busy_until = -1
-        self.div_done = None            # (cycle, quotient, flags)
+        self.div_done = []              # (cycle, quotient, flags)
         self.loads = {}                 # cycle -> list of (register, value)
         self.pop_count = 0
         self.result = Result()
+        self.trace = None               # list of (kind, cycle, file, entry)
 
     # ------------------------------------------------------------------------
     # Helpers
@@ -170,8 +171,18 @@ class Cluster:
 
     def read(self, file_index, spec):
         if spec < self.depth:
+            if self.trace is not None:
+                self.trace.append(("read", self.cycle, file_index, spec))
             return self.rf[file_index][spec]
         return 0
+
+    def write(self, write):
+        if write.waddr < self.depth:
+            self.rf[write.dest - 1][write.waddr] = write.value
+            if self.trace is not None:
+                # A bypassed ALU result is seen by the reads of its own cycle
+                seen = self.cycle if write.source <= ALU1 else self.cycle + 1
+                self.trace.append(("write", seen, write.dest - 1, write.waddr))
 
     def set_flag(self, flag, why=""):
         self.flags |= flag
@@ -232,14 +243,17 @@ class Cluster:
 
         # ALU writes land before the reads of this word (bypass)
         for dest, write in winners.items():
-            if dest <= 10 and write.source <= ALU1 and write.waddr < self.depth:
-                self.rf[dest - 1][write.waddr] = write.value
+            if dest <= 10 and write.source <= ALU1:
+                self.write(write)
 
         # Register reads of word t
         for unit, slot in ((0, word.alu0), (1, word.alu1)):
+            if not 1 <= slot.op <= 13:
+                self.alu_stage[unit] = None
+                continue
             a = self.read(2 * unit, slot.a)
-            b = self.read(2 * unit + 1, slot.b)
-            self.alu_stage[unit] = (slot.op, a, b, slot.dest, slot.waddr) if slot.op else None
+            b = self.read(2 * unit + 1, slot.b) if slot.op != 13 else 0
+            self.alu_stage[unit] = (slot.op, a, b, slot.dest, slot.waddr)
         for unit, slot in ((0, word.mul0), (1, word.mul1)):
             if not slot.op:
                 continue
@@ -253,13 +267,15 @@ class Cluster:
                 self.set_flag(CONFLICT, "divide while busy")
             else:
                 quotient, flags = div_result(self.read(8, word.div.a), self.read(9, word.div.b))
-                self.div_done = (t + DIV_LATENCY, quotient, flags)
+                # A divide accepted in the cycle that ends the previous one
+                # must not replace it before it lands
+                self.div_done.append((t + DIV_LATENCY, quotient, flags))
                 self.div_busy_until = t + DIV_LATENCY - 1
 
         # Remaining register-file writes
         for dest, write in winners.items():
-            if dest <= 10 and write.source > ALU1 and write.waddr < self.depth:
-                self.rf[dest - 1][write.waddr] = write.value
+            if dest <= 10 and write.source > ALU1:
+                self.write(write)
 
         # Outbound
         if OUT in winners:
@@ -297,11 +313,10 @@ class Cluster:
                 self.stream_word = value
             else:
                 self.spad_data = value
-        if self.div_done and self.div_done[0] == t:
-            self.quotient = self.div_done[1]
-            if self.div_done[2]:
-                self.set_flag(self.div_done[2])
-            self.div_done = None
+        if self.div_done and self.div_done[0][0] == t:
+            _, self.quotient, flags = self.div_done.pop(0)
+            if flags:
+                self.set_flag(flags)
         self.predicate = new_predicate
         self.cycle += 1
 
@@ -315,4 +330,32 @@ class Cluster:
     def pending(self):
         """True while results of executed words are still to land."""
         return (any(self.alu_stage) or bool(self.mul_stages)
-                or self.div_done is not None or bool(self.loads))
+                or bool(self.div_done) or bool(self.loads))
+
+
+# ============================================================================
+# Register pressure
+# ============================================================================
+
+def live_values(trace, first, last):
+    """Largest number of live entries per file over cycles first..last.
+
+    A value is live from the first read that can see it to its last read.
+    """
+    events = {}
+    for kind, cycle, file_index, entry in trace:
+        events.setdefault((file_index, entry), []).append((cycle, kind == "read", kind))
+    counts = [[0] * (last - first + 1) for _ in range(RF_COUNT)]
+    for (file_index, _), items in events.items():
+        items.sort()
+        start = None
+        end = None
+        for cycle, _, kind in items + [(None, None, "write")]:
+            if kind == "write":
+                if start is not None and end is not None:
+                    for moment in range(max(start, first), min(end, last) + 1):
+                        counts[file_index][moment - first] += 1
+                start, end = cycle, None
+            else:
+                end = cycle
+    return [max(row) if row else 0 for row in counts]

@@ -68,8 +68,6 @@ def pack_outbound(halfwords, settings_at):
             bank = None
 
     result.open_halfwords = frame_left
-    if low is not None:
-        result.open_halfwords = frame_left + 1
     return result
 
 
