@@ -25,12 +25,14 @@ KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM         := RM_IHPSG13_1P_256x32_c2_bm_bist
 
-TECH_LEF   := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Cell views from the flow's platform, as sign-off reads them; the SRAM's
+# views from the kit
+TECH_LEF   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
-LIBS_SLOW  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+LIBS_SLOW  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-LIBS_FAST  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+LIBS_FAST  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
               $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 RC_FILE    := $(PLATFORM_DIR)/setRC.tcl
 KIT_FILES  := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIBS_SLOW) $(LIBS_FAST) $(RC_FILE)
@@ -207,6 +209,24 @@ check-selftest: $(FLOW)/3_3_place.odb
 	@grep -m1 "under an exception" $(FLOW)/selftest/loop.log
 	@echo "check-selftest: both checks fail on broken inputs"
 
+# Static drop of the supply nets, fed over the block pins
+LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+IR_ACTIVITY ?= 0.2
+
+IN_ir_drop    = scripts/ir_drop.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(FLOW)/3_3_place.odb
+WORDS_ir_drop = $(TOOL_VERSIONS) $(IR_ACTIVITY)
+$(STAMPS)/ir_drop.sha: $(FLOW)/3_3_place.odb
+$(REPORTS)/ir_drop.txt: $(STAMPS)/ir_drop.sha
+	@LIBS_TYP="$(LIBS_TYP)" IR_DEF=$(FLOW)/3_3_place.def IR_ACTIVITY=$(IR_ACTIVITY) REPORT_FILE=$@.tmp \
+	  $(PNR_CMD) -log $(REPORTS)/ir_drop.log scripts/ir_drop.tcl > /dev/null 2>&1 \
+	  || { grep -v "^read " $(REPORTS)/ir_drop.log | tail -20; exit 1; }
+	@mv $@.tmp $@
+
+.PHONY: ir-drop
+ir-drop: $(REPORTS)/ir_drop.txt
+	@grep -E "^(Net|Total power|Supply voltage|Worstcase IR drop|Percentage drop)" $<
+
 # Picture for the documents
 IMAGE := doc/images/$(DESIGN)_placed.png
 .PHONY: image
@@ -266,6 +286,11 @@ $(eval $(call eq_job,place,$(FLOW)/3_3_place.v))
 eqcheck-synth: $(EQ)/synth/passed
 eqcheck-gpl: $(EQ)/gpl/passed
 eqcheck-place: $(EQ)/place/passed
+
+# ============================================================================
+# Model and testbench
+# ============================================================================
+include $(sort $(wildcard mk/*.mk))
 
 # ============================================================================
 # Housekeeping
