@@ -101,4 +101,40 @@ package alc_pkg;
   localparam int SOURCE_MUL1  = 3;
   localparam int SOURCE_MOVE  = 4;
 
+  // ==========================================================================
+  // Ring settings fields (low bit of each) and reset value
+  // ==========================================================================
+
+  localparam int SETTINGS_BITS      = 84;
+  localparam int RING_SP0_LOWER     = 0;
+  localparam int RING_SP0_UPPER     = 9;
+  localparam int RING_SP1_LOWER     = 18;
+  localparam int RING_SP1_UPPER     = 27;
+  localparam int RING_IN_THRESHOLD  = 36;
+  localparam int RING_OUT_THRESHOLD = 44;
+  localparam int RING_IN_FRAME      = 52;
+  localparam int RING_OUT_FRAME     = 68;
+  localparam int RING_FLAGS         = 84;
+
+  localparam logic [RING_BITS-1:0] RING_RESET = {
+    3'd0,      // flags and clear requests
+    16'hFFFF,  // out_frame
+    16'hFFFF,  // in_frame
+    8'hFF,     // out_threshold
+    8'hFF,     // in_threshold
+    9'd511,    // sp1_upper
+    9'd0,      // sp1_lower
+    9'd511,    // sp0_upper
+    9'd0       // sp0_lower
+  };
+
+  // ==========================================================================
+  // Sticky flags
+  // ==========================================================================
+
+  localparam int FLAG_COUNT          = 3;
+  localparam int FLAG_OVERFLOW       = 0;
+  localparam int FLAG_DIVIDE_BY_ZERO = 1;
+  localparam int FLAG_CONFLICT       = 2;
+
 endpackage
