@@ -1,0 +1,1007 @@
+// ----------------------------------------------------------------------------
+// alc_cluster_tb.sv  Self-checking testbench of alc_cluster
+// ----------------------------------------------------------------------------
+
+module alc_cluster_tb;
+
+  import alc_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  clk_period = 7.5;
+  real  drive_delay = 1.5;
+  logic clk = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+
+  // The ring starts 3.3 ns late, so its edges never meet those of clk.
+  localparam real RING_START = 3.3;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.5;
+    drive_delay = clk_period * 0.2;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(RING_START);
+    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+  end
+
+  realtime last_clk_edge = 0;
+  always @(posedge clk) last_clk_edge <= $realtime;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         vliw_valid;
+  logic [111:0] vliw_word;
+  logic         vliw_stall;
+  logic         sin_valid;
+  logic [31:0]  sin_data;
+  logic         sin_ready;
+  logic         sout_valid;
+  logic [31:0]  sout_data;
+  logic         sout_ready;
+  logic         ring_in;
+  logic         ring_shift;
+  logic         ring_capture;
+  logic         ring_update;
+  logic         ring_out;
+  logic [8:0]   scan_out;
+
+  alc_cluster dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clk_ring     (clk_ring),
+    .rst_ring_n   (rst_ring_n),
+    .vliw_valid   (vliw_valid),
+    .vliw_word    (vliw_word),
+    .vliw_stall   (vliw_stall),
+    .sin_valid    (sin_valid),
+    .sin_data     (sin_data),
+    .sin_ready    (sin_ready),
+    .sout_valid   (sout_valid),
+    .sout_data    (sout_data),
+    .sout_ready   (sout_ready),
+    .ring_in      (ring_in),
+    .ring_shift   (ring_shift),
+    .ring_capture (ring_capture),
+    .ring_update  (ring_update),
+    .ring_out     (ring_out),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (9'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  alc_tb_sequencer u_seq (
+    .clk        (clk),
+    .vliw_stall (vliw_stall),
+    .vliw_valid (vliw_valid),
+    .vliw_word  (vliw_word)
+  );
+
+  alc_tb_stream_source u_source (
+    .clk       (clk),
+    .sin_ready (sin_ready),
+    .sin_valid (sin_valid),
+    .sin_data  (sin_data)
+  );
+
+  alc_tb_stream_sink u_sink (
+    .clk        (clk),
+    .sout_valid (sout_valid),
+    .sout_data  (sout_data),
+    .sout_ready (sout_ready)
+  );
+
+  alc_tb_ring_driver u_ring (
+    .clk_ring     (clk_ring),
+    .ring_out     (ring_out),
+    .ring_in      (ring_in),
+    .ring_shift   (ring_shift),
+    .ring_capture (ring_capture),
+    .ring_update  (ring_update)
+  );
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+
+  int    errors = 0;
+  string test_name = "";
+
+  localparam int SHOWN_ERRORS = 60;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= SHOWN_ERRORS) $display("ERROR %s", text);
+    else if (errors == SHOWN_ERRORS + 1) $display("ERROR further errors are counted, not shown");
+  endfunction
+
+  function automatic int all_errors();
+    return errors + u_seq.errors + u_source.errors + u_sink.errors;
+  endfunction
+
+  task automatic finish_run();
+    if (all_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in test %s", all_errors(), test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Port window after a compute reset
+  // ==========================================================================
+
+  // Values are read at the edge, before the design updates, so each check
+  // sees what the cluster presented in the cycle that the edge ends.
+  int  edges_after_release = 8;
+  bit  window_checks = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_after_release <= 0;
+      check_closed("in reset");
+    end else if (edges_after_release < 8) begin
+      edges_after_release <= edges_after_release + 1;
+      if (edges_after_release < 7) check_closed($sformatf("at edge %0d after reset",
+                                                          edges_after_release + 1));
+      else check_open();
+    end
+  end
+
+  function automatic void check_closed(string when);
+    if (!window_checks) return;
+    if (vliw_stall !== 1'b1 || sin_ready !== 1'b0 || sout_valid !== 1'b0)
+      fail($sformatf("%s: ports not closed %s (vliw_stall %b sin_ready %b sout_valid %b)",
+                     test_name, when, vliw_stall, sin_ready, sout_valid));
+  endfunction
+
+  function automatic void check_open();
+    if (!window_checks) return;
+    if (vliw_stall !== 1'b0 || sin_ready !== 1'b1)
+      fail($sformatf("%s: ports not open at the 7th edge after reset (vliw_stall %b sin_ready %b)",
+                     test_name, vliw_stall, sin_ready));
+  endfunction
+
+  always @(posedge clk_ring) begin
+    if (!rst_ring_n && ring_out !== 1'b0)
+      fail($sformatf("%s: ring_out %b during ring reset", test_name, ring_out));
+  end
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  typedef struct {
+    string       name;
+    string       folder;
+    int          words;
+    int          inputs;
+    int          outputs;
+    logic [2:0]  flags;
+    logic [86:0] settings;
+    int          update_point;
+    logic [86:0] second;
+    int          window_first;
+    int          window_last;
+  } case_t;
+
+  logic [32:0] meta [0:15];
+
+  function automatic bit load_case(string name, output case_t info);
+    info.name = name;
+    info.folder = {"tests/cases/", name};
+    for (int i = 0; i < 16; i++) meta[i] = {1'b1, 32'd0};
+    $readmemh({info.folder, "/meta.hex"}, meta);
+    for (int i = 0; i < 16; i++) begin
+      if (meta[i][32]) begin
+        fail($sformatf("%s: meta.hex has fewer than 16 lines", name));
+        return 1'b0;
+      end
+    end
+
+    info.words        = meta[0][31:0];
+    info.inputs       = meta[1][31:0];
+    info.outputs      = meta[2][31:0];
+    info.flags        = meta[3][2:0];
+    info.settings     = {meta[6][22:0], meta[5][31:0], meta[4][31:0]};
+    info.update_point = meta[8][31:0];
+    info.second       = {meta[11][22:0], meta[10][31:0], meta[9][31:0]};
+    info.window_first = meta[12][31:0];
+    info.window_last  = meta[13][31:0];
+
+    if (meta[7][31:0] != alc_pkg::RF_DEPTH) begin
+      fail($sformatf("%s: generated for RF_DEPTH %0d, the RTL has %0d", name, meta[7][31:0],
+                     alc_pkg::RF_DEPTH));
+      return 1'b0;
+    end
+    if (!u_seq.load(name, info.folder, info.words)) begin
+      fail($sformatf("%s: program.hex does not hold exactly %0d words", name, info.words));
+      return 1'b0;
+    end
+    if (!u_source.load(name, info.folder, info.inputs)) begin
+      fail($sformatf("%s: in.hex does not hold exactly %0d words", name, info.inputs));
+      return 1'b0;
+    end
+    if (!u_sink.load(name, info.folder, info.outputs)) begin
+      fail($sformatf("%s: out.hex does not hold exactly %0d words", name, info.outputs));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Reset and ring helpers
+  // ==========================================================================
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  // Returns the next time at least 1 ns away from every clk and clk_ring edge.
+  function automatic realtime clear_of_edges(realtime start);
+    realtime when;
+    real     clk_phase;
+    real     ring_phase;
+    when = start;
+    for (int i = 0; i < 400; i++) begin
+      clk_phase  = (when - last_clk_edge) - clk_period * $floor((when - last_clk_edge) / clk_period);
+      ring_phase = (when - RING_START) - RING_PERIOD * $floor((when - RING_START) / RING_PERIOD);
+      if (clk_phase > 1.0 && clk_phase < clk_period - 1.0 && ring_phase > 1.0
+          && ring_phase < RING_PERIOD - 1.0)
+        return when;
+      when += 0.25;
+    end
+    return when;
+  endfunction
+
+  task automatic wait_until(realtime when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  task automatic assert_compute_reset();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    u_seq.stop();
+    u_source.stop();
+    u_sink.stop();
+  endtask
+
+  task automatic release_compute_reset();
+    @(posedge clk);
+    wait_until(clear_of_edges($realtime + clk_period * 0.4));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_ring_reset();
+    @(posedge clk_ring);
+    wait_until(clear_of_edges($realtime + 11.0));
+    rst_ring_n = 1'b0;
+    u_ring.note_reset();
+    ring_known = 1'b0;
+  endtask
+
+  task automatic release_ring_reset();
+    @(posedge clk_ring);
+    wait_until(clear_of_edges($realtime + 13.0));
+    rst_ring_n = 1'b1;
+  endtask
+
+  logic [86:0] ring_settings = RING_DEFAULTS;
+  bit          ring_known = 1'b1;
+
+  task automatic set_ring(logic [86:0] value);
+    if (ring_known && value == ring_settings) return;
+    u_ring.write(value);
+    ring_settings = value;
+    ring_known = 1'b1;
+  endtask
+
+  // The last write carries the settings, an extra one before it sets the
+  // parity of the update count since the last ring reset.
+  task automatic set_ring_parity(logic [86:0] value, int parity);
+    if ((u_ring.update_count + 1) % 2 != parity) u_ring.write(value);
+    u_ring.write(value);
+    ring_settings = value;
+    ring_known = 1'b1;
+  endtask
+
+  task automatic read_ring(string name, logic [2:0] flags, bit check_flags);
+    logic [86:0] captured;
+    u_ring.read(captured);
+    if (captured[83:0] !== ring_settings[83:0])
+      fail($sformatf("%s: ring read back settings %021h, written %021h", name, captured[83:0],
+                     ring_settings[83:0]));
+    if (check_flags && captured[86:84] !== flags)
+      fail($sformatf("%s: flags read %s, expected %s", name, flag_text(captured[86:84]),
+                     flag_text(flags)));
+  endtask
+
+  // ==========================================================================
+  // Case sequence
+  // ==========================================================================
+
+  task automatic start_components(case_t info, traffic_t traffic);
+    u_seq.start(info.words, traffic);
+    u_source.start(info.inputs, traffic);
+    u_sink.start(info.name, info.outputs, traffic);
+  endtask
+
+  task automatic stop_components();
+    u_seq.stop();
+    u_source.stop();
+    u_sink.stop();
+  endtask
+
+  task automatic begin_case(case_t info, logic [86:0] settings);
+    assert_compute_reset();
+    clk_cycles(3);
+    set_ring(settings);
+    release_compute_reset();
+  endtask
+
+  task automatic await_case(case_t info, int slowdown);
+    int limit;
+    int waited;
+    limit = slowdown * (info.words + info.inputs + 2 * info.outputs) + 20000;
+    waited = 0;
+    while (!(u_seq.finished() && u_source.finished() && u_sink.finished()) && waited < limit) begin
+      clk_cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: no completion after %0d cycles (words %0d/%0d, inbound %0d/%0d, outbound %0d/%0d)",
+                     info.name, limit, u_seq.next_index, info.words, u_source.next_index,
+                     info.inputs, u_sink.received, info.outputs));
+
+    // Late and surplus beats show up here.
+    clk_cycles(64);
+    if (u_sink.received != info.outputs)
+      fail($sformatf("%s: %0d outbound words received, %0d expected", info.name, u_sink.received,
+                     info.outputs));
+    if (u_sink.mismatches > 0)
+      fail($sformatf("%s: %0d outbound words differ from the model", info.name,
+                     u_sink.mismatches));
+  endtask
+
+  task automatic finish_case(case_t info);
+    read_ring(info.name, info.flags, 1'b1);
+    stop_components();
+  endtask
+
+  task automatic run_case(string name, traffic_t traffic);
+    case_t info;
+    if (!load_case(name, info)) return;
+    begin_case(info, info.settings);
+    start_components(info, traffic);
+    await_case(info, 8);
+    finish_case(info);
+    $display("case %-16s done, %0d words, %0d inbound, %0d outbound", name, info.words,
+             info.inputs, info.outputs);
+  endtask
+
+  // ==========================================================================
+  // Directed programs
+  // ==========================================================================
+
+  localparam logic [22:0] ALU_IDLE = '0;
+
+  // Sets the flags in mask: overflow by ADDS 32767 + 1, divide_by_zero by
+  // 0 / 0 and conflict by both ALUs writing alu0_a.
+  function automatic int flag_program(logic [2:0] mask);
+    int index;
+    index = 0;
+    for (int i = 0; i < 4; i++) u_seq.set_word(index++, '0);
+    if (mask[0]) begin
+      u_seq.set_word(index++, vliw(ALU_IDLE,
+                                  alu_slot(4'd11, SPEC_ZERO, SPEC_ZERO, 4'd4, 5'd0), '0));
+      u_seq.set_word(index++, '0);
+      u_seq.set_word(index++, vliw(ALU_IDLE,
+                                  alu_slot(4'd2, SPEC_ZERO, 5'd0, 4'd3, 5'd0), '0));
+      u_seq.set_word(index++, '0);
+      u_seq.set_word(index++, vliw(ALU_IDLE,
+                                  alu_slot(4'd7, 5'd0, 5'd0, 4'd3, 5'd1), '0));
+      u_seq.set_word(index++, '0);
+      u_seq.set_word(index++, vliw(ALU_IDLE,
+                                  alu_slot(4'd3, 5'd1, 5'd0, 4'd0, 5'd0), '0));
+    end
+    if (mask[1]) u_seq.set_word(index++, vliw(ALU_IDLE, ALU_IDLE, div_slot(SPEC_ZERO, SPEC_ZERO)));
+    if (mask[2]) u_seq.set_word(index++, conflict_word());
+    for (int i = 0; i < 24; i++) u_seq.set_word(index++, '0);
+    return index;
+  endfunction
+
+  function automatic logic [111:0] conflict_word();
+    return vliw(alu_slot(4'd1, SPEC_ZERO, SPEC_ZERO, 4'd1, 5'd0),
+                alu_slot(4'd1, SPEC_ZERO, SPEC_ZERO, 4'd1, 5'd1), '0);
+  endfunction
+
+  task automatic run_program(string name, int words);
+    case_t info;
+    info.name = name;
+    info.words = words;
+    info.inputs = 0;
+    info.outputs = 0;
+    start_components(info, quiet_traffic());
+    await_case(info, 4);
+    stop_components();
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Variants of one case
+  // --------------------------------------------------------------------------
+
+  // Thresholds change only when banks pass, never the data, so the freeze
+  // sweeps force one-word banks to reach a freeze at every OUT and POP.
+  task automatic run_variant(string name, traffic_t traffic, bit one_word_banks, int gap_at,
+                             string label);
+    case_t       info;
+    logic [86:0] settings;
+    if (!load_case(name, info)) return;
+    settings = one_word_banks ? with_thresholds(info.settings, 1, 1) : info.settings;
+    if (gap_at >= 0) u_seq.gap_before[gap_at] = 1'b1;
+    begin_case(info, settings);
+    start_components(info, traffic);
+    await_case(info, 8);
+    finish_case(info);
+    $display("case %-16s done, %s", name, label);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    case_t  info;
+    int     outputs;
+    int     words;
+    longint cycles;
+    if (!load_case("fir", info)) return;
+    if (info.window_last <= info.window_first || info.window_last >= info.words) begin
+      fail($sformatf("fir: steady window %0d..%0d does not lie in the program", info.window_first,
+                     info.window_last));
+      return;
+    end
+
+    begin_case(info, info.settings);
+    start_components(info, quiet_traffic());
+    u_seq.window_first = info.window_first;
+    u_seq.window_last  = info.window_last;
+    await_case(info, 4);
+    finish_case(info);
+
+    outputs = 0;
+    for (int i = info.window_first; i <= info.window_last; i++)
+      outputs += out_writes(u_seq.program_words[i][111:0]);
+    words  = info.window_last - info.window_first + 1;
+    cycles = u_seq.window_last_cycle - u_seq.window_first_cycle + 1;
+    $display("FIGURE fir_cycles %0d", cycles);
+    $display("FIGURE fir_outputs %0d", outputs);
+    $display("FIGURE vliw_words %0d", words);
+    $display("FIGURE vliw_cycles %0d", cycles);
+
+    if (outputs == 0 || real'(cycles) / real'(outputs) > 8.0)
+      fail($sformatf("fir: %0d cycles for %0d outputs, above 8.0 cycles per output", cycles,
+                     outputs));
+    if (real'(words) / real'(cycles) < 1.0)
+      fail($sformatf("fir: %0d words in %0d cycles, below one word per cycle", words, cycles));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random, ops, latency, collide
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    for (int i = 0; i < 6; i++) begin
+      int level;
+      level = 5 + $urandom_range(35);
+      run_variant($sformatf("random_%0d", i), random_traffic(level), 1'b0, -1,
+                  $sformatf("random traffic at %0d%%", level));
+    end
+  endtask
+
+  task automatic run_plain_and_random(string name);
+    run_variant(name, quiet_traffic(), 1'b0, -1, "no gaps");
+    run_variant(name, random_traffic(20), 1'b0, -1, "random traffic at 20%");
+  endtask
+
+  task automatic test_ops();
+    run_plain_and_random("alu_ops");
+    run_plain_and_random("mul_ops");
+    run_plain_and_random("div_ops");
+  endtask
+
+  task automatic test_latency();
+    run_plain_and_random("latency");
+    run_plain_and_random("scratch");
+  endtask
+
+  task automatic test_collide();
+    case_t info;
+    if (!load_case("collide", info)) return;
+    if (info.flags[2] !== 1'b1) fail("collide: the vectors expect no conflict flag");
+    run_plain_and_random("collide");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // flow
+  // --------------------------------------------------------------------------
+
+  task automatic test_flow();
+    case_t    info;
+    traffic_t traffic;
+    int       base;
+
+    // Sequencer stall under a long outbound block
+    traffic = quiet_traffic();
+    traffic.sout_hold_start = 1500;
+    run_variant("fir", traffic, 1'b0, -1, "outbound blocked for 1500 cycles");
+    if (u_seq.stall_episodes == 0)
+      fail("fir: vliw_stall never rose while the outbound stream was blocked");
+    $display("flow: vliw_stall rose %0d times, at most %0d word taken after it rose",
+             u_seq.stall_episodes, u_seq.most_episode_words);
+
+    // Inbound starvation
+    traffic = quiet_traffic();
+    traffic.sin_off_period = 400;
+    traffic.sin_off_length = 250;
+    run_variant("fir", traffic, 1'b0, -1, "inbound off 250 of every 400 cycles");
+
+    // Outbound back-pressure
+    traffic = quiet_traffic();
+    traffic.sout_block_percent = 40;
+    traffic.sout_block_max = 40;
+    run_variant("fir", traffic, 1'b0, -1, "random outbound back-pressure");
+
+    // One empty issue cycle at each position of the FIR period
+    if (!load_case("fir_short", info)) return;
+    if (info.flags[2] !== 1'b0) fail("fir_short: the vectors expect a conflict flag");
+    base = (info.words / 2) & ~15;
+    if (base + 16 > info.words - 20) begin
+      fail($sformatf("fir_short: %0d words leave no room for the gap sweep", info.words));
+      return;
+    end
+    for (int position = 0; position < 16; position++)
+      run_variant("fir_short", quiet_traffic(), 1'b0, base + position,
+                  $sformatf("one-cycle gap before word %0d", base + position));
+
+    // Freezes behind back-to-back reads at every offset
+    for (int offset = 0; offset < 8; offset++) begin
+      traffic = quiet_traffic();
+      traffic.sout_low_period = 23;
+      traffic.sout_low_length = 9;
+      traffic.sout_low_phase  = offset;
+      run_variant("backtoback", traffic, 1'b1, -1,
+                  $sformatf("sout_ready low stretches at offset %0d", offset));
+      traffic = quiet_traffic();
+      traffic.sin_off_period = 23;
+      traffic.sin_off_length = 9;
+      traffic.sin_off_phase  = offset;
+      run_variant("backtoback", traffic, 1'b1, -1,
+                  $sformatf("inbound starvation at offset %0d", offset));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // frames
+  // --------------------------------------------------------------------------
+
+  task automatic test_frames();
+    run_variant("frames_100", random_traffic(15), 1'b0, -1, "random traffic at 15%");
+    run_variant("frames_101", random_traffic(15), 1'b0, -1, "random traffic at 15%");
+    run_variant("thresholds_1", random_traffic(15), 1'b0, -1, "random traffic at 15%");
+    run_variant("thresholds_256", random_traffic(15), 1'b0, -1, "random traffic at 15%");
+    run_midupdate();
+    run_live_thresholds("frames_100");
+    run_live_thresholds("fir");
+  endtask
+
+  task automatic run_midupdate();
+    case_t info;
+    int    waited;
+    if (!load_case("midupdate", info)) return;
+    if (info.update_point <= 0 || info.update_point >= info.words) begin
+      fail($sformatf("midupdate: update point %0d outside the program", info.update_point));
+      return;
+    end
+
+    begin_case(info, info.settings);
+    start_components(info, random_traffic(10));
+    u_seq.hold_index = info.update_point;
+    waited = 0;
+    while (u_seq.next_index < info.update_point && waited < 100000) begin
+      clk_cycles(1);
+      waited++;
+    end
+    clk_cycles(64);
+    set_ring(info.second);
+    clk_cycles(20);
+    u_seq.hold_index = -1;
+
+    await_case(info, 8);
+    finish_case(info);
+    $display("case %-16s done, update after word %0d", info.name, info.update_point - 1);
+  endtask
+
+  task automatic run_live_thresholds(string name);
+    case_t info;
+    if (!load_case(name, info)) return;
+    begin_case(info, info.settings);
+    start_components(info, random_traffic(10));
+    fork
+      await_case(info, 8);
+      for (int update = 0; update < 5; update++) begin
+        int in_words;
+        int out_words;
+        clk_cycles(40 + $urandom_range(200));
+        if (u_source.finished()) break;
+        in_words  = 1 + $urandom_range(255);
+        out_words = 1 + $urandom_range(255);
+        set_ring(with_thresholds(info.settings, in_words, out_words));
+        $display("%s: thresholds %0d in, %0d out from inbound word %0d", name, in_words,
+                 out_words, u_source.next_index);
+      end
+    join
+    finish_case(info);
+    $display("case %-16s done, thresholds changed in a live stream", name);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset
+  // --------------------------------------------------------------------------
+
+  task automatic wait_for_word(int index);
+    int waited;
+    waited = 0;
+    while (u_seq.next_index < index && waited < 100000) begin
+      clk_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic compute_reset_in_traffic(string name, int parity);
+    case_t info;
+    if (!load_case(name, info)) return;
+    assert_compute_reset();
+    set_ring_parity(info.settings, parity);
+    release_compute_reset();
+    start_components(info, random_traffic(10));
+    wait_for_word(info.words / 3);
+
+    // Restart from the top with the ring left as it is
+    assert_compute_reset();
+    clk_cycles(5);
+    start_components(info, quiet_traffic());
+    release_compute_reset();
+    fork
+      await_case(info, 8);
+      read_ring({name, " after compute reset"}, 3'b000, 1'b0);
+    join
+    finish_case(info);
+    $display("case %-16s done, compute reset after %0d updates", name, u_ring.update_count);
+  endtask
+
+  task automatic ring_reset_in_traffic(string name, int parity);
+    case_t       info;
+    logic [86:0] shifted;
+    logic [86:0] expected;
+    if (!load_case(name, info)) return;
+    if (info.settings[OUT_THRESHOLD_LSB +: 8] == 8'hff)
+      fail($sformatf("%s: outbound threshold equals the default, use of the defaults is not visible",
+                     name));
+
+    assert_compute_reset();
+    set_ring_parity(info.settings, parity);
+    release_compute_reset();
+    start_components(info, random_traffic(10));
+    wait_for_word(info.words / 3);
+    $display("%s: ring reset at word %0d after %0d updates", name, u_seq.next_index,
+             u_ring.update_count);
+    assert_ring_reset();
+    await_case(info, 8);
+    stop_components();
+
+    // Access at the 2nd edge ignored, at the 3rd taken
+    u_ring.load_upstream('1);
+    release_ring_reset();
+    u_ring.controls(1'b0, 1'b0, 1'b0);
+    u_ring.controls(1'b1, 1'b0, 1'b0);
+    u_ring.controls(1'b1, 1'b0, 1'b0);
+    u_ring.shift_out(RING_LENGTH, shifted);
+    expected = {1'b1, RING_DEFAULTS[86:1]};
+    if (shifted !== expected)
+      fail($sformatf("%s: shift register %022h after shifts at the 2nd and 3rd ring edges, expected %022h",
+                     name, shifted, expected));
+
+    ring_settings = RING_DEFAULTS;
+    ring_known = 1'b1;
+    read_ring({name, " after ring reset"}, info.flags, 1'b1);
+    check_defaults_in_use(name);
+  endtask
+
+  // A fresh outbound bank latches the threshold in use, so with the default
+  // of 256 words nothing may leave before 512 OUT halfwords have issued.
+  task automatic check_defaults_in_use(string name);
+    case_t info;
+    int    waited;
+    int    issued;
+    info.name = {name, " defaults"};
+    info.words = 520;
+    info.inputs = 0;
+    info.outputs = 256;
+    for (int i = 0; i < 512; i++)
+      u_seq.set_word(i, vliw(alu_slot(4'd11, SPEC_ZERO, SPEC_ZERO, 4'd11, 5'd0), ALU_IDLE, '0));
+    for (int i = 512; i < 520; i++) u_seq.set_word(i, '0);
+    for (int i = 0; i < 256; i++) u_sink.expect_word(i, 32'h0001_0001);
+    start_components(info, quiet_traffic());
+    waited = 0;
+    while (u_sink.received == 0 && waited < 5000) begin
+      clk_cycles(1);
+      waited++;
+    end
+    issued = u_seq.next_index;
+    if (issued < 512)
+      fail($sformatf("%s: outbound bank passed with %0d words issued, the default threshold is not in use",
+                     name, issued));
+    await_case(info, 4);
+    stop_components();
+  endtask
+
+  // Ring update edge placed near the capture edge, the 3rd clk edge after rst_n rises
+  task automatic update_at_capture(string name, real offset);
+    case_t       info;
+    logic [86:0] stale;
+    realtime     update_edge;
+    realtime     capture_edge;
+    if (!load_case(name, info)) return;
+    stale = info.settings;
+    stale[OUT_FRAME_LSB +: 16] = info.settings[OUT_FRAME_LSB +: 16] - 16'd1;
+
+    assert_compute_reset();
+    set_ring(stale);
+    u_ring.preload(info.settings);
+    start_components(info, quiet_traffic());
+
+    update_edge = u_ring.last_edge + 2.0 * RING_PERIOD;
+    capture_edge = last_clk_edge + clk_period
+                   * $ceil((update_edge + offset - last_clk_edge) / clk_period - 0.5);
+    fork
+      begin
+        u_ring.controls(1'b0, 1'b0, 1'b0);
+        u_ring.controls(1'b0, 1'b0, 1'b1);
+      end
+      begin
+        wait_until(capture_edge - 2.5 * clk_period);
+        rst_n = 1'b1;
+      end
+    join
+    ring_settings = info.settings;
+    ring_known = 1'b1;
+    $display("%s: update edge %0.2f ns from the capture edge", name,
+             u_ring.last_update - capture_edge);
+
+    await_case(info, 8);
+    finish_case(info);
+  endtask
+
+  task automatic test_reset();
+    compute_reset_in_traffic("frames_101", 1);
+    compute_reset_in_traffic("thresholds_1", 0);
+    ring_reset_in_traffic("fir_short", 1);
+    ring_reset_in_traffic("fir", 0);
+    update_at_capture("fir_short", -2.0 * clk_period);
+    update_at_capture("fir_short", -0.4 * clk_period);
+    update_at_capture("fir_short", 0.2 * clk_period);
+    update_at_capture("fir_short", 0.6 * clk_period);
+    update_at_capture("fir_short", 1.5 * clk_period);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ring
+  // --------------------------------------------------------------------------
+
+  function automatic logic [86:0] random_settings();
+    logic [86:0] value;
+    value = {$urandom, $urandom, $urandom};
+    value[86:84] = 3'b000;
+    return value;
+  endfunction
+
+  task automatic expect_shift(string what, logic [86:0] expected);
+    logic [86:0] shifted;
+    u_ring.shift_out(RING_LENGTH, shifted);
+    if (shifted !== expected)
+      fail($sformatf("ring: %s shifted out %022h, expected %022h", what, shifted, expected));
+  endtask
+
+  task automatic set_flags(logic [2:0] mask);
+    int words;
+    words = flag_program(mask);
+    run_program("flag program", words);
+    u_ring.idle(4);
+  endtask
+
+  task automatic test_ring();
+    logic [86:0] first;
+    logic [86:0] second;
+    logic [86:0] captured;
+    logic [86:0] clear;
+    bit          seen_clear;
+    bit          monotonic;
+    int          rising;
+    real         offset;
+
+    // Defaults, then written values read back
+    read_ring("ring defaults", 3'b000, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      set_ring(random_settings());
+      read_ring($sformatf("ring value %0d", i), 3'b000, 1'b1);
+    end
+
+    // Chain alignment through the upstream register
+    first = random_settings();
+    second = random_settings();
+    u_ring.preload(first);
+    u_ring.preload(second);
+    if (u_ring.upstream !== first)
+      fail($sformatf("ring: upstream holds %022h after 87 shifts, the cluster had %022h",
+                     u_ring.upstream, first));
+    u_ring.controls(1'b0, 1'b0, 1'b1);
+    ring_settings = second;
+    read_ring("ring chain", 3'b000, 1'b0);
+
+    // Capture wins over shift
+    set_ring(first);
+    u_ring.preload(random_settings());
+    u_ring.load_upstream('1);
+    u_ring.controls(1'b1, 1'b1, 1'b0);
+    expect_shift("capture with shift", {3'b000, first[83:0]});
+
+    // Update with capture, both act
+    u_ring.preload(second);
+    u_ring.controls(1'b0, 1'b1, 1'b1);
+    expect_shift("capture with update", {3'b000, first[83:0]});
+    ring_settings = second;
+    read_ring("ring update with capture", 3'b000, 1'b0);
+
+    // Update with shift, both act
+    first = random_settings();
+    u_ring.preload(first);
+    u_ring.load_upstream('1);
+    u_ring.controls(1'b1, 1'b0, 1'b1);
+    expect_shift("shift with update", {1'b1, first[86:1]});
+    ring_settings = first;
+    read_ring("ring update with shift", 3'b000, 1'b0);
+
+    // Flags set and read
+    set_ring(RING_DEFAULTS);
+    set_flags(3'b111);
+    read_ring("ring flags", 3'b111, 1'b1);
+
+    // Captures 1, 2 and 3 ring cycles after a clearing update
+    clear = RING_DEFAULTS;
+    clear[86:84] = 3'b111;
+    for (int delay = 1; delay <= 3; delay++) begin
+      set_flags(3'b111);
+      u_ring.preload(clear);
+      u_ring.controls(1'b0, 1'b0, 1'b1);
+      u_ring.idle(delay - 1);
+      u_ring.controls(1'b0, 1'b1, 1'b0);
+      u_ring.shift_out(RING_LENGTH, captured);
+      $display("ring: capture %0d ring cycles after the clear reads %s", delay,
+               flag_text(captured[86:84]));
+      if (delay == 3 && captured[86:84] !== 3'b000)
+        fail($sformatf("ring: flags %s 3 ring cycles after the clear",
+                       flag_text(captured[86:84])));
+    end
+
+    // Conflict word swept across the clearing capture
+    u_ring.write(RING_DEFAULTS);
+    ring_settings = RING_DEFAULTS;
+    seen_clear = 1'b0;
+    monotonic = 1'b1;
+    rising = -1;
+    for (int step = 0; step < 24; step++) begin
+      int words;
+      offset = -8.0 * clk_period + step * clk_period / 2.0;
+      words = 0;
+      u_seq.set_word(words++, conflict_word());
+      for (int i = 0; i < 24; i++) u_seq.set_word(words++, '0);
+      u_ring.preload(clear);
+      fork
+        u_ring.controls(1'b0, 1'b0, 1'b1);
+        begin
+          #(RING_PERIOD - u_ring.drive_delay + offset);
+          u_seq.start(words, quiet_traffic());
+        end
+      join
+      clk_cycles(48);
+      u_seq.stop();
+      u_ring.read(captured);
+      if (captured[2 + FLAGS_LSB] === 1'b0) begin
+        seen_clear = 1'b1;
+        if (rising >= 0) monotonic = 1'b0;
+      end else if (rising < 0) begin
+        rising = step;
+      end
+    end
+    if (!seen_clear || rising < 0 || !monotonic)
+      fail($sformatf("ring: conflict set against a clear is not one clean step (first set at step %0d)",
+                     rising));
+    else
+      $display("ring: a conflict word started %0.2f ns or later after the clearing update survives",
+               -8.0 * clk_period + rising * clk_period / 2.0);
+    u_ring.write(RING_DEFAULTS);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  int seed = 1;
+
+  initial begin
+    realtime watchdog;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    u_seq.setup(clk_period * 0.2);
+    u_source.setup(clk_period * 0.2);
+    u_sink.setup(clk_period * 0.2);
+
+    watchdog = 20.0e6;
+    fork
+      begin
+        #(watchdog);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog));
+        finish_run();
+      end
+    join_none
+
+    // Both resets released away from their clock edges
+    #(RING_START + 100.0);
+    release_ring_reset();
+    u_ring.idle(3);
+    release_compute_reset();
+    clk_cycles(10);
+
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    case (test_name)
+      "workload": test_workload();
+      "random":   test_random();
+      "ops":      test_ops();
+      "latency":  test_latency();
+      "collide":  test_collide();
+      "flow":     test_flow();
+      "frames":   test_frames();
+      "reset":    test_reset();
+      "ring":     test_ring();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
