@@ -26,6 +26,7 @@ module alc_mul
   localparam int ROWS         = 8;
   localparam int ROW_BITS     = 17;
   localparam int PRODUCT_BITS = 32;
+  localparam int LOW_BITS     = 6;
 
   // Sum of -2^(17+2i) over the eight rows, which stands in for the sign
   // extension of every row; the row carries the inverted sign bit instead.
@@ -160,11 +161,19 @@ module alc_mul
     compress(level3_sum, level3_carry, level2_carry[1], reduced_sum, reduced_carry);
   end
 
-  logic                    m2_clk;
-  control_t                m2_control_q;
-  logic [PRODUCT_BITS-1:0] m2_sum_q;
-  logic [PRODUCT_BITS-1:0] m2_carry_q;
-  logic                    m2_saturate_q;
+  // The low bits are added here, because the tree leaves constant carries
+  // there and registers for them would hold nothing.
+  logic [LOW_BITS:0] low_product;
+
+  assign low_product = reduced_sum[LOW_BITS-1:0] + reduced_carry[LOW_BITS-1:0];
+
+  logic                           m2_clk;
+  control_t                       m2_control_q;
+  logic [PRODUCT_BITS-1:LOW_BITS] m2_sum_q;
+  logic [PRODUCT_BITS-1:LOW_BITS] m2_carry_q;
+  logic [LOW_BITS-1:0]            m2_low_q;
+  logic                           m2_low_carry_q;
+  logic                           m2_saturate_q;
 
   alc_clock_gate u_m2_gate (
     .clk         (clk),
@@ -175,15 +184,19 @@ module alc_mul
 
   always_ff @(posedge m2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      m2_control_q  <= '0;
-      m2_sum_q      <= '0;
-      m2_carry_q    <= '0;
-      m2_saturate_q <= 1'b0;
+      m2_control_q   <= '0;
+      m2_sum_q       <= '0;
+      m2_carry_q     <= '0;
+      m2_low_q       <= '0;
+      m2_low_carry_q <= 1'b0;
+      m2_saturate_q  <= 1'b0;
     end else begin
-      m2_control_q  <= m1_control_q;
-      m2_sum_q      <= reduced_sum;
-      m2_carry_q    <= reduced_carry;
-      m2_saturate_q <= m1_saturate_q;
+      m2_control_q   <= m1_control_q;
+      m2_sum_q       <= reduced_sum[PRODUCT_BITS-1:LOW_BITS];
+      m2_carry_q     <= reduced_carry[PRODUCT_BITS-1:LOW_BITS];
+      m2_low_q       <= low_product[LOW_BITS-1:0];
+      m2_low_carry_q <= low_product[LOW_BITS];
+      m2_saturate_q  <= m1_saturate_q;
     end
   end
 
@@ -210,7 +223,7 @@ module alc_mul
       m3_saturate_q <= 1'b0;
     end else begin
       m3_control_q  <= m2_control_q;
-      m3_product_q  <= m2_sum_q + m2_carry_q;
+      m3_product_q  <= {m2_sum_q + m2_carry_q + (PRODUCT_BITS - LOW_BITS)'(m2_low_carry_q), m2_low_q};
       m3_saturate_q <= m2_saturate_q;
     end
   end
