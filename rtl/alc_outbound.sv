@@ -50,18 +50,33 @@ module alc_outbound (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_full_q    <= 1'b0;
-      pair_q         <= 16'd0;
       half_count_q   <= 16'd0;
       frame_length_q <= 16'd0;
     end else if (out_write) begin
       if (half_count_q == 16'd0) begin
         frame_length_q <= frame;
       end
-      if (!pair_full_q) begin
-        pair_q <= out_data;
-      end
       pair_full_q  <= !pair_full_q && !frame_end;
       half_count_q <= frame_end ? 16'd0 : half_count_q + 16'd1;
+    end
+  end
+
+  // out_data arrives late from the crossbar, so the pair register loads
+  // through a clock gate and takes it with no select in front
+  logic pair_clk;
+
+  alc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (out_write && !pair_full_q),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_q <= 16'd0;
+    end else begin
+      pair_q <= out_data;
     end
   end
 
