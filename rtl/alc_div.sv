@@ -135,12 +135,13 @@ module alc_div
   logic [DATA_BITS-1:0] quotient_q;
 
   // The quotient is negated around its last bit, so the negation runs beside
-  // the last subtraction instead of after it.
+  // the last subtraction instead of after it. The last iteration is never the
+  // first, so the stored shifter stands in for the selected one.
   assign last             = remaining_q == 5'd1;
   assign negative         = operand_a_q[15] ^ operand_b_q[15];
-  assign upper_negated    = -shifter[DATA_BITS-2:0];
-  assign quotient_negated = fits ? {~shifter[DATA_BITS-2:0], 1'b1} : {upper_negated, 1'b0};
-  assign signed_quotient  = negative ? quotient_negated : next_shifter;
+  assign upper_negated    = -shifter_q[DATA_BITS-2:0];
+  assign quotient_negated = fits ? {~shifter_q[DATA_BITS-2:0], 1'b1} : {upper_negated, 1'b0};
+  assign signed_quotient  = negative ? quotient_negated : {shifter_q[DATA_BITS-2:0], fits};
   assign divide_by_zero  = last && operand_b_q == '0;
   assign overflow        = last && operand_a_q == MOST_NEGATIVE && operand_b_q == '1;
 
