@@ -9,11 +9,21 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# The TopMetal1 stripes would hide the cells, so the grid is left out
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+
 save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
