@@ -227,6 +227,13 @@ $(REPORTS)/ir_drop.txt: $(STAMPS)/ir_drop.sha
 ir-drop: $(REPORTS)/ir_drop.txt
 	@grep -E "^(Net|Total power|Supply voltage|Worstcase IR drop|Percentage drop)" $<
 
+# One row of runs/runs.csv from the reports of the last placement
+RUN   ?= 000
+LABEL ?= unnamed
+.PHONY: run-row
+run-row: $(FLOW)/3_3_place.odb
+	@python3 scripts/run_row.py --run $(RUN) --label $(LABEL) --flow $(FLOW) --libs $(LIBS_SLOW)
+
 # Picture for the documents
 IMAGE := doc/images/$(DESIGN)_placed.png
 .PHONY: image
