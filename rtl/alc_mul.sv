@@ -28,8 +28,8 @@ module alc_mul
   localparam int PRODUCT_BITS = 32;
   localparam int LOW_BITS     = 6;
 
-  // Sum of -2^(17+2i) over the eight rows, which stands in for the sign
-  // extension of every row; the row carries the inverted sign bit instead.
+  // Each row carries its inverted sign bit in place of a sign extension, and
+  // this constant (the sum of -2^(17+2i) over the rows) makes up the difference.
   localparam logic [PRODUCT_BITS-1:0] SIGN_CORRECTION = 32'h5556_0000;
 
   typedef struct packed {
@@ -80,8 +80,8 @@ module alc_mul
   // ==========================================================================
 
   // Radix-4 Booth rows. Each row holds the selected multiple with its bits
-  // inverted when the digit is negative, and the missing +1 rides in the
-  // correction row of M2.
+  // inverted when the digit is negative, and the +1 that completes the
+  // negation is added in the correction row of M2.
   logic [ROWS-1:0][ROW_BITS-1:0] row;
   logic [ROWS-1:0]               negative;
   logic [DATA_BITS:0]            booth_bits;
