@@ -127,6 +127,7 @@ class Write:
 @dataclass
 class Result:
     halfwords: list = field(default_factory=list)   # (cycle, value)
+    sources: list = field(default_factory=list)     # (word, unit) of each halfword
     flags: int = 0
     pops: int = 0
     conflicts: list = field(default_factory=list)   # (cycle, text)
@@ -279,7 +280,10 @@ class Cluster:
 
         # Outbound
         if OUT in winners:
+            source = winners[OUT].source
+            issued = t - {ALU0: 1, ALU1: 1, MUL0: 4, MUL1: 4}.get(source, 0)
             self.result.halfwords.append((t, winners[OUT].value))
+            self.result.sources.append((issued, SOURCE_NAMES[source]))
 
         # Memory request of word t
         if word.mem.op == POP:

@@ -228,3 +228,18 @@ def disassemble(word):
     if word.move != Slot():
         parts.append(f"move {MOVE_NAMES[word.move.src]}{_dest_text(word.move)}")
     return " ; ".join(parts) if parts else "nop"
+
+
+def main(argv=None):
+    import argparse
+    parser = argparse.ArgumentParser(description="Disassemble a program.hex file.")
+    parser.add_argument("program")
+    args = parser.parse_args(argv)
+    with open(args.program) as handle:
+        for index, line in enumerate(handle):
+            if line.strip():
+                print(f"{index:6d}  {disassemble(int(line, 16))}")
+
+
+if __name__ == "__main__":
+    main()

@@ -20,6 +20,7 @@ class Bank:
 @dataclass
 class Outbound:
     words: list = field(default_factory=list)
+    halves: list = field(default_factory=list)     # halfwords in each word
     frames: list = field(default_factory=list)     # halfwords per frame
     banks: list = field(default_factory=list)
     open_halfwords: int = 0                        # left in an unfinished frame
@@ -50,9 +51,11 @@ def pack_outbound(halfwords, settings_at):
             low = value
             if frame_left == 0:
                 entries.append((cycle, low, True))
+                result.halves.append(1)
                 low = None
         else:
             entries.append((cycle, low | (value << 16), frame_left == 0))
+            result.halves.append(2)
             low = None
 
     # Banks latch the threshold in use when their first word enters

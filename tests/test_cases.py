@@ -105,3 +105,11 @@ def test_open_outbound_frame_fails():
     case.auto_out_frame = False
     with pytest.raises(StreamError):
         gen_cases.build(case, 16)
+
+
+def test_explain_names_the_source(capsys):
+    from model.explain import explain
+    explain("latency", gen_cases.read_depth(), 0, 0)
+    text = capsys.readouterr().out
+    assert text.startswith("word 0 = 03ef2222")
+    assert "alu0 of word" in text
