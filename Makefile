@@ -228,19 +228,22 @@ ir-drop: $(REPORTS)/ir_drop.txt
 	@grep -E "^(Net|Total power|Supply voltage|Worstcase IR drop|Percentage drop)" $<
 
 # One row of runs/runs.csv from the reports of the last placement
-RUN   ?= 000
-LABEL ?= unnamed
+RUN    ?= 000
+LABEL  ?= unnamed
+COMMIT ?=
 .PHONY: run-row
 run-row: $(FLOW)/3_3_place.odb
-	@python3 scripts/run_row.py --run $(RUN) --label $(LABEL) --flow $(FLOW) --libs $(LIBS_SLOW)
+	@python3 scripts/run_row.py --run $(RUN) --label $(LABEL) --flow $(FLOW) --libs $(LIBS_SLOW) \
+	  $(if $(COMMIT),--commit $(COMMIT))
 
 # Picture for the documents
 IMAGE := doc/images/$(DESIGN)_placed.png
 .PHONY: image
 image: $(FLOW)/3_3_place.odb scripts/layout_image.tcl
 	@mkdir -p $(dir $(IMAGE))
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/3_3_place.def IMAGE_FILE=$(IMAGE) IMAGE_WIDTH=900 \
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/3_3_place.def IMAGE_FILE=$(IMAGE) IMAGE_WIDTH=640 \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW)/image.log 2>&1
+	@if command -v convert > /dev/null; then convert $(IMAGE) -colors 32 PNG8:$(IMAGE); fi
 	@echo "image: $(IMAGE)"
 
 # ============================================================================

@@ -27,13 +27,16 @@ def main():
     parser.add_argument("--flow", default="build/flow", help="folder of the flow's results")
     parser.add_argument("--stage", default="3_3_place", help="last stage reached")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files for cell areas")
+    parser.add_argument("--commit", help="commit of the sources, default the checkout's")
     args = parser.parse_args()
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "rtl", "constraints", "flow", "tools"],
-                           capture_output=True, text=True).stdout.strip()
-    if dirty:
-        commit += "+changes"
+    commit = args.commit
+    if not commit:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+        dirty = subprocess.run(["git", "status", "--porcelain", "rtl", "constraints", "flow", "tools"],
+                               capture_output=True, text=True).stdout.strip()
+        if dirty:
+            commit += "+changes"
 
     slow = find(f"{args.flow}/reports/{args.stage}_timing.txt",
                 r"^slow\s+setup wns\s+(\S+) tns\s+(\S+)")

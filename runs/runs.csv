@@ -1,0 +1,7 @@
+run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_area_um2
+001,trial-depth-12,4888028,synth,-,-,-,-,-,306627,-
+002,trial-depth-16,4888028,synth,-,-,-,-,-,346017,-
+003,trial-depth-20,4888028,synth,-,-,-,-,-,385253,-
+004,grid-metal5-over-rows,4888028,2_5_pdn failed,-,-,-,-,-,-,1150246
+005,kit-cell-views,4888028,3_1_gpl,0.402,0.000,-0.192,0.1000,-,-,1149343
+006,first-placement,4888028,3_3_place,0.934,0.000,-0.220,0.0993,-,443198,1150246
