@@ -11,15 +11,18 @@ SYNTH_EXE     ?= gatesyn
 SYNTH_VERSION := 0.19.0
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_CMD      = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# Reference netlist of the RTL for equivalence: $(call REF_CMD,netlist,findings)
 REF_CMD        = $(SYNTH_EXE) ref --top $(DESIGN) $(addprefix --lib ,$(LIBS_SLOW)) \
-                 --remove-port scan_out --threads $(THREADS)
+                 --remove-port scan_out --threads $(THREADS) --findings $(2) -o $(1) $(RTL_FILES)
 
 # ============================================================================
 # Place and route
 # ============================================================================
 PNR_EXE       ?= laypnr
 PNR_VERSION   := 0.25.0
-PNR_CMD        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+# One script in a batch session: $(call PNR_CMD,log,script)
+PNR_CMD        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit -log $(1) $(2)
 PNR_HOOK      ?= tools/pnr_hook.tcl
 
 # ============================================================================
@@ -30,6 +33,7 @@ EQ_VERSION    := 0.14.0
 EQ_TEMPLATE   := tools/eqcheck/job.yaml
 EQ_BUDGET_S   ?= 1500
 EQ_CMD         = $(EQ_EXE) --config job.yaml
+EQ_VERDICT     = sed -n 's/.*Verdict: *//p'
 
 # ============================================================================
 # Simulation
