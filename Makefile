@@ -133,7 +133,7 @@ $(STAMPS)/$(1).sha: $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW)/reports
 	@echo "flow: $(1)"
-	@FLOW_FROM=$(filter-out -,$(3)) $(PNR_CMD) -log $(FLOW)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
+	@FLOW_FROM=$(filter-out -,$(3)) $(call PNR_CMD,$(FLOW)/$(1).log,flow/$(2).tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(FLOW)/$(1).log | tail -20; rm -f $$@; exit 1; }
 	@python3 scripts/check_log.py $(FLOW)/$(1).log tools/log_errors.txt || { rm -f $$@; exit 1; }
 endef
@@ -177,7 +177,7 @@ WORDS_$(1) = $(TOOL_VERSIONS)
 $(STAMPS)/$(1).sha: $(FLOW)/$(3).odb
 $(REPORTS)/$(1).txt: $(STAMPS)/$(1).sha
 	@mkdir -p $(REPORTS)
-	@TIMING_DEF=$(FLOW)/$(3).def REPORT_FILE=$$@.tmp $(PNR_CMD) -log $(REPORTS)/$(1).log scripts/$(2).tcl \
+	@TIMING_DEF=$(FLOW)/$(3).def REPORT_FILE=$$@.tmp $(call PNR_CMD,$(REPORTS)/$(1).log,scripts/$(2).tcl) \
 	  > /dev/null 2>&1 || { grep -v "^read " $(REPORTS)/$(1).log | tail -20; exit 1; }
 	@mv $$@.tmp $$@
 	@sed -n '1,/^$$$$/p' $$@ | head -20
@@ -204,7 +204,8 @@ check-selftest: $(FLOW)/3_3_place.odb
 	@cp $(SDC_FILE) $(FLOW)/selftest/loop_exception.sdc
 	@echo 'set_multicycle_path 2 -setup -to [get_cells u_datapath.u_div.operand_a_q*]' >> $(FLOW)/selftest/loop_exception.sdc
 	@if SDC_FILE=$(FLOW)/selftest/loop_exception.sdc TIMING_DEF=$(FLOW)/3_3_place.def \
-	  REPORT_FILE=$(FLOW)/selftest/loop.txt $(PNR_CMD) scripts/loop_report.tcl > $(FLOW)/selftest/loop.log 2>&1; then \
+	  REPORT_FILE=$(FLOW)/selftest/loop.txt $(call PNR_CMD,$(FLOW)/selftest/loop.log,scripts/loop_report.tcl) \
+	  > /dev/null 2>&1; then \
 	  echo "loop_report passed a multicycle path on the loop"; exit 1; fi
 	@grep -m1 "under an exception" $(FLOW)/selftest/loop.log
 	@echo "check-selftest: both checks fail on broken inputs"
@@ -219,7 +220,7 @@ WORDS_ir_drop = $(TOOL_VERSIONS) $(IR_ACTIVITY)
 $(STAMPS)/ir_drop.sha: $(FLOW)/3_3_place.odb
 $(REPORTS)/ir_drop.txt: $(STAMPS)/ir_drop.sha
 	@LIBS_TYP="$(LIBS_TYP)" IR_DEF=$(FLOW)/3_3_place.def IR_ACTIVITY=$(IR_ACTIVITY) REPORT_FILE=$@.tmp \
-	  $(PNR_CMD) -log $(REPORTS)/ir_drop.log scripts/ir_drop.tcl > /dev/null 2>&1 \
+	  $(call PNR_CMD,$(REPORTS)/ir_drop.log,scripts/ir_drop.tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(REPORTS)/ir_drop.log | tail -20; exit 1; }
 	@mv $@.tmp $@
 
@@ -261,14 +262,14 @@ early: $(EARLY_DEF:.def=.odb)
 # ============================================================================
 # The checker refuses paths through links and inputs in its own folder, so
 # each job runs in the real folder with its inputs one level below.
-EQ := $(BUILD)/eqcheck
+EQ := $(BUILD)/equiv
 
 IN_eqref    = $(RTL_FILES) tools/tools.mk $(LIBS_SLOW)
 WORDS_eqref = $(TOOL_VERSIONS) $(RTL_FILES)
 
 $(EQ)/reference/ref.v: $(STAMPS)/eqref.sha
 	@mkdir -p $(@D)
-	@$(REF_CMD) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	@$(call REF_CMD,$@,$(@D)/findings.txt) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
 
 # job name, netlist under test
@@ -285,17 +286,17 @@ $(EQ)/$(1)/passed: $(STAMPS)/eq_$(1).sha
 	  -e "s|@LIBS@|$(foreach lib,$(LIBS_SLOW),'$(lib)',)|" -e 's|,\]|]|' $(EQ_TEMPLATE) > $(EQ)/$(1)/job.yaml
 	@echo "equivalence: $(2) against the RTL"
 	@cd $$$$(realpath $(EQ)/$(1)) && $(EQ_CMD) > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	@grep -m1 "Verdict" $(EQ)/$(1)/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
+	@echo "equivalence: $$$$($(EQ_VERDICT) $(EQ)/$(1)/run.log | head -1 | cut -c1-90)"
 	@touch $$@
 endef
 $(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
 $(eval $(call eq_job,gpl,$(FLOW)/3_1_gpl.v))
 $(eval $(call eq_job,place,$(FLOW)/3_3_place.v))
 
-.PHONY: eqcheck-synth eqcheck-gpl eqcheck-place
-eqcheck-synth: $(EQ)/synth/passed
-eqcheck-gpl: $(EQ)/gpl/passed
-eqcheck-place: $(EQ)/place/passed
+.PHONY: equiv-synth equiv-gpl equiv-place
+equiv-synth: $(EQ)/synth/passed
+equiv-gpl: $(EQ)/gpl/passed
+equiv-place: $(EQ)/place/passed
 
 # ============================================================================
 # Model and testbench
@@ -307,4 +308,4 @@ include $(sort $(wildcard mk/*.mk))
 # ============================================================================
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/flow $(BUILD)/eqcheck
+	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv
