@@ -313,8 +313,10 @@ SOURCE_TEXT = {
 
 
 def collide(depth):
+    settings = Settings(in_threshold=3, out_threshold=5)
     s = Schedule()
-    w = s.ones(0)
+    w = s.fill_scratchpad(0, settings)
+    w = s.ones(w)
     w = s.load(w, [("alu0_a 0", 0x0A00), ("alu1_a 0", 0x0A11), ("mul0_a 0", 0x0B00),
                    ("mul1_a 0", 0x0B11), ("none", 0), ("none", 0x0C00)])
     pairs = [(p, q) for i, p in enumerate(SOURCES) for q in SOURCES[i + 1:]]
@@ -425,7 +427,7 @@ def collide(depth):
     s.put(w + 8, "mem sprd1")
     s.put(w + 9, "move spad -> out")
     s.put(w + 10, "move spad -> out")
-    return Case("collide", s.words(), s.inbound(), Settings(in_threshold=3, out_threshold=5))
+    return Case("collide", s.words(), s.inbound(), settings)
 
 
 # ============================================================================
@@ -436,8 +438,9 @@ def scratch(depth):
     settings = Settings(sp0_lower=5, sp0_upper=12, sp1_lower=3, sp1_upper=511,
                         in_threshold=6, out_threshold=3)
     s = Schedule()
+    w = s.fill_scratchpad(0, settings)
     values = [0x1000 + 0x111 * index for index in range(12)]
-    w = s.load(0, [(f"alu0_a {e}", v) for e, v in enumerate(values)]
+    w = s.load(w, [(f"alu0_a {e}", v) for e, v in enumerate(values)]
                + [("alu1_a 0", 0xFE05), ("alu1_a 1", 510), ("alu1_a 2", 20),
                   ("alu1_a 3", 300), ("alu1_a 4", 11)])
 
@@ -522,7 +525,7 @@ def backtoback(depth):
     w = 0
 
     # Scratchpad preload through the move lane
-    for index in range(24):
+    for index in range(48):
         s.pop(w, 0xD000 + index | (0xE000 + index) << 16)
         s.put(w + 2, "move lo -> sp0")
         s.put(w + 3, "move hi -> sp1")
@@ -632,10 +635,12 @@ def random_case(index, depth):
                                                         generator.randint(1, 256)]))
     s = Schedule()
     rows = min(depth, 12)
+    w = s.fill_scratchpad(0, settings, (generator.getrandbits(15) * 2 + 1,
+                                        generator.getrandbits(15) * 2 + 1))
 
     # Fill every file with random values
     targets = [(f"{name} {e}", _edge(generator)) for e in range(rows) for name in RF_NAMES]
-    w = s.load(0, targets)
+    w = s.load(w, targets)
 
     # Random words; POP words are given random inbound values
     for _ in range(320):
@@ -700,11 +705,11 @@ def random_case(index, depth):
 # Streams, frames and thresholds
 # ============================================================================
 
-def stream_program(samples, outputs):
+def stream_program(samples, outputs, s=None, start=0):
     """Two samples per POP, each sample +1 on alu0 and -1 on alu1."""
-    s = Schedule()
-    s.put(0, "alu0 cmpeq 31 31 -> alu0_b 0 ; alu1 cmpeq 31 31 -> alu1_b 0")
-    w = 2
+    s = s or Schedule()
+    s.put(start, "alu0 cmpeq 31 31 -> alu0_b 0 ; alu1 cmpeq 31 31 -> alu1_b 0")
+    w = start + 2
     count = 0
     for index in range(0, len(samples), 2):
         slot = (index // 2) % 8
@@ -750,11 +755,13 @@ def midupdate(depth):
                      in_threshold=8, out_threshold=16, in_frame=20, out_frame=60)
     second = Settings(sp0_lower=16, sp0_upper=40, sp1_lower=2, sp1_upper=9,
                       in_threshold=64, out_threshold=5, in_frame=20, out_frame=34)
-    samples = stream_samples(2 * 120, 3)
-    s = stream_program(samples, len(samples))
+    samples = stream_samples(2 * 118, 3)
+    s = Schedule()
+    start = s.fill_scratchpad(0, first)
+    stream_program(samples, len(samples), s, start)
 
     # Scratchpad traffic across the update on both banks
-    for index in range(s.end - 2):
+    for index in range(start, s.end - 2):
         if index % 3 == 0:
             s.put(index + 1, f"mul0 mull 31 31 -> sp{index % 2}")
         bank = (index // 4) % 2
@@ -767,7 +774,7 @@ def midupdate(depth):
             s.put(w + offset, f"mem sprd{bank}")
             s.put(w + offset + 2, "move spad -> out")
         w += 15
-    update_point = 97
+    update_point = start + 97
     case = Case("midupdate", s.words(), s.inbound(), first, update_point=update_point,
                 second=second)
     case.auto_in_frame = case.auto_out_frame = False

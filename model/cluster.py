@@ -131,6 +131,7 @@ class Result:
     flags: int = 0
     pops: int = 0
     conflicts: list = field(default_factory=list)   # (cycle, text)
+    unwritten: list = field(default_factory=list)   # (cycle, bank, halfword)
 
 
 class Cluster:
@@ -148,7 +149,10 @@ class Cluster:
         self.stream_word = 0
         self.spad_data = 0
         self.pointer = [0, 0]
+        # The SRAMs are not reset, so a read of a halfword that the program
+        # has not written has no defined value and is recorded.
         self.spad = [[0] * 512 for _ in range(2)]
+        self.spad_written = [set(), set()]
         self.quotient = 0
         self.flags = 0
         self.cycle = 0
@@ -301,7 +305,10 @@ class Cluster:
             next_pointer = pointer
             if writing:
                 self.spad[bank][pointer] = writing.value
+                self.spad_written[bank].add(pointer)
             if reading:
+                if pointer not in self.spad_written[bank]:
+                    self.result.unwritten.append((t, bank, pointer))
                 self.schedule_load(t + 1, "spad", self.spad[bank][pointer])
                 if writing:
                     self.set_flag(CONFLICT, f"scratchpad {bank} read and write")

@@ -91,6 +91,10 @@ def build(case, depth):
     _, first = simulate(case, depth, case.settings)
     settings = choose_frames(case, len(first.halfwords))
     cluster, result = simulate(case, depth, settings)
+    if result.unwritten:
+        cycle, bank, halfword = result.unwritten[0]
+        raise GenerationError(f"{case.name}: word {cycle} reads halfword {halfword} of "
+                              f"scratchpad bank {bank} before any write")
 
     check_inbound(len(case.inbound), result.pops, settings, case.second)
     outbound = pack_outbound(result.halfwords, cluster.settings_at)

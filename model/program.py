@@ -96,6 +96,28 @@ class Schedule:
         targets.append((f"div_a {ONE}", 32767))
         return self.load(word, targets)
 
+    def fill_scratchpad(self, word, settings, steps=(0x9E37, 0x7F4B)):
+        """Write every halfword of both banks. Returns the next free word.
+
+        Starting one above the upper bound, 512 accesses visit every
+        halfword once whatever the lower bound. Each bank gets a counter
+        that moves by an odd step, so all 512 values differ. The pointers
+        end at the lower bounds.
+        """
+        starts = [(settings.bounds(bank)[1] + 1) & 0x1FF for bank in (0, 1)]
+        self.pop(word, starts[0] | starts[1] << 16)
+        self.put(word + 2, "move lo -> sp0ptr")
+        self.put(word + 3, "move hi -> sp1ptr")
+        self.pop(word + 2, steps[0] | steps[1] << 16)
+        self.put(word + 4, "move lo -> alu0_b 0")
+        self.put(word + 5, "move hi -> alu1_b 0")
+        word += 6
+        for _ in range(512):
+            self.put(word, "alu0 add 0 0 -> alu0_a 0 ; alu1 add 0 0 -> alu1_a 0")
+            self.put(word + 1, "alu0 mov 0 -> sp0 ; alu1 mov 0 -> sp1")
+            word += 2
+        return word + 1
+
     def show(self, word, name, entry):
         """Read one entry to OUT. Returns the word after the read."""
         if name in READER:

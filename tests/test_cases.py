@@ -113,3 +113,22 @@ def test_explain_names_the_source(capsys):
     text = capsys.readouterr().out
     assert text.startswith("word 0 = 03ef2222")
     assert "alu0 of word" in text
+
+
+def test_unwritten_scratchpad_read_fails():
+    words = [assemble("mem sprd0")] + [nop()] * 20
+    with pytest.raises(gen_cases.GenerationError):
+        gen_cases.build(Case("bad", words, [], Settings()), 16)
+
+
+def test_fill_reaches_every_halfword():
+    from model.cluster import Cluster
+    from model.program import Schedule
+    settings = Settings(sp0_lower=100, sp0_upper=40, sp1_lower=7, sp1_upper=300)
+    schedule = Schedule()
+    schedule.fill_scratchpad(0, settings)
+    cluster = Cluster(16, schedule.inbound(), settings)
+    cluster.run(schedule.words())
+    assert all(len(written) == 512 for written in cluster.spad_written)
+    assert len(set(cluster.spad[0])) == 512
+    assert cluster.pointer == [100, 7]
