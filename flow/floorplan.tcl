@@ -19,12 +19,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core of the target utilization and aspect, on whole sites and rows
-set core_area   [expr {($cell_area + $macro_area) / $fp_utilization}]
-set core_width  [expr {sqrt($core_area * $fp_aspect)}]
-set core_height [expr {$core_area / $core_width}]
-set core_width  [expr {ceil($core_width / $fp_site_width) * $fp_site_width}]
-set core_height [expr {ceil($core_height / $fp_row_height) * $fp_row_height}]
+# Core of the target utilization and aspect, on whole sites and rows, unless
+# the outline is frozen in the settings
+if {[llength $fp_core_size] == 2} {
+    lassign $fp_core_size core_width core_height
+} else {
+    set core_area   [expr {($cell_area + $macro_area) / $fp_utilization}]
+    set core_width  [expr {sqrt($core_area * $fp_aspect)}]
+    set core_height [expr {$core_area / $core_width}]
+    set core_width  [expr {ceil($core_width / $fp_site_width) * $fp_site_width}]
+    set core_height [expr {ceil($core_height / $fp_row_height) * $fp_row_height}]
+}
 set die_width   [expr {$core_width + 2 * $fp_margin_x}]
 set die_height  [expr {$core_height + 2 * $fp_margin_y}]
 

@@ -7,6 +7,7 @@
 # ============================================================================
 set fp_utilization     0.56
 set fp_aspect          1.3
+set fp_core_size       {}
 set fp_site            CoreSite
 set fp_site_width      0.48
 set fp_row_height      3.78

@@ -5,3 +5,7 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 004,grid-metal5-over-rows,4888028,2_5_pdn failed,-,-,-,-,-,-,1150246
 005,kit-cell-views,4888028,3_1_gpl,0.402,0.000,-0.192,0.1000,-,-,1149343
 006,first-placement,4888028,3_3_place,0.934,0.000,-0.220,0.0993,-,443198,1150246
+007,ci-output-without-delay,2ee2008,3_1_gpl stopped,-,-,-,-,-,-,1150246
+008,ci-constraint-names-nothing,2ee2008,synth stopped,-,-,-,-,-,-,-
+009,ci-channel-too-narrow,2ee2008,2_2_macros stopped,-,-,-,-,-,-,1150246
+010,ci-supply-pin-open,2ee2008,2_5_pdn stopped,-,-,-,-,-,-,1150246
