@@ -48,6 +48,7 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $clock_gates] > 0} {
     set_dont_touch $clock_gates
 }
+puts "synthesis: [llength $clock_gates] instantiated clock gates kept"
 
 synthesize -stages $stages_dir
 
