@@ -67,5 +67,6 @@ set scan_enable_port   scan_en
 set gpl_density        0.65
 set gpl_seed           1
 set repair_buffer      sg13g2_buf_4
+set mode_ports         {scan_en test_mode}
 set repair_setup_margin 0.0
 set dpl_max_displace   40
