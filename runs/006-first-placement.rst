@@ -50,16 +50,16 @@ The target of this phase, a func WNS of -0.375 ns or better at the slow
 corner, is met with 1.3 ns to spare. The bypass loop report gives the
 following worst setup slacks (ns).
 
-================================  =====  =====
-Endpoint registers                Slow   Fast
-================================  =====  =====
+=================================  =====  =====
+Endpoint registers                 Slow   Fast
+=================================  =====  =====
 ``u_datapath.u_alu0.operand_a_q``  1.197  4.774
 ``u_datapath.u_alu1.operand_a_q``  1.302  4.801
 ``u_datapath.u_mul0.operand_b_q``  0.934  4.664
 ``u_datapath.u_mul1.operand_b_q``  0.951  4.666
 ``u_datapath.u_div.operand_a_q``   1.280  4.810
 worst of all ten                   0.934  4.664
-================================  =====  =====
+=================================  =====  =====
 
 The worst path of the design is a loop path. It starts at
 ``u_datapath.u_alu0.operand_b_q[0]`` and ends at
