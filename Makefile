@@ -72,7 +72,8 @@ FORCE:
 SYNTH         := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
 
-IN_synth    = $(RTL_FILES) $(SDC_FILE) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES)
+IN_synth    = $(RTL_FILES) $(SDC_FILE) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk tools/log_errors.txt \
+              scripts/check_log.py $(KIT_FILES)
 WORDS_synth = $(TOOL_VERSIONS) $(RTL_FILES)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha

@@ -34,6 +34,7 @@ if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {
     link_design [flow_env DESIGN]
 }
 
+set ::env(SIGNOFF_MODE) $flow_mode
 read_sdc [flow_env SDC_FILE]
 source [flow_env RC_FILE]
 if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {
