@@ -309,4 +309,4 @@ include $(sort $(wildcard mk/*.mk))
 # ============================================================================
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv
+	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/trial $(BUILD)/flow $(BUILD)/equiv
