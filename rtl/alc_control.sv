@@ -16,7 +16,7 @@ module alc_control
   output logic [1:0] spad_read
 );
 
-  // Every term is decoded from registered state at the start of the cycle
+  // Freeze causes
   logic pop_starved;
   logic out_blocked;
 

@@ -31,8 +31,7 @@ module alc_inbound (
   // Fill
   // ==========================================================================
   // A beat is counted when it is taken and written to its bank in the next
-  // cycle. The threshold is latched with the first word of a bank and the
-  // frame length with the first word of a frame.
+  // cycle, so the pass decision is known a cycle ahead of the write.
 
   logic        sin_ready_q;
   logic        accept;

@@ -26,7 +26,6 @@ module alc_issue
   // ==========================================================================
   // Port register
   // ==========================================================================
-  // Words presented before the ports open after a reset are dropped.
 
   logic                 port_valid;
   logic                 port_valid_q;

@@ -2,7 +2,9 @@
 // alc_sync.sv  Two-flop synchronizer with asynchronous reset
 // ----------------------------------------------------------------------------
 
-module alc_sync (
+module alc_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -14,8 +16,8 @@ module alc_sync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_q  <= 1'b0;
-      second_q <= 1'b0;
+      first_q  <= RESET_VALUE;
+      second_q <= RESET_VALUE;
     end else begin
       first_q  <= d;
       second_q <= first_q;
