@@ -33,7 +33,7 @@ BENCH_RUNS        := workload random ops latency collide flow frames reset ring
 BENCH_ARGS_random := +seed=1
 
 BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
-               -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+               -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
                --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
                --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP)
 

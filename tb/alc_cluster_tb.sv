@@ -17,8 +17,8 @@ module alc_cluster_tb;
   real  drive_delay = 1.5;
   logic clk = 1'b0;
   logic clk_ring = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_ring_n = 1'b1;
 
   // The ring starts 3.3 ns late, so its edges never meet those of clk.
   localparam real RING_START = 3.3;
@@ -154,35 +154,50 @@ module alc_cluster_tb;
   int  edges_after_release = 8;
   bit  window_checks = 1'b1;
 
+  // Flops start random and the first reset edge may find the synchronizer
+  // output already low, so outputs are judged from the second edge in reset.
+  bit  reset_acted = 1'b0;
+  realtime open_edge = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       edges_after_release <= 0;
-      check_closed("in reset");
+      if (reset_acted) check_closed("in reset");
+      reset_acted <= 1'b1;
     end else if (edges_after_release < 8) begin
       edges_after_release <= edges_after_release + 1;
-      if (edges_after_release < 7) check_closed($sformatf("at edge %0d after reset",
-                                                          edges_after_release + 1));
-      else check_open();
+      if (edges_after_release < 7) begin
+        check_closed($sformatf("at edge %0d after reset", edges_after_release + 1));
+      end else begin
+        open_edge <= $realtime;
+        check_open();
+      end
     end
   end
 
   function automatic void check_closed(string when);
     if (!window_checks) return;
     if (vliw_stall !== 1'b1 || sin_ready !== 1'b0 || sout_valid !== 1'b0)
-      fail($sformatf("%s: ports not closed %s (vliw_stall %b sin_ready %b sout_valid %b)",
-                     test_name, when, vliw_stall, sin_ready, sout_valid));
+      fail($sformatf("%s: ports not closed %s at %0.2f ns (vliw_stall %b sin_ready %b sout_valid %b)",
+                     test_name, when, $realtime, vliw_stall, sin_ready, sout_valid));
   endfunction
 
   function automatic void check_open();
     if (!window_checks) return;
     if (vliw_stall !== 1'b0 || sin_ready !== 1'b1)
-      fail($sformatf("%s: ports not open at the 7th edge after reset (vliw_stall %b sin_ready %b)",
-                     test_name, vliw_stall, sin_ready));
+      fail($sformatf("%s: ports not open at the 7th edge after reset at %0.2f ns (vliw_stall %b sin_ready %b)",
+                     test_name, $realtime, vliw_stall, sin_ready));
   endfunction
 
+  bit ring_reset_acted = 1'b0;
+
   always @(posedge clk_ring) begin
-    if (!rst_ring_n && ring_out !== 1'b0)
-      fail($sformatf("%s: ring_out %b during ring reset", test_name, ring_out));
+    if (!rst_ring_n) begin
+      if (ring_reset_acted && ring_out !== 1'b0)
+        fail($sformatf("%s: ring_out %b during ring reset at %0.2f ns", test_name, ring_out,
+                       $realtime));
+      ring_reset_acted <= 1'b1;
+    end
   end
 
   // ==========================================================================
@@ -378,6 +393,9 @@ module alc_cluster_tb;
     if (u_sink.received != info.outputs)
       fail($sformatf("%s: %0d outbound words received, %0d expected", info.name, u_sink.received,
                      info.outputs));
+    if (u_source.next_index != info.inputs)
+      fail($sformatf("%s: %0d inbound words taken, %0d supplied", info.name, u_source.next_index,
+                     info.inputs));
     if (u_sink.mismatches > 0)
       fail($sformatf("%s: %0d outbound words differ from the model", info.name,
                      u_sink.mismatches));
@@ -515,12 +533,42 @@ module alc_cluster_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_random();
+    int forced_level;
+    if (!$value$plusargs("level=%d", forced_level)) forced_level = -1;
     for (int i = 0; i < 6; i++) begin
       int level;
       level = 5 + $urandom_range(35);
+      if (forced_level >= 0) level = forced_level;
       run_variant($sformatf("random_%0d", i), random_traffic(level), 1'b0, -1,
                   $sformatf("random traffic at %0d%%", level));
     end
+    for (int i = 0; i < 6; i++) run_stretched($sformatf("random_%0d", i));
+  endtask
+
+  // Long stretches on both streams and random thresholds, which move every
+  // bank hand-over without changing a result
+  task automatic run_stretched(string name);
+    case_t       info;
+    traffic_t    traffic;
+    int          in_words;
+    int          out_words;
+    if (!load_case(name, info)) return;
+    traffic = random_traffic(5);
+    traffic.sout_low_period = 20 + $urandom_range(180);
+    traffic.sout_low_length = $urandom_range(traffic.sout_low_period - 1);
+    traffic.sout_low_phase  = $urandom_range(traffic.sout_low_period - 1);
+    traffic.sin_off_period  = 20 + $urandom_range(180);
+    traffic.sin_off_length  = $urandom_range(traffic.sin_off_period - 1);
+    traffic.sin_off_phase   = $urandom_range(traffic.sin_off_period - 1);
+    in_words  = 1 + $urandom_range(255);
+    out_words = 1 + $urandom_range(255);
+    begin_case(info, with_thresholds(info.settings, in_words, out_words));
+    start_components(info, traffic);
+    await_case(info, 16);
+    finish_case(info);
+    $display("case %-16s done, thresholds %0d in, %0d out, stretches %0d/%0d out, %0d/%0d in",
+             name, in_words, out_words, traffic.sout_low_length, traffic.sout_low_period,
+             traffic.sin_off_length, traffic.sin_off_period);
   endtask
 
   task automatic run_plain_and_random(string name);
@@ -700,6 +748,11 @@ module alc_cluster_tb;
       await_case(info, 8);
       read_ring({name, " after compute reset"}, 3'b000, 1'b0);
     join
+
+    // The stall is first sampled low at the 8th edge, so word 0 follows it
+    if (u_seq.first_word_time < open_edge || u_seq.first_word_time > open_edge + clk_period)
+      fail($sformatf("%s: first word after the reset presented at %0.2f ns, ports opened at %0.2f ns",
+                     name, u_seq.first_word_time, open_edge));
     finish_case(info);
     $display("case %-16s done, compute reset after %0d updates", name, u_ring.update_count);
   endtask
@@ -932,9 +985,12 @@ module alc_cluster_tb;
       for (int i = 0; i < 24; i++) u_seq.set_word(words++, '0);
       u_ring.preload(clear);
       fork
-        u_ring.controls(1'b0, 1'b0, 1'b1);
         begin
-          #(RING_PERIOD - u_ring.drive_delay + offset);
+          u_ring.controls(1'b0, 1'b0, 1'b0);
+          u_ring.controls(1'b0, 1'b0, 1'b1);
+        end
+        begin
+          #(2.0 * RING_PERIOD - u_ring.drive_delay + offset);
           u_seq.start(words, quiet_traffic());
         end
       join
@@ -972,7 +1028,7 @@ module alc_cluster_tb;
     u_source.setup(clk_period * 0.2);
     u_sink.setup(clk_period * 0.2);
 
-    watchdog = 20.0e6;
+    watchdog = 3.0e6;
     fork
       begin
         #(watchdog);
@@ -981,7 +1037,10 @@ module alc_cluster_tb;
       end
     join_none
 
-    // Both resets released away from their clock edges
+    // Both resets asserted by an edge, so the design sees them before any clock
+    #0.5;
+    rst_n = 1'b0;
+    rst_ring_n = 1'b0;
     #(RING_START + 100.0);
     release_ring_reset();
     u_ring.idle(3);

@@ -35,6 +35,7 @@ module alc_tb_sequencer
   int      window_last = -1;
   longint  window_first_cycle = 0;
   longint  window_last_cycle = 0;
+  realtime first_word_time = 0;
 
   bit      stall_sampled = 1'b1;
   bit      in_episode = 1'b0;
@@ -149,6 +150,7 @@ module alc_tb_sequencer
     vliw_valid = present;
     if (present) begin
       vliw_word = program_words[next_index][111:0];
+      if (next_index == 0) first_word_time = $realtime;
       if (next_index == window_first) window_first_cycle = cycle;
       if (next_index == window_last) window_last_cycle = cycle;
       next_index++;
