@@ -8,7 +8,7 @@ package alc_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int RF_DEPTH   = 16;
+  localparam int RF_DEPTH   = 20;
   localparam int WORD_BITS  = 112;
   localparam int DATA_BITS  = 16;
   localparam int SPEC_BITS  = 5;
