@@ -2,7 +2,7 @@
 # alc_cluster.toml  Sign-off configuration of the cluster macro
 # ----------------------------------------------------------------------------
 
-include = "signoff/alc_cluster.limits.toml"
+include = ["signoff/alc_cluster.limits.toml", "signoff/alc_cluster_function.toml"]
 design  = "design.json"
 
 [files]

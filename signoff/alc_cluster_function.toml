@@ -1,0 +1,3 @@
+# ----------------------------------------------------------------------------
+# alc_cluster_function.toml  Coverage and mutant settings of the testbench
+# ----------------------------------------------------------------------------
