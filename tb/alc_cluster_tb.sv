@@ -694,25 +694,38 @@ module alc_cluster_tb;
     $display("case %-16s done, update after word %0d", info.name, info.update_point - 1);
   endtask
 
+  // The inbound source is paced down so that several ring writes land while
+  // inbound words are still arriving.
   task automatic run_live_thresholds(string name);
-    case_t info;
+    case_t    info;
+    traffic_t traffic;
+    int       landed;
     if (!load_case(name, info)) return;
+    traffic = random_traffic(10);
+    traffic.sin_off_period = 200;
+    traffic.sin_off_length = 185;
     begin_case(info, info.settings);
-    start_components(info, random_traffic(10));
+    start_components(info, traffic);
+    landed = 0;
     fork
-      await_case(info, 8);
-      for (int update = 0; update < 5; update++) begin
+      await_case(info, 16);
+      for (int update = 0; update < 6; update++) begin
         int in_words;
         int out_words;
-        clk_cycles(40 + $urandom_range(200));
+        clk_cycles(10 + $urandom_range(100));
         if (u_source.finished()) break;
         in_words  = 1 + $urandom_range(255);
         out_words = 1 + $urandom_range(255);
         set_ring(with_thresholds(info.settings, in_words, out_words));
+        if (u_source.finished()) break;
+        landed++;
         $display("%s: thresholds %0d in, %0d out from inbound word %0d", name, in_words,
                  out_words, u_source.next_index);
       end
     join
+    if (landed < 3)
+      fail($sformatf("%s: only %0d threshold updates landed in the live inbound stream", name,
+                     landed));
     finish_case(info);
     $display("case %-16s done, thresholds changed in a live stream", name);
   endtask
