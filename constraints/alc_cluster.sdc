@@ -94,18 +94,18 @@ set_input_delay  {*}$at_ring -min 0.0  $ring_inputs
 set_output_delay {*}$at_ring -max 18.0 [get_ports ring_out]
 set_output_delay {*}$at_ring -min 0.0  [get_ports ring_out]
 
-# Scan ports (west), chains 0 to 7 on clk and chain 8 on clk_ring
+# Scan ports (west), chains 0 to 8 on clk and chain 9 on clk_ring
 set scan_delay [expr {0.5 * $clk_period}]
-set scan_clk_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set scan_clk_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay  {*}$at_clk  -max $scan_delay $scan_clk_inputs
 set_input_delay  {*}$at_clk  -min 0.0         $scan_clk_inputs
 set_output_delay {*}$at_clk  -max $scan_delay $scan_clk_outputs
 set_output_delay {*}$at_clk  -min 0.0         $scan_clk_outputs
-set_input_delay  {*}$at_ring -max 18.0 [get_ports {scan_in[8]}]
-set_input_delay  {*}$at_ring -min 0.0  [get_ports {scan_in[8]}]
-set_output_delay {*}$at_ring -max 18.0 [get_ports {scan_out[8]}]
-set_output_delay {*}$at_ring -min 0.0  [get_ports {scan_out[8]}]
+set_input_delay  {*}$at_ring -max 18.0 [get_ports {scan_in[9]}]
+set_input_delay  {*}$at_ring -min 0.0  [get_ports {scan_in[9]}]
+set_output_delay {*}$at_ring -max 18.0 [get_ports {scan_out[9]}]
+set_output_delay {*}$at_ring -min 0.0  [get_ports {scan_out[9]}]
 
 # ============================================================================
 # Asynchronous resets

@@ -62,9 +62,9 @@ Port              Dir  Width  Description
 ``rst_ring_n``    in   1      ring reset, active low, asynchronous assert
 ``scan_en``       in   1      scan shift enable and clock-gate test enable
 ``test_mode``     in   1      bypasses the reset synchronizers
-``scan_in``       in   9      chains 0 to 7 on ``clk``, chain 8 on
+``scan_in``       in   10     chains 0 to 8 on ``clk``, chain 9 on
                               ``clk_ring``
-``scan_out``      out  9      chain outputs
+``scan_out``      out  10     chain outputs
 ================  ===  =====  ===============================================
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both

@@ -246,8 +246,8 @@ A specifier below ``RF_DEPTH`` reads that entry, and any other value reads
 zero. A write whose address is ``RF_DEPTH`` or more changes nothing, but it
 still occupies the file's write port (section 5.3).
 
-``RF_DEPTH`` is a package constant of the RTL. It is set to 16 after trial
-synthesis (section 11).
+``RF_DEPTH`` is a package constant of the RTL. It is set to 20 after trial
+synthesis (section 11.1).
 
 5.2 Bypass
 ----------
@@ -477,9 +477,10 @@ ring       ``clk_ring``  40 ns          40 ns        asynchronous to clk
 =========  ============  =============  ===========  ===================
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
-(``scan_en`` = 1, ``test_mode`` = 1). Every flop is a scan flop. Chains 0 to 7
-run on ``clk`` and chain 8 on ``clk_ring``, each of at most about 600 flops,
-stitched by placement. No chain ends on the first stage of a synchronizer.
+(``scan_en`` = 1, ``test_mode`` = 1). Every flop is a scan flop. Chains 0 to 8
+run on ``clk`` and chain 9 on ``clk_ring``, each of at most about 600 flops,
+stitched by placement. Nine chains on ``clk`` keep each below 600 flops at a
+depth of 20 (about 5,200 flops). No chain ends on the first stage of a synchronizer.
 Clock gates are sg13g2_slgcp_1 behind the wrapper ``alc_clock_gate``, with the
 test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronizers.
 Synchronizers are the wrapper ``alc_sync``.
@@ -516,12 +517,27 @@ progress keeps the threshold and length that it latched. The flags are kept.
 11.1 Size
 ---------
 
-The requirements estimate 31,000 cells at ``RF_DEPTH`` = 16. One register-file
-entry adds 160 scan flops, ten clock gates and their read-mux inputs, about 330
-cells and 12,000 um2. The trial synthesis counts cells and area at two depths
-and sets the depth within 12 to 20 nearest the estimate. The 16-tap FIR needs
-no more than nine live values in any register file, so every depth in the range
-serves it.
+The requirements estimate 31,000 cells at ``RF_DEPTH`` = 16 and accept any
+depth from 12 to 20 after trial synthesis. The trial synthesis of the complete
+RTL (runs 001 to 003) gave the counts in the following table, without buffers
+and tie cells and before scan replacement.
+
+=========  ======  ====================
+Depth      Cells   Standard-cell area
+=========  ======  ====================
+12         14,085  306,627 um2
+16         15,410  346,017 um2
+20         17,212  385,253 um2
+=========  ======  ====================
+
+One register-file entry therefore costs about 400 cells and 9,800 um2, close
+to the planned 330 cells, but the rest of the cluster is about half the size
+that the estimate assumed. Every depth lies far below 31,000 cells, so the
+depth is set to 20, nearest the estimate, and the planned size is corrected to
+about 17,200 cells. The design is neither padded nor cut to meet the old
+figure. The 16-tap FIR needs no more than nine live values in any register
+file, so every depth in the range serves it, and the extra entries serve
+kernels with more register pressure.
 
 11.2 Floorplan
 --------------

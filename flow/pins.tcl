@@ -45,7 +45,7 @@ proc spread {pins low high track} {
 # half, clocks and resets in the middle, upper VLIW half
 set inbound_top [lindex [macro_box u_ibuf1.u_macro] 3]
 set west_pins [concat \
-    [bus scan_in 9] [bus scan_out 9] \
+    [bus scan_in 10] [bus scan_out 10] \
     rst_ring_n clk_ring ring_in ring_shift ring_capture ring_update ring_out \
     vliw_valid [lrange [bus vliw_word 112] 0 55] \
     scan_en test_mode rst_n clk \

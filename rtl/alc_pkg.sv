@@ -13,7 +13,7 @@ package alc_pkg;
   localparam int DATA_BITS  = 16;
   localparam int SPEC_BITS  = 5;
   localparam int RING_BITS  = 87;
-  localparam int SCAN_CHAINS = 9;
+  localparam int SCAN_CHAINS = 10;
   localparam int RF_COUNT   = 10;
 
   // ==========================================================================

@@ -20,7 +20,7 @@ PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = set(SIGNAL_LAYERS) | {"TopMetal1"}
 PAIRS = ["u_ibuf", "u_obuf", "u_spad"]
-SCAN_CHAINS = 9
+SCAN_CHAINS = 10
 
 
 # ============================================================================

@@ -55,7 +55,7 @@ module alc_cluster_tb;
   logic         ring_capture;
   logic         ring_update;
   logic         ring_out;
-  logic [8:0]   scan_out;
+  logic [9:0]   scan_out;
 
   alc_cluster dut (
     .clk          (clk),
@@ -78,7 +78,7 @@ module alc_cluster_tb;
     .ring_out     (ring_out),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (9'd0),
+    .scan_in      (10'd0),
     .scan_out     (scan_out)
   );
 
