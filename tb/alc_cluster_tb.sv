@@ -55,7 +55,7 @@ module alc_cluster_tb;
   logic         ring_capture;
   logic         ring_update;
   logic         ring_out;
-  logic [9:0]   scan_out;
+  logic [alc_pkg::SCAN_CHAINS-1:0] scan_out;
 
   alc_cluster dut (
     .clk          (clk),
@@ -78,7 +78,7 @@ module alc_cluster_tb;
     .ring_out     (ring_out),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (10'd0),
+    .scan_in      ('0),
     .scan_out     (scan_out)
   );
 
@@ -152,7 +152,6 @@ module alc_cluster_tb;
   // Values are read at the edge, before the design updates, so each check
   // sees what the cluster presented in the cycle that the edge ends.
   int  edges_after_release = 8;
-  bit  window_checks = 1'b1;
 
   // Flops start random and the first reset edge may find the synchronizer
   // output already low, so outputs are judged from the second edge in reset.
@@ -176,14 +175,12 @@ module alc_cluster_tb;
   end
 
   function automatic void check_closed(string when);
-    if (!window_checks) return;
     if (vliw_stall !== 1'b1 || sin_ready !== 1'b0 || sout_valid !== 1'b0)
       fail($sformatf("%s: ports not closed %s at %0.2f ns (vliw_stall %b sin_ready %b sout_valid %b)",
                      test_name, when, $realtime, vliw_stall, sin_ready, sout_valid));
   endfunction
 
   function automatic void check_open();
-    if (!window_checks) return;
     if (vliw_stall !== 1'b0 || sin_ready !== 1'b1)
       fail($sformatf("%s: ports not open at the 7th edge after reset at %0.2f ns (vliw_stall %b sin_ready %b)",
                      test_name, $realtime, vliw_stall, sin_ready));
@@ -404,17 +401,6 @@ module alc_cluster_tb;
   task automatic finish_case(case_t info);
     read_ring(info.name, info.flags, 1'b1);
     stop_components();
-  endtask
-
-  task automatic run_case(string name, traffic_t traffic);
-    case_t info;
-    if (!load_case(name, info)) return;
-    begin_case(info, info.settings);
-    start_components(info, traffic);
-    await_case(info, 8);
-    finish_case(info);
-    $display("case %-16s done, %0d words, %0d inbound, %0d outbound", name, info.words,
-             info.inputs, info.outputs);
   endtask
 
   // ==========================================================================
