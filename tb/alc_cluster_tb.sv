@@ -896,6 +896,46 @@ module alc_cluster_tb;
     u_ring.idle(4);
   endtask
 
+  // With nothing popped, the inbound side takes exactly two banks of the
+  // threshold latched by their first words, so a first beat at the 5th clk
+  // edge after the update edge shows whether the update is already in use.
+  task automatic check_update_latency();
+    logic [86:0] narrow;
+    realtime     update_edge;
+    narrow = with_thresholds(RING_DEFAULTS, 5, 256);
+    for (int i = 0; i < 64; i++) u_source.set_word(i, 32'h5a00_0000 + i);
+
+    assert_compute_reset();
+    clk_cycles(3);
+    set_ring(RING_DEFAULTS);
+    release_compute_reset();
+    clk_cycles(12);
+
+    u_ring.preload(narrow);
+    update_edge = u_ring.last_edge + RING_PERIOD;
+    fork
+      u_ring.controls(1'b0, 1'b0, 1'b1);
+      begin
+        wait_until(update_edge);
+        repeat (4) @(posedge clk);
+        #(drive_delay / 2.0);
+        u_source.start(64, quiet_traffic());
+      end
+    join
+    ring_settings = narrow;
+    clk_cycles(200);
+    if (u_source.next_index != 10)
+      fail($sformatf("ring: %0d inbound words taken with a 5-word threshold updated 4 clk cycles before the first",
+                     u_source.next_index));
+    u_source.stop();
+
+    assert_compute_reset();
+    clk_cycles(3);
+    set_ring(RING_DEFAULTS);
+    release_compute_reset();
+    clk_cycles(12);
+  endtask
+
   task automatic test_ring();
     logic [86:0] first;
     logic [86:0] second;
@@ -969,6 +1009,8 @@ module alc_cluster_tb;
         fail($sformatf("ring: flags %s 3 ring cycles after the clear",
                        flag_text(captured[86:84])));
     end
+
+    check_update_latency();
 
     // Conflict word swept across the clearing capture
     u_ring.write(RING_DEFAULTS);

@@ -55,6 +55,10 @@ module alc_tb_stream_source
     return inbound_words[count][32];
   endfunction
 
+  function automatic void set_word(int index, logic [31:0] word);
+    inbound_words[index] = {1'b0, word};
+  endfunction
+
   task automatic start(int count, traffic_t profile);
     word_count = count;
     traffic = profile;
