@@ -50,7 +50,7 @@ if {[llength $clock_gates] > 0} {
 }
 puts "synthesis: [llength $clock_gates] instantiated clock gates kept"
 
-synthesize -stages $stages_dir
+synthesize -goal speed -stages $stages_dir
 
 report_results                 > $report_dir/results.txt
 report_cell_usage -flat        > $report_dir/cells.txt
