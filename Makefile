@@ -14,7 +14,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 .PHONY: all
-all: place
+all: gds
 
 # ============================================================================
 # Process kit
@@ -145,16 +145,46 @@ $(eval $(call flow_stage,2_3_pins,pins,2_2_macros))
 $(eval $(call flow_stage,2_4_scan,scan,2_3_pins))
 $(eval $(call flow_stage,2_5_pdn,pdn,2_4_scan))
 $(eval $(call flow_stage,3_1_gpl,global_place,2_5_pdn))
-$(eval $(call flow_stage,3_2_repair,repair,3_1_gpl))
-$(eval $(call flow_stage,3_3_place,detail_place,3_2_repair))
+$(eval $(call flow_stage,3_2_chains,scan_chains,3_1_gpl))
+$(eval $(call flow_stage,3_3_repair,repair,3_2_chains))
+$(eval $(call flow_stage,3_4_place,detail_place,3_3_repair))
+$(eval $(call flow_stage,4_1_cts,clock_tree,3_4_place))
+$(eval $(call flow_stage,5_1_grt,global_route,4_1_cts))
+$(eval $(call flow_stage,5_2_route,detail_route,5_1_grt))
+$(eval $(call flow_stage,6_1_final,final,5_2_route))
+
+PLACED := $(FLOW)/3_4_place
+FINAL  := $(FLOW)/final
 
 $(FLOW)/3_1_gpl.v: $(FLOW)/3_1_gpl.odb
-$(FLOW)/3_3_place.v: $(FLOW)/3_3_place.odb
+$(PLACED).v: $(PLACED).odb
+$(FLOW)/scan_chains.txt: $(FLOW)/3_2_chains.odb
+$(FINAL).def $(FINAL).v: $(FLOW)/6_1_final.odb
 
-.PHONY: floorplan gpl place
+# Layout of the cells and SRAMs from the kit, merged over the final DEF
+GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+IN_gds    = scripts/merge_gds.py $(FINAL).def $(GDS_MAP) $(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+WORDS_gds = $(TOOL_VERSIONS)
+$(STAMPS)/gds.sha: $(FINAL).def
+$(FINAL).gds: $(STAMPS)/gds.sha
+	@echo "gds: $@"
+	@$(PYTHON) scripts/merge_gds.py --def $(FINAL).def --map $(GDS_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --top $(DESIGN) --out $@.tmp > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+	@mv $@.tmp $@
+	@tail -3 $(FLOW)/gds.log
+
+.PHONY: floorplan gpl place cts grt route final gds
 floorplan: $(FLOW)/2_5_pdn.odb
 gpl: $(FLOW)/3_1_gpl.odb
-place: $(FLOW)/3_3_place.odb
+place: $(PLACED).odb
+cts: $(FLOW)/4_1_cts.odb
+grt: $(FLOW)/5_1_grt.odb
+route: $(FLOW)/5_2_route.odb
+final: $(FLOW)/6_1_final.odb
+gds: $(FINAL).gds
 
 # ============================================================================
 # Checks and reports of the layout
@@ -166,8 +196,8 @@ TIMING_TCL := scripts/timing_session.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) 
 
 # Floorplan and scan targets of the placed design, or of the global placement
 .PHONY: check-floorplan check-gpl
-check-floorplan: $(FLOW)/3_3_place.odb
-	@$(CHECK_FP) --def $(FLOW)/3_3_place.def
+check-floorplan: $(PLACED).odb
+	@$(CHECK_FP) --def $(PLACED).def
 check-gpl: $(FLOW)/3_1_gpl.odb
 	@$(CHECK_FP) --def $(FLOW)/3_1_gpl.def --global
 
@@ -183,8 +213,8 @@ $(REPORTS)/$(1).txt: $(STAMPS)/$(1).sha
 	@mv $$@.tmp $$@
 	@sed -n '1,/^$$$$/p' $$@ | head -20
 endef
-$(eval $(call report_rule,place_loop,loop_report,3_3_place))
-$(eval $(call report_rule,place_timing,timing_report,3_3_place))
+$(eval $(call report_rule,place_loop,loop_report,3_4_place))
+$(eval $(call report_rule,place_timing,timing_report,3_4_place))
 $(eval $(call report_rule,gpl_loop,loop_report,3_1_gpl))
 
 .PHONY: loop-report timing-report
@@ -195,16 +225,16 @@ timing-report: $(REPORTS)/place_timing.txt
 # Each check must fail on a broken input: a pin moved to the wrong edge, and
 # a multicycle path laid over the bypass loop.
 .PHONY: check-selftest
-check-selftest: $(FLOW)/3_3_place.odb
+check-selftest: $(PLACED).odb
 	@mkdir -p $(FLOW)/selftest
 	@awk '/^ *- sin_valid /{pin=1} pin && /FIXED/{sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 500 400000 )"); pin=0} {print}' \
-	  $(FLOW)/3_3_place.def > $(FLOW)/selftest/pin_moved.def
+	  $(PLACED).def > $(FLOW)/selftest/pin_moved.def
 	@if $(CHECK_FP) --def $(FLOW)/selftest/pin_moved.def > $(FLOW)/selftest/pin_moved.txt 2>&1; then \
 	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	@grep "FAIL.*sin_valid" $(FLOW)/selftest/pin_moved.txt
 	@cp $(SDC_FILE) $(FLOW)/selftest/loop_exception.sdc
 	@echo 'set_multicycle_path 2 -setup -to [get_cells u_datapath.u_div.operand_a_q*]' >> $(FLOW)/selftest/loop_exception.sdc
-	@if SDC_FILE=$(FLOW)/selftest/loop_exception.sdc TIMING_DEF=$(FLOW)/3_3_place.def \
+	@if SDC_FILE=$(FLOW)/selftest/loop_exception.sdc TIMING_DEF=$(PLACED).def \
 	  REPORT_FILE=$(FLOW)/selftest/loop.txt $(call PNR_CMD,$(FLOW)/selftest/loop.log,scripts/loop_report.tcl) \
 	  > /dev/null 2>&1; then \
 	  echo "loop_report passed a multicycle path on the loop"; exit 1; fi
@@ -216,11 +246,11 @@ LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 IR_ACTIVITY ?= 0.2
 
-IN_ir_drop    = scripts/ir_drop.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(FLOW)/3_3_place.odb
+IN_ir_drop    = scripts/ir_drop.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(PLACED).odb
 WORDS_ir_drop = $(TOOL_VERSIONS) $(IR_ACTIVITY)
-$(STAMPS)/ir_drop.sha: $(FLOW)/3_3_place.odb
+$(STAMPS)/ir_drop.sha: $(PLACED).odb
 $(REPORTS)/ir_drop.txt: $(STAMPS)/ir_drop.sha
-	@LIBS_TYP="$(LIBS_TYP)" IR_DEF=$(FLOW)/3_3_place.def IR_ACTIVITY=$(IR_ACTIVITY) REPORT_FILE=$@.tmp \
+	@LIBS_TYP="$(LIBS_TYP)" IR_DEF=$(PLACED).def IR_ACTIVITY=$(IR_ACTIVITY) REPORT_FILE=$@.tmp \
 	  $(call PNR_CMD,$(REPORTS)/ir_drop.log,scripts/ir_drop.tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(REPORTS)/ir_drop.log | tail -20; exit 1; }
 	@mv $@.tmp $@
@@ -234,16 +264,16 @@ RUN    ?= 000
 LABEL  ?= unnamed
 COMMIT ?=
 .PHONY: run-row
-run-row: $(FLOW)/3_3_place.odb
+run-row: $(PLACED).odb
 	@python3 scripts/run_row.py --run $(RUN) --label $(LABEL) --flow $(FLOW) --libs $(LIBS_SLOW) \
 	  $(if $(COMMIT),--commit $(COMMIT))
 
 # Picture for the documents
 IMAGE := doc/images/$(DESIGN)_placed.png
 .PHONY: image
-image: $(FLOW)/3_3_place.odb scripts/layout_image.tcl
+image: $(PLACED).odb scripts/layout_image.tcl
 	@mkdir -p $(dir $(IMAGE))
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/3_3_place.def IMAGE_FILE=$(IMAGE) IMAGE_WIDTH=640 \
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED).def IMAGE_FILE=$(IMAGE) IMAGE_WIDTH=640 \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW)/image.log 2>&1
 	@if command -v convert > /dev/null; then convert $(IMAGE) -colors 32 PNG8:$(IMAGE); fi
 	@echo "image: $(IMAGE)"
@@ -292,7 +322,7 @@ $(EQ)/$(1)/passed: $(STAMPS)/eq_$(1).sha
 endef
 $(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
 $(eval $(call eq_job,gpl,$(FLOW)/3_1_gpl.v))
-$(eval $(call eq_job,place,$(FLOW)/3_3_place.v))
+$(eval $(call eq_job,place,$(PLACED).v))
 
 .PHONY: equiv-synth equiv-gpl equiv-place
 equiv-synth: $(EQ)/synth/passed

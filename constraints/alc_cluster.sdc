@@ -2,22 +2,24 @@
 # alc_cluster.sdc  Constraints of alc_cluster in func and shift modes
 # ----------------------------------------------------------------------------
 
-# Mode comes from SIGNOFF_MODE (func when unset)
+# Mode comes from SIGNOFF_MODE (func when unset). Mode merged is the layout's
+# own: func timing with scan_en and test_mode left free, so that repair also
+# sees the shift paths and the reset bypass.
 set alc_mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set alc_mode $::env(SIGNOFF_MODE)
 }
-if {$alc_mode ni {func shift}} {
+if {$alc_mode ni {func shift merged}} {
     error "alc_cluster.sdc: unknown mode $alc_mode"
 }
 
 # ============================================================================
 # Clocks
 # ============================================================================
-if {$alc_mode eq "func"} {
-    set clk_period 7.5
-} else {
+if {$alc_mode eq "shift"} {
     set clk_period 40.0
+} else {
+    set clk_period 7.5
 }
 set ring_period 40.0
 
@@ -38,7 +40,7 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # It is 0 in func and 1 in shift, so each mode times only its own paths.
 if {$alc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$alc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -46,7 +48,7 @@ if {$alc_mode eq "func"} {
 # reach the flops directly. It is 0 in func and 1 in shift.
 if {$alc_mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$alc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -106,6 +108,14 @@ set_input_delay  {*}$at_ring -max 18.0 [get_ports {scan_in[9]}]
 set_input_delay  {*}$at_ring -min 0.0  [get_ports {scan_in[9]}]
 set_output_delay {*}$at_ring -max 18.0 [get_ports {scan_out[9]}]
 set_output_delay {*}$at_ring -min 0.0  [get_ports {scan_out[9]}]
+
+# Test ports (west), free in merged mode only. They count from clk, so the
+# crossing bound below also holds their paths into clk_ring.
+if {$alc_mode eq "merged"} {
+    set test_inputs [get_ports {scan_en test_mode}]
+    set_input_delay {*}$at_clk -max $scan_delay $test_inputs
+    set_input_delay {*}$at_clk -min 0.0         $test_inputs
+}
 
 # ============================================================================
 # Asynchronous resets

@@ -144,3 +144,32 @@ proc report_stage_timing {stage} {
     report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $file
     report_checks -path_delay max -corner slow -fields {fanout capacitance slew} >> $file
 }
+
+# Worst hold slack at each SRAM's inputs by corner, into the stage's report
+proc report_sram_hold {stage} {
+    global flow_results macro_cell
+    set lines [list [format "%-16s %-5s %9s %7s %7s" SRAM corner "hold wns" inputs failing]]
+    foreach sram [get_cells -filter "ref_name == $macro_cell"] {
+        set inputs [get_pins -of_objects $sram -filter "direction == input"]
+        foreach corner {slow fast} {
+            set worst 1e30
+            set timed 0
+            set failing 0
+            foreach end [find_timing_paths -to $inputs -path_delay min -corner $corner \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+                set slack [expr {[$end slack] * 1e9}]
+                set worst [expr {min($worst, $slack)}]
+                incr timed
+                if {$slack < 0} {
+                    incr failing
+                }
+            }
+            lappend lines [format "%-16s %-5s %9.3f %7d %7d" [get_full_name $sram] $corner $worst $timed $failing]
+        }
+    }
+    set text [join $lines \n]
+    puts $text
+    set channel [open $flow_results/reports/${stage}_sram_hold.txt w]
+    puts $channel $text
+    close $channel
+}

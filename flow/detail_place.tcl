@@ -14,8 +14,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 estimate_parasitics -placement
-report_stage_timing 3_3_place
+report_stage_timing 3_4_place
 report_design_area
 
-write_verilog $flow_results/3_3_place.v
-flow_save 3_3_place
+write_verilog $flow_results/3_4_place.v
+flow_save 3_4_place

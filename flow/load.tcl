@@ -34,12 +34,24 @@ if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {
     link_design [flow_env DESIGN]
 }
 
+# Stages after the tree set ::clock_tree_built first, so that the port
+# budgets count from the mean clock arrival
 set ::env(SIGNOFF_MODE) $flow_mode
 read_sdc [flow_env SDC_FILE]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+
+    # The SRAM inputs get a hold margin of their own, as an uncertainty on
+    # the SRAM clock pins that only the layout sets
+    set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_cell"] \
+        -filter "name == $sram_clock_pin"]
+    set_clock_uncertainty -hold [expr {0.05 + $hold_margin_sram}] $sram_clock_pins
+}
 source [flow_env RC_FILE]
 if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {
-    set_routing_layers -signal [lindex $fp_signal_layers 0]-[lindex $fp_signal_layers end]
+    set_routing_layers -signal $grt_signal_layers -clock $grt_clock_layers
 }
+set_dont_use $layout_dont_use
 
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
     source $::env(PNR_HOOK)

@@ -7,17 +7,19 @@ source flow/checks.tcl
 
 estimate_parasitics -placement
 
-# Every switching port gets a buffer of its own. The mode ports are held by
-# case analysis, which buffer_ports passes over, so they get theirs by hand.
+# Every switching port gets a buffer of its own. buffer_ports passes over
+# ports under case analysis, so in func the mode ports get theirs by hand.
 buffer_ports -inputs -outputs -buffer_cell $repair_buffer
-foreach port $mode_ports {
-    insert_buffer -buffer_cell $repair_buffer -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+if {$flow_mode eq "func"} {
+    foreach port $mode_ports {
+        insert_buffer -buffer_cell $repair_buffer -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+    }
 }
 
-# scan_en and test_mode are held by case analysis in func, but their nets
-# still reach every scan flop and clock gate, so they are buffered too.
+# scan_en and test_mode reach every scan flop and clock gate, so their nets
+# get a tree of buffers whatever the mode.
 repair_design -case_ports
 repair_timing -setup -setup_margin $repair_setup_margin
 
-report_stage_timing 3_2_repair
-flow_save 3_2_repair
+report_stage_timing 3_3_repair
+flow_save 3_3_repair

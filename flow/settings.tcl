@@ -2,14 +2,17 @@
 # settings.tcl  Flow settings of alc_cluster by stage
 # ----------------------------------------------------------------------------
 
-set flow_mode          func
+set flow_mode          merged
 
 # ============================================================================
 # Floorplan
 # ============================================================================
+# Outline frozen at the speed synthesis of RF_DEPTH 20: cells 392,854 um2
+# and SRAMs 296,931 um2 over 56% give 1,231,759 um2, which at 1.3:1 is
+# 1265.40 x 973.40 um, rounded up to whole sites and rows.
 set fp_utilization     0.56
 set fp_aspect          1.3
-set fp_core_size       {}
+set fp_core_size       {1265.76 975.24}
 set fp_site            CoreSite
 set fp_site_width      0.48
 set fp_row_height      3.78
@@ -62,6 +65,11 @@ set scan_twins {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_enable_port   scan_en
+set scan_clk_chains    9
+set scan_chain_lanes   4
+set scan_chain_max     600
+set scan_end_clearance 8
+set scan_sync_stage    {\.u_[a-z_]*sync\.first_q($|\$)}
 
 # ============================================================================
 # Placement
@@ -72,3 +80,30 @@ set repair_buffer      sg13g2_buf_4
 set mode_ports         {scan_en test_mode}
 set repair_setup_margin 0.0
 set dpl_max_displace   40
+set layout_dont_use    {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+set cts_cluster_size   8
+set cts_cluster_span   60.0
+set cts_max_skew       0.20
+set cts_sram_offset    0.60
+set cts_sram_reach     300.0
+set hold_margin        0.02
+set hold_margin_sram   0.10
+set sram_clock_pin     A_CLK
+
+# ============================================================================
+# Routing
+# ============================================================================
+set grt_signal_layers  Metal2-Metal5
+set grt_clock_layers   Metal3-Metal5
+set grt_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -305,7 +305,7 @@ def check_scan(report, design, settings):
             master = components.get(instance, {}).get("master", "")
             if instance in scan_flops and pin == "SCD":
                 return True
-            if depth < 16 and master.startswith("sg13g2_buf_") and pin == "A":
+            if depth < 16 and master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
                 if reaches_scan_data(nets_of[instance].get("X"), depth + 1):
                     return True
         return False

@@ -25,7 +25,7 @@ def main():
     parser.add_argument("--run", required=True, help="run number")
     parser.add_argument("--label", required=True, help="date-free label")
     parser.add_argument("--flow", default="build/flow", help="folder of the flow's results")
-    parser.add_argument("--stage", default="3_3_place", help="last stage reached")
+    parser.add_argument("--stage", default="3_4_place", help="last stage reached")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files for cell areas")
     parser.add_argument("--commit", help="commit of the sources, default the checkout's")
     args = parser.parse_args()

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  Clock trees, early SRAM clocks and repair after the tree
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/checks.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The SRAMs leave the tree while it is built and are hung on an upper branch
+# afterwards, so that their clock arrives early by about cts_sram_offset.
+# That covers most of the 0.97 ns of hold that their inputs need.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_cell} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    lappend srams $inst [$pin getNet]
+    $pin disconnect
+}
+
+# Trees
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_span \
+    -max_skew $cts_max_skew
+estimate_parasitics -placement
+
+# Latency at a pin at the slow corner, midway between early and late
+proc slow_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock_tree: no rising arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Buffer outputs of a tree, walked down from its root net
+proc tree_taps {root_net} {
+    set taps {}
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm X]
+            lappend taps [$output getNet] $inst
+            lappend nets [$output getNet]
+        }
+    }
+    return $taps
+}
+
+# Mean register latency, from every fifth register of the tree
+set latencies {}
+set index 0
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks clk]] {
+    if {[incr index] % 5} continue
+    lappend latencies [slow_arrival $pin]
+}
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set target [expr {$mean - $cts_sram_offset}]
+puts [format "clock_tree: clk registers at %.3f ns mean, SRAM clocks aimed at %.3f ns" $mean $target]
+
+# Each SRAM takes the tap nearest its clock pin whose latency lies closest
+# to the aim, among those with a free fanout slot
+foreach {inst root_net} $srams {
+    set pin  [$inst findITerm $sram_clock_pin]
+    set box  [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_cost 1e30
+    foreach {net buffer} [tree_taps $root_net] {
+        if {[llength [$net getITerms]] > $cts_cluster_size} continue
+        set location [$buffer getLocation]
+        set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
+        if {$distance > $cts_sram_reach} continue
+        set arrival [slow_arrival [get_pins [$buffer getName]/X]]
+        set cost [expr {abs($arrival - $target) + $distance * 0.0005}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        error "clock_tree: no tap within $cts_sram_reach um of [$inst getName]"
+    }
+    $pin connect $best
+}
+estimate_parasitics -placement
+foreach {inst root_net} $srams {
+    set arrival [slow_arrival [get_pins [$inst getName]/$sram_clock_pin]]
+    puts [format "clock_tree: %-16s clock at %.3f ns, %.3f ns before the registers" \
+        [$inst getName] $arrival [expr {$mean - $arrival}]]
+}
+
+# Constraints again, with port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc [flow_env SDC_FILE]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold [expr {0.05 + $hold_margin_sram}] \
+    [get_pins -of_objects [get_cells -filter "ref_name == $macro_cell"] -filter "name == $sram_clock_pin"]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $dpl_max_displace
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing 4_1_cts
+report_sram_hold 4_1_cts
+report_clock_skew -digits 3
+report_design_area
+flow_save 4_1_cts
