@@ -5,10 +5,14 @@
 include = ["signoff/alc_cluster.limits.toml", "signoff/alc_cluster_function.toml"]
 design  = "design.json"
 
+# A layout built elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/alc_cluster.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$build/synth/alc_cluster.v"
+def   = "$build/flow/final.def"
+gds   = "$build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -43,3 +47,40 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through an alc_sync in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_flags.flags_q", "u_ring.toggle_q"]
+reason = "the sticky flags cross to clk_ring and the ring's update toggle to clk, each through an alc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.settings_q"]
+to     = ["u_settings.settings_q", "u_flags.flags_q"]
+reason = "the ring's settings register holds while a change of the synchronized update toggle loads the settings in use through their clock gate and applies the clear bits in that cycle"
+
+# ============================================================================
+# Inserted logic
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by placement after global placement, and scan_en is low in functional mode"
+
+# ============================================================================
+# Decks
+# ============================================================================
+# The extra rules run on one core and are left out above 10,000 cells, as a
+# release run does.
+[decks]
+extra_rules = false
