@@ -651,6 +651,72 @@ module alc_cluster_tb;
     run_midupdate();
     run_live_thresholds("frames_100");
     run_live_thresholds("fir");
+    check_inbound_latch();
+    check_outbound_latch();
+  endtask
+
+  task automatic fresh_start(logic [86:0] settings);
+    assert_compute_reset();
+    clk_cycles(3);
+    set_ring(settings);
+    release_compute_reset();
+    clk_cycles(12);
+  endtask
+
+  // Nothing is popped, so the inbound side takes bank 0 at the threshold its
+  // first word latched (6) and bank 1 at the one in use after the update (2).
+  task automatic check_inbound_latch();
+    for (int i = 0; i < 64; i++) u_source.set_word(i, 32'h6b00_0000 + i);
+    fresh_start(with_thresholds(RING_DEFAULTS, 6, 256));
+    u_source.start(3, quiet_traffic());
+    clk_cycles(40);
+    set_ring(with_thresholds(RING_DEFAULTS, 2, 256));
+    clk_cycles(20);
+    u_source.extend(64);
+    clk_cycles(200);
+    if (u_source.next_index != 8)
+      fail($sformatf("frames: %0d inbound words taken, 8 expected from banks latched at 6 and 2 words",
+                     u_source.next_index));
+    u_source.stop();
+    fresh_start(RING_DEFAULTS);
+  endtask
+
+  // Bank 0 latches 3 words at its first word, so after the update to 1 word
+  // it must still hold its second word, and later banks pass word by word.
+  task automatic check_outbound_latch();
+    case_t       info;
+    logic [111:0] out_word;
+    int          index;
+    out_word = vliw(alu_slot(4'd11, SPEC_ZERO, SPEC_ZERO, 4'd11, 5'd0), ALU_IDLE, '0);
+    index = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      u_seq.set_word(index++, out_word);
+      u_seq.set_word(index++, out_word);
+      u_seq.set_word(index++, '0);
+    end
+    for (int i = 0; i < 58; i++) u_seq.set_word(index++, out_word);
+    for (int i = 0; i < 8; i++) u_seq.set_word(index++, '0);
+    for (int i = 0; i < 31; i++) u_sink.expect_word(i, 32'h0001_0001);
+    info.name = "outbound latch";
+    info.words = index;
+    info.inputs = 0;
+    info.outputs = 31;
+
+    fresh_start(with_thresholds(RING_DEFAULTS, 256, 3));
+    start_components(info, quiet_traffic());
+    u_seq.hold_index = 3;
+    clk_cycles(40);
+    set_ring(with_thresholds(RING_DEFAULTS, 256, 1));
+    clk_cycles(20);
+    u_seq.hold_index = 6;
+    clk_cycles(40);
+    if (u_sink.received != 0)
+      fail($sformatf("frames: %0d outbound words left a bank that latched a 3-word threshold with 2 words in it",
+                     u_sink.received));
+    u_seq.hold_index = -1;
+    await_case(info, 4);
+    stop_components();
+    fresh_start(RING_DEFAULTS);
   endtask
 
   task automatic run_midupdate();

@@ -68,6 +68,10 @@ module alc_tb_stream_source
     running = 1'b1;
   endtask
 
+  function automatic void extend(int count);
+    word_count = count;
+  endfunction
+
   task automatic stop();
     running = 1'b0;
   endtask
