@@ -11,7 +11,7 @@ BENCH_BIN    := $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_JOBS   := 4
 BENCH_PERIOD ?= 7.5
 
-BENCH_RTL    ?= rtl/alc_pkg.sv $(filter-out rtl/alc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL    ?= $(or $(RTL_FILES),rtl/alc_pkg.sv $(filter-out rtl/alc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_FILES  := tb/alc_tb_pkg.sv \
                 tb/alc_tb_sequencer.sv \
                 tb/alc_tb_stream_source.sv \
@@ -49,13 +49,14 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES)
 	verilator $(BENCH_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
-# A run passes when its last line, Verilator's closing report aside, is BENCH PASS.
+# A run passes when its last line, Verilator's closing report aside, is BENCH
+# PASS. Each command tolerates a failure so that every run is reported.
 define bench_run
 	start=$$(date +%s.%N); \
 	$(BENCH_BIN) +verilator+seed+1 +test=$(1) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/run.$(1).log 2>&1; \
+	    > $(BENCH_DIR)/run.$(1).log 2>&1 || true; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(BENCH_DIR)/run.$(1).log | tail -n 1); \
+	last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(BENCH_DIR)/run.$(1).log | tail -n 1 || true); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/run.$(1).log; then \
 	    printf '%-10s pass  %6.2f s\n' $(1) $$seconds; \
 	else \
@@ -71,5 +72,5 @@ bench: $(BENCH_BIN)
 bench-one: $(BENCH_BIN)
 	@test -n "$(RUN)" || { echo "bench-one needs RUN, one of: $(BENCH_RUNS)"; exit 1; }
 	@failed=0; $(call bench_run,$(RUN)) \
-	grep -e '^ERROR' -e '^FIGURE' $(BENCH_DIR)/run.$(RUN).log | head -n 40; \
+	grep -e '^ERROR' -e '^FIGURE' $(BENCH_DIR)/run.$(RUN).log | head -n 40 || true; \
 	exit $$failed

@@ -684,9 +684,9 @@ module alc_cluster_tb;
   // Bank 0 latches 3 words at its first word, so after the update to 1 word
   // it must still hold its second word, and later banks pass word by word.
   task automatic check_outbound_latch();
-    case_t       info;
+    case_t        info;
     logic [111:0] out_word;
-    int          index;
+    int           index;
     out_word = vliw(alu_slot(4'd11, SPEC_ZERO, SPEC_ZERO, 4'd11, 5'd0), ALU_IDLE, '0);
     index = 0;
     for (int pair = 0; pair < 2; pair++) begin
