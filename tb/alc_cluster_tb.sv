@@ -1011,6 +1011,8 @@ module alc_cluster_tb;
     bit          monotonic;
     int          rising;
     real         offset;
+    int          cleared_by;
+    int          lead_cycles;
 
     // Defaults, then written values read back
     read_ring("ring defaults", 3'b000, 1'b1);
@@ -1059,10 +1061,13 @@ module alc_cluster_tb;
     set_flags(3'b111);
     read_ring("ring flags", 3'b111, 1'b1);
 
-    // Captures 1, 2 and 3 ring cycles after a clearing update
+    // Captures 1, 2 and 3 ring cycles after a clearing update. Three edges
+    // hold for the 7.5 ns clock, and a slower clk stretches the four-cycle
+    // update bound over more ring edges.
     clear = RING_DEFAULTS;
     clear[86:84] = 3'b111;
-    for (int delay = 1; delay <= 3; delay++) begin
+    cleared_by = 2 + int'($ceil(4.0 * clk_period / RING_PERIOD));
+    for (int delay = 1; delay <= cleared_by; delay++) begin
       set_flags(3'b111);
       u_ring.preload(clear);
       u_ring.controls(1'b0, 1'b0, 1'b1);
@@ -1071,9 +1076,9 @@ module alc_cluster_tb;
       u_ring.shift_out(RING_LENGTH, captured);
       $display("ring: capture %0d ring cycles after the clear reads %s", delay,
                flag_text(captured[86:84]));
-      if (delay == 3 && captured[86:84] !== 3'b000)
-        fail($sformatf("ring: flags %s 3 ring cycles after the clear",
-                       flag_text(captured[86:84])));
+      if (delay == cleared_by && captured[86:84] !== 3'b000)
+        fail($sformatf("ring: flags %s %0d ring cycles after the clear",
+                       flag_text(captured[86:84]), delay));
     end
 
     check_update_latency();
@@ -1084,6 +1089,7 @@ module alc_cluster_tb;
     seen_clear = 1'b0;
     monotonic = 1'b1;
     rising = -1;
+    lead_cycles = 1 + int'($ceil(8.0 * clk_period / RING_PERIOD));
     for (int step = 0; step < 24; step++) begin
       int words;
       offset = -8.0 * clk_period + step * clk_period / 2.0;
@@ -1093,11 +1099,11 @@ module alc_cluster_tb;
       u_ring.preload(clear);
       fork
         begin
-          u_ring.controls(1'b0, 1'b0, 1'b0);
+          u_ring.idle(lead_cycles);
           u_ring.controls(1'b0, 1'b0, 1'b1);
         end
         begin
-          #(2.0 * RING_PERIOD - u_ring.drive_delay + offset);
+          #((lead_cycles + 1) * RING_PERIOD - u_ring.drive_delay + offset);
           u_seq.start(words, quiet_traffic());
         end
       join
