@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# ci.mk  Checks run on every landing
+# ----------------------------------------------------------------------------
+
+CI_OUT      := $(BUILD)/ci
+CI_STEPS    := model function gpl equivalence early
+CI_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-function ci-gpl ci-equivalence ci-early
+
+# Each step logs to its own file. The last line counts the steps.
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; tail -n 40 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model and freshness of the committed vectors
+ci-model: model-test
+
+# Testbench on the RTL, from the sign-off command
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 8 --out $(BUILD)/signoff/ci-function
+
+# Flow through global placement, with the floorplan and scan targets
+ci-gpl: gpl check-gpl
+
+# Global-placement netlist against the RTL
+ci-equivalence: equiv-gpl
+
+# Constraints of every mode and corner on the placed design
+ci-early: early
