@@ -39,7 +39,15 @@ modes    = ["func"]
 driver   = "sg13g2_buf_4"
 load_ff  = 20
 
-# Scan ports are timed against their chain's clock in shift only.
+# The scan ports keep half a period of their chain's clock in func, where
+# scan_en is low and they reach no register.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+# Scan ports are timed against their chain's clock in shift.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
