@@ -132,7 +132,7 @@ module alc_cluster_tb;
   endfunction
 
   function automatic int all_errors();
-    return errors + u_seq.errors + u_source.errors + u_sink.errors;
+    return errors + u_seq.errors + u_sink.errors;
   endfunction
 
   task automatic finish_run();
@@ -248,7 +248,7 @@ module alc_cluster_tb;
       fail($sformatf("%s: program.hex does not hold exactly %0d words", name, info.words));
       return 1'b0;
     end
-    if (!u_source.load(name, info.folder, info.inputs)) begin
+    if (!u_source.load(info.folder, info.inputs)) begin
       fail($sformatf("%s: in.hex does not hold exactly %0d words", name, info.inputs));
       return 1'b0;
     end

@@ -19,30 +19,30 @@ module alc_tb_sequencer
   // ==========================================================================
 
   logic [112:0] program_words [0:MAX_WORDS-1];
-  bit           gap_before    [0:MAX_WORDS-1];
+  bit       gap_before    [0:MAX_WORDS-1];
 
-  real     drive_delay = 1.5;
-  string   case_name = "";
-  int      word_count = 0;
-  int      next_index = 0;
-  int      hold_index = -1;
-  bit      running = 1'b0;
+  real      drive_delay = 1.5;
+  string    case_name = "";
+  int       word_count = 0;
+  int       next_index = 0;
+  int       hold_index = -1;
+  bit       running = 1'b0;
   traffic_t traffic;
-  int      gap_left = 0;
-  longint  cycle = 0;
+  int       gap_left = 0;
+  longint   cycle = 0;
 
-  int      window_first = -1;
-  int      window_last = -1;
-  longint  window_first_cycle = 0;
-  longint  window_last_cycle = 0;
-  realtime first_word_time = 0;
+  int       window_first = -1;
+  int       window_last = -1;
+  longint   window_first_cycle = 0;
+  longint   window_last_cycle = 0;
+  realtime  first_word_time = 0;
 
-  bit      stall_sampled = 1'b1;
-  bit      in_episode = 1'b0;
-  int      episode_words = 0;
-  int      stall_episodes = 0;
-  int      most_episode_words = 0;
-  int      errors = 0;
+  bit       stall_sampled = 1'b1;
+  bit       in_episode = 1'b0;
+  int       episode_words = 0;
+  int       stall_episodes = 0;
+  int       most_episode_words = 0;
+  int       errors = 0;
 
   always @(posedge clk) stall_sampled <= vliw_stall;
 

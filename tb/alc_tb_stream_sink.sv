@@ -28,11 +28,10 @@ module alc_tb_stream_sink
   traffic_t traffic;
   int       block_left = 0;
   longint   cycle = 0;
-  longint   first_beat_cycle = -1;
 
-  bit          valid_sampled = 1'b0;
+  bit       valid_sampled = 1'b0;
   logic [31:0] data_sampled = '0;
-  bit          pending = 1'b0;
+  bit       pending = 1'b0;
   logic [31:0] pending_data = '0;
 
   int       mismatches = 0;
@@ -75,7 +74,6 @@ module alc_tb_stream_sink
     mismatches = 0;
     block_left = 0;
     cycle = 0;
-    first_beat_cycle = -1;
     pending = 1'b0;
     running = 1'b1;
   endtask
@@ -127,7 +125,6 @@ module alc_tb_stream_sink
       $display("ERROR %s: beat %08h taken while the sink was idle", case_name, data);
       return;
     end
-    if (first_beat_cycle < 0) first_beat_cycle = cycle;
     if (received >= word_count) begin
       errors++;
       if (received < word_count + MAX_REPORTS)

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// alc_tb_stream_source.sv  Inbound stream source and handshake checker
+// alc_tb_stream_source.sv  Inbound stream source with gaps and starvation
 // ----------------------------------------------------------------------------
 
 module alc_tb_stream_source
@@ -21,17 +21,14 @@ module alc_tb_stream_source
   logic [32:0] inbound_words [0:MAX_WORDS-1];
 
   real      drive_delay = 1.5;
-  string    case_name = "";
   int       word_count = 0;
   int       next_index = 0;
   bit       running = 1'b0;
   traffic_t traffic;
   int       gap_left = 0;
   longint   cycle = 0;
-  longint   last_beat_cycle = 0;
 
   bit       ready_sampled = 1'b0;
-  int       errors = 0;
 
   always @(posedge clk) ready_sampled <= sin_ready;
 
@@ -44,8 +41,7 @@ module alc_tb_stream_source
     traffic = quiet_traffic();
   endtask
 
-  function automatic bit load(string name, string folder, int count);
-    case_name = name;
+  function automatic bit load(string folder, int count);
     for (int i = 0; i < MAX_WORDS; i++) inbound_words[i] = {1'b1, 32'd0};
     word_count = count;
     if (count < 0 || count >= MAX_WORDS) return 1'b0;
@@ -91,10 +87,7 @@ module alc_tb_stream_source
       @(posedge clk);
       #(drive_delay);
       cycle++;
-      if (sin_valid && ready_sampled) begin
-        next_index++;
-        last_beat_cycle = cycle;
-      end
+      if (sin_valid && ready_sampled) next_index++;
       offer_next();
     end
   end
