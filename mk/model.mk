@@ -2,7 +2,7 @@
 # model.mk  Test vectors and tests of the reference model
 # ----------------------------------------------------------------------------
 
-PYTHON       ?= python3
+MODEL_PYTHON ?= python3
 BUILD        ?= build
 MODEL_BUILD  := $(BUILD)/model
 MODEL_INPUTS := $(sort $(wildcard model/*.py)) rtl/alc_pkg.sv
@@ -15,13 +15,13 @@ cases:
 	@mkdir -p $(MODEL_BUILD)
 	@hash=$$(cat $(MODEL_INPUTS) | sha256sum | cut -c1-16); \
 	if [ ! -f $(MODEL_BUILD)/cases.$$hash ] || [ ! -f tests/cases/fir/meta.hex ]; then \
-	  $(PYTHON) model/gen_cases.py && rm -f $(MODEL_BUILD)/cases.* && touch $(MODEL_BUILD)/cases.$$hash; \
+	  $(MODEL_PYTHON) model/gen_cases.py && rm -f $(MODEL_BUILD)/cases.* && touch $(MODEL_BUILD)/cases.$$hash; \
 	else \
 	  echo "tests/cases up to date"; \
 	fi
 
 cases-force:
-	$(PYTHON) model/gen_cases.py
+	$(MODEL_PYTHON) model/gen_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q tests
+	$(MODEL_PYTHON) -m pytest -q tests
