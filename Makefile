@@ -217,10 +217,42 @@ $(eval $(call report_rule,place_loop,loop_report,3_4_place))
 $(eval $(call report_rule,place_timing,timing_report,3_4_place))
 $(eval $(call report_rule,gpl_loop,loop_report,3_1_gpl))
 
-.PHONY: loop-report timing-report
-loop-report: $(REPORTS)/place_loop.txt
+# Parasitics of the final layout, nominal rules at both corners
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+SPEF      := $(FINAL).spef
+
+IN_spef    = scripts/extract.tcl $(RCX_RULES) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) tools/tools.mk $(FINAL).def
+WORDS_spef = $(TOOL_VERSIONS)
+$(STAMPS)/spef.sha: $(FINAL).def
+$(SPEF): $(STAMPS)/spef.sha
+	@EXTRACT_DEF=$(FINAL).def RCX_RULES=$(RCX_RULES) SPEF_FILE=$@.tmp \
+	  $(call PNR_CMD,$(FLOW)/extract.log,scripts/extract.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(FLOW)/extract.log | tail -20; exit 1; }
+	@mv $@.tmp $@
+
+# report name, script (both on the final layout with its parasitics)
+define routed_report_rule
+IN_$(1)    = scripts/$(2).tcl $(TIMING_TCL) $(FINAL).def $(SPEF)
+WORDS_$(1) = $(TOOL_VERSIONS)
+$(STAMPS)/$(1).sha: $(FINAL).def $(SPEF)
+$(REPORTS)/$(1).txt: $(STAMPS)/$(1).sha
+	@mkdir -p $(REPORTS)
+	@TIMING_DEF=$(FINAL).def SPEF_SLOW=$(SPEF) SPEF_FAST=$(SPEF) REPORT_FILE=$$@.tmp CLOCKS_PROPAGATED=1 \
+	  $(call PNR_CMD,$(REPORTS)/$(1).log,scripts/$(2).tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(REPORTS)/$(1).log | tail -20; exit 1; }
+	@mv $$@.tmp $$@
+	@sed -n '1,/^$$$$/p' $$@ | head -20
+endef
+$(eval $(call routed_report_rule,routed_loop,loop_report))
+$(eval $(call routed_report_rule,routed_timing,timing_report))
+
+.PHONY: loop-report timing-report place-loop-report place-timing-report
+loop-report: $(REPORTS)/routed_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
-timing-report: $(REPORTS)/place_timing.txt
+timing-report: $(REPORTS)/routed_timing.txt
+place-loop-report: $(REPORTS)/place_loop.txt
+	@tail -n +4 $< | sed -n '1,/^worst/p'
+place-timing-report: $(REPORTS)/place_timing.txt
 
 # Each check must fail on a broken input: a pin moved to the wrong edge, and
 # a multicycle path laid over the bypass loop.
@@ -246,11 +278,11 @@ LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 IR_ACTIVITY ?= 0.2
 
-IN_ir_drop    = scripts/ir_drop.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(PLACED).odb
+IN_ir_drop    = scripts/ir_drop.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(FINAL).def $(SPEF)
 WORDS_ir_drop = $(TOOL_VERSIONS) $(IR_ACTIVITY)
-$(STAMPS)/ir_drop.sha: $(PLACED).odb
+$(STAMPS)/ir_drop.sha: $(FINAL).def $(SPEF)
 $(REPORTS)/ir_drop.txt: $(STAMPS)/ir_drop.sha
-	@LIBS_TYP="$(LIBS_TYP)" IR_DEF=$(PLACED).def IR_ACTIVITY=$(IR_ACTIVITY) REPORT_FILE=$@.tmp \
+	@LIBS_TYP="$(LIBS_TYP)" IR_DEF=$(FINAL).def IR_SPEF=$(SPEF) IR_ACTIVITY=$(IR_ACTIVITY) REPORT_FILE=$@.tmp \
 	  $(call PNR_CMD,$(REPORTS)/ir_drop.log,scripts/ir_drop.tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(REPORTS)/ir_drop.log | tail -20; exit 1; }
 	@mv $@.tmp $@
@@ -268,15 +300,20 @@ run-row: $(PLACED).odb
 	@python3 scripts/run_row.py --run $(RUN) --label $(LABEL) --flow $(FLOW) --libs $(LIBS_SLOW) \
 	  $(if $(COMMIT),--commit $(COMMIT))
 
-# Picture for the documents
-IMAGE := doc/images/$(DESIGN)_placed.png
+# Pictures for the documents, of the placed and of the final layout
+IMAGES := doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png
+
+doc/images/$(DESIGN)_placed.png: $(PLACED).odb scripts/layout_image.tcl
+doc/images/$(DESIGN)_routed.png: $(FINAL).def scripts/layout_image.tcl
+doc/images/$(DESIGN)_%.png:
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(if $(filter placed,$*),$(PLACED).def,$(FINAL).def) IMAGE_FILE=$@ \
+	  IMAGE_WIDTH=640 $(OPENROAD_EXE) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW)/image_$*.log 2>&1
+	@if command -v convert > /dev/null; then convert $@ -colors 32 PNG8:$@; fi
+	@echo "image: $@"
+
 .PHONY: image
-image: $(PLACED).odb scripts/layout_image.tcl
-	@mkdir -p $(dir $(IMAGE))
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED).def IMAGE_FILE=$(IMAGE) IMAGE_WIDTH=640 \
-	  $(OPENROAD_EXE) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW)/image.log 2>&1
-	@if command -v convert > /dev/null; then convert $(IMAGE) -colors 32 PNG8:$(IMAGE); fi
-	@echo "image: $(IMAGE)"
+image: $(IMAGES)
 
 # ============================================================================
 # Sign-off

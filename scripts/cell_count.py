@@ -37,6 +37,9 @@ def main():
     def total(cells):
         return sum(counts[cell] for cell in cells), sum(counts[cell] * areas[cell] for cell in cells)
 
+    filler = [cell for cell in counts if re.match(r"sg13g2_(fill|decap)_", cell)]
+    for cell in filler:
+        del counts[cell]
     macros = [cell for cell in counts if not cell.startswith("sg13g2_")]
     spare = [cell for cell in counts if re.match(r"sg13g2_(buf_|tiehi|tielo)", cell)]
     flops = [cell for cell in counts if re.match(r"sg13g2_s?df", cell)]

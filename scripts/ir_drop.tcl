@@ -19,9 +19,10 @@ foreach lef [required MACRO_LEFS] {
 }
 read_def [required IR_DEF]
 set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 read_sdc [required SDC_FILE]
-source [required RC_FILE]
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef [required IR_SPEF]
 
 # Activity until the workload's own is at hand: every net toggles in a fifth
 # of the cycles, about twice what the FIR loop shows on its data paths.

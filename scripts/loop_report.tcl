@@ -58,7 +58,7 @@ foreach unit {alu0 alu1 mul0 mul1 div} {
 
 # Report
 set lines {}
-lappend lines "Bypass loop of alc_cluster, worst setup slack in ns, parasitics $parasitics"
+lappend lines "Bypass loop of alc_cluster, worst setup slack in ns, parasitics $parasitics, clocks $clocks"
 lappend lines [format "Sources: %d operand register bits of u_alu0 and u_alu1, clock period %.2f ns" [llength $sources] $period]
 lappend lines ""
 lappend lines [format "%-32s %5s %9s %9s" "Endpoint registers" "bits" "slow" "fast"]

@@ -68,6 +68,7 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     labels = 0
     for layer in layout.layer_indexes():

@@ -12,7 +12,7 @@ proc failing_endpoints {corner side} {
 
 # Summary by corner
 set lines {}
-lappend lines "Timing of [file tail [required TIMING_DEF]], mode $::env(SIGNOFF_MODE), parasitics $parasitics"
+lappend lines "Timing of [file tail [required TIMING_DEF]], mode $::env(SIGNOFF_MODE), parasitics $parasitics, clocks $clocks"
 lappend lines [format "Clock clk %.2f ns, clk_ring %.2f ns" \
     [get_property [get_clocks clk] period] [get_property [get_clocks clk_ring] period]]
 lappend lines ""
@@ -22,6 +22,20 @@ foreach corner {slow fast} {
         lappend lines [format "%-6s %-6s %9.3f %11.3f %9d" $corner $check \
             [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner] \
             [failing_endpoints $corner $side]]
+    }
+}
+
+# Hold at the SRAM inputs, which the early SRAM clocks and delay cells cover
+lappend lines ""
+lappend lines [format "%-16s %-6s %9s %7s" SRAM corner "hold wns" failing]
+foreach sram [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] {
+    set inputs [get_pins -of_objects $sram -filter "direction == input"]
+    foreach corner {slow fast} {
+        set ends [find_timing_paths -to $inputs -path_delay min -corner $corner \
+            -group_path_count 1000 -endpoint_path_count 1]
+        set slacks [lmap end $ends { expr {[$end slack] * 1e9} }]
+        lappend lines [format "%-16s %-6s %9.3f %7d" [get_full_name $sram] $corner \
+            [tcl::mathfunc::min {*}$slacks] [llength [lsearch -all -inline -regexp $slacks {^-}]]]
     }
 }
 set text [join $lines \n]

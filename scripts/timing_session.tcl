@@ -26,7 +26,18 @@ read_def [required TIMING_DEF]
 if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq ""} {
     set ::env(SIGNOFF_MODE) func
 }
+
+# A layout with its clock trees is timed with propagated clocks, and its port
+# budgets count from their mean arrival
+set clocks ideal
+if {[info exists ::env(CLOCKS_PROPAGATED)] && $::env(CLOCKS_PROPAGATED) eq "1"} {
+    set ::clock_tree_built 1
+    set clocks propagated
+}
 read_sdc [required SDC_FILE]
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
 
 # Parasitics from extraction when given, else from the placement
 if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
