@@ -138,34 +138,39 @@ follow an update within four ``clk`` cycles.
 Wherever two requests can meet on one address or resource, the outcome is
 fixed as listed in the following table.
 
-================================  ===============================================
-Requests                          Outcome
-================================  ===============================================
-Two writes to one register file   the first of alu0, alu1, mul0, mul1, move
-in one cycle                      writes, the others are dropped, conflict flag
-Write with address at or above    nothing is written, the port is still taken
-``RF_DEPTH``                      and counts in a conflict
-Read of a register being written  bypassed from an ALU that wins the port with an
-in the same cycle                 address below ``RF_DEPTH``, else the old value
-Two writes to ``OUT``             priority as above, one halfword is appended,
-                                  conflict flag
-Two writes to SP0 (or SP1)        priority as above, one access, conflict flag
-Two pointer loads on one bank     priority as above, conflict flag
-Pointer load and access on one    the access uses the old pointer, the load sets
-bank                              the new one, no flag
-Scratchpad read and write on one  one access at the pointer, the read returns
-bank                              the written halfword, the pointer advances
-                                  once, conflict flag
-DIV while the divider is busy     the new DIV is ignored, the running one
-                                  completes, conflict flag
-POP with no inbound word          the cycle freezes until a bank passes
-OUT with no outbound bank         the cycle freezes until a bank returns
-Flag set and cleared in one cycle the flag stays set
-``ring_capture`` with             capture wins, no shift
-``ring_shift``
-``ring_update`` with              the update takes the shift register before the
-``ring_capture`` or               edge, the capture takes the settings before the
-``ring_shift``                    edge, both act
-Ring update during the capture    the ports stay closed until the update reaches
-after a compute reset             the settings in use
-================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Two writes to one register file in one cycle
+     - the first of alu0, alu1, mul0, mul1 and move writes, the others are dropped, conflict flag
+   * - A write with an address at or above ``RF_DEPTH``
+     - nothing is written, the port is still taken and counts in a conflict
+   * - A read of a register written in the same cycle
+     - bypassed from an ALU that wins the port with an address below ``RF_DEPTH``, otherwise the old value
+   * - Two writes to ``OUT``
+     - priority as above, one halfword is appended, conflict flag
+   * - Two writes to SP0 (or SP1)
+     - priority as above, one access, conflict flag
+   * - Two pointer loads on one bank
+     - priority as above, conflict flag
+   * - A pointer load and an access on one bank
+     - the access uses the old pointer and the load sets the new one, no flag
+   * - A scratchpad read and write on one bank
+     - one access at the pointer, the read returns the written halfword, the pointer advances once, conflict flag
+   * - A DIV while the divider is busy
+     - the new DIV is ignored, the running one completes, conflict flag
+   * - A POP with no inbound word
+     - the cycle freezes until a bank passes
+   * - An ``OUT`` write with no outbound bank
+     - the cycle freezes until a bank returns
+   * - A flag set and cleared in one cycle
+     - the flag stays set
+   * - ``ring_capture`` with ``ring_shift``
+     - the capture wins, no shift
+   * - ``ring_update`` with ``ring_capture`` or ``ring_shift``
+     - the update takes the shift register before the edge, the capture takes the settings before the edge, both act
+   * - A ring update during the capture after a compute reset
+     - the ports stay closed until the update reaches the settings in use

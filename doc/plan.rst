@@ -308,11 +308,13 @@ Inbound words are stored and popped in arrival order. After a compute reset
 both inbound banks are empty and belong to the stream side, which fills
 ``u_ibuf0`` first and then alternates.
 
-When the first word enters a bank, the bank latches the inbound threshold in
-use (*T*\ :sub:`in`, 1 to 256 words). When a word is the first of a frame, the
-inbound frame length in use (*L*\ :sub:`in`, 1 to 65536 words) is latched for
-that frame. The bank passes to the cluster when it holds *T*\ :sub:`in` words,
-or when the word just written ends the frame. The frame count then restarts.
+When the beat that carries the first word of a bank is taken, the bank
+latches the inbound threshold in use (*T*\ :sub:`in`, 1 to 256 words). When a
+word is the first of a frame, the inbound frame length in use (*L*\ :sub:`in`,
+1 to 65536 words) is latched for that frame in the same way. The bank passes to
+the cluster when it holds *T*\ :sub:`in` words, or when the word just written
+ends the frame. The frame count restarts only at the end of a frame, so a
+frame longer than the threshold spans several banks.
 
 The cluster pops the passed banks in the order in which they passed. A bank
 returns to the stream side at the end of the executed cycle that loads its last
@@ -335,7 +337,8 @@ completed with zero in bits 31:16. The bank passes to the stream side when it
 holds *T*\ :sub:`out` words, or when the frame's last word has been written.
 
 The stream side presents the passed banks in order on ``sout_*``. A bank
-returns to the cluster once its last word has been read from the SRAM.
+returns to the cluster once its last word has left the SRAM for the output
+buffer.
 
 6.4 Scratchpad
 --------------
@@ -457,9 +460,11 @@ conflict        a write dropped by priority, a scratchpad read and
                 write on one bank in one cycle, a DIV while busy
 ==============  =====================================================
 
-A flag is set whether or not the result is written. A flag that is set and
-cleared in the same cycle stays set. Each flag crosses to ``clk_ring`` through
-a two-flop synchronizer.
+A flag is set whether or not the result is written. ALU overflow is set in
+the X stage, MULQ overflow when the product lands, the divider's flags when the
+division completes, and a conflict in the cycle of the dropped write or of the
+ignored DIV. A flag that is set and cleared in the same cycle stays set. Each
+flag crosses to ``clk_ring`` through a two-flop synchronizer.
 
 10 Clocks, resets and test
 ==========================
@@ -495,7 +500,10 @@ rising edge after the pin rises.
 A compute reset alone empties the queue, the pipeline and all four stream
 banks, and returns every register file entry, predicate, pointer, data
 register, the divider and the three flags to 0. Words and stream data in
-flight are lost. The ring keeps its shift and settings registers. The settings
+flight are lost. SRAM contents are not reset, so a scratchpad halfword read
+before it has been written returns an undefined value. Every clock gate is
+open while its domain is in reset, so gated registers take their reset values
+whatever their power-up state. The ring keeps its shift and settings registers. The settings
 in use are captured from the ring's settings register at the third rising
 ``clk`` edge after ``rst_n`` rises. While the domain is in reset and for four
 cycles after that capture, ``vliw_stall`` is high, ``sin_ready`` is low and
