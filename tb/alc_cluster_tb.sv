@@ -19,6 +19,7 @@ module alc_cluster_tb;
   logic clk_ring = 1'b0;
   logic rst_n = 1'b1;
   logic rst_ring_n = 1'b1;
+  logic test_mode = 1'b0;
 
   // The ring starts 3.3 ns late, so its edges never meet those of clk.
   localparam real RING_START = 3.3;
@@ -77,7 +78,7 @@ module alc_cluster_tb;
     .ring_update  (ring_update),
     .ring_out     (ring_out),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      ('0),
     .scan_out     (scan_out)
   );
@@ -1002,6 +1003,30 @@ module alc_cluster_tb;
     clk_cycles(12);
   endtask
 
+  // In test mode the ring reset reaches the flops directly, so a pulse that
+  // no clk_ring edge sees must still clear the flag synchronizers. A capture
+  // at the next edge then reads no flag, and a later one the kept flags.
+  task automatic check_test_mode_reset();
+    logic [86:0] captured;
+    set_flags(3'b111);
+    test_mode = 1'b1;
+    wait_until(clear_of_edges($realtime + 1.0));
+    rst_ring_n = 1'b0;
+    #(3.0);
+    wait_until(clear_of_edges($realtime));
+    rst_ring_n = 1'b1;
+    u_ring.note_reset();
+    ring_settings = RING_DEFAULTS;
+
+    u_ring.controls(1'b0, 1'b1, 1'b0);
+    u_ring.shift_out(RING_LENGTH, captured);
+    if (captured !== {3'b000, RING_DEFAULTS[83:0]})
+      fail($sformatf("ring: capture right after a test-mode ring reset read %022h, expected %022h",
+                     captured, {3'b000, RING_DEFAULTS[83:0]}));
+    read_ring("ring after a test-mode ring reset", 3'b111, 1'b1);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_ring();
     logic [86:0] first;
     logic [86:0] second;
@@ -1124,6 +1149,8 @@ module alc_cluster_tb;
       $display("ring: a conflict word started %0.2f ns or later after the clearing update survives",
                -8.0 * clk_period + rising * clk_period / 2.0);
     u_ring.write(RING_DEFAULTS);
+
+    check_test_mode_reset();
   endtask
 
   // ==========================================================================
