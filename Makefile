@@ -14,7 +14,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 .PHONY: all
-all: gds
+all: gds loop-report timing-report ir-drop
 
 # ============================================================================
 # Process kit
@@ -320,10 +320,25 @@ image: $(IMAGES)
 # ============================================================================
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 EARLY_DEF      ?= $(FLOW)/3_1_gpl.def
+SIGNOFF_OUT    ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_JOBS   ?= 6
 
 .PHONY: early
 early: $(EARLY_DEF:.def=.odb)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+# The project's own checks beside the sign-off command. Fragments under mk/
+# add theirs to this list.
+SIGNOFF_SCRIPTS += check-floorplan check-selftest loop-report timing-report ir-drop equiv-final
+
+# Whole sign-off of the layout built from this checkout, then the own checks.
+# Both always run, and either failing fails the target.
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Equivalence
@@ -360,11 +375,13 @@ endef
 $(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
 $(eval $(call eq_job,gpl,$(FLOW)/3_1_gpl.v))
 $(eval $(call eq_job,place,$(PLACED).v))
+$(eval $(call eq_job,final,$(FINAL).v))
 
-.PHONY: equiv-synth equiv-gpl equiv-place
+.PHONY: equiv-synth equiv-gpl equiv-place equiv-final
 equiv-synth: $(EQ)/synth/passed
 equiv-gpl: $(EQ)/gpl/passed
 equiv-place: $(EQ)/place/passed
+equiv-final: $(EQ)/final/passed
 
 # ============================================================================
 # Model and testbench
