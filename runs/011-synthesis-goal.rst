@@ -1,13 +1,13 @@
-Run 011: synthesis goal at depth 20
-===================================
+Runs 011 and 012: synthesis goal at depth 20
+============================================
 
-1 Run
------
+1 Runs
+------
 
-Run 011 synthesized the RTL of commit 9c73bd7 (``RF_DEPTH`` = 20, ten scan
-chains) twice, once at the default goal and once for speed (``synthesize
--goal speed``), and took both netlists through detailed placement with the
-same settings. Each floorplan was sized from its own netlist at 56%. The
+Runs 011 and 012 synthesized the RTL of commit 9c73bd7 (``RF_DEPTH`` = 20,
+ten scan chains) at the default goal and for speed (``synthesize -goal
+speed``), and took both netlists through detailed placement with the same
+settings. Each floorplan was sized from its own netlist at 56%. The
 clocks were ideal and the wires estimated from the placement.
 
 2 Results
@@ -18,7 +18,7 @@ Cells are counted without buffers and ties, and slacks are in ns at the slow
 corner.
 
 =================================  ============  ============
-Figure                             Default goal  Speed goal
+Figure                             011 default   012 speed
 =================================  ============  ============
 Cells (all)                        17,181        16,927
                                    (17,949)      (18,309)
@@ -61,4 +61,4 @@ utilization and not the outline.
 4 Not checked
 -------------
 
-Only the speed netlist went on to the clock tree and routing (run 012).
+Only the speed netlist went on to the clock tree and routing (run 013).

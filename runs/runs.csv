@@ -9,3 +9,7 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 008,ci-constraint-names-nothing,2ee2008,synth stopped,-,-,-,-,-,-,-
 009,ci-channel-too-narrow,2ee2008,2_2_macros stopped,-,-,-,-,-,-,1150246
 010,ci-supply-pin-open,2ee2008,2_5_pdn stopped,-,-,-,-,-,-,1150246
+011,synth-goal-default-depth-20,9c73bd7,3_3_place,1.118,0.000,-0.185,0.0993,-,495894,1223107
+012,synth-goal-speed-depth-20,9c73bd7,3_3_place,1.331,0.000,-0.174,0.0997,-,495718,1234420
+013,first-route,902def4,signoff fail sdc,0.702,0.000,0.039,0,0,536395,1234420
+014,first-route-signoff,390e052,signoff pass,0.702,0.000,0.039,0,0,536395,1234420
