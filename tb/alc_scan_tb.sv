@@ -15,9 +15,11 @@ module alc_scan_tb;
   // Clocks and design under test
   // ==========================================================================
 
-  // Both clocks run at the shift period and in phase. Inputs change at the
-  // falling edge, where the outputs are also sampled.
+  // Both clocks run at the shift period, clk_ring a quarter period ahead of
+  // clk, so that a flop on the wrong clock drops or repeats a bit. Inputs
+  // change at the falling edge of clk, where the outputs are also sampled.
   logic       clk = 1'b0;
+  logic       clk_ring = 1'b0;
   logic [9:0] scan_in = '0;
   logic [9:0] scan_out;
   logic       vliw_stall;
@@ -28,10 +30,15 @@ module alc_scan_tb;
 
   initial forever #(PERIOD / 2.0) clk = ~clk;
 
+  initial begin
+    #(PERIOD / 4.0);
+    forever #(PERIOD / 2.0) clk_ring = ~clk_ring;
+  end
+
   alc_cluster dut (
     .clk          (clk),
     .rst_n        (1'b1),
-    .clk_ring     (clk),
+    .clk_ring     (clk_ring),
     .rst_ring_n   (1'b1),
     .vliw_valid   (1'b0),
     .vliw_word    (112'd0),
