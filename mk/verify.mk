@@ -4,6 +4,8 @@
 
 include tools/sim.mk
 
+SIGNOFF_SCRIPTS += fourstate scan-sim
+
 VERIFY_DIR    := $(BUILD)/verify
 VERIFY_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
