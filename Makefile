@@ -217,9 +217,12 @@ $(eval $(call report_rule,place_loop,loop_report,3_4_place))
 $(eval $(call report_rule,place_timing,timing_report,3_4_place))
 $(eval $(call report_rule,gpl_loop,loop_report,3_1_gpl))
 
-# Parasitics of the final layout, nominal rules at both corners
+# Parasitics of the final layout. The kit's rules are nominal, so the slow
+# and fast corners take their capacitance 12% higher and lower.
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SPEF      := $(FINAL).spef
+SPEF_SLOW := $(FINAL).slow.spef
+SPEF_FAST := $(FINAL).fast.spef
 
 IN_spef    = scripts/extract.tcl $(RCX_RULES) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) tools/tools.mk $(FINAL).def
 WORDS_spef = $(TOOL_VERSIONS)
@@ -230,18 +233,23 @@ $(SPEF): $(STAMPS)/spef.sha
 	  || { grep -v "^read " $(FLOW)/extract.log | tail -20; exit 1; }
 	@mv $@.tmp $@
 
+$(SPEF_SLOW): $(SPEF) scripts/scale_spef.py
+	@python3 scripts/scale_spef.py $< $@.tmp 1.12 && mv $@.tmp $@
+$(SPEF_FAST): $(SPEF) scripts/scale_spef.py
+	@python3 scripts/scale_spef.py $< $@.tmp 0.88 && mv $@.tmp $@
+
 # report name, script (both on the final layout with its parasitics)
 define routed_report_rule
-IN_$(1)    = scripts/$(2).tcl $(TIMING_TCL) $(FINAL).def $(SPEF)
+IN_$(1)    = scripts/$(2).tcl $(TIMING_TCL) $(FINAL).def $(SPEF_SLOW) $(SPEF_FAST)
 WORDS_$(1) = $(TOOL_VERSIONS)
-$(STAMPS)/$(1).sha: $(FINAL).def $(SPEF)
+$(STAMPS)/$(1).sha: $(FINAL).def $(SPEF_SLOW) $(SPEF_FAST)
 $(REPORTS)/$(1).txt: $(STAMPS)/$(1).sha
 	@mkdir -p $(REPORTS)
-	@TIMING_DEF=$(FINAL).def SPEF_SLOW=$(SPEF) SPEF_FAST=$(SPEF) REPORT_FILE=$$@.tmp CLOCKS_PROPAGATED=1 \
+	@TIMING_DEF=$(FINAL).def SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) REPORT_FILE=$$@.tmp CLOCKS_PROPAGATED=1 \
 	  $(call PNR_CMD,$(REPORTS)/$(1).log,scripts/$(2).tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(REPORTS)/$(1).log | tail -20; exit 1; }
 	@mv $$@.tmp $$@
-	@sed -n '1,/^$$$$/p' $$@ | head -20
+	@sed -e '/^max slew/,$$$$d' -e '/^Startpoint/,$$$$d' $$@ | head -24
 endef
 $(eval $(call routed_report_rule,routed_loop,loop_report))
 $(eval $(call routed_report_rule,routed_timing,timing_report))

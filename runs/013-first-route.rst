@@ -34,7 +34,9 @@ clock and none needs a lockup latch. Hold on the shift paths is repaired in
 mode merged like any other path. The first stages of the six synchronizers
 lie at least eight places from either end of their chain.
 ``build/flow/scan_chains.txt`` lists each chain from ``scan_in`` to
-``scan_out``, one flop a line (chain, position, instance, clock).
+``scan_out``, one flop a line (chain, position, instance, clock). The scan
+shift simulation of the final netlist (``make scan-sim``) passed on all ten
+chains.
 
 3 Clock trees and SRAM hold
 ---------------------------
@@ -56,17 +58,18 @@ The SRAM clocks arrive 0.24 to 0.56 ns before the ``clk`` registers (mean
 1.501 ns), as listed in the following table with the worst hold slack at the
 SRAM inputs. The slacks after the tree include the extra 0.1 ns of hold
 uncertainty that the flow puts on the SRAM clock pins. The routed slacks are
-from the extracted final layout, without that margin.
+from the extracted final layout (``make timing-report``), without that
+margin.
 
 ===================  ======  =========  =========  ==========  ==========
 SRAM                 Offset  Tree slow  Tree fast  Route slow  Route fast
 ===================  ======  =========  =========  ==========  ==========
-``u_ibuf0.u_macro``  0.362   0.511      0.061      0.616       0.222
-``u_ibuf1.u_macro``  0.559   0.362      0.041      0.388       0.147
-``u_obuf0.u_macro``  0.499   0.241      0.029      0.433       0.171
-``u_obuf1.u_macro``  0.238   0.347      0.085      0.544       0.228
-``u_spad0.u_macro``  0.465   0.508      0.115      0.493       0.190
-``u_spad1.u_macro``  0.465   0.491      0.106      0.532       0.179
+``u_ibuf0.u_macro``  0.362   0.511      0.061      0.675       0.196
+``u_ibuf1.u_macro``  0.559   0.362      0.041      0.433       0.130
+``u_obuf0.u_macro``  0.499   0.241      0.029      0.465       0.158
+``u_obuf1.u_macro``  0.238   0.347      0.085      0.552       0.224
+``u_spad0.u_macro``  0.465   0.508      0.115      0.569       0.160
+``u_spad1.u_macro``  0.465   0.491      0.106      0.578       0.155
 ===================  ======  =========  =========  ==========  ==========
 
 Hold repair added 316 cells in all, 112 of them delay cells, and 115 SRAM
@@ -132,14 +135,15 @@ Power, static drop              17.4 mW, 0.77 mV (0.06%)
 The worst setup path runs from ``u_datapath.u_alu1.operand_b_q[3]`` through
 the ALU into an entry of ``u_rf_mul1_b``. The worst hold path is the input
 ``sin_data[20]`` into ``u_inbound.beat_data_q[20]``. The bypass loop report
-on the extracted layout gives 1.435 ns at the slow corner and 4.874 ns at
-the fast corner (``u_datapath.u_mul1.operand_b_q``).
+on the extracted layout (``make loop-report``) gives 1.259 ns at the slow
+corner and 4.943 ns at the fast corner, both at
+``u_datapath.u_mul1.operand_b_q``.
 
 6 Not checked
 -------------
 
-The own loop and timing reports extract with the kit's nominal rules at both
-corners, where sign-off scales capacitance by 1.12 and 0.88, so they read
-slightly better than sign-off. The kit's extra DRC rules and the density
-rules were not run, since the design has over 10,000 cells. The scan chains
-were not shifted in simulation here.
+The own loop and timing reports extract with the kit's nominal rules and
+scale the capacitance by 1.12 and 0.88 for the slow and fast corners, as
+sign-off does. They read 0.07 ns less setup slack than sign-off (0.635
+against 0.702 ns) and 0.01 ns more hold slack. The kit's extra DRC rules
+and the density rules were not run, since the design has over 10,000 cells.
