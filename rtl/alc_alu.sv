@@ -36,6 +36,7 @@ module alc_alu
 
   alc_clock_gate u_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)

@@ -40,6 +40,7 @@ module alc_div
 
   alc_clock_gate u_operand_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
@@ -107,6 +108,7 @@ module alc_div
 
   alc_clock_gate u_iteration_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance && running),
     .test_enable (scan_en),
     .gated_clk   (iteration_clk)

@@ -97,6 +97,7 @@ module alc_inbound (
 
   alc_clock_gate u_beat_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
@@ -206,6 +207,7 @@ module alc_inbound (
 
   alc_clock_gate u_stream_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance && pending_q),
     .test_enable (scan_en),
     .gated_clk   (stream_clk)

@@ -93,6 +93,7 @@ module alc_issue
 
     alc_clock_gate u_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (queue_write && write_pointer_q == 2'(index)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -120,6 +121,7 @@ module alc_issue
 
   alc_clock_gate u_issue_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (issue_load),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)

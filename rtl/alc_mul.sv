@@ -58,6 +58,7 @@ module alc_mul
 
   alc_clock_gate u_operand_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
@@ -112,6 +113,7 @@ module alc_mul
 
   alc_clock_gate u_m1_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (m1_clk)
@@ -177,6 +179,7 @@ module alc_mul
 
   alc_clock_gate u_m2_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (m2_clk)
@@ -211,6 +214,7 @@ module alc_mul
 
   alc_clock_gate u_m3_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (m3_clk)

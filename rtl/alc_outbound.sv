@@ -67,6 +67,7 @@ module alc_outbound (
 
   alc_clock_gate u_pair_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (out_write && !pair_full_q),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
@@ -174,6 +175,7 @@ module alc_outbound (
 
     alc_clock_gate u_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (prefetch_load && (prefetch_write_q == 1'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -196,6 +198,7 @@ module alc_outbound (
 
   alc_clock_gate u_output_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (output_clk)

@@ -33,6 +33,7 @@ module alc_regfile
 
     alc_clock_gate u_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (write_enable && write_address == SPEC_BITS'(index)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

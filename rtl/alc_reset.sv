@@ -21,39 +21,36 @@ module alc_reset (
   // ==========================================================================
   // Synchronizers
   // ==========================================================================
-  // Each synchronizer holds "in reset" and clears it two edges after its pin
-  // rises. A flop that starts at 0 then reads as out of reset, so asserting
-  // the pin always gives the internal reset a falling edge in simulation.
 
-  logic compute_active;
-  logic ring_active;
-  logic ring_clk_active;
+  logic compute_sync_n;
+  logic ring_sync_n;
+  logic ring_clk_sync_n;
 
-  alc_sync #(.RESET_VALUE(1'b1)) u_compute_sync (
+  alc_sync u_compute_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (1'b0),
-    .q     (compute_active)
+    .d     (1'b1),
+    .q     (compute_sync_n)
   );
 
-  alc_sync #(.RESET_VALUE(1'b1)) u_ring_sync (
+  alc_sync u_ring_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
-    .d     (1'b0),
-    .q     (ring_active)
+    .d     (1'b1),
+    .q     (ring_sync_n)
   );
 
-  alc_sync #(.RESET_VALUE(1'b1)) u_ring_clk_sync (
+  alc_sync u_ring_clk_sync (
     .clk   (clk),
     .rst_n (rst_ring_n),
-    .d     (1'b0),
-    .q     (ring_clk_active)
+    .d     (1'b1),
+    .q     (ring_clk_sync_n)
   );
 
   // Test bypass
-  assign reset_n          = test_mode ? rst_n      : !compute_active;
-  assign ring_reset_n     = test_mode ? rst_ring_n : !ring_active;
-  assign ring_reset_clk_n = test_mode ? rst_ring_n : !ring_clk_active;
+  assign reset_n          = test_mode ? rst_n      : compute_sync_n;
+  assign ring_reset_n     = test_mode ? rst_ring_n : ring_sync_n;
+  assign ring_reset_clk_n = test_mode ? rst_ring_n : ring_clk_sync_n;
 
   // ==========================================================================
   // Port window after a compute reset
@@ -92,6 +89,6 @@ module alc_reset (
     end
   end
 
-  assign settings_reload = (window_q == 3'd0) || (!ring_clk_active && !ring_started_q);
+  assign settings_reload = (window_q == 3'd0) || (ring_clk_sync_n && !ring_started_q);
 
 endmodule

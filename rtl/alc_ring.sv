@@ -47,6 +47,7 @@ module alc_ring
 
   alc_clock_gate u_shift_gate (
     .clk         (clk_ring),
+    .reset_n     (ring_reset_n),
     .enable      (ring_capture || ring_shift),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
@@ -73,6 +74,7 @@ module alc_ring
 
   alc_clock_gate u_settings_gate (
     .clk         (clk_ring),
+    .reset_n     (ring_reset_n),
     .enable      (ring_update),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)

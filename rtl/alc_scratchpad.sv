@@ -94,6 +94,7 @@ module alc_scratchpad (
 
   alc_clock_gate u_word_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (advance && pending_q),
     .test_enable (scan_en),
     .gated_clk   (word_clk)

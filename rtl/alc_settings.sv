@@ -61,6 +61,7 @@ module alc_settings
 
   alc_clock_gate u_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)

@@ -2,9 +2,7 @@
 // alc_sync.sv  Two-flop synchronizer with asynchronous reset
 // ----------------------------------------------------------------------------
 
-module alc_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module alc_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -16,8 +14,8 @@ module alc_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_q  <= RESET_VALUE;
-      second_q <= RESET_VALUE;
+      first_q  <= 1'b0;
+      second_q <= 1'b0;
     end else begin
       first_q  <= d;
       second_q <= first_q;
