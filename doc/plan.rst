@@ -517,10 +517,18 @@ ignores its inputs until the third rising ``clk_ring`` edge after
 ``rst_ring_n`` rises, which is the first edge that acts. The compute side keeps
 running on its settings in use until the third rising ``clk`` edge after
 ``rst_ring_n`` rises, when it captures the defaults. A bank fill or a frame in
-progress keeps the threshold and length that it latched. The flags are kept.
+progress keeps the threshold and length that it latched. The flags are kept in
+the compute domain, but their synchronizers into ``clk_ring`` are reset with
+the ring, so a capture at the third or fourth ``clk_ring`` edge after
+``rst_ring_n`` rises reads the three flags as 0, and a capture from the fifth
+edge on reads the kept flags.
 
 11 Sizes, floorplan and clocking
 ================================
+
+The macro is one flat level with no hardened block inside it, so its own
+sign-off timing is already flat and a separate flat timing run across a
+hierarchy has nothing to add.
 
 11.1 Size
 ---------
