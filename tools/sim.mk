@@ -11,3 +11,7 @@ SIM_RUN    = $(SIM_EXE) sim -f $(1) --top $(2) $(SIM_FLAGS) $(4) > $(3) 2>&1
 
 # Lines of a run log that report an error
 SIM_ERRORS := -e '^ERROR' -e ': error:'
+
+# Testbench build in two states, with the options of the open Verilog
+# compiler that the sign-off command also uses for the bench
+BENCH_BUILD_CMD = $(SIM_EXE) verilate
