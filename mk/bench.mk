@@ -46,7 +46,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	$(BENCH_BUILD_CMD) $(BENCH_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when its last line, Verilator's closing report aside, is BENCH
