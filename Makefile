@@ -349,6 +349,138 @@ signoff: gds
 	exit $$status
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+include tools/views.mk
+
+VIEWS        := $(BUILD)/views
+VIEWS_WORK   := $(BUILD)/views_work
+VIEW_ODB     := $(FLOW)/6_1_final.odb
+VIEW_SDC     := $(VIEWS_WORK)/model.sdc
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5
+VIEW_FREE    := TopMetal1
+VIEW_LOAD    ?= 0.0234
+VIEW_ARCS    := clk sin_data[0] sout_data[0] clk_ring ring_in ring_out
+
+LIBS_slow_1p08V_125C := $(LIBS_SLOW)
+LIBS_typ_1p20V_25C   := $(LIBS_TYP)
+LIBS_fast_1p32V_m40C := $(LIBS_FAST)
+SPEF_slow_1p08V_125C := $(SPEF_SLOW)
+SPEF_typ_1p20V_25C   := $(SPEF)
+SPEF_fast_1p32V_m40C := $(SPEF_FAST)
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .sdc) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Abstract and netlist
+IN_abstract    = scripts/abstract.tcl scripts/abstract_lef.py tools/tools.mk tools/views.mk tools/log_errors.txt \
+                 $(VIEW_ODB) $(FINAL).def
+WORDS_abstract = $(TOOL_VERSIONS) $(VIEW_BLOCKED) $(VIEW_FREE)
+$(STAMPS)/abstract.sha: $(VIEW_ODB) $(FINAL).def
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(STAMPS)/abstract.sha
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	@ABSTRACT_ODB=$(VIEW_ODB) ABSTRACT_LEF=$(VIEWS_WORK)/bloated.lef ABSTRACT_NETLIST=$(VIEWS_WORK)/netlist.v \
+	  $(call PNR_CMD,$(VIEWS_WORK)/abstract.log,scripts/abstract.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(VIEWS_WORK)/abstract.log | tail -20; exit 1; }
+	@python3 scripts/check_log.py $(VIEWS_WORK)/abstract.log tools/log_errors.txt
+	@$(PNR_UNSTAMP) $(VIEWS_WORK)/bloated.lef > $(VIEWS_WORK)/unstamped.lef
+	@python3 scripts/abstract_lef.py --lef $(VIEWS_WORK)/unstamped.lef --def $(FINAL).def \
+	  --blocked $(VIEW_BLOCKED) --free $(VIEW_FREE) --out $(VIEWS)/$(DESIGN).lef.tmp
+	@$(PNR_UNSTAMP) $(VIEWS_WORK)/netlist.v > $(VIEWS)/$(DESIGN).v
+	@mv $(VIEWS)/$(DESIGN).lef.tmp $(VIEWS)/$(DESIGN).lef
+
+# Constraints of the timing models. A driving cell on the inputs would be
+# counted into every arc of the models, so its line is taken out.
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	@test "$$(grep -c '^set_driving_cell ' $<)" -eq 1 || { echo "$(SDC_FILE): expected one set_driving_cell line"; exit 1; }
+	@sed '/^set_driving_cell /d' $< > $@.tmp
+	@! grep -q 'driving_cell' $@.tmp || { echo "$@: a driving cell is left"; exit 1; }
+	@mv $@.tmp $@
+
+# Timing model and parasitics of one corner, each model in a session of its
+# own because a session with several corners gives every model the slow
+# corner's clock-to-output
+define view_corner
+IN_model_$(1)    = scripts/timing_model.tcl tools/tools.mk tools/views.mk tools/log_errors.txt $(VIEW_SDC) $(SDC_HELPER) \
+                   $(VIEW_ODB) $(LIBS_$(1)) $(SPEF_$(1))
+WORDS_model_$(1) = $(TOOL_VERSIONS) $(LIBS_$(1))
+$(STAMPS)/model_$(1).sha: $(VIEW_ODB) $(VIEW_SDC) $(SPEF_$(1))
+$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS_WORK)/arrival_$(1).txt &: $(STAMPS)/model_$(1).sha
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	@echo "views: timing model $(1)"
+	@MODEL_LIBS="$(LIBS_$(1))" MODEL_ODB=$(VIEW_ODB) MODEL_SDC=$(VIEW_SDC) MODEL_SPEF=$(SPEF_$(1)) \
+	  MODEL_NAME=$(DESIGN)_$(1) MODEL_LIB=$(VIEWS_WORK)/model_$(1).lib MODEL_ARRIVAL=$(VIEWS_WORK)/arrival_$(1).txt \
+	  $(call PNR_CMD,$(VIEWS_WORK)/model_$(1).log,scripts/timing_model.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(VIEWS_WORK)/model_$(1).log | tail -20; exit 1; }
+	@python3 scripts/check_log.py $(VIEWS_WORK)/model_$(1).log tools/log_errors.txt
+	@$(PNR_UNSTAMP) $(VIEWS_WORK)/model_$(1).lib > $(VIEWS)/$(DESIGN)_$(1).lib
+
+$(VIEWS)/$(DESIGN)_$(1).spef: $(SPEF_$(1))
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+$(VIEWS_WORK)/arcs_$(1).txt: $(VIEW_ODB) $(SPEF_$(1)) $(SDC_FILE) scripts/liberty_arcs.tcl
+	@ARCS_LIBS="$(LIBS_$(1))" ARCS_ODB=$(VIEW_ODB) ARCS_SPEF=$(SPEF_$(1)) ARCS_LOAD=$(VIEW_LOAD) \
+	  ARCS_PORTS="$(VIEW_ARCS)" ARCS_FILE=$$@.tmp \
+	  $(call PNR_CMD,$(VIEWS_WORK)/arcs_$(1).log,scripts/liberty_arcs.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(VIEWS_WORK)/arcs_$(1).log | tail -20; exit 1; }
+	@python3 scripts/check_log.py $(VIEWS_WORK)/arcs_$(1).log tools/log_errors.txt
+	@mv $$@.tmp $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# Clocks and port budgets of both modes, written against ideal clocks, with
+# the mean clock arrival of each corner as a note
+VIEW_LATENCY = $(foreach clock,clk clk_ring,--latency $(clock) \
+               "$(foreach corner,$(VIEW_CORNERS),$(corner) $$(sed -n 's/^$(clock) //p' $(VIEWS_WORK)/arrival_$(corner).txt))")
+
+IN_handoff    = scripts/handoff_sdc.tcl scripts/handoff_sdc.py tools/tools.mk $(SDC_FILE) $(SDC_HELPER) $(VIEW_ODB) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arrival_$(corner).txt)
+WORDS_handoff = $(TOOL_VERSIONS)
+$(STAMPS)/handoff.sha: $(VIEW_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arrival_$(corner).txt)
+$(VIEWS)/$(DESIGN).sdc: $(STAMPS)/handoff.sha
+	@for mode in func shift; do \
+	  HANDOFF_LIBS="$(LIBS_TYP)" HANDOFF_ODB=$(VIEW_ODB) HANDOFF_MODE=$$mode HANDOFF_SDC=$(VIEWS_WORK)/$$mode.sdc \
+	    $(call PNR_CMD,$(VIEWS_WORK)/sdc_$$mode.log,scripts/handoff_sdc.tcl) > /dev/null 2>&1 \
+	    || { grep -v "^read " $(VIEWS_WORK)/sdc_$$mode.log | tail -20; exit 1; }; \
+	  python3 scripts/check_log.py $(VIEWS_WORK)/sdc_$$mode.log tools/log_errors.txt; \
+	done
+	@python3 scripts/handoff_sdc.py --mode func $(VIEWS_WORK)/func.sdc --mode shift $(VIEWS_WORK)/shift.sdc \
+	  $(VIEW_LATENCY) --out $@.tmp
+	@mv $@.tmp $@
+
+.PHONY: views check-views views-update
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES) | awk '{printf "views: %10d  %s\n", $$5, $$NF}'
+
+# Each model against the layout's own timing at its corner, and the fast
+# model must fail against the slow layout
+check-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arcs_$(corner).txt)
+	@for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/check_liberty.py --lib $(VIEWS)/$(DESIGN)_$$corner.lib --arcs $(VIEWS_WORK)/arcs_$$corner.txt \
+	    --load $(VIEW_LOAD) || exit 1; \
+	done
+	@if python3 scripts/check_liberty.py --lib $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.lib \
+	  --arcs $(VIEWS_WORK)/arcs_slow_1p08V_125C.txt --load $(VIEW_LOAD) > $(VIEWS_WORK)/swapped.txt 2>&1; then \
+	  echo "check-views: the fast model passed against the slow layout"; exit 1; fi
+	@echo "check-views: the fast model fails against the slow layout, as it must"
+
+# Committed copies, which sign-off compares with each rebuild
+views-update: $(VIEW_FILES)
+	@mkdir -p views
+	@cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/
+	@git status --short views
+
+signoff: views
+SIGNOFF_SCRIPTS += check-views
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 # The checker refuses paths through links and inputs in its own folder, so
@@ -401,4 +533,4 @@ include $(sort $(wildcard mk/*.mk))
 # ============================================================================
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/trial $(BUILD)/flow $(BUILD)/equiv
+	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/trial $(BUILD)/flow $(BUILD)/equiv $(BUILD)/views $(BUILD)/views_work
