@@ -322,6 +322,13 @@ module alc_cluster_tb;
   logic [86:0] ring_settings = RING_DEFAULTS;
   bit          ring_known = 1'b1;
 
+  task automatic pulse_ring_reset();
+    assert_ring_reset();
+    release_ring_reset();
+    ring_settings = RING_DEFAULTS;
+    ring_known = 1'b1;
+  endtask
+
   task automatic set_ring(logic [86:0] value);
     if (ring_known && value == ring_settings) return;
     u_ring.write(value);
@@ -654,6 +661,7 @@ module alc_cluster_tb;
     run_live_thresholds("fir");
     check_inbound_latch();
     check_outbound_latch();
+    check_inbound_frame_latch();
   endtask
 
   task automatic fresh_start(logic [86:0] settings);
@@ -681,6 +689,44 @@ module alc_cluster_tb;
     u_source.stop();
     fresh_start(RING_DEFAULTS);
   endtask
+
+  // With nothing popped and a 256-word threshold, bank 0 passes at the end
+  // of the first frame, whose first word latched 10 words, and bank 1 at the
+  // end of the next frame, which latches the length in use by then.
+  task automatic check_inbound_frame_latch();
+    logic [86:0] ten_words;
+    ten_words = with_frames(RING_DEFAULTS, 10, 65536);
+    for (int i = 0; i < 320; i++) u_source.set_word(i, 32'h6c00_0000 + i);
+
+    // Length update in mid-frame
+    fresh_start(ten_words);
+    u_source.start(5, quiet_traffic());
+    clk_cycles(40);
+    set_ring(with_frames(RING_DEFAULTS, 3, 65536));
+    clk_cycles(20);
+    u_source.extend(64);
+    clk_cycles(200);
+    expect_inbound_taken("a 10-word frame updated to 3 words after 5", 13);
+    u_source.stop();
+
+    // Defaults loaded in mid-frame by a ring reset
+    fresh_start(ten_words);
+    u_source.start(5, quiet_traffic());
+    clk_cycles(40);
+    pulse_ring_reset();
+    clk_cycles(20);
+    u_source.extend(320);
+    clk_cycles(600);
+    expect_inbound_taken("a 10-word frame with a ring reset after 5", 10 + 256);
+    u_source.stop();
+    fresh_start(RING_DEFAULTS);
+  endtask
+
+  function automatic void expect_inbound_taken(string what, int expected);
+    if (u_source.next_index != expected || sin_ready !== 1'b0)
+      fail($sformatf("frames: %s took %0d inbound words with sin_ready %b, expected %0d and then 0",
+                     what, u_source.next_index, sin_ready, expected));
+  endfunction
 
   // Bank 0 latches 3 words at its first word, so after the update to 1 word
   // it must still hold its second word, and later banks pass word by word.
@@ -936,6 +982,43 @@ module alc_cluster_tb;
     update_at_capture("fir_short", 0.2 * clk_period);
     update_at_capture("fir_short", 0.6 * clk_period);
     update_at_capture("fir_short", 1.5 * clk_period);
+    check_outbound_frame_reset();
+  endtask
+
+  // The first halfword latches a 6-halfword frame. The ring reset in the
+  // pause loads 65536, yet the frame must end at 6 and its bank pass.
+  task automatic check_outbound_frame_reset();
+    case_t        info;
+    logic [111:0] out_word;
+    int           index;
+    out_word = vliw(alu_slot(4'd11, SPEC_ZERO, SPEC_ZERO, 4'd11, 5'd0), ALU_IDLE, '0);
+    index = 0;
+    for (int part = 0; part < 2; part++) begin
+      for (int i = 0; i < 3; i++) u_seq.set_word(index++, out_word);
+      u_seq.set_word(index++, '0);
+    end
+    for (int i = 0; i < 8; i++) u_seq.set_word(index++, '0);
+    for (int i = 0; i < 3; i++) u_sink.expect_word(i, 32'h0001_0001);
+    info.name = "outbound frame across a ring reset";
+    info.words = index;
+    info.inputs = 0;
+    info.outputs = 3;
+
+    // The NOP after the third OUT word lets its halfword land before the pause
+    fresh_start(with_frames(RING_DEFAULTS, 65536, 6));
+    start_components(info, quiet_traffic());
+    u_seq.hold_index = 4;
+    clk_cycles(40);
+    pulse_ring_reset();
+    clk_cycles(20);
+    if (u_seq.next_index != 4 || u_sink.received != 0)
+      fail($sformatf("reset: %0d words issued and %0d outbound words seen before the resume, expected 4 and 0",
+                     u_seq.next_index, u_sink.received));
+
+    u_seq.hold_index = -1;
+    await_case(info, 4);
+    stop_components();
+    fresh_start(RING_DEFAULTS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1001,6 +1084,36 @@ module alc_cluster_tb;
     set_ring(RING_DEFAULTS);
     release_compute_reset();
     clk_cycles(12);
+  endtask
+
+  // The flag synchronizers restart with the ring while the compute side
+  // keeps its flags, so only captures from the 5th clk_ring edge after
+  // rst_ring_n rises may read them.
+  task automatic check_flags_after_ring_reset();
+    logic [86:0] captured;
+    logic [86:0] clear;
+    logic [2:0]  expected;
+
+    // Conflict is still set from the sweep
+    clear = RING_DEFAULTS;
+    clear[86:84] = 3'b111;
+    u_ring.write(clear);
+    ring_settings = clear;
+    set_flags(3'b010);
+    read_ring("ring divide_by_zero alone", 3'b010, 1'b1);
+
+    for (int capture_edge = 3; capture_edge <= 6; capture_edge++) begin
+      pulse_ring_reset();
+      u_ring.idle(capture_edge - 1);
+      u_ring.controls(1'b0, 1'b1, 1'b0);
+      u_ring.shift_out(RING_LENGTH, captured);
+      expected = capture_edge < 5 ? 3'b000 : 3'b010;
+      $display("ring: capture at clk_ring edge %0d after a ring reset reads %s", capture_edge,
+               flag_text(captured[86:84]));
+      if (captured !== {expected, RING_DEFAULTS[83:0]})
+        fail($sformatf("ring: capture at clk_ring edge %0d after a ring reset read %022h, expected %022h",
+                       capture_edge, captured, {expected, RING_DEFAULTS[83:0]}));
+    end
   endtask
 
   // In test mode the ring reset reaches the flops directly, so a pulse that
@@ -1150,6 +1263,7 @@ module alc_cluster_tb;
                -8.0 * clk_period + rising * clk_period / 2.0);
     u_ring.write(RING_DEFAULTS);
 
+    check_flags_after_ring_reset();
     check_test_mode_reset();
   endtask
 

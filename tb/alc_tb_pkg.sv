@@ -81,6 +81,15 @@ package alc_tb_pkg;
     return result;
   endfunction
 
+  function automatic logic [86:0] with_frames(logic [86:0] settings, int in_words,
+                                              int out_halfwords);
+    logic [86:0] result;
+    result = settings;
+    result[IN_FRAME_LSB  +: 16] = 16'(in_words - 1);
+    result[OUT_FRAME_LSB +: 16] = 16'(out_halfwords - 1);
+    return result;
+  endfunction
+
   // ==========================================================================
   // Word builders for directed programs
   // ==========================================================================
