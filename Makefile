@@ -370,10 +370,14 @@ SPEF_slow_1p08V_125C := $(SPEF_SLOW)
 SPEF_typ_1p20V_25C   := $(SPEF)
 SPEF_fast_1p32V_m40C := $(SPEF_FAST)
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .sdc) \
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .sdc _scan_chains.txt) \
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(FLOW)/scan_chains.txt
 	@mkdir -p $(@D)
 	@cp $< $@
 

@@ -92,3 +92,23 @@ reason = "the scan chains are stitched by placement after global placement, and 
 # release run does.
 [decks]
 extra_rules = false
+
+# ============================================================================
+# Committed views
+# ============================================================================
+# make views-update copies the abstract and the timing models into views/
+[[rebuilt]]
+committed = "views/alc_cluster.lef"
+built     = "$build/views/alc_cluster.lef"
+
+[[rebuilt]]
+committed = "views/alc_cluster_slow_1p08V_125C.lib"
+built     = "$build/views/alc_cluster_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/alc_cluster_typ_1p20V_25C.lib"
+built     = "$build/views/alc_cluster_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/alc_cluster_fast_1p32V_m40C.lib"
+built     = "$build/views/alc_cluster_fast_1p32V_m40C.lib"
