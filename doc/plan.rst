@@ -559,7 +559,21 @@ kernels with more register pressure.
 --------------
 
 The outline is 1.3:1, wider than tall, at 56% starting utilization (standard
-cells and SRAMs over the core area), fixed at RTL freeze. The six SRAMs (416.64
+cells and SRAMs over the core area), fixed at RTL freeze. It is derived in the
+following table from the synthesized area at depth 20 (run 012).
+
+=============================  ====================  ============
+Step                           Width x height (um)   Area (um2)
+=============================  ====================  ============
+Standard cells, scan flops                           392,854
+Six SRAMs                                            296,931
+Core at 56%, 1.3:1             1265.40 x 973.40      1,231,759
+Core on the site grid          1265.76 x 975.24      1,234,420
+Die, margins 14.88 and 15.12   1295.52 x 1005.48     1,302,619
+=============================  ====================  ============
+
+The core on the site grid gives 55.9% at the floorplan. Repair, the clock
+trees and hold buffers raise it to 67.0% in the routed layout (run full3). The six SRAMs (416.64
 x 118.78 um each, 296,931 um2 together) are placed as three stacked pairs whose
 pin edges face a shared channel that holds the wrapper registers and bank
 selects. The inbound pair sits in the south-west corner and the outbound pair
@@ -606,3 +620,12 @@ the expected outbound stream and flags. The testbench (``tb/``) is
 self-checking, reads the model's vectors from ``tests/cases/`` and compares
 every outbound word and the flags read through the ring. Its runs are listed in
 ``doc/design_review.rst`` against the cases that they cover.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit a6bb13f, together with the outline of section
+11.2 (core 1265.76 x 975.24 um, die 1295.52 x 1005.48 um). The whole sign-off
+of that RTL passed (run full3, ``runs/015-views-and-reset-gates.rst``). A
+later change of the RTL needs a reason from a report, a review finding or a
+failing test, stated in its commit.

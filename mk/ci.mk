@@ -4,7 +4,7 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := model function gpl equivalence early
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-gpl ci-equivalence ci-early
 

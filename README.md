@@ -13,34 +13,40 @@ scratchpad) and a settings ring on its own 25 MHz clock.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run `full2` on commit 98dee52
-(`signoff run signoff/alc_cluster.toml`, verdict SIGNOFF PASS), unless the
-row says otherwise.
+The RTL is frozen at commit a6bb13f. The figures below come from the whole
+sign-off run `full3` of that RTL (`signoff run signoff/alc_cluster.toml`,
+verdict SIGNOFF PASS, recorded in `runs/signoff.csv` and
+`runs/015-views-and-reset-gates.rst`) unless the row names another run.
 
 | Target | Required | Measured |
 |---|---|---|
-| Compute clock, slow corner with 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.702 ns |
-| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.039 ns |
-| Ring clock | 40 ns, asynchronous | met (shift and func) |
-| Bypass loop, one cycle, no exception | slack >= 0 at both corners | see `runs/` (loop report) |
+| Compute clock, slow corner, 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.748 ns |
+| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.063 ns |
+| Ring clock | 40 ns, asynchronous to clk | met in func and shift |
+| Bypass loop in one cycle, no exception | slack >= 0 at both corners | +1.237 ns slow, +4.929 ns fast (routed loop report) |
+| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 282 ps of the mean clock |
 | FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 (1920 cycles, 240 outputs) |
 | VLIW issue | 1 word per cycle | 1.0 (1920 words in 1920 cycles) |
-| Outline | 1.3:1, 56% at floorplan | core 1265.76 x 975.24 um (1.30:1) |
-| Static IR drop | <= 3% per rail | 0.06% (block share, typical corner) |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, TopMetal2 unused |
-| DRC, LVS, antennas | clean | 0, clean, 0 |
-| Size | about 31,000 cells (estimate) | 18,309 synthesized cells at depth 20 |
+| Outline | 1.3:1, 56% at floorplan | core 1265.76 x 975.24 um, 55.9% at floorplan |
+| Static IR drop | <= 3% per rail | 0.07% (0.82 mV), the block's own share |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30, 20 of 20 |
+| Size | about 31,000 cells (estimate) | 17,118 cells without buffers and ties at depth 20 (see `doc/plan.rst`, 11.1) |
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the model tests, the testbench with coverage and mutants through
 the sign-off command, the flow through global placement with its floorplan
-check, equivalence of that netlist with the RTL and the early sign-off.
+check, equivalence of that netlist with the RTL and the early sign-off, in
+about five minutes.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks. `make` alone builds every result
-from committed files into `build/`.
+whole sign-off and the project's own checks (loop report, floorplan check,
+four-state and scan shift simulations). `make` alone builds every result from
+committed files into `build/`, and `make views` writes the hand-off views
+described in `doc/integration.rst`.
 
 The sign-off command `signoff` must be installed, and only its SIGNOFF PASS
 counts as signed off. The synthesis, place-and-route, simulation and
