@@ -13,3 +13,6 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 012,synth-goal-speed-depth-20,9c73bd7,3_3_place,1.331,0.000,-0.174,0.0997,-,495718,1234420
 013,first-route,902def4,signoff fail sdc,0.702,0.000,0.039,0,0,536395,1234420
 014,first-route-signoff,390e052,signoff pass,0.702,0.000,0.039,0,0,536395,1234420
+015,clock-gates-open-in-reset,ba2e202,signoff fail record,0.748,0.000,0.063,0,0,529705,1234420
+016,clock-gates-open-in-reset-record,ba2e202,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
+017,hand-off-views-extra-drc,dfa22ee,views and drc with extra rules,0.748,0.000,0.063,0,0,529705,1234420
