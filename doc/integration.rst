@@ -168,20 +168,31 @@ anywhere. The block has no keep-out of its own beyond its die.
 ========
 
 Both clocks enter on the west edge and are buffered inside the block by their
-own trees. The six SRAM clocks are taken from the ``clk`` tree ahead of the
-registers, by 0.43 to 0.61 ns in run 015, to cover the hold of their inputs.
-The mean clock arrival at the registers in each corner is listed in the
-following table. Sign-off took the clock ports as driven by an sg13g2_buf_4.
+own trees. ``clk`` runs at 7.5 ns in func mode and ``clk_ring`` at 40 ns, and
+both run at 40 ns in shift mode. The six SRAM clocks are taken from the
+``clk`` tree ahead of the registers, by 0.43 to 0.61 ns in run 015, to cover
+the hold of their inputs.
 
-==============  ======================  ===========  ===========  ===========
-Clock           Period (func, shift)    Slow         Typical      Fast
-==============  ======================  ===========  ===========  ===========
-``clk``         7.5 ns, 40 ns           1.455 ns     0.927 ns     0.626 ns
-``clk_ring``    40 ns, 40 ns            1.139 ns     0.726 ns     0.483 ns
-==============  ======================  ===========  ===========  ===========
+The mean clock arrival at the registers in each corner is listed in the
+following table. Sign-off drove each clock pin with an sg13g2_buf_4, while
+the timing models count from the pin itself (run 017), so that the chip's
+own clock driver comes on top of them.
+
+==============  ==========================  ===========  ===========  ===========
+Clock           Counted from                Slow         Typical      Fast
+==============  ==========================  ===========  ===========  ===========
+``clk``         sg13g2_buf_4, ``full3``     1.455 ns     0.927 ns     0.626 ns
+``clk``         clock pin, models           1.402 ns     0.897 ns     0.609 ns
+``clk_ring``    sg13g2_buf_4, ``full3``     1.139 ns     0.726 ns     0.483 ns
+``clk_ring``    clock pin, models           1.006 ns     0.660 ns     0.448 ns
+==============  ==========================  ===========  ===========  ===========
+
+The driver adds more on ``clk_ring`` because that pin drives a net of
+0.096 pF to the root of its tree, against 0.023 pF on ``clk``.
 
 The port budgets of ``alc_cluster.sdc`` count from this mean arrival and not
-from the clock pin. An input budget of 3.0 ns, for example, means that the
+from the clock pin. In the chip, that is the arrival at the clock pin plus the
+models' figure above. An input budget of 3.0 ns, for example, means that the
 input must be valid 3.0 ns after the clock reaches the block's registers, so
 the block keeps the rest of the period. The budgets of func mode are listed in
 the following table. Each minimum delay is 0.
@@ -195,20 +206,12 @@ Ports                                           Clock         Budget     Edge
 ``ring_*``, ``scan_in[9]``, ``scan_out[9]``     ``clk_ring``  18.0 ns    west
 ==============================================  ============  =========  ======
 
-In shift mode both clocks run at 40 ns and the scan ports of ``clk`` get half
-its period (20 ns). The resets have no budget because they are asynchronous,
+In shift mode the scan ports of ``clk`` get half its period (20 ns). The resets have no budget because they are asynchronous,
 and ``scan_en`` and ``test_mode`` have none because each mode holds them
 constant. The clock uncertainty is 0.225 ns for setup and 0.05 ns for hold on
 both clocks. Within the block, ``clk`` registers spread by 0.363 ns and the
 port registers of ``clk`` by up to 0.282 ns from the mean, against a limit of
 0.5 ns.
-
-The timing models count from the clock pin itself, without a driver, and the
-chip's own clock driver comes on top. Their mean arrival at the slow corner is
-1.402 ns for ``clk`` and 1.006 ns for ``clk_ring`` (run 017). Most of the
-difference to the table is the delay of the sg13g2_buf_4, which is large on
-``clk_ring`` because that pin drives a net of 0.096 pF to the root of its
-tree, against 0.023 pF on ``clk``.
 
 7 Ring chain
 ============

@@ -1,4 +1,4 @@
-Runs 015 to 017: clock gates open in reset, and the hand-off views
+Runs 015 to 018: clock gates open in reset, and the hand-off views
 ===================================================================
 
 1 Runs
@@ -8,9 +8,9 @@ Run 015 rebuilt the layout from commit a6bb13f, which opens every clock gate
 while its domain is in reset, and ran ``make signoff`` on it (sign-off output
 ``build/signoff/alc_cluster``). The flow reran from synthesis because the RTL
 had changed, and needed no change of its own. Run 016 ran the whole sign-off
-again on the same layout with ``--record`` (``full3``). Run 017 built the
-hand-off views (``make views``), checked the timing models against the
-layout (``make check-views``) and ran the PDK's extra DRC rules once.
+again on the same layout with ``--record`` (``full3``). Run 017 built the hand-off views (``make views``), checked the timing models
+against the layout (``make check-views``) and ran the PDK's extra DRC rules
+once. Run 018 was the whole sign-off of the committed views.
 
 2 Moved figures
 ---------------
@@ -107,7 +107,16 @@ without the extra rules in ``full3``, and found no marker in 796 s:
 The configuration keeps ``extra_rules = false``, because the extra rules run
 on one core each and took 796 s here.
 
-5 Not checked
+5 Sign-off of the views
+-----------------------
+
+A last ``make signoff`` on commit 5a239fa (run 018, ``full4``) passed all 31
+checks, the committed views equal to the rebuilt ones and the record
+included, and every own check with ``check-views``. The views were rebuilt
+in that run after a cleanup of three view scripts and came out the same,
+byte for byte.
+
+6 Not checked
 -------------
 
 The density rules were not run, and the SRAMs were not checked inside. No

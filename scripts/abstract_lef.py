@@ -33,7 +33,7 @@ def read_lef(path, dbu):
     size = None
     pins = {}
     obstruction_layers = []
-    pin = use = layer = None
+    pin = layer = None
     in_obstruction = False
     for line in lines:
         words = line.split()
@@ -42,8 +42,8 @@ def read_lef(path, dbu):
         if words[0] == "SIZE":
             size = (to_dbu(words[1], dbu), to_dbu(words[3], dbu))
         elif words[0] == "PIN":
-            pin, use = words[1], "SIGNAL"
-            pins[pin] = {"use": use, "shapes": []}
+            pin = words[1]
+            pins[pin] = {"use": "SIGNAL", "shapes": []}
         elif words[0] == "USE" and pin:
             pins[pin]["use"] = words[1]
         elif words[0] == "END" and len(words) == 2 and words[1] == pin:

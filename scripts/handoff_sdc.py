@@ -79,7 +79,7 @@ def main():
         "# " + "-" * 76,
         "",
         "# Every port delay counts from the mean clock arrival at the block's",
-        "# registers, which the Liberty models already hold. That arrival is, in ns:",
+        "# registers, which lies after the clock pin by, in ns:",
     ]
     lines += [f"#   {clock:<9} {text}" for clock, text in args.latency]
     lines += [

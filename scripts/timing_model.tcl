@@ -25,7 +25,7 @@ read_sdc [required MODEL_SDC]
 set_propagated_clock [all_clocks]
 read_spef [required MODEL_SPEF]
 
-# Mean clock arrival at the registers, which the port budgets count from
+# Mean clock arrival at the registers, counted from the clock pin
 set channel [open [required MODEL_ARRIVAL] w]
 foreach clock {clk clk_ring} {
     puts $channel [format "%s %.3f" $clock [mean_clock_arrival $clock]]
