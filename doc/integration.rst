@@ -22,7 +22,6 @@ Placed cells                   25,403 (529,705 um2)
 Flops                          5,374, each a scan flop
 Setup slack, func, slow        0.748 ns
 Hold slack, fast               0.063 ns
-
 Signal layers                  Metal1 to Metal5
 Supply pins                    TopMetal1
 =============================  ==============================
