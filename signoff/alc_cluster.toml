@@ -86,14 +86,6 @@ stage  = "layout"
 reason = "the scan chains are stitched by placement after global placement, and scan_en is low in functional mode"
 
 # ============================================================================
-# Decks
-# ============================================================================
-# The extra rules run on one core and are left out above 10,000 cells, as a
-# release run does.
-[decks]
-extra_rules = false
-
-# ============================================================================
 # Committed views
 # ============================================================================
 # make views-update copies the abstract and the timing models into views/
