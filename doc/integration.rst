@@ -330,8 +330,8 @@ against the slow layout, as it must.
 The following points were not checked and are left to the chip.
 
 * The density rules were not run, and the block holds no metal fill. The
-  PDK's extra DRC rules ran once on the final GDS in run 017 and found no
-  marker, but they are not part of every sign-off run.
+  PDK's extra DRC rules ran on the final GDS in runs 017 and 019 and found no
+  marker, and every whole sign-off run now includes them.
 * No chip route was tried against the abstract, so the pin notches are not
   proven in a chip router.
 * The antenna figures of the abstract's pins come from the layout tool and

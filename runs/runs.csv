@@ -17,3 +17,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 016,clock-gates-open-in-reset-record,ba2e202,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
 017,hand-off-views-extra-drc,dfa22ee,views and drc with extra rules,0.748,0.000,0.063,0,0,529705,1234420
 018,hand-off-views-signoff,5a239fa,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
+019,clean-checkout-signoff,7fb3e3c,signoff pass,0.748,0.000,0.063,0,0,529705,1234420

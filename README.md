@@ -13,10 +13,10 @@ scratchpad) and a settings ring on its own 25 MHz clock.
 
 ## Targets and results
 
-The RTL is frozen at commit a6bb13f. The figures below come from the whole
-sign-off run `full3` of that RTL (`signoff run signoff/alc_cluster.toml`,
-verdict SIGNOFF PASS, recorded in `runs/signoff.csv` and
-`runs/015-views-and-reset-gates.rst`) unless the row names another run.
+The RTL is frozen at commit a6bb13f. The figures below come from run 019,
+`make signoff` from a clean checkout of commit 7fb3e3c, whose whole sign-off
+ended with SIGNOFF PASS and matched `runs/signoff.csv`
+(`runs/019-clean-signoff.rst`), unless the row names another run.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -30,7 +30,7 @@ verdict SIGNOFF PASS, recorded in `runs/signoff.csv` and
 | Outline | 1.3:1, 56% at floorplan | core 1265.76 x 975.24 um, 55.9% at floorplan |
 | Static IR drop | <= 3% per rail | 0.07% (0.82 mV), the block's own share |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 |
+| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30, 20 of 20 |
 | Size | about 31,000 cells (estimate) | 17,118 cells without buffers and ties at depth 20 (see `doc/plan.rst`, 11.1) |
 
