@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 34400
 
 [limits]
 ir_drop_pct = 3.0
@@ -64,3 +64,7 @@ max = 8.0
 figure = "vliw_words_per_cycle"
 value = "bench_vliw_words / bench_vliw_cycles"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1302620

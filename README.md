@@ -32,7 +32,7 @@ ended with SIGNOFF PASS and matched `runs/signoff.csv`
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused |
 | DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30, 20 of 20 |
-| Size | about 31,000 cells (estimate) | 17,118 cells without buffers and ties at depth 20 (see `doc/plan.rst`, 11.1) |
+| Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take twice that, 34,400, with at most 1.5 times it synthesized) | 17,118 cells without buffers and ties at depth 20 |
 
 ## Use
 
@@ -64,6 +64,6 @@ equivalence tools, their versions and the step each one runs are listed in
 | `tests/` | model tests and generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of both modes |
 | `flow/`, `scripts/` | layout stages and checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, tool notes |
