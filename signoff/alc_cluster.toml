@@ -57,6 +57,16 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 # ============================================================================
+# Power
+# ============================================================================
+# Activity of the sustained FIR stream: the workload run prints the window,
+# which starts 16 cycles before the compute reset is released and ends when
+# the last outbound word has left, ahead of the closing ring read.
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]

@@ -491,6 +491,8 @@ module alc_cluster_tb;
     int     outputs;
     int     words;
     longint cycles;
+    realtime power_from;
+    realtime power_to;
     if (!load_case("fir", info)) return;
     if (info.window_last <= info.window_first || info.window_last >= info.words) begin
       fail($sformatf("fir: steady window %0d..%0d does not lie in the program", info.window_first,
@@ -499,11 +501,18 @@ module alc_cluster_tb;
     end
 
     begin_case(info, info.settings);
+    power_from = $realtime - 16.0 * clk_period;
     start_components(info, quiet_traffic());
     u_seq.window_first = info.window_first;
     u_seq.window_last  = info.window_last;
     await_case(info, 4);
+    power_to = $realtime;
     finish_case(info);
+
+    // Power window: the sustained stream, with the last 16 cycles of reset
+    // at its start and no ring transfer
+    $display("FIGURE power_from_ns %0d", longint'(power_from));
+    $display("FIGURE power_to_ns %0d", longint'(power_to));
 
     outputs = 0;
     for (int i = info.window_first; i <= info.window_last; i++)
