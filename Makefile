@@ -129,7 +129,7 @@ export PNR_HOOK
 define flow_stage
 IN_$(1)    = flow/$(2).tcl $(FLOW_TCL) $(SDC_FILE) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
              $(KIT_FILES) $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
-WORDS_$(1) = $(TOOL_VERSIONS)
+WORDS_$(1) = $(TOOL_VERSIONS) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_MARGIN_SRAM)
 $(STAMPS)/$(1).sha: $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW)/reports
@@ -151,7 +151,9 @@ $(eval $(call flow_stage,3_4_place,detail_place,3_3_repair))
 $(eval $(call flow_stage,4_1_cts,clock_tree,3_4_place))
 $(eval $(call flow_stage,5_1_grt,global_route,4_1_cts))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_grt))
-$(eval $(call flow_stage,6_1_final,final,5_2_route))
+$(eval $(call flow_stage,5_3_eco,eco,5_2_route))
+IN_5_3_eco    += scripts/scale_spef.py $(PLATFORM_DIR)/rcx_patterns.rules
+$(eval $(call flow_stage,6_1_final,final,5_3_eco))
 
 PLACED := $(FLOW)/3_4_place
 FINAL  := $(FLOW)/final
@@ -176,13 +178,14 @@ $(FINAL).gds: $(STAMPS)/gds.sha
 	@mv $@.tmp $@
 	@tail -3 $(FLOW)/gds.log
 
-.PHONY: floorplan gpl place cts grt route final gds
+.PHONY: floorplan gpl place cts grt route eco final gds
 floorplan: $(FLOW)/2_5_pdn.odb
 gpl: $(FLOW)/3_1_gpl.odb
 place: $(PLACED).odb
 cts: $(FLOW)/4_1_cts.odb
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_2_route.odb
+eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_1_final.odb
 gds: $(FINAL).gds
 

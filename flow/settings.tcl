@@ -107,3 +107,21 @@ set grt_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# ECO
+# ============================================================================
+# The kit's extraction rules are nominal. Each corner scales capacitance as
+# the final SPEF files do.
+set eco_cap_scale      {slow 1.12 fast 0.88}
+set eco_max_displace   $dpl_max_displace
+
+# A trial layout can be built with smaller hold margins, so that the ECO
+# stage meets real misses. Leave both variables unset for the ECO stage and
+# for every real build.
+if {[info exists ::env(FLOW_HOLD_MARGIN)] && $::env(FLOW_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(FLOW_HOLD_MARGIN)
+}
+if {[info exists ::env(FLOW_HOLD_MARGIN_SRAM)] && $::env(FLOW_HOLD_MARGIN_SRAM) ne ""} {
+    set hold_margin_sram $::env(FLOW_HOLD_MARGIN_SRAM)
+}
