@@ -363,8 +363,8 @@ VIEW_SDC     := $(VIEWS_WORK)/model.sdc
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5
 VIEW_FREE    := TopMetal1
-VIEW_LOAD    ?= 0.0234
-VIEW_ARCS    := clk sin_data[0] sout_data[0] clk_ring ring_in ring_out
+VIEW_DRIVER  := sg13g2_buf_4
+VIEW_LOAD    := 0.020
 
 LIBS_slow_1p08V_125C := $(LIBS_SLOW)
 LIBS_typ_1p20V_25C   := $(LIBS_TYP)
@@ -410,6 +410,14 @@ $(VIEW_SDC): $(SDC_FILE)
 	@! grep -q 'driving_cell' $@.tmp || { echo "$@: a driving cell is left"; exit 1; }
 	@mv $@.tmp $@
 
+# Arcs of a model in the sign-off port environment:
+# $(call VIEW_MODEL_ARCS,corner,model,arcs file)
+VIEW_MODEL_ARCS = ARCS_SUBJECT=model ARCS_LIBS="$(firstword $(LIBS_$(1)))" ARCS_MODEL=$(2) \
+                  ARCS_LEF=$(VIEWS)/$(DESIGN).lef ARCS_WRAPPER=$(3:.txt=.v) ARCS_DRIVER=$(VIEW_DRIVER) \
+                  ARCS_LOAD=$(VIEW_LOAD) ARCS_FILE=$(3).tmp $(call PNR_CMD,$(3:.txt=.log),scripts/liberty_arcs.tcl) \
+                  > /dev/null 2>&1 || { grep -v "^read " $(3:.txt=.log) | tail -20; exit 1; }; \
+                  python3 scripts/check_log.py $(3:.txt=.log) tools/log_errors.txt && mv $(3).tmp $(3)
+
 # Timing model and parasitics of one corner, each model in a session of its
 # own because a session with several corners gives every model the slow
 # corner's clock-to-output
@@ -418,7 +426,7 @@ IN_model_$(1)    = scripts/timing_model.tcl tools/tools.mk tools/views.mk tools/
                    $(VIEW_ODB) $(LIBS_$(1)) $(SPEF_$(1))
 WORDS_model_$(1) = $(TOOL_VERSIONS) $(LIBS_$(1))
 $(STAMPS)/model_$(1).sha: $(VIEW_ODB) $(VIEW_SDC) $(SPEF_$(1))
-$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS_WORK)/arrival_$(1).txt &: $(STAMPS)/model_$(1).sha
+$(VIEWS_WORK)/raw_$(1).lib $(VIEWS_WORK)/arrival_$(1).txt &: $(STAMPS)/model_$(1).sha
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	@echo "views: timing model $(1)"
 	@MODEL_LIBS="$(LIBS_$(1))" MODEL_ODB=$(VIEW_ODB) MODEL_SDC=$(VIEW_SDC) MODEL_SPEF=$(SPEF_$(1)) \
@@ -426,18 +434,35 @@ $(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS_WORK)/arrival_$(1).txt &: $(STAMPS)/model_$(
 	  $(call PNR_CMD,$(VIEWS_WORK)/model_$(1).log,scripts/timing_model.tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(VIEWS_WORK)/model_$(1).log | tail -20; exit 1; }
 	@python3 scripts/check_log.py $(VIEWS_WORK)/model_$(1).log tools/log_errors.txt
-	@$(PNR_UNSTAMP) $(VIEWS_WORK)/model_$(1).lib > $(VIEWS)/$(DESIGN)_$(1).lib
+	@$(PNR_UNSTAMP) $(VIEWS_WORK)/model_$(1).lib > $(VIEWS_WORK)/raw_$(1).lib
+
+# A chip times the clock driver into the lumped capacitance of each clock pin,
+# while sign-off sees the wire behind the pin, so the written model has its
+# clocks late. That lateness is measured with sign-off's driver on both and
+# taken off the setup and early clock-to-output arcs.
+$(VIEWS_WORK)/arcs_raw_$(1).txt: $(VIEWS_WORK)/raw_$(1).lib $(VIEWS)/$(DESIGN).lef scripts/liberty_arcs.tcl
+	@$$(call VIEW_MODEL_ARCS,$(1),$(VIEWS_WORK)/raw_$(1).lib,$$@)
+
+$(VIEWS)/$(DESIGN)_$(1).lib: $(VIEWS_WORK)/raw_$(1).lib $(VIEWS_WORK)/arcs_raw_$(1).txt \
+                             $(VIEWS_WORK)/arcs_layout_$(1).txt scripts/check_liberty.py
+	@python3 scripts/check_liberty.py margin --lib $(VIEWS_WORK)/raw_$(1).lib --model $(VIEWS_WORK)/arcs_raw_$(1).txt \
+	  --layout $(VIEWS_WORK)/arcs_layout_$(1).txt --driver $(VIEW_DRIVER) --out $$@.tmp | sed 's/^/views: $(1): /'
+	@mv $$@.tmp $$@
+
+$(VIEWS_WORK)/arcs_model_$(1).txt: $(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN).lef scripts/liberty_arcs.tcl
+	@$$(call VIEW_MODEL_ARCS,$(1),$(VIEWS)/$(DESIGN)_$(1).lib,$$@)
 
 $(VIEWS)/$(DESIGN)_$(1).spef: $(SPEF_$(1))
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(VIEWS_WORK)/arcs_$(1).txt: $(VIEW_ODB) $(SPEF_$(1)) $(SDC_FILE) scripts/liberty_arcs.tcl
-	@ARCS_LIBS="$(LIBS_$(1))" ARCS_ODB=$(VIEW_ODB) ARCS_SPEF=$(SPEF_$(1)) ARCS_LOAD=$(VIEW_LOAD) \
-	  ARCS_PORTS="$(VIEW_ARCS)" ARCS_FILE=$$@.tmp \
-	  $(call PNR_CMD,$(VIEWS_WORK)/arcs_$(1).log,scripts/liberty_arcs.tcl) > /dev/null 2>&1 \
-	  || { grep -v "^read " $(VIEWS_WORK)/arcs_$(1).log | tail -20; exit 1; }
-	@python3 scripts/check_log.py $(VIEWS_WORK)/arcs_$(1).log tools/log_errors.txt
+$(VIEWS_WORK)/arcs_layout_$(1).txt: $(VIEW_ODB) $(SPEF_$(1)) $(SDC_FILE) scripts/liberty_arcs.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@ARCS_SUBJECT=layout ARCS_LIBS="$(LIBS_$(1))" ARCS_ODB=$(VIEW_ODB) ARCS_SPEF=$(SPEF_$(1)) \
+	  ARCS_DRIVER=$(VIEW_DRIVER) ARCS_LOAD=$(VIEW_LOAD) ARCS_FILE=$$@.tmp \
+	  $(call PNR_CMD,$(VIEWS_WORK)/arcs_layout_$(1).log,scripts/liberty_arcs.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(VIEWS_WORK)/arcs_layout_$(1).log | tail -20; exit 1; }
+	@python3 scripts/check_log.py $(VIEWS_WORK)/arcs_layout_$(1).log tools/log_errors.txt
 	@mv $$@.tmp $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
@@ -466,17 +491,41 @@ $(VIEWS)/$(DESIGN).sdc: $(STAMPS)/handoff.sha
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES) | awk '{printf "views: %10d  %s\n", $$5, $$NF}'
 
-# Each model against the layout's own timing at its corner, and the fast
-# model must fail against the slow layout
-check-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arcs_$(corner).txt)
+# Copy of the slow model with every arc 5 ps smaller
+$(VIEWS_WORK)/faster_slow_1p08V_125C.lib: $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib scripts/check_liberty.py
+	@python3 scripts/check_liberty.py faster --lib $< --ps 5 --out $@
+
+$(VIEWS_WORK)/arcs_faster_slow_1p08V_125C.txt: $(VIEWS_WORK)/faster_slow_1p08V_125C.lib $(VIEWS)/$(DESIGN).lef \
+                                               scripts/liberty_arcs.tcl
+	@$(call VIEW_MODEL_ARCS,slow_1p08V_125C,$<,$@)
+
+# Every arc of each model against the layout at its corner. The fast model
+# against the slow layout, the models as written before their clock lateness
+# is taken off and a model made 5 ps faster must each fail, and between them
+# they must fail every class of arc.
+VIEW_ARC_FILES = $(foreach corner,$(VIEW_CORNERS),$(foreach subject,layout model raw, \
+                   $(VIEWS_WORK)/arcs_$(subject)_$(corner).txt)) $(VIEWS_WORK)/arcs_faster_slow_1p08V_125C.txt
+
+check-views: $(VIEW_FILES) $(VIEW_ARC_FILES)
 	@for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/check_liberty.py --lib $(VIEWS)/$(DESIGN)_$$corner.lib --arcs $(VIEWS_WORK)/arcs_$$corner.txt \
-	    --load $(VIEW_LOAD) || exit 1; \
+	  python3 scripts/check_liberty.py compare --model $(VIEWS_WORK)/arcs_model_$$corner.txt \
+	    --layout $(VIEWS_WORK)/arcs_layout_$$corner.txt > $(VIEWS_WORK)/compare_$$corner.txt \
+	    || { cat $(VIEWS_WORK)/compare_$$corner.txt; exit 1; }; \
+	  echo "check-views: $$corner"; sed -n '/^worst arc/,$$p' $(VIEWS_WORK)/compare_$$corner.txt; \
 	done
-	@if python3 scripts/check_liberty.py --lib $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.lib \
-	  --arcs $(VIEWS_WORK)/arcs_slow_1p08V_125C.txt --load $(VIEW_LOAD) > $(VIEWS_WORK)/swapped.txt 2>&1; then \
-	  echo "check-views: the fast model passed against the slow layout"; exit 1; fi
-	@echo "check-views: the fast model fails against the slow layout, as it must"
+	@rm -f $(VIEWS_WORK)/broken.txt
+	@for test in model_fast_1p32V_m40C:layout_slow_1p08V_125C raw_slow_1p08V_125C:layout_slow_1p08V_125C \
+	             raw_fast_1p32V_m40C:layout_fast_1p32V_m40C faster_slow_1p08V_125C:layout_slow_1p08V_125C; do \
+	  if python3 scripts/check_liberty.py compare --model $(VIEWS_WORK)/arcs_$${test%%:*}.txt \
+	    --layout $(VIEWS_WORK)/arcs_$${test##*:}.txt > $(VIEWS_WORK)/broken_$${test%%:*}.txt 2>&1; then \
+	    echo "check-views: arcs_$${test%%:*} passed against arcs_$${test##*:}"; exit 1; fi; \
+	  echo "check-views: arcs_$${test%%:*} fails against arcs_$${test##*:}, as it must"; \
+	  cat $(VIEWS_WORK)/broken_$${test%%:*}.txt >> $(VIEWS_WORK)/broken.txt; \
+	done
+	@for kind in clock_to_output clock_to_output_min setup hold; do \
+	  grep -q "^$$kind .* FAIL$$" $(VIEWS_WORK)/broken.txt \
+	    || { echo "check-views: no broken model failed a $$kind arc"; exit 1; }; \
+	done
 
 # Committed copies, which sign-off compares with each rebuild
 views-update: $(VIEW_FILES)

@@ -6,149 +6,202 @@ import argparse
 import re
 import sys
 
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
+# Sign of a safe difference, model minus layout
+SAFE_SIGN = {"clock_to_output": 1, "clock_to_output_min": -1, "setup": 1, "hold": 1}
+
+TIMING_GROUP = re.compile(r"^( *)timing\(\) \{\n", re.M)
+VALUES = re.compile(r'values\(([^;]*)\);')
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
 
-def tokens(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
-    return TOKEN.findall(text)
+def read_arcs(path):
+    arcs = {}
+    with open(path) as arcs_file:
+        for number, line in enumerate(arcs_file, 1):
+            if not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 4 or fields[0] not in SAFE_SIGN:
+                sys.exit(f"check_liberty: {path}:{number}: not an arc line")
+            arcs[tuple(fields[:3])] = float(fields[3])
+    if not arcs:
+        sys.exit(f"check_liberty: {path} holds no arc")
+    return arcs
 
 
-def parse_group(items, position):
-    """Statements up to the closing brace, as (name, arguments, body or value)."""
-    statements = []
-    while position < len(items) and items[position] != "}":
-        name = items[position]
-        position += 1
-        if items[position] == ":":
-            value = items[position + 1].strip('"')
-            statements.append((name, None, value))
-            position += 3 if items[position + 2] == ";" else 2
+# ============================================================================
+# Liberty tables
+# ============================================================================
+def timing_groups(text):
+    """(start, end) of every timing group, as the model writer indents them."""
+    for match in TIMING_GROUP.finditer(text):
+        closing = text.index("\n" + match.group(1) + "}\n", match.end())
+        yield match.start(), closing + len(match.group(1)) + 2
+
+
+def group_kind(body):
+    """Arc class and clock of a timing group, or None for others."""
+    related = re.search(r'related_pin : "([^"]+)";', body)
+    kind = re.search(r"timing_type : (\w+);", body)
+    if not related or not kind:
+        return None
+    if kind.group(1) == "rising_edge":
+        early = "sdf_cond" in body
+        return ("clock_to_output_min" if early else "clock_to_output"), related.group(1)
+    if kind.group(1) in ("setup_rising", "hold_rising"):
+        return kind.group(1).split("_")[0], related.group(1)
+    return None
+
+
+def shift_tables(body, tables, shift_ns):
+    """Adds shift_ns to every value of the named tables in one timing group."""
+    def shift_table(match):
+        def shift_values(values):
+            return NUMBER.sub(lambda number: f"{float(number.group(0)) + shift_ns:.5f}", values.group(0))
+        return VALUES.sub(shift_values, match.group(0))
+    pattern = re.compile(r"(?:%s)\([^)]*\) \{.*?\n *\}" % "|".join(tables), re.S)
+    return pattern.sub(shift_table, body)
+
+
+def shift_library(text, shifts):
+    """Shifts the tables of each (class, clock) in shifts by its value in ns."""
+    tables = {"clock_to_output": ("cell_rise", "cell_fall"),
+              "clock_to_output_min": ("cell_rise", "cell_fall"),
+              "setup": ("rise_constraint", "fall_constraint"),
+              "hold": ("rise_constraint", "fall_constraint")}
+    pieces = []
+    position = 0
+    changed = 0
+    for start, end in timing_groups(text):
+        body = text[start:end]
+        kind = group_kind(body)
+        if kind in shifts and shifts[kind] != 0:
+            body = shift_tables(body, tables[kind[0]], shifts[kind])
+            changed += 1
+        pieces.append(text[position:start])
+        pieces.append(body)
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces), changed
+
+
+def set_comment(text, comment):
+    text, count = re.subn(r'^  comment : "[^"]*";', f'  comment : "{comment}";', text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("check_liberty: the model has no library comment")
+    return text
+
+
+# ============================================================================
+# Commands
+# ============================================================================
+def compare(args):
+    layout = read_arcs(args.layout)
+    model = read_arcs(args.model)
+    missing = sorted(set(layout) - set(model))
+    worst = {}
+    failed = 0
+    print(f"{'arc':<20} {'port':<16} {'clock':<9} {'model':>9} {'layout':>9} {'diff ps':>8}")
+    for key in sorted(layout):
+        if key not in model:
             continue
-        if items[position] != "(":
-            raise ValueError(f"unexpected '{items[position]}' after {name}")
-        close = items.index(")", position)
-        arguments = [item.strip('"') for item in items[position + 1:close] if item != ","]
-        position = close + 1
-        if items[position] == "{":
-            body, position = parse_group(items, position + 1)
-            statements.append((name, arguments, body))
-            position += 1
-        else:
-            statements.append((name, arguments, None))
-            if items[position] == ";":
-                position += 1
-    return statements, position
+        kind, port, clock = key
+        difference = (model[key] - layout[key]) * 1000
+        margin = SAFE_SIGN[kind] * difference
+        if (kind, clock) not in worst or margin < worst[kind, clock][0]:
+            worst[kind, clock] = (margin, difference, port)
+        if margin < -args.tolerance_ps:
+            failed += 1
+            print(f"{kind:<20} {port:<16} {clock:<9} {model[key]:9.5f} {layout[key]:9.5f} {difference:8.2f}  FAIL")
+    for kind, port, clock in missing:
+        print(f"{kind:<20} {port:<16} {clock:<9} {'none':>9} {layout[kind, port, clock]:9.5f} {'':>8}  FAIL")
+
+    print(f"\n{'worst arc':<20} {'clock':<9} {'port':<16} {'diff ps':>8}")
+    for kind, clock in sorted(worst):
+        margin, difference, port = worst[kind, clock]
+        verdict = "  FAIL" if margin < -args.tolerance_ps else ""
+        print(f"{kind:<20} {clock:<9} {port:<16} {difference:8.2f}{verdict}")
+
+    checked = len(layout) - len(missing)
+    if failed or missing:
+        sys.exit(f"check_liberty: {failed} optimistic and {len(missing)} missing of {len(layout)} arcs "
+                 f"in {args.model}")
+    print(f"check_liberty: {checked} arcs of {args.model} are no faster than the layout")
 
 
-def read_library(path):
-    with open(path) as lib_file:
-        items = tokens(lib_file.read())
-    statements, _ = parse_group(items, 0)
-    if not statements or statements[0][0] != "library":
-        sys.exit(f"check_liberty: {path} holds no library group")
-    return statements[0][2]
+def margin(args):
+    """Writes the model with the clock lateness that its lumped clock pins add
+    taken off the setup and early clock-to-output arcs."""
+    layout = read_arcs(args.layout)
+    model = read_arcs(args.model)
+    lateness = {}
+    for (kind, port, clock), value in model.items():
+        if kind == "clock_to_output" and (kind, port, clock) in layout:
+            excess = (value - layout[kind, port, clock]) * 1000
+            lateness[clock] = max(lateness.get(clock, 0.0), excess)
+    if not lateness:
+        sys.exit(f"check_liberty: {args.model} and {args.layout} share no clock-to-output arc")
+
+    shifts = {}
+    notes = []
+    for clock in sorted(lateness):
+        late_ps = max(0.0, round(lateness[clock] + 0.05, 1))
+        shifts["setup", clock] = late_ps / 1000
+        shifts["clock_to_output_min", clock] = -late_ps / 1000
+        notes.append(f"{clock} {late_ps:.1f} ps")
+        print(f"check_liberty: {clock} arrives {late_ps:.1f} ps late in the model, "
+              f"added to setup and taken off the early clock-to-output")
+
+    with open(args.lib) as lib_file:
+        text = lib_file.read()
+    text, changed = shift_library(text, shifts)
+    if changed == 0:
+        sys.exit(f"check_liberty: {args.lib} has no setup or early clock-to-output arc")
+    text = set_comment(text, f"Clock pin lateness under {args.driver}: {', '.join(notes)}")
+    with open(args.out, "w") as out_file:
+        out_file.write(text)
 
 
-def find(statements, name):
-    return [statement for statement in statements if statement[0] == name]
-
-
-def numbers(arguments):
-    return [float(value) for argument in arguments for value in argument.split(",") if value.strip()]
-
-
-def table_value(table, templates, first, second):
-    """Value of a table at the given indices, by bilinear interpolation."""
-    name, arguments, body = table
-    template = templates.get(arguments[0], [])
-    indices = [numbers(args) for key, args, _ in template if key.startswith("index_")]
-    for key, args, _ in body:
-        if key.startswith("index_"):
-            indices[int(key[-1]) - 1] = numbers(args)
-    rows = [numbers([row]) for row in find(body, "values")[0][1]]
-    variables = [value for key, _, value in template if key.startswith("variable_")]
-    wanted = []
-    for variable in variables:
-        wanted.append(second if variable == "total_output_net_capacitance"
-                      or variable == "constrained_pin_transition" else first)
-    if len(indices) == 1:
-        return interpolate(indices[0], rows[0] if len(rows) == 1 else [row[0] for row in rows], wanted[0])
-    column = [interpolate(indices[1], row, wanted[1]) for row in rows]
-    return interpolate(indices[0], column, wanted[0])
-
-
-def interpolate(index, values, wanted):
-    if len(index) == 1:
-        return values[0]
-    for low in range(len(index) - 1):
-        if wanted <= index[low + 1] or low == len(index) - 2:
-            break
-    span = index[low + 1] - index[low]
-    return values[low] + (values[low + 1] - values[low]) * (wanted - index[low]) / span
-
-
-def arc_value(library, cell, kind, port, clock, load):
-    templates = {args[0]: body for name, args, body in library if name == "lu_table_template"}
-    groups = cell + [item for name, _, body in cell if name == "bus" for item in body]
-    pins = [body for name, args, body in groups if name == "pin" and args[0] == port]
-    if not pins:
-        sys.exit(f"check_liberty: the model has no pin {port}")
-    if kind.startswith("clock_to_output"):
-        early = kind.endswith("_min")
-        groups = [body for name, _, body in find(pins[0], "timing")
-                  if ("related_pin", None, clock) in body and ("timing_type", None, "rising_edge") in body
-                  and bool(find(body, "sdf_cond")) == early]
-        tables = ("cell_rise", "cell_fall")
-        first, second = 0.0, load
-    else:
-        groups = [body for name, _, body in find(pins[0], "timing")
-                  if ("related_pin", None, clock) in body and ("timing_type", None, f"{kind}_rising") in body]
-        tables = ("rise_constraint", "fall_constraint")
-        first, second = 0.0, 0.0
-    values = [table_value(table, templates, first, second)
-              for body in groups for table in body if table[0] in tables]
-    if not values:
-        sys.exit(f"check_liberty: the model has no {kind} arc of {port} against {clock}")
-    return min(values) if kind == "clock_to_output_min" else max(values)
+def faster(args):
+    """Writes a copy of the model with every arc smaller by the given time,
+    to see the comparison fail."""
+    with open(args.lib) as lib_file:
+        text = lib_file.read()
+    clocks = set(re.findall(r'related_pin : "([^"]+)";', text))
+    shifts = {(kind, clock): -args.ps / 1000 for kind in SAFE_SIGN for clock in clocks}
+    text, changed = shift_library(text, shifts)
+    if changed == 0:
+        sys.exit(f"check_liberty: {args.lib} has no arc to shift")
+    with open(args.out, "w") as out_file:
+        out_file.write(text)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compares arcs of a block model with measured ones.")
-    parser.add_argument("--lib", required=True, help="model of the block at one corner")
-    parser.add_argument("--arcs", required=True, help="arcs measured on the layout at that corner")
-    parser.add_argument("--load", type=float, required=True, help="output load of the measurement, pF")
-    parser.add_argument("--tolerance-ps", type=float, default=2.0)
-    parser.add_argument("--tolerance-pct", type=float, default=1.0)
+    parser = argparse.ArgumentParser(description="Compares the arcs of a block model with those of its layout.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    check = commands.add_parser("compare", help="fail on any arc of the model faster than the layout")
+    check.add_argument("--model", required=True, help="arcs of the model in the port environment")
+    check.add_argument("--layout", required=True, help="arcs of the layout in the same environment")
+    check.add_argument("--tolerance-ps", type=float, default=0.01, help="rounding of the arc files")
+    check.set_defaults(run=compare)
+
+    adjust = commands.add_parser("margin", help="take the clock pins' lateness off the model")
+    adjust.add_argument("--lib", required=True, help="model as written from the layout")
+    adjust.add_argument("--model", required=True, help="arcs of that model")
+    adjust.add_argument("--layout", required=True, help="arcs of the layout")
+    adjust.add_argument("--driver", required=True, help="driving cell of both arc files")
+    adjust.add_argument("--out", required=True)
+    adjust.set_defaults(run=margin)
+
+    broken = commands.add_parser("faster", help="make a copy of a model with every arc smaller")
+    broken.add_argument("--lib", required=True)
+    broken.add_argument("--ps", type=float, default=5.0)
+    broken.add_argument("--out", required=True)
+    broken.set_defaults(run=faster)
+
     args = parser.parse_args()
-
-    library = read_library(args.lib)
-    cells = find(library, "cell")
-    if len(cells) != 1:
-        sys.exit(f"check_liberty: {args.lib} holds {len(cells)} cells, not one")
-    cell = cells[0][2]
-
-    failed = 0
-    checked = 0
-    print(f"{'arc':<20} {'port':<14} {'clock':<9} {'model':>8} {'layout':>8} {'diff ps':>8}")
-    with open(args.arcs) as arcs:
-        for line in arcs:
-            if not line.strip():
-                continue
-            kind, port, clock, measured = line.split()
-            measured = float(measured)
-            model = arc_value(library, cell, kind, port, clock, args.load)
-            difference = (model - measured) * 1000
-            allowed = max(args.tolerance_ps, abs(measured) * 10 * args.tolerance_pct)
-            verdict = "" if abs(difference) <= allowed else "  FAIL"
-            failed += bool(verdict)
-            checked += 1
-            print(f"{kind:<20} {port:<14} {clock:<9} {model:8.4f} {measured:8.4f} {difference:8.1f}{verdict}")
-    if checked == 0:
-        sys.exit(f"check_liberty: {args.arcs} holds no arc")
-    if failed:
-        sys.exit(f"check_liberty: {failed} of {checked} arcs of {args.lib} differ from the layout")
-    print(f"check_liberty: {checked} arcs of {args.lib} agree with the layout")
+    args.run(args)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# liberty_arcs.tcl  Port arcs of the extracted layout at one corner
+# liberty_arcs.tcl  Port arcs of the layout or its model at one corner
 # ----------------------------------------------------------------------------
 
 proc required {name} {
@@ -12,66 +12,146 @@ proc required {name} {
 foreach lib [required ARCS_LIBS] {
     read_liberty $lib
 }
-read_db [required ARCS_ODB]
-read_spef [required ARCS_SPEF]
 
-# Bare constraints: no uncertainty, no driving cell and zero port delays, so
-# that each slack turns straight into the arc that the model must give at an
-# input slew of 0 and the load below
+# ============================================================================
+# Subject
+# ============================================================================
+# The model is timed as an instance in a wrapper of the same ports, so that
+# its pin loads and tables are read as a chip would read them.
+set subject [required ARCS_SUBJECT]
+if {$subject eq "layout"} {
+    read_db [required ARCS_ODB]
+    read_spef [required ARCS_SPEF]
+} elseif {$subject eq "model"} {
+    read_liberty [required ARCS_MODEL]
+    read_lef [required TECH_LEF]
+    read_lef [required SC_LEF]
+    read_lef [required ARCS_LEF]
+    set design [required DESIGN]
+
+    set master [[ord::get_db] findMaster $design]
+    if {$master eq "NULL"} {
+        error "liberty_arcs: [required ARCS_LEF] has no macro $design"
+    }
+    set widths {}
+    set directions {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set name [$mterm getName]
+        if {![regexp {^(\w+)\[(\d+)\]$} $name -> name bit]} {
+            set bit -1
+        }
+        if {![dict exists $widths $name] || [dict get $widths $name] <= $bit} {
+            dict set widths $name [expr {$bit + 1}]
+        }
+        dict set directions $name [string tolower [$mterm getIoType]]
+    }
+
+    set wrapper [required ARCS_WRAPPER]
+    set channel [open $wrapper w]
+    puts $channel "module ${design}_wrapper ([join [dict keys $widths] {, }]);"
+    dict for {name width} $widths {
+        set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+        puts $channel "  [dict get $directions $name] $range$name;"
+    }
+    set connections [lmap name [dict keys $widths] {format ".%s(%s)" $name $name}]
+    puts $channel "  $design block ([join $connections {, }]);"
+    puts $channel "endmodule"
+    close $channel
+    read_verilog $wrapper
+    link_design ${design}_wrapper
+} else {
+    error "liberty_arcs: unknown subject $subject"
+}
+
+# ============================================================================
+# Clocks and port environment
+# ============================================================================
+# Bare clocks without uncertainty and zero port delays, so that each slack
+# turns straight into an arc. Every input, the clocks included, gets the
+# driver that sign-off puts on it, and every output its load.
 set period 100.0
-create_clock -name clk      -period $period [get_ports clk]
-create_clock -name clk_ring -period $period [get_ports clk_ring]
+set clocks {clk clk_ring}
+foreach clock $clocks {
+    create_clock -name $clock -period $period [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell [required ARCS_DRIVER] -pin X [all_inputs]
 set_load [required ARCS_LOAD] [all_outputs]
 
-set ports [required ARCS_PORTS]
-foreach {clock input output} $ports {
-    set_input_delay  0 -clock $clock [get_ports $input]
-    set_output_delay 0 -clock $clock [get_ports $output]
+set inputs  [lsort [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
+set outputs [lsort [lmap port [all_outputs] {get_full_name $port}]]
+foreach clock $clocks {
+    set_input_delay  0 -clock $clock -add_delay [get_ports $inputs]
+    set_output_delay 0 -clock $clock -add_delay [get_ports $outputs]
 }
 
-proc worst_path {side args} {
-    set path [lindex [find_timing_paths {*}$args -path_delay $side] 0]
-    if {$path eq ""} {
-        error "liberty_arcs: no $side path $args"
-    }
-    return $path
-}
-
-proc arc_line {kind port clock value} {
-    format "%-20s %-14s %-9s %10.5f" $kind $port $clock $value
-}
-
-# Clock to output, without derate, as the model gives its delay arcs
-set lines {}
-foreach {clock input output} $ports {
-    set late  [worst_path max -to [get_ports $output]]
-    set early [worst_path min -to [get_ports $output]]
-    lappend lines [arc_line clock_to_output     $output $clock [expr {$period - [$late slack] * 1e9}]]
-    lappend lines [arc_line clock_to_output_min $output $clock [expr {[$early slack] * 1e9}]]
-}
-
-# Setup and hold under the layout's own derates, which the model's checks hold
-set derates 0
+# Reset hold exceptions and the derates of the constraints
 set channel [open [required SDC_FILE]]
+set derates {}
 foreach line [split [read $channel] \n] {
-    if {[string match "set_timing_derate *" $line]} {
+    if {[string match "set_false_path -hold -from \\\[get_ports *" $line]} {
         eval $line
-        incr derates
+    } elseif {[string match "set_timing_derate *" $line]} {
+        lappend derates $line
     }
 }
 close $channel
-if {$derates == 0} {
+if {[llength $derates] == 0} {
     error "liberty_arcs: [required SDC_FILE] sets no derate"
 }
-foreach {clock input output} $ports {
-    set setup [worst_path max -from [get_ports $input]]
-    set hold  [worst_path min -from [get_ports $input]]
-    lappend lines [arc_line setup $input $clock [expr {$period - [$setup slack] * 1e9}]]
-    lappend lines [arc_line hold  $input $clock [expr {-[$hold slack] * 1e9}]]
+
+# ============================================================================
+# Arcs
+# ============================================================================
+proc arc_line {kind port clock args} {
+    set side [expr {$kind in {clock_to_output setup} ? "max" : "min"}]
+    set path [lindex [find_timing_paths {*}$args -path_delay $side] 0]
+    if {$path eq ""} {
+        return {}
+    }
+    set slack [expr {[$path slack] * 1e9}]
+    switch $kind {
+        clock_to_output     { set value [expr {$::period - $slack}] }
+        clock_to_output_min { set value $slack }
+        setup               { set value [expr {$::period - $slack}] }
+        hold                { set value [expr {-$slack}] }
+    }
+    return [list [format "%-20s %-16s %-9s %10.5f" $kind $port $clock $value]]
+}
+
+# Clock to output without derate, as the model gives its delay arcs
+set lines {}
+foreach port $outputs {
+    foreach clock $clocks {
+        foreach kind {clock_to_output clock_to_output_min} {
+            lappend lines {*}[arc_line $kind $port $clock -from [get_clocks $clock] -to [get_ports $port]]
+        }
+    }
+}
+
+# Setup and hold under the derates, which the model's checks already hold
+foreach line $derates {
+    eval $line
+}
+foreach port $inputs {
+    foreach clock $clocks {
+        foreach kind {setup hold} {
+            lappend lines {*}[arc_line $kind $port $clock -from [get_ports $port] -to [get_clocks $clock]]
+        }
+    }
+}
+if {[llength $lines] == 0} {
+    error "liberty_arcs: no arc found"
+}
+
+# Clock edge at each clock pin, for the record
+foreach clock $clocks {
+    set pin [expr {$subject eq "model" ? [get_pins block/$clock] : [get_ports $clock]}]
+    puts [format "liberty_arcs: %-8s pin slew %.4f ns" $clock [get_property $pin slew_max_rise]]
 }
 
 set channel [open [required ARCS_FILE] w]
 puts $channel [join $lines \n]
 close $channel
-puts [join $lines \n]
+puts "liberty_arcs: [llength $lines] arcs of the $subject"
