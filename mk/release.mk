@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# release.mk  Metal density, fill margin and view manifest
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Metal density
+# ============================================================================
+KIT_KLAYOUT   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DENSITY_MAP   := $(KIT_KLAYOUT)/tech/sg13g2.map
+DENSITY_LYP   := $(KIT_KLAYOUT)/tech/sg13g2.lyp
+DENSITY_RULES := $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+                 $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+DENSITY_CMD    = $(PYTHON) scripts/density.py --top $(DESIGN) --map $(DENSITY_MAP) --properties $(DENSITY_LYP) \
+                 --rules $(DENSITY_RULES)
+
+IN_density    = scripts/density.py $(FINAL).gds $(DENSITY_MAP) $(DENSITY_LYP) $(DENSITY_RULES)
+WORDS_density = $(DESIGN)
+$(STAMPS)/density.sha: $(FINAL).gds
+$(REPORTS)/density.txt: $(STAMPS)/density.sha
+	@mkdir -p $(REPORTS)
+	@$(DENSITY_CMD) --gds $(FINAL).gds --out $@.tmp > $(REPORTS)/density.log 2>&1 \
+	  || { tail -5 $(REPORTS)/density.log; exit 1; }
+	@mv $@.tmp $@
+
+.PHONY: density density-selftest
+density: $(REPORTS)/density.txt
+	@sed -n '/^layer/,$$p' $<
+
+# The report must fail on a layout that lacks one of its layers
+DENSITY_SELFTEST := $(FLOW)/selftest/density
+
+density-selftest: $(FINAL).gds
+	@mkdir -p $(DENSITY_SELFTEST)
+	@layer=$$(awk '$$1 == "Metal3" && $$2 ~ /NET/ {print $$3 "," $$4}' $(DENSITY_MAP)); \
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.delete_layer(layout.find_layer(*map(int, sys.argv[3].split(",")))); layout.write(sys.argv[2])' \
+	  $(FINAL).gds $(DENSITY_SELFTEST)/no_metal3.gds $$layer
+	@if $(DENSITY_CMD) --gds $(DENSITY_SELFTEST)/no_metal3.gds --out $(DENSITY_SELFTEST)/density.txt \
+	  > $(DENSITY_SELFTEST)/density.log 2>&1; then \
+	  echo "density passed a layout without Metal3"; exit 1; fi
+	@grep "no shapes on Metal3" $(DENSITY_SELFTEST)/density.log
+	@echo "density-selftest: the report fails on a layout without Metal3"
+
+# ============================================================================
+# Fill margin
+# ============================================================================
+# The chip's metal fill adds capacitance that the extraction of the block
+# does not hold. Each scale multiplies the slow and the fast parasitics again
+# and times the final layout with them.
+FILL_SCALES ?= 1.1 1.2
+FILL_WORK   := $(FLOW)/fill
+
+define fill_scale
+IN_fill_$(1)    = scripts/timing_report.tcl scripts/scale_spef.py $(TIMING_TCL) $(FINAL).def $(SPEF_SLOW) $(SPEF_FAST)
+WORDS_fill_$(1) = $(TOOL_VERSIONS) $(1)
+$(STAMPS)/fill_$(1).sha: $(FINAL).def $(SPEF_SLOW) $(SPEF_FAST)
+$(REPORTS)/fill_$(1).txt: $(STAMPS)/fill_$(1).sha
+	@mkdir -p $(REPORTS) $(FILL_WORK)
+	@python3 scripts/scale_spef.py $(SPEF_SLOW) $(FILL_WORK)/slow_$(1).spef $(1)
+	@python3 scripts/scale_spef.py $(SPEF_FAST) $(FILL_WORK)/fast_$(1).spef $(1)
+	@TIMING_DEF=$(FINAL).def SPEF_SLOW=$(FILL_WORK)/slow_$(1).spef SPEF_FAST=$(FILL_WORK)/fast_$(1).spef \
+	  REPORT_FILE=$$@.tmp CLOCKS_PROPAGATED=1 $(call PNR_CMD,$(REPORTS)/fill_$(1).log,scripts/timing_report.tcl) \
+	  > /dev/null 2>&1 || { grep -v "^read " $(REPORTS)/fill_$(1).log | tail -20; exit 1; }
+	@rm $(FILL_WORK)/slow_$(1).spef $(FILL_WORK)/fast_$(1).spef
+	@mv $$@.tmp $$@
+endef
+$(foreach scale,$(FILL_SCALES),$(eval $(call fill_scale,$(scale))))
+
+.PHONY: fill-margin
+fill-margin: $(REPORTS)/routed_timing.txt $(foreach scale,$(FILL_SCALES),$(REPORTS)/fill_$(scale).txt)
+	@printf "%-10s %-6s %-6s %9s %11s %9s\n" capacitance corner check wns tns failing
+	@for report in $^; do \
+	  scale=$$(basename $$report .txt | sed -n 's/^fill_//p'); \
+	  awk -v scale="x $${scale:-1.0}" '$$1 ~ /^(slow|fast)$$/ && $$2 ~ /^(setup|hold)$$/ && NF == 5 \
+	    {printf "%-10s %-6s %-6s %9s %11s %9s\n", scale, $$1, $$2, $$3, $$4, $$5}' $$report; \
+	done
+
+# ============================================================================
+# Manifest of the views
+# ============================================================================
+MANIFEST ?= views/MANIFEST.txt
+
+.PHONY: manifest
+manifest: $(VIEW_FILES) scripts/manifest.py
+	@python3 scripts/manifest.py --design $(DESIGN) --out $(MANIFEST) $(VIEW_FILES)

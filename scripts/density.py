@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# density.py  Metal density of a GDS against the kit's rules
+# ----------------------------------------------------------------------------
+import argparse
+import json
+import re
+import sys
+
+import klayout.db as db
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
+
+# ============================================================================
+# Kit files
+# ============================================================================
+def read_map(path):
+    drawing, fill, die = {}, {}, None
+    with open(path) as map_file:
+        for line in map_file:
+            words = line.split()
+            if len(words) != 4 or words[0].startswith("#"):
+                continue
+            name, purposes, number, datatype = words[0], words[1].split(","), int(words[2]), int(words[3])
+            if name == "DIEAREA":
+                die = (number, datatype)
+            elif "NET" in purposes:
+                drawing[name] = (number, datatype)
+            elif purposes == ["FILL"]:
+                fill[name] = (number, datatype)
+    return drawing, fill, die
+
+
+def read_slits(path):
+    # The stream map has no slit purpose, so it comes from the layer properties
+    with open(path) as properties:
+        text = properties.read()
+    slits = {}
+    for match in re.finditer(r"<name>(\w+)\.slit</name>\s*<source>(\d+)/(\d+)", text):
+        slits[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return slits
+
+
+def read_rules(paths):
+    values = {}
+    for path in paths:
+        with open(path) as rules_file:
+            values.update(json.load(rules_file)["drc_rules"])
+    return values
+
+
+def layer_rules(values, layer):
+    # name, scope (global or window), bound (min or max), limit
+    if layer == "TopMetal1":
+        return [("TM1.c", "global", "min", values["TM1_c"]), ("TM1.d", "global", "max", values["TM1_d"])]
+    index = layer[-1]
+    key = "M1" if index == "1" else "Mn"
+    return [
+        (f"M{index}.j", "global", "min", values[f"{key}_j"]),
+        (f"M{index}.k", "global", "max", values[f"{key}_k"]),
+        (f"M{index}Fil.h", "window", "min", values["MFil_h"]),
+        (f"M{index}Fil.k", "window", "max", values["MFil_k"]),
+    ]
+
+
+# ============================================================================
+# Windows
+# ============================================================================
+def window_starts(low, length, size, step):
+    # Windows step from the lower left, and one more sits flush with the far
+    # edge where the steps fall short of it, as in the kit's deck
+    if length <= size:
+        return [low]
+    count = 1 + int((length - size) // step)
+    starts = [low + index * step for index in range(count)]
+    if starts[-1] + size < low + length:
+        starts.append(low + length - size)
+    return starts
+
+
+def windows(die, size, step):
+    boxes = []
+    for x in window_starts(die.left, die.width(), size, step):
+        for y in window_starts(die.bottom, die.height(), size, step):
+            boxes.append(db.DBox(x, y, x + size, y + size) & die)
+    return boxes
+
+
+# ============================================================================
+# Measurement
+# ============================================================================
+def region(layout, top, source):
+    index = layout.find_layer(source[0], source[1]) if source else None
+    if index is None:
+        return None
+    return db.Region(top.begin_shapes_rec(index))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reports the metal density of a GDS against the kit's rules.")
+    parser.add_argument("--gds", required=True, help="GDS to measure")
+    parser.add_argument("--top", required=True, help="name of the top cell")
+    parser.add_argument("--map", required=True, help="stream layer map of the kit")
+    parser.add_argument("--properties", required=True, help="layer properties of the kit, for the slit layers")
+    parser.add_argument("--rules", nargs="+", required=True, help="rule values of the kit, later files override")
+    parser.add_argument("--out", required=True, help="report to write")
+    args = parser.parse_args()
+
+    drawing, fill, die_layer = read_map(args.map)
+    slits = read_slits(args.properties)
+    values = read_rules(args.rules)
+    missing = [layer for layer in LAYERS if layer not in drawing]
+    if missing or die_layer is None:
+        sys.exit(f"density: {args.map} lacks {', '.join(missing) or 'DIEAREA'}")
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"density: no cell {args.top} in {args.gds}")
+    dbu = layout.dbu
+
+    # Die from its outline, else the extent of the layout
+    outline = region(layout, top, die_layer)
+    if outline is not None and not outline.is_empty():
+        die = outline.bbox().to_dtype(dbu)
+        die_source = f"die outline {die_layer[0]}/{die_layer[1]}"
+    else:
+        die = top.dbbox()
+        die_source = "extent of the layout"
+    die_area = die.area()
+
+    size = values["MFil_h_w"]
+    boxes = windows(die, size, 0.5 * size)
+
+    # Drawing and fill less slits, as the deck counts them
+    results, unreadable = [], []
+    for layer in LAYERS:
+        metal = region(layout, top, drawing[layer])
+        if metal is None or metal.is_empty():
+            unreadable.append(f"{layer} ({drawing[layer][0]}/{drawing[layer][1]})")
+            continue
+        extra = region(layout, top, fill.get(layer))
+        if extra is not None:
+            metal += extra
+        slit = region(layout, top, slits.get(layer))
+        if slit is not None:
+            metal -= slit
+        metal.merge()
+        area = metal.area() * dbu * dbu
+        window_densities = [metal.area(box.to_itype(dbu)) * dbu * dbu / box.area() for box in boxes]
+        results.append((layer, area / die_area, min(window_densities), max(window_densities)))
+        print(f"density: {layer} {100 * area / die_area:.2f}%")
+    if unreadable:
+        sys.exit(f"density: no shapes on {', '.join(unreadable)} in {args.gds}")
+
+    # Report
+    lines = [
+        f"Metal density of {args.gds}, top cell {args.top}",
+        f"Die {die.width():.2f} x {die.height():.2f} um from the {die_source}",
+        f"Windows {size:g} x {size:g} um at a step of {0.5 * size:g} um, {len(boxes)} windows clipped to the die",
+        "",
+        f"{'layer':<10} {'gds':>6} {'die %':>7} {'min window %':>13} {'max window %':>13}",
+    ]
+    for layer, die_density, low, high in results:
+        source = f"{drawing[layer][0]}/{drawing[layer][1]}"
+        lines.append(f"{layer:<10} {source:>6} {100 * die_density:7.2f} {100 * low:13.2f} {100 * high:13.2f}")
+
+    lines += ["", f"{'rule':<9} {'layer':<10} {'scope':<7} {'limit':>9} {'measured':>9}  result"]
+    failed = 0
+    for layer, die_density, low, high in results:
+        for name, scope, bound, limit in layer_rules(values, layer):
+            if scope == "global":
+                measured = die_density
+            else:
+                measured = low if bound == "min" else high
+            passed = measured >= limit if bound == "min" else measured <= limit
+            failed += not passed
+            sign = ">=" if bound == "min" else "<="
+            lines.append(f"{name:<9} {layer:<10} {scope:<7} {sign} {100 * limit:5.1f}% {100 * measured:8.2f}%  "
+                         f"{'pass' if passed else 'FAIL'}")
+    lines += ["", f"{failed} rules fail"]
+
+    with open(args.out, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print(f"density: {failed} rules fail, wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
