@@ -14,7 +14,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 
 .PHONY: all
-all: gds loop-report timing-report ir-drop
+all: gds loop-report timing-report hold-report ir-drop
 
 # ============================================================================
 # Process kit
@@ -241,23 +241,26 @@ $(SPEF_SLOW): $(SPEF) scripts/scale_spef.py
 $(SPEF_FAST): $(SPEF) scripts/scale_spef.py
 	@python3 scripts/scale_spef.py $< $@.tmp 0.88 && mv $@.tmp $@
 
-# report name, script (both on the final layout with its parasitics)
+# report name, script, mode (all on the final layout with its parasitics)
 define routed_report_rule
 IN_$(1)    = scripts/$(2).tcl $(TIMING_TCL) $(FINAL).def $(SPEF_SLOW) $(SPEF_FAST)
-WORDS_$(1) = $(TOOL_VERSIONS)
+WORDS_$(1) = $(TOOL_VERSIONS) $(3)
 $(STAMPS)/$(1).sha: $(FINAL).def $(SPEF_SLOW) $(SPEF_FAST)
 $(REPORTS)/$(1).txt: $(STAMPS)/$(1).sha
 	@mkdir -p $(REPORTS)
 	@TIMING_DEF=$(FINAL).def SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) REPORT_FILE=$$@.tmp CLOCKS_PROPAGATED=1 \
-	  $(call PNR_CMD,$(REPORTS)/$(1).log,scripts/$(2).tcl) > /dev/null 2>&1 \
+	  SIGNOFF_MODE=$(3) SRAM_CELL=$(SRAM) $(call PNR_CMD,$(REPORTS)/$(1).log,scripts/$(2).tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(REPORTS)/$(1).log | tail -20; exit 1; }
 	@mv $$@.tmp $$@
 	@sed -e '/^max slew/,$$$$d' -e '/^Startpoint/,$$$$d' $$@ | head -24
 endef
 $(eval $(call routed_report_rule,routed_loop,loop_report))
 $(eval $(call routed_report_rule,routed_timing,timing_report))
+$(eval $(call routed_report_rule,hold_func,hold_report,func))
+$(eval $(call routed_report_rule,hold_shift,hold_report,shift))
 
-.PHONY: loop-report timing-report place-loop-report place-timing-report
+.PHONY: loop-report timing-report hold-report place-loop-report place-timing-report
+hold-report: $(REPORTS)/hold_func.txt $(REPORTS)/hold_shift.txt
 loop-report: $(REPORTS)/routed_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
 timing-report: $(REPORTS)/routed_timing.txt
@@ -340,7 +343,7 @@ early: $(EARLY_DEF:.def=.odb)
 
 # The project's own checks beside the sign-off command. Fragments under mk/
 # add theirs to this list.
-SIGNOFF_SCRIPTS += check-floorplan check-selftest loop-report timing-report ir-drop equiv-final
+SIGNOFF_SCRIPTS += check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final
 
 # Whole sign-off of the layout built from this checkout, then the own checks.
 # Both always run, and either failing fails the target.
