@@ -587,11 +587,92 @@ multipliers sit west and east of it, the divider and the ring near the west
 edge, and the queue behind the west pins. The stream logic lies in the south
 pocket between the two corner pairs.
 
-Signals use Metal1 to Metal5. The power grid has Metal1 rails, horizontal
-Metal5 stripes that also cross the SRAMs' Metal4 supply pins (VDD!, VDDARRAY!,
-VSS!) and vertical TopMetal1 stripes that are the block's supply pins.
-TopMetal2 is left to the chip. The static drop budget is 3% of the supply per
-rail.
+Signals use Metal1 to Metal5, and TopMetal2 is left to the chip. The power
+grid as built is listed in the following table (sizes in um, pitch between
+stripes of one net).
+
+================  =====  =====  ===================  =====================================
+Layer             Width  Pitch  Count                Position
+================  =====  =====  ===================  =====================================
+Metal1 rails      0.44   7.56   259, VDD and VSS     every row edge, across the core
+                                alternating
+TopMetal1 straps  4.0    100    12 VDD, 13 VSS       vertical over the core height, VSS
+                                                     centred at x = 39.88 + 100 *n*, VDD
+                                                     at x = 89.88 + 100 *n*
+Metal5 stripes    1.6    22.68  6 VDD and 5 VSS      horizontal, over the SRAMs only
+                                per SRAM
+================  =====  =====  ===================  =====================================
+
+The TopMetal1 straps are the block's supply pins ``VDD`` and ``VSS``, and the
+chip joins them from TopMetal2 through TopVia2 cuts. Each rail reaches every
+strap of its net that crosses it through a stacked via of ten cuts on each of
+Via1 to Via4 and four TopVia1 cuts, about 9 ohm in all. The stacks pass
+through small Metal5 pads, but no Metal5 stripe runs over the rows, because a
+stripe parallel to the rails blocks their stacks and leaves rails unconnected
+(run 004). Over each SRAM the Metal5 stripes cross the upright Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the four or five straps of
+their net above. The Metal5 pitch is six rows, which puts two VDD stripes over
+the 38.8 um ``VDD!`` band of every SRAM.
+
+The grid is sized for the sign-off power of 23.2 mW at 1.2 V and the typical
+corner (run full3), which is 19.3 mA on each net. Sign-off limits the static
+drop to 3% of the supply (36 mV) per net. The chip has the same 3% in all, so
+the block plans for 1% (12 mV), with 6 mV for the rails and their stacks and
+6 mV for the straps. The Metal5 stripes are given 6 mV as well, because SRAM
+current does not pass through the rails. The sheet resistance and the average
+current limit of each layer are the RESISTANCE RPERSQ and DCCURRENTDENSITY
+values of the kit's technology LEF
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef``, with
+the same values in the flow's copy). They are listed in the following table.
+
+==============  ============  =============  =============
+Layer           Resistance    Current limit  Minimum width
+==============  ============  =============  =============
+Metal1          0.135 ohm/sq  1 mA/um        0.16 um
+Metal5          0.103 ohm/sq  2 mA/um        0.20 um
+TopMetal1       0.021 ohm/sq  15 mA/um       1.64 um
+Via1 to Via4    20 ohm/cut    0.4 mA/cut
+TopVia1         4 ohm/cut     1.4 mA/cut
+==============  ============  =============  =============
+
+The cells draw 20.6 nA/um2 on average over the 937,489 um2 of core outside the
+SRAMs. Every rail feeds the two rows beside it, so an even load would put
+15.6 uA on 100 um of rail and 1.53 mA on the 100 um band of one strap. The
+sizing uses instead the busiest rail segment and the busiest strap band found
+in the per-instance power of run full3. An SRAM accessed in every cycle at 133 MHz draws
+4.19 mA (37.7 pJ per access in its typical library), and half of it is taken
+to enter each of the two VDD stripes over its ``VDD!`` band. Under the
+sign-off workload the six SRAMs drew only 0.08 mW together.
+
+A rail segment between two straps is fed at both ends and drops I r P / 8
+along its length and I x 9 ohm in the stack, for a segment current I, a rail
+resistance r per um and a strap pitch P. A strap is taken to be fed by the chip
+only at its north and south ends, 976 um apart. The longest free end of a
+Metal5 stripe is 86.5 um beyond its last strap (outbound SRAMs, east side), fed
+through one row of four TopVia1 cuts. The results are listed in the following
+table (widths in um, drops and limits per net).
+
+================  =====  =================  =======  ===================  ===============  ===========
+Layer             Width  Load               Drop     Limit for 6 mV       Current, limit   Margin
+================  =====  =================  =======  ===================  ===============  ===========
+Metal1 rails      0.44   74 uA per 100 um   0.95 mV  strap pitch up to    37 uA, 0.44 mA   3.6 x pitch
+                                                     357 um
+TopMetal1 straps  4.0    2.42 mA per strap  1.55 mV  width from 1.03 um,  1.21 mA, 60 mA   3.9 x width
+                                                     pitch up to 387 um
+Metal5 stripes    1.6    2.10 mA per        1.90 mV  width from 0.36 um   0.69 mA, 3.2 mA  4.4 x width
+                         stripe
+================  =====  =================  =======  ===================  ===============  ===========
+
+The strap pitch is therefore limited by the rails to 357 um, and the strap
+width by the layer minimum of 1.64 um rather than by the drop. The built grid
+drops 2.5 mV (0.21%) from the ends of the straps to the cells, and every
+current stays below a quarter of its limit. A band over an SRAM pair that is
+accessed in every cycle carries up to 2.1 mA more, which raises the strap drop
+to about 3 mV. The straps keep the 100 um pitch because it places four or more
+straps of each net over every SRAM for its Metal5 stripes, and the 4 um width
+takes two TopVia2 cuts of the chip side by side. Sign-off full3 measured
+0.815 mV on VDD with every strap held ideal, below the 0.95 mV of the rail
+estimate.
 
 11.3 Timing budgets
 -------------------
