@@ -18,3 +18,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 017,hand-off-views-extra-drc,dfa22ee,views and drc with extra rules,0.748,0.000,0.063,0,0,529705,1234420
 018,hand-off-views-signoff,5a239fa,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
 019,clean-checkout-signoff,7fb3e3c,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
+020,eco-stage-no-hold-margin,561dc95,eco and signoff slack electrical routing,0.753,0.000,0.067,0,0,-,1234420
