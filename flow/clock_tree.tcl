@@ -22,9 +22,12 @@ foreach inst [$block getInsts] {
 # Trees
 estimate_parasitics -placement
 clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_span \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew \
+    -apply_ndr $cts_ndr
 estimate_parasitics -placement
 
 # Latency at a pin at the slow corner, midway between early and late

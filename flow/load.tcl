@@ -46,6 +46,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_cell"] \
         -filter "name == $sram_clock_pin"]
     set_clock_uncertainty -hold [expr {0.05 + $hold_margin_sram}] $sram_clock_pins
+
+    # Registers that capture an input port see it with no minimum delay, so
+    # their short paths get a hold margin of their own as well
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] in [concat $mode_ports $async_inputs]} continue
+        lappend data_inputs $port
+    }
+    set port_registers [get_fanout -from $data_inputs -endpoints_only -only_cells]
+    set port_clock_pins [get_pins -quiet -of_objects $port_registers -filter "name == CLK"]
+    set_clock_uncertainty -hold [expr {0.05 + $hold_margin_ports}] $port_clock_pins
 }
 source [flow_env RC_FILE]
 if {[info exists ::env(FLOW_FROM)] && $::env(FLOW_FROM) ne ""} {

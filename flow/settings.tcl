@@ -89,20 +89,24 @@ set layout_dont_use    {
 # ============================================================================
 # Clock tree
 # ============================================================================
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer    sg13g2_buf_16
 set cts_cluster_size   8
-set cts_cluster_span   60.0
-set cts_max_skew       0.20
+set cts_cluster_span   250.0
+set cts_max_skew       0.10
+set cts_ndr            full
 set cts_sram_offset    0.60
 set cts_sram_reach     300.0
 set hold_margin        0.02
 set hold_margin_sram   0.10
+set hold_margin_ports  0.08
 set sram_clock_pin     A_CLK
 
 # ============================================================================
 # Routing
 # ============================================================================
 set grt_signal_layers  Metal2-Metal5
-set grt_clock_layers   Metal3-Metal5
+set grt_clock_layers   Metal4-Metal5
 set grt_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10
