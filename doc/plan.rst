@@ -693,6 +693,79 @@ repaired with delay cells (up to about two per input pin, 432 pins).
 ``sout_ready`` drives the load enable of the output register and has
 7.5 - 3.0 - 0.225 = 4.3 ns before derate.
 
+11.4 Clock trees
+----------------
+
+``clk`` enters on the west edge at y = 717.78 um and reaches 5,191 register
+clock pins and the six SRAM clock pins. 5,010 of the registers sit behind the
+227 clock gates (201 gates of 16 registers, 7 of 32 and 19 of 33 to 156), so
+the upper tree drives 227 gates, 181 free registers and, through early taps,
+the SRAMs. ``clk_ring`` enters at y = 440.58 um and reaches 183 registers and
+the two clock gates of the ring's settings. Three limits bind both trees:
+a fanout of at most 8 on every net (the kit's Liberty, clock nets included),
+at most 150 ps of slew at a register clock pin at the typical corner, and a
+port register within 0.1 ns of the mean clock arrival, so that the port
+budgets hold for every register of a port.
+
+The buffers of the kit are listed in the following table with their typical
+figures, the slope being the rise of the output slew per fF of load at an
+input slew of 97 ps.
+
+=============  ========  ==========  ============  =========
+Cell           Input     Slope       Load at 100   Area
+               pin       (ps/fF)     ps (fF)       (um2)
+=============  ========  ==========  ============  =========
+sg13g2_buf_1   2.3 fF    3.83        21            7.3
+sg13g2_buf_2   2.6 fF    1.88        44            9.1
+sg13g2_buf_4   3.7 fF    0.92        84            14.5
+sg13g2_buf_8   8.6 fF    0.47        175           23.6
+sg13g2_buf_16  17.1 fF   0.24        348           45.4
+=============  ========  ==========  ============  =========
+
+A leaf drives at most eight register clock pins of 2.94 fF, which is 23.5 fF,
+and its wire. Leaves aim at 100 ps, two thirds of the limit, which leaves room
+for the resistance of the wire and for the spread of the corners. sg13g2_buf_1
+then drives no wire at all beside a full cluster, so it is left out of the
+trees. sg13g2_buf_2 serves clusters of a few sinks, sg13g2_buf_4 clusters
+with up to 60 fF of wire and sg13g2_buf_8 up to 150 fF. The clock nets run on
+Metal4 and Metal5, whose resistance is 0.63 and 0.68 ohm/um against 1.54 on
+Metal3, and whose capacitance is 0.17 and 0.09 fF/um. Eight sinks spread over
+a span *D* take about 2.5 *D* of wire, so sg13g2_buf_8 allows a span of about
+450 um and sg13g2_buf_4 of about 200 um. The span is set to 250 um. Spans of
+100 to 200 um gave 1,027 to 1,520 buffers and 137 to 194 ps of skew, and
+300 um gave 183 ps (run 021). The root is an sg13g2_buf_16 beside the pin, and
+the trunk takes sg13g2_buf_8 and sg13g2_buf_16, which cross the core with
+the least delay per millimetre.
+
+Every clock net above the leaves is routed with double spacing (non-default
+rule), which lowers its coupling and the spread of its delay. The tree builder
+balances the branches behind the gates against the free registers and keeps
+its own skew under 0.10 ns. The gates are the fifth to seventh cell on the way
+from the pin, placed near their registers, and each drives its own leaves. The SRAM
+clocks leave the tree while it is built and are then hung on the upper tap
+whose latency lies nearest 0.6 ns before the mean register arrival, which
+covers most of the hold of their inputs (section 11.3).
+
+The trees as built (run 021) are listed in the following table, with
+latencies at the slow corner.
+
+==================  =========================  ===================
+Figure              ``clk``                    ``clk_ring``
+==================  =========================  ===================
+Buffers             949                        47
+sg13g2_buf_16       117                        11
+sg13g2_buf_8        328                        33
+sg13g2_buf_4        416                        2
+sg13g2_buf_2        88                         1
+Leaves              763, 6.8 sinks each        33, 5.5 sinks each
+Register depth      7 or 8 cells               5 cells
+Latency, mean       1.498 ns                   0.989 ns
+Skew                0.148 ns
+Port registers      within 0.069 ns of the     within 0.023 ns
+                    mean
+Clock slew, typ     67 ps at most
+==================  =========================  ===================
+
 12 Verification
 ===============
 
