@@ -733,9 +733,11 @@ Metal3, and whose capacitance is 0.17 and 0.09 fF/um. Eight sinks spread over
 a span *D* take about 2.5 *D* of wire, so sg13g2_buf_8 allows a span of about
 450 um and sg13g2_buf_4 of about 200 um. The span is set to 250 um. Spans of
 100 to 200 um gave 1,027 to 1,520 buffers and 137 to 194 ps of skew, and
-300 um gave 183 ps (run 021). The root is an sg13g2_buf_16 beside the pin, and
-the trunk takes sg13g2_buf_8 and sg13g2_buf_16, which cross the core with
-the least delay per millimetre.
+300 um gave 183 ps (run 021). Each root is an sg13g2_buf_16, and the trunk takes
+sg13g2_buf_8 and sg13g2_buf_16, which cross the core with the least delay per
+millimetre. The root of ``clk`` stands about 130 um from its pin. The root of
+``clk_ring`` stands near the middle of its registers, about 600 um from its
+pin, so the chip's driver sees that wire (about 80 fF) at the pin.
 
 Every clock net above the leaves is routed with double spacing (non-default
 rule), which lowers its coupling and the spread of its delay. The tree builder

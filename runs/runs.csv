@@ -19,3 +19,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 018,hand-off-views-signoff,5a239fa,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
 019,clean-checkout-signoff,7fb3e3c,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
 020,eco-stage-no-hold-margin,561dc95,eco and signoff slack electrical routing,0.753,0.000,0.067,0,0,-,1234420
+021,clock-trees-by-plan,3c2188d,signoff pass (full5 --record),0.870,0.000,0.061,0,0,526481,1234420

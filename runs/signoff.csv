@@ -1,20 +1,22 @@
 name,figure,value
 alc_cluster,bench_fir_cycles,1920
 alc_cluster,bench_fir_outputs,240
+alc_cluster,bench_power_from_ns,3832
+alc_cluster,bench_power_to_ns,20345
 alc_cluster,bench_vliw_cycles,1920
 alc_cluster,bench_vliw_words,1920
-alc_cluster,cell_area_um2,529705
+alc_cluster,cell_area_um2,526481
 alc_cluster,core_area_um2,1.23442e+06
 alc_cluster,die_area_um2,1.30262e+06
 alc_cluster,excepted_endpoints,11584
 alc_cluster,exceptions,12
 alc_cluster,fir_cycles_per_output,8
-alc_cluster,hold_slack_ns,0.06339
+alc_cluster,hold_slack_ns,0.061187
 alc_cluster,max_delays_ns,47.5
 alc_cluster,period_ns,7.5
-alc_cluster,power_mw,23.1792
-alc_cluster,setup_slack_ns,0.747622
+alc_cluster,power_mw,22.981
+alc_cluster,setup_slack_ns,0.870419
 alc_cluster,synth_cells,18487
 alc_cluster,timed_endpoints,33429
 alc_cluster,vliw_words_per_cycle,1
-alc_cluster,wire_length_um,1.44023e+06
+alc_cluster,wire_length_um,1.44168e+06
