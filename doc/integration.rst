@@ -8,55 +8,30 @@ Thistledown-ALC cluster: integration notes
 ``alc_cluster`` is a flat hard macro on IHP SG13G2 with six 256 x 32 SRAMs,
 clocked by ``clk`` (7.5 ns) and ``clk_ring`` (40 ns). The settings ring runs
 through four clusters by their ``ring_in`` and ``ring_out`` ports. The layout
-was built from commit a6bb13f and passed the whole sign-off in run
-``full3`` (``runs/015-views-and-reset-gates.rst``). Every figure below comes
-from that run unless it names another.
+was built from commit 3c2188d, whose clock trees are recorded in
+``runs/021-clock-trees.rst``, and passed the whole sign-off in run ``full5``.
+Every figure in these notes comes from that layout, and each section names
+the run or report that it quotes.
 
-The main figures of the macro are listed in the following table.
+The main figures of the macro in sign-off run ``full5`` are listed in the
+following table. That run ended with SIGNOFF PASS, with no DRC marker and a
+clean LVS, but it does not check metal density (section 11).
 
 =============================  ==============================
 Figure                         Value
 =============================  ==============================
 Die                            1295.52 x 1005.48 um
-Placed cells                   25,403 (529,705 um2)
+Placed cells, no fillers       24,222 (526,481 um2)
+Utilization, cells and SRAMs   66.7% of the core
 Flops                          5,374, each a scan flop
-Setup slack, func, slow        0.748 ns
-Hold slack, fast               0.063 ns
+Setup slack, func, slow        0.870 ns
+Hold slack, fast               0.061 ns
+Power, sustained workload      22.98 mW at the typical corner
 Signal layers                  Metal1 to Metal5
 Supply pins                    TopMetal1
 =============================  ==============================
 
-2 Views
-=======
-
-``make views`` builds the hand-off views of the routed layout into
-``build/views/``. The abstract and the three timing models are also committed
-in ``views/``, and sign-off fails when a rebuilt copy differs from the
-committed one. ``make views-update`` copies new ones in after a layout change.
-``make check-views`` compares the timing models with the extracted layout
-(section 10).
-
-The views are listed in the following table, with their sizes in the build
-of run 017.
-
-======================================  ========  ===============================================
-File                                    Size      Contents
-======================================  ========  ===============================================
-``alc_cluster.gds``                     34.4 MB   signed-off layout, SRAM cells merged in
-``alc_cluster.lef``                     100 kB    abstract, pins, obstructions, supply pins
-``alc_cluster.v``                       3.8 MB    final netlist, no supply pins, no fill cells
-``alc_cluster.sdc``                     4.6 kB    clocks and port budgets of func and shift
-``alc_cluster_slow_1p08V_125C.lib``     533 kB    timing model, slow corner
-``alc_cluster_typ_1p20V_25C.lib``       533 kB    timing model, typical corner
-``alc_cluster_fast_1p32V_m40C.lib``     532 kB    timing model, fast corner
-``alc_cluster_<corner>.spef``           42 MB     extracted parasitics, one file a corner
-``alc_cluster_scan_chains.txt``         335 kB    scan chain order
-======================================  ========  ===============================================
-
-The SRAM macro ``RM_IHPSG13_1P_256x32_c2_bm_bist`` is instantiated inside the
-netlist, so a chip-level LVS or simulation also needs its views from the PDK.
-
-3 Outline and pins
+2 Outline and pins
 ==================
 
 The die is the core of 1265.76 x 975.24 um plus a margin of 14.88 um on the
@@ -101,58 +76,11 @@ The inbound pins sit left of the centre, next to the inbound SRAM pair in the
 south-west corner, and the outbound pins right of it. The north and east
 edges hold no pin.
 
-4 Supply
-========
-
-4.1 Pins and grid
------------------
-
-The supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1 stripes of the
-block grid. Each rail reaches every stripe that crosses it through a stacked
-via. The stripes are listed in the following table.
-
-=======  =======  =====  ==========  =============  ==================
-Net      Stripes  Width  Pitch       First x        y
-=======  =======  =====  ==========  =============  ==================
-VDD      12       4 um   100 um      87.88 um       14.9 to 990.58 um
-VSS      13       4 um   100 um      37.88 um       14.9 to 990.99 um
-=======  =======  =====  ==========  =============  ==================
-
-VDD and VSS stripes alternate every 50 um. The cell rows are fed by 0.44 um
-Metal1 rails. Over each SRAM, horizontal Metal5 stripes of 1.6 um at a pitch
-of 22.68 um cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
-and are joined to the TopMetal1 stripes above. There are no Metal5 stripes
-over the rows. TopMetal2 holds nothing of the block.
-
-The chip grid joins the block from TopMetal2, with TopVia2 cuts onto the
-TopMetal1 stripes. Its TopMetal2 straps may cross the block at any pitch.
-
-4.2 IR-drop share
------------------
-
-The chip budget for static drop is 3% of the 1.2 V supply per rail, or 36 mV,
-and the block's own drop counts within it. Sign-off measured the drop inside
-the block with the supply held ideal at every TopMetal1 stripe. The results
-are listed in the following table.
-
-==========================================  ==========  ==========
-Analysis                                    VDD         VSS
-==========================================  ==========  ==========
-Sign-off ``full3``, workload activity       0.815 mV    0.594 mV
-``make ir-drop`` of run 015, activity 0.2   1.58 mV     1.81 mV
-==========================================  ==========  ==========
-
-The sign-off drop is 0.068% on VDD. The chip grid and the package may
-therefore drop 36 - 0.815 = 35.2 mV (2.93%) up to the stripes of every
-cluster. The grid analysis at an activity of 0.2 toggles every net in a fifth
-of the cycles, about twice the workload, and gives up to 0.15%, which still
-leaves 2.85% to the chip.
-
-5 Routing layers and keep-outs
+3 Routing layers and keep-outs
 ==============================
 
 The block uses Metal1 to Metal5 for its signals and clocks, and TopMetal1 for
-the supply stripes alone. The abstract blocks Metal1 to Metal5 over the whole
+the supply straps alone. The abstract blocks Metal1 to Metal5 over the whole
 die, so the chip must not route on them over the block. At each signal pin the
 obstruction leaves a notch on the pin's own layer, as deep as the pin and
 0.6 um wider on either side, so that a chip wire can reach the pin from
@@ -160,57 +88,158 @@ outside the die. The 0.6 um is the spacing that the PDK asks from a wide
 shape, which the router applies to an obstruction of this size.
 
 The abstract has no obstruction on TopMetal1. Chip wires may cross the block
-on TopMetal1 between the supply stripes, in the 46 um gaps, and on TopMetal2
+on TopMetal1 between the supply straps, in the 46 um gaps, and on TopMetal2
 anywhere. The block has no keep-out of its own beyond its die.
 
-6 Clocks
+4 Clocks
 ========
+
+4.1 Arrival and skew
+--------------------
 
 Both clocks enter on the west edge and are buffered inside the block by their
 own trees. ``clk`` runs at 7.5 ns in func mode and ``clk_ring`` at 40 ns, and
-both run at 40 ns in shift mode. The six SRAM clocks are taken from the
-``clk`` tree ahead of the registers, by 0.43 to 0.61 ns in run 015, to cover
-the hold of their inputs.
+both run at 40 ns in shift mode.
 
-The mean clock arrival at the registers in each corner is listed in the
-following table. Sign-off drove each clock pin with an sg13g2_buf_4, while
-the timing models count from the pin itself (run 017), so that the chip's
-own clock driver comes on top of them.
+The mean clock arrival at the registers is listed in the following table.
+Sign-off run ``full5`` drove each clock pin with an sg13g2_buf_4 and counts
+from that driver's input. The timing models count from the clock pin itself
+(``build/views/alc_cluster.sdc``), so the chip's own clock driver comes on top
+of their figure.
 
-==============  ==========================  ===========  ===========  ===========
-Clock           Counted from                Slow         Typical      Fast
-==============  ==========================  ===========  ===========  ===========
-``clk``         sg13g2_buf_4, ``full3``     1.455 ns     0.927 ns     0.626 ns
-``clk``         clock pin, models           1.402 ns     0.897 ns     0.609 ns
-``clk_ring``    sg13g2_buf_4, ``full3``     1.139 ns     0.726 ns     0.483 ns
-``clk_ring``    clock pin, models           1.006 ns     0.660 ns     0.448 ns
-==============  ==========================  ===========  ===========  ===========
+==============  ========================  ========  ========  ========
+Clock           Counted from              Slow      Typical   Fast
+==============  ========================  ========  ========  ========
+``clk``         sg13g2_buf_4, ``full5``   1.498 ns  0.960 ns  0.653 ns
+``clk``         clock pin, models         1.431 ns  0.922 ns  0.631 ns
+``clk_ring``    sg13g2_buf_4, ``full5``   0.989 ns  0.629 ns  0.418 ns
+``clk_ring``    clock pin, models         0.831 ns  0.540 ns  0.372 ns
+==============  ========================  ========  ========  ========
 
-The driver adds more on ``clk_ring`` because that pin drives a net of
-0.096 pF to the root of its tree, against 0.023 pF on ``clk``.
+The driver adds more on ``clk_ring`` because the root buffer of that tree is
+placed 580 um east of the pin, so the pin drives a long Metal5 wire. The
+spread of the arrivals in run ``full5`` is listed in the following table.
+The skew is the spread over every register of the clock, and the port
+spread is the furthest distance of a port register (256 on ``clk``, 88 on
+``clk_ring``) from the mean.
 
-The port budgets of ``alc_cluster.sdc`` count from this mean arrival and not
-from the clock pin. In the chip, that is the arrival at the clock pin plus the
-models' figure above. An input budget of 3.0 ns, for example, means that the
-input must be valid 3.0 ns after the clock reaches the block's registers, so
-the block keeps the rest of the period. The budgets of func mode are listed in
-the following table. Each minimum delay is 0.
+============================  ==========  ==========  ==========
+Figure                        Slow        Typical     Fast
+============================  ==========  ==========  ==========
+``clk`` skew                  0.148 ns    0.119 ns    0.107 ns
+``clk`` port spread           0.069 ns    0.053 ns    0.040 ns
+``clk_ring`` skew             0.062 ns    0.031 ns    0.029 ns
+``clk_ring`` port spread      0.023 ns    0.015 ns    0.011 ns
+============================  ==========  ==========  ==========
 
-==============================================  ============  =========  ======
-Ports                                           Clock         Budget     Edge
-==============================================  ============  =========  ======
-``vliw_valid``, ``vliw_word``, ``vliw_stall``   ``clk``       3.75 ns    west
-``sin_*``, ``sout_*``                           ``clk``       3.0 ns     south
-``scan_in[0..8]``, ``scan_out[0..8]``           ``clk``       3.75 ns    west
-``ring_*``, ``scan_in[9]``, ``scan_out[9]``     ``clk_ring``  18.0 ns    west
-==============================================  ============  =========  ======
+The port spread is limited to 0.5 ns on ``clk`` in func mode and to 1.2 ns
+otherwise. The clock slew at a register clock pin is at most 67 ps at the
+typical corner, against a limit of 150 ps.
 
-In shift mode the scan ports of ``clk`` get half its period (20 ns). The resets have no budget because they are asynchronous,
-and ``scan_en`` and ``test_mode`` have none because each mode holds them
-constant. The clock uncertainty is 0.225 ns for setup and 0.05 ns for hold on
-both clocks. Within the block, ``clk`` registers spread by 0.363 ns and the
-port registers of ``clk`` by up to 0.282 ns from the mean, against a limit of
-0.5 ns.
+4.2 Clock trees
+---------------
+
+``clk`` reaches 5,191 registers, 227 clock gates and the six SRAMs through
+949 buffers (sg13g2_buf_2 to sg13g2_buf_16) with an sg13g2_buf_16 root, and
+``clk_ring`` reaches 183 registers through 47 buffers. Leaves drive at most
+eight sinks within a span of 250 um, the nets above the leaves are routed
+with double spacing on Metal4 and Metal5, and the builder holds its own skew
+below 0.10 ns. The SRAM clocks are taken from an upper tap of the ``clk``
+tree, ahead of the registers, to cover the hold of their inputs. The trees
+are derived in ``doc/plan.rst``, section 11.4.
+
+4.3 What the chip must supply
+-----------------------------
+
+The timing models assume that every input, both clock pins included, is
+driven by an sg13g2_buf_4, and that every output carries 20 fF. The clock
+pins and the edge that this driver gives at them are listed in the following
+table (``build/views_work/arcs_model_*.log`` and the models' pin
+capacitance).
+
+==============  ===============  ========  ========  ========
+Clock pin       Figure           Slow      Typical   Fast
+==============  ===============  ========  ========  ========
+``clk``         capacitance      29.1 fF   28.8 fF   28.7 fF
+``clk``         rising slew      71 ps     45 ps     30 ps
+``clk_ring``    capacitance      80.4 fF   74.6 fF   69.0 fF
+``clk_ring``    rising slew      146 ps    89 ps     55 ps
+==============  ===============  ========  ========  ========
+
+The chip must drive each clock pin with sg13g2_buf_4 or a stronger cell, so
+that the slew at the pin stays at or below these figures. A stronger driver
+keeps the models' clock correction (section 13) on the safe side. A weaker
+driver, on ``clk_ring`` in particular, must be timed again.
+
+5 Port budgets
+==============
+
+The port budgets of ``alc_cluster.sdc`` count from the mean clock arrival at
+the registers, not from the clock pin. In the chip, that is the arrival at the
+clock pin plus the models' figure of section 4.1. An input budget of 3.0 ns,
+for example, means that the input must be valid 3.0 ns after the clock reaches
+the block's registers, and the block keeps the rest of the period. An output
+budget of 3.0 ns leaves the chip 3.0 ns before the next edge. Every minimum
+delay is 0, and the clock uncertainty is 0.225 ns for setup and 0.05 ns for
+hold on both clocks.
+
+The budgets of func mode are listed in the following table.
+
+==================================================  ============  ========
+Ports                                               Clock         Budget
+==================================================  ============  ========
+``vliw_valid``, ``vliw_word``, ``vliw_stall``       ``clk``       3.75 ns
+``sin_*``, ``sout_*``                               ``clk``       3.0 ns
+``scan_in[0..8]``, ``scan_out[0..8]``               ``clk``       3.75 ns
+``ring_*``, ``scan_in[9]``, ``scan_out[9]``         ``clk_ring``  18.0 ns
+==================================================  ============  ========
+
+In func mode ``scan_en`` is low, so the scan inputs reach no register, while
+each ``scan_out`` still comes from the last flop of its chain. The scan ports
+of ``clk`` take half its period, and those of chain 9 take the ring budget.
+
+Shift mode keeps every other budget of func mode but runs ``clk`` at 40 ns,
+so the scan ports of ``clk`` take half of that period. The scan budgets of
+shift mode are listed in the following table.
+
+==================================================  ============  ========
+Ports                                               Clock         Budget
+==================================================  ============  ========
+``scan_in[0..8]``, ``scan_out[0..8]``               ``clk``       20.0 ns
+``scan_in[9]``, ``scan_out[9]``                     ``clk_ring``  18.0 ns
+==================================================  ============  ========
+
+The resets have no budget because they are asynchronous (section 6), and
+``scan_en`` and ``test_mode`` have none because each mode holds them
+constant.
+
+6 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronizers (``alc_sync``) inside the block. Their paths are
+bounded by one period of their clock from the pin, and their hold is not
+checked. The synchronizers and the release are listed in the following
+table, counting rising edges after the pin rises.
+
+===============  ===================  ============  ======================================
+Pin              Synchronizer         Clock         Release
+===============  ===================  ============  ======================================
+``rst_n``        ``u_compute_sync``   ``clk``       compute reset ends at the 2nd edge,
+                                                    settings in use captured at the 3rd,
+                                                    ports open at the 7th
+``rst_ring_n``   ``u_ring_sync``      ``clk_ring``  the ring acts from the 3rd edge
+``rst_ring_n``   ``u_ring_clk_sync``  ``clk``       the compute side takes the default
+                                                    settings at the 3rd edge
+===============  ===================  ============  ======================================
+
+Until the ports open, ``vliw_stall`` is high, ``sin_ready`` is low and
+``sout_valid`` is low, and a word presented in that time is ignored. Every
+clock gate is held open while its domain is in reset.
+
+With ``test_mode`` = 1 the three synchronizers are bypassed, so the reset pins
+reach the flops directly. The chip must then hold both resets high while it
+shifts, or time their release itself.
 
 7 Ring chain
 ============
@@ -223,53 +252,34 @@ one, so each link between clusters is a register-to-register path on
 ``clk_ring`` that only the chip can time.
 
 Hold on a link is the critical check, because the links are short and the
-clock of the receiving cluster may arrive late. The models of run 017 give the
-following arcs, at 23.4 fF on ``ring_out`` and before the chip's own derate.
+clock of the receiving cluster may arrive late. The arcs of the models and of
+the extracted layout (``build/views_work/arcs_model_*.txt`` and
+``arcs_layout_*.txt``, sign-off driver on the inputs, 20 fF on ``ring_out``)
+are listed in the following table, before the chip's own derate.
 
-=========  ========================  ================  ==================
-Corner     ``ring_out`` early delay  ``ring_in`` hold  Skew a link allows
-=========  ========================  ================  ==================
-Slow       1.808 ns                  0.359 ns          1.40 ns
-Typical    1.157 ns                  0.274 ns          0.83 ns
-Fast       0.773 ns                  0.210 ns          0.51 ns
-=========  ========================  ================  ==================
+=========  ========================  ================  ===============  ===============
+Corner     ``ring_out`` early delay  ``ring_in`` hold  Skew allowed,    Skew allowed,
+           (models)                  (models)          models           layout
+=========  ========================  ================  ===============  ===============
+Slow       1.826 ns                  0.383 ns          1.39 ns          1.41 ns
+Typical    1.134 ns                  0.258 ns          0.83 ns          0.84 ns
+Fast       0.740 ns                  0.185 ns          0.50 ns          0.52 ns
+=========  ========================  ================  ===============  ===============
 
 The allowed skew is the early delay less the hold and the 0.05 ns of hold
 uncertainty. The ``clk_ring`` pin of a receiving cluster may therefore lag the
-sending cluster's by at most 0.51 ns at the fast corner, less what the chip's
-own early derate takes from the early delay. Setup on a link is not critical
-at 40 ns.
+sending cluster's by at most 0.50 ns at the fast corner, less what the chip's
+early derate takes from the early delay. The models allow 11 to 15 ps less
+than the layout, because their hold arcs on ``clk_ring`` are pessimistic
+(section 13). Setup on a link is not critical at 40 ns.
 
-8 Resets
-========
-
-Both resets are active low, asserted asynchronously and released through a
-synchronizer inside the block, in the domain that they reset. They have no
-input budget. Every path from a reset pin is bounded by one period of its
-clock, and its hold is not checked. The resets are listed in the following
-table.
-
-===============  ============  =============================================
-Pin              Domain        Release
-===============  ============  =============================================
-``rst_n``        ``clk``       ports open at the 7th ``clk`` edge after
-                               ``rst_n`` rises
-``rst_ring_n``   ``clk_ring``  the ring acts from the 3rd ``clk_ring`` edge
-                               after ``rst_ring_n`` rises
-===============  ============  =============================================
-
-Every clock gate is held open while its domain is in reset. The clock power
-is therefore at its highest during reset, and the sign-off workload, which
-holds ``rst_n`` low for 16% of its time, draws 23.2 mW against 17.4 mW in run
-``full2`` before that change. In shift mode ``test_mode`` bypasses both
-synchronizers, so that the reset pins reach the flops directly.
-
-9 Scan
+8 Scan
 ======
 
 Every flop is a scan flop on one of ten chains, stitched by placement. No
-chain changes clock, so no chain needs a lockup latch. The chains are listed
-in the following table.
+chain changes clock, so no chain needs a lockup latch. The chains of the
+closing layout (``build/flow/scan_chains.txt``) are listed in the following
+table.
 
 ==========  ============  ======  =========================================
 Chain       Clock         Flops   Ports
@@ -280,11 +290,177 @@ Chain       Clock         Flops   Ports
 ==========  ============  ======  =========================================
 
 ``alc_cluster_scan_chains.txt`` lists every chain from ``scan_in`` to
-``scan_out``, one flop a line (chain, position, instance, clock). Shift mode
-sets ``scan_en`` and ``test_mode`` to 1 and runs both clocks at 40 ns. In
-func mode both are 0. ``scan_en`` also holds every clock gate open.
+``scan_out``, one flop a line (chain, position, instance, clock). The settings
+of the test ports in each mode are listed in the following table.
 
-10 Timing models
+=======  ===========  =============  =========  ==============
+Mode     ``scan_en``  ``test_mode``  ``clk``    ``clk_ring``
+=======  ===========  =============  =========  ==============
+func     0            0              7.5 ns     40 ns
+shift    1            1              40 ns      40 ns
+=======  ===========  =============  =========  ==============
+
+``scan_en`` also holds every clock gate open. Sign-off run ``full5`` timed
+shift mode with a worst hold slack of 0.061 ns at the fast corner. The block
+provides the chains alone. No test patterns, no ATPG model and no capture
+mode (``scan_en`` = 0 with ``test_mode`` = 1) come with it.
+
+9 Supply
+========
+
+9.1 Pins and grid
+-----------------
+
+The supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the
+block grid, 4 um wide at a pitch of 100 um for each net. Each rail reaches
+every strap that crosses it through a stacked via. The straps of
+``build/flow/final.def`` are listed in the following table, with the x of
+each strap's centre for *n* = 0, 1, 2 and so on.
+
+=======  ======  ===============================  ====================
+Net      Straps  Centre x (um)                    y (um)
+=======  ======  ===============================  ====================
+VDD      12      89.88 + 100 *n*, to 1189.88      14.90 to 990.58
+VSS      8       39.88 + 100 *n*, to 339.88 and   14.90 to 990.99
+                 939.88 to 1239.88
+VSS      5       439.88 to 839.88                 14.49 to 990.58
+=======  ======  ===============================  ====================
+
+VDD and VSS straps alternate every 50 um. The cell rows are fed by 0.44 um
+Metal1 rails. Over each SRAM, horizontal Metal5 stripes of 1.6 um at a pitch
+of 22.68 um cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+and are joined to the TopMetal1 straps above. There are no Metal5 stripes
+over the rows, and TopMetal2 holds nothing of the block.
+
+The chip grid joins the block from TopMetal2, with TopVia2 cuts onto the
+TopMetal1 straps. Its TopMetal2 straps may cross the block at any pitch.
+
+9.2 IR-drop share
+-----------------
+
+The chip budget for static drop is 3% of the 1.2 V supply per rail, or 36 mV,
+and the block's own drop counts within it. Both analyses hold the supply
+ideal at every TopMetal1 strap. The results are listed in the following
+table.
+
+==================================================  =======  ==========  ==========
+Analysis                                            Power    VDD         VSS
+==================================================  =======  ==========  ==========
+Sign-off ``full5``, sustained workload              23.0 mW  1.08 mV     0.63 mV
+``build/flow/reports/ir_drop.txt``, activity 0.2    65.3 mW  2.03 mV     2.85 mV
+==================================================  =======  ==========  ==========
+
+The sign-off drop is 0.09% on VDD. The chip grid and the package may
+therefore drop 36 - 1.08 = 34.9 mV (2.91%) up to the straps of every
+cluster. The analysis at an activity of 0.2 toggles every net in a fifth of
+the cycles, nearly three times the workload's power, and gives up to 0.24%,
+which still leaves 2.76% to the chip.
+
+10 Power
+========
+
+Sign-off run ``full5`` took the activity of the sustained FIR stream from
+3,832 to 20,345 ns of its 23,908 ns simulation. The window starts 16 cycles
+before the compute reset is released and ends when the last outbound word
+has left, ahead of the closing ring read. Power was taken in func mode at the
+typical corner, and it is listed by group in the following table.
+
+===============================  ==========
+Group                            Power
+===============================  ==========
+Clock network (buffers, gates)   5.23 mW
+Registers                        12.96 mW
+Combinational logic              4.66 mW
+SRAMs                            0.13 mW
+Total                            22.98 mW
+===============================  ==========
+
+Leakage is 0.007 mW and is counted within the groups. The total is 16.47 mW
+of internal and 6.50 mW of switching power, and the window draws 379.5 nJ.
+The registers' own clock pins take most of their share. The activity comes
+from a simulation without cell delays, so glitch power is not included.
+
+11 Metal density and fill
+=========================
+
+The block carries no metal fill and no fill blockage, only filler cells. The
+measured density of each layer (``build/flow/reports/density.txt``) is listed
+in the following table, with the emptiest and the densest 800 um window.
+
+==========  ========  ===========  ===========  ==========================
+Layer       Die       Min window   Max window   Rules failed
+==========  ========  ===========  ===========  ==========================
+Metal1      29.71%    30.06%       31.14%       M1.j
+Metal2      15.06%    14.67%       15.62%       M2.j, M2Fil.h
+Metal3      17.46%    17.14%       18.44%       M3.j, M3Fil.h
+Metal4      15.20%    14.77%       16.01%       M4.j, M4Fil.h
+Metal5      7.30%     7.49%        8.46%        M5.j, M5Fil.h
+TopMetal1   7.49%     7.36%        7.85%        TM1.c
+==========  ========  ===========  ===========  ==========================
+
+The minimum densities are 35% over the whole chip and 25% in any 800 um
+window on Metal1 to Metal5, and 25% over the whole chip on TopMetal1. No
+maximum is exceeded. The chip's fill step must fill the macro's area on
+Metal1 to Metal5 and TopMetal1 as it fills the rest of the die. Every 800 um
+density window of the macro lies wholly inside its die, so the window rules
+can only be met by fill placed inside its outline. Fill on TopMetal1 must
+stay at least 3 um from the supply straps (TM1Fil.c).
+
+Fill adds capacitance that the block's extraction does not hold. The block
+was therefore retimed with every capacitance of the slow and the fast
+parasitics raised again by 10% and 20% (``make fill-margin``, reports
+``routed_timing.txt``, ``fill_1.1.txt`` and ``fill_1.2.txt``). The results are
+listed in the following table.
+
+=============  ===============  ==============  =================
+Capacitance    Slow setup WNS   Fast hold WNS   Failing endpoints
+=============  ===============  ==============  =================
+As extracted   0.778 ns         0.062 ns        0
++10%           0.571 ns         0.064 ns        0
++20%           0.364 ns         0.064 ns        0
+=============  ===============  ==============  =================
+
+Setup slack falls by 0.207 ns for each 10% and would reach zero near a rise
+of 37% (extrapolated). Hold does not fall, because the clock trees slow as
+much as the data. These figures come from the project's own timing report,
+which reads 0.092 ns less setup slack than sign-off run ``full5`` at the same
+layout. A uniform raise is a coarse model of fill, and a lone wire next to
+minimum-spaced fill can gain more than 20%.
+
+12 Hand-off views
+=================
+
+``make views`` builds the hand-off views of the routed layout into
+``build/views/``. The abstract and the three timing models are also committed
+in ``views/``, and sign-off fails when a rebuilt copy differs from the
+committed one. ``make views-update`` copies new ones in after a layout change.
+The views of the closing layout are listed in the following table.
+
+======================================  ========  ===============================================
+File                                    Size      Contents
+======================================  ========  ===============================================
+``alc_cluster.gds``                     34.0 MB   signed-off layout, SRAM cells merged in
+``alc_cluster.lef``                     101 kB    abstract, pins, obstructions, supply pins
+``alc_cluster.v``                       3.7 MB    final netlist, no supply pins, no fill cells
+``alc_cluster.sdc``                     4.6 kB    clocks and port budgets of func and shift
+``alc_cluster_slow_1p08V_125C.lib``     542 kB    timing model, slow corner
+``alc_cluster_typ_1p20V_25C.lib``       542 kB    timing model, typical corner
+``alc_cluster_fast_1p32V_m40C.lib``     539 kB    timing model, fast corner
+``alc_cluster_<corner>.spef``           41.6 MB   extracted parasitics, one file a corner
+``alc_cluster_scan_chains.txt``         335 kB    scan chain order
+======================================  ========  ===============================================
+
+The SRAM macro ``RM_IHPSG13_1P_256x32_c2_bm_bist`` is instantiated inside the
+netlist, so a chip-level LVS or simulation also needs its views from the PDK.
+
+``make manifest`` writes ``views/MANIFEST.txt`` from ``build/views/``, with the
+size and sha256 of every view. Two clean builds of commit ceab50f gave
+byte-identical views and manifests. The views of the closing layout have been
+built once and were not rebuilt from a clean checkout for comparison. The
+SPEF files name the router's build in their header, so a tool update changes
+their hashes with the layout unchanged.
+
+13 Timing models
 ================
 
 Each model was written from the final layout with the extracted parasitics
@@ -297,48 +473,84 @@ mode, with ``scan_en`` and ``test_mode`` free, so that the models hold the
 arcs of func and shift. The driving cell was left out of them, because a
 model counts it into every arc.
 
+A chip times its clock driver into the lumped capacitance of each clock pin,
+while sign-off sees the wire behind the pin, so a model as written has its
+clocks late. That lateness was measured with sg13g2_buf_4 on both, added to
+every setup arc of the clock and taken off every early clock-to-output arc.
+It is written into the library comment of each model and listed in the
+following table.
+
+==============  ========  ========  ========
+Clock           Slow      Typical   Fast
+==============  ========  ========  ========
+``clk``         4.6 ps    3.6 ps    2.8 ps
+``clk_ring``    14.0 ps   11.5 ps   10.2 ps
+==============  ========  ========  ========
+
 The delay arcs of the models carry no on-chip variation, so the chip's
 derate applies to them as to any cell. The setup and hold arcs already
 carry the block's own derate (0.95 early, 1.05 late). Each clock-to-output
 arc is given twice, with the early tables in the group that has an
 ``sdf_cond`` and the late ones in the other.
 
-``make check-views`` times a register-to-port and a port-to-register arc of
-each clock on the extracted layout at each corner, at an input slew of 0 and a
-load of 23.4 fF, and compares them with the models. An arc passes when the two
-agree within 2 ps or 1%, whichever is larger. The results of run 017 are
-listed in the following table (ns, model against layout).
+``make check-views`` times all 425 arcs of each corner on the extracted
+layout and in the models, with sg13g2_buf_4 on the inputs and 20 fF on the
+outputs. An arc fails when the model is optimistic by more than 0.01 ps, the
+rounding of the arc files, and none is optimistic at any corner. The least
+safe difference of each class (model less layout,
+``build/views_work/compare_*.txt``) is listed in the following table. The safe sign is positive for late clock-to-output,
+setup and hold, and negative for early clock-to-output.
 
-============================  ===============  ===============  ===============
-Arc                           Slow             Typical          Fast
-============================  ===============  ===============  ===============
-``clk`` to ``sout_data[0]``   1.989 / 1.996    1.260 / 1.264    0.847 / 0.849
-``sin_data[0]`` setup         -0.639 / -0.639  -0.432 / -0.432  -0.314 / -0.314
-``sin_data[0]`` hold          0.922 / 0.922    0.606 / 0.606    0.429 / 0.429
-``clk_ring`` to ``ring_out``  1.844 / 1.852    1.178 / 1.182    0.786 / 0.788
-``ring_in`` setup             -0.095 / -0.095  -0.113 / -0.113  -0.108 / -0.108
-``ring_in`` hold              0.359 / 0.359    0.274 / 0.274    0.210 / 0.210
-============================  ===============  ===============  ===============
+==========================  ============  ==========  ==========  ==========
+Arc class                   Clock         Slow        Typical     Fast
+==========================  ============  ==========  ==========  ==========
+Clock-to-output, late       ``clk``       +4.06 ps    +3.22 ps    +2.57 ps
+Clock-to-output, late       ``clk_ring``  +13.89 ps   +11.45 ps   +9.86 ps
+Clock-to-output, early      ``clk``       -0.73 ps    -0.57 ps    -0.44 ps
+Clock-to-output, early      ``clk_ring``  -1.27 ps    -1.10 ps    -0.68 ps
+Setup                       ``clk``       +0.94 ps    +0.67 ps    +0.51 ps
+Setup                       ``clk_ring``  +2.04 ps    +1.65 ps    +1.23 ps
+Hold                        ``clk``       +2.22 ps    +1.95 ps    +1.64 ps
+Hold                        ``clk_ring``  +11.49 ps   +9.67 ps    +9.08 ps
+==========================  ============  ==========  ==========  ==========
 
-The clock-to-output arcs of the models are 2 to 7 ps faster than the layout,
-which the chip's setup margin must cover. The fast model fails the check
-against the slow layout, as it must.
+On ``clk_ring`` the late clock-to-output and hold stay pessimistic by about
+the clock lateness, which gives away some hold margin on the ring links but
+never hides a miss. The check also runs four bad models (the fast model
+against the slow layout, the slow and fast models before their correction,
+and a slow model made 5 ps faster), and each of them must fail.
 
-11 Not checked
-==============
+14 Limitations and unchecked points
+===================================
 
-The following points were not checked and are left to the chip.
+The following points were not checked or are left to the chip.
 
-* The density rules were not run, and the block holds no metal fill. The
-  PDK's extra DRC rules ran on the final GDS in runs 017 and 019 and found no
-  marker, and every whole sign-off run now includes them.
 * No chip route was tried against the abstract, so the pin notches are not
   proven in a chip router.
+* The density rules of section 11 fail without fill, and the chip must fill
+  the macro's area. The fill margin rests on a uniform capacitance scale and
+  not on an extraction with fill.
+* A ring reset with ``test_mode`` = 1 does not make the compute side reload
+  the default settings. The reload waits for the output of
+  ``u_ring_clk_sync``, and with the bypass the flop that closes the reload
+  window is set one ``clk`` edge before that output rises. This lies outside
+  func and shift mode.
+* The hold of the ring links between clusters is for the chip to time
+  (section 7).
+* The models hold only for sg13g2_buf_4 on the inputs. The clock lateness of
+  ``clk_ring`` comes from the 580 um wire between its pin and its root buffer,
+  and a weaker driver changes it.
+* The clock skew is sensitive to netlist changes. Neighbouring tree settings
+  gave 0.148 and 0.357 ns (``runs/021-clock-trees.rst``, section 5), so the
+  trees must be judged again after any change of the netlist.
+* The model check covers rising clock edges only, and not the minimum pulse
+  width or minimum period arcs.
+* The equivalence and RTL checks of sign-off compare with ``scan_en`` = 0 and
+  leave out the ``scan_out`` ports. Only the scan shift simulation covers the
+  chains.
+* The drop was taken with ideal supplies at the TopMetal1 straps. The chip
+  grid, the bumps and the package are not part of it.
 * The antenna figures of the abstract's pins come from the layout tool and
   were not compared with the PDK's antenna deck.
-* The models were checked on four ports only, and not on ``scan_en``,
-  ``test_mode`` or the resets.
-* The drop was taken with ideal supplies at the TopMetal1 stripes. The chip
-  grid, the bumps and the package are not part of it.
 * ``alc_cluster.sdc`` was read back on the block's own netlist in both
   modes, but not by a chip flow.
