@@ -11,28 +11,58 @@ scratchpad) and a settings ring on its own 25 MHz clock.
 
 ![Routed layout](doc/images/alc_cluster_routed.png)
 
-## Targets and results
+## Release 1.0
 
-The RTL is frozen at commit a6bb13f. The figures below come from run 019,
-`make signoff` from a clean checkout of commit 7fb3e3c, whose whole sign-off
-ended with SIGNOFF PASS and matched `runs/signoff.csv`
-(`runs/019-clean-signoff.rst`), unless the row names another run.
+Release 1.0 is the macro of this checkout: RTL frozen at commit a6bb13f,
+clock trees by plan (commit 3c2188d) and the hand-off views listed in
+`views/MANIFEST.txt`. The figures below come from sign-off run `full5` of that
+layout, which ended with SIGNOFF PASS (30 checks) and recorded them in
+`runs/signoff.csv` (`runs/021-clock-trees.rst`), unless the row names another
+report. Release notes are in `doc/release_notes.rst`, and the chip team's
+notes in `doc/integration.rst`.
 
 | Target | Required | Measured |
 |---|---|---|
-| Compute clock, slow corner, 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.748 ns |
-| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.063 ns |
+| Compute clock, slow corner, 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.870 ns |
+| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.061 ns |
 | Ring clock | 40 ns, asynchronous to clk | met in func and shift |
-| Bypass loop in one cycle, no exception | slack >= 0 at both corners | +1.237 ns slow, +4.929 ns fast (routed loop report) |
-| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 282 ps of the mean clock |
+| Bypass loop in one cycle, no exception | slack >= 0 at both corners | +1.165 ns slow, +4.919 ns fast (routed loop report) |
+| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 0.069 ns of the mean clock |
+| Clock tree | clock slew <= 150 ps, port registers within 0.5 ns | 67 ps, skew 0.148 ns, 996 buffers |
 | FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 (1920 cycles, 240 outputs) |
 | VLIW issue | 1 word per cycle | 1.0 (1920 words in 1920 cycles) |
-| Outline | 1.3:1, 56% at floorplan | core 1265.76 x 975.24 um, 55.9% at floorplan |
-| Static IR drop | <= 3% per rail | 0.07% (0.82 mV), the block's own share |
+| Outline | 1.3:1, 56% at floorplan, die at most 1,302,620 um2 | die 1295.52 x 1005.48 um (1,302,619 um2), 55.9% at floorplan |
+| Static IR drop | <= 3% per rail | 0.09% (1.08 mV), the block's own share |
+| Power, sustained FIR workload | reported | 22.98 mW (clock network 5.23, registers 12.96, logic 4.66, SRAMs 0.13) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused |
 | DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30, 20 of 20 |
 | Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take twice that, 34,400, with at most 1.5 times it synthesized) | 17,118 cells without buffers and ties at depth 20 |
+
+### Closed and open
+
+Closed in this release: the frozen outline as a goal, clock trees by plan
+(skew 0.363 to 0.148 ns, port registers 0.282 to 0.069 ns, 1,968 to 996
+buffers), hold by class with a margin for port registers, a post-route ECO
+stage (`runs/020-eco-stage.rst`), power on the sustained workload, the grid
+derived in the specification, timing models that are never optimistic
+(`make check-views`, 425 arcs a corner), metal density measured and the view
+manifest.
+
+No sign-off item is pending. The following are open or were not run:
+
+- Metal density: the macro holds no fill, and the PDK's minimum density rules
+  fail on every metal layer (`make density`). The chip's fill step must fill
+  the macro's area, and the macro keeps about 0.36 ns of setup slack with
+  every capacitance 20% higher (`make fill-margin`).
+- No chip route was tried against the LEF abstract.
+- With `test_mode` = 1 a ring reset does not make the compute side reload the
+  default settings (outside func and shift).
+- The hold of the ring link between clusters is left to the chip (allowed
+  skew 0.50 ns at the fast corner, `doc/integration.rst` section 7).
+- The timing models hold for an sg13g2_buf_4 driver on every input.
+- The clock skew moved between 0.148 and 0.357 ns with neighbouring tree
+  settings, so it must be judged again after any netlist change.
 
 ## Use
 
@@ -43,8 +73,8 @@ check, equivalence of that netlist with the RTL and the early sign-off, in
 about five minutes.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks (loop report, floorplan check,
-four-state and scan shift simulations). `make` alone builds every result from
+whole sign-off and the project's own checks (loop report, hold report by
+class, floorplan check, view check, four-state and scan shift simulations). `make` alone builds every result from
 committed files into `build/`, and `make views` writes the hand-off views
 described in `doc/integration.rst`.
 
