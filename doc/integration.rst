@@ -10,8 +10,10 @@ clocked by ``clk`` (7.5 ns) and ``clk_ring`` (40 ns). The settings ring runs
 through four clusters by their ``ring_in`` and ``ring_out`` ports. The layout
 was built from commit 3c2188d, whose clock trees are recorded in
 ``runs/021-clock-trees.rst``, and passed the whole sign-off in run ``full5``.
-Every figure in these notes comes from that layout, and each section names
-the run or report that it quotes.
+Run 022, ``make signoff`` from a clean checkout of the release commit 193f37a,
+rebuilt the same layout and views and passed again with the same figures
+(``runs/022-release-signoff.rst``). Every figure in these notes comes from that
+layout, and each section names the run or report that it quotes.
 
 The main figures of the macro in sign-off run ``full5`` are listed in the
 following table. That run ended with SIGNOFF PASS, with no DRC marker and a
@@ -454,11 +456,11 @@ The SRAM macro ``RM_IHPSG13_1P_256x32_c2_bm_bist`` is instantiated inside the
 netlist, so a chip-level LVS or simulation also needs its views from the PDK.
 
 ``make manifest`` writes ``views/MANIFEST.txt`` from ``build/views/``, with the
-size and sha256 of every view. Two clean builds of commit ceab50f gave
-byte-identical views and manifests. The views of the closing layout have been
-built once and were not rebuilt from a clean checkout for comparison. The
-SPEF files name the router's build in their header, so a tool update changes
-their hashes with the layout unchanged.
+size and sha256 of every view. The clean checkout of run 022 rebuilt all
+eleven views byte for byte, and two clean builds of an earlier commit
+(ceab50f) had also given identical views. The SPEF files name the router's
+build in their header, so a tool update changes their hashes with the layout
+unchanged.
 
 13 Timing models
 ================

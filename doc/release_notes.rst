@@ -7,16 +7,20 @@ Thistledown-ALC cluster: release notes, 1.0
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
 arithmetic cluster on IHP SG13G2, for a 7.5 ns compute clock and a 40 ns ring
-clock. Its RTL is frozen at commit a6bb13f, and its layout is that of commit
-3c2188d, which builds the clock trees by plan. The whole sign-off of that
-layout (run ``full5``) ended with SIGNOFF PASS, with 30 checks passed and none
-pending, and its figures are recorded in ``runs/signoff.csv``.
+clock. It is commit 193f37a, tagged ``v1.0``. Its RTL is frozen at commit
+a6bb13f, and its layout is that of commit 3c2188d, which builds the clock
+trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
+(run 022) ended with SIGNOFF PASS, with 31 checks passed and none pending,
+matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
+byte for byte.
 
 2 Delivered
 ===========
 
 The hand-off views are built by ``make views`` and listed with their sizes and
-sha256 in ``views/MANIFEST.txt``. They are listed in the following table.
+sha256 in ``views/MANIFEST.txt`` (11 files, 165 MB, of which the GDS is 34.0 MB
+and the three SPEF files 41.6 MB each). They are listed in the following
+table.
 
 ==========================================  =============================================
 View                                        Contents
@@ -38,7 +42,7 @@ models' assumptions for the chip team.
 3 Sign-off
 ==========
 
-The main figures of run ``full5`` are listed in the following table.
+The main figures of run 022 are listed in the following table.
 
 ================================  ===================================
 Figure                            Value

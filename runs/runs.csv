@@ -20,3 +20,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 019,clean-checkout-signoff,7fb3e3c,signoff pass,0.748,0.000,0.063,0,0,529705,1234420
 020,eco-stage-no-hold-margin,561dc95,eco and signoff slack electrical routing,0.753,0.000,0.067,0,0,-,1234420
 021,clock-trees-by-plan,3c2188d,signoff pass (full5 --record),0.870,0.000,0.061,0,0,526481,1234420
+022,release-clean-checkout,193f37a,signoff pass,0.870,0.000,0.061,0,0,526481,1234420

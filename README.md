@@ -13,13 +13,15 @@ scratchpad) and a settings ring on its own 25 MHz clock.
 
 ## Release 1.0
 
-Release 1.0 is the macro of this checkout: RTL frozen at commit a6bb13f,
+Release 1.0 is commit 193f37a, tagged `v1.0`: RTL frozen at commit a6bb13f,
 clock trees by plan (commit 3c2188d) and the hand-off views listed in
-`views/MANIFEST.txt`. The figures below come from sign-off run `full5` of that
-layout, which ended with SIGNOFF PASS (30 checks) and recorded them in
-`runs/signoff.csv` (`runs/021-clock-trees.rst`), unless the row names another
-report. Release notes are in `doc/release_notes.rst`, and the chip team's
-notes in `doc/integration.rst`.
+`views/MANIFEST.txt`. The figures below come from run 022, `make signoff` from
+a clean checkout of commit 193f37a, which ended with SIGNOFF PASS (31 checks),
+matched `runs/signoff.csv` and rebuilt every view byte for byte
+(`runs/022-release-signoff.rst`), unless the row names another report. They
+equal those of sign-off `full5` (`runs/021-clock-trees.rst`). Release notes are
+in `doc/release_notes.rst`, and the chip team's notes in `doc/integration.rst`.
+Later commits change only documents and run records.
 
 | Target | Required | Measured |
 |---|---|---|
