@@ -72,9 +72,44 @@ so. On scratch copies of the default route, 98 downsized cells (slow setup
 -1.173 ns) were repaired to +0.023 ns with 43 cells added and 61 resized, and
 15 removed tree buffers (one fanout violation) with 48 cells added.
 
-4 Not checked
+4 Repeat on the release flow
+----------------------------
+
+Run 023 repeated the proof on the flow of release 1.0 (commit 94571d8, planned
+clock trees and the port hold margin) in ``build/eco_proof``. The hold
+margins are words of every stage's stamp, so the ECO stage and the GDS were
+made with the routed database held old:
+
+.. code-block:: text
+
+   FLOW_HOLD_MARGIN=0 FLOW_HOLD_MARGIN_SRAM=0 make BUILD=build/eco_proof THREADS=4 route
+   make BUILD=build/eco_proof THREADS=4 -o build/eco_proof/flow/5_2_route.odb gds
+
+The stage found fast hold failing and repaired it, as its report shows:
+
+.. code-block:: text
+
+   figure                           before      after
+   slow hold wns (ns)                0.029      0.268
+   fast hold wns (ns)               -0.072      0.050
+   cells added                                   163
+   cells resized                                  24
+   nets rerouted                                 336
+   Failing before the repair: fast hold.
+   Repaired and rerouted incrementally.
+
+Every check of sign-off that judges the layout was then run on it, and each
+passed: lock, design, size, placement, structure, grid, antenna, crossings,
+macros, equiv, parasitics, corners, electrical, slack (setup +0.827 ns, hold
++0.058 ns), rtl, clocks, constrained, exceptions, sdc, routing, power, lvs,
+ir, gatesim and drc with the extra rules (25 checks). The bench, coverage
+and mutants checks were left out, because they do not read the layout and
+passed in run 022, and with them the two goals computed from the bench's
+figures, so that run ended without a verdict on the goals. The record and
+rebuilt checks do not apply to a trial layout.
+
+5 Not checked
 -------------
 
-The whole sign-off (DRC, LVS, the record) was not run on the repaired layout.
 A repair that changes no cell, and a router stop on a pin without access,
 were not met.

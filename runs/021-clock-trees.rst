@@ -13,7 +13,7 @@ sign-off found 0.282 ns late (``full3``). Sign-off measured 0.363 ns of skew
 where the builder had reported 96 ps.
 
 Run 021 tried the buffer set, the leaf span, the skew limit, the clock layers
-and the non-default rule in 17 layouts (trials a to q), each built from the
+and the non-default rule in 19 layouts (trials a to s), each built from the
 frozen RTL through the GDS in a build folder of its own and judged by
 ``signoff run --only clocks,slack,power``. The chosen settings (trial o) are
 derived in the specification's section 11.4 and landed in commit 3c2188d,
@@ -49,7 +49,12 @@ p      n with span 300                             948      0.183   0.083   5.26
 =====  ==========================================  =======  ======  ======  =======  ======  ======
 
 Trial q, trial n with the builder's own evening-out of the standing tree after
-it was built, gave a layout identical to n. A leaf slew aim above the
+it was built, gave a layout identical to n. Two later trials moved roots
+beside their pins after the tree was built: both roots (r) gave 0.175 ns of
+skew, and the ``clk_ring`` root alone (s) 0.173 ns, although a root move
+delays every sink of its tree alike. The repair and routing that follow moved
+enough other wires to cost 25 ps of skew, so the roots stay where the builder
+put them, and the ``clk_ring`` root stands about 600 um from its pin. A leaf slew aim above the
 default saved up to 0.5 mW but doubled the skew (d, f). A tighter skew limit
 bought skew with delay buffers and power (h, k). Routing the clock on Metal4
 and Metal5 alone lowered the power of the wider spans, whose long leaf wires
