@@ -85,8 +85,11 @@ Hold slack, fast                    0.063 ns           0.061 ns
 SRAM input hold, fast, worst        0.126 ns           0.142 ns
 ==================================  =================  =================
 
-The power on the sustained workload (commit 9baa152) is split by group in
-the following table.
+The power is taken from the sustained workload (commit 9baa152): the window
+runs from 3,832 to 20,345 ns of the workload run, of which the first 16
+cycles (0.7%) are in reset, and the activity of 100% of the pins (91,732 in
+``full5``) comes from it. The power is split by group in the following
+table.
 
 ==============================  ==========  ==========
 Group                           Before      After
