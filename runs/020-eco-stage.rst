@@ -102,11 +102,12 @@ Every check of sign-off that judges the layout was then run on it, and each
 passed: lock, design, size, placement, structure, grid, antenna, crossings,
 macros, equiv, parasitics, corners, electrical, slack (setup +0.827 ns, hold
 +0.058 ns), rtl, clocks, constrained, exceptions, sdc, routing, power, lvs,
-ir, gatesim and drc with the extra rules (25 checks). The bench, coverage
-and mutants checks were left out, because they do not read the layout and
-passed in run 022, and with them the two goals computed from the bench's
-figures, so that run ended without a verdict on the goals. The record and
-rebuilt checks do not apply to a trial layout.
+ir, gatesim and drc with the extra rules (25 checks), and the two area
+goals. The bench's two goals need its figures, so bench, coverage and goals
+ran once more on their own and passed (FIR 8 cycles per output, one word per
+cycle). The mutants, which read only the RTL, passed in run 022. The record
+and rebuilt checks compare with the release's own figures and views, so they
+cannot pass on a trial layout and were not run.
 
 5 Not checked
 -------------
