@@ -68,7 +68,13 @@ Port              Dir  Width  Description
 ================  ===  =====  ===============================================
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
-are 1 and both clocks run at 40 ns.
+are 1 and both clocks run at 40 ns. With ``test_mode`` = 1 each reset ends
+when its pin rises, so every edge count after a reset in the sections below
+falls two edges earlier: the ports open at the fifth rising ``clk`` edge after
+``rst_n`` rises, the ring acts from the first rising ``clk_ring`` edge after
+``rst_ring_n`` rises, and the compute side takes the default settings at the
+first rising ``clk`` edge after ``rst_ring_n`` rises (``doc/plan.rst``,
+section 10.2).
 
 2 Sequencer interface
 =====================
@@ -130,7 +136,9 @@ one cycle and then shifts.
 
 The ring ignores its inputs while the ring domain is in reset and until the
 third rising ``clk_ring`` edge after ``rst_ring_n`` rises. The settings in use
-follow an update within four ``clk`` cycles.
+follow an update within four ``clk`` cycles. A ring reset alone returns the
+settings in use to the defaults at the third rising ``clk`` edge after
+``rst_ring_n`` rises, and closes no compute port.
 
 6 Requests that meet
 ====================

@@ -436,8 +436,9 @@ for bit.
 The compute side keeps its own copy of the settings, the settings in use. It
 captures the ring's settings register when the synchronized update toggle
 changes, at the third rising ``clk`` edge after ``rst_n`` rises, and at the
-third rising ``clk`` edge after ``rst_ring_n`` rises. While the synchronized
-ring reset is asserted it ignores the toggle. The captured clear bits clear
+third rising ``clk`` edge after ``rst_ring_n`` rises (the first edge with
+``test_mode`` = 1, section 10.2). While the synchronized ring reset is
+asserted it ignores the toggle. The captured clear bits clear
 their flags once, in the capturing cycle.
 
 An update is in use at most four ``clk`` cycles after the ``clk_ring`` edge
@@ -522,6 +523,35 @@ the compute domain, but their synchronizers into ``clk_ring`` are reset with
 the ring, so a capture at the third or fourth ``clk_ring`` edge after
 ``rst_ring_n`` rises reads the three flags as 0, and a capture from the fifth
 edge on reads the kept flags.
+
+With ``test_mode`` = 1 the three synchronizers are bypassed, and each reset
+ends when its pin rises. The chip then releases ``rst_n`` and ``rst_ring_n``
+clear of the edges of the clocks that they reset. Every other rule of this
+section holds, with the edge counts that follow.
+
+* A compute reset alone: the settings in use are captured from the ring's
+  settings register at the first rising ``clk`` edge after ``rst_n`` rises.
+  ``vliw_stall`` is high, ``sin_ready`` low and ``sout_valid`` low while
+  ``rst_n`` is low and for four cycles after that capture, and the ports
+  open at the fifth rising edge after ``rst_n`` rises. A word or beat
+  presented before then is ignored. The ring and its settings register are
+  kept.
+* A ring reset alone: the ring ignores its inputs while ``rst_ring_n`` is
+  low, and the first rising ``clk_ring`` edge after ``rst_ring_n`` rises
+  acts, so a shift at that edge moves the shift register. The compute side
+  keeps running on its settings in use while ``rst_ring_n`` is low and
+  ignores the update toggle. At the first rising ``clk`` edge after
+  ``rst_ring_n`` rises it captures the ring's settings register, which holds
+  the values of section 8.1 unless a ring update has acted before that edge.
+  From that edge on the defaults are in use: a scratchpad access in the
+  ``clk`` cycle that starts at that edge advances its pointer by the default
+  bounds (section 6.4). A bank fill or a frame in progress keeps the threshold
+  and length that it latched, and no compute port closes, since the compute
+  side is not in reset. A capture at the first or second ``clk_ring`` edge
+  after ``rst_ring_n`` rises reads the three flags as 0, and a capture from
+  the third edge on reads the kept flags.
+
+With ``test_mode`` = 0 the edge counts are those given above.
 
 11 Sizes, floorplan and clocking
 ================================
