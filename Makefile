@@ -530,11 +530,14 @@ check-views: $(VIEW_FILES) $(VIEW_ARC_FILES)
 	    || { echo "check-views: no broken model failed a $$kind arc"; exit 1; }; \
 	done
 
-# Committed copies, which sign-off compares with each rebuild
+# Committed copies, which sign-off compares with each rebuild. The views of
+# release 1.0 lie in views/1.0, and those of the current release in views.
+VIEWS_COMMITTED ?= views/1.0
+
 views-update: $(VIEW_FILES)
-	@mkdir -p views
-	@cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/
-	@git status --short views
+	@mkdir -p $(VIEWS_COMMITTED)
+	@cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS_COMMITTED)/
+	@git status --short $(VIEWS_COMMITTED)
 
 signoff: views
 SIGNOFF_SCRIPTS += check-views

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 CI_OUT      := $(BUILD)/ci
-CI_STEPS    := model function gpl equivalence early
+CI_STEPS    := model function eco-function gpl equivalence early
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-gpl ci-equivalence ci-early
+.PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -29,6 +29,10 @@ ci-model: model-test
 # Testbench on the RTL, from the sign-off command
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 8 --out $(BUILD)/signoff/ci-function
+
+# Patched testbench on the patched RTL of release 1.1
+ci-eco-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco-function
 
 # Flow through global placement, with the floorplan and scan targets
 ci-gpl: gpl check-gpl

@@ -23,7 +23,8 @@ ECO_BENCH_PLUSARGS := $(addprefix +test=,$(ECO_BENCH_RUNS))
 # RTL, from the patched routed database on, so every later stage runs the
 # scripts of release 1.0. Its timing repair reads the layout constraints of
 # the patched level.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO_SRC)/rtl -o $(ECO_FLOW)/5_2_route.odb
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_DIR=$(ECO_SRC)/rtl \
+           -o $(ECO_FLOW)/5_2_route.odb -o $(ECO_FLOW)/3_2_chains.odb
 
 # ============================================================================
 # Patched sources
@@ -44,7 +45,6 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha
 	@mv $@.tmp $@
 	@echo "eco: sources patched in $(ECO_SRC)"
 
-$(ECO_RTL) $(ECO_TB): $(ECO_SRC)/design.json
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
@@ -88,12 +88,13 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json FORCE
 eco-synth: $(ECO_NETLIST)
 
 IN_eco_patch    = flow/eco_patch.tcl $(FLOW_TCL) $(SDC_FILE) $(ECO_SDC) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
-                  $(KIT_FILES) $(RCX_RULES) scripts/eco_cone.py scripts/scale_spef.py $(FLOW)/5_3_eco.odb $(ECO_NETLIST)
+                  $(KIT_FILES) $(RCX_RULES) scripts/eco_cone.py scripts/scale_spef.py $(FLOW)/5_3_eco.odb $(FLOW)/scan_chains.txt $(ECO_NETLIST)
 WORDS_eco_patch = $(TOOL_VERSIONS)
-$(STAMPS)/eco_patch.sha: $(FLOW)/5_3_eco.odb $(ECO_NETLIST)
+$(STAMPS)/eco_patch.sha: $(FLOW)/5_3_eco.odb $(FLOW)/scan_chains.txt $(ECO_NETLIST)
 $(ECO_FLOW)/5_2_route.odb: $(STAMPS)/eco_patch.sha
 	@mkdir -p $(ECO_FLOW)/reports
 	@cp $(FLOW)/5_3_eco.odb $(ECO_FLOW)/1_0_route.odb
+	@cp $(FLOW)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
 	@echo "flow: eco_patch"
 	@RESULTS_DIR=$(ECO_FLOW) FLOW_FROM=1_0_route ECO_NETLIST=$(ECO_NETLIST) SDC_FILE=$(ECO_SDC) \
 	  $(call PNR_CMD,$(ECO_FLOW)/eco_patch.log,flow/eco_patch.tcl) > /dev/null 2>&1 \
@@ -106,13 +107,17 @@ eco-patch: $(ECO_FLOW)/5_2_route.odb
 # ============================================================================
 # Patched level: layout, views, own checks and sign-off
 # ============================================================================
-.PHONY: eco eco-views eco-checks eco-signoff
+.PHONY: eco eco-views eco-views-update eco-manifest eco-checks eco-signoff
 eco: $(ECO_FLOW)/5_2_route.odb
 	@$(ECO_MAKE) SDC_FILE=$(ECO_SDC) $(ECO_FLOW)/5_3_eco.odb
 	@$(ECO_MAKE) -o $(ECO_FLOW)/5_3_eco.odb gds
 
 eco-views: eco
 	@$(ECO_MAKE) -o $(ECO_FLOW)/5_3_eco.odb views check-views
+
+# Views of the current release, committed in views
+eco-views-update: eco-views
+	@$(ECO_MAKE) -o $(ECO_FLOW)/5_3_eco.odb views-update manifest VIEWS_COMMITTED=views MANIFEST=views/MANIFEST.txt
 
 ECO_SCRIPTS := loop-report timing-report hold-report ir-drop equiv-final fourstate scan-sim
 
@@ -124,3 +129,6 @@ eco-signoff: eco-views
 	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-bench eco-checks || status=1; \
 	exit $$status
+
+# make signoff runs the patched level after release 1.0
+SIGNOFF_SCRIPTS += eco-signoff

@@ -78,7 +78,7 @@ fill-margin: $(REPORTS)/routed_timing.txt $(foreach scale,$(FILL_SCALES),$(REPOR
 # ============================================================================
 # Manifest of the views
 # ============================================================================
-MANIFEST ?= views/MANIFEST.txt
+MANIFEST ?= views/1.0/MANIFEST.txt
 
 .PHONY: manifest
 manifest: $(VIEW_FILES) scripts/manifest.py

@@ -2,7 +2,11 @@
 # alc_cluster.toml  Sign-off configuration of the cluster macro
 # ----------------------------------------------------------------------------
 
-include = ["signoff/alc_cluster.limits.toml", "signoff/alc_cluster_function.toml"]
+include = [
+    "signoff/alc_cluster.limits.toml",
+    "signoff/alc_cluster_function.toml",
+    "signoff/alc_cluster_common.toml",
+]
 design  = "design.json"
 
 # A layout built elsewhere is judged with -D build=FOLDER
@@ -14,103 +18,22 @@ synth = "$build/synth/alc_cluster.v"
 def   = "$build/flow/final.def"
 gds   = "$build/flow/final.gds"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/alc_cluster.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/alc_cluster.sdc"]
-
-# ============================================================================
-# Port environment
-# ============================================================================
-# The stream register file and the sequencer drive the ports through a
-# 4x buffer and load each output with 20 fF of chip wiring.
-[[timing.port]]
-name     = "*"
-modes    = ["func"]
-driver   = "sg13g2_buf_4"
-load_ff  = 20
-
-# The scan ports keep half a period of their chain's clock in func, where
-# scan_en is low and they reach no register.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 3.75]
-output_ns = [0.0, 3.75]
-
-# Scan ports are timed against their chain's clock in shift.
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-# ============================================================================
-# Power
-# ============================================================================
-# Activity of the sustained FIR stream: the workload run prints the window,
-# which starts 16 cycles before the compute reset is released and ends when
-# the last outbound word has left, ahead of the closing ring read.
-[power]
-from_ns = "power_from_ns"
-to_ns   = "power_to_ns"
-
-# ============================================================================
-# Crossings
-# ============================================================================
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "rst_ring_n"]
-modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through an alc_sync in every domain that it resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_flags.flags_q", "u_ring.toggle_q"]
-reason = "the sticky flags cross to clk_ring and the ring's update toggle to clk, each through an alc_sync"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.settings_q"]
-to     = ["u_settings.settings_q", "u_flags.flags_q"]
-reason = "the ring's settings register holds while a change of the synchronized update toggle loads the settings in use through their clock gate and applies the clear bits in that cycle"
-
-# ============================================================================
-# Inserted logic
-# ============================================================================
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan chains are stitched by placement after global placement, and scan_en is low in functional mode"
-
 # ============================================================================
 # Committed views
 # ============================================================================
 # make views-update copies the abstract and the timing models into views/
 [[rebuilt]]
-committed = "views/alc_cluster.lef"
+committed = "views/1.0/alc_cluster.lef"
 built     = "$build/views/alc_cluster.lef"
 
 [[rebuilt]]
-committed = "views/alc_cluster_slow_1p08V_125C.lib"
+committed = "views/1.0/alc_cluster_slow_1p08V_125C.lib"
 built     = "$build/views/alc_cluster_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "views/alc_cluster_typ_1p20V_25C.lib"
+committed = "views/1.0/alc_cluster_typ_1p20V_25C.lib"
 built     = "$build/views/alc_cluster_typ_1p20V_25C.lib"
 
 [[rebuilt]]
-committed = "views/alc_cluster_fast_1p32V_m40C.lib"
+committed = "views/1.0/alc_cluster_fast_1p32V_m40C.lib"
 built     = "$build/views/alc_cluster_fast_1p32V_m40C.lib"
