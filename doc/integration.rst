@@ -240,8 +240,23 @@ Until the ports open, ``vliw_stall`` is high, ``sin_ready`` is low and
 clock gate is held open while its domain is in reset.
 
 With ``test_mode`` = 1 the three synchronizers are bypassed, so the reset pins
-reach the flops directly. The chip must then hold both resets high while it
-shifts, or time their release itself.
+reach the flops directly and each reset ends when its pin rises. The chip must
+then hold both resets high while it shifts, or time their release itself. The
+release counts with ``test_mode`` = 1 are listed in the following table.
+
+===============  ============  ==============================================
+Pin              Clock         Release with ``test_mode`` = 1
+===============  ============  ==============================================
+``rst_n``        ``clk``       settings in use captured at the 1st edge,
+                               ports open at the 5th
+``rst_ring_n``   ``clk_ring``  the ring acts from the 1st edge
+``rst_ring_n``   ``clk``       the compute side takes the default settings
+                               at the 1st edge, and no compute port closes
+===============  ============  ==============================================
+
+Since release 1.1, ``rst_ring_n`` with ``test_mode`` = 1 is read as data by
+the settings reload on ``clk``, so its release must meet the setup arc of the
+models against ``clk`` (1.99 ns at the slow corner, section 13).
 
 7 Ring chain
 ============
@@ -532,11 +547,6 @@ The following points were not checked or are left to the chip.
 * The density rules of section 11 fail without fill, and the chip must fill
   the macro's area. The fill margin rests on a uniform capacitance scale and
   not on an extraction with fill.
-* A ring reset with ``test_mode`` = 1 does not make the compute side reload
-  the default settings. The reload waits for the output of
-  ``u_ring_clk_sync``, and with the bypass the flop that closes the reload
-  window is set one ``clk`` edge before that output rises. This lies outside
-  func and shift mode.
 * The hold of the ring links between clusters is for the chip to time
   (section 7).
 * The models hold only for sg13g2_buf_4 on the inputs. The clock lateness of

@@ -815,3 +815,22 @@ The RTL is frozen at commit a6bb13f, together with the outline of section
 of that RTL passed (run full3, ``runs/015-views-and-reset-gates.rst``). A
 later change of the RTL needs a reason from a report, a review finding or a
 failing test, stated in its commit.
+
+13.1 Functional ECO of release 1.1
+----------------------------------
+
+Release 1.1 corrects the settings reload after a ring reset with
+``test_mode`` = 1 (section 10.2) as a functional ECO of the routed 1.0
+layout. The RTL of a6bb13f stays in ``rtl/``, and the fix and its tests are
+patches in ``eco/`` that make applies to a copy. The reload read the output of
+``u_ring_clk_sync``, which rises one or two edges after the bypassed reset
+has already set ``ring_started_q``. It now reads the compute domain's ring
+reset (``ring_reset_clk_n``), which equals that output with ``test_mode`` = 0,
+so func mode does not change.
+
+The patched RTL is synthesized, and the endpoints whose logic differs are
+found by simulating both netlists from the same random register states. In
+the 1.0 database one input pin of the reload gate moves from the
+synchronizer's net to the net of the existing bypass mux, which gives every
+endpoint the patched logic. No cell is added, resized or moved, so the ECO
+changes metal only, and only the two nets of that pin are routed again.
