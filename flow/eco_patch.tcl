@@ -186,7 +186,8 @@ dict for {name state} $wires_after {
     }
 }
 
-set lines [list "Functional ECO of [flow_env FLOW_FROM] to [file tail $patched_netlist], extracted parasitics scaled by corner ($eco_cap_scale)" ""]
+set lines [list "Functional ECO of [flow_env FLOW_FROM] to $patched_netlist, mode $flow_mode of [file tail [flow_env SDC_FILE]]" \
+    "Extracted parasitics scaled by corner ($eco_cap_scale)" ""]
 foreach move $moves {
     lassign $move iterm old_net new_net
     lappend lines "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName]) moved from net [$old_net getName] to net [$new_net getName]"
