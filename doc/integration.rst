@@ -8,12 +8,19 @@ Thistledown-ALC cluster: integration notes
 ``alc_cluster`` is a flat hard macro on IHP SG13G2 with six 256 x 32 SRAMs,
 clocked by ``clk`` (7.5 ns) and ``clk_ring`` (40 ns). The settings ring runs
 through four clusters by their ``ring_in`` and ``ring_out`` ports. The layout
-was built from commit 3c2188d, whose clock trees are recorded in
-``runs/021-clock-trees.rst``, and passed the whole sign-off in run ``full5``.
-Run 022, ``make signoff`` from a clean checkout of the release commit 193f37a,
-rebuilt the same layout and views and passed again with the same figures
-(``runs/022-release-signoff.rst``). Every figure in these notes comes from that
-layout, and each section names the run or report that it quotes.
+of release 1.0 was built from commit 3c2188d, whose clock trees are recorded
+in ``runs/021-clock-trees.rst``, and passed the whole sign-off in run
+``full5``. Run 022, ``make signoff`` from a clean checkout of the release
+commit 193f37a, rebuilt the same layout and views and passed again with the
+same figures (``runs/022-release-signoff.rst``).
+
+Release 1.1 is that layout with one metal-only ECO, which moves one input pin
+of the settings reload and reroutes two nets on Metal1 to Metal3
+(``runs/024-eco1-ring-reset.rst``). Every cell, the clock trees, the pins and
+the outline are those of release 1.0, and the sign-off figures of the patched
+level equal those of run 022, so every figure in these notes holds for both
+releases unless section 15 says otherwise. Each section names the run or
+report that it quotes.
 
 The main figures of the macro in sign-off run ``full5`` are listed in the
 following table. That run ended with SIGNOFF PASS, with no DRC marker and a
@@ -447,11 +454,13 @@ minimum-spaced fill can gain more than 20%.
 12 Hand-off views
 =================
 
-``make views`` builds the hand-off views of the routed layout into
-``build/views/``. The abstract and the three timing models are also committed
-in ``views/``, and sign-off fails when a rebuilt copy differs from the
-committed one. ``make views-update`` copies new ones in after a layout change.
-The views of the closing layout are listed in the following table.
+``make eco-views`` builds the hand-off views of release 1.1 into
+``build/eco1/views/``, and ``make views`` those of release 1.0 into
+``build/views/``. The abstract and the three timing models of release 1.1 are
+also committed in ``views/``, and those of release 1.0 in ``views/1.0/``.
+Sign-off fails at either level when a rebuilt copy differs from the committed
+one, and ``make eco-views-update`` and ``make views-update`` copy new ones in.
+The views are listed in the following table.
 
 ======================================  ========  ===============================================
 File                                    Size      Contents
@@ -470,8 +479,10 @@ File                                    Size      Contents
 The SRAM macro ``RM_IHPSG13_1P_256x32_c2_bm_bist`` is instantiated inside the
 netlist, so a chip-level LVS or simulation also needs its views from the PDK.
 
-``make manifest`` writes ``views/MANIFEST.txt`` from ``build/views/``, with the
-size and sha256 of every view. The clean checkout of run 022 rebuilt all
+``make eco-views-update`` writes ``views/MANIFEST.txt`` from
+``build/eco1/views/``, and ``make manifest`` writes ``views/1.0/MANIFEST.txt``
+from ``build/views/``, each with the size and sha256 of every view. The views
+that changed from release 1.0 are listed in section 15. The clean checkout of run 022 rebuilt all
 eleven views byte for byte, and two clean builds of an earlier commit
 (ceab50f) had also given identical views. The SPEF files name the router's
 build in their header, so a tool update changes their hashes with the layout
@@ -566,3 +577,42 @@ The following points were not checked or are left to the chip.
   were not compared with the PDK's antenna deck.
 * ``alc_cluster.sdc`` was read back on the block's own netlist in both
   modes, but not by a chip flow.
+
+15 Release 1.1
+==============
+
+Release 1.1 changes the settings reload after a ring reset with
+``test_mode`` = 1 (section 6). How each view changed from release 1.0 is
+listed in the following table.
+
+=====================================  =========  ==================================================
+View                                   Changed    Reason
+=====================================  =========  ==================================================
+``alc_cluster.gds``                    yes        two nets rerouted on Metal1 to Metal3
+``alc_cluster.v``                      yes        pin ``B`` of cell ``_16724_`` on net ``_13430_``
+``alc_cluster_<corner>.spef``          yes        parasitics of the two nets
+``alc_cluster_<corner>.lib``           yes        ``rst_ring_n`` and ``test_mode`` arcs against ``clk``
+``alc_cluster.lef``                    no         pins and obstructions as in 1.0
+``alc_cluster.sdc``                    no         clocks and budgets as in 1.0
+``alc_cluster_scan_chains.txt``        no         no flop moved or changed
+=====================================  =========  ==================================================
+
+The arcs of the models that changed are listed in the following table. Every
+other arc differs by less than 0.5 ps, and the minimum period of ``clk_ring``
+by 0.9 ps.
+
+===================================  ========  =========  ========  =========
+Arc against ``clk``                  1.0 slow  1.1 slow   1.0 fast  1.1 fast
+===================================  ========  =========  ========  =========
+``rst_ring_n`` setup                 -0.734    1.994      -0.355    0.628
+``test_mode`` setup                  1.229     2.282      0.494     0.753
+``test_mode`` hold                   0.768     0.744      0.370     0.361
+===================================  ========  =========  ========  =========
+
+The figures are the first entries of each table in ns, the larger of rise
+and fall. Both setup arcs grow because with ``test_mode`` = 1 the ring reset
+now reaches the reload as data. The chip therefore takes the new GDS,
+netlist, SPEF and models, while its floorplan, routing and chain files stay
+as they are. A test program that resets the ring with ``test_mode`` = 1 must
+release ``rst_ring_n`` at least the setup arc before a ``clk`` edge, and has
+the default settings from that edge on.
