@@ -20,3 +20,24 @@ alc_cluster,synth_cells,18487
 alc_cluster,timed_endpoints,33429
 alc_cluster,vliw_words_per_cycle,1
 alc_cluster,wire_length_um,1.44168e+06
+alc_cluster_eco1,bench_fir_cycles,1920
+alc_cluster_eco1,bench_fir_outputs,240
+alc_cluster_eco1,bench_power_from_ns,3832
+alc_cluster_eco1,bench_power_to_ns,20345
+alc_cluster_eco1,bench_vliw_cycles,1920
+alc_cluster_eco1,bench_vliw_words,1920
+alc_cluster_eco1,cell_area_um2,526481
+alc_cluster_eco1,core_area_um2,1.23442e+06
+alc_cluster_eco1,die_area_um2,1.30262e+06
+alc_cluster_eco1,excepted_endpoints,11592
+alc_cluster_eco1,exceptions,12
+alc_cluster_eco1,fir_cycles_per_output,8
+alc_cluster_eco1,hold_slack_ns,0.061187
+alc_cluster_eco1,max_delays_ns,47.5
+alc_cluster_eco1,period_ns,7.5
+alc_cluster_eco1,power_mw,22.981
+alc_cluster_eco1,setup_slack_ns,0.870419
+alc_cluster_eco1,synth_cells,18494
+alc_cluster_eco1,timed_endpoints,33429
+alc_cluster_eco1,vliw_words_per_cycle,1
+alc_cluster_eco1,wire_length_um,1.44168e+06
