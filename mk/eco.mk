@@ -104,6 +104,24 @@ $(ECO_FLOW)/5_2_route.odb: $(STAMPS)/eco_patch.sha
 
 eco-patch: $(ECO_FLOW)/5_2_route.odb
 
+# The register check of the stage must fail on the database before the
+# change, and on a database with one register renamed
+ECO_CONE_CHECK = python3 scripts/eco_cone.py check --patched $(ECO_NETLIST) --ignore 'port:scan_out.*' --lib $(LIBS_SLOW)
+ECO_SELFTEST   := $(ECO)/selftest
+
+.PHONY: eco-selftest
+eco-selftest: $(ECO_FLOW)/5_2_route.odb
+	@mkdir -p $(ECO_SELFTEST)
+	@if $(ECO_CONE_CHECK) --database $(ECO_FLOW)/eco_patch/start.v > $(ECO_SELFTEST)/unpatched.txt 2>&1; then \
+	  echo "eco-selftest: the check passed the database before the change"; exit 1; fi
+	@grep -c "FAIL the logic in front of" $(ECO_SELFTEST)/unpatched.txt | sed 's/^/eco-selftest: endpoints that differ before the change: /'
+	@sed 's/u_reset\.ring_started_q\$$/u_reset.ring_started_x$$/' $(ECO_FLOW)/eco_patch/patched.v > $(ECO_SELFTEST)/renamed.v
+	@if $(ECO_CONE_CHECK) --database $(ECO_SELFTEST)/renamed.v > $(ECO_SELFTEST)/renamed.txt 2>&1; then \
+	  echo "eco-selftest: the check passed a renamed register"; exit 1; fi
+	@grep -m1 "register u_reset.ring_started_q is only in the patched netlist" $(ECO_SELFTEST)/renamed.txt
+	@$(ECO_CONE_CHECK) --database $(ECO_FLOW)/eco_patch/patched.v | tail -n 1
+	@echo "eco-selftest: the register check fails on both broken databases"
+
 # ============================================================================
 # Patched level: layout, views, own checks and sign-off
 # ============================================================================
@@ -127,8 +145,14 @@ eco-checks: eco
 eco-signoff: eco-views
 	@status=0; \
 	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-bench eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-bench eco-checks eco-selftest || status=1; \
 	exit $$status
 
 # make signoff runs the patched level after release 1.0
 SIGNOFF_SCRIPTS += eco-signoff
+
+.PHONY: eco-clean
+eco-clean:
+	rm -rf $(ECO) $(STAMPS)/eco_*
+
+clean: eco-clean

@@ -63,8 +63,8 @@ gives all of them the patched logic, and the stage made it:
 
    pin _16724_/B (sg13g2_nand2b_1) moved from net u_reset.u_ring_clk_sync.second_q to net _13430_
 
-The stage then checked that the database has the patched netlist's 5,374
-registers and the same logic in front of every endpoint, rerouted the two
+The stage then checked that the database has the patched netlist's
+registers and clock gates (5,601) and the same logic in front of every endpoint, rerouted the two
 nets, and reported the figures in the following table (``reports/eco_patch.txt``,
 mode merged with ``constraints/alc_cluster_eco1.sdc``). The post-route ECO
 stage of release 1.0 found nothing to repair after it.

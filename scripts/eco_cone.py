@@ -601,7 +601,7 @@ def main():
         print("eco_cone: FAIL", line)
     if failures:
         sys.exit(f"eco_cone: the database and the patched netlist disagree at {len(failures)} points")
-    print(f"eco_cone: {len(new_registers)} registers agree with the patched netlist, "
+    print(f"eco_cone: {len(new_registers)} registers and clock gates agree with the patched netlist, "
           f"and so does the logic in front of every endpoint on {WIDTH} random vectors")
 
 
