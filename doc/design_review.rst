@@ -107,3 +107,25 @@ held for the plan as first written, and the specification settles each one.
      - medium
      - The ports stay closed until four cycles after that capture, so the toggle recaptures a colliding update before any bank latches a threshold (plan 10.2)
      - ``test=reset`` (update on the capture edge ends up in use); the glitch itself cannot appear in zero-delay simulation
+
+4 Findings after release 1.0
+============================
+
+One fault of the RTL of release 1.0 is listed in the following table. It lay
+outside func and shift mode, and release 1.1 corrects it by a metal-only ECO
+(plan 13.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - With ``test_mode`` = 1 a ring reset alone leaves the settings in use unchanged, because the bypassed reset sets ``ring_started_q`` before the output of ``u_ring_clk_sync`` rises, so a test program starts from the old bounds and thresholds
+     - medium
+     - The reload reads the compute domain's ring reset after the bypass, and the defaults are in use from the first ``clk`` edge after ``rst_ring_n`` rises (plan 10.2)
+     - ``test=testmode`` in the patched testbench (fails on the 1.0 RTL), sign-off level ``alc_cluster_eco1``
