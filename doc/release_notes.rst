@@ -1,24 +1,119 @@
-==============================================
-Thistledown-ALC cluster: release notes, 1.0
-==============================================
+==========================================
+Thistledown-ALC cluster: release notes
+==========================================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
+reset with ``test_mode`` = 1 by a functional ECO of the 1.0 layout. It is
+commit b86a73a (tag ``v1.1``). The RTL of release 1.0 (commit a6bb13f)
+stays in ``rtl/``, and the fix and its tests are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``. ``make signoff`` from a clean
+checkout of commit b86a73a (run 025) rebuilt both levels and ended with
+SIGNOFF PASS for each: release 1.0 with its figures unchanged against
+``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
+
+1.2 Change
+----------
+
+With ``test_mode`` = 1 a ring reset alone left the settings in use as they
+were, because the reload read the output of ``u_ring_clk_sync``, which rises
+after the bypassed reset has closed the reload window. The compute side now
+takes the default settings at the first rising ``clk`` edge after
+``rst_ring_n`` rises (``doc/plan.rst``, section 10.2). With ``test_mode`` = 0
+nothing changes. The change is metal-only: one input pin of the reload gate
+moves to the net of the existing bypass mux, and only the two nets of that
+pin are routed again on Metal1 to Metal3. Every cell, the fill, the clock
+trees, the pins and the layers from Via3 up are those of release 1.0.
+
+1.3 Changed views
+-----------------
+
+The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
+those of release 1.0 in ``views/1.0/``. How each view changed is listed in the
+following table.
+
+=====================================  =========  ==================================================
+View                                   Changed    Reason
+=====================================  =========  ==================================================
+``alc_cluster.gds``                    yes        two nets rerouted on Metal1 to Metal3
+``alc_cluster.v``                      yes        one pin of cell ``_16724_`` on another net
+``alc_cluster_<corner>.spef``          yes        parasitics of the two nets
+``alc_cluster_<corner>.lib``           yes        ``rst_ring_n`` and ``test_mode`` setup against ``clk``
+``alc_cluster.lef``                    no         pins and obstructions as in 1.0
+``alc_cluster.sdc``                    no         clocks and budgets as in 1.0
+``alc_cluster_scan_chains.txt``        no         no flop moved or changed
+=====================================  =========  ==================================================
+
+In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
+-0.73 to 1.99 ns at the slow corner (-0.35 to 0.63 ns fast), because with
+``test_mode`` = 1 the pin now reaches the reload as data. The setup arc of
+``test_mode`` grows from 1.23 to 2.28 ns (slow) for the same reason. The
+hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
+``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
+
+1.4 What the chip team updates
+------------------------------
+
+The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
+SDC and the scan chain order are unchanged, so placement, routing and the
+test program's chain files stay as they are. A test program that resets the
+ring with ``test_mode`` = 1 must release ``rst_ring_n`` at least the setup
+arc before a ``clk`` edge, and can expect the default settings from that
+edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
+synchronizer.
+
+1.5 Sign-off
+------------
+
+``make signoff`` from a clean checkout of commit b86a73a (run 025,
+``runs/025-release-1.1-signoff.rst``) ended with SIGNOFF PASS at both levels.
+Release 1.0 passed 31 checks with its 23 recorded figures and committed views
+unchanged. The patched level ``alc_cluster_eco1`` passed 32 checks, among them
+the frozen check against the 1.0 layout and the goals on its figures, and its
+figures are listed in the following table.
+
+================================  ===================================
+Figure                            Value
+================================  ===================================
+Cells added, removed, resized     0, 0, 0
+Cells moved, nets rerouted        0, 2
+Setup slack, func, slow           +0.870 ns
+Hold slack, fast                  +0.061 ns
+Clock skew, port registers        0.148 ns, within 0.069 ns of the mean
+Power, sustained FIR workload     22.98 mW
+Static drop                       0.09% (1.08 mV)
+DRC with extra rules, LVS         0 markers, clean
+Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
+================================  ===================================
+
+The open items of release 1.0 (section 2.4) stand, except the ring reset
+with ``test_mode`` = 1, which this release corrects.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
 arithmetic cluster on IHP SG13G2, for a 7.5 ns compute clock and a 40 ns ring
-clock. It is commit 193f37a, tagged ``v1.0``. Its RTL is frozen at commit
+clock. It is commit 193f37a (tag ``v1.0``). Its RTL is frozen at commit
 a6bb13f, and its layout is that of commit 3c2188d, which builds the clock
 trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 (run 022) ended with SIGNOFF PASS, with 31 checks passed and none pending,
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-2 Delivered
-===========
+2.2 Delivered
+-------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
-sha256 in ``views/MANIFEST.txt`` (11 files, 165 MB, of which the GDS is 34.0 MB
+sha256 in ``views/1.0/MANIFEST.txt`` (11 files, 165 MB, of which the GDS is 34.0 MB
 and the three SPEF files 41.6 MB each). They are listed in the following
 table.
 
@@ -34,13 +129,13 @@ View                                        Contents
 ``alc_cluster_scan_chains.txt``             order of the ten scan chains
 ==========================================  =============================================
 
-The abstract and the timing models are also committed in ``views/``, and
-sign-off fails when a rebuild differs from them. ``doc/integration.rst`` gives
+The abstract and the timing models are also committed, now in ``views/1.0/``,
+and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` gives
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-3 Sign-off
-==========
+2.3 Sign-off
+------------
 
 The main figures of run 022 are listed in the following table.
 
@@ -57,13 +152,14 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-4 Open items
-============
+2.4 Open items
+--------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's
 minimum density rules fail on every metal layer, and the chip's fill step
 must fill its area. No chip route was tried against the abstract. A ring reset
-with ``test_mode`` = 1 does not reload the compute side's default settings.
+with ``test_mode`` = 1 does not reload the compute side's default settings,
+which release 1.1 corrects.
 The hold of the ring link between clusters, and any clock driver weaker than
 sg13g2_buf_4, are for the chip to time. The clock skew is sensitive to netlist
 changes, and the trees must be judged again after one.

@@ -23,3 +23,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 022,release-clean-checkout,193f37a,signoff pass,0.870,0.000,0.061,0,0,526481,1234420
 023,eco-stage-release-flow,94571d8,eco and layout checks of signoff (25 passed),0.827,0.000,0.058,0,0,525920,1234420
 024,eco1-ring-reset,6c302a2,signoff pass (eco1 --record),0.870,0.000,0.061,0,0,526481,1234420
+025,release-1.1-clean-checkout,b86a73a,signoff pass (both levels),0.870,0.000,0.061,0,0,526481,1234420
