@@ -263,7 +263,7 @@ Pin              Clock         Release with ``test_mode`` = 1
 
 Since release 1.1, ``rst_ring_n`` with ``test_mode`` = 1 is read as data by
 the settings reload on ``clk``, so its release must meet the setup arc of the
-models against ``clk`` (1.99 ns at the slow corner, section 13).
+models against ``clk`` (1.99 ns at the slow corner, section 15).
 
 7 Ring chain
 ============
