@@ -40,6 +40,13 @@ the sweep with the capture edge at the second read, are:
    ERROR testmode sweep, capture edge at read 1: read 2 in the cycle that starts at the capture edge moved
          the pointer 3 -> 3, expected 3 -> 4 with the default bounds
 
+The testbench patch also corrects the helper ``clear_of_edges``, which kept a
+reset release clear of the falling ``clk_ring`` edges instead of the rising
+ones. The 1.0 testbench keeps that fault. With the patched testbench on the
+1.0 RTL, the logs of the nine earlier runs equal those of the 1.0 testbench
+line for line, except for the path of the file in the closing line, so no
+earlier release fell on an edge.
+
 On the patched RTL all ten runs pass, among them:
 
 .. code-block:: text
