@@ -5,12 +5,12 @@ Thistledown-ALC cluster: design review
 1 Scope
 =======
 
-The architecture plan was reviewed before any design work by reviewers who had
-no part in it and worked only from the requirements and the plan. Each finding
-below is a concrete case that broke the plan, with its severity, the fix now in
-``doc/plan.rst`` and ``doc/interface.rst``, and the testbench run or report
-that covers it. A second reading of the plan raised four further cases
-(section 3). No finding relaxes a requirement.
+The findings below are faults of the architecture plan, found against the
+requirements and the plan alone before any design work. Each is a concrete
+case that broke the plan, with its severity, the fix now in ``doc/plan.rst``
+and ``doc/interface.rst``, and the testbench run or report that covers it.
+Section 3 lists four further cases of the plan, and section 4 a fault of the
+RTL of release 1.0. No finding relaxes a requirement.
 
 2 Findings on the plan
 ======================
