@@ -119,7 +119,11 @@ trial: $(foreach depth,$(TRIAL_DEPTHS),$(TRIAL)/depth$(depth)/results.txt)
 # Floorplan and placement
 # ============================================================================
 FLOW := $(BUILD)/flow
-FLOW_TCL := flow/load.tcl flow/settings.tcl flow/checks.tcl $(PNR_HOOK)
+# A derivative names its own settings file, which sources flow/settings.tcl
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_TCL := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl $(PNR_HOOK)
+
+export FLOW_SETTINGS
 
 export RESULTS_DIR := $(FLOW)
 export NETLIST     := $(SYNTH_NETLIST)
@@ -194,7 +198,7 @@ gds: $(FINAL).gds
 # ============================================================================
 REPORTS  := $(FLOW)/reports
 CHECK_FP := python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def \
-            --settings flow/settings.tcl --lef $(SC_LEF) $(MACRO_LEFS)
+            --settings $(FLOW_SETTINGS) --lef $(SC_LEF) $(MACRO_LEFS)
 TIMING_TCL := scripts/timing_session.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) tools/tools.mk
 
 # Floorplan and scan targets of the placed design, or of the global placement

@@ -2,7 +2,13 @@
 # load.tcl  Libraries, design and constraints of a flow stage
 # ----------------------------------------------------------------------------
 
-source flow/settings.tcl
+# Settings of the layout: those of the released outline, or of a derivative
+# whose file sources them and sets what differs
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 proc flow_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

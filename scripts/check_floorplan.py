@@ -26,13 +26,18 @@ SCAN_CHAINS = 10
 # ============================================================================
 # Readers
 # ============================================================================
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """Top-level set commands, in order, following source lines into the
+    files that a derivative's settings build on."""
+    settings = {} if settings is None else settings
     with open(path) as settings_file:
         text = settings_file.read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2).strip("{}").split()
-        settings[match.group(1)] = value if len(value) != 1 else value[0]
+    for match in re.finditer(r"^(?:source\s+(\S+)|set\s+(\w+)\s+(\{[^}]*\}|\S+))", text, re.M):
+        if match.group(1):
+            read_settings(match.group(1), settings)
+            continue
+        value = match.group(3).strip("{}").split()
+        settings[match.group(2)] = value if len(value) != 1 else value[0]
     return settings
 
 
