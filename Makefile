@@ -125,20 +125,24 @@ FLOW_TCL := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl $(P
 
 export FLOW_SETTINGS
 
+# Constraints of the layout stages, which a later level may take from a file
+# of its own while sign-off, reports and views keep SDC_FILE
+LAYOUT_SDC ?= $(SDC_FILE)
+
 export RESULTS_DIR := $(FLOW)
 export NETLIST     := $(SYNTH_NETLIST)
 export PNR_HOOK
 
 # stage, script, stage that it reads (- for the netlist)
 define flow_stage
-IN_$(1)    = flow/$(2).tcl $(FLOW_TCL) $(SDC_FILE) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
+IN_$(1)    = flow/$(2).tcl $(FLOW_TCL) $(LAYOUT_SDC) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
              $(KIT_FILES) $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
 WORDS_$(1) = $(TOOL_VERSIONS) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_MARGIN_SRAM)
 $(STAMPS)/$(1).sha: $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW)/reports
 	@echo "flow: $(1)"
-	@FLOW_FROM=$(filter-out -,$(3)) $(call PNR_CMD,$(FLOW)/$(1).log,flow/$(2).tcl) > /dev/null 2>&1 \
+	@FLOW_FROM=$(filter-out -,$(3)) SDC_FILE=$(LAYOUT_SDC) $(call PNR_CMD,$(FLOW)/$(1).log,flow/$(2).tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(FLOW)/$(1).log | tail -20; rm -f $$@; exit 1; }
 	@python3 scripts/check_log.py $(FLOW)/$(1).log tools/log_errors.txt || { rm -f $$@; exit 1; }
 endef
@@ -223,6 +227,7 @@ endef
 $(eval $(call report_rule,place_loop,loop_report,3_4_place))
 $(eval $(call report_rule,place_timing,timing_report,3_4_place))
 $(eval $(call report_rule,gpl_loop,loop_report,3_1_gpl))
+$(eval $(call report_rule,cts_trace,clock_trace,4_1_cts))
 
 # Parasitics of the final layout. The kit's rules are nominal, so the slow
 # and fast corners take their capacitance 12% higher and lower.
@@ -262,8 +267,9 @@ $(eval $(call routed_report_rule,routed_loop,loop_report))
 $(eval $(call routed_report_rule,routed_timing,timing_report))
 $(eval $(call routed_report_rule,hold_func,hold_report,func))
 $(eval $(call routed_report_rule,hold_shift,hold_report,shift))
+$(eval $(call routed_report_rule,routed_trace,clock_trace))
 
-.PHONY: loop-report timing-report hold-report place-loop-report place-timing-report
+.PHONY: loop-report timing-report hold-report place-loop-report place-timing-report clock-trace
 hold-report: $(REPORTS)/hold_func.txt $(REPORTS)/hold_shift.txt
 loop-report: $(REPORTS)/routed_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
@@ -271,6 +277,10 @@ timing-report: $(REPORTS)/routed_timing.txt
 place-loop-report: $(REPORTS)/place_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
 place-timing-report: $(REPORTS)/place_timing.txt
+
+# Clock arrivals and the path of the latest branch, as the tree builder
+# estimated them and as routed
+clock-trace: $(REPORTS)/cts_trace.txt $(REPORTS)/routed_trace.txt
 
 # Each check must fail on a broken input: a pin moved to the wrong edge, and
 # a multicycle path laid over the bypass loop.

@@ -70,7 +70,9 @@ set target [expr {$mean - $cts_sram_offset}]
 puts [format "clock_tree: clk registers at %.3f ns mean, SRAM clocks aimed at %.3f ns" $mean $target]
 
 # Each SRAM takes the tap nearest its clock pin whose latency lies closest
-# to the aim, among those with a free fanout slot
+# to the aim, among those with a free fanout slot. The SRAM's wire comes
+# after the tree is balanced, so a weak tap driver would delay every register
+# below it, and only drivers in cts_sram_tap_cells are taken.
 foreach {inst root_net} $srams {
     set pin  [$inst findITerm $sram_clock_pin]
     set box  [$pin getBBox]
@@ -80,6 +82,7 @@ foreach {inst root_net} $srams {
     set best_cost 1e30
     foreach {net buffer} [tree_taps $root_net] {
         if {[llength [$net getITerms]] > $cts_cluster_size} continue
+        if {[[$buffer getMaster] getName] ni $cts_sram_tap_cells} continue
         set location [$buffer getLocation]
         set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
         if {$distance > $cts_sram_reach} continue

@@ -97,6 +97,7 @@ set cts_max_skew       0.10
 set cts_ndr            full
 set cts_sram_offset    0.60
 set cts_sram_reach     300.0
+set cts_sram_tap_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin        0.02
 set hold_margin_sram   0.10
 set hold_margin_ports  0.08
