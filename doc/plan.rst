@@ -834,3 +834,230 @@ the 1.0 database one input pin of the reload gate moves from the
 synchronizer's net to the net of the existing bypass mux, which gives every
 endpoint the patched logic. No cell is added, resized or moved, so the ECO
 changes metal only, and only the two nets of that pin are routed again.
+
+14 Dense derivative (release 1.2)
+=================================
+
+14.1 Sources and outline
+------------------------
+
+``alc_cluster_dense`` is a second hard macro of the release 1.1 logic in a
+smaller outline, which the chip can place instead of the 1.1 macro. It keeps
+the cell name ``alc_cluster``, its ports, their edges and their order. Its
+sources are ``rtl/`` with ``eco/rtl.patch`` applied, exactly the RTL and
+testbench of release 1.1. It is laid out from that RTL through every stage of
+the 1.0 flow in a build folder of its own, with its settings in
+``flow/dense.tcl``, which sources ``flow/settings.tcl`` and sets only what
+differs. Releases 1.0 and 1.1 are not touched.
+
+The outline is derived in the following table from the same synthesized area
+as section 11.2, at 65% starting utilization and the same aspect and margins.
+
+=============================  ====================  ============
+Step                           Width x height (um)   Area (um2)
+=============================  ====================  ============
+Standard cells, scan flops                           392,854
+Six SRAMs                                            296,931
+Core at 65%, 1.3:1             1174.60 x 903.54      1,061,208
+Core on the site grid          1174.56 x 903.42      1,061,121
+Die, margins 14.88 and 15.12   1204.32 x 933.66      1,124,425
+=============================  ====================  ============
+
+The core is 2,447 sites wide and 239 rows high. The height is rounded down to
+whole rows, not up, because 240 rows give a die of 1,129,428 um2, above the
+bound of 1,125,000 um2. The die is 13.7% smaller than that of release 1.1.
+The 1.1 netlist, measured at the floorplan stage, gives 65.2%.
+
+14.2 Floorplan
+--------------
+
+The arrangement of section 11.2 is kept: the inbound pair in the south-west
+corner, the outbound pair in the south-east corner beside their stream pins,
+and the scratchpad pair centred at the north edge, each pair with its pin
+edges facing a 51.32 um channel. The macro script places the pairs from the
+core outline, so only the outline changes. The regions left for standard
+cells are listed in the following table with their rows outside the halos
+(10 um beside and 5 um above and below each SRAM). The cell area of each
+region is that of the routed 1.0 layout (526,481 um2 in all after repair, trees
+and hold buffers, ``scripts/region_use.py``, run 027), and the use is that
+area over the region's rows if every cell kept its 1.0 region.
+
+====================  ==================  =========  ==================  =========  ========  ========
+Region                1.0 size (um)       1.0 rows   Dense size (um)     Dense      1.0       Dense,
+                                          (um2)                          rows       cells     1.0
+                                                                         (um2)      (um2)     share
+====================  ==================  =========  ==================  =========  ========  ========
+South pocket          412.48 x 293.88     120,056    321.28 x 293.88     93,512     65,992    70.6%
+Inbound channel       426.64 x 41.32      16,127     426.64 x 41.32      16,127     12,398    76.9%
+Outbound channel      426.64 x 41.32      16,127     426.64 x 41.32      16,127     11,445    71.0%
+Central band          1265.76 x 385.30    483,242    1174.56 x 313.48    364,067    296,783   81.5%
+Scratchpad channel    436.64 x 41.32      16,505     436.64 x 41.32      16,505     9,428     57.1%
+North-west corner     414.32 x 296.06     122,158    368.72 x 296.06     108,713    67,984    62.5%
+North-east corner     414.80 x 296.06     122,300    369.20 x 296.06     108,855    62,452    57.4%
+All regions                               896,515                        723,906    526,481   72.7%
+====================  ==================  =========  ==================  =========  ========  ========
+
+The south pocket keeps 321 um of rows between the corner pairs for the stream
+logic and the 68 south pins. The central band keeps 82 rows (101 in 1.0)
+between the south pairs and the scratchpad pair. At its 1.0 share it would be
+81.5% full, so about 30,000 um2 of its cells, mostly register-file entries at
+its upper edge, move into the two north corners, which join the band along
+their full width. Levelled, every region is filled to about 73% in the routed
+layout, against 58% of the rows in release 1.1. Global placement sees about
+497,000 um2 of cells after the scan swap (release 1.0), 69% of the rows, so
+its target density is raised from 0.65 to 0.75, and legalization, repair and
+hold buffers work in the 6% left above that.
+
+Two other arrangements were derived and not taken. Putting the scratchpad pair
+in the north-east corner above the outbound pair joins the two north corners
+into one region of 748 x 296 um, but adds no rows, moves the scratchpad
+channel from about 220 um to about 600 um from the middle of the band, where
+the move lane and the register files sit, and closes the east side to vertical
+wiring from bottom to top. Narrowing the pair channels from 51 to 40 um would
+give the band three more rows, but the channels already hold their wrapper
+registers and bank selects at 71 to 77% in release 1.1, and these registers
+would move into the pocket and the band. Section 11.2's arrangement keeps the
+scratchpad nearest the band and every channel at its 1.0 size.
+
+14.3 Routing channels
+---------------------
+
+The SRAMs block Metal1 to Metal4, so all vertical wiring between the south
+pins, the pocket, the band and the north edge runs on Metal2 and Metal4
+through the pocket and the two north corners, and horizontal wiring across the
+band runs on Metal3 and Metal5. The global router keeps 35% of the Metal2
+tracks, 50% of Metal3 and 85% of Metal4 and Metal5 (section 11.2 settings).
+The capacity of each cut line is compared in the following table with the
+wires that cross it in the routed 1.0 layout (``scripts/cut_demand.py``,
+run 027), taken as the demand of the derivative, whose netlist is the same.
+
+===========================  =======  =======  ==============  ==========  ==============  =======
+Cut line                     1.0      Dense    Layers          Dense       1.0 wires       Dense
+                             length   length                   tracks      across          use
+                             (um)     (um)                     usable
+===========================  =======  =======  ==============  ==========  ==============  =======
+Top of the south pocket      412.48   321.28   Metal2, Metal4  234 + 569   238 + 207       55%
+Foot of the north-west       414.32   368.72   Metal2, Metal4  269 + 653   174 + 181       39%
+corner
+Foot of the north-east       414.80   369.20   Metal2, Metal4  269 + 654   219 + 170       42%
+corner
+Band, beside the             385.30   313.48   Metal3, Metal5  373 + 634   335 + 245       58%
+scratchpad pair
+Mouth of the inbound         41.32    41.32    Metal3, Metal5  49 + 83     25 + 21         35%
+channel
+Mouth of the outbound        41.32    41.32    Metal3, Metal5  49 + 83     41 + 18         45%
+channel
+===========================  =======  =======  ==============  ==========  ==============  =======
+
+Every cut keeps at least 40% of its usable tracks free. Only Metal2 at the top
+of the pocket carries more in release 1.1 than the derivative keeps there, and
+the router moves that excess to Metal4. The congestion map is judged at global
+route, where no gcell edge may overflow.
+
+14.4 Pins
+---------
+
+The pins keep their edges, layers and order, and the pin script spreads them
+over the new edges as in release 1.0 (section 11.2). Their spans and pitches
+are listed in the following table.
+
+==========================  ========  ==================  ==================  =============  =============
+Edge and group              Pins      1.0 span (um)       Dense span (um)     1.0 pitch      Dense pitch
+==========================  ========  ==================  ==================  =============  =============
+West, above inbound pair    145       352.38 to 957.18    346.92 to 891.24    4.20 (10       3.78 (9
+                                                                              tracks)        tracks)
+South, stream in            34        457.92 to 632.16    458.88 to 585.60    5.28 (11)      3.84 (8)
+South, stream out           34        663.84 to 838.08    619.20 to 745.92    5.28 (11)      3.84 (8)
+==========================  ========  ==================  ==================  =============  =============
+
+``clk`` moves from y = 717.78 to 675.78 um and ``clk_ring`` from 440.58 to
+426.30 um. The west pins stay on Metal3 and the south pins alternate Metal2 and
+Metal4. Every pin pitch stays at least eight tracks, so each pin keeps a
+straight escape into the pocket or the band.
+
+14.5 Power grid
+---------------
+
+The grid keeps the layers, widths, pitches and offsets of section 11.2, which
+now place 12 VSS straps at x = 39.88 + 100 *n* (up to 1139.88 um) and 11 VDD
+straps at x = 89.88 + 100 *n* (up to 1089.88 um), 903 um long. The VDD rails
+run 99.56 um beyond their last strap at the east edge (90.76 um in 1.0).
+Every SRAM still lies under four straps of each net for its six VDD and five
+VSS Metal5 stripes.
+
+The same 19.3 mA per net now flows through 19% less rail, so the load of a
+rail rises from 74 to 92 uA per 100 um, and its drop from 0.95 to 1.18 mV. A
+VDD strap carries 2.64 mA (2.42 mA over 12 straps in 1.0) over 903 um, which
+keeps its drop at 1.56 mV. The Metal5 stripes and the stacked vias are
+unchanged at 1.90 mV and 9 ohm. Each layer therefore stays within its 6 mV
+share of the block's 12 mV budget (1% of 1.2 V), with more than three times
+its estimate in hand, and static drop is expected near 0.11% (0.09% in release
+1.1).
+
+14.6 Clock trees
+----------------
+
+The trees keep the settings of section 11.4: sg13g2_buf_2 to buf_16 with an
+sg13g2_buf_16 root, leaf clusters of 8 sinks within 250 um, a 0.10 ns skew
+limit in the builder, the non-default rule on every level above the leaves,
+clock routing on Metal4 and Metal5, and the SRAM clocks hung on an upper tap
+about 0.6 ns ahead of the mean register arrival. ``clk`` enters at
+y = 675.78 um, and its farthest register lies about 1,850 um of Manhattan
+wire from the pin (about 1,980 um in release 1.1), so the trees need somewhat
+fewer buffers and less latency. The aims are unchanged: a fanout of at most 8,
+at most 150 ps of clock slew at the typical corner, and every port register
+within 0.1 ns of its clock's mean arrival.
+
+Run 026 found the cause of the skew spread of run 021. In trial m the tree
+stage hung the clock of ``u_obuf0`` on an sg13g2_buf_2 tap 200 um away. The
+clock pin faces the pair's channel, which wiring reaches only from its ends,
+because the SRAMs block Metal1 to Metal4 and Metal5 runs east and west. The
+wire therefore went round ``u_obuf1`` (645 um routed), the weak driver took
+292 ps instead of 151 ps, and the 46 registers below it arrived 0.24 ns after
+the mean. The tap choice measured straight distance and took any buffer of
+the tree, so whether a late branch appeared depended on where the taps fell.
+The released tree has the same exposure (``u_ibuf0`` hangs on an
+sg13g2_buf_2 tap with 239 ps of slew at its pin) but no late branch.
+
+In the derivative the SRAM clocks hang only on sg13g2_buf_8 and buf_16 taps
+(``cts_sram_tap_cells``), which drive such a detour in under 150 ps. The
+default of the setting keeps every buffer, so releases 1.0 and 1.1 rebuild
+unchanged. The same detour lengthens leaf nets that feed channel registers
+from above a pair (run 026, ``u_inbound.fill_count_q``, 0.08 ns late once
+routed), which the builder cannot see. The skew is therefore judged on the
+routed derivative at spans of 200, 250 and 300 um, and must move by less than
+0.05 ns between them.
+
+14.7 Timing
+-----------
+
+The band is 91 um narrower and 72 um lower, so the bypass loop across the ten
+register files and the scratchpad-to-band paths shorten, and the 1.1 setup
+slack of +0.870 ns at the slow corner is not expected to fall. Denser rows
+leave repair less room to place buffers near their loads, which costs most on
+the SRAM read paths (about 1.1 ns for the select and setup after the derated
+5.46 ns access) and on ``sout_ready``, whose 4.3 ns budget reaches the load
+enable of the output register in the pocket. Hold is judged at the fast
+corner with the layout's margins of section 11.4 (0.10 ns at the SRAM inputs,
+0.08 ns at the port registers), which do not change. Each floorplan idea is
+judged at placement and global route by the congestion map per layer, the
+worst paths at the slow corner with scan flops, clock gates, derates and
+uncertainty, and the layout picture.
+
+14.8 Settings
+-------------
+
+``flow/dense.tcl`` sets the following, and every other setting is that of
+release 1.1.
+
+===================  =============  ==============  =====================================
+Setting              Release 1.1    Dense           Reason
+===================  =============  ==============  =====================================
+fp_utilization       0.56           0.65            starting utilization (14.1)
+fp_core_size         1265.76        1174.56         outline on the site grid (14.1)
+                     x 975.24       x 903.42
+gpl_density          0.65           0.75            rows 69% full at global placement
+                                                    (14.2)
+cts_sram_tap_cells   sg13g2_buf_2   sg13g2_buf_8    SRAM clocks on strong taps only
+                     to buf_16      and buf_16      (14.6)
+===================  =============  ==============  =====================================
