@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 CI_OUT      := $(BUILD)/ci
-CI_STEPS    := model function eco-function gpl equivalence early
+CI_STEPS    := model function eco-function gpl equivalence early dense-gpl
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early
+.PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -42,3 +42,7 @@ ci-equivalence: equiv-gpl
 
 # Constraints of every mode and corner on the placed design
 ci-early: early
+
+# Dense derivative through global placement, with its floorplan and scan
+# targets
+ci-dense-gpl: dense-gpl dense-check-gpl
