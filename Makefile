@@ -329,11 +329,12 @@ run-row: $(PLACED).odb
 	  $(if $(COMMIT),--commit $(COMMIT))
 
 # Pictures for the documents, of the placed and of the final layout
-IMAGES := doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png
+IMAGE_NAME ?= $(DESIGN)
+IMAGES     := doc/images/$(IMAGE_NAME)_placed.png doc/images/$(IMAGE_NAME)_routed.png
 
-doc/images/$(DESIGN)_placed.png: $(PLACED).odb scripts/layout_image.tcl
-doc/images/$(DESIGN)_routed.png: $(FINAL).def scripts/layout_image.tcl
-doc/images/$(DESIGN)_%.png:
+doc/images/$(IMAGE_NAME)_placed.png: $(PLACED).odb scripts/layout_image.tcl
+doc/images/$(IMAGE_NAME)_routed.png: $(FINAL).def scripts/layout_image.tcl
+doc/images/$(IMAGE_NAME)_%.png:
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(if $(filter placed,$*),$(PLACED).def,$(FINAL).def) IMAGE_FILE=$@ \
 	  IMAGE_WIDTH=640 $(OPENROAD_EXE) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW)/image_$*.log 2>&1

@@ -69,22 +69,71 @@ set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set target [expr {$mean - $cts_sram_offset}]
 puts [format "clock_tree: clk registers at %.3f ns mean, SRAM clocks aimed at %.3f ns" $mean $target]
 
+# The SRAM clock pin faces its pair's channel, which wiring enters only at
+# its ends. With cts_sram_detour set, a tap above or below the pair is
+# costed round the nearer end of the channel instead of straight across.
+proc pair_channel {inst} {
+    global macro_cell
+    set own [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || [[$other getMaster] getName] ne $macro_cell} continue
+        set box [$other getBBox]
+        if {[$box xMax] <= [$own xMin] || [$box xMin] >= [$own xMax]} continue
+        set x0 [expr {min([$own xMin], [$box xMin])}]
+        set x1 [expr {max([$own xMax], [$box xMax])}]
+        if {[$box yMin] >= [$own yMax]} {
+            return [list $x0 [$own yMax] $x1 [$box yMin]]
+        }
+        return [list $x0 [$box yMax] $x1 [$own yMin]]
+    }
+    return {}
+}
+
+proc sram_wire {tap_x tap_y pin_x pin_y channel} {
+    set straight [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
+    if {![llength $channel]} {
+        return $straight
+    }
+    lassign $channel x0 y0 x1 y1
+    if {$tap_x <= $x0 || $tap_x >= $x1 || ($tap_y >= $y0 && $tap_y <= $y1)} {
+        return $straight
+    }
+    expr {abs($tap_y - $pin_y) + min($tap_x + $pin_x - 2 * $x0, 2 * $x1 - $tap_x - $pin_x)}
+}
+
+# A net that drives registers itself arrives near their mean, so with
+# cts_sram_tap_leaves at 0 an SRAM only hangs on the nets above the leaves
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Each SRAM takes the tap nearest its clock pin whose latency lies closest
 # to the aim, among those with a free fanout slot. The SRAM's wire comes
 # after the tree is balanced, so a weak tap driver would delay every register
-# below it, and only drivers in cts_sram_tap_cells are taken.
+# below it. Only drivers in cts_sram_tap_cells are taken, each for at most
+# cts_sram_per_tap SRAMs.
+set tap_use {}
 foreach {inst root_net} $srams {
     set pin  [$inst findITerm $sram_clock_pin]
     set box  [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set channel [expr {$cts_sram_detour ? [pair_channel $inst] : {}}]
     set best ""
     set best_cost 1e30
     foreach {net buffer} [tree_taps $root_net] {
         if {[llength [$net getITerms]] > $cts_cluster_size} continue
         if {[[$buffer getMaster] getName] ni $cts_sram_tap_cells} continue
+        if {!$cts_sram_tap_leaves && [drives_registers $net]} continue
+        if {[dict exists $tap_use $net] && [dict get $tap_use $net] >= $cts_sram_per_tap} continue
         set location [$buffer getLocation]
-        set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
+        set distance [expr {[sram_wire [lindex $location 0] [lindex $location 1] $pin_x $pin_y $channel] / double($dbu)}]
         if {$distance > $cts_sram_reach} continue
         set arrival [slow_arrival [get_pins [$buffer getName]/X]]
         set cost [expr {abs($arrival - $target) + $distance * 0.0005}]
@@ -97,6 +146,10 @@ foreach {inst root_net} $srams {
         error "clock_tree: no tap within $cts_sram_reach um of [$inst getName]"
     }
     $pin connect $best
+    dict incr tap_use $best
+    set driver [[$best getFirstOutput] getInst]
+    puts [format "clock_tree: %-16s on %s (%s), cost %.3f" [$inst getName] [$best getName] \
+        [[$driver getMaster] getName] $best_cost]
 }
 estimate_parasitics -placement
 foreach {inst root_net} $srams {

@@ -34,6 +34,7 @@ set macro_channel_min  40.0
 set macro_channel_max  60.0
 set macro_halo_x       10.0
 set macro_halo_y       5.0
+set macro_channel_density 0
 
 # ============================================================================
 # Pins
@@ -98,6 +99,9 @@ set cts_ndr            full
 set cts_sram_offset    0.60
 set cts_sram_reach     300.0
 set cts_sram_tap_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_sram_tap_leaves 1
+set cts_sram_detour    0
+set cts_sram_per_tap   6
 set hold_margin        0.02
 set hold_margin_sram   0.10
 set hold_margin_ports  0.08

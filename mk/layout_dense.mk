@@ -13,7 +13,7 @@ DENSE_OUT      := $(BUILD)/signoff/$(DESIGN)_dense
 DENSE_VIEWS    := views/1.2
 
 DENSE_MAKE = $(MAKE) --no-print-directory BUILD=$(DENSE) RTL_DIR=$(ECO_SRC)/rtl \
-             FLOW_SETTINGS=$(DENSE_SETTINGS) LAYOUT_SDC=$(ECO_SDC)
+             FLOW_SETTINGS=$(DENSE_SETTINGS) LAYOUT_SDC=$(ECO_SDC) IMAGE_NAME=$(DESIGN)_dense
 
 # Any target of the derivative's build: make dense-gpl, dense-check-gpl,
 # dense-gds, dense-loop-report and so on
@@ -26,7 +26,7 @@ dense-%: eco-src
 # ============================================================================
 REGION_LEFS = $(SC_LEF) $(MACRO_LEFS)
 
-.PHONY: regions dense-regions
+.PHONY: regions
 regions: $(FINAL).def
 	@python3 scripts/region_use.py --def $(FINAL).def --settings $(FLOW_SETTINGS) --lef $(REGION_LEFS)
 	@python3 scripts/cut_demand.py --def $(FINAL).def --settings $(FLOW_SETTINGS) --lef $(REGION_LEFS)
