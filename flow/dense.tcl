@@ -14,6 +14,13 @@ set fp_utilization     0.65
 set fp_core_size       {1174.56 903.42}
 
 # ============================================================================
+# Power grid
+# ============================================================================
+# Straps 12.5 um in from the core edges, so that no rail or Metal5 stripe
+# runs far beyond its last strap
+set pdn_tm1_offset     12.5
+
+# ============================================================================
 # Placement
 # ============================================================================
 # The rows are 69% full after the scan swap
@@ -23,6 +30,9 @@ set gpl_density        0.75
 # Clock tree
 # ============================================================================
 # An SRAM clock pin faces its pair's channel, so the wire from a tap above
-# the pair detours round the other SRAM. Weak taps then delay every register
-# that they also drive.
-set cts_sram_tap_cells {sg13g2_buf_8 sg13g2_buf_16}
+# the pair detours round the other SRAM. SRAMs hang only on strong drivers
+# above the leaves, and the reach counts the detour.
+set cts_sram_tap_cells  {sg13g2_buf_8 sg13g2_buf_16}
+set cts_sram_tap_leaves 0
+set cts_sram_detour     1
+set cts_sram_reach      600.0
