@@ -9,8 +9,10 @@ The findings below are faults of the architecture plan, found against the
 requirements and the plan alone before any design work. Each is a concrete
 case that broke the plan, with its severity, the fix now in ``doc/plan.rst``
 and ``doc/interface.rst``, and the testbench run or report that covers it.
-Section 3 lists four further cases of the plan, and section 4 a fault of the
-RTL of release 1.0. No finding relaxes a requirement.
+Section 3 lists four further cases of the plan, section 4 a fault of the
+RTL of release 1.0, and section 5 the faults found in the plan of the dense
+derivative (``doc/plan.rst`` section 14) before its first layout. No finding
+relaxes a requirement.
 
 2 Findings on the plan
 ======================
@@ -129,3 +131,61 @@ outside func and shift mode, and release 1.1 corrects it by a metal-only ECO
      - medium
      - The reload reads the compute domain's ring reset after the bypass, and the defaults are in use from the first ``clk`` edge after ``rst_ring_n`` rises (plan 10.2)
      - ``test=testmode`` in the patched testbench (fails on the 1.0 RTL), sign-off level ``alc_cluster_eco1``
+
+5 Findings on the plan of the dense derivative
+==============================================
+
+The plan of the dense derivative was reviewed against the requirements
+before its first layout, with the cases in the following table. The fixes are
+in ``doc/plan.rst`` section 14 and ``flow/dense.tcl``, and the trials that
+cover them are recorded in ``runs/027-dense-floorplan.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The track table takes the routed 1.0 wires as the demand, although the band must shed about 30,000 um2 of cells into the north corners (about 700 more wires across their feet, 76 to 80% of their usable tracks), and it counts tracks that the strap via stacks take (about nine Metal2 and nine Metal4 tracks under each strap, 215 instead of 234 usable Metal2 tracks over the pocket)
+     - high
+     - Capacity counted without the strap columns, demand measured on every trial with ``scripts/cut_demand.py``, congestion judged at global route by the picture of the gcell edges over capacity (plan 14.3)
+     - Run 027, trials 1 to 4 and the closing layout (cut lines and congestion)
+   * - DR-16
+     - The plan expects the bypass loop to shorten and the setup slack not to fall, although register-file entries that move into a north corner lie 220 to 500 um from their read muxes on one-cycle paths
+     - medium
+     - No expectation in the plan; the loop report at both corners and the worst paths are measured on each trial before the floorplan is taken (plan 14.7)
+     - Run 027 (slack and loop report of every judged trial)
+   * - DR-17
+     - With sg13g2_buf_8 and buf_16 taps alone the tap rule can take leaf nets, which arrive near the mean, so the SRAM clock loses its early offset and each SRAM input needs about 0.5 ns more hold delay at the slow corner (one more delay cell per pin, 2,350 um2 a pair); the plan judges SRAM hold at the fast corner only
+     - high
+     - SRAM clocks hang only on nets above the leaves (``cts_sram_tap_leaves``), with the detour round the pair counted in the reach (``cts_sram_detour``, 600 um) and at most one SRAM a net (``cts_sram_per_tap``); the offset of each SRAM is recorded, and SRAM input hold is judged at both corners (plan 14.6, 14.7)
+     - Run 027 (offsets 0.48 to 0.51 ns in the closing layout), sign-off slack at both corners, hold report by class
+   * - DR-18
+     - The acceptance of the trees asks only that skew moves by less than 0.05 ns between spans, which a uniformly bad tree passes; the only measured tree with the new tap rule (run 026) has port registers 0.133 ns from the mean, above the 0.1 ns aim
+     - medium
+     - The plan's aims are limits at each of the three spans: clock slew at most 150 ps and port registers within 0.1 ns of the mean, besides the spread of skew (plan 14.6)
+     - Run 027 (three spans, sign-off clocks)
+   * - DR-19
+     - The drop figures leave out the free ends: a VDD rail running 99.56 um past its last strap drops about 2.6 mV with its stack, the last strap about 2.3 mV, and the Metal5 stripes reach about 95 um past their last strap
+     - low
+     - Straps moved so that no rail ends far beyond its last strap and no strap stands beside the end of an SRAM pair (``pdn_tm1_offset`` 39.12 um, free ends at most 85 um), figures derived again (plan 14.5)
+     - Sign-off ir and the own IR-drop report of the closing layout
+   * - DR-20
+     - Levelled at 72.7% the band still ends near 74%, the channels start at 77% before the hold cells of their SRAM inputs, and global placement sees the band at 77% of its rows, above the 0.75 target
+     - medium
+     - Use of every region measured after repair, trees and hold on each trial (``scripts/region_use.py``); a partial blockage that capped the channels at 80% was tried and emptied them (trial 3), so the channels keep their wrapper registers and are judged by the detailed route (plan 14.2)
+     - Run 027 (region tables of trials 1, 3 and 4)
+   * - DR-21
+     - The read budget of about 1.1 ns for the select and setup treats the early SRAM clock as a loss, and the derivative changes each SRAM's offset
+     - low
+     - Read paths gain each SRAM's offset and input paths lose it, so both budgets follow the recorded offset of each SRAM (plan 14.7)
+     - Sign-off slack of the closing layout, offsets in run 027
+   * - DR-22
+     - The die of 240 rows is given as 1,129,428 um2; it is 1,128,978 um2
+     - low
+     - Figure corrected (plan 14.1)
+     - Plan 14.1

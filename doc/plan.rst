@@ -864,7 +864,7 @@ Die, margins 14.88 and 15.12   1204.32 x 933.66      1,124,425
 =============================  ====================  ============
 
 The core is 2,447 sites wide and 239 rows high. The height is rounded down to
-whole rows, not up, because 240 rows give a die of 1,129,428 um2, above the
+whole rows, not up, because 240 rows give a die of 1,128,978 um2, above the
 bound of 1,125,000 um2. The die is 13.7% smaller than that of release 1.1.
 The 1.1 netlist, measured at the floorplan stage, gives 65.2%.
 
@@ -900,13 +900,16 @@ All regions                               896,515                        723,906
 The south pocket keeps 321 um of rows between the corner pairs for the stream
 logic and the 68 south pins. The central band keeps 82 rows (101 in 1.0)
 between the south pairs and the scratchpad pair. At its 1.0 share it would be
-81.5% full, so about 30,000 um2 of its cells, mostly register-file entries at
-its upper edge, move into the two north corners, which join the band along
-their full width. Levelled, every region is filled to about 73% in the routed
-layout, against 58% of the rows in release 1.1. Global placement sees about
+81.5% full, so about 30,000 um2 of its cells move into the pocket and the two
+north corners, which join the band along their full width. Levelled, the
+rows are about 73% full in the routed layout, against 58% in release 1.1,
+and the band and the channels end above that. Global placement sees about
 497,000 um2 of cells after the scan swap (release 1.0), 69% of the rows, so
-its target density is raised from 0.65 to 0.75, and legalization, repair and
-hold buffers work in the 6% left above that.
+its target density is raised from 0.65 to 0.75. Where the cells go is the
+placer's choice, so the use of every region is measured after repair, the
+trees and hold buffers on each trial (``scripts/region_use.py``). The pair
+channels hold the wrapper registers beside their SRAM pins and run fuller
+than the rest, which is judged by the detailed route rather than capped.
 
 Two other arrangements were derived and not taken. Putting the scratchpad pair
 in the north-east corner above the outbound pair joins the two north corners
@@ -926,20 +929,21 @@ The SRAMs block Metal1 to Metal4, so all vertical wiring between the south
 pins, the pocket, the band and the north edge runs on Metal2 and Metal4
 through the pocket and the two north corners, and horizontal wiring across the
 band runs on Metal3 and Metal5. The global router keeps 35% of the Metal2
-tracks, 50% of Metal3 and 85% of Metal4 and Metal5 (section 11.2 settings).
-The capacity of each cut line is compared in the following table with the
-wires that cross it in the routed 1.0 layout (``scripts/cut_demand.py``,
-run 027), taken as the demand of the derivative, whose netlist is the same.
+tracks, 50% of Metal3 and 85% of Metal4 and Metal5 (section 11.2 settings),
+and the via stacks under each TopMetal1 strap take about nine Metal2 and nine
+Metal4 tracks through the core height. The capacity of each cut line without
+those columns is compared in the following table with the wires that cross
+it in the routed 1.0 layout (``scripts/cut_demand.py``, run 027).
 
 ===========================  =======  =======  ==============  ==========  ==============  =======
 Cut line                     1.0      Dense    Layers          Dense       1.0 wires       Dense
                              length   length                   tracks      across          use
                              (um)     (um)                     usable
 ===========================  =======  =======  ==============  ==========  ==============  =======
-Top of the south pocket      412.48   321.28   Metal2, Metal4  234 + 569   238 + 207       55%
-Foot of the north-west       414.32   368.72   Metal2, Metal4  269 + 653   174 + 181       39%
+Top of the south pocket      412.48   321.28   Metal2, Metal4  212 + 515   238 + 207       61%
+Foot of the north-west       414.32   368.72   Metal2, Metal4  247 + 599   174 + 181       42%
 corner
-Foot of the north-east       414.80   369.20   Metal2, Metal4  269 + 654   219 + 170       42%
+Foot of the north-east       414.80   369.20   Metal2, Metal4  247 + 600   219 + 170       46%
 corner
 Band, beside the             385.30   313.48   Metal3, Metal5  373 + 634   335 + 245       58%
 scratchpad pair
@@ -949,10 +953,12 @@ Mouth of the outbound        41.32    41.32    Metal3, Metal5  49 + 83     41 + 
 channel
 ===========================  =======  =======  ==============  ==========  ==============  =======
 
-Every cut keeps at least 40% of its usable tracks free. Only Metal2 at the top
-of the pocket carries more in release 1.1 than the derivative keeps there, and
-the router moves that excess to Metal4. The congestion map is judged at global
-route, where no gcell edge may overflow.
+Every cut keeps more than a third of its usable tracks free at the 1.0
+demand. Metal2 at the top of the pocket carries more in release 1.1 than the
+derivative keeps there, and the router moves that excess to Metal4. The
+demand moves with the cells, so it is measured again on every trial, and the
+congestion map is judged at global route, where no gcell edge may exceed its
+tracks.
 
 14.4 Pins
 ---------
@@ -978,21 +984,26 @@ straight escape into the pocket or the band.
 14.5 Power grid
 ---------------
 
-The grid keeps the layers, widths, pitches and offsets of section 11.2, which
-now place 12 VSS straps at x = 39.88 + 100 *n* (up to 1139.88 um) and 11 VDD
-straps at x = 89.88 + 100 *n* (up to 1089.88 um), 903 um long. The VDD rails
-run 99.56 um beyond their last strap at the east edge (90.76 um in 1.0).
-Every SRAM still lies under four straps of each net for its six VDD and five
-VSS Metal5 stripes.
+The grid keeps the layers, widths and pitch of section 11.2. Its offset
+moves so that no strap stands within 30 um beside the end of an SRAM pair,
+where the wiring into the pair's channel turns and the nine tracks of a via
+stack overflowed the scratchpad pair's west end (run 027, trial 1). The 12
+VSS straps lie at x = 54.00 + 100 *n* (up to 1154.00 um) and the 11 VDD
+straps at x = 104.00 + 100 *n* (up to 1104.00 um), 903 um long. The rails run
+39.12 um beyond their first strap at the west edge, and the VDD rails 85.44 um
+beyond their last at the east edge (90.76 um in 1.0). Every SRAM lies under
+four straps of each net for its six VDD and five VSS Metal5 stripes.
 
 The same 19.3 mA per net now flows through 19% less rail, so the load of a
-rail rises from 74 to 92 uA per 100 um, and its drop from 0.95 to 1.18 mV. A
-VDD strap carries 2.64 mA (2.42 mA over 12 straps in 1.0) over 903 um, which
-keeps its drop at 1.56 mV. The Metal5 stripes and the stacked vias are
-unchanged at 1.90 mV and 9 ohm. Each layer therefore stays within its 6 mV
-share of the block's 12 mV budget (1% of 1.2 V), with more than three times
-its estimate in hand, and static drop is expected near 0.11% (0.09% in release
-1.1).
+rail rises from 74 to 92 uA per 100 um, and its drop between straps from
+0.95 to 1.18 mV. The east free end of a VDD rail drops about 1.0 mV along
+its 85 um and 1.1 mV in its stack (118 uA through 9 ohm). The last VDD strap
+feeds a band of about 135 um and drops about 2.1 mV over its 903 um. The
+Metal5 stripes reach at most 89.12 um past their last strap (inbound SRAMs,
+VDD, west side), against 86.5 um in 1.0, which raises their drop from 1.90
+to about 2.0 mV. Each layer therefore stays within its 6 mV share of the block's
+12 mV budget (1% of 1.2 V), and static drop is expected near 0.11% (0.09% in
+release 1.1).
 
 14.6 Clock trees
 ----------------
@@ -1020,29 +1031,40 @@ The released tree has the same exposure (``u_ibuf0`` hangs on an
 sg13g2_buf_2 tap with 239 ps of slew at its pin) but no late branch.
 
 In the derivative the SRAM clocks hang only on sg13g2_buf_8 and buf_16 taps
-(``cts_sram_tap_cells``), which drive such a detour in under 150 ps. The
-default of the setting keeps every buffer, so releases 1.0 and 1.1 rebuild
-unchanged. The same detour lengthens leaf nets that feed channel registers
-from above a pair (run 026, ``u_inbound.fill_count_q``, 0.08 ns late once
-routed), which the builder cannot see. The skew is therefore judged on the
-routed derivative at spans of 200, 250 and 300 um, and must move by less than
-0.05 ns between them.
+(``cts_sram_tap_cells``), which drive such a detour in under 150 ps, and only
+on nets above the leaves (``cts_sram_tap_leaves``), whose arrival leaves room
+for the early offset. The reach counts the way round the pair's channel to
+its nearer end (``cts_sram_detour``, 600 um), and each net takes at most one
+SRAM (``cts_sram_per_tap``), because three SRAMs on one sg13g2_buf_16 made
+the latest branch of trial 1. The defaults of these settings keep the rule of
+release 1.0, so releases 1.0 and 1.1 rebuild unchanged. The offset of each
+SRAM is recorded with the trial. The same detour lengthens leaf nets that
+feed channel registers from above a pair (run 026,
+``u_inbound.fill_count_q``, 0.08 ns late once routed), which the builder
+cannot see. The trees are therefore judged on the routed derivative at spans
+of 200, 250 and 300 um. At each span the clock slew must stay within 150 ps
+and the port registers within 0.1 ns of the mean arrival, and the skew must
+move by less than 0.05 ns between the spans.
 
 14.7 Timing
 -----------
 
-The band is 91 um narrower and 72 um lower, so the bypass loop across the ten
-register files and the scratchpad-to-band paths shorten, and the 1.1 setup
-slack of +0.870 ns at the slow corner is not expected to fall. Denser rows
-leave repair less room to place buffers near their loads, which costs most on
-the SRAM read paths (about 1.1 ns for the select and setup after the derated
-5.46 ns access) and on ``sout_ready``, whose 4.3 ns budget reaches the load
-enable of the output register in the pocket. Hold is judged at the fast
-corner with the layout's margins of section 11.4 (0.10 ns at the SRAM inputs,
-0.08 ns at the port registers), which do not change. Each floorplan idea is
-judged at placement and global route by the congestion map per layer, the
-worst paths at the slow corner with scan flops, clock gates, derates and
-uncertainty, and the layout picture.
+The band is 91 um narrower and 72 um lower, but register-file entries that
+the placer moves out of it lengthen one-cycle paths, so no slack is assumed:
+the loop report at both corners and the worst paths are measured on each
+trial before the floorplan is taken. Denser rows leave repair less room to
+place buffers near their loads, which costs most on the SRAM paths and on
+``sout_ready``, whose 4.3 ns budget reaches the load enable of the output
+register in the pocket. A read path has 7.5 - 0.225 - 5.46 = 1.82 ns after
+the derated access for its select and setup, plus the SRAM's clock offset,
+and a path into an SRAM input loses that offset, so both budgets follow the
+offset recorded for each SRAM. The SRAM inputs need 0.97 ns of hold at the
+slow corner and 0.40 ns at the fast one, so hold is repaired and judged at
+both corners, with the layout's margins of section 11.4 (0.10 ns at the SRAM
+inputs, 0.08 ns at the port registers). Each floorplan idea is judged at
+placement and global route by the congestion map, the worst paths at the
+slow corner with scan flops, clock gates, derates and uncertainty, and the
+layout picture.
 
 14.8 Settings
 -------------
@@ -1056,8 +1078,14 @@ Setting              Release 1.1    Dense           Reason
 fp_utilization       0.56           0.65            starting utilization (14.1)
 fp_core_size         1265.76        1174.56         outline on the site grid (14.1)
                      x 975.24       x 903.42
+pdn_tm1_offset       25.0           39.12           no strap beside the end of a pair
+                                                    (14.5)
 gpl_density          0.65           0.75            rows 69% full at global placement
                                                     (14.2)
 cts_sram_tap_cells   sg13g2_buf_2   sg13g2_buf_8    SRAM clocks on strong taps only
                      to buf_16      and buf_16      (14.6)
+cts_sram_tap_leaves  1              0               taps above the leaves (14.6)
+cts_sram_detour      0              1               reach counted round the channel
+cts_sram_reach       300            600             (14.6)
+cts_sram_per_tap     6              1               one SRAM a tap net (14.6)
 ===================  =============  ==============  =====================================
