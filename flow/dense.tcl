@@ -16,9 +16,10 @@ set fp_core_size       {1174.56 903.42}
 # ============================================================================
 # Power grid
 # ============================================================================
-# Straps 12.5 um in from the core edges, so that no rail or Metal5 stripe
-# runs far beyond its last strap
-set pdn_tm1_offset     12.5
+# No strap within 30 um beside the end of an SRAM pair, where the wiring
+# into the pair's channel turns. A strap's via stacks take about nine Metal2
+# and Metal4 tracks, which overflowed the west end of the scratchpad pair.
+set pdn_tm1_offset     39.12
 
 # ============================================================================
 # Placement
@@ -31,8 +32,9 @@ set gpl_density        0.75
 # ============================================================================
 # An SRAM clock pin faces its pair's channel, so the wire from a tap above
 # the pair detours round the other SRAM. SRAMs hang only on strong drivers
-# above the leaves, and the reach counts the detour.
+# above the leaves, one on each, and the reach counts the detour.
 set cts_sram_tap_cells  {sg13g2_buf_8 sg13g2_buf_16}
 set cts_sram_tap_leaves 0
 set cts_sram_detour     1
 set cts_sram_reach      600.0
+set cts_sram_per_tap    1

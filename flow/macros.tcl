@@ -66,19 +66,5 @@ foreach {name x y orient} $placements {
 # Halos
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# The wrapper registers of a pair crowd into its channel where the space
-# beside the channel's mouth is narrow, so a partial blockage can cap it
-if {$macro_channel_density > 0} {
-    foreach {lower upper} {u_ibuf0 u_ibuf1 u_obuf0 u_obuf1 u_spad0 u_spad1} {
-        set lower_box [[dict get $srams $lower.u_macro] getBBox]
-        set upper_box [[dict get $srams $upper.u_macro] getBBox]
-        set region [lmap value [list [$lower_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]] {
-            expr {double($value) / $dbu}
-        }]
-        create_blockage -region $region -max_density $macro_channel_density
-        puts [format "macros: channel %s at most %s%%, %.2f %.2f %.2f %.2f" $lower $macro_channel_density {*}$region]
-    }
-}
-
 check_macros
 flow_save 2_2_macros

@@ -34,7 +34,6 @@ set macro_channel_min  40.0
 set macro_channel_max  60.0
 set macro_halo_x       10.0
 set macro_halo_y       5.0
-set macro_channel_density 0
 
 # ============================================================================
 # Pins
