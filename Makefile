@@ -344,6 +344,16 @@ doc/images/$(IMAGE_NAME)_%.png:
 .PHONY: image
 image: $(IMAGES)
 
+# Gcell edges over capacity after global route, horizontal and vertical
+CONGESTION_IMAGE := doc/images/$(IMAGE_NAME)_congestion.png
+
+$(CONGESTION_IMAGE): $(FLOW)/5_1_grt.odb scripts/congestion_image.py
+	@python3 scripts/congestion_image.py --def $(FLOW)/5_1_grt.def --report $(REPORTS)/5_1_grt_congestion.rpt \
+	  --settings $(FLOW_SETTINGS) --lef $(SC_LEF) $(MACRO_LEFS) --out $@
+
+.PHONY: congestion-image
+congestion-image: $(CONGESTION_IMAGE)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
