@@ -20,6 +20,27 @@ alc_cluster,synth_cells,18487
 alc_cluster,timed_endpoints,33429
 alc_cluster,vliw_words_per_cycle,1
 alc_cluster,wire_length_um,1.44168e+06
+alc_cluster_dense,bench_fir_cycles,1920
+alc_cluster_dense,bench_fir_outputs,240
+alc_cluster_dense,bench_power_from_ns,3832
+alc_cluster_dense,bench_power_to_ns,20345
+alc_cluster_dense,bench_vliw_cycles,1920
+alc_cluster_dense,bench_vliw_words,1920
+alc_cluster_dense,cell_area_um2,522261
+alc_cluster_dense,core_area_um2,1.06112e+06
+alc_cluster_dense,die_area_um2,1.12443e+06
+alc_cluster_dense,excepted_endpoints,11594
+alc_cluster_dense,exceptions,12
+alc_cluster_dense,fir_cycles_per_output,8
+alc_cluster_dense,hold_slack_ns,0.088944
+alc_cluster_dense,max_delays_ns,47.5
+alc_cluster_dense,period_ns,7.5
+alc_cluster_dense,power_mw,22.8242
+alc_cluster_dense,setup_slack_ns,1.22692
+alc_cluster_dense,synth_cells,18494
+alc_cluster_dense,timed_endpoints,33430
+alc_cluster_dense,vliw_words_per_cycle,1
+alc_cluster_dense,wire_length_um,1.42731e+06
 alc_cluster_eco1,bench_fir_cycles,1920
 alc_cluster_eco1,bench_fir_outputs,240
 alc_cluster_eco1,bench_power_from_ns,3832
