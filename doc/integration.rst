@@ -19,8 +19,10 @@ of the settings reload and reroutes two nets on Metal1 to Metal3
 (``runs/024-eco1-ring-reset.rst``). Every cell, the clock trees, the pins and
 the outline are those of release 1.0, and the sign-off figures of the patched
 level equal those of run 022, so every figure in these notes holds for both
-releases unless section 15 says otherwise. Each section names the run or
-report that it quotes.
+releases unless section 15 says otherwise. Release 1.2 adds a second macro
+of the 1.1 logic in a smaller outline, which the chip can place instead, and
+section 16 lists how it differs. Each section names the run or report that
+it quotes.
 
 The main figures of the macro in sign-off run ``full5`` are listed in the
 following table. That run ended with SIGNOFF PASS, with no DRC marker and a
@@ -563,9 +565,13 @@ The following points were not checked or are left to the chip.
 * The models hold only for sg13g2_buf_4 on the inputs. The clock lateness of
   ``clk_ring`` comes from the 580 um wire between its pin and its root buffer,
   and a weaker driver changes it.
-* The clock skew is sensitive to netlist changes. Neighbouring tree settings
-  gave 0.148 and 0.357 ns (``runs/021-clock-trees.rst``, section 5), so the
-  trees must be judged again after any change of the netlist.
+* The clock skew of releases 1.0 and 1.1 moved from 0.148 to 0.357 ns
+  between neighbouring tree settings (``runs/021-clock-trees.rst``). Run 026
+  traced the cause to an SRAM clock hung on a weak tap whose wire detours
+  round the other SRAM of its pair. The released trees keep their rule, which
+  still hangs ``u_ibuf0`` on an sg13g2_buf_2 tap, so they must be judged
+  again after any change of the netlist. The dense macro of release 1.2 uses
+  the corrected rule (section 16).
 * The model check covers rising clock edges only, and not the minimum pulse
   width or minimum period arcs.
 * The equivalence and RTL checks of sign-off compare with ``scan_en`` = 0 and
@@ -616,3 +622,111 @@ netlist, SPEF and models, while its floorplan, routing and chain files stay
 as they are. A test program that resets the ring with ``test_mode`` = 1 must
 release ``rst_ring_n`` at least the setup arc before a ``clk`` edge, and has
 the default settings from that edge on.
+
+16 Release 1.2: the dense macro
+===============================
+
+16.1 Outline and pins
+---------------------
+
+Release 1.2 adds a second layout of the release 1.1 logic, built with
+``flow/dense.tcl`` (``doc/plan.rst`` section 14) and signed off as
+``alc_cluster_dense`` (``runs/027-dense-floorplan.rst``). Its cell is still
+named ``alc_cluster``, with the same ports, layers, edges and pin order, so
+the chip places either macro and keeps its netlist. The views are built by
+``make dense-views`` into ``build/dense/views``, with the LEF, the timing
+models and ``MANIFEST.txt`` committed in ``views/1.2/``. The sections above
+hold for the dense macro except where this section differs.
+
+The die is the core of 1174.56 x 903.42 um plus the margins of section 2,
+1204.32 x 933.66 um (1,124,425 um2). The SRAM pairs keep their corners and
+the scratchpad pair stays centred at the north edge. The pin groups are
+listed in the following table, with the positions of their centres.
+
+==============================================  ======  ================  ==============
+Pins                                            Count   Position (um)     Layer
+==============================================  ======  ================  ==============
+``scan_in[0..9]``                               10      y 346.92 to       Metal3
+                                                        380.94
+``scan_out[0..9]``                              10      y 384.72 to       Metal3
+                                                        418.74
+ring group, ``rst_ring_n`` to ``ring_out``      7       y 422.52 to       Metal3
+                                                        445.20
+``vliw_valid``, ``vliw_word[0..55]``            57      y 448.98 to       Metal3
+                                                        660.66
+``scan_en``, ``test_mode``, ``rst_n``, ``clk``  4       y 664.44 to       Metal3
+                                                        675.78
+``vliw_word[56..111]``, ``vliw_stall``          57      y 679.56 to       Metal3
+                                                        891.24
+``sin_valid``, ``sin_data[0..31]``,             34      x 458.88 to       Metal2, Metal4
+``sin_ready``                                           585.60
+``sout_ready``, ``sout_data[0..31]``,           34      x 619.20 to       Metal2, Metal4
+``sout_valid``                                          745.92
+==============================================  ======  ================  ==============
+
+The west pins stand 3.78 um apart (nine tracks) and the south pins 3.84 um
+(eight tracks), alternating between Metal2 and Metal4 from the west end of
+each group. ``clk`` lies at y = 675.78 um and ``clk_ring`` at y = 426.30 um.
+
+16.2 Supply straps
+------------------
+
+The supply straps keep their width of 4 um and their pitch of 100 um for
+each net, at new positions that keep them clear of the ends of the SRAM
+pairs. They are listed in the following table (``build/dense/flow/final.def``).
+
+=======  ======  ================================  ==================
+Net      Straps  Centre x (um)                     y (um)
+=======  ======  ================================  ==================
+VSS      12      54.00 + 100 *n*, to 1154.00       14.49 to 918.76
+VDD      11      104.00 + 100 *n*, to 1104.00      14.90 to 919.17
+=======  ======  ================================  ==================
+
+The chip's TopMetal2 straps join them through TopVia2 cuts as in section 9.
+The gaps between the straps on TopMetal1 are 46 um, as before.
+
+16.3 Timing models
+------------------
+
+The dense macro's models come from its own layout and pass the same view
+check (``make dense-views``, 425 arcs a corner). The figures that differ most
+from release 1.1 are listed in the following table (first table entry, the
+larger of rise and fall, in ns).
+
+=============================================  ========  ========  ========  ========
+Arc                                            1.1 slow  1.2 slow  1.1 fast  1.2 fast
+=============================================  ========  ========  ========  ========
+``rst_n`` setup against ``clk``                1.356     4.022     0.541     1.479
+``test_mode`` setup against ``clk``            2.282     3.986     0.753     1.472
+``rst_ring_n`` setup against ``clk_ring``      1.032     3.761     0.384     1.461
+``ring_*`` setup against ``clk_ring``, worst   2.490     3.138     0.867     1.124
+``vliw_word`` setup, worst                     -0.356    0.060     -0.201    -0.035
+``vliw_word`` hold, worst                      0.991     0.427     0.447     0.223
+``sout_ready`` setup                           0.321     0.521     0.041     0.142
+``vliw_stall`` clock to output                 2.072     1.664     0.870     0.739
+``clk`` latency, max clock tree path           1.508     1.297     0.680     0.567
+``clk_ring`` minimum period                    2.624     5.035     1.162     2.150
+=============================================  ========  ========  ========  ========
+
+The static and asynchronous pins (``rst_n``, ``rst_ring_n``, ``test_mode``)
+grow by up to 2.7 ns, because the layout of the dense macro takes
+``test_mode`` at the clock edge (``constraints/alc_cluster_eco1.sdc``) and
+repair no longer shortens their paths beyond their bounds. Each still lies
+well inside its period, and a test program that releases a reset with
+``test_mode`` = 1 must respect the larger arc. Every data port moves by less
+than 0.45 ns and stays inside its budget (section 5), and the ``clk_ring``
+minimum period stays far below its 40 ns.
+
+16.4 Power and what the chip changes
+------------------------------------
+
+The dense macro draws 22.82 mW on the sustained workload at the typical
+corner (clock network 4.92, registers 13.01, logic 4.77, SRAMs 0.13 mW),
+19.0 mA on each supply, with a static drop of 0.094% (1.12 mV) on VDD. To
+take the dense macro, the chip replaces the LEF, GDS, netlist, SPEF, timing
+models, SDC and scan chain file with those of ``build/dense/views``, places
+the smaller outline, reroutes the west and south pins at their new
+positions, lands its TopMetal2 straps on the straps of section 16.2, and
+times the ring links again with the new clock arrivals (``clk_ring`` mean
+arrival 0.438 ns fast, 1.018 ns slow). The scan chains keep their ten
+chains of 577, 577, ..., 575 and 183 flops, in a new order.

@@ -1046,6 +1046,23 @@ of 200, 250 and 300 um. At each span the clock slew must stay within 150 ps
 and the port registers within 0.1 ns of the mean arrival, and the skew must
 move by less than 0.05 ns between the spans.
 
+The trees as built in the closing layout (run 027) are listed in the
+following table, with latencies at the slow corner.
+
+==================  =========================  ===================
+Figure              ``clk``                    ``clk_ring``
+==================  =========================  ===================
+Buffers             926                        41
+Latency, mean       1.339 ns                   1.018 ns
+Skew                0.212 ns (0.165 and 0.185
+                    ns at 200 and 300 um)
+Port registers      within 0.084 ns of the     within 0.032 ns
+                    mean
+SRAM clocks         0.480 to 0.513 ns before
+                    the mean
+Clock slew, typ     69 ps at most
+==================  =========================  ===================
+
 14.7 Timing
 -----------
 

@@ -2,10 +2,71 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
+release 1.1, laid out at 65% starting utilization in a die 13.7% smaller. It is
+commit 9f90ac8 (tag ``v1.2``). The chip places either macro: both carry the
+cell name ``alc_cluster`` and the same ports, on the same edges and layers and
+in the same order. The RTL and testbench are those of release 1.1
+(``rtl/`` with the patches in ``eco/``), and releases 1.0 and 1.1 are
+unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
+``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
+SIGNOFF PASS for each.
+
+1.2 Derivative
+--------------
+
+The derivative keeps the floorplan of release 1.1 in the outline of
+``doc/plan.rst`` section 14, with its settings in ``flow/dense.tcl``: the
+TopMetal1 straps stand clear of the ends of the SRAM pairs, and the SRAM
+clocks hang on strong taps above the leaves, one SRAM to a tap. Its figures
+against release 1.1 are listed in the following table (run 028).
+
+================================  =========================  =========================
+Figure                            Release 1.1                Release 1.2, dense
+================================  =========================  =========================
+Die                               1295.52 x 1005.48 um       1204.32 x 933.66 um
+Die area                          1,302,619 um2              1,124,425 um2
+Utilization, floorplan / routed   55.9% / 66.7%              65.2% / 77.2%
+Setup slack, func, slow           +0.870 ns                  +1.227 ns
+Hold slack, fast                  +0.061 ns                  +0.089 ns
+Bypass loop, slow / fast          +1.165 / +4.919 ns         +1.442 / +4.985 ns
+Clock skew, port registers        0.148 ns, 0.069 ns         0.212 ns, 0.084 ns
+Power, sustained FIR workload     22.98 mW                   22.82 mW
+Static drop, VDD                  0.09% (1.08 mV)            0.094% (1.12 mV)
+================================  =========================  =========================
+
+1.3 Views
+---------
+
+The views of the derivative are built by ``make dense-views`` into
+``build/dense/views`` and listed with their sha256 in
+``views/1.2/MANIFEST.txt``, and its abstract and timing models are committed
+in ``views/1.2/``. Every view differs from release 1.1, because the outline,
+the pins' positions, the straps and the whole layout are new. The SDC keeps
+its clocks and budgets, with the derivative's mean clock arrivals as notes,
+and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
+to take the derivative.
+
+1.4 Open items
+--------------
+
+The open items of release 1.1 stand for the derivative: no metal fill, no
+chip route against the abstract, the ring link's hold left to the chip, and
+models valid for an sg13g2_buf_4 driver. The channel of the outbound SRAM
+pair is 85.8% full, and the clock skew of the chosen leaf span is the
+largest of the three spans tried, 0.047 ns above the smallest
+(``runs/027-dense-floorplan.rst``).
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
@@ -17,7 +78,7 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-1.2 Change
+2.2 Change
 ----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
@@ -30,7 +91,7 @@ moves to the net of the existing bypass mux, and only the two nets of that
 pin are routed again on Metal1 to Metal3. Every cell, the fill, the clock
 trees, the pins and the layers from Via3 up are those of release 1.0.
 
-1.3 Changed views
+2.3 Changed views
 -----------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
@@ -56,7 +117,7 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-1.4 What the chip team updates
+2.4 What the chip team updates
 ------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
@@ -67,7 +128,7 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-1.5 Sign-off
+2.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
@@ -91,13 +152,13 @@ DRC with extra rules, LVS         0 markers, clean
 Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 ================================  ===================================
 
-The open items of release 1.0 (section 2.4) stand, except the ring reset
+The open items of release 1.0 (section 3.4) stand, except the ring reset
 with ``test_mode`` = 1, which this release corrects.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
@@ -109,7 +170,7 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-2.2 Delivered
+3.2 Delivered
 -------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
@@ -134,7 +195,7 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The main figures of run 022 are listed in the following table.
@@ -152,7 +213,7 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's
