@@ -94,6 +94,19 @@ appeared at any span.
 4 Sign-off
 ----------
 
+The post-route ECO stage of the closing layout met the last misses, which
+were fast-corner hold on the routed and extracted layout (the stage's own
+report, ``build/dense/flow/reports/5_3_eco.txt``):
+
+.. code-block:: text
+
+   figure                           before      after
+   slow setup wns (ns)               0.935      0.935
+   fast hold wns (ns)               -0.009      0.051
+   cells added                          57
+   cells resized                        12
+   nets rerouted                       118
+
 The closing layout (``make dense-gds``, four threads) was signed off with
 ``signoff run signoff/alc_cluster_dense.toml --record -j 8`` in 1,023 s:
 

@@ -132,7 +132,7 @@ needs. It runs the model tests, the testbench with coverage and mutants through
 the sign-off command, the patched testbench of release 1.1 on the patched RTL,
 the flow through global placement with its floorplan check, equivalence of
 that netlist with the RTL, the early sign-off, and the dense macro's flow
-through global placement with its floorplan check, in about CI_MINUTES minutes.
+through global placement with its floorplan check, in about five minutes.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (loop report, hold report by
