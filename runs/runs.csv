@@ -26,3 +26,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 025,release-1.1-clean-checkout,b86a73a,signoff pass (both levels),0.870,0.000,0.061,0,0,526481,1234420
 026,clock-trial-m-branch,523b141,signoff clocks slack (trial m and fix),1.107,0.000,0.081,0,0,-,1234420
 027,dense-closing-layout,f89a086,signoff pass (dense --record),1.227,0.000,0.089,0,0,522261,1061121
+028,release-1.2-clean-checkout,9f90ac8,signoff pass (three levels),1.227,0.000,0.089,0,0,522261,1061121
