@@ -172,7 +172,7 @@ cover them are recorded in ``runs/027-dense-floorplan.rst``.
    * - DR-19
      - The drop figures leave out the free ends: a VDD rail running 99.56 um past its last strap drops about 2.6 mV with its stack, the last strap about 2.3 mV, and the Metal5 stripes reach about 95 um past their last strap
      - low
-     - Straps moved so that no rail ends far beyond its last strap and no strap stands beside the end of an SRAM pair (``pdn_tm1_offset`` 39.12 um, free ends at most 85 um), figures derived again (plan 14.5)
+     - Straps moved so that no rail ends far beyond its last strap and no strap stands beside the end of an SRAM pair (``pdn_tm1_offset`` 39.12 um, rails at most 85.44 um and Metal5 stripes at most 89.12 um past their last strap), figures derived again (plan 14.5)
      - Sign-off ir and the own IR-drop report of the closing layout
    * - DR-20
      - Levelled at 72.7% the band still ends near 74%, the channels start at 77% before the hold cells of their SRAM inputs, and global placement sees the band at 77% of its rows, above the 0.75 target

@@ -10,7 +10,7 @@ Thistledown-ALC cluster: release notes
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
 release 1.1, laid out at 65% starting utilization in a die 13.7% smaller. It is
-commit 9f90ac8 (tag ``v1.2``). The chip places either macro: both carry the
+commit 9f90ac8 (tag ``v1.2`` where the repository keeps tags). The chip places either macro: both carry the
 cell name ``alc_cluster`` and the same ports, on the same edges and layers and
 in the same order. The RTL and testbench are those of release 1.1
 (``rtl/`` with the patches in ``eco/``), and releases 1.0 and 1.1 are

@@ -8,7 +8,9 @@ The figures of ``doc/plan.rst`` sections 14.2 and 14.3 were measured on the
 routed layout of release 1.0 (the 1.1 layout differs in two nets) with
 ``make regions``, which runs ``scripts/region_use.py`` and
 ``scripts/cut_demand.py`` on the final DEF. The plan was reviewed before the
-first layout (``doc/design_review.rst``, DR-15 to DR-22) and corrected.
+first layout (``doc/design_review.rst``, DR-15 to DR-22). Trial 1 took the
+review's fixes in its settings, and the text of section 14 was corrected
+after it (commit 610993e).
 
 2 Trials
 --------

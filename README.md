@@ -20,7 +20,8 @@ every one with free tracks):
 
 ## Release 1.2
 
-Release 1.2 is commit 9f90ac8 (tag `v1.2`). It adds a second hard macro of
+Release 1.2 is commit 9f90ac8 (tag `v1.2` where the repository keeps tags;
+the documents name the commit in any case). It adds a second hard macro of
 the release 1.1 logic, signed off as `alc_cluster_dense`: the same RTL,
 ports and pin order in a die 13.7% smaller, laid out at 65% starting
 utilization (`doc/plan.rst`, section 14; settings in `flow/dense.tcl`). The
@@ -37,7 +38,8 @@ for each (`runs/028-release-1.2-signoff.rst`): release 1.0 and the 1.1 ECO
 level with their figures unchanged against `runs/signoff.csv`, then the dense
 macro against its own recorded figures (`runs/027-dense-floorplan.rst`).
 Release notes are in `doc/release_notes.rst`, and the chip team's notes in
-`doc/integration.rst` (section 16 for the dense macro).
+`doc/integration.rst` (section 16 for the dense macro). Later commits change
+only documents and run records.
 
 | Target | Required | Release 1.1 | Release 1.2, dense |
 |---|---|---|---|
