@@ -17,7 +17,10 @@ after it (commit 610993e).
 
 Every trial was built from the patched RTL of release 1.1 through the GDS in
 a build folder of its own (``make dense-gds BUILD=... DENSE_SETTINGS=...``,
-eight or six threads) and judged at global route by its congestion report,
+eight or six threads). Trials 1 to 3 rebuild from commit 3f707e1 with
+``flow/dense.tcl``, ``flow/trials/dense_straps.tcl`` and
+``flow/trials/dense_taps.tcl``, and trial 4 from ``flow/dense.tcl`` at
+commit f89a086 or later. Each was and judged at global route by its congestion report,
 by ``scripts/region_use.py`` and by the layout picture, and the routed
 trials by ``signoff run signoff/alc_cluster_dense.toml --only clocks,slack``.
 They are listed in the following table. Edges are the gcell edges that the
@@ -30,13 +33,11 @@ Trial  Settings                            Edges         Channel   Setup    Hold
                                            (tracks)      use       (ns)     (ns)     (ns)     (ns)
 =====  ==================================  ============  ========  =======  =======  =======  =======
 1      plan after review, straps 12.5 um   76 (99)       88.3%     +1.303   +0.084   0.190    0.068
-       inside the core (``3f707e1``)
+       inside the core
 2      1 with straps at 39.12 um           21 (28)       85.3%     not routed
-       (``dense_straps.tcl``)
 3      2 with the channels capped at 80%   3,021         2.3%      -0.996 at global route, stopped
-       and one SRAM a tap (``1545775``)    (6,189)
+       and one SRAM a tap                  (6,189)
 4      2 with one SRAM a tap               22 (27)       85.8%     +1.227   +0.089   0.212    0.084
-       (``flow/dense.tcl``, ``f89a086``)
 =====  ==================================  ============  ========  =======  =======  =======  =======
 
 Trial 1 routed without a marker, but its congestion sat in one column at
