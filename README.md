@@ -38,8 +38,9 @@ for each (`runs/028-release-1.2-signoff.rst`): release 1.0 and the 1.1 ECO
 level with their figures unchanged against `runs/signoff.csv`, then the dense
 macro against its own recorded figures (`runs/027-dense-floorplan.rst`).
 Release notes are in `doc/release_notes.rst`, and the chip team's notes in
-`doc/integration.rst` (section 16 for the dense macro). Later commits change
-only documents and run records.
+`doc/integration.rst` (section 16 for the dense macro). The skew at three
+leaf spans comes from run 027. Later commits change only documents, run
+records, tool notes and trial settings.
 
 | Target | Required | Release 1.1 | Release 1.2, dense |
 |---|---|---|---|
@@ -92,8 +93,8 @@ Closed in release 1.2: the dense macro at 1,124,425 um2 with SIGNOFF PASS;
 the cause of the skew spread of run 021 (an SRAM clock hung on a weak tap
 whose wire detours round the other SRAM of its pair, `runs/026-clock-branch.rst`),
 fixed in the dense macro's tree stage; congestion beside the scratchpad pair,
-traced to a supply strap's via stacks and removed by moving the straps
-(`runs/027-dense-floorplan.rst`).
+traced to a supply strap's via stacks and cut from 76 to 22 gcell edges over
+their adjusted capacity by moving the straps (`runs/027-dense-floorplan.rst`).
 
 Closed in release 1.1: the ring reset with `test_mode` = 1. Closed in release
 1.0: the frozen outline as a goal, clock trees by plan, hold by class with a
