@@ -10,9 +10,10 @@ requirements and the plan alone before any design work. Each is a concrete
 case that broke the plan, with its severity, the fix now in ``doc/plan.rst``
 and ``doc/interface.rst``, and the testbench run or report that covers it.
 Section 3 lists four further cases of the plan, section 4 a fault of the
-RTL of release 1.0, and section 5 the faults found in the plan of the dense
-derivative (``doc/plan.rst`` section 14) before its first layout. No finding
-relaxes a requirement.
+RTL of release 1.0, section 5 the faults found in the plan of the dense
+derivative (``doc/plan.rst`` section 14) before its first layout, and section
+6 those found in the plan of the power recovery (``doc/plan.rst`` section 15).
+No finding relaxes a requirement.
 
 2 Findings on the plan
 ======================
@@ -189,3 +190,61 @@ cover them are recorded in ``runs/027-dense-floorplan.rst``.
      - low
      - Figure corrected (plan 14.1)
      - Plan 14.1
+
+6 Findings on the plan of the power recovery
+============================================
+
+The plan of the power recovery (``doc/plan.rst`` section 15) was reviewed
+against the requirements and the RTL of release 1.1 with the cases in the
+following table. The plan was corrected before the RTL change was committed;
+the runs that cover each fix are in ``runs/029-power-recovery.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The 2.6 mW of the entry data hold came from the 1.2 activity with each entry's data-input transitions set to its output's, which also silenced the write-data nets that now drive the AND gates; a written entry's input goes from zero to the value and back, and the Liberty energy of 20 fJ a transition bounds the data-pin share at about 1.6 mW. Realistic saving about 1.4 mW, which puts the plan near 20.1 mW
+     - high
+     - Estimate restated as a range (plan 15.3), reserves named in order, and the lever judged only by the power measured from the workload run on the new netlist
+     - Run 029, trial 1 (sign-off power of the first layout and the table by register)
+   * - DR-24
+     - The file data hold (then L3) saves nothing: the crossbar already drives zero on a file that no source targets, so the AND with the write enable differs only in stall cycles, in which the result registers hold; it also put a gate on the divider file paths
+     - high
+     - Lever dropped; the multiplier ``a`` files, where the saving is real, need an entry hold and stand as a reserve (plan 15.3)
+     - Plan 15.3; the RTL has no file hold
+   * - DR-25
+     - The equivalence of the new RTL with the 1.1 RTL cannot close with registers paired pin for pin: the data inputs of about 1,700 entries differ as functions, and the 193 newly gated bits differ at their clocks; a list of every such register would prove nothing
+     - medium
+     - The comparison holds ``scan_en`` low and reads the kit's clock gates as load enables, and the record names that weaker claim; registers that still differ are named with their reason (plan 15.6)
+     - Run 029, RTL equivalence
+   * - DR-26
+     - 80 bits lose their hold mux and become direct paths between leaves of different gates (last indices from the addresses, frame lengths and thresholds from the settings), of the kind of the worst 1.2 register hold path (+0.070 ns)
+     - medium
+     - Hold cells budgeted in area (plan 15.5, 15.7); hold judged by class at the fast corner in func and shift
+     - Run 029 (hold report by class of the closing layout), sign-off slack
+   * - DR-27
+     - The area counts the AND gates alone (13,499 um2): the clock gates, the buffers of 80 select nets of 17 loads, the hold cells and the removed hold muxes are missing, and most of it lands in the central band (81.5% full in 1.0, +3.2 points there)
+     - medium
+     - Area restated with all parts (plan 15.7); region use and congestion measured at global placement and global route
+     - Run 029 (region table, gcell edges over capacity)
+   * - DR-28
+     - The acceptance named an estimate that could reuse the 1.2 activity mapped by name, which repeats DR-23; the table and script behind the 1.2 split were not in the project
+     - low
+     - Each lever judged by the sign-off power of the layout and the project's own estimate from activity simulated on that netlist; ``scripts/power_table.py`` makes the table (plan 15.2, 15.7)
+     - Run 029
+   * - DR-29
+     - A mutant that drops an AND or an enable term repeated in the register's own condition is equivalent and survives; the bar of 85% of 30 tolerates four survivors; an own assertion beside the bench contradicts the unchanged bench
+     - low
+     - The load condition stands only in the gate enable, so dropping a term changes function; mutants that drop a data hold are listed with their reason; no assertion is added (plan 15.4, 15.6)
+     - Sign-off mutants of the new level
+   * - DR-30
+     - The port registers were 0.084 ns from the mean in 1.2 against the 0.1 ns aim, and 193 sinks (65 of them inbound registers that take ``sin_valid``) move onto 18 new gated leaves
+     - low
+     - Port-register spread and skew measured at the three leaf spans (plan 15.5)
+     - Sign-off clocks of the closing layout and of both neighbouring spans

@@ -1106,3 +1106,200 @@ cts_sram_detour      0              1               reach counted round the chan
 cts_sram_reach       300            600             (14.6)
 cts_sram_per_tap     6              1               one SRAM a tap net (14.6)
 ===================  =============  ==============  =====================================
+
+15 Power recovery (release 1.3)
+===============================
+
+15.1 Sources and aim
+--------------------
+
+``alc_cluster_lp`` is the release 1.2 macro with less power on the sustained
+FIR workload: at most 20.0 mW on the same run (``test=workload``), window
+(3,832 to 20,345 ns) and typical corner, against 22.82 mW for release 1.2.
+Every other limit is that of the dense macro. Its sources are ``rtl/`` with
+``eco/rtl.patch`` and then ``lp/rtl.patch`` applied; the testbench is that of
+release 1.1, unchanged. It is laid out in the dense outline with the pins,
+grid and floorplan of release 1.2, in its own build folder, with
+``flow/lp.tcl``, which sources ``flow/dense.tcl``. Releases 1.0 to 1.2 keep
+their sources and rebuild byte for byte.
+
+15.2 Where the power goes in release 1.2
+----------------------------------------
+
+The sign-off power report of release 1.2 (``power/instances.tsv`` with the
+pin activity of the same run) splits as follows. The full table by unit and
+register is made by ``scripts/power_table.py`` and kept in
+``runs/029-power-recovery.rst``.
+
+==================================================  ======  ========
+Group                                               Cells   mW
+==================================================  ======  ========
+Clock tree buffers                                  967     4.34
+Clock gates                                         227     0.58
+Registers clocked every cycle that load new data    61      0.49
+Registers clocked every cycle that hold their data  295     1.68
+Registers behind a clock gate                       5,226   10.92
+Repair buffers                                      6,372   2.34
+Logic                                               10,766  2.35
+SRAMs                                               6       0.13
+Total                                                       22.82
+==================================================  ======  ========
+
+Two figures explain most of the register power. A clock edge at a scan flop
+(``sg13g2_sdfrbpq_1``) costs about 20 fJ, so a flop clocked every cycle costs
+about 5.5 uW even when it holds. A transition at its data input costs about
+20 fJ in the Liberty tables whether or not the clock runs. The register-file
+entries are gated and each is written in at most 12.5% of the cycles, but
+their ``D`` pins hang on the write-data bus of their file, which carries a new
+result in almost every cycle of the workload (30 writes to the four ALU files
+in each 8 cycles): 0.39 transitions a cycle on each of the 1,280 entry bits of
+the four ALU files. These entries take 3.08 mW, of which 2.7 mW is not
+explained by their clock pins.
+
+15.3 Levers
+-----------
+
+The levers are listed in the following table with the estimate that was made
+before the first change and the figure measured on the first layout
+(``runs/029-power-recovery.rst``).
+
+=====  ============================================  ==========  ============================  ===
+Lever  Change                                        Estimate    Cost                          RTL
+=====  ============================================  ==========  ============================  ===
+L1     Entry data hold in the four ALU register      -1.4 to     1,280 AND gates (11,600       yes
+       files: each entry's data input is the write   -2.2 mW     um2) in the central band;
+       data ANDed with that entry's write select                 80 select nets of 17 loads;
+                                                                 one gate on the write path
+L2     Word queue input hold: the queue entries      -0.35 mW    112 AND gates (1,020 um2);    yes
+       take the port word ANDed with the queue                   ``queue_write`` to 116 loads
+       write
+L3     Clock gates on 193 register bits that load    -0.93 mW    18 clock gates (555 um2)      yes
+       seldom and were clocked every cycle                       and their leaf buffers; 80
+       (frame lengths, thresholds, counters,                     bits lose their hold mux and
+       bank addresses and last indices of the                    become direct paths between
+       inbound and outbound units, scratchpad                    gated leaves (hold repair)
+       pointers, divider quotient and count)
+L4     Clock trees built again for the gated         measured    none                          no
+       registers, each gate's leaves clustered
+       below it
+=====  ============================================  ==========  ============================  ===
+
+The range of L1 is the review's correction (design review section 6): the
+transitions on the write-data nets remain, since those nets now drive the AND
+gates, and a written entry's data input goes from zero to the value and back,
+two transitions for each set bit. With L1 at its lower bound the levers give
+about 20.1 mW, so the first layout decides whether a reserve is needed. The
+reserves, in order:
+
+- Entry data hold in the two multiplier ``a`` files (640 bits, 0.41 mW in
+  1.2, about -0.25 mW for 640 AND gates).
+- The multipliers' first-stage partial-product rows ``m1_row_q`` (136 bits
+  each, 2.47 mW together, clocked in 96% of the cycles with 0.48 transitions a
+  bit and cycle). Fewer bits need more compression ahead of that register,
+  which moves the pipeline balance of both multipliers.
+
+Not chosen, with the figure that was weighed:
+
+- A data hold on a whole file's write data: the crossbar already drives zero
+  on a file that no source targets, so it would only add the stall cycles, in
+  which the result registers hold anyway.
+- The word registers of the issue stage (``port_word_q``, ``issue_word_q``,
+  1.59 mW): the workload brings a word in 95% of the cycles, and a field held
+  across a no-operation slot would differ from 1.2 at the decode.
+- Gating the multiplier pipelines by a valid operation: the FIR schedule
+  issues a multiply to each multiplier in every cycle.
+- The scan data inputs (0.74 mW) follow the toggles of the previous flop's
+  output in the chain, whatever the order.
+
+15.4 Conditions, cycle by cycle
+-------------------------------
+
+Every change keeps the ports, the scheduled latencies (a dependent ALU
+operation the next cycle through the bypass, a multiply result usable at most
+five cycles after issue, a divide in 18 cycles) and the bit-exact results.
+Each register loads in exactly the cycles in which it loaded in release 1.2,
+with the same value, so each register's content is that of 1.2 in every
+cycle with ``scan_en`` low. The load condition stands only in the gate's
+enable; where 1.2 chose between several next values, the same priority
+chooses the value under the gated clock.
+
+- L1: entry ``k`` of a file loads at the edge that ends a cycle with
+  ``write_enable && write_address == k``, the enable of its clock gate. Its
+  data input is ``write_data`` in that cycle and zero in every other. The
+  same signal drives the gate and the AND.
+- L2: a queue entry loads at the edge that ends a cycle with ``queue_write``
+  and the write pointer on it. The queue's shared data input is
+  ``port_word_q`` when ``queue_write`` is high and zero otherwise; the issue
+  register still takes ``port_word_q`` directly.
+- L3, inbound: ``fill_bank_q``, ``fill_count_q`` and ``frame_count_q``, with
+  ``beat_bank_q`` and ``beat_last_q``, load at each accepted beat on the gate
+  that already clocks ``beat_data_q`` (``accept``); ``fill_threshold_q`` with
+  ``accept`` and ``fill_count_q == 0``; ``frame_length_q`` with ``accept``
+  and ``frame_count_q == 0``; the address of a bank with ``fill_here``,
+  ``pass`` or ``bank_read`` of that bank, with the 1.2 priority; the last
+  index of a bank with ``pass`` of that bank.
+- L3, outbound: ``pair_full_q`` and ``half_count_q`` with ``out_write``;
+  ``frame_length_q`` with ``out_write`` and ``half_count_q == 0``;
+  ``fill_threshold_q`` with ``word_write`` and a fill count of zero; the
+  address of a bank with ``bank_write`` or ``bank_read`` of that bank (a pass
+  is always a bank write); the last index of a bank with ``pass``.
+- L3, scratchpad: the pointer of a bank with ``pointer_load`` or an access of
+  that bank, the load taking priority.
+- L3, divider: ``remaining_q`` with ``accept``, or ``advance`` while it is
+  not zero; ``quotient_q`` with ``advance`` in the last iteration.
+
+The per-bank addresses, last indices and pointers become registers of their
+bank's generate block (``g_bank[b].address_q``, ``g_bank[b].last_index_q``,
+``g_bank[b].pointer_q``), since one packed register driven from two gated
+clocks is not a portable form.
+
+Every new gate is an ``alc_clock_gate``: open while ``rst_n`` is low, so
+that its registers take their reset values from any start state, and open
+with ``scan_en``, so that the chains shift through the gated registers as
+through every other. With ``scan_en`` high a register-file entry captures
+zero instead of ``write_data``, which no functional mode can see. A
+register's reset is asynchronous and does not pass through its gate.
+
+15.5 Timing and clock aims
+--------------------------
+
+- The AND of L1 adds about 0.15 to 0.2 ns at the slow corner to the file
+  write paths, whose worst slack in 1.2 is 1.44 ns; the bypass loop is not on
+  that path.
+- The 80 bits that lose their hold mux (last indices from the addresses,
+  frame lengths and thresholds from the settings) become direct paths between
+  differently gated leaves, and may need hold cells (about 1,300 um2 at most).
+- 65 inbound registers that take ``sin_valid`` move behind five gates; as
+  port registers, their arrival must stay within 0.1 ns of the mean.
+- The trees keep the aims of 14.6 at each of the three leaf spans (200, 250,
+  300 um): clock slew at most 150 ps, port registers within 0.1 ns of the
+  mean, and skew moving by less than 0.05 ns between spans.
+
+15.6 Verification
+-----------------
+
+- The testbench of release 1.1 passes on the new RTL with its coverage and
+  mutant bars; the model is unchanged.
+- The new netlist is proved equal to the new RTL as at every level. The new
+  RTL is compared with the 1.1 RTL by the equivalence checker with
+  ``scan_en`` held low and the kit's clock gates read as load enables, a
+  weaker claim that the record names; where that proof does not close, each
+  register that differs is named with the reason that its difference is
+  invisible at the ports.
+- A mutant that only removes a data hold changes power, not function, and
+  survives every functional test; such a mutant is listed with that reason.
+- Four-state, scan shift of all ten chains, equivalence of the final netlist
+  and the hold report by class run on the new level as on 1.2.
+
+15.7 Layout and acceptance
+--------------------------
+
+The layout keeps the outline, pins, grid, macro places and settings of
+release 1.2. Each lever is judged by the power from the same workload's
+activity on the new netlist, and by the worst paths at the slow corner,
+before the layout is taken. Repair keeps the margins of release 1.2: the
+setup and hold margins of the repair stages stay as they are, and no
+downsizing is made for power. The cells grow by about 15,500 um2 (AND gates,
+clock gates, select buffers and hold cells, less about 3,500 um2 of hold
+muxes), most of it in the central band, which was 81.5% full in 1.0; its use
+and the congestion are measured at global placement and global route.
