@@ -367,16 +367,18 @@ early: $(EARLY_DEF:.def=.odb)
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 # The project's own checks beside the sign-off command. Fragments under mk/
-# add theirs to this list.
+# add theirs to this list, and the later levels to SIGNOFF_LEVELS, which run
+# after every check of this level.
 SIGNOFF_SCRIPTS += check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final
 
-# Whole sign-off of the layout built from this checkout, then the own checks.
-# Both always run, and either failing fails the target.
+# Whole sign-off of the layout built from this checkout, then the own checks,
+# then each later level in release order. All always run, and any failing
+# fails the target.
 .PHONY: signoff
 signoff: gds
 	@status=0; \
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) $(SIGNOFF_LEVELS) || status=1; \
 	exit $$status
 
 # ============================================================================

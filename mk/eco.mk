@@ -149,7 +149,7 @@ eco-signoff: eco-views
 	exit $$status
 
 # make signoff runs the patched level after release 1.0
-SIGNOFF_SCRIPTS += eco-signoff
+SIGNOFF_LEVELS += eco-signoff
 
 .PHONY: eco-clean
 eco-clean:

@@ -55,7 +55,7 @@ dense-signoff: eco-src
 	exit $$status
 
 # make signoff runs the derivative after releases 1.0 and 1.1
-SIGNOFF_SCRIPTS += dense-signoff
+SIGNOFF_LEVELS += dense-signoff
 
 .PHONY: dense-clean
 dense-clean:
