@@ -15,6 +15,16 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas
 
+# Pin guards of the routing stages
+if {$route_pin_guard > 0} {
+    set removed 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+    puts "final: $removed pin guards removed"
+}
+
 # Database and DEF before any extraction
 write_verilog $flow_results/final.v
 write_db  $flow_results/final.odb

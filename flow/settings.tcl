@@ -112,6 +112,7 @@ set sram_clock_pin     A_CLK
 set grt_signal_layers  Metal2-Metal5
 set grt_clock_layers   Metal4-Metal5
 set grt_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_pin_guard    0.0
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
