@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 CI_OUT      := $(BUILD)/ci
-CI_STEPS    := model function eco-function gpl equivalence early dense-gpl
+CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl
+.PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -46,3 +46,13 @@ ci-early: early
 # Dense derivative through global placement, with its floorplan and scan
 # targets
 ci-dense-gpl: dense-gpl dense-check-gpl
+
+# Testbench on the RTL of the low-power level, and its lockstep run against
+# the RTL of release 1.1
+ci-lp-function: lp-src
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-lp-function
+	$(MAKE) --no-print-directory lp-lockstep
+
+# Low-power level through global placement, with its floorplan and scan
+# targets
+ci-lp-gpl: lp-gpl lp-check-gpl
