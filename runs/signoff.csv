@@ -62,3 +62,24 @@ alc_cluster_eco1,synth_cells,18494
 alc_cluster_eco1,timed_endpoints,33429
 alc_cluster_eco1,vliw_words_per_cycle,1
 alc_cluster_eco1,wire_length_um,1.44168e+06
+alc_cluster_lp,bench_fir_cycles,1920
+alc_cluster_lp,bench_fir_outputs,240
+alc_cluster_lp,bench_power_from_ns,3832
+alc_cluster_lp,bench_power_to_ns,20345
+alc_cluster_lp,bench_vliw_cycles,1920
+alc_cluster_lp,bench_vliw_words,1920
+alc_cluster_lp,cell_area_um2,534310
+alc_cluster_lp,core_area_um2,1.06112e+06
+alc_cluster_lp,die_area_um2,1.12443e+06
+alc_cluster_lp,excepted_endpoints,11626
+alc_cluster_lp,exceptions,12
+alc_cluster_lp,fir_cycles_per_output,8
+alc_cluster_lp,hold_slack_ns,0.079705
+alc_cluster_lp,max_delays_ns,47.5
+alc_cluster_lp,period_ns,7.5
+alc_cluster_lp,power_mw,18.8776
+alc_cluster_lp,setup_slack_ns,0.913478
+alc_cluster_lp,synth_cells,20191
+alc_cluster_lp,timed_endpoints,33463
+alc_cluster_lp,vliw_words_per_cycle,1
+alc_cluster_lp,wire_length_um,1.41412e+06
