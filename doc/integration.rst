@@ -21,8 +21,9 @@ the outline are those of release 1.0, and the sign-off figures of the patched
 level equal those of run 022, so every figure in these notes holds for both
 releases unless section 15 says otherwise. Release 1.2 adds a second macro
 of the 1.1 logic in a smaller outline, which the chip can place instead, and
-section 16 lists how it differs. Each section names the run or report that
-it quotes.
+section 16 lists how it differs. Release 1.3 adds a third, the dense macro
+with less power in the same outline, and section 17 lists how it differs.
+Each section names the run or report that it quotes.
 
 The main figures of the macro in sign-off run ``full5`` are listed in the
 following table. That run ended with SIGNOFF PASS, with no DRC marker and a
@@ -583,6 +584,10 @@ The following points were not checked or are left to the chip.
   were not compared with the PDK's antenna deck.
 * ``alc_cluster.sdc`` was read back on the block's own netlist in both
   modes, but not by a chip flow.
+* The RTL of release 1.3 is not proved equal to that of release 1.1; a
+  lockstep simulation of 1,000,000 cycles found every register, port and SRAM
+  pin equal (section 17). Its idle power comes from the project's own
+  simulation, not from sign-off, and neither figure counts glitch power.
 
 15 Release 1.1
 ==============
@@ -730,3 +735,104 @@ positions, lands its TopMetal2 straps on the straps of section 16.2, and
 times the ring links again with the new clock arrivals (``clk_ring`` mean
 arrival 0.438 ns fast, 1.018 ns slow). The scan chains keep their ten
 chains of 577, 577, ..., 575 and 183 flops, in a new order.
+
+17 Release 1.3: the low-power macro
+===================================
+
+17.1 What changed
+-----------------
+
+Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with less
+power, signed off in the same outline (``doc/plan.rst`` section 15,
+``runs/029-power-recovery.rst``). Its cell is still named ``alc_cluster``, with
+the ports, layers, edges, pin positions and supply straps of section 16, so
+the chip takes it in place of the dense macro without a floorplan change. The
+views are built by ``make lp-views`` into ``build/lp/views``, with the LEF,
+the timing models and ``MANIFEST.txt`` committed in ``views/1.3/``. The
+function, the scheduled latencies and everything that ``doc/interface.rst``
+states at the ports and registers are those of release 1.1. The RTL differs in
+three ways, none visible at the ports:
+
+- each entry of the four ALU register files takes the write data only in a
+  cycle that writes that entry, and zero otherwise;
+- the entries of the issue queue take the port word only in a cycle that
+  writes the queue;
+- 195 register bits that load seldom (frame lengths, thresholds, counters,
+  bank addresses and last indices of the stream units, scratchpad pointers,
+  the divider's count and quotient) sit behind 17 new clock gates, which
+  ``scan_en`` opens like every other gate.
+
+The layout takes a leaf span of 200 um for its clock trees and keeps other
+nets out of the clearance beside each pin, which the abstract of section 12
+opens.
+
+17.2 Power
+----------
+
+The power of both macros at the typical corner is listed in the following
+table. The sustained figures are those of sign-off on the FIR workload
+(window 3,832 to 20,345 ns); the idle figures come from the project's own
+simulation of the final netlist with both clocks running after reset and no
+VLIW word or stream beat (``make lp-power-idle``, ``make
+dense-power-idle``), analysed with the routed parasitics. The energy per
+output is the sustained power over the 8 cycles of 7.5 ns that each FIR
+output takes.
+
+================================  ===============  ===============
+Figure                            Release 1.2      Release 1.3
+================================  ===============  ===============
+Sustained, total                  22.82 mW         18.88 mW
+Clock network                     4.92 mW          4.68 mW
+Registers                         13.01 mW         9.09 mW
+Logic                             4.77 mW          4.98 mW
+SRAMs                             0.13 mW          0.13 mW
+Current on each supply            19.0 mA          15.7 mA
+Static drop, VDD                  0.094% (1.12 mV) 0.118% (1.42 mV)
+Idle                              4.74 mW          3.37 mW
+Energy per FIR output             1.37 nJ          1.13 nJ
+================================  ===============  ===============
+
+Four clusters on the chip draw 75.5 mW on the sustained workload with the
+1.3 macro, against 91.3 mW with the 1.2 macro, and 13.5 mW idle, against
+18.9 mW.
+
+17.3 Timing models
+------------------
+
+The low-power macro's models come from its own layout and pass the same view
+check (``make lp-views``, 425 arcs a corner). The arcs that differ most from
+release 1.2 are listed in the following table (first table entry, the larger
+of rise and fall, in ns).
+
+=============================================  ========  ========  ========  ========
+Arc                                            1.2 slow  1.3 slow  1.2 fast  1.3 fast
+=============================================  ========  ========  ========  ========
+``rst_n`` setup against ``clk``                4.022     4.966     1.479     1.896
+``test_mode`` setup against ``clk``            3.986     4.896     1.472     1.871
+``rst_ring_n`` setup against ``clk_ring``      3.761     2.173     1.461     0.818
+``vliw_word`` setup, worst                     0.060     -0.035    -0.035    -0.056
+``vliw_word`` hold, worst                      0.427     0.716     0.223     0.337
+``sin_valid`` setup                            1.471     1.574     0.526     0.504
+``sout_ready`` setup                           0.521     0.828     0.142     0.252
+``vliw_stall`` clock to output                 1.664     1.899     0.739     0.798
+``sout_data`` clock to output, worst           1.917     1.763     0.803     0.736
+``clk_ring`` minimum period                    5.035     3.433     2.150     1.464
+=============================================  ========  ========  ========  ========
+
+The reset and ``test_mode`` arcs against ``clk`` grow by up to 0.94 ns and
+stay well inside their period; a test program that releases a reset with
+``test_mode`` = 1 must respect the larger arc. The ``vliw_word`` hold grows
+by 0.29 ns at the slow corner and stays below the 0.991 ns of release 1.1. Every
+data port stays inside its budget (section 5).
+
+17.4 What the chip changes
+--------------------------
+
+To take the low-power macro, the chip replaces the LEF, GDS, netlist, SPEF,
+timing models, SDC and scan chain file with those of ``build/lp/views``. The
+outline, pins and straps are those of section 16, so placement and supply
+stay. The chip times the ring links again with the new clock arrivals
+(``clk_ring`` mean arrival 0.461 ns fast, 1.064 ns slow; ``clk`` 0.560 ns and
+1.323 ns), and checks the ``vliw_word`` hold of the sequencer's launch with
+the larger arc of section 17.3. The scan chains keep their ten chains of 577,
+577, ..., 575 and 183 flops, in a new order.

@@ -1173,7 +1173,7 @@ L1     Entry data hold in the four ALU register      -1.4 to     1,280 AND gates
 L2     Word queue input hold: the queue entries      -0.35 mW    112 AND gates (1,020 um2);    yes
        take the port word ANDed with the queue                   ``queue_write`` to 116 loads
        write
-L3     Clock gates on 193 register bits that load    -0.93 mW    18 clock gates (555 um2)      yes
+L3     Clock gates on 193 register bits that load    -0.93 mW    17 clock gates (524 um2)      yes
        seldom and were clocked every cycle                       and their leaf buffers; 80
        (frame lengths, thresholds, counters,                     bits lose their hold mux and
        bank addresses and last indices of the                    become direct paths between
@@ -1188,8 +1188,11 @@ The range of L1 is the review's correction (design review section 6): the
 transitions on the write-data nets remain, since those nets now drive the AND
 gates, and a written entry's data input goes from zero to the value and back,
 two transitions for each set bit. With L1 at its lower bound the levers give
-about 20.1 mW, so the first layout decides whether a reserve is needed. The
-reserves, in order:
+about 20.1 mW, so the first layout decides whether a reserve is needed.
+Measured on the closing layout (run 029), the registers of L1 save 2.41 mW,
+those of L2 0.41 mW and those of L3 1.03 mW, and the trees and gates of L4
+0.24 mW; the AND gates of L1 add 0.07 mW of logic. The macro draws 18.88 mW,
+so no reserve was built. The reserves, in order:
 
 - Entry data hold in the two multiplier ``a`` files (640 bits, 0.41 mW in
   1.2, about -0.25 mW for 640 AND gates).
@@ -1295,7 +1298,10 @@ register's reset is asynchronous and does not pass through its gate.
 --------------------------
 
 The layout keeps the outline, pins, grid, macro places and settings of
-release 1.2. Each lever is judged by the power from the same workload's
+release 1.2, except the leaf span of the clock trees (200 um, the span of
+least power among four) and guards that keep other nets out of the
+abstract's clearance beside each pin (``route_pin_guard``, run 029
+section 4). Each lever is judged by the power from the same workload's
 activity on the new netlist, and by the worst paths at the slow corner,
 before the layout is taken. Repair keeps the margins of release 1.2: the
 setup and hold margins of the repair stages stay as they are, and no

@@ -2,10 +2,73 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
+less power on the sustained FIR workload, in the same outline and with the
+same pins and straps. It is commit RELEASE_COMMIT (tag ``v1.3`` where the
+repository keeps tags). Its cell is named ``alc_cluster``, so the chip places
+it in place of the dense macro. Its RTL is that of release 1.1 with
+``lp/rtl.patch`` applied, which changes how registers are clocked and fed but
+not what they hold, and its testbench is that of release 1.1. Releases 1.0
+to 1.2 are unchanged. ``make signoff`` from a clean checkout of the release
+commit (run 030, ``runs/030-release-1.3-signoff.rst``) rebuilt all four
+levels and ended with SIGNOFF PASS for each.
+
+1.2 Power recovery
+------------------
+
+The levers were planned from the 1.2 power report (``doc/plan.rst`` section
+15) and measured in run 029: a data hold at the entries of the four ALU
+register files (-2.41 mW), a data hold at the issue queue's input
+(-0.41 mW), 17 clock gates on 195 register bits that load seldom
+(-1.03 mW), and clock trees built again at a leaf span of 200 um (-0.24 mW
+in trees and gates). The figures against release 1.2 are listed in the
+following table (run 030).
+
+================================  =========================  =========================
+Figure                            Release 1.2, dense         Release 1.3, low power
+================================  =========================  =========================
+Power, sustained FIR workload     22.82 mW                   18.88 mW (goal 20.0)
+Power, idle (own simulation)      4.74 mW                    3.37 mW
+Energy per FIR output             1.37 nJ                    1.13 nJ
+Setup slack, func, slow           +1.227 ns                  +0.913 ns
+Hold slack, fast                  +0.089 ns                  +0.080 ns
+Bypass loop, slow / fast          +1.442 / +4.985 ns         +1.534 / +5.075 ns
+Skew, port registers              0.212 ns, 0.084 ns         0.171 ns, 0.035 ns
+Cells but fill                    23,914, 522,261 um2        25,838, 534,310 um2
+Static drop, VDD                  0.094% (1.12 mV)           0.118% (1.42 mV)
+================================  =========================  =========================
+
+1.3 Views
+---------
+
+The views are built by ``make lp-views`` into ``build/lp/views`` and listed
+with their sha256 in ``views/1.3/MANIFEST.txt``, and the abstract and timing
+models are committed in ``views/1.3/``. The abstract has the outline, pins
+and obstructions of release 1.2; the timing models, netlist, SPEF, SDC notes
+and scan order are new. ``doc/integration.rst`` section 17 gives the arcs that
+differ and what the chip changes.
+
+1.4 Open items
+--------------
+
+The open items of release 1.2 stand. The new RTL is not proved equal to the
+RTL of release 1.1; a lockstep simulation of 1,000,000 cycles found every
+register equal. Two mutants of the control draw survive at the new level; both
+are equivalent to the design and listed in ``tb/pending``. The setup slack
+lies 0.31 ns below that of release 1.2, on the same SRAM write-data path,
+because the SRAM clocks arrive 0.1 ns earlier in the new tree. Glitch power
+is not counted.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
@@ -18,7 +81,7 @@ unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
 ``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
 SIGNOFF PASS for each.
 
-1.2 Derivative
+2.2 Derivative
 --------------
 
 The derivative keeps the floorplan of release 1.1 in the outline of
@@ -41,7 +104,7 @@ Power, sustained FIR workload     22.98 mW                   22.82 mW
 Static drop, VDD                  0.09% (1.08 mV)            0.094% (1.12 mV)
 ================================  =========================  =========================
 
-1.3 Views
+2.3 Views
 ---------
 
 The views of the derivative are built by ``make dense-views`` into
@@ -53,7 +116,7 @@ its clocks and budgets, with the derivative's mean clock arrivals as notes,
 and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
 to take the derivative.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 1.1 stand for the derivative: no metal fill, no
@@ -63,10 +126,10 @@ pair is 85.8% full, and the clock skew of the chosen leaf span is the
 largest of the three spans tried, 0.047 ns above the smallest
 (``runs/027-dense-floorplan.rst``).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
@@ -78,7 +141,7 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-2.2 Change
+3.2 Change
 ----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
@@ -91,7 +154,7 @@ moves to the net of the existing bypass mux, and only the two nets of that
 pin are routed again on Metal1 to Metal3. Every cell, the fill, the clock
 trees, the pins and the layers from Via3 up are those of release 1.0.
 
-2.3 Changed views
+3.3 Changed views
 -----------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
@@ -117,7 +180,7 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-2.4 What the chip team updates
+3.4 What the chip team updates
 ------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
@@ -128,7 +191,7 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-2.5 Sign-off
+3.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
@@ -155,10 +218,10 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 The open items of release 1.0 (section 3.4) stand, except the ring reset
 with ``test_mode`` = 1, which this release corrects.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
@@ -170,7 +233,7 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-3.2 Delivered
+4.2 Delivered
 -------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
@@ -195,7 +258,7 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The main figures of run 022 are listed in the following table.
@@ -213,7 +276,7 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's
