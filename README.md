@@ -18,54 +18,68 @@ every one with free tracks):
 ![Routed dense macro](doc/images/alc_cluster_dense_routed.png)
 ![Congestion of the dense macro](doc/images/alc_cluster_dense_congestion.png)
 
-## Release 1.2
+The low-power macro of release 1.3, routed in the same outline:
 
-Release 1.2 is commit 9f90ac8 (tag `v1.2` where the repository keeps tags;
-the documents name the commit in any case). It adds a second hard macro of
-the release 1.1 logic, signed off as `alc_cluster_dense`: the same RTL,
-ports and pin order in a die 13.7% smaller, laid out at 65% starting
-utilization (`doc/plan.rst`, section 14; settings in `flow/dense.tcl`). The
-chip places either macro, since both keep the cell name `alc_cluster`.
-Releases 1.0 and 1.1 are unchanged: the RTL of release 1.0 stays in `rtl/`
-(frozen at commit a6bb13f), the 1.1 fix and its tests are patches in `eco/`,
-and their layouts rebuild byte for byte. The views of the dense macro are in
-`views/1.2/`, those of release 1.1 in `views/` and those of release 1.0 in
-`views/1.0/`, each with its `MANIFEST.txt`.
+![Routed low-power macro](doc/images/alc_cluster_lp_routed.png)
 
-The figures below come from run 028, `make signoff` from a clean checkout of
-commit 9f90ac8, which rebuilt all three levels and ended with SIGNOFF PASS
-for each (`runs/028-release-1.2-signoff.rst`): release 1.0 and the 1.1 ECO
-level with their figures unchanged against `runs/signoff.csv`, then the dense
-macro against its own recorded figures (`runs/027-dense-floorplan.rst`).
-Release notes are in `doc/release_notes.rst`, and the chip team's notes in
-`doc/integration.rst` (section 16 for the dense macro). The skew at three
-leaf spans comes from run 027. Later commits change only documents, run
-records, tool notes and trial settings.
+## Release 1.3
 
-| Target | Required | Release 1.1 | Release 1.2, dense |
-|---|---|---|---|
-| Die | at most 1,302,620 um2 (1.1), at most 1,125,000 um2 (dense) | 1295.52 x 1005.48 um, 1,302,619 um2 | 1204.32 x 933.66 um, 1,124,425 um2 |
-| Starting utilization | 56% (1.1), 65% (dense), aspect 1.3:1 | 55.9% | 65.2% |
-| Compute clock, slow corner, 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.870 ns | +1.227 ns |
-| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.061 ns | +0.089 ns |
-| Ring clock | 40 ns, asynchronous to clk | met in func and shift | met in func and shift |
-| Bypass loop in one cycle, no exception | slack >= 0 at both corners | +1.165 ns slow, +4.919 ns fast | +1.442 ns slow, +4.985 ns fast |
-| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 0.069 ns of the mean | met, within 0.084 ns |
-| Clock tree | clock slew <= 150 ps, port registers within 0.5 ns | 67 ps, skew 0.148 ns, 996 buffers | 69 ps, skew 0.212 ns, 967 buffers |
-| Skew at leaf spans 200, 250, 300 um | moves by less than 0.05 ns (dense) | not run | 0.165, 0.212, 0.185 ns (0.047 ns) |
-| FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 (1920 cycles, 240 outputs) | 8.0 |
-| VLIW issue | 1 word per cycle | 1.0 (1920 words in 1920 cycles) | 1.0 |
-| Static IR drop | <= 3% per rail | 0.09% (1.08 mV) | 0.094% (1.12 mV) |
-| Power, sustained FIR workload | reported | 22.98 mW (clock 5.23, registers 12.96, logic 4.66, SRAMs 0.13) | 22.82 mW (4.92, 13.01, 4.77, 0.13) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused | as required |
-| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 | 0 markers, clean, 0 |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 caught, 0 surviving (table below) | 30 of 30 and 20 of 20 caught, 0 surviving |
-| Ring reset with `test_mode` = 1 | defaults from the 1st `clk` edge after `rst_ring_n` rises | run `testmode` passes (fails on the 1.0 RTL) | same RTL and bench |
-| ECO on the 1.0 layout (1.1) | metal-only, trees, pins and placement kept | 0 cells added, removed, resized or moved, 2 nets rerouted | not applicable |
-| Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 |
+Release 1.3 is commit f3931b0 (tag `v1.3` where the repository keeps tags;
+the documents name the commit in any case). It adds a third hard macro,
+signed off as `alc_cluster_lp`: the dense macro of release 1.2 with 17% less
+power on the sustained FIR workload, in the same outline and with the same
+pins and straps (`doc/plan.rst`, section 15; settings in `flow/lp.tcl`). Its
+RTL is that of release 1.1 with `lp/rtl.patch` applied: data holds at the
+entries of the four ALU register files and at the issue queue's input, and 17
+clock gates on 195 register bits that load seldom. The function, latencies
+and port behaviour are those of release 1.1, and its testbench is that of
+1.1. Releases 1.0 to 1.2 are unchanged: the RTL of release 1.0 stays in
+`rtl/` (frozen at commit a6bb13f), the 1.1 fix and its tests are patches in
+`eco/`, and their layouts rebuild byte for byte. The views of the low-power
+macro are in `views/1.3/`, those of the dense macro in `views/1.2/`, those of
+release 1.1 in `views/` and those of release 1.0 in `views/1.0/`, each with
+its `MANIFEST.txt`. The chip places any of the three macros of releases 1.1
+to 1.3, since all keep the cell name `alc_cluster`.
 
-The mutant figures of run 028 are listed in the following table as caught,
+The figures below come from run 030, `make signoff` from a clean checkout of
+commit f3931b0, which rebuilt all four levels and ended with SIGNOFF PASS for
+each (`runs/030-release-1.3-signoff.rst`): releases 1.0, 1.1 and 1.2 with
+their figures unchanged against `runs/signoff.csv`, then the low-power macro
+against its own recorded figures (`runs/029-power-recovery.rst`). Release
+notes are in `doc/release_notes.rst`, and the chip team's notes in
+`doc/integration.rst` (section 16 for the dense macro, 17 for the low-power
+macro). Idle power comes from the project's own simulation of each final
+netlist (`make lp-power-idle`, `make dense-power-idle`); the skew at the
+leaf spans of release 1.2 comes from run 027 and that of release 1.3 from run
+029. Later commits change only documents and run records.
+
+| Target | Required | Release 1.1 | Release 1.2, dense | Release 1.3, low power |
+|---|---|---|---|---|
+| Die | at most 1,302,620 um2 (1.1), at most 1,125,000 um2 (dense, low power) | 1295.52 x 1005.48 um, 1,302,619 um2 | 1204.32 x 933.66 um, 1,124,425 um2 | same outline, 1,124,425 um2 |
+| Starting utilization | 56% (1.1), 65% (dense), aspect 1.3:1 | 55.9% | 65.2% | 66.4% |
+| Power, sustained FIR workload | at most 20.0 mW (low power), reported otherwise | 22.98 mW (clock 5.23, registers 12.96, logic 4.66, SRAMs 0.13) | 22.82 mW (4.92, 13.01, 4.77, 0.13) | 18.88 mW (4.68, 9.09, 4.98, 0.13) |
+| Power, idle after reset | reported | not run | 4.74 mW | 3.37 mW |
+| Energy per FIR output | reported | 1.38 nJ | 1.37 nJ | 1.13 nJ |
+| Compute clock, slow corner, 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.870 ns | +1.227 ns | +0.913 ns |
+| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.061 ns | +0.089 ns | +0.080 ns |
+| Ring clock | 40 ns, asynchronous to clk | met in func and shift | met in func and shift | met in func and shift |
+| Bypass loop in one cycle, no exception | slack >= 0 at both corners | +1.165 ns slow, +4.919 ns fast | +1.442 ns slow, +4.985 ns fast | +1.534 ns slow, +5.075 ns fast |
+| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 0.069 ns of the mean | met, within 0.084 ns | met, within 0.035 ns |
+| Clock tree | clock slew <= 150 ps, port registers within 0.5 ns | 67 ps, skew 0.148 ns, 996 buffers | 69 ps, skew 0.212 ns, 967 buffers | 64 ps, skew 0.171 ns, 932 buffers |
+| Skew at leaf spans 50 um shorter and longer | moves by less than 0.05 ns (dense, low power) | not run | 0.165, 0.212, 0.185 ns at 200, 250, 300 um (0.047 ns) | 0.166, 0.171, 0.200 ns at 150, 200, 250 um (0.029 ns) |
+| FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 (1920 cycles, 240 outputs) | 8.0 | 8.0 |
+| VLIW issue | 1 word per cycle | 1.0 (1920 words in 1920 cycles) | 1.0 | 1.0 |
+| Static IR drop | <= 3% per rail | 0.09% (1.08 mV) | 0.094% (1.12 mV) | 0.118% (1.42 mV) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused | as required | as required |
+| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 | 0 markers, clean, 0 | 0 markers, clean, 0 |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 caught, 0 surviving (table below) | 30 of 30 and 20 of 20 caught, 0 surviving | 30 of 30 and 18 of 20 caught, 2 surviving, both equivalent |
+| Ring reset with `test_mode` = 1 | defaults from the 1st `clk` edge after `rst_ring_n` rises | run `testmode` passes (fails on the 1.0 RTL) | same RTL and bench | same bench, RTL of 1.1 with the power changes |
+| Registers against release 1.1 | same content in every cycle (low power) | not applicable | same RTL | 333 registers, ports and SRAM pins equal over 1,000,000 lockstep cycles; not proved |
+| ECO on the 1.0 layout (1.1) | metal-only, trees, pins and placement kept | 0 cells added, removed, resized or moved, 2 nets rerouted | not applicable | not applicable |
+| Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 | 20,191 synthesized (sign-off count) |
+
+The mutant figures of run 030 are listed in the following table as caught,
 proved equivalent and surviving.
 
 | Level | All modules (30) | Control logic (20) |
@@ -73,6 +87,16 @@ proved equivalent and surviving.
 | Release 1.0 | 30, 1, 0 | 20, 2, 0 |
 | Release 1.1 ECO level | 30, 1, 0 | 20, 2, 0 |
 | Release 1.2, dense | 30, 1, 0 | 20, 2, 0 |
+| Release 1.3, low power | 30, 1, 0 | 18, 1, 2 |
+
+The two survivors of the low-power level each hold `write_enable` at 1 in
+the write select of one entry of a multiplier `b` file (`alc_regfile.sv` line
+39 of the 1.3 RTL, entry 12 of `u_rf_mul0_b` and entry 19 of `u_rf_mul1_b`).
+The select then differs only in a stalled cycle, in which the crossbar still
+routes the held write to that entry, and the same write with the same data
+takes place when the stall ends, with no operand read in between. Both are
+equivalent to the design, no test can catch them, and they are listed with
+that reason in `tb/pending`.
 
 A clean-checkout `make signoff` of commit 470e850 on a slower, busier machine
 ended with SIGNOFF PASS at both levels of that time but left one survivor at
@@ -88,6 +112,16 @@ only when its proof ends within about a minute, which a busier machine can
 miss. The bench and the RTL stay as they are.
 
 ### Closed and open
+
+Closed in release 1.3: the low-power macro at 18.88 mW with SIGNOFF PASS,
+3.95 mW below release 1.2 in the same outline (`runs/029-power-recovery.rst`);
+its clock trees at four leaf spans, where the span of release 1.2 built a
+tree two levels deeper; pin guards in the routing stages, which keep other
+nets out of the abstract's clearance beside each pin; `make signoff` runs each
+level's own checks before the next level; `make fill-margin` on the dense
+macro (setup +1.167, +0.960, +0.760 ns at 1.0, 1.1 and 1.2 times the
+capacitance) and on the low-power macro (+0.833, +0.633, +0.396 ns), hold
+unchanged within 0.01 ns.
 
 Closed in release 1.2: the dense macro at 1,124,425 um2 with SIGNOFF PASS;
 the cause of the skew spread of run 021 (an SRAM clock hung on a weak tap
@@ -108,9 +142,9 @@ not run:
 
 - Metal density: neither macro holds fill, and the PDK's minimum density
   rules fail on every metal layer (`make density`). The chip's fill step must
-  fill the macro's area; release 1.1 keeps about 0.36 ns of setup slack with
-  every capacitance 20% higher (`make fill-margin`, not run on the dense
-  macro).
+  fill the macro's area; with every capacitance 20% higher, release 1.1
+  keeps about 0.36 ns of setup slack, the dense macro 0.76 ns and the
+  low-power macro 0.40 ns (`make fill-margin`).
 - No chip route was tried against either LEF abstract.
 - The hold of the ring link between clusters is left to the chip
   (`doc/integration.rst` section 7).
@@ -121,6 +155,18 @@ not run:
 - In the dense macro the skew of the chosen span (0.212 ns) is the largest
   of the three spans, and its outbound SRAM channel is 85.8% full; both
   passed sign-off.
+- The RTL of release 1.3 is not proved equal to that of release 1.1: the
+  equivalence checker ended NOT-EQUIVALENT on renamed bank registers and on
+  data-hold inputs that differ only while their gate is closed
+  (`runs/029-power-recovery.rst` section 7). A lockstep simulation of both
+  RTL releases found every register, port and SRAM pin equal over 1,000,000
+  cycles (`make lp-lockstep`), with `scan_en` and `test_mode` low.
+- The low-power macro's setup slack is 0.31 ns below that of the dense
+  macro, on the same SRAM write-data path, because its SRAM clocks arrive
+  0.1 ns earlier in the new tree; the repair margins are those of release
+  1.2. Its idle power and both power estimates count no glitch power.
+- Four leaf spans were built for the low-power macro without the pin guards
+  of its closing layout; one seed and one placement density were tried.
 - In the layout's own merged mode the 1.1 ECO level and the dense macro take
   `test_mode` at the clock edge (`constraints/alc_cluster_eco1.sdc`), since
   the fix puts that static pin in front of the flag registers. Sign-off times
@@ -134,8 +180,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the model tests, the testbench with coverage and mutants through
 the sign-off command, the patched testbench of release 1.1 on the patched RTL,
 the flow through global placement with its floorplan check, equivalence of
-that netlist with the RTL, the early sign-off, and the dense macro's flow
-through global placement with its floorplan check, in about five minutes.
+that netlist with the RTL, the early sign-off, the dense macro's flow through
+global placement with its floorplan check, and for the low-power macro its
+testbench, the lockstep run against the 1.1 RTL and its flow through global
+placement with its floorplan check.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (loop report, hold report by
@@ -145,9 +193,12 @@ eco-signoff`): the patched sources, their synthesis, the ECO of the routed
 database, the views, the patched testbench on both RTLs and the same own
 checks, in `build/eco1/`. Then it builds and signs off the dense macro of
 release 1.2 (`make dense-signoff`) from the patched RTL in `build/dense/`,
-with the same own checks. `make` alone builds every result from
-committed files into `build/`, and `make views` writes the hand-off views
-described in `doc/integration.rst`.
+with the same own checks, and last the low-power macro of release 1.3 (`make
+lp-signoff`) in `build/lp/`, with the same own checks and its power estimate,
+idle power and lockstep run. Each level's own checks run before the next
+level. `make` alone builds every result from committed files into `build/`,
+and `make views` writes the hand-off views described in
+`doc/integration.rst`.
 
 The sign-off command `signoff` must be installed, and only its SIGNOFF PASS
 counts as signed off. The synthesis, place-and-route, simulation and
@@ -161,12 +212,13 @@ equivalence tools, their versions and the step each one runs are listed in
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file, as frozen for release 1.0 |
 | `eco/` | patches of the RTL and the testbench for release 1.1 |
-| `tb/` | self-checking testbench and the four-state and scan benches |
+| `lp/` | patch of the 1.1 RTL for the low-power macro of release 1.3 |
+| `tb/` | self-checking testbench, the four-state and scan benches, and the project's power, idle and lockstep benches |
 | `model/` | reference model, assembler, FIR kernel, vector generator |
 | `tests/` | model tests and generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of both modes |
-| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, trials in `flow/trials/`) and checks |
-| `signoff/` | sign-off configurations of the three levels and locked limits |
-| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`) |
+| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, `flow/lp.tcl`, trials in `flow/trials/`) and checks |
+| `signoff/` | sign-off configurations of the four levels and locked limits |
+| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`, the low-power macro of 1.3 in `views/1.3/`) |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, tool notes |
