@@ -778,19 +778,19 @@ dense-power-idle``), analysed with the routed parasitics. The energy per
 output is the sustained power over the 8 cycles of 7.5 ns that each FIR
 output takes.
 
-================================  ===============  ===============
-Figure                            Release 1.2      Release 1.3
-================================  ===============  ===============
-Sustained, total                  22.82 mW         18.88 mW
-Clock network                     4.92 mW          4.68 mW
-Registers                         13.01 mW         9.09 mW
-Logic                             4.77 mW          4.98 mW
-SRAMs                             0.13 mW          0.13 mW
-Current on each supply            19.0 mA          15.7 mA
-Static drop, VDD                  0.094% (1.12 mV) 0.118% (1.42 mV)
-Idle                              4.74 mW          3.37 mW
-Energy per FIR output             1.37 nJ          1.13 nJ
-================================  ===============  ===============
+================================  =================  =================
+Figure                            Release 1.2        Release 1.3
+================================  =================  =================
+Sustained, total                  22.82 mW           18.88 mW
+Clock network                     4.92 mW            4.68 mW
+Registers                         13.01 mW           9.09 mW
+Logic                             4.77 mW            4.98 mW
+SRAMs                             0.13 mW            0.13 mW
+Current on each supply            19.0 mA            15.7 mA
+Static drop, VDD                  0.094% (1.12 mV)   0.118% (1.42 mV)
+Idle                              4.74 mW            3.37 mW
+Energy per FIR output             1.37 nJ            1.13 nJ
+================================  =================  =================
 
 Four clusters on the chip draw 75.5 mW on the sustained workload with the
 1.3 macro, against 91.3 mW with the 1.2 macro, and 13.5 mW idle, against

@@ -1138,8 +1138,8 @@ Clock tree buffers                                  967     4.34
 Clock gates                                         227     0.58
 Registers clocked every cycle that load new data    61      0.49
 Registers clocked every cycle that hold their data  295     1.68
-Registers behind a clock gate                       5,226   10.92
-Repair buffers                                      6,372   2.34
+Registers behind a clock gate                       5,018   10.85
+Repair and hold buffers                             6,580   2.42
 Logic                                               10,766  2.35
 SRAMs                                               6       0.13
 Total                                                       22.82

@@ -18,8 +18,8 @@ Clock tree buffers, levels 1 to 7                   967     4.339
 Clock gates                                         227     0.576
 Registers clocked every cycle, loading new data     61      0.486
 Registers clocked every cycle, holding              295     1.675
-Registers behind a clock gate                       5,226   10.922
-Repair buffers                                      6,372   2.343
+Registers behind a clock gate                       5,018   10.848
+Repair and hold buffers                             6,580   2.416
 Logic                                               10,766  2.352
 SRAMs                                               6       0.131
 Total                                                       22.824
@@ -64,7 +64,7 @@ synthesis to GDS).
 The first layout (trial 1, commit 5c5f9ce, leaf span 250 um as in 1.2) took
 19.573 mW at sign-off (``signoff run signoff/alc_cluster_lp.toml``, every
 check but ``rebuilt`` and ``record`` passed) with setup +0.887 ns and hold
-+0.067 ns. Its registers fell from 13.01 to 9.19 mW, but its clock trees
++0.067 ns. Its registers fell from 13.01 to 9.12 mW, but its clock trees
 rose from 4.34 to 4.76 mW: the tree of ``clk`` came out seven to nine
 buffers deep (five to seven in 1.2), with one extra buffer in series below
 the root and a latency 0.17 ns longer. Its abstract failed
@@ -145,7 +145,7 @@ The power of the closing layout is split in the following table beside that
 of release 1.2.
 
 ==================================================  ======  ========  ======  ========
-Group                                               1.2             1.3
+Group                                               1.2               1.3
 --------------------------------------------------  ----------------  ----------------
                                                     Cells   mW        Cells   mW
 ==================================================  ======  ========  ======  ========
@@ -153,8 +153,8 @@ Clock tree buffers                                  967     4.339     932     4.
 Clock gates                                         227     0.576     244     0.611
 Registers clocked every cycle, loading              61      0.486     52      0.424
 Registers clocked every cycle, holding              295     1.675     109     0.636
-Registers behind a clock gate                       5,226   10.922    5,436   8.096
-Repair buffers                                      6,372   2.343     6,916   2.499
+Registers behind a clock gate                       5,018   10.848    5,213   8.033
+Repair and hold buffers                             6,580   2.416     7,139   2.562
 Logic                                               10,766  2.352     12,149  2.416
 SRAMs                                               6       0.131     6       0.130
 Total                                                       22.824            18.878
@@ -174,8 +174,8 @@ L4     clock trees and gates               4.915    4.676    -0.239    measured
 
 The AND gates of L1 add 0.07 mW of logic in the four ALU file units (0.255
 against 0.183 mW) and change nothing in their repair buffers (0.532 against
-0.551 mW); the extra clock gates take 0.035 mW. Repair buffers rise by
-0.16 mW and logic elsewhere by none of note. The net saving is 3.946 mW
+0.551 mW); the extra clock gates take 0.035 mW. Repair and hold buffers rise
+by 0.15 mW and logic elsewhere by none of note. The net saving is 3.946 mW
 (17.3%), and the power goal of 20.0 mW is met with 1.12 mW to spare.
 
 6 Timing, area and routing
@@ -280,8 +280,67 @@ Energy per FIR output                  1.369 nJ      1.133 nJ
 Idle, the registers draw 0.93 mW (2.05 mW in 1.2), since the 195 bits of L3
 no longer take every edge, and the clock network 2.44 mW (2.69 mW).
 
-9 Not checked
--------------
+9 Release 1.2 against release 1.3
+---------------------------------
+
+The two signed-off macros are compared in the following table (sign-off of
+release 1.2 in run 027, of release 1.3 in section 5; cells from
+``scripts/cell_classes.py``, registers by clock class from
+``scripts/power_table.py``).
+
+====================================  ======================  ======================
+Figure                                Release 1.2             Release 1.3
+====================================  ======================  ======================
+Power, sustained workload             22.824 mW               18.878 mW
+Power, idle after reset               4.737 mW                3.371 mW
+Energy per FIR output                 1.369 nJ                1.133 nJ
+Registers behind a clock gate         5,018 bits              5,213 bits
+Registers clocked every cycle         356 bits                161 bits
+Clock gates                           227                     244
+Clock-tree buffers                    967                     932
+Repair buffers and resizes            4,875                   4,630
+Hold buffers                          260                     271
+All cells but fill                    23,914, 522,261 um2     25,838, 534,310 um2
+Setup slack, slow / fast              +1.227 / +2.839 ns      +0.913 / +2.834 ns
+Hold slack, slow / fast               +0.286 / +0.089 ns      +0.314 / +0.080 ns
+Bypass loop, slow / fast              +1.442 / +4.985 ns      +1.534 / +5.075 ns
+Spread of the register arrivals       0.212 ns                0.171 ns
+Port registers from the mean          0.084 ns                0.035 ns
+Static drop, VDD                      0.094% (1.12 mV)        0.118% (1.42 mV)
+====================================  ======================  ======================
+
+The power of each unit without its clock network is listed in the following
+table for the units above 0.3 mW in either release (registers, the logic and
+the repair buffers that feed them).
+
+==============================  ========  ========  ========
+Unit                            1.2 mW    1.3 mW    Change
+==============================  ========  ========  ========
+``u_datapath.u_mul0``           3.475     3.515     +0.040
+``u_datapath.u_mul1``           3.552     3.417     -0.135
+``u_issue``                     2.148     1.721     -0.427
+``u_datapath.u_alu0``           1.193     1.203     +0.010
+``u_datapath.u_alu1``           0.705     0.907     +0.202
+``u_datapath.u_rf_alu0_a``      1.138     0.440     -0.698
+``u_datapath.u_rf_alu0_b``      0.856     0.418     -0.438
+``u_datapath.u_rf_alu1_a``      0.988     0.389     -0.599
+``u_datapath.u_rf_alu1_b``      0.911     0.358     -0.553
+``u_datapath.u_rf_mul0_a``      0.260     0.360     +0.100
+``u_datapath.u_rf_mul1_a``      0.331     0.337     +0.006
+``u_outbound``                  0.688     0.317     -0.371
+``u_inbound``                   0.558     0.117     -0.441
+==============================  ========  ========  ========
+
+The units share their logic and repair buffers by the nearest register in
+the fan-out, so a buffer that moved between neighbouring units in the new
+layout moves its power too (``u_alu1`` and ``u_rf_mul0_a`` rise for that
+reason, with no change of their registers). The static drop is 0.3 mV higher
+although the power is lower; sign-off's figure is the worst point of each
+rail, which lies in the centre band where the ALU files gained their AND
+gates.
+
+10 Not checked
+--------------
 
 The RTL of 1.3 is not proved equal to that of 1.1 (section 7). Two mutants of
 the control draw survived at sign-off, each ``write_enable`` stuck at 1 in the

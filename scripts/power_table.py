@@ -21,7 +21,7 @@ import sys
 
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 GATE = re.compile(r"^sg13g2_s?lgcp")
-REGISTER = re.compile(r"^sg13g2_(s?df|dl)")
+REGISTER = re.compile(r"^sg13g2_(s?df|dl[lh])")
 MACRO = re.compile(r"^RM_")
 EVERY_CYCLE = 0.97
 LOADS = 0.05
@@ -154,6 +154,7 @@ def main():
     classes = collections.defaultdict(lambda: [0, 0.0])
     repair = collections.defaultdict(lambda: [0, 0.0])
     logic = collections.defaultdict(lambda: [0, 0.0])
+    units = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
 
     # Each logic cell and buffer belongs to the unit of the nearest register,
     # SRAM or output port in its fan-out
@@ -197,6 +198,7 @@ def main():
                 kind = "registers, gated"
             groups[kind] += watts
             counts[kind] += 1
+            units[unit_of(name, 3 if name.startswith("u_datapath") else 1)][0] += watts
             entry = registers[(kind.split(", ")[1], register_name(name))]
             entry[0] += 1
             entry[1] += watts
@@ -210,12 +212,14 @@ def main():
             counts["repair buffers"] += 1
             kind = re.sub(r"\d+", "", name).strip("_") or "synthesis"
             entry = repair[(kind, owner.get(name, "ports"))]
+            units[owner.get(name, "ports")][2] += watts
             entry[0] += 1
             entry[1] += watts
         elif watts > 0 or not cell.startswith(("sg13g2_fill", "sg13g2_decap")):
             groups["logic"] += watts
             counts["logic"] += 1
             entry = logic[owner.get(name, "ports")]
+            units[owner.get(name, "ports")][1] += watts
             entry[0] += 1
             entry[1] += watts
 
@@ -238,6 +242,10 @@ def main():
         for watts, register, (bits, _, clock_sum, data_sum) in rows[:args.top]:
             print(f"  {register:56s} {bits:5d} {watts:8.3f} {watts / bits * 1e3:7.2f} "
                   f"{clock_sum / bits:6.2f} {data_sum / bits:6.2f}")
+    print()
+    print(f"{'Unit, clock network aside':40s} {'registers':>9s} {'logic':>8s} {'repair':>8s} {'mW':>8s}")
+    for unit, (flops, gates, buffers) in sorted(units.items(), key=lambda item: -sum(item[1])):
+        print(f"  {unit:38s} {flops:9.3f} {gates:8.3f} {buffers:8.3f} {flops + gates + buffers:8.3f}")
     for title, table in (("Repair buffers by kind and unit of the nets they drive", repair), ("Logic by unit", logic)):
         rows = sorted(table.items(), key=lambda item: -item[1][1])
         print()
