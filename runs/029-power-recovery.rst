@@ -230,6 +230,31 @@ Vias, all                           204,359                 210,411
 Gcell edges over adjusted capacity  22                      19
 ==================================  ======================  ======================
 
+The use of each floorplan region after routing (``make lp-regions`` and
+``make dense-regions``, ``scripts/region_use.py``) is listed in the following
+table.
+
+====================  ========  ========
+Region                1.2       1.3
+====================  ========  ========
+South pocket          70.5%     69.9%
+Inbound channel       75.1%     75.6%
+Outbound channel      85.8%     89.2%
+Central band          72.5%     74.0%
+Scratchpad channel    62.2%     86.8%
+North-west corner     72.8%     72.1%
+North-east corner     68.3%     71.0%
+All regions           71.8%     73.4%
+====================  ========  ========
+
+The central band, which holds the ALU files, took 5,569 um2 more (1.5
+points), less than the 3.2 points that the review feared, because the
+placer spread the AND gates and their select buffers into the corners and
+the scratchpad channel. The outbound and scratchpad channels are the fullest
+regions at 89.2% and 86.8%; both routed without a marker, and the global
+route left 19 gcell edges over their adjusted capacity (22 in 1.2), every
+one with free tracks (``doc/images/alc_cluster_lp_congestion.png``).
+
 7 Equivalence and lockstep
 --------------------------
 

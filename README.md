@@ -166,7 +166,9 @@ not run:
   0.1 ns earlier in the new tree; the repair margins are those of release
   1.2. Its idle power and both power estimates count no glitch power.
 - Four leaf spans were built for the low-power macro without the pin guards
-  of its closing layout; one seed and one placement density were tried.
+  of its closing layout; one seed and one placement density were tried. Its
+  outbound and scratchpad SRAM channels are 89.2% and 86.8% full; both
+  routed without a marker.
 - In the layout's own merged mode the 1.1 ECO level and the dense macro take
   `test_mode` at the clock edge (`constraints/alc_cluster_eco1.sdc`), since
   the fix puts that static pin in front of the flag registers. Sign-off times
