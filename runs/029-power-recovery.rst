@@ -248,9 +248,9 @@ All regions           71.8%     73.4%
 ====================  ========  ========
 
 The central band, which holds the ALU files, took 5,569 um2 more (1.5
-points), less than the 3.2 points that the review feared, because the
-placer spread the AND gates and their select buffers into the corners and
-the scratchpad channel. The outbound and scratchpad channels are the fullest
+points, against the 3.2 points of DR-27), and most of the rest of the
+12,049 um2 went to the scratchpad channel (4,072 um2) and the north-east
+corner (2,947 um2). The outbound and scratchpad channels are the fullest
 regions at 89.2% and 86.8%; both routed without a marker, and the global
 route left 19 gcell edges over their adjusted capacity (22 in 1.2), every
 one with free tracks (``doc/images/alc_cluster_lp_congestion.png``).
