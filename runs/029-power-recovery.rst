@@ -212,6 +212,14 @@ arrive about 0.2 ns ahead of the operand registers that launch those paths.
 Every hold class stays above 0.08 ns, and the output ports, at 0.093 ns, are
 the class that lost most (0.144 ns in 1.2).
 
+A trial with the SRAM clocks aimed at 0.50 ns ahead of the mean instead of
+0.60 ns (``flow/trials/lp_offset50.tcl``, ``--only slack,power``) moved the
+worst path to the ALU file writes and gained only 0.027 ns (setup +0.940 ns,
+hold +0.076 ns, 18.848 mW). The setup slack of release 1.2 therefore cannot
+come back by the SRAM offset alone: the write paths of the ALU files, which
+carry the AND gate of L1, limit it near +0.94 to +0.99 ns. The closing layout
+keeps the offset of release 1.2's settings.
+
 The cells and wires of both layouts are listed in the following table
 (``scripts/cell_classes.py`` and ``scripts/route_stats.py`` on the final DEF).
 
