@@ -62,8 +62,9 @@ RTL of release 1.1; a lockstep simulation of 1,000,000 cycles found every
 register equal. Two mutants of the control draw survive at the new level; both
 are equivalent to the design and listed in ``tb/pending``. The setup slack
 lies 0.31 ns below that of release 1.2, on the same SRAM write-data path,
-because the SRAM clocks arrive 0.1 ns earlier in the new tree. Glitch power
-is not counted.
+because the SRAM clocks arrive 0.1 ns earlier in the new tree, and the ALU
+file write paths, which carry the data hold, follow at +0.99 ns. Glitch
+power is not counted.
 
 2 Release 1.2
 =============

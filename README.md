@@ -163,8 +163,11 @@ not run:
   cycles (`make lp-lockstep`), with `scan_en` and `test_mode` low.
 - The low-power macro's setup slack is 0.31 ns below that of the dense
   macro, on the same SRAM write-data path, because its SRAM clocks arrive
-  0.1 ns earlier in the new tree; the repair margins are those of release
-  1.2. Its idle power and both power estimates count no glitch power.
+  0.1 ns earlier in the new tree. The ALU file write paths, which carry the
+  data-hold AND, follow at +0.99 ns, so a later SRAM clock gained only
+  0.027 ns in a trial (run 029 section 6). The repair margins are those of
+  release 1.2, and no cell was downsized for power. Its idle power and both
+  power estimates count no glitch power.
 - Four leaf spans were built for the low-power macro without the pin guards
   of its closing layout; one seed and one placement density were tried. Its
   outbound and scratchpad SRAM channels are 89.2% and 86.8% full; both
