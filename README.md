@@ -188,7 +188,8 @@ the flow through global placement with its floorplan check, equivalence of
 that netlist with the RTL, the early sign-off, the dense macro's flow through
 global placement with its floorplan check, and for the low-power macro its
 testbench, the lockstep run against the 1.1 RTL and its flow through global
-placement with its floorplan check.
+placement with its floorplan check, in about six minutes (nine steps in
+368 s on a clean clone with an empty home folder).
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (loop report, hold report by
