@@ -77,7 +77,7 @@ leaf spans of release 1.2 comes from run 027 and that of release 1.3 from run
 | Ring reset with `test_mode` = 1 | defaults from the 1st `clk` edge after `rst_ring_n` rises | run `testmode` passes (fails on the 1.0 RTL) | same RTL and bench | same bench, RTL of 1.1 with the power changes |
 | Registers against release 1.1 | same content in every cycle (low power) | not applicable | same RTL | 333 registers, ports and SRAM pins equal over 1,000,000 lockstep cycles; not proved |
 | ECO on the 1.0 layout (1.1) | metal-only, trees, pins and placement kept | 0 cells added, removed, resized or moved, 2 nets rerouted | not applicable | not applicable |
-| Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 | 20,191 synthesized (sign-off count) |
+| Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 | 18,449 (20,191 with buffers and ties) |
 
 The mutant figures of run 030 are listed in the following table as caught,
 proved equivalent and surviving.
