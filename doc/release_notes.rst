@@ -10,7 +10,7 @@ Thistledown-ALC cluster: release notes
 
 Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
 less power on the sustained FIR workload, in the same outline and with the
-same pins and straps. It is commit RELEASE_COMMIT (tag ``v1.3`` where the
+same pins and straps. It is commit f3931b0 (tag ``v1.3`` where the
 repository keeps tags). Its cell is named ``alc_cluster``, so the chip places
 it in place of the dense macro. Its RTL is that of release 1.1 with
 ``lp/rtl.patch`` applied, which changes how registers are clocked and fed but

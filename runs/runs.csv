@@ -28,3 +28,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 027,dense-closing-layout,f89a086,signoff pass (dense --record),1.227,0.000,0.089,0,0,522261,1061121
 028,release-1.2-clean-checkout,9f90ac8,signoff pass (three levels),1.227,0.000,0.089,0,0,522261,1061121
 029,lp-closing-layout,569a671,signoff pass (lp --record),0.913,0.000,0.080,0,0,534310,1061121
+030,release-1.3-clean-checkout,f3931b0,signoff pass (four levels),0.913,0.000,0.080,0,0,534310,1061121
