@@ -51,7 +51,9 @@ notes are in `doc/release_notes.rst`, and the chip team's notes in
 macro). Idle power comes from the project's own simulation of each final
 netlist (`make lp-power-idle`, `make dense-power-idle`); the skew at the
 leaf spans of release 1.2 comes from run 027 and that of release 1.3 from run
-029. Later commits change only documents and run records.
+029. Later commits change only documents, run records, one trial settings
+file (`flow/trials/lp_offset50.tcl`) and `scripts/power_table.py`, which no
+build step runs.
 
 | Target | Required | Release 1.1 | Release 1.2, dense | Release 1.3, low power |
 |---|---|---|---|---|
