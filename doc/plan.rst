@@ -1184,6 +1184,11 @@ L4     Clock trees built again for the gated         measured    none           
        below it
 =====  ============================================  ==========  ============================  ===
 
+L3 was planned for 193 bits with 18 gates; the RTL puts the inbound fill
+registers and the two beat flags (``beat_bank_q``, ``beat_last_q``) on the
+existing gate of the beat register, which has their enable, so it gates 195
+bits with 17 new gates.
+
 The range of L1 is the review's correction (design review section 6): the
 transitions on the write-data nets remain, since those nets now drive the AND
 gates, and a written entry's data input goes from zero to the value and back,
