@@ -1314,3 +1314,155 @@ downsizing is made for power. The cells grow by about 15,500 um2 (AND gates,
 clock gates, select buffers and hold cells, less about 3,500 um2 of hold
 muxes), most of it in the central band, which was 81.5% full in 1.0; its use
 and the congestion are measured at global placement and global route.
+
+16 Speed grade of 160 MHz (release 1.4)
+=======================================
+
+16.1 Sources and aim
+--------------------
+
+``alc_cluster_fast`` is the release 1.3 macro closed with ``clk`` at 6.25 ns
+(160 MHz). Uncertainty, ``clk_ring`` and the shift clocks stay as they are,
+and so do the port budgets in nanoseconds (3.0 ns on the streams, 3.75 ns on
+the sequencer ports, 18 ns on the ring), since the chip's wires and sending
+registers do not get faster. The die stays at most 1,125,000 um2, and the
+power on the workload run, now simulated at 6.25 ns, is at most 24.0 mW, the
+energy of release 1.3 (1.2 nJ a FIR output) at the new clock. The outline,
+pins, straps, grid, macro places and function are those of release 1.3, and
+releases 1.0 to 1.3 rebuild byte for byte.
+
+16.2 Where 6.25 ns fails on the 1.3 layout
+------------------------------------------
+
+The routed layout of release 1.3 was timed with the project's own scripts
+(``scripts/path_classes.tcl`` and ``path_classes.py``, extracted parasitics,
+slow corner) with only the func period of the constraints at 6.25 ns. It
+misses 319 endpoints, worst -0.417 ns, total -37.37 ns, by class as in the
+following table (run 032).
+
+=================================================================  =====  ========  ========
+Class, from the worst path of each endpoint                        Ends   Worst ns  Total ns
+=================================================================  =====  ========  ========
+C1 Operand register, crossbar, SRAM write data (``A_DIN``)          4     -0.417    -0.85
+C2 Compute reset to stream-unit reset pins (recovery)              17     -0.365    -4.06
+C3 ALU result, crossbar, register-file entries                     284    -0.320    -31.72
+C4 ALU destination address, bypass select, operand registers        7     -0.222    -0.51
+C5 ALU operation, result, bypass, operand registers                  2     -0.068    -0.10
+C6 ALU operation, result, crossbar, file entries or their gates      4     -0.050    -0.13
+C7 Other (issue word into a multiplier file)                         1     -0.014    -0.01
+=================================================================  =====  ========  ========
+
+The causes, read from the paths:
+
+- The 1.3 netlist was synthesized and repaired for 7.5 ns, where its worst
+  path had 0.91 ns in hand, so no cell on C1 and C3 to C7 was sized for a
+  shorter cycle.
+- C2: the compute reset reaches its furthest registers through the
+  test-mode reset mux and 27 repair buffers and inverters in series, 5.6 ns
+  from the synchronizer's output to ``RESET_B`` of
+  ``u_inbound.g_bank[1].address_q``. The placer's timing repair split the
+  5,188 loads of that net into chains, not a planned tree.
+- C3: the gated clocks of the ALU file entries arrive about 0.2 ns before
+  the operand registers that launch their write paths, which carry the
+  data-hold AND of release 1.3.
+- C1: the SRAM clocks run about 0.6 ns ahead of the mean register arrival
+  (section 11.3), and the write data pays it.
+- C4: the bypass select compares the producing ALU's destination address in
+  the loop cycle and fans out to the muxes of all ten read ports.
+
+16.3 Fixes
+----------
+
+The fixes are listed in the following table with the gain estimated before
+the first change. The estimate of F1 comes from trial 0 of run 032: the RTL
+of release 1.3 synthesized and laid out by the 1.3 flow with only the period
+at 6.25 ns, in a scratch build folder.
+
+=====  ==========================================  =========================  ======================  ===
+Fix    Change                                      Estimated gain             Cost                    RTL
+=====  ==========================================  =========================  ======================  ===
+F1     Period of 6.25 ns in the constraints of     C1 +0.91, C3 +0.94,        about 0.6 mW of         no
+       synthesis, placement and every repair       C4 +0.80, C5 +0.87,        repair sizing; power
+       stage                                       C6 +0.63 ns (worst slack   at 160 MHz 23.5 mW
+                                                   +0.49 ns at the slow       (own estimate)
+                                                   corner)
+F2     Planned reset tree: the compute reset net   C2 from +0.71 ns (F1       about 750 buffers in
+       taken off the placer's repair, and rebuilt  alone) to about +3.5 ns;   place of about 870
+       after global placement as a tree of at      insertion about 1.5 ns     repair buffers and
+       most 8 loads a driver, sinks split by       in place of 5 ns           inverters
+       location, one buffer at each group's
+       centre, sized by the group's span
+F3     SRAM clock offset derived again at 6.25 ns  none needed: stays 0.60    none                    no
+                                                   ns (section 16.5)
+F4     Tree aims of release 1.3 kept; the gated    C3 and C6 as F1            none                    no
+       file clocks stay on the tree builder's
+       balance
+=====  ==========================================  =========================  ======================  ===
+
+No RTL change is planned. F1 leaves every class with at least 0.49 ns in
+hand in trial 0, so a register that decides the bypass select a cycle early
+would add a register, a state to prove equal in every case of stall, freeze,
+reset and collision, and power, for no need. It stays a reserve: if a layout
+with F1 to F4 misses, the early select is planned first, with each of those
+cases stated, before any RTL changes. The data holds and clock gates of
+release 1.3 stay as they are.
+
+16.4 Reset
+----------
+
+The compute reset keeps its synchronizer, its test-mode mux and its release
+cycle at the ports (section 10.2), so the specification, model and tests do
+not change. Only the distribution after the mux changes. The root is found
+by query: the net whose buffer and inverter tree drives the most reset pins,
+with at least ``reset_tree_min_sinks`` of them; the ring reset (181 pins on
+a 40 ns clock) stays on repair. Its net is kept out of the placer's virtual
+repair, and the tree is built before repair:
+
+- Sinks are split by count at the median of the wider side of their box,
+  into at most eight groups a level, until a group holds eight sinks or
+  fewer.
+- Each group gets one buffer at the centre of its sinks: ``sg13g2_buf_16``
+  for a span above 300 um, ``sg13g2_buf_8`` above 100 um, else
+  ``sg13g2_buf_4``.
+- Repair may still size the tree's buffers for slew and capacitance, but
+  the structure stays.
+
+The recovery and removal slack of the tree, at both corners, stands in the
+run record. Removal must keep at least the 1.3 figure's sign at the fast
+corner, since a tree that arrives sooner moves the release towards the clock
+edge of the same cycle.
+
+16.5 SRAM clock offset
+----------------------
+
+An SRAM clock that runs ``d`` ahead of the register mean gives its read
+data ``d`` more and its write data ``d`` less, and adds ``d`` to the hold
+slack of its address, data and enables. At 6.25 ns in trial 0, with the
+offset at 0.60 ns, the worst write-data slack was +0.494 ns and the worst
+read-data slack (``A_DOUT`` to the prefetch registers) +0.540 ns at the slow
+corner, so the two are equal at ``d`` = 0.577 ns, 0.023 ns from 0.60. Hold
+at the SRAM inputs needs 0.34 to 0.36 ns at the fast corner and 0.85 to
+0.91 ns at the slow corner (``A_ADDR``, ``A_DIN``), and left +0.125 ns at
+the fast and +0.362 ns at the slow corner at 0.60. A smaller offset gains
+the write path no more than it costs the read path and adds hold cells, so
+``cts_sram_offset`` stays 0.60 ns.
+
+16.6 Verification and acceptance
+--------------------------------
+
+- The testbench passes on the level's RTL at 6.25 ns and at 7.5 ns, with
+  its coverage and mutant bars, and its lockstep against release 1.1 runs
+  at 6.25 ns. The RTL of the level is that of release 1.3, read from the
+  same patched sources, so no register is new.
+- The final netlist is proved equal to the RTL; four-state, scan shift of
+  all ten chains, the hold report by class, the view check, and the power
+  estimate and idle power at 6.25 ns run on the level.
+- The loop report starts at every register that launches into the loop
+  cycle (run 031), at both corners.
+- Acceptance: SIGNOFF PASS with ``clk`` at 6.25 ns, ``power_mw`` at most
+  24.0 and ``die_area_um2`` at most 1,125,000; the tree aims of release 1.3
+  (clock slew at most 150 ps, port registers within 0.1 ns of the mean, skew
+  moving by less than 0.05 ns with the leaf span 50 um shorter and longer);
+  repair with the margins of release 1.3, and no hold class below its 1.3
+  figure without a reason; setup slack of at least zero with every
+  capacitance 10% higher (``make fill-margin``).
