@@ -282,8 +282,9 @@ place-timing-report: $(REPORTS)/place_timing.txt
 # estimated them and as routed
 clock-trace: $(REPORTS)/cts_trace.txt $(REPORTS)/routed_trace.txt
 
-# Each check must fail on a broken input: a pin moved to the wrong edge, and
-# a multicycle path laid over the bypass loop.
+# Each check must fail on a broken input: a pin moved to the wrong edge, a
+# multicycle path laid over the bypass loop, and a loop report that leaves out
+# one of the ALU's launch registers.
 .PHONY: check-selftest
 check-selftest: $(PLACED).odb
 	@mkdir -p $(FLOW)/selftest
@@ -299,7 +300,12 @@ check-selftest: $(PLACED).odb
 	  > /dev/null 2>&1; then \
 	  echo "loop_report passed a multicycle path on the loop"; exit 1; fi
 	@grep -m1 "under an exception" $(FLOW)/selftest/loop.log
-	@echo "check-selftest: both checks fail on broken inputs"
+	@if LOOP_SELFTEST_DROP=u_datapath.u_alu0.address_q TIMING_DEF=$(PLACED).def \
+	  REPORT_FILE=$(FLOW)/selftest/loop_dropped.txt $(call PNR_CMD,$(FLOW)/selftest/loop_dropped.log,scripts/loop_report.tcl) \
+	  > /dev/null 2>&1; then \
+	  echo "loop_report passed a report without u_datapath.u_alu0.address_q"; exit 1; fi
+	@grep -m1 "u_datapath.u_alu0.address_q: .* missing from the report" $(FLOW)/selftest/loop_dropped.log
+	@echo "check-selftest: every check fails on its broken input"
 
 # Static drop of the supply nets, fed over the block pins
 LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
