@@ -11,8 +11,10 @@ case that broke the plan, with its severity, the fix now in ``doc/plan.rst``
 and ``doc/interface.rst``, and the testbench run or report that covers it.
 Section 3 lists four further cases of the plan, section 4 a fault of the
 RTL of release 1.0, section 5 the faults found in the plan of the dense
-derivative (``doc/plan.rst`` section 14) before its first layout, and section
-6 those found in the plan of the power recovery (``doc/plan.rst`` section 15).
+derivative (``doc/plan.rst`` section 14) before its first layout, section
+6 those found in the plan of the power recovery (``doc/plan.rst`` section 15),
+and section 7 those found in the plan of the 160 MHz level (``doc/plan.rst``
+section 16).
 No finding relaxes a requirement.
 
 2 Findings on the plan
@@ -248,3 +250,68 @@ the runs that cover each fix are in ``runs/029-power-recovery.rst``.
      - low
      - Port-register spread and skew measured at the three leaf spans (plan 15.5)
      - Sign-off clocks of the closing layout and of both neighbouring spans
+
+7 Findings on the plan of the 160 MHz level
+===========================================
+
+The plan of the 160 MHz level (``doc/plan.rst`` section 16) was reviewed
+against the requirements, the locked limits of the level and trial 0 of run
+032 with the cases in the following table. The plan was corrected before the
+first change to the constraints or the flow; the runs that cover each fix are
+in ``runs/032-speed-grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - The bench's runs, the power workload among them, take ``+period_ns`` from the first clock of the design description, which still says 7.5 ns; ``power_mw`` would then come from 7.5 ns activity (about 18.9 mW, window 3,832 to 20,345 ns) and pass 24.0 mW without measuring 160 MHz
+     - high
+     - The level's design description sets ``clk`` to 6.25 ns (period and target), so every sign-off run gets ``+period_ns=6.25``; the own power estimate, idle power and lockstep take the same period (plan 16.6)
+     - Sign-off power window of the level (3,856 ns onwards, not 3,832)
+   * - DR-32
+     - The constraints fix ``clk`` at 7.5 ns for every level; with the period halved into the scan budget, the scan ports get 3.125 ns in func where the common configuration asks 3.75 ns; the reset and crossing bounds shrink without a reason
+     - high
+     - The constraints take the period from a variable that the level's own file sets, and each level names its constraints in the sign-off configuration; the scan ports keep 3.75 ns in func, where they reach no register; the reset and crossing bounds stay one ``clk`` period, since each synchronizer samples within one cycle (plan 16.2, 16.6)
+     - Sign-off sdc and slack of the level; releases 1.0 to 1.3 rebuilt and signed off by ``make signoff``
+   * - DR-33
+     - The offset derivation leaves out the hold cells on the SRAM inputs: the worst write path of trial 0 runs through a 0.71 ns delay cell, and 84 delay cells drive SRAM pins, so a larger offset might raise write and read slack together
+     - medium
+     - Offset aims of 0.60, 0.75 and 0.90 ns built with hold repair run again, and the realized offsets, worst write, worst read, hold at both corners and delay cells on SRAM pins compared (plan 16.5)
+     - Run 032, offset trials
+   * - DR-34
+     - The tree plan names only reset pins, while the net also reaches 182 logic pins (clock-gate enables ``enable || !reset_n``, window and reload logic), whose paths are timed into the gate latches; a top-down split gives about 1,600 buffers, not 750
+     - medium
+     - Reset pins take the tree, logic pins a branch of their own that repair may buffer; the tree's nets and buffers are kept from repair; groups are formed from the pins up, ``ceil(n / 8)`` a level (plan 16.4)
+     - Run 032 (tree count, reset report at both corners, setup and hold of every gate enable in the timing report)
+   * - DR-35
+     - Trial 0 meets recovery without a tree (+0.71 ns), and the tree cuts about 3 ns of insertion off the removal slack; keeping the sign of the 1.3 removal figure is no margin
+     - low
+     - Removal must keep at least the hold margin of repair (0.02 ns, 0.08 ns at port registers) at the fast corner, also with 10% and 20% more capacitance; the tree stays because it bounds the insertion that the chip sees at ``rst_n`` (plan 16.4)
+     - Reset report of the level; fill margin
+   * - DR-36
+     - The fill margin aim of the level is a 10% capacitance rise, while the earlier levels are reported at 10% and 20%; 1.3 lost 0.44 ns at 20%
+     - medium
+     - Both scales are reported; the aim is setup of at least zero at 10%, and a miss at 20% is listed for the chip's fill (plan 16.6)
+     - ``make fill-margin`` on the level
+   * - DR-37
+     - The power margin is thin and its derivation wrong: trial 0 estimates 23.525 mW against 24.0 mW, and F1 costs 0.76 mW above 1.2 times the 1.3 estimate (18.970 mW), not 0.6 mW; the 1.2 nJ is the limit, 1.3 draws 1.13 nJ
+     - medium
+     - Cost restated, margin of 0.48 mW stated, and every change judged by the power of its layout at 6.25 ns (plan 16.3)
+     - Own power estimate of each trial and sign-off power of the level
+   * - DR-38
+     - Trial 0 and the class table have no run record, and synthesis at 6.25 ns gives the 7.5 ns netlist within 23 um2 (worst -0.639 ns), so F1's gain is repair's alone
+     - low
+     - Run 032 records trial 0 with its synthesis figures; F1 is stated as repair at the new period (plan 16.3)
+     - Run 032
+   * - DR-39
+     - At 6.25 ns the bench's ``clk`` and ``clk_ring`` edges come 0.175 ns apart (0.45 ns at 7.5 ns); harmless in a zero-delay simulation, a race in one with delays
+     - low
+     - Every simulation of the level (RTL, netlist, power, lockstep) is zero-delay, which the plan states; the reset and test-mode arcs at the ports stand in the timing models
+     - Lockstep and power runs at 6.25 ns; view check of the level
+

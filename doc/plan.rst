@@ -1376,22 +1376,22 @@ The causes, read from the paths:
 The fixes are listed in the following table with the gain estimated before
 the first change. The estimate of F1 comes from trial 0 of run 032: the RTL
 of release 1.3 synthesized and laid out by the 1.3 flow with only the period
-at 6.25 ns, in a scratch build folder.
+at 6.25 ns, in a scratch build folder. Synthesis at 6.25 ns gave the netlist
+of 7.5 ns within 23 um2, so the gain of F1 is that of repair at the new
+period.
 
 =====  ==========================================  =========================  ======================  ===
 Fix    Change                                      Estimated gain             Cost                    RTL
 =====  ==========================================  =========================  ======================  ===
-F1     Period of 6.25 ns in the constraints of     C1 +0.91, C3 +0.94,        about 0.6 mW of         no
-       synthesis, placement and every repair       C4 +0.80, C5 +0.87,        repair sizing; power
-       stage                                       C6 +0.63 ns (worst slack   at 160 MHz 23.5 mW
+F1     Period of 6.25 ns in the constraints of     C1 +0.91, C3 +0.94,        0.76 mW above 1.2       no
+       synthesis, placement and every repair       C4 +0.80, C5 +0.87,        times the 1.3 power;
+       stage                                       C6 +0.63 ns (worst slack   23.53 mW at 160 MHz
                                                    +0.49 ns at the slow       (own estimate)
                                                    corner)
-F2     Planned reset tree: the compute reset net   C2 from +0.71 ns (F1       about 750 buffers in
-       taken off the placer's repair, and rebuilt  alone) to about +3.5 ns;   place of about 870
-       after global placement as a tree of at      insertion about 1.5 ns     repair buffers and
-       most 8 loads a driver, sinks split by       in place of 5 ns           inverters
-       location, one buffer at each group's
-       centre, sized by the group's span
+F2     Planned reset tree (section 16.4)           C2 from +0.71 ns (F1       about 740 buffers in
+                                                   alone) to about +3.5 ns;   place of the repair
+                                                   insertion about 2 ns in    chains
+                                                   place of 5 ns
 F3     SRAM clock offset derived again at 6.25 ns  none needed: stays 0.60    none                    no
                                                    ns (section 16.5)
 F4     Tree aims of release 1.3 kept; the gated    C3 and C6 as F1            none                    no
@@ -1399,38 +1399,52 @@ F4     Tree aims of release 1.3 kept; the gated    C3 and C6 as F1            no
        balance
 =====  ==========================================  =========================  ======================  ===
 
-No RTL change is planned. F1 leaves every class with at least 0.49 ns in
-hand in trial 0, so a register that decides the bypass select a cycle early
-would add a register, a state to prove equal in every case of stall, freeze,
-reset and collision, and power, for no need. It stays a reserve: if a layout
-with F1 to F4 misses, the early select is planned first, with each of those
-cases stated, before any RTL changes. The data holds and clock gates of
-release 1.3 stay as they are.
+The power limit leaves 0.48 mW (2%) over trial 0's estimate, so every
+change is judged by the power of its layout at 6.25 ns as well as by its
+paths. No RTL change is planned. F1 leaves every class with at least 0.49 ns
+in hand in trial 0, so a register that decides the bypass select a cycle
+early would add a register, a state to prove equal in every case of stall,
+freeze, reset and collision, and power, for no need. It stays a reserve: if
+a layout with F1 to F4 misses, the early select is planned first, with each
+of those cases stated and its power priced, before any RTL changes. The data
+holds and clock gates of release 1.3 stay as they are.
+
+The constraints take the period from a variable that the level's own
+constraints file sets before it reads the common one. The reset and crossing
+bounds stay one ``clk`` period, since each synchronizer samples within one
+cycle, so they shrink to 6.25 ns. The scan ports keep their 3.75 ns in func,
+where ``scan_en`` is low and they reach no register.
 
 16.4 Reset
 ----------
 
 The compute reset keeps its synchronizer, its test-mode mux and its release
 cycle at the ports (section 10.2), so the specification, model and tests do
-not change. Only the distribution after the mux changes. The root is found
-by query: the net whose buffer and inverter tree drives the most reset pins,
-with at least ``reset_tree_min_sinks`` of them; the ring reset (181 pins on
-a 40 ns clock) stays on repair. Its net is kept out of the placer's virtual
-repair, and the tree is built before repair:
+not change. Only the distribution after the mux changes, so that the chip
+sees a bounded insertion at ``rst_n`` and the stream units no chain of
+repair buffers. The root is found by query: the net whose buffer tree
+reaches the most reset pins, with at least ``reset_tree_min_sinks`` of them
+(5,183 reset pins and 182 logic pins on the compute reset); the ring reset
+(181 pins on a 40 ns clock) stays on repair. Its nets are kept out of the
+placer's repair, and the tree is built at the start of the repair stage:
 
-- Sinks are split by count at the median of the wider side of their box,
-  into at most eight groups a level, until a group holds eight sinks or
-  fewer.
-- Each group gets one buffer at the centre of its sinks: ``sg13g2_buf_16``
-  for a span above 300 um, ``sg13g2_buf_8`` above 100 um, else
-  ``sg13g2_buf_4``.
-- Repair may still size the tree's buffers for slew and capacitance, but
-  the structure stays.
+- The logic pins (clock-gate enables ``enable || !reset_n``, the port window
+  and the settings reload) hang on a branch of their own, which repair may
+  buffer. Their paths into the gate latches are timed as any other.
+- The reset pins are split by count at the median of the wider side of
+  their box into ``ceil(n / 8)`` groups, and each group gets one buffer at
+  the centre of its pins. The buffers are grouped the same way, level by
+  level, until one is left, which the root drives: five levels and about
+  740 buffers.
+- A group that spans more than 200 um gets ``sg13g2_buf_16``, one above
+  60 um ``sg13g2_buf_8``, else ``sg13g2_buf_4``. The tree's buffers and nets
+  are kept from repair, so that the structure and the sizes stay as built.
 
-The recovery and removal slack of the tree, at both corners, stands in the
-run record. Removal must keep at least the 1.3 figure's sign at the fast
-corner, since a tree that arrives sooner moves the release towards the clock
-edge of the same cycle.
+The recovery and removal slack of every reset pin, at both corners, stands
+in the run record (``make reset-report``). Removal must keep at least the
+hold margin of repair (0.02 ns, 0.08 ns at port registers) at the fast
+corner, also with the capacitance 10% and 20% higher, since a tree that
+arrives sooner moves the release towards the clock edge of the same cycle.
 
 16.5 SRAM clock offset
 ----------------------
@@ -1440,20 +1454,25 @@ data ``d`` more and its write data ``d`` less, and adds ``d`` to the hold
 slack of its address, data and enables. At 6.25 ns in trial 0, with the
 offset at 0.60 ns, the worst write-data slack was +0.494 ns and the worst
 read-data slack (``A_DOUT`` to the prefetch registers) +0.540 ns at the slow
-corner, so the two are equal at ``d`` = 0.577 ns, 0.023 ns from 0.60. Hold
-at the SRAM inputs needs 0.34 to 0.36 ns at the fast corner and 0.85 to
-0.91 ns at the slow corner (``A_ADDR``, ``A_DIN``), and left +0.125 ns at
-the fast and +0.362 ns at the slow corner at 0.60. A smaller offset gains
-the write path no more than it costs the read path and adds hold cells, so
-``cts_sram_offset`` stays 0.60 ns.
+corner, so the two are equal at ``d`` = 0.577 ns, 0.023 ns from 0.60. The
+write paths also carry the hold cells of the SRAM inputs (84 delay cells
+drive SRAM pins in trial 0, one of 0.71 ns on the worst write path), which a
+larger offset could remove. Offset aims of 0.60, 0.75 and 0.90 ns are
+therefore built with hold repair run again, and the realized offsets, the
+worst write and read slack, the hold slack at both corners and the delay
+cells on SRAM pins are compared in the run record. ``cts_sram_offset``
+stays 0.60 ns unless a larger aim gains on both paths.
 
 16.6 Verification and acceptance
 --------------------------------
 
-- The testbench passes on the level's RTL at 6.25 ns and at 7.5 ns, with
-  its coverage and mutant bars, and its lockstep against release 1.1 runs
-  at 6.25 ns. The RTL of the level is that of release 1.3, read from the
-  same patched sources, so no register is new.
+- The level's design description sets ``clk`` to 6.25 ns, so that every
+  sign-off run of the bench, the power workload among them, runs at
+  160 MHz. The testbench also passes on the level's RTL at 7.5 ns.
+- The RTL of the level is that of release 1.3, read from the same patched
+  sources, so no register is new; the lockstep against release 1.1 runs at
+  6.25 ns. Every simulation is zero-delay, so the bench's ``clk`` and
+  ``clk_ring`` edges, 0.175 ns apart at 6.25 ns, cannot race.
 - The final netlist is proved equal to the RTL; four-state, scan shift of
   all ten chains, the hold report by class, the view check, and the power
   estimate and idle power at 6.25 ns run on the level.
@@ -1465,4 +1484,5 @@ the write path no more than it costs the read path and adds hold cells, so
   moving by less than 0.05 ns with the leaf span 50 um shorter and longer);
   repair with the margins of release 1.3, and no hold class below its 1.3
   figure without a reason; setup slack of at least zero with every
-  capacitance 10% higher (``make fill-margin``).
+  capacitance 10% higher (``make fill-margin``), with the 20% scale reported
+  beside it and a miss there listed for the chip's fill.
