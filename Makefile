@@ -47,6 +47,9 @@ RTL_FILES   := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RT
 SDC_FILE    := constraints/alc_cluster.sdc
 SDC_HELPER  := /opt/signoff/sdc.tcl
 
+# A constraints file with those that it sources from constraints/
+sdc_sources = $(1) $(foreach file,$(shell sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $(1)),$(call sdc_sources,$(file)))
+
 export SDC_FILE
 
 # ============================================================================
@@ -72,7 +75,7 @@ FORCE:
 SYNTH         := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
 
-IN_synth    = $(RTL_FILES) $(SDC_FILE) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk tools/log_errors.txt \
+IN_synth    = $(RTL_FILES) $(call sdc_sources,$(SDC_FILE)) $(SDC_HELPER) $(SYNTH_SCRIPT) tools/tools.mk tools/log_errors.txt \
               scripts/check_log.py $(KIT_FILES)
 WORDS_synth = $(TOOL_VERSIONS) $(RTL_FILES)
 
@@ -121,7 +124,7 @@ trial: $(foreach depth,$(TRIAL_DEPTHS),$(TRIAL)/depth$(depth)/results.txt)
 FLOW := $(BUILD)/flow
 # A derivative names its own settings file, which sources flow/settings.tcl
 FLOW_SETTINGS ?= flow/settings.tcl
-FLOW_TCL := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl $(PNR_HOOK)
+FLOW_TCL := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/reset_tree.tcl $(PNR_HOOK)
 
 export FLOW_SETTINGS
 
@@ -135,7 +138,7 @@ export PNR_HOOK
 
 # stage, script, stage that it reads (- for the netlist)
 define flow_stage
-IN_$(1)    = flow/$(2).tcl $(FLOW_TCL) $(LAYOUT_SDC) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
+IN_$(1)    = flow/$(2).tcl $(FLOW_TCL) $(call sdc_sources,$(LAYOUT_SDC)) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
              $(KIT_FILES) $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
 WORDS_$(1) = $(TOOL_VERSIONS) $(FLOW_HOLD_MARGIN) $(FLOW_HOLD_MARGIN_SRAM)
 $(STAMPS)/$(1).sha: $(if $(filter -,$(3)),$(SYNTH_NETLIST),$(FLOW)/$(3).odb)
@@ -203,7 +206,7 @@ gds: $(FINAL).gds
 REPORTS  := $(FLOW)/reports
 CHECK_FP := python3 scripts/check_floorplan.py --floorplan $(FLOW)/2_1_floorplan.def \
             --settings $(FLOW_SETTINGS) --lef $(SC_LEF) $(MACRO_LEFS)
-TIMING_TCL := scripts/timing_session.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) tools/tools.mk
+TIMING_TCL := scripts/timing_session.tcl $(call sdc_sources,$(SDC_FILE)) $(SDC_HELPER) $(KIT_FILES) tools/tools.mk
 
 # Floorplan and scan targets of the placed design, or of the global placement
 .PHONY: check-floorplan check-gpl
@@ -268,12 +271,14 @@ $(eval $(call routed_report_rule,routed_timing,timing_report))
 $(eval $(call routed_report_rule,hold_func,hold_report,func))
 $(eval $(call routed_report_rule,hold_shift,hold_report,shift))
 $(eval $(call routed_report_rule,routed_trace,clock_trace))
+$(eval $(call routed_report_rule,routed_reset,reset_report))
 
-.PHONY: loop-report timing-report hold-report place-loop-report place-timing-report clock-trace
+.PHONY: loop-report timing-report hold-report place-loop-report place-timing-report clock-trace reset-report
 hold-report: $(REPORTS)/hold_func.txt $(REPORTS)/hold_shift.txt
 loop-report: $(REPORTS)/routed_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
 timing-report: $(REPORTS)/routed_timing.txt
+reset-report: $(REPORTS)/routed_reset.txt
 place-loop-report: $(REPORTS)/place_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
 place-timing-report: $(REPORTS)/place_timing.txt
@@ -312,7 +317,7 @@ LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 IR_ACTIVITY ?= 0.2
 
-IN_ir_drop    = scripts/ir_drop.tcl $(SDC_FILE) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(FINAL).def $(SPEF)
+IN_ir_drop    = scripts/ir_drop.tcl $(call sdc_sources,$(SDC_FILE)) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(FINAL).def $(SPEF)
 WORDS_ir_drop = $(TOOL_VERSIONS) $(IR_ACTIVITY)
 $(STAMPS)/ir_drop.sha: $(FINAL).def $(SPEF)
 $(REPORTS)/ir_drop.txt: $(STAMPS)/ir_drop.sha
@@ -439,10 +444,12 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(STAMPS)/abstract.sha
 
 # Constraints of the timing models. A driving cell on the inputs would be
 # counted into every arc of the models, so its line is taken out.
-$(VIEW_SDC): $(SDC_FILE)
+# A file that sources another from constraints/ is read with it in place.
+$(VIEW_SDC): $(call sdc_sources,$(SDC_FILE))
 	@mkdir -p $(@D)
-	@test "$$(grep -c '^set_driving_cell ' $<)" -eq 1 || { echo "$(SDC_FILE): expected one set_driving_cell line"; exit 1; }
-	@sed '/^set_driving_cell /d' $< > $@.tmp
+	@awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; close($$2); next} {print}' $< > $@.flat
+	@test "$$(grep -c '^set_driving_cell ' $@.flat)" -eq 1 || { echo "$(SDC_FILE): expected one set_driving_cell line"; exit 1; }
+	@sed '/^set_driving_cell /d' $@.flat > $@.tmp
 	@! grep -q 'driving_cell' $@.tmp || { echo "$@: a driving cell is left"; exit 1; }
 	@mv $@.tmp $@
 
@@ -492,7 +499,7 @@ $(VIEWS)/$(DESIGN)_$(1).spef: $(SPEF_$(1))
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(VIEWS_WORK)/arcs_layout_$(1).txt: $(VIEW_ODB) $(SPEF_$(1)) $(SDC_FILE) scripts/liberty_arcs.tcl
+$(VIEWS_WORK)/arcs_layout_$(1).txt: $(VIEW_ODB) $(SPEF_$(1)) $(call sdc_sources,$(SDC_FILE)) scripts/liberty_arcs.tcl
 	@mkdir -p $(VIEWS_WORK)
 	@ARCS_SUBJECT=layout ARCS_LIBS="$(LIBS_$(1))" ARCS_ODB=$(VIEW_ODB) ARCS_SPEF=$(SPEF_$(1)) \
 	  ARCS_DRIVER=$(VIEW_DRIVER) ARCS_LOAD=$(VIEW_LOAD) ARCS_FILE=$$@.tmp \
@@ -508,7 +515,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 VIEW_LATENCY = $(foreach clock,clk clk_ring,--latency $(clock) \
                "$(foreach corner,$(VIEW_CORNERS),$(corner) $$(sed -n 's/^$(clock) //p' $(VIEWS_WORK)/arrival_$(corner).txt))")
 
-IN_handoff    = scripts/handoff_sdc.tcl scripts/handoff_sdc.py tools/tools.mk $(SDC_FILE) $(SDC_HELPER) $(VIEW_ODB) \
+IN_handoff    = scripts/handoff_sdc.tcl scripts/handoff_sdc.py tools/tools.mk $(call sdc_sources,$(SDC_FILE)) $(SDC_HELPER) $(VIEW_ODB) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arrival_$(corner).txt)
 WORDS_handoff = $(TOOL_VERSIONS)
 $(STAMPS)/handoff.sha: $(VIEW_ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arrival_$(corner).txt)

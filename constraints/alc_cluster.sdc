@@ -16,8 +16,11 @@ if {$alc_mode ni {func shift merged}} {
 # ============================================================================
 # Clocks
 # ============================================================================
+# A speed grade sets alc_clk_period before it reads this file
 if {$alc_mode eq "shift"} {
     set clk_period 40.0
+} elseif {[info exists alc_clk_period]} {
+    set clk_period $alc_clk_period
 } else {
     set clk_period 7.5
 }
@@ -98,6 +101,10 @@ set_output_delay {*}$at_ring -min 0.0  [get_ports ring_out]
 
 # Scan ports (west), chains 0 to 8 on clk and chain 9 on clk_ring
 set scan_delay [expr {0.5 * $clk_period}]
+set test_delay $scan_delay
+if {$alc_mode ne "shift" && [info exists alc_scan_delay]} {
+    set scan_delay $alc_scan_delay
+}
 set scan_clk_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay  {*}$at_clk  -max $scan_delay $scan_clk_inputs
@@ -113,7 +120,7 @@ set_output_delay {*}$at_ring -min 0.0  [get_ports {scan_out[9]}]
 # crossing bound below also holds their paths into clk_ring.
 if {$alc_mode eq "merged"} {
     set test_inputs [get_ports {scan_en test_mode}]
-    set_input_delay {*}$at_clk -max $scan_delay $test_inputs
+    set_input_delay {*}$at_clk -max $test_delay $test_inputs
     set_input_delay {*}$at_clk -min 0.0         $test_inputs
 }
 

@@ -12,6 +12,7 @@ design  = "design.json"
 # A layout built elsewhere is judged with -D build=FOLDER
 [vars]
 build = "build"
+sdc   = "constraints/alc_cluster.sdc"
 
 [files]
 synth = "$build/synth/alc_cluster.v"

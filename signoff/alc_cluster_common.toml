@@ -8,13 +8,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # ============================================================================
 # Modes
 # ============================================================================
+# Each level names its constraints in [vars], since a speed grade reads its
+# own period
 [[mode]]
 name = "func"
-sdc  = ["constraints/alc_cluster.sdc"]
+sdc  = ["$sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/alc_cluster.sdc"]
+sdc  = ["$sdc"]
 
 # ============================================================================
 # Port environment

@@ -11,6 +11,7 @@ design  = "$build/eco1/src/design.json"
 
 [vars]
 build = "build"
+sdc   = "constraints/alc_cluster.sdc"
 
 # Patched RTL and testbench of release 1.1, laid out again in the dense
 # outline (make dense-gds)

@@ -11,6 +11,7 @@ design  = "$build/eco1/src/design.json"
 
 [vars]
 build = "build"
+sdc   = "constraints/alc_cluster.sdc"
 
 # Patched RTL and testbench, the synthesized patched RTL, and the patched
 # 1.0 layout (make eco)

@@ -11,6 +11,7 @@ design  = "$build/lp/src/design.json"
 
 [vars]
 build = "build"
+sdc   = "constraints/alc_cluster.sdc"
 
 # RTL of release 1.1 with the power changes, laid out in the dense
 # outline (make lp-gds)
