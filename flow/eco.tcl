@@ -14,12 +14,17 @@ file mkdir $eco_dir
 set rcx_rules [file join [file dirname [flow_env RC_FILE]] rcx_patterns.rules]
 define_process_corner -ext_model_index 0 nominal
 
-# Extraction of the routed wires, read back with each corner's scale
+# Extraction of the routed wires, read back with each corner's scale. A
+# level that must keep its setup slack under the chip's fill is repaired with
+# every capacitance raised by eco_fill_scale as well.
 proc read_routed_parasitics {name} {
-    global eco_dir eco_cap_scale rcx_rules
+    global eco_dir eco_cap_scale eco_fill_scale rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $eco_dir/$name.spef
     foreach {corner scale} $eco_cap_scale {
+        if {$eco_fill_scale != 1.0} {
+            set scale [format %.4f [expr {$scale * $eco_fill_scale}]]
+        }
         set scaled $eco_dir/$name.$corner.spef
         puts [exec python3 scripts/scale_spef.py $eco_dir/$name.spef $scaled $scale]
         read_spef -corner $corner $scaled
@@ -192,7 +197,11 @@ set antenna_violations [check_antennas]
 # ============================================================================
 # Report
 # ============================================================================
-set lines [list "ECO of [flow_env FLOW_FROM], mode $flow_mode, extracted parasitics scaled by corner ($eco_cap_scale)" ""]
+set scales "scaled by corner ($eco_cap_scale)"
+if {$eco_fill_scale != 1.0} {
+    append scales " and by $eco_fill_scale for fill"
+}
+set lines [list "ECO of [flow_env FLOW_FROM], mode $flow_mode, extracted parasitics $scales" ""]
 lappend lines [format "%-28s %10s %10s" figure before after]
 dict for {figure value} $before {
     if {[string match *wns $figure]} {

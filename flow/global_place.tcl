@@ -11,6 +11,10 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 check_constraints
 
+if {$reset_tree_min_sinks > 0} {
+    source flow/reset_tree.tcl
+    reset_tree_hold
+}
 global_placement -timing_driven -density $gpl_density -random_seed $gpl_seed
 
 estimate_parasitics -placement

@@ -5,6 +5,10 @@
 source flow/load.tcl
 source flow/checks.tcl
 
+if {$reset_tree_min_sinks > 0} {
+    source flow/reset_tree.tcl
+    reset_tree_build
+}
 estimate_parasitics -placement
 
 # Every switching port gets a buffer of its own. buffer_ports passes over

@@ -80,6 +80,11 @@ set repair_buffer      sg13g2_buf_4
 set mode_ports         {scan_en test_mode}
 set repair_setup_margin 0.0
 set dpl_max_displace   40
+
+# A reset net with this many pins or more gets a planned tree (0: none)
+set reset_tree_min_sinks 0
+set reset_tree_fanout    8
+set reset_tree_cells     {sg13g2_buf_4 60.0 sg13g2_buf_8 200.0 sg13g2_buf_16}
 set layout_dont_use    {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll*
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1 sg13g2_dfrbp_2
@@ -123,6 +128,7 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The kit's extraction rules are nominal. Each corner scales capacitance as
 # the final SPEF files do.
 set eco_cap_scale      {slow 1.12 fast 0.88}
+set eco_fill_scale     1.0
 set eco_max_displace   $dpl_max_displace
 
 # A trial layout can be built with smaller hold margins, so that the ECO
