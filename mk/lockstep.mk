@@ -17,6 +17,7 @@ LOCKSTEP_SCRIPTS := scripts/prefix_modules.py scripts/lockstep_registers.py mk/l
 # Four seeds run side by side
 LOCKSTEP_SEEDS  ?= 1 2 3 4
 LOCKSTEP_CYCLES ?= 250000
+LOCKSTEP_PERIOD ?= 7.5
 
 # 200 register-file entries, 4 queue entries and 129 other registers. The
 # list is built from the RTL, and a shorter one fails the run.
@@ -61,7 +62,7 @@ endef
 # One run in the background, its exit code kept beside the log:
 # $(call lockstep_start,folder,seed,cycles)
 define lockstep_start
-( $(1)/obj/$(LOCKSTEP_TOP) $(call LOCKSTEP_SIM_SEED,$(2)) +seed=$(2) \
+( $(1)/obj/$(LOCKSTEP_TOP) $(call LOCKSTEP_SIM_SEED,$(2)) +seed=$(2) +period_ns=$(LOCKSTEP_PERIOD) \
     +cycles=$(3) +registers=$(LOCKSTEP_REGISTERS) > $(1)/run.$(2).log 2>&1; \
   echo $$? > $(1)/run.$(2).status ) &
 endef
@@ -101,7 +102,7 @@ lp-lockstep: lp-src eco-src $(LOCKSTEP_BIN)
 	  fi; \
 	done; \
 	grep -e '^lockstep: [0-9]* registers' -e '^lockstep: [0-9]* of' $(LOCKSTEP_RUN)/run.$(firstword $(LOCKSTEP_SEEDS)).log || true; \
-	echo "lockstep: $(words $(LOCKSTEP_SEEDS)) runs in $$(( $$(date +%s) - start )) s"; \
+	echo "lockstep: $(words $(LOCKSTEP_SEEDS)) runs at $(LOCKSTEP_PERIOD) ns in $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed = 0 ]; then echo "LOCKSTEP PASS"; else echo "LOCKSTEP FAIL"; exit 1; fi
 
 # ============================================================================
