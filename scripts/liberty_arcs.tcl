@@ -86,17 +86,30 @@ foreach clock $clocks {
     set_output_delay 0 -clock $clock -add_delay [get_ports $outputs]
 }
 
-# Reset hold exceptions and the derates of the constraints
-set channel [open [required SDC_FILE]]
+# Reset hold exceptions and the derates of the constraints, with the files
+# that they source from constraints/
+proc sdc_lines {file} {
+    set channel [open $file]
+    set lines {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^source (constraints/\S+)$} $line -> sourced]} {
+            lappend lines {*}[sdc_lines $sourced]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $channel
+    return $lines
+}
+
 set derates {}
-foreach line [split [read $channel] \n] {
+foreach line [sdc_lines [required SDC_FILE]] {
     if {[string match "set_false_path -hold -from \\\[get_ports *" $line]} {
         eval $line
     } elseif {[string match "set_timing_derate *" $line]} {
         lappend derates $line
     }
 }
-close $channel
 if {[llength $derates] == 0} {
     error "liberty_arcs: [required SDC_FILE] sets no derate"
 }
