@@ -119,6 +119,7 @@ proc drives_registers {net} {
 # below it. Only drivers in cts_sram_tap_cells are taken, each for at most
 # cts_sram_per_tap SRAMs.
 set tap_use {}
+set sram_buffer_delay [expr {$cts_sram_buffer eq "" ? 0.0 : $cts_sram_buffer_delay}]
 foreach {inst root_net} $srams {
     set pin  [$inst findITerm $sram_clock_pin]
     set box  [$pin getBBox]
@@ -135,7 +136,7 @@ foreach {inst root_net} $srams {
         set location [$buffer getLocation]
         set distance [expr {[sram_wire [lindex $location 0] [lindex $location 1] $pin_x $pin_y $channel] / double($dbu)}]
         if {$distance > $cts_sram_reach} continue
-        set arrival [slow_arrival [get_pins [$buffer getName]/X]]
+        set arrival [expr {[slow_arrival [get_pins [$buffer getName]/X]] + $sram_buffer_delay}]
         set cost [expr {abs($arrival - $target) + $distance * 0.0005}]
         if {$cost < $best_cost} {
             set best_cost $cost
@@ -145,11 +146,29 @@ foreach {inst root_net} $srams {
     if {$best eq ""} {
         error "clock_tree: no tap within $cts_sram_reach um of [$inst getName]"
     }
-    $pin connect $best
     dict incr tap_use $best
     set driver [[$best getFirstOutput] getInst]
+
+    # With cts_sram_buffer set, the SRAM's wire hangs on a buffer of its own
+    # beside the tap, so that its detour does not delay the tap's branches
+    if {$cts_sram_buffer ne ""} {
+        set name [string map {. _} [$inst getName]]_clkbuf
+        set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_sram_buffer] $name]
+        $sram_buffer setLocation {*}[$driver getLocation]
+        $sram_buffer setPlacementStatus PLACED
+        set sram_net [odb::dbNet_create $block ${name}_net]
+        $sram_net setSigType CLOCK
+        [$sram_buffer findITerm A] connect $best
+        [$sram_buffer findITerm X] connect $sram_net
+        $pin connect $sram_net
+    } else {
+        $pin connect $best
+    }
     puts [format "clock_tree: %-16s on %s (%s), cost %.3f" [$inst getName] [$best getName] \
         [[$driver getMaster] getName] $best_cost]
+}
+if {$cts_sram_buffer ne ""} {
+    global_connect
 }
 estimate_parasitics -placement
 foreach {inst root_net} $srams {

@@ -106,6 +106,8 @@ set cts_sram_tap_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_sram_tap_leaves 1
 set cts_sram_detour    0
 set cts_sram_per_tap   6
+set cts_sram_buffer    ""
+set cts_sram_buffer_delay 0.0
 set hold_margin        0.02
 set hold_margin_sram   0.10
 set hold_margin_ports  0.08
