@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 CI_OUT      := $(BUILD)/ci
-CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl
+CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl fast-function fast-gpl
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl
+.PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl \
+        ci-fast-function ci-fast-gpl
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -56,3 +57,12 @@ ci-lp-function: lp-src
 # Low-power level through global placement, with its floorplan and scan
 # targets
 ci-lp-gpl: lp-gpl lp-check-gpl
+
+# Testbench of the 160 MHz level at 6.25 ns, and its lockstep against the RTL
+# of release 1.1 at that period
+ci-fast-function: fast-src
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-fast-function
+	$(MAKE) --no-print-directory fast-lockstep
+
+# 160 MHz level through global placement, with its floorplan and scan targets
+ci-fast-gpl: fast-gpl fast-check-gpl
