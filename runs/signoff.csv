@@ -62,6 +62,27 @@ alc_cluster_eco1,synth_cells,18494
 alc_cluster_eco1,timed_endpoints,33429
 alc_cluster_eco1,vliw_words_per_cycle,1
 alc_cluster_eco1,wire_length_um,1.44168e+06
+alc_cluster_fast,bench_fir_cycles,1920
+alc_cluster_fast,bench_fir_outputs,240
+alc_cluster_fast,bench_power_from_ns,3856
+alc_cluster_fast,bench_power_to_ns,17617
+alc_cluster_fast,bench_vliw_cycles,1920
+alc_cluster_fast,bench_vliw_words,1920
+alc_cluster_fast,cell_area_um2,549640
+alc_cluster_fast,core_area_um2,1.06112e+06
+alc_cluster_fast,die_area_um2,1.12443e+06
+alc_cluster_fast,excepted_endpoints,11626
+alc_cluster_fast,exceptions,12
+alc_cluster_fast,fir_cycles_per_output,8
+alc_cluster_fast,hold_slack_ns,0.083747
+alc_cluster_fast,max_delays_ns,46.25
+alc_cluster_fast,period_ns,6.25
+alc_cluster_fast,power_mw,23.5199
+alc_cluster_fast,setup_slack_ns,0.354202
+alc_cluster_fast,synth_cells,20162
+alc_cluster_fast,timed_endpoints,33463
+alc_cluster_fast,vliw_words_per_cycle,1
+alc_cluster_fast,wire_length_um,1.49753e+06
 alc_cluster_lp,bench_fir_cycles,1920
 alc_cluster_lp,bench_fir_outputs,240
 alc_cluster_lp,bench_power_from_ns,3832
