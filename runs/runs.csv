@@ -29,3 +29,5 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 028,release-1.2-clean-checkout,9f90ac8,signoff pass (three levels),1.227,0.000,0.089,0,0,522261,1061121
 029,lp-closing-layout,569a671,signoff pass (lp --record),0.913,0.000,0.080,0,0,534310,1061121
 030,release-1.3-clean-checkout,f3931b0,signoff pass (four levels),0.913,0.000,0.080,0,0,534310,1061121
+031,loop-report-released-levels,78813ce,own loop report (1.0 1.2 1.3 by make; 1.1 by hand),-,-,-,-,-,-,-
+032,fast-closing-layout,b036fd4,signoff pass (fast --record),0.354,0.000,0.084,0,0,549640,1061121

@@ -10,8 +10,8 @@ import sys
 # ============================================================================
 # Each endpoint falls in the first class whose start, end and check match
 CLASSES = [
-    ("sram_write", "Operand register, crossbar, SRAM write data",
-     r"\.operand_[ab]_q", r"u_macro/A_DIN", "setup"),
+    ("sram_write", "ALU register, crossbar, SRAM write data",
+     r"u_datapath\.u_alu[01]\.", r"u_macro/A_DIN", "setup"),
     ("sram_read", "SRAM read data into its unit",
      r"u_macro/A_DOUT", r".", "setup"),
     ("reset", "Compute reset to the reset pins (recovery)",
