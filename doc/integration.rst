@@ -23,6 +23,8 @@ releases unless section 15 says otherwise. Release 1.2 adds a second macro
 of the 1.1 logic in a smaller outline, which the chip can place instead, and
 section 16 lists how it differs. Release 1.3 adds a third, the dense macro
 with less power in the same outline, and section 17 lists how it differs.
+Release 1.4 adds a fourth, the low-power macro closed at 160 MHz, and section
+18 lists how it differs.
 Each section names the run or report that it quotes.
 
 The main figures of the macro in sign-off run ``full5`` are listed in the
@@ -584,6 +586,9 @@ The following points were not checked or are left to the chip.
   were not compared with the PDK's antenna deck.
 * ``alc_cluster.sdc`` was read back on the block's own netlist in both
   modes, but not by a chip flow.
+* The 160 MHz macro of release 1.4 keeps +0.043 ns of setup slack with every
+  capacitance 10% higher and misses by 0.192 ns at 20% (section 18.5), so the
+  chip's fill must add less than about 15% to its line capacitance.
 * The RTL of release 1.3 is not proved equal to that of release 1.1; a
   lockstep simulation of 1,000,000 cycles found every register, port and SRAM
   pin equal (section 17). Its idle power comes from the project's own
@@ -836,3 +841,125 @@ stay. The chip times the ring links again with the new clock arrivals
 1.323 ns), and checks the ``vliw_word`` hold of the sequencer's launch with
 the larger arc of section 17.3. The scan chains keep their ten chains of 577,
 577, ..., 575 and 183 flops, in a new order.
+
+18 Release 1.4: the macro at 160 MHz
+====================================
+
+18.1 What changed
+-----------------
+
+Release 1.4 adds ``alc_cluster_fast``, the low-power macro of release 1.3
+signed off with ``clk`` at 6.25 ns (160 MHz) in the same outline
+(``doc/plan.rst`` section 16, ``runs/032-speed-grade.rst``). Its cell is
+still named ``alc_cluster``, with the ports, layers, edges, pin positions and
+supply straps of section 16. Its RTL, function, scheduled latencies and scan
+chain lengths are those of release 1.3. The views are built by ``make
+fast-views`` into ``build/fast/views``, with the LEF, the timing models and
+``MANIFEST.txt`` committed in ``views/1.4/``. The layout differs from release
+1.3 in three ways:
+
+- synthesis and every repair stage ran at 6.25 ns;
+- the compute reset reaches its 5,183 register pins through a planned tree of
+  743 buffers in five levels, in place of chains of up to 27 repair buffers;
+- each SRAM's clock hangs on a buffer of its own beside its tap.
+
+18.2 Clocks and budgets at 160 MHz
+----------------------------------
+
+``clk`` runs at 6.25 ns in func mode; ``clk_ring`` stays at 40 ns, the shift
+clocks at 40 ns, and the uncertainty at 0.225 ns for setup and 0.05 ns for
+hold. The port budgets keep their values in nanoseconds, since the chip's
+wires and sending registers do not get faster. The share that each budget
+leaves inside the macro and the worst model arc at the slow corner are listed
+in the following table (from the mean clock arrival, section 5).
+
+==============================================  ========  ============  ================================
+Ports                                           Budget    Macro keeps   Worst slow arc of the model
+==============================================  ========  ============  ================================
+``vliw_valid``, ``vliw_word`` (inputs)          3.75 ns   2.275 ns      ``vliw_valid`` setup 0.354 ns
+``vliw_stall`` (output)                         3.75 ns   2.275 ns      clock to output 2.044 ns
+``sin_*``, ``sout_ready`` (inputs)              3.0 ns    3.025 ns      ``sin_valid`` setup 0.747 ns
+``sout_valid``, ``sout_data`` (outputs)         3.0 ns    3.025 ns      clock to output 2.172 ns
+``ring_*``, ``scan_in[9]``, ``scan_out[9]``     18.0 ns   21.775 ns     as in release 1.3
+``scan_in[0..8]``, ``scan_out[0..8]`` in func   3.75 ns   2.275 ns      no register in func
+==============================================  ========  ============  ================================
+
+The scan ports of ``clk`` keep 3.75 ns in func, where ``scan_en`` is low and
+they reach no register. The reset and crossing bounds are one ``clk`` period,
+6.25 ns. The mean clock arrival at the registers is listed in the following
+table, as the SDC of the views notes it.
+
+============  ============  ============  ============
+Clock         Slow          Typical       Fast
+============  ============  ============  ============
+``clk``       1.303 ns      0.846 ns      0.584 ns
+``clk_ring``  1.061 ns      0.698 ns      0.484 ns
+============  ============  ============  ============
+
+18.3 Power
+----------
+
+The power at 160 MHz is listed in the following table beside release 1.3 at
+133 MHz. The sustained figures are those of sign-off on the FIR workload at
+each level's clock (window 3,856 to 17,617 ns at 6.25 ns); the idle figures
+come from the project's own simulation (``make fast-power-idle``). The
+energy per output is the sustained power over 8 cycles.
+
+================================  =================  =================
+Figure                            Release 1.3        Release 1.4
+================================  =================  =================
+Clock                             7.5 ns             6.25 ns
+Sustained, total                  18.88 mW           23.52 mW
+Clock network                     4.68 mW            6.23 mW
+Registers                         9.09 mW            10.97 mW
+Logic                             4.98 mW            6.16 mW
+SRAMs                             0.13 mW            0.16 mW
+Static drop, VDD                  0.118% (1.42 mV)   0.104% (1.25 mV)
+Idle                              3.37 mW            4.41 mW
+Energy per FIR output             1.13 nJ            1.18 nJ
+================================  =================  =================
+
+Four clusters on the chip draw 94.1 mW on the sustained workload at 160 MHz,
+and 17.6 mW idle.
+
+18.4 Timing models
+------------------
+
+The 160 MHz macro's models come from its own layout and pass the view check
+(``make fast-views``, 425 arcs a corner). The arcs that differ most from
+release 1.3 are listed in the following table (the largest table entry, in
+ns).
+
+=============================================  ========  ========  ========  ========
+Arc                                            1.3 slow  1.4 slow  1.3 fast  1.4 fast
+=============================================  ========  ========  ========  ========
+``rst_n`` setup against ``clk``                4.966     3.359     1.896     1.169
+``test_mode`` setup against ``clk``            4.896     3.170     1.871     1.115
+``rst_ring_n`` setup against ``clk_ring``      2.173     4.171     0.818     1.518
+``sin_valid`` setup                            1.574     0.747     0.504     0.201
+``sout_ready`` setup                           0.828     0.427     0.252     0.093
+``vliw_stall`` clock to output                 1.899     2.044     0.798     0.878
+``sout_data`` clock to output, worst           1.763     2.172     0.736     0.907
+``clk`` minimum period                         6.669     5.971     2.828     2.526
+``clk_ring`` minimum period                    3.433     4.927     1.464     2.049
+=============================================  ========  ========  ========  ========
+
+The reset arcs against ``clk`` fall by up to 1.7 ns with the planned tree;
+``rst_ring_n`` grows by 2.0 ns and stays far inside its 40 ns clock. The
+``clk`` minimum period of the slow model is 5.971 ns, under the 6.25 ns of
+the grade.
+
+18.5 What the chip changes
+--------------------------
+
+To take the 160 MHz macro, the chip replaces the LEF, GDS, netlist, SPEF,
+timing models, SDC and scan chain file with those of ``build/fast/views``,
+and runs its sequencer and clusters at 6.25 ns with the budgets of section
+18.2. The outline, pins and straps are those of section 16, so placement and
+supply stay. The chip times the ring links and the ``vliw_word`` hold again
+with the new clock arrivals. Its fill must raise the macro's line
+capacitance by less than about 15%: with every capacitance 10% higher the
+setup slack is +0.043 ns, and at 20% it is -0.192 ns on five endpoints
+(``make fast-fill-margin``). A test program that releases a reset with
+``test_mode`` = 1 keeps the arcs of section 18.4.
+

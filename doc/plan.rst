@@ -1399,6 +1399,16 @@ F4     Tree aims of release 1.3 kept; the gated    C3 and C6 as F1            no
        balance
 =====  ==========================================  =========================  ======================  ===
 
+Two fixes were added after the first layouts, each from a cause read in
+run 032. F5 hangs each SRAM's clock on a buffer of its own beside its tap
+(``cts_sram_buffer``): an SRAM wire that detours round its pair slowed the
+gated branches below the same tap by up to 0.15 ns, so the skew moved by
+0.056 ns between leaf spans of 150 and 200 um, against the aim of 0.05 ns.
+F6 runs the ECO stage with every capacitance 10% higher
+(``eco_fill_scale``), the fill aim of the level, where a bypass-select path
+missed by 0.098 ns. Neither changes the RTL, and both are off in the
+released levels.
+
 The power limit leaves 0.48 mW (2%) over trial 0's estimate, so every
 change is judged by the power of its layout at 6.25 ns as well as by its
 paths. No RTL change is planned. F1 leaves every class with at least 0.49 ns
