@@ -212,6 +212,31 @@ span from 0.056 to 0.018 ns (section 6). C1, C3, C5 and C6 gained less than
 trial 0 had, since each layout's repair ends a little differently; every
 class keeps at least 0.27 ns.
 
+Each trial was judged after its trees as well as routed, since a whole
+layout takes under a minute. The classes after the trees (``4_1_cts``,
+parasitics estimated from the placement, propagated clocks, slow corner) are
+listed in the following table for the 1.3 layout at 6.25 ns, trial 0 and the
+closing layout.
+
+=====================================  ========  ========  ========
+Class, worst after the trees           1.3       Trial 0   Closing
+=====================================  ========  ========  ========
+C1 SRAM write data                     +0.025    +0.670    +0.259
+C2 Compute reset (recovery)            +0.061    +0.675    +3.557
+C3 File entries                        -0.112    +0.918    +0.689
+C4 Bypass select                       +0.127    +0.900    +1.101
+C5 ALU operation into operands         +0.394    +0.826    +0.781
+C6 ALU operation into files or gates   +0.155    +0.776    +0.600
+C7 Other                               -0.076    +0.638    +0.582
+=====================================  ========  ========  ========
+
+The tree stage reads 0.2 to 0.5 ns more than the routed layout on the file
+writes and the bypass select (C3, C4), whose wires cross the die, so the
+routed figures decided each trial. The SRAM write class of the closing layout is
+0.41 ns below trial 0's after the trees and 0.22 ns below it routed; its
+worst path runs from ``u_alu0.destination_q`` through the crossbar to
+``u_obuf1.u_macro/A_DIN[11]``.
+
 The figures for the chip, 1.3 at 7.5 ns against the new level at 6.25 ns,
 are listed in the following table. Sign-off figures come from the sign-off
 runs of each level; the loop, hold by class, idle power and fill margin from
