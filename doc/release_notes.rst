@@ -2,10 +2,85 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Release
+-----------
+
+Release 1.4 adds ``alc_cluster_fast``, the low-power macro of release 1.3
+closed with the compute clock at 6.25 ns (160 MHz), in the same outline and
+with the same pins and straps. It is commit fb85fae (tag ``v1.4`` where the
+repository keeps tags). Its cell is named ``alc_cluster``, and its RTL and
+testbench are those of release 1.3, unchanged; the level's design description
+runs every bench run, the power workload among them, at 6.25 ns. The ring
+clock, the shift clock and the port budgets in nanoseconds are those of
+release 1.3, and the power limit is 24.0 mW, the energy budget of release
+1.3 at the new clock. Releases 1.0 to 1.3 are unchanged. ``make signoff``
+from a clean checkout of the release commit (run 033,
+``runs/033-release-1.4-signoff.rst``) rebuilt all five levels and ended with
+SIGNOFF PASS for each.
+
+1.2 Closing at 160 MHz
+----------------------
+
+The 1.3 layout timed at 6.25 ns missed 319 endpoints by up to 0.417 ns
+(``doc/plan.rst`` section 16, run 032). The level closes them without an
+RTL change: synthesis and every repair run at the new period; the compute
+reset is distributed by a planned tree of 743 buffers in five levels, in
+place of chains of up to 27 repair buffers; each SRAM's clock hangs on a
+buffer of its own, so that its detour does not delay the gated branches
+below its tap; and the ECO stage repairs the routed layout with the
+capacitance 10% higher, the fill aim of the level. The figures against
+release 1.3 are listed in the following table (run 032).
+
+================================  =========================  =========================
+Figure                            Release 1.3, 7.5 ns        Release 1.4, 6.25 ns
+================================  =========================  =========================
+Power, sustained FIR workload     18.88 mW                   23.52 mW (goal 24.0)
+Power, idle (own simulation)      3.37 mW                    4.41 mW
+Energy per FIR output             1.13 nJ                    1.18 nJ
+Setup slack, func, slow / fast    +0.913 / +2.834 ns         +0.354 / +1.610 ns
+Hold slack, slow / fast           +0.314 / +0.080 ns         +0.342 / +0.084 ns
+Bypass loop, slow / fast          +1.028 / +4.964 ns         +0.389 / +3.845 ns
+Compute reset recovery, slow      +0.885 ns                  +3.553 ns
+Skew, port registers              0.171 ns, 0.035 ns         0.155 ns, 0.052 ns
+Cells but fill                    25,838, 534,310 um2        25,914, 549,640 um2
+Static drop, VDD                  0.118% (1.42 mV)           0.104% (1.25 mV)
+================================  =========================  =========================
+
+1.3 Loop report
+---------------
+
+The loop report now starts at every register that launches into the loop
+cycle, found on the timing graph (run 031). The figures of the released
+levels, rebuilt unchanged, are therefore lower than those that their
+release notes give: release 1.0 and 1.1 +1.021 ns slow and +4.919 ns fast,
+release 1.2 +1.410 and +4.985 ns, release 1.3 +1.028 and +4.964 ns.
+
+1.4 Views
+---------
+
+The views are built by ``make fast-views`` into ``build/fast/views`` and
+listed with their sha256 in ``views/1.4/MANIFEST.txt``, and the abstract and
+timing models are committed in ``views/1.4/``. The SDC of the views has
+``clk`` at 6.25 ns. ``doc/integration.rst`` section 18 gives the budgets at
+160 MHz, the arcs that differ and what the chip changes.
+
+1.5 Open items
+--------------
+
+The open items of release 1.3 stand. With every capacitance 20% higher the
+setup slack is -0.192 ns on five endpoints, so the chip's fill must add less
+than about 15% to the line capacitance; the aim of 10% is met with
++0.043 ns. The early bypass select was planned as a reserve and not built.
+The two equivalent survivors of the control draw of release 1.3 survive
+here too, on the same RTL.
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
@@ -19,7 +94,7 @@ to 1.2 are unchanged. ``make signoff`` from a clean checkout of the release
 commit (run 030, ``runs/030-release-1.3-signoff.rst``) rebuilt all four
 levels and ended with SIGNOFF PASS for each.
 
-1.2 Power recovery
+2.2 Power recovery
 ------------------
 
 The levers were planned from the 1.2 power report (``doc/plan.rst`` section
@@ -44,7 +119,7 @@ Cells but fill                    23,914, 522,261 um2        25,838, 534,310 um2
 Static drop, VDD                  0.094% (1.12 mV)           0.118% (1.42 mV)
 ================================  =========================  =========================
 
-1.3 Views
+2.3 Views
 ---------
 
 The views are built by ``make lp-views`` into ``build/lp/views`` and listed
@@ -54,7 +129,7 @@ and obstructions of release 1.2; the timing models, netlist, SPEF, SDC notes
 and scan order are new. ``doc/integration.rst`` section 17 gives the arcs that
 differ and what the chip changes.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 1.2 stand. The new RTL is not proved equal to the
@@ -66,10 +141,10 @@ because the SRAM clocks arrive 0.1 ns earlier in the new tree, and the ALU
 file write paths, which carry the data hold, follow at +0.99 ns. Glitch
 power is not counted.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
@@ -82,7 +157,7 @@ unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
 ``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
 SIGNOFF PASS for each.
 
-2.2 Derivative
+3.2 Derivative
 --------------
 
 The derivative keeps the floorplan of release 1.1 in the outline of
@@ -105,7 +180,7 @@ Power, sustained FIR workload     22.98 mW                   22.82 mW
 Static drop, VDD                  0.09% (1.08 mV)            0.094% (1.12 mV)
 ================================  =========================  =========================
 
-2.3 Views
+3.3 Views
 ---------
 
 The views of the derivative are built by ``make dense-views`` into
@@ -117,7 +192,7 @@ its clocks and budgets, with the derivative's mean clock arrivals as notes,
 and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
 to take the derivative.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.1 stand for the derivative: no metal fill, no
@@ -127,10 +202,10 @@ pair is 85.8% full, and the clock skew of the chosen leaf span is the
 largest of the three spans tried, 0.047 ns above the smallest
 (``runs/027-dense-floorplan.rst``).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
@@ -142,7 +217,7 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-3.2 Change
+4.2 Change
 ----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
@@ -155,7 +230,7 @@ moves to the net of the existing bypass mux, and only the two nets of that
 pin are routed again on Metal1 to Metal3. Every cell, the fill, the clock
 trees, the pins and the layers from Via3 up are those of release 1.0.
 
-3.3 Changed views
+4.3 Changed views
 -----------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
@@ -181,7 +256,7 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-3.4 What the chip team updates
+4.4 What the chip team updates
 ------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
@@ -192,7 +267,7 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-3.5 Sign-off
+4.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
@@ -219,10 +294,10 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 The open items of release 1.0 (section 3.4) stand, except the ring reset
 with ``test_mode`` = 1, which this release corrects.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
@@ -234,7 +309,7 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-4.2 Delivered
+5.2 Delivered
 -------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
@@ -259,7 +334,7 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The main figures of run 022 are listed in the following table.
@@ -277,7 +352,7 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's

@@ -22,66 +22,75 @@ The low-power macro of release 1.3, routed in the same outline:
 
 ![Routed low-power macro](doc/images/alc_cluster_lp_routed.png)
 
-## Release 1.3
+The macro of release 1.4, the low-power macro closed at 160 MHz:
 
-Release 1.3 is commit f3931b0 (tag `v1.3` where the repository keeps tags;
-the documents name the commit in any case). It adds a third hard macro,
-signed off as `alc_cluster_lp`: the dense macro of release 1.2 with 17% less
-power on the sustained FIR workload, in the same outline and with the same
-pins and straps (`doc/plan.rst`, section 15; settings in `flow/lp.tcl`). Its
-RTL is that of release 1.1 with `lp/rtl.patch` applied: data holds at the
-entries of the four ALU register files and at the issue queue's input, and 17
-clock gates on 195 register bits that load seldom. The function, latencies
-and port behaviour are those of release 1.1, and its testbench is that of
-1.1. Releases 1.0 to 1.2 are unchanged: the RTL of release 1.0 stays in
-`rtl/` (frozen at commit a6bb13f), the 1.1 fix and its tests are patches in
-`eco/`, and their layouts rebuild byte for byte. The views of the low-power
-macro are in `views/1.3/`, those of the dense macro in `views/1.2/`, those of
-release 1.1 in `views/` and those of release 1.0 in `views/1.0/`, each with
-its `MANIFEST.txt`. The chip places any of the three macros of releases 1.1
-to 1.3, since all keep the cell name `alc_cluster`.
+![Routed 160 MHz macro](doc/images/alc_cluster_fast_routed.png)
 
-The figures below come from run 030, `make signoff` from a clean checkout of
-commit f3931b0, which rebuilt all four levels and ended with SIGNOFF PASS for
-each (`runs/030-release-1.3-signoff.rst`): releases 1.0, 1.1 and 1.2 with
-their figures unchanged against `runs/signoff.csv`, then the low-power macro
-against its own recorded figures (`runs/029-power-recovery.rst`). Release
-notes are in `doc/release_notes.rst`, and the chip team's notes in
-`doc/integration.rst` (section 16 for the dense macro, 17 for the low-power
-macro). Idle power comes from the project's own simulation of each final
-netlist (`make lp-power-idle`, `make dense-power-idle`); the skew at the
-leaf spans of release 1.2 comes from run 027 and that of release 1.3 from run
-029. Later commits change only documents, run records, one trial settings
-file (`flow/trials/lp_offset50.tcl`) and `scripts/power_table.py`, which no
-build step runs.
+## Release 1.4
 
-| Target | Required | Release 1.1 | Release 1.2, dense | Release 1.3, low power |
-|---|---|---|---|---|
-| Die | at most 1,302,620 um2 (1.1), at most 1,125,000 um2 (dense, low power) | 1295.52 x 1005.48 um, 1,302,619 um2 | 1204.32 x 933.66 um, 1,124,425 um2 | same outline, 1,124,425 um2 |
-| Starting utilization | 56% (1.1), 65% (dense), aspect 1.3:1 | 55.9% | 65.2% | 66.4% |
-| Power, sustained FIR workload | at most 20.0 mW (low power), reported otherwise | 22.98 mW (clock 5.23, registers 12.96, logic 4.66, SRAMs 0.13) | 22.82 mW (4.92, 13.01, 4.77, 0.13) | 18.88 mW (4.68, 9.09, 4.98, 0.13) |
-| Power, idle after reset | reported | not run | 4.74 mW | 3.37 mW |
-| Energy per FIR output | reported | 1.38 nJ | 1.37 nJ | 1.13 nJ |
-| Compute clock, slow corner, 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.870 ns | +1.227 ns | +0.913 ns |
-| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.061 ns | +0.089 ns | +0.080 ns |
-| Ring clock | 40 ns, asynchronous to clk | met in func and shift | met in func and shift | met in func and shift |
-| Bypass loop in one cycle, no exception | slack >= 0 at both corners | +1.165 ns slow, +4.919 ns fast | +1.442 ns slow, +4.985 ns fast | +1.534 ns slow, +5.075 ns fast |
-| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 0.069 ns of the mean | met, within 0.084 ns | met, within 0.035 ns |
-| Clock tree | clock slew <= 150 ps, port registers within 0.5 ns | 67 ps, skew 0.148 ns, 996 buffers | 69 ps, skew 0.212 ns, 967 buffers | 64 ps, skew 0.171 ns, 932 buffers |
-| Skew at leaf spans 50 um shorter and longer | moves by less than 0.05 ns (dense, low power) | not run | 0.165, 0.212, 0.185 ns at 200, 250, 300 um (0.047 ns) | 0.166, 0.171, 0.200 ns at 150, 200, 250 um (0.029 ns) |
-| FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 (1920 cycles, 240 outputs) | 8.0 | 8.0 |
-| VLIW issue | 1 word per cycle | 1.0 (1920 words in 1920 cycles) | 1.0 | 1.0 |
-| Static IR drop | <= 3% per rail | 0.09% (1.08 mV) | 0.094% (1.12 mV) | 0.118% (1.42 mV) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused | as required | as required |
-| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 | 0 markers, clean, 0 | 0 markers, clean, 0 |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 caught, 0 surviving (table below) | 30 of 30 and 20 of 20 caught, 0 surviving | 30 of 30 and 18 of 20 caught, 2 surviving, both equivalent |
-| Ring reset with `test_mode` = 1 | defaults from the 1st `clk` edge after `rst_ring_n` rises | run `testmode` passes (fails on the 1.0 RTL) | same RTL and bench | same bench, RTL of 1.1 with the power changes |
-| Registers against release 1.1 | same content in every cycle (low power) | not applicable | same RTL | 333 registers, ports and SRAM pins equal over 1,000,000 lockstep cycles; not proved |
-| ECO on the 1.0 layout (1.1) | metal-only, trees, pins and placement kept | 0 cells added, removed, resized or moved, 2 nets rerouted | not applicable | not applicable |
-| Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 | 18,449 (20,191 with buffers and ties) |
+Release 1.4 is commit fb85fae (tag `v1.4` where the repository keeps tags;
+the documents name the commit in any case). It adds a fourth hard macro,
+signed off as `alc_cluster_fast`: the low-power macro of release 1.3 closed
+with the compute clock at 6.25 ns (160 MHz) in the same outline, with the
+same pins and straps (`doc/plan.rst`, section 16; settings in
+`flow/fast.tcl`, constraints in `constraints/alc_cluster_fast.sdc`). Its RTL
+and testbench are those of release 1.3, unchanged; synthesis and every
+repair run at the new period, the compute reset is distributed by a planned
+tree, each SRAM's clock hangs on a buffer of its own, and the ECO stage
+repairs the routed layout with the capacitance 10% higher. The ring clock,
+the shift clock and the port budgets in nanoseconds are those of release 1.3.
+Releases 1.0 to 1.3 are unchanged: the RTL of release 1.0 stays in `rtl/`
+(frozen at commit a6bb13f), the 1.1 fix and its tests and the 1.3 power
+changes are patches in `eco/` and `lp/`, and their layouts rebuild byte for
+byte. The views of the 160 MHz macro are in `views/1.4/`, those of the
+low-power macro in `views/1.3/`, of the dense macro in `views/1.2/`, of
+release 1.1 in `views/` and of release 1.0 in `views/1.0/`, each with its
+`MANIFEST.txt`. The chip places any of the macros of releases 1.1 to 1.4,
+since all keep the cell name `alc_cluster`.
 
-The mutant figures of run 030 are listed in the following table as caught,
+The figures below come from run 033, `make signoff` from a clean checkout of
+commit fb85fae, which rebuilt all five levels and ended with SIGNOFF PASS for
+each (`runs/033-release-1.4-signoff.rst`): releases 1.0 to 1.3 with their
+figures unchanged against `runs/signoff.csv`, then the 160 MHz macro against
+its own recorded figures (`runs/032-speed-grade.rst`). Release notes are in
+`doc/release_notes.rst`, and the chip team's notes in `doc/integration.rst`
+(section 16 for the dense macro, 17 for the low-power macro, 18 for the
+160 MHz macro). Idle power comes from the project's own simulation of each
+final netlist (`make fast-power-idle`, `make lp-power-idle`, `make
+dense-power-idle`); the skew at the leaf spans of release 1.2 comes from run
+027, that of release 1.3 from run 029 and that of release 1.4 from run 032.
+The loop figures of every level come from the loop report that starts at
+every register launching into the loop cycle (run 031), which gives lower
+figures than the releases first stated. Later commits change only documents
+and run records.
+
+| Target | Required | Release 1.1 | Release 1.2, dense | Release 1.3, low power | Release 1.4, 160 MHz |
+|---|---|---|---|---|---|
+| Die | at most 1,302,620 um2 (1.1), at most 1,125,000 um2 (dense, low power, 160 MHz) | 1295.52 x 1005.48 um, 1,302,619 um2 | 1204.32 x 933.66 um, 1,124,425 um2 | same outline, 1,124,425 um2 | same outline, 1,124,425 um2 |
+| Starting utilization | 56% (1.1), 65% (dense), aspect 1.3:1 | 55.9% | 65.2% | 66.4% | 66.4% |
+| Power, sustained FIR workload | at most 20.0 mW (low power), at most 24.0 mW at 6.25 ns (160 MHz), reported otherwise | 22.98 mW (clock 5.23, registers 12.96, logic 4.66, SRAMs 0.13) | 22.82 mW (4.92, 13.01, 4.77, 0.13) | 18.88 mW (4.68, 9.09, 4.98, 0.13) | 23.52 mW at 6.25 ns (6.23, 10.97, 6.16, 0.16) |
+| Power, idle after reset | reported | not run | 4.74 mW | 3.37 mW | 4.41 mW at 6.25 ns |
+| Energy per FIR output | reported | 1.38 nJ | 1.37 nJ | 1.13 nJ | 1.18 nJ |
+| Compute clock, slow corner, 5% OCV | 7.5 ns (6.25 ns for 1.4), setup uncertainty 225 ps | setup slack +0.870 ns | +1.227 ns | +0.913 ns | 6.25 ns: +0.354 ns |
+| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.061 ns | +0.089 ns | +0.080 ns | +0.084 ns |
+| Ring clock | 40 ns, asynchronous to clk | met in func and shift | met in func and shift | met in func and shift | met in func and shift |
+| Bypass loop in one cycle, no exception | slack >= 0 at both corners, from every launch register | +1.021 ns slow, +4.919 ns fast (first stated +1.165) | +1.410, +4.985 ns (first +1.442) | +1.028, +4.964 ns (first +1.534) | +0.389 ns slow, +3.845 ns fast |
+| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 0.069 ns of the mean | met, within 0.084 ns | met, within 0.035 ns | met at 6.25 ns, within 0.052 ns |
+| Clock tree | clock slew <= 150 ps, port registers within 0.5 ns | 67 ps, skew 0.148 ns, 996 buffers | 69 ps, skew 0.212 ns, 967 buffers | 64 ps, skew 0.171 ns, 932 buffers | 65 ps, skew 0.155 ns, 982 buffers |
+| Skew at leaf spans 50 um shorter and longer | moves by less than 0.05 ns (dense, low power, 160 MHz) | not run | 0.165, 0.212, 0.185 ns at 200, 250, 300 um (0.047 ns) | 0.166, 0.171, 0.200 ns at 150, 200, 250 um (0.029 ns) | 0.142, 0.155, 0.173 ns at 150, 200, 250 um (0.018 ns) |
+| FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 (1920 cycles, 240 outputs) | 8.0 | 8.0 | 8.0 at 6.25 ns |
+| VLIW issue | 1 word per cycle | 1.0 (1920 words in 1920 cycles) | 1.0 | 1.0 | 1.0 |
+| Static IR drop | <= 3% per rail | 0.09% (1.08 mV) | 0.094% (1.12 mV) | 0.118% (1.42 mV) | 0.104% (1.25 mV) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, TopMetal2 unused | as required | as required | as required |
+| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 | 0 markers, clean, 0 | 0 markers, clean, 0 | 0 markers, clean, 0 |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% at 6.25 ns |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 caught, 0 surviving (table below) | 30 of 30 and 20 of 20 caught, 0 surviving | 30 of 30 and 18 of 20 caught, 2 surviving, both equivalent | 30 of 30 and 18 of 20 caught, the same 2 surviving |
+| Ring reset with `test_mode` = 1 | defaults from the 1st `clk` edge after `rst_ring_n` rises | run `testmode` passes (fails on the 1.0 RTL) | same RTL and bench | same bench, RTL of 1.1 with the power changes | same bench at 6.25 ns |
+| Registers against release 1.1 | same content in every cycle (low power, 160 MHz) | not applicable | same RTL | 333 registers, ports and SRAM pins equal over 1,000,000 lockstep cycles; not proved | RTL of 1.3; lockstep equal over 1,000,000 cycles at 6.25 ns |
+| ECO on the 1.0 layout (1.1) | metal-only, trees, pins and placement kept | 0 cells added, removed, resized or moved, 2 nets rerouted | not applicable | not applicable | not applicable |
+| Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 | 18,449 (20,191 with buffers and ties) | 18,418 (20,162 with buffers and ties) |
+
+The mutant figures of run 033 are listed in the following table as caught,
 proved equivalent and surviving.
 
 | Level | All modules (30) | Control logic (20) |
@@ -90,8 +99,10 @@ proved equivalent and surviving.
 | Release 1.1 ECO level | 30, 1, 0 | 20, 2, 0 |
 | Release 1.2, dense | 30, 1, 0 | 20, 2, 0 |
 | Release 1.3, low power | 30, 1, 0 | 18, 1, 2 |
+| Release 1.4, 160 MHz | 30, 1, 0 | 18, 1, 2 |
 
-The two survivors of the low-power level each hold `write_enable` at 1 in
+The two survivors of the low-power level, and of the 160 MHz level on the
+same RTL, each hold `write_enable` at 1 in
 the write select of one entry of a multiplier `b` file (`alc_regfile.sv` line
 39 of the 1.3 RTL, entry 12 of `u_rf_mul0_b` and entry 19 of `u_rf_mul1_b`).
 The select then differs only in a stalled cycle, in which the crossbar still
@@ -114,6 +125,16 @@ only when its proof ends within about a minute, which a busier machine can
 miss. The bench and the RTL stay as they are.
 
 ### Closed and open
+
+Closed in release 1.4: the 160 MHz macro with SIGNOFF PASS at 6.25 ns and
+23.52 mW (`runs/032-speed-grade.rst`), without an RTL change; a planned tree
+for the compute reset (recovery +3.553 ns, removal +0.630 ns, 10 cells on the
+worst path against 29 in release 1.3); SRAM clocks on buffers of their own,
+which keep the skew within 0.018 ns across the leaf spans; an ECO stage that
+repairs the routed layout at a fill scale; a loop report that starts at every
+register launching into the loop cycle, found on the timing graph, with a
+self-test that leaves one out (`runs/031-loop-report.rst`); constraints that
+take the period of a speed grade from the level's own file.
 
 Closed in release 1.3: the low-power macro at 18.88 mW with SIGNOFF PASS,
 3.95 mW below release 1.2 in the same outline (`runs/029-power-recovery.rst`);
@@ -142,12 +163,21 @@ measured and the view manifest.
 No sign-off item is pending at any level. The following are open or were
 not run:
 
-- Metal density: neither macro holds fill, and the PDK's minimum density
+- The 160 MHz macro keeps +0.043 ns of setup slack with every capacitance
+  10% higher, its fill aim, and misses by 0.192 ns on five endpoints at 20%
+  (`make fast-fill-margin`), so the chip's fill must add less than about 15%
+  to its line capacitance. Its loop keeps +0.389 ns at the slow corner; the
+  early bypass select of plan 16.3 stays a reserve that was not built. Its
+  power leaves 0.48 mW below the limit; its clock tree came out one level
+  deeper than that of release 1.3 and takes 0.62 mW more than the clock
+  ratio gives. One seed and one placement density were tried.
+
+- Metal density: no macro holds fill, and the PDK's minimum density
   rules fail on every metal layer (`make density`). The chip's fill step must
   fill the macro's area; with every capacitance 20% higher, release 1.1
   keeps about 0.36 ns of setup slack, the dense macro 0.76 ns and the
   low-power macro 0.40 ns (`make fill-margin`).
-- No chip route was tried against either LEF abstract.
+- No chip route was tried against any LEF abstract.
 - The hold of the ring link between clusters is left to the chip
   (`doc/integration.rst` section 7).
 - The timing models hold for an sg13g2_buf_4 driver on every input.
@@ -188,10 +218,10 @@ needs. It runs the model tests, the testbench with coverage and mutants through
 the sign-off command, the patched testbench of release 1.1 on the patched RTL,
 the flow through global placement with its floorplan check, equivalence of
 that netlist with the RTL, the early sign-off, the dense macro's flow through
-global placement with its floorplan check, and for the low-power macro its
+global placement with its floorplan check, for the low-power macro its
 testbench, the lockstep run against the 1.1 RTL and its flow through global
-placement with its floorplan check, in about six minutes (nine steps in
-368 s on a clean clone with an empty home folder).
+placement with its floorplan check, and the same three for the 160 MHz macro
+with the bench and the lockstep at 6.25 ns, in eleven steps.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (loop report, hold report by
@@ -201,9 +231,11 @@ eco-signoff`): the patched sources, their synthesis, the ECO of the routed
 database, the views, the patched testbench on both RTLs and the same own
 checks, in `build/eco1/`. Then it builds and signs off the dense macro of
 release 1.2 (`make dense-signoff`) from the patched RTL in `build/dense/`,
-with the same own checks, and last the low-power macro of release 1.3 (`make
+with the same own checks, then the low-power macro of release 1.3 (`make
 lp-signoff`) in `build/lp/`, with the same own checks and its power estimate,
-idle power and lockstep run. Each level's own checks run before the next
+idle power and lockstep run, and last the 160 MHz macro of release 1.4 (`make
+fast-signoff`) in `build/fast/`, with the same checks at 6.25 ns and its reset
+report. Each level's own checks run before the next
 level. `make` alone builds every result from committed files into `build/`,
 and `make views` writes the hand-off views described in
 `doc/integration.rst`.
@@ -220,13 +252,13 @@ equivalence tools, their versions and the step each one runs are listed in
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file, as frozen for release 1.0 |
 | `eco/` | patches of the RTL and the testbench for release 1.1 |
-| `lp/` | patch of the 1.1 RTL for the low-power macro of release 1.3 |
+| `lp/` | patch of the 1.1 RTL for the low-power macro of release 1.3, whose RTL the 160 MHz macro of release 1.4 takes |
 | `tb/` | self-checking testbench, the four-state and scan benches, and the project's power, idle and lockstep benches |
 | `model/` | reference model, assembler, FIR kernel, vector generator |
 | `tests/` | model tests and generated vectors (`tests/cases/`) |
-| `constraints/` | SDC of both modes |
-| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, `flow/lp.tcl`, trials in `flow/trials/`) and checks |
-| `signoff/` | sign-off configurations of the four levels and locked limits |
-| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`, the low-power macro of 1.3 in `views/1.3/`) |
+| `constraints/` | SDC of both modes, the layout's SDC of the patched levels, and the 160 MHz level's files that set its period |
+| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, `flow/lp.tcl`, `flow/fast.tcl`, trials in `flow/trials/`) and checks |
+| `signoff/` | sign-off configurations of the five levels and locked limits |
+| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`, the low-power macro of 1.3 in `views/1.3/`, the 160 MHz macro of 1.4 in `views/1.4/`) |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, tool notes |
