@@ -62,9 +62,9 @@ has been kept off the net. Three trials led to the closing tree:
   series at its end.
 - Trial 2 put the logic pins on a branch of their own and kept the tree's
   nets from repair. Recovery rose to +2.867 ns, but repair downsized the
-  tree's buffers to ``sg13g2_buf_1`` and ``buf_2``, and the router warned
-  that switching neighbours could flip 12 of the tree's nets by up to 0.70
-  of the supply (``RSZ-9971``).
+  tree's buffers to ``sg13g2_buf_1`` and ``buf_2``, and the repair stage's
+  crosstalk estimate flagged 12 of the tree's nets, which switching
+  neighbours could move by up to 0.70 of the supply.
 - Trial 3 kept the buffers too, sized by the span of their group (above
   200 um ``sg13g2_buf_16``, above 60 um ``buf_8``, else ``buf_4``). The
   warning is gone in every stage. The tree has five levels and 743 buffers.
