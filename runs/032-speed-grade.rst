@@ -67,7 +67,8 @@ has been kept off the net. Three trials led to the closing tree:
   neighbours could move by up to 0.70 of the supply.
 - Trial 3 kept the buffers too, sized by the span of their group (above
   200 um ``sg13g2_buf_16``, above 60 um ``buf_8``, else ``buf_4``). The
-  warning is gone in every stage. The tree has five levels and 743 buffers.
+  crosstalk flag is gone in every stage. The tree has five levels and 743
+  buffers.
 
 The closing layout's reset pins, from ``make fast-reset-report`` (extracted
 parasitics), are listed in the following table beside release 1.3 at its own
