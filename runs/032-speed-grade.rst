@@ -70,6 +70,11 @@ has been kept off the net. Three trials led to the closing tree:
   crosstalk flag is gone in every stage. The tree has five levels and 743
   buffers.
 
+The flag now fails any layout step (``tools/log_errors.txt``). Checked on
+the stage logs at hand, it marks one net of the repair chains in the 1.3
+trial at a span of 300 um (run 029) and nothing in a released level or in
+the closing layout, which rebuild byte for byte with the check in place.
+
 The closing layout's reset pins, from ``make fast-reset-report`` (extracted
 parasitics), are listed in the following table beside release 1.3 at its own
 7.5 ns (``make lp-reset-report``).
