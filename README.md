@@ -61,8 +61,10 @@ dense-power-idle`); the skew at the leaf spans of release 1.2 comes from run
 027, that of release 1.3 from run 029 and that of release 1.4 from run 032.
 The loop figures of every level come from the loop report that starts at
 every register launching into the loop cycle (run 031), which gives lower
-figures than the releases first stated. Later commits change only documents
-and run records.
+figures than the releases first stated. Later commits change only documents,
+run records, and one line of `tools/log_errors.txt` that fails a layout step
+on a crosstalk flag of a set or reset net; every level rebuilds byte for byte
+with it (run 032 section 3).
 
 | Target | Required | Release 1.1 | Release 1.2, dense | Release 1.3, low power | Release 1.4, 160 MHz |
 |---|---|---|---|---|---|
