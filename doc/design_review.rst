@@ -315,3 +315,88 @@ in ``runs/032-speed-grade.rst``.
      - Every simulation of the level (RTL, netlist, power, lockstep) is zero-delay, which the plan states; the reset and test-mode arcs at the ports stand in the timing models
      - Lockstep and power runs at 6.25 ns; view check of the level
 
+
+8 Findings on the plan of the scratchpad derivative
+===================================================
+
+The plan of the scratchpad derivative (``doc/plan.rst`` section 17 and
+``doc/interface.rst`` section 7) was reviewed against the requirements, the
+locked limits of the level, the derivative's RTL and model, and the trial
+layouts of run 034 with the cases in the following table. The plan was
+corrected before the flow settings of the level were fixed; the runs that
+cover each fix are in ``runs/034-scratchpad-derivative.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-40
+     - The power estimate's upper case (19.26 mW) plus the stream SRAMs' access energy that the analysis leaves out (about +0.88 mW) gives 20.1 to 20.2 mW, above the 20.0 mW limit; the only way to add it in sign-off is a power per macro cell, added to each of its instances, which the plan did not state
+     - high
+     - The access power left out is counted edge by edge (``make sram-energy``) and added per stream SRAM instance in the level's sign-off configuration (0.221 mW, checked against the count); the tree options and the placement density are judged by the power of each layout, and a miss is listed with its best figure (plan 17.8, 17.9)
+     - Run 034, power trials; sign-off power of the level; ``sp512-sram-energy``
+   * - DR-41
+     - The read path was said to need every data register bit next to its pins, about 218 um from each bank; in arrangement B the far bank's pin lies 233 to 375 um from its bit, and the 1.3 rule of 1.5 ps a micrometre predicts a negative slack where +0.36 ns is measured
+     - medium
+     - The read budget of the chosen layout is stated from its own session: far-pin distance, slack of each bit, and slack at 1.1 and 1.2 times the capacitance (plan 17.3)
+     - Run 034, read path table; ``make sp512-fill-margin``
+   * - DR-42
+     - The offset window came from the 1.3 layout; in the derivative the worst write path is ``u_obuf0`` write data, so the shared upper bound falls from 1.39 to about 1.04 ns, and an aim of 0.60 ns was realized as low as 0.47 ns in the trials
+     - medium
+     - The window is derived again on the chosen layout, and every realized SRAM offset is checked to lie in it (plan 17.3, 17.10)
+     - Run 034, offset table; clock tree stage log
+   * - DR-43
+     - Trial A kept the straps of release 1.2 at 20.8 and 12.6 um beside the ends of the stacked pair, which section 14.5 rules out, so its congestion could be the straps' and not the arrangement's
+     - medium
+     - Trial A is repeated with the straps at least 30 um beside the pair; its congestion stays (133 gcell edges over the adjusted capacity, against 152) and its timing improves, and B is chosen on the loop, the congestion and the power (plan 17.5)
+     - Run 034, trial A2
+   * - DR-44
+     - The trial settings of A and C sourced the level's settings, which later took the reset tree and the SRAM clock buffers, so the trials could not be rebuilt, and B had no trial file
+     - medium
+     - Each trial file sets the options of release 1.3 itself, and B has its own; the three trials rebuild to the figures of their first runs
+     - Run 034, trials A, B and C built twice
+   * - DR-45
+     - The grid section claimed four straps over each bank and shorter free rail ends; bank 1 lies under five VSS straps, VSS rails run 97.36 um past their last strap, and the north-west corner's VDD rails are fed at one strap only
+     - low
+     - Section 17.7 corrected, and the drop aim set from 97 um free ends
+     - Own static drop report and sign-off ir check
+   * - DR-46
+     - The outline was said to be rounded down in width because 2,577 sites would break the die bound; 2,577 and 2,578 sites pass it, and the core area was misprinted
+     - low
+     - The width is rounded down to the site grid as in release 1.2, and the figures corrected (plan 17.4)
+     - Floorplan stage log
+   * - DR-47
+     - The acceptance list left out the goals ``fir_cycles_per_output`` and ``vliw_words_per_cycle``, the offset check, the read slack at 1.2 times the capacitance and the drop aim
+     - low
+     - Added (plan 17.10)
+     - Sign-off goals; run 034
+   * - DR-48
+     - The read path was said to become the worst path of the level; in trial A the worst path is a reset to clock-gate enable path and in trial B a stream SRAM's write data
+     - low
+     - The measured ranking is stated (plan 17.3)
+     - Run 034
+   * - DR-49
+     - After a compute reset both pointers are 0, so a program whose bounds lie in the upper half (512 to 1,023) walks halfwords 0 to 511 before it reaches its window
+     - low
+     - The program changes of section 17.2 say that a program reloads its pointers after a compute reset
+     - ``sp_reset`` (pointer 0 after the reset, then a load)
+   * - DR-50
+     - ``doc/interface.rst`` section 7 pointed to a map in its section 5, which holds none
+     - low
+     - The reference names ``doc/plan.rst`` sections 8.1 and 17.2
+     - None needed
+   * - DR-51
+     - The bench patch named in sections 17.1 and 17.10 did not exist when the plan was read
+     - low
+     - ``sp512/tb.patch`` and ``sp512/alc_sp512_tests.sv`` written from the specification, with the changed expectations listed in ``sp512/README.rst``
+     - ``make sp512-bench``; sign-off bench of the level
+   * - DR-52
+     - The congestion of trial A was placed at the channel's west mouth; the densest column lies 21 to 29 um inside the channel, beside a strap, and 45% of the entries run along the band's top near both ends of the pair
+     - low
+     - Described as measured, and trial A2 moves the straps (DR-43)
+     - Run 034, trial A2

@@ -182,3 +182,18 @@ fixed as listed in the following table.
      - the update takes the shift register before the edge, the capture takes the settings before the edge, both act
    * - A ring update during the capture after a compute reset
      - the ports stay closed until the update reaches the settings in use
+
+7 Scratchpad derivative
+=======================
+
+``alc_cluster_sp512`` (release 1.5) has the ports, edges, protocols and rules
+of sections 1 to 6, with its scratchpad banks 1,024 halfwords deep
+(``doc/plan.rst``, section 17.2). Its ring holds 91 bits a cluster, so a
+settings write shifts 91 bits per cluster, and 364 bits through a chain of
+four derivative clusters, least significant bit first, with the last
+cluster's bits first. The bounds are 10 bits and reset to 0 and 1,023, every
+field from the inbound threshold up lies four bits higher than in the
+released map (``doc/plan.rst``, section 8.1, against section 17.2), and the
+flags are captured into bits 90 to 88. ``SP0PTR`` and ``SP1PTR`` load bits
+9:0 of their value. A compute reset sets both pointers to 0, so a program
+that works in the upper half of a bank loads its pointers after the reset.

@@ -1496,3 +1496,477 @@ stays 0.60 ns unless a larger aim gains on both paths.
   figure without a reason; setup slack of at least zero with every
   capacitance 10% higher (``make fill-margin``), with the 20% scale reported
   beside it and a miss there listed for the chip's fill.
+
+17 Scratchpad derivative (release 1.5)
+======================================
+
+17.1 Sources and aim
+--------------------
+
+``alc_cluster_sp512`` is the release 1.3 macro with each scratchpad bank on a
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um, pins on the same
+edge as the 256 x 32), so that each bank holds 1,024 halfwords. The inbound
+and outbound banks stay 256 x 32. ``clk`` stays at 7.5 ns, because the
+512 x 32 read takes 6.27 to 6.69 ns at the slow corner. The die is at most
+1,241,000 um2 and the power on the workload run at most 20.0 mW. Its sources
+are those of release 1.3 with ``sp512/rtl.patch`` applied on top, and its
+testbench is the release 1.3 testbench with ``sp512/tb.patch`` applied and
+the new tests of ``sp512/``. Releases 1.0 to 1.4 rebuild byte for byte.
+
+17.2 Function
+-------------
+
+Everything of sections 2 to 10 holds, with release 1.3's power changes,
+except the scratchpad depth, the pointer width and the ring map. The ports,
+the word and its encoding, the latencies, the streams, the flags and the
+rules of ``doc/interface.rst``, section 6, are unchanged.
+
+Each scratchpad bank holds 512 words, 1,024 halfwords. Halfword *h* is bits
+15:0 (for even *h*) or 31:16 (for odd *h*) of SRAM word *h*\ [9:1]. The
+pointers and the four bounds are 10 bits. An access advances its pointer to
+the bank's lower bound when the pointer equals the upper bound, and otherwise
+to pointer + 1 modulo 1,024. ``SP0PTR`` and ``SP1PTR`` load bits 9:0 of their
+value, so a value with bit 9 set addresses the upper half of the bank.
+The cases at the half and at the end of the bank are listed in the following
+table for bank 0 (bank 1 is alike).
+
+=====================  =========================  ==================
+Pointer                Bounds (lower, upper)      Next pointer
+=====================  =========================  ==================
+511                    0, 1023 (reset)            512
+511                    0, 511                     0
+1023                   0, 1023 (reset)            0
+1023                   600, 1023                  600
+1023                   0, 700                     0 (modulo 1,024)
+800                    0, 700                     801
+700                    900, 700                   900
+=====================  =========================  ==================
+
+The settings register and the shift register grow from 87 to 91 bits
+(``RING_BITS``). Every field above the bounds moves up by four bits, as
+listed in the following table. Bit 0 is the bit next to ``ring_out``.
+
+=======  ===================  ===========  ==========================================
+Bits     Field                Reset        Meaning
+=======  ===================  ===========  ==========================================
+9:0      sp0_lower            0            bank 0 lower bound (halfword)
+19:10    sp0_upper            1023         bank 0 upper bound
+29:20    sp1_lower            0            bank 1 lower bound
+39:30    sp1_upper            1023         bank 1 upper bound
+47:40    in_threshold         255          inbound threshold less one (1 to 256 words)
+55:48    out_threshold        255          outbound threshold less one
+71:56    in_frame             65535        inbound frame length less one (words)
+87:72    out_frame            65535        outbound frame length less one (halfwords)
+88       overflow             0            capture: flag; update: 1 clears it
+89       divide_by_zero       0            capture: flag; update: 1 clears it
+90       conflict             0            capture: flag; update: 1 clears it
+=======  ===================  ===========  ==========================================
+
+A capture loads the three synchronized flags into bits 90:88 and bits 87:0
+of the settings register, and a shift takes ``ring_in`` into bit 90. The
+operation of section 8.2 is otherwise unchanged.
+
+The upper bounds reset to 1,023. In the released macros the reset bounds
+(0 and 511) make each pointer a plain counter over the whole bank, and the
+derivative keeps that meaning, so a program that never writes the bounds can
+use all 1,024 halfwords. Resetting them to 511 would keep the released wrap
+point, but the upper half would then be reached only by a pointer load or a
+ring write, and a pointer loaded there would run to 1,023 before it wrapped,
+which is neither the released behaviour nor a full bank. A compute reset sets
+both pointers to 0 and a ring reset returns the bounds to 0 and 1,023, as in
+section 10.2.
+
+A program written for the released macros must change in these points:
+
+- A settings write or read shifts 91 bits a cluster, so a chain of four
+  derivative clusters is 364 bits long (348 with released clusters). A chain
+  that mixes both is the sum of its clusters' lengths.
+- Every field from ``in_threshold`` up is four bits higher, and the bounds
+  are 10 bits.
+- A program that relies on the reset bounds to wrap at 511 must write 511
+  into the upper bounds. A pointer above the upper bound counts on to 1,023
+  before it wraps to 0, not to 511.
+- A pointer load takes bit 9 of its value, which the released macros ignore.
+- A compute reset sets both pointers to 0, so a program whose bounds lie in
+  the upper half (512 to 1,023) loads its pointers after the reset, or it
+  walks halfwords 0 to 511 before it reaches its window.
+
+17.3 Scratchpad read path and SRAM clock offset
+-----------------------------------------------
+
+A scratchpad read is launched by the SRAM's clock at the start of cycle
+*k*\ +1 and captured in the data register at its end. The path runs from
+``A_CLK`` through ``A_DOUT``, the bank select (two NAND gates, the second
+joining both banks) into ``u_scratchpad.word_q``, whose clock comes through
+its own gate. Its parts at the slow corner, with 5% OCV and 225 ps of
+uncertainty, are listed in the following table for the worst bit of the 1.3
+layout, timed with each SRAM's Liberty (own timing session on the routed 1.3
+layout, run 034).
+
+=================================================  =========  =========
+Part (ns)                                          256 x 32   512 x 32
+=================================================  =========  =========
+Mean register clock arrival                        1.329      1.329
+SRAM clock arrival (offset 0.572 ns)               0.757      0.757
+Launch clock at ``A_CLK``, late                    0.795      0.795
+``A_CLK`` to ``A_DOUT``, late                      5.457      6.773
+Bank select and wire                               0.347      0.347
+Data arrival                                       6.599      7.915
+Capture clock at the register, early               1.299      1.299
+Common clock credit                                +0.032     +0.032
+Uncertainty                                        -0.225     -0.225
+Setup of the register                              -0.381     -0.381
+Slack                                              +1.626     +0.310
+=================================================  =========  =========
+
+The 512 x 32 read is 6.43 to 6.45 ns at the layout's clock slew and loads
+(6.27 to 6.69 ns over its table), 1.25 ns longer than the 256 x 32, and the
+derate adds 5% of it. Its other timing tables, setup, hold, pin capacitances
+and minimum pulse width, equal those of the 256 x 32 within 0.013 ns, so only
+the read path changes. In the 1.3 layout the slack of a bit fell by about
+1.5 ps for each micrometre between its ``A_DOUT`` pin and its register bit,
+because the joining NAND gate then drove a longer wire into a slower setup.
+
+In the chosen arrangement (section 17.5) the two banks lie side by side, so
+each bit of the data register is near one bank and far from the other. In
+the closing layout the far pin lies 233 to 375 um from its bit (median 274
+um), and repair buffers those wires, so the read keeps +0.361 to +0.446 ns
+over the 32 bits at the slow corner, +0.260 ns with every capacitance 10%
+higher and +0.001 ns with 20% (run 034). It is the worst path of that layout.
+It was not the worst path of every trial: trial A's worst path ran from the
+compute reset to an inbound clock-gate enable and trial B's into a stream
+SRAM's write data.
+
+The offset of the SRAM clocks is derived again on the closing layout, where
+the realized offsets are 0.497 to 0.634 ns at the slow corner (aim 0.60 ns).
+An offset of *d* at the slow corner is about 0.40 *d* at the fast corner, so
+read and write setup move by *d* and hold at the fast corner by 0.40 *d*.
+The bounds are listed in the following table.
+
+==================================================  =========
+Bound                                               Offset
+==================================================  =========
+Scratchpad read at zero slack (lower)               0.15 ns
+Address and data hold at the fast corner, with      0.38 ns
+the 0.10 ns repair margin (lower, ``u_ibuf0``)
+Write data of ``u_obuf0`` at zero slack, one aim    1.04 ns
+for all SRAMs (upper)
+Scratchpad write data at zero slack (upper)         1.95 ns
+==================================================  =========
+
+The offset aim stays 0.60 ns, inside the window from 0.38 to 1.04 ns, and
+every realized offset must lie in that window. A larger aim would buy read
+slack, but the aims of 0.75 and 0.90 ns were realized between 0.39 and
+0.85 ns in run 032, and the stream SRAMs' write data would pay for it.
+
+17.4 Outline
+------------
+
+The outline is derived in the following table from the level's own
+synthesized area (run 034), at 65% starting utilization and the aspect and
+margins of section 14.1.
+
+=============================  ====================  ============
+Step                           Width x height (um)   Area (um2)
+=============================  ====================  ============
+Standard cells                                       407,193
+Four 256 x 32 and two 512 x                          357,394
+32 SRAMs
+Core at 65%, 1.3:1             1236.60 x 951.23      1,176,288
+Core on the site grid          1236.48 x 948.78      1,173,147
+Die, margins 14.88 and 15.12   1266.24 x 979.02      1,239,674
+=============================  ====================  ============
+
+The core is 2,576 sites wide and 251 rows high, and the die is 10.3% larger
+than that of release 1.3. The width is rounded down to the site grid and the
+height to whole rows, as in release 1.2. The height cannot be rounded up,
+because 252 rows give a die of 1,244,461 um2, above the bound of 1,241,000
+um2. The standard-cell area is 348 um2 below that of the
+1.3 netlist (407,541 um2), since the 14 registers that the wider pointers, bounds and ring add
+(5,388 against 5,374) are outweighed by synthesis's other choices. The
+floorplan stage reads 65.2%.
+
+17.5 Floorplan
+--------------
+
+The stream pairs keep their places in the south corners with their channels,
+and the outline keeps the margins, so the south pocket, both pair channels
+and the rows of the band above them are those of release 1.2 moved by the
+outline. Only the scratchpad banks, now 191.34 um high, are arranged anew.
+Their data flows in two directions. Writes come from the crossbar, which the
+ALUs, multipliers and the move lane feed from the middle of the band, and the
+scratchpad data register feeds the move lane back into the crossbar. Its read
+path is the longest fixed delay of the level (section 17.3), so the register
+must sit at the SRAM pins of both banks, and the bypass loop across the ten
+register files needs the band's height. Three arrangements follow from this:
+
+A. Stacked at the north edge, centred, as in release 1.2, with the lower bank
+   mirrored so that both pin edges face a 50 um channel. The pair is 432.68
+   um high, and the band keeps 57 rows between the stream pairs and the
+   stack.
+B. Side by side along the north edge, both banks with their pins facing
+   south into the band, 20 um apart at the centre. The band keeps 121 rows,
+   and each north corner is 181.52 um wide beside the banks.
+C. Split between the north corners, above the stream pairs, pins facing
+   south. The band keeps 121 rows, and the rows between the banks join it.
+
+Each arrangement was laid out through detailed routing from the same netlist
+in the outline of section 17.4, with the settings of release 1.3
+(``flow/lp.tcl``), as trials A, B and C of run 034. The regions, bounded by the
+SRAMs and their halos of 10 um beside and 5 um above and below, are listed
+in the following table with the cell area of the routed layout in each
+(``scripts/region_use.py``).
+
+=====================  ==================  =========  =========  ======
+Region                 Size (um)           Rows       Cells      Use
+                                           (um2)      (um2)
+=====================  ==================  =========  =========  ======
+*A, stacked*
+South pocket           383.20 x 293.88     112,574    72,783     64.7%
+Inbound channel        426.64 x 41.32      16,127     12,733     79.0%
+Outbound channel       426.64 x 41.32      16,127     12,118     75.1%
+Central band           1236.48 x 215.20    264,153    187,653    71.0%
+Scratchpad channel     436.64 x 40.58      16,505     14,227     86.2%
+North-west corner      399.92 x 439.70     175,813    117,938    67.1%
+North-east corner      399.92 x 439.70     175,813    117,236    66.7%
+All                                        777,111    534,687    68.8%
+*B, side by side*
+South pocket           383.20 x 293.88     112,574    70,812     62.9%
+Inbound channel        426.64 x 41.32      16,127     11,821     73.3%
+Outbound channel       426.64 x 41.32      16,127     11,304     70.1%
+Central band           1236.48 x 457.12    562,164    410,833    73.1%
+North-west corner      181.52 x 197.78     35,885     17,964     50.1%
+North-east corner      181.52 x 197.78     35,885     15,147     42.2%
+All                                        778,762    537,881    69.1%
+*C, split*
+South pocket           383.20 x 293.88     112,574    69,531     61.8%
+Inbound channel        426.64 x 41.32      16,127     12,222     75.8%
+Outbound channel       426.64 x 41.32      16,127     11,115     68.9%
+Central band           1236.48 x 457.12    562,216    390,354    69.4%
+North middle           383.20 x 197.78     75,758     51,367     67.8%
+All                                        782,801    534,589    68.3%
+=====================  ==================  =========  =========  ======
+
+The wires that cross each cut line in the same layouts are compared in the
+following table with the tracks that the global router keeps there (35% of
+Metal2, 50% of Metal3 and 85% of Metal4 and Metal5, section 14.3), with
+``scripts/cut_demand.py``.
+
+==================================  =======  ==============  ==========  =====
+Cut line                            Length   Layers          Wires       Use
+                                    (um)                     across
+==================================  =======  ==============  ==========  =====
+*A, stacked*
+Top of the south pocket             383.20   Metal2, Metal4  205 + 185   41%
+Foot of the north-west corner       399.92   Metal2, Metal4  221 + 277   50%
+Foot of the north-east corner       399.92   Metal2, Metal4  216 + 191   41%
+Mouth of the inbound channel        41.32    Metal3, Metal5  29 + 12     31%
+Mouth of the outbound channel       41.32    Metal3, Metal5  24 + 13     28%
+Band, beside the stack              215.20   Metal3, Metal5  186 + 184   54%
+*B, side by side*
+Top of the south pocket             383.20   Metal2, Metal4  198 + 190   41%
+Foot of the north-west corner       181.52   Metal2, Metal4  87 + 46     29%
+Foot of the north-east corner       181.52   Metal2, Metal4  100 + 55    34%
+Mouth of the inbound channel        41.32    Metal3, Metal5  28 + 16     33%
+Mouth of the outbound channel       41.32    Metal3, Metal5  30 + 20     38%
+Band, west of the banks             457.12   Metal3, Metal5  339 + 156   34%
+*C, split*
+Top of the south pocket             383.20   Metal2, Metal4  213 + 195   43%
+Foot of the north middle            383.20   Metal2, Metal4  222 + 197   44%
+Mouth of the inbound channel        41.32    Metal3, Metal5  27 + 16     33%
+Mouth of the outbound channel       41.32    Metal3, Metal5  29 + 22     39%
+Band, west of the north middle      457.12   Metal3, Metal5  377 + 223   41%
+==================================  =======  ==============  ==========  =====
+
+The timing, congestion, power and distances of the three layouts are
+compared in the following table (slow corner, extracted parasitics, run 034).
+Trial A kept the straps of release 1.2, two of which stand within 30 um
+beside the ends of the stacked pair, so it was repeated as trial A2 with the
+first strap at 33 um, clear of both ends. The distances are Manhattan, from
+the centroid of the data register's 32 bits, and the power is the project's
+own estimate on the workload, before the SRAM access energy of section 17.9.
+
+=================================================  ========  ========  ========  ========
+Figure                                             A         A2        B         C
+=================================================  ========  ========  ========  ========
+Worst setup slack                                  +0.299    +0.537    +0.340    +0.038
+Scratchpad read (``A_DOUT`` to data register)      +0.598    +0.537    +0.386    +0.310
+Scratchpad write data and address                  +0.587    +0.931    +1.547    +1.227
+Bypass loop                                        +0.406    +0.618    +0.519    +0.038
+Hold, fast corner                                  +0.038    +0.078    +0.083    +0.086
+Gcell edges over the adjusted capacity at global   152       133       4         18
+route
+Power, own estimate (mW)                           --        19.707    19.403    --
+Data register to the register files' centroid      277 um    280 um    425 um    418 um
+Data register to the ALUs' centroid                477 um    473 um    328 um    321 um
+=================================================  ========  ========  ========  ========
+
+Arrangement B is taken, because power binds this level (section 17.9) and B
+draws 0.30 mW less than A2 on the same settings. B's banks leave the whole
+band below them to the logic, so its clock tree and wires are the shorter,
+and its congestion is the lowest of the four trials. The banks' pins face
+the band directly, so the write data and address come up from the crossbar
+with more than 1.4 ns in hand. Its cost is the read path, which keeps
+0.15 ns less than in A2 because each bit reaches the far bank across the
+banks' width (section 17.3).
+
+Arrangement A was not taken although A2 has the best loop and read slack.
+Its scratchpad channel is 87% full and overflowed the global router's
+adjusted capacity on 133 gcell edges with the straps moved, 152 without,
+about 55% of them inside the channel and the rest along the band's top
+beside both ends of the pair. With the level's own settings (section 17.8)
+its tree stage stopped on a reset net that the router flagged as at risk
+from switching neighbours in that crowd. Arrangement C was not taken because
+its banks lie 820 um apart. The data register can sit beside only one of
+them, so the read keeps +0.310 ns, and the select and settings wires that
+cross the band pulled the ALU cells apart and left the loop with +0.038 ns.
+
+17.6 Pins
+---------
+
+The pins keep their edges, layers and order, and the pin script spreads them
+over the new edges as in release 1.2 (section 14.4). Their spans and pitches
+are listed in the following table (run 034).
+
+==========================  ========  ==================  ==================  =============  =============
+Edge and group              Pins      1.3 span (um)       Derivative span     1.3 pitch      Derivative
+                                                          (um)                               pitch
+==========================  ========  ==================  ==================  =============  =============
+West, above inbound pair    145       346.92 to 891.24    339.36 to 944.16    3.78 (9        4.20 (10
+                                                                              tracks)        tracks)
+South, stream in            34        458.88 to 585.60    458.40 to 616.80    3.84 (8)       4.80 (10)
+South, stream out           34        619.20 to 745.92    649.92 to 808.32    3.84 (8)       4.80 (10)
+==========================  ========  ==================  ==================  =============  =============
+
+``clk`` moves from y = 675.78 to 704.76 um and ``clk_ring`` from 426.30 to
+427.56 um. Every pitch grows, so each pin keeps a straight escape.
+
+17.7 Power grid
+---------------
+
+The grid keeps the layers, widths, pitch and offset of section 14.5. The 12
+VSS straps lie at x = 54.00 + 100 *n* (up to 1154.00 um) and the 12 VDD
+straps at x = 104.00 + 100 *n* (up to 1204.00 um), 949 um long. Bank 0 lies
+under four straps of each net and bank 1 under five VSS and four VDD straps,
+which their Metal5 stripes cross. The VSS rails run 97.36 um beyond their
+last strap at the east edge (85.44 um for VDD in release 1.3), the VDD rails
+47.36 um, and in the north-west corner beside bank 0 the VDD rails are fed
+by the strap at 104 um alone, 92.4 um from their east end. The rails carry
+about the same current per length as in release 1.3, so the drop of a free
+end grows with its length squared, by about 30% over release 1.3. The aim is
+a static drop of at most 0.5% on each rail, well within the 3% limit.
+
+17.8 Flow settings
+------------------
+
+``flow/sp512.tcl`` sources ``flow/lp.tcl`` and sets only what differs: the
+SRAM cells, the arrangement (``macro_arrangement``), the outline, the target
+density of global placement and the ECO's fill scale. The ECO repairs the
+routed layout with every capacitance 20% higher (``eco_fill_scale`` 1.2),
+because the aim of section 17.10 is setup slack of at least zero at that
+scale, which release 1.4 missed by 0.192 ns with the ECO at 1.1.
+
+The planned reset tree and the SRAM clock buffers of release 1.4 were tried
+and are not taken, because power binds this level and neither is needed at
+7.5 ns (run 034):
+
+- With both, the clock tree came out two levels deeper than in release 1.3
+  and the own estimate was 19.625 mW. Without the reset tree it was
+  19.559 mW, and without both 19.404 mW, with the fill margin at 1.2 times
+  the capacitance +0.004, +0.303 and +0.012 ns.
+- Without the reset tree the compute reset keeps +1.777 ns of recovery at
+  the slow corner and +0.482 ns of removal at the fast corner, against
+  +0.885 and +0.372 ns in release 1.3.
+- Without the SRAM clock buffers the skew is judged at leaf spans of 150,
+  200 and 250 um, as the tree aims ask.
+
+The placer spreads the cells to its target density, so the registers spread
+over the whole band and the tree grows with them. Raised from 0.75 to 0.85
+and 0.95, the target brought the estimate from 19.404 to 19.197 and
+19.072 mW, the clock tree from 5.374 to 5.179 and 5.057 mW, with no more
+than 8 gcell edges over the adjusted capacity and a clean route. The target
+is set to 0.95. The other tree settings of release 1.3 stay: a leaf span of
+250 um saved 0.02 mW and lost the fill margin, a tree without
+sg13g2_buf_8 drew 1.5 mW more, and clock wires without the spacing rule drew
+the router's flag on a set or reset net.
+
+The stream pairs, the outline margins, the halos and the pin script are
+unchanged, so the macro script places the stream pairs as before and the
+scratchpad banks by the arrangement. The settings of the released levels
+keep ``macro_arrangement`` at ``stacked``, which places every SRAM exactly as
+before, so releases 1.0 to 1.4 rebuild byte for byte.
+
+17.9 Power
+----------
+
+The 512 x 32 takes 36.0 pJ a read and 42.3 pJ a write at the typical corner,
+against 26.0 and 33.5 pJ for the 256 x 32, and leaks 198 nW against 99 nW.
+An edge of ``A_CLK`` with no access costs nothing in either Liberty. The FIR
+workload never accesses the scratchpad, because its coefficients arrive on
+the inbound stream and stay in the multiplier files, so the larger banks add
+only their leakage, 0.0002 mW.
+
+The access energy of an SRAM is given in its Liberty on the clock pin, under
+conditions on ``A_MEN``, ``A_WEN`` and ``A_REN`` at the edge. The power
+analysis weighs each condition by the product of the pins' own
+probabilities, as if the three were independent, while a read or write
+enable is high only with the macro enable. On the workload that gives the
+four stream SRAMs 0.069 mW of access power, where a count of every clock
+edge by the state of its enables gives 0.951 mW (``scripts/sram_energy.py``,
+``make sram-energy``). The level's sign-off configuration therefore adds the
+power left out, 0.221 mW, to each instance of the 256 x 32 through its
+``[power]`` table, and ``make sp512-sram-energy`` fails if that falls short
+of the count. The scratchpad banks need nothing, since the workload does not
+access them. The estimate is listed in the following table.
+
+=============================================  ========
+Item                                           mW
+=============================================  ========
+Release 1.3 sign-off (run 030)                 18.878
+SRAMs and the new register bits                +0.005
+Wires 3.3 to 5% longer in the larger outline   +0.11 to +0.17
+Stream SRAM access energy left out             +0.882
+Estimate                                       19.93
+Limit                                          20.0
+=============================================  ========
+
+The estimate leaves no margin, so every trial is judged by its own power
+(section 17.8), and the limit is met only if the clock tree stays near that
+of release 1.3. The same count applied to release 1.3 gives 19.70 mW
+against its 20.0 mW limit, and to release 1.4 24.50 mW against 24.0 mW
+(run 034). Both released figures stand as signed off, and release 1.4's
+excess is listed as open.
+
+17.10 Verification and acceptance
+---------------------------------
+
+- The model takes the bank depth as a parameter (512 or 1,024 halfwords),
+  and its tests cover both depths. The derivative's vectors are generated at
+  1,024 halfwords into ``sp512/cases``.
+- The derivative's testbench is the locked testbench with ``sp512/tb.patch``
+  (ring length and map, bound and pointer widths, vector folder, and the
+  listed expectations that change) and the new tests of ``sp512/``. Every
+  locked run passes at the new depth. The new tests cover wraps at 1,023 and
+  at an upper bound above 511, a lower bound above 511, a read and write that
+  meet above 511, a pointer load with bit 9 set, every field of the new ring
+  map, the FIR with its coefficients at halfwords 512 and above, each reset
+  alone in mid-traffic with the pointers above 511, and an access in the
+  first cycle after each reset. The fill test prints
+  ``FIGURE sp_bank_halfwords N`` and is shown to fall below 1,024 on an RTL
+  whose pointer keeps 9 bits.
+- Coverage and mutants at the bars of the released levels, equivalence of
+  the final netlist with the derivative's RTL, four-state, scan shift of all
+  ten chains, the hold report by class, the loop report at both corners, the
+  view check, the power estimate with idle power, and the reset report.
+- Acceptance: SIGNOFF PASS with ``power_mw`` at most 20.0 (with the SRAM
+  access energy of section 17.9), ``die_area_um2`` at most 1,241,000,
+  ``macro_area_um2`` at least 357,300, ``scratchpad_halfwords_per_bank`` at
+  least 1,024, ``fir_cycles_per_output`` at most 8.0 and
+  ``vliw_words_per_cycle`` at least 1.0; the tree aims of release 1.3 (clock
+  slew at most 150 ps, port registers within 0.1 ns of the mean, skew
+  moving by less than 0.05 ns with the leaf span 50 um shorter and longer);
+  every realized SRAM offset within the window of section 17.3; recovery
+  and removal at both corners in the run record; no hold class below its
+  1.3 figure without a reason; a static drop of at most 0.5% on each rail;
+  setup slack of at least zero with every capacitance 20% higher (``make
+  fill-margin``), the scratchpad read among it, with a miss listed.
