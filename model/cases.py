@@ -9,7 +9,7 @@ from . import fir
 from .isa import (ALU_NAMES, DEST_NAMES, MEM_NAMES, MOVE_NAMES, MUL_NAMES, RF_NAMES, SP0,
                   assemble, nop)
 from .program import FLUSH, ONE, ZERO, Schedule
-from .settings import Settings
+from .settings import HALFWORDS, Settings
 
 
 @dataclass
@@ -37,11 +37,11 @@ def h16(value):
 # Workload
 # ============================================================================
 
-def fir_case(name, outputs, seed):
+def fir_case(name, outputs, seed, halfwords=HALFWORDS):
     words, window = fir.kernel(outputs)
     values = fir.samples(outputs, seed)
     inbound = fir.inbound_words(fir.COEFFS, values)
-    settings = Settings(in_threshold=16, out_threshold=8)
+    settings = Settings(in_threshold=16, out_threshold=8, halfwords=halfwords)
     case = Case(name, words + [nop() for _ in range(FLUSH)], inbound, settings,
                 window=window)
     case.reference = fir.reference(fir.COEFFS, values)
@@ -58,7 +58,7 @@ LOW_AMOUNTS = list(range(12))
 HIGH_AMOUNTS = [12, 13, 14, 15, 0x13, 0xFFF5, 0x8010, 0x7FFF, 0x00F0, 0x1234]
 
 
-def alu_ops(depth):
+def alu_ops(depth, halfwords=HALFWORDS):
     s = Schedule()
     targets = []
     for file_name in ("alu0_a", "alu0_b", "alu1_a", "alu1_b"):
@@ -119,7 +119,8 @@ def alu_ops(depth):
             for j in range(len(HIGH_AMOUNTS)):
                 s.put(w, f"alu1 {op} {i} {j} -> out")
                 w += 1
-    return Case("alu_ops", s.words(), s.inbound(), Settings(in_threshold=8, out_threshold=32))
+    settings = Settings(in_threshold=8, out_threshold=32, halfwords=halfwords)
+    return Case("alu_ops", s.words(), s.inbound(), settings)
 
 
 # ============================================================================
@@ -130,7 +131,7 @@ MUL_A = [1, -1, 3, -3, -32768, 32767, 0x1234, -0x1235, 2, 0]
 MUL_B = [16384, 16383, 16385, -32768, 32767, -1, 1, 0x5A5A, -16384, 0x7001]
 
 
-def mul_ops(depth):
+def mul_ops(depth, halfwords=HALFWORDS):
     s = Schedule()
     targets = []
     for unit in ("mul0", "mul1"):
@@ -153,7 +154,8 @@ def mul_ops(depth):
     s.put(w + 6, "alu1 add 31 0 -> out")
     s.put(w + 7, "mul1 mull 11 6 -> out")
     s.put(w + 8, "mul0 mull 6 11 -> out")
-    return Case("mul_ops", s.words(), s.inbound(), Settings(in_threshold=4, out_threshold=16))
+    settings = Settings(in_threshold=4, out_threshold=16, halfwords=halfwords)
+    return Case("mul_ops", s.words(), s.inbound(), settings)
 
 
 # ============================================================================
@@ -165,7 +167,7 @@ DIV_PAIRS = [(7, 2), (-7, 2), (7, -2), (-7, -2), (1, 2), (-1, 2), (32767, 1),
              (32767, -32768), (-32768, -32768), (100, 7), (-100, 7), (32767, 3)]
 
 
-def div_ops(depth):
+def div_ops(depth, halfwords=HALFWORDS):
     s = Schedule()
     targets = []
     for e, (a, b) in enumerate(DIV_PAIRS[:12]):
@@ -199,14 +201,15 @@ def div_ops(depth):
     s.put(w + 1, "div 5 5")
     s.put(w + 18, "move quot -> alu0_a 0")
     s.put(w + 19, "alu0 mov 0 -> out")
-    return Case("div_ops", s.words(), s.inbound(), Settings(in_threshold=2, out_threshold=4))
+    settings = Settings(in_threshold=2, out_threshold=4, halfwords=halfwords)
+    return Case("div_ops", s.words(), s.inbound(), settings)
 
 
 # ============================================================================
 # Latency
 # ============================================================================
 
-def latency(depth):
+def latency(depth, halfwords=HALFWORDS):
     s = Schedule()
     w = s.ones(0)
     w = s.load(w, [("alu0_a 0", 100), ("alu0_b 0", 23), ("alu1_a 0", 1000),
@@ -295,7 +298,8 @@ def latency(depth):
     s.put(w + 2, "alu1 add 0 0 -> sp1 ; alu0 mov 0 -> sp1ptr")
     s.put(w + 4, "mem sprd1")
     s.put(w + 6, "move spad -> out")
-    return Case("latency", s.words(), s.inbound(), Settings(in_threshold=1, out_threshold=2))
+    settings = Settings(in_threshold=1, out_threshold=2, halfwords=halfwords)
+    return Case("latency", s.words(), s.inbound(), settings)
 
 
 # ============================================================================
@@ -312,8 +316,8 @@ SOURCE_TEXT = {
 }
 
 
-def collide(depth):
-    settings = Settings(in_threshold=3, out_threshold=5)
+def collide(depth, halfwords=HALFWORDS):
+    settings = Settings(in_threshold=3, out_threshold=5, halfwords=halfwords)
     s = Schedule()
     w = s.fill_scratchpad(0, settings)
     w = s.ones(w)
@@ -434,17 +438,24 @@ def collide(depth):
 # Scratchpad
 # ============================================================================
 
-def scratch(depth):
-    settings = Settings(sp0_lower=5, sp0_upper=12, sp1_lower=3, sp1_upper=511,
-                        in_threshold=6, out_threshold=3)
+def scratch(depth, halfwords=HALFWORDS):
+    last = halfwords - 1
+    settings = Settings(sp0_lower=5, sp0_upper=12, sp1_lower=3, sp1_upper=last,
+                        in_threshold=6, out_threshold=3, halfwords=halfwords)
     s = Schedule()
     w = s.fill_scratchpad(0, settings)
     values = [0x1000 + 0x111 * index for index in range(12)]
-    w = s.load(w, [(f"alu0_a {e}", v) for e, v in enumerate(values)]
-               + [("alu1_a 0", 0xFE05), ("alu1_a 1", 510), ("alu1_a 2", 20),
-                  ("alu1_a 3", 300), ("alu1_a 4", 11)])
 
-    # Bank 0 wraps from 12 back to 5, bits above 8 of a pointer load ignored
+    # Pointer values. In a bank of 512 they are 0xFE05, 510, 20 and 300. In a
+    # bank of 1,024 the first has bits 15:10 set, the second run on bank 1
+    # crosses from 511 to 512 and the pointer above the bounds on bank 0
+    # needs bit 9 and wraps from 1,023 to 0.
+    pointers = [(0xFFFF & ~last) | 5, last - 1, 20 if halfwords == 512 else 510,
+                300 if halfwords == 512 else 1022, 11]
+    w = s.load(w, [(f"alu0_a {e}", v) for e, v in enumerate(values)]
+               + [(f"alu1_a {e}", v) for e, v in enumerate(pointers)])
+
+    # Bank 0 wraps from 12 back to 5, bits above the pointer of a load ignored
     s.put(w, "alu1 mov 0 -> sp0ptr")
     w += 2
     for e in range(12):
@@ -457,7 +468,7 @@ def scratch(depth):
         s.put(w + index + 2, "move spad -> out")
     w += 13
 
-    # Bank 1 wraps from 511 to 3, a pointer below the lower bound counts up
+    # Bank 1 wraps from its last halfword to 3
     s.put(w, "alu1 mov 1 -> sp1ptr")
     w += 2
     for e in range(6):
@@ -480,7 +491,7 @@ def scratch(depth):
         s.put(w + index + 2, "move spad -> out")
     w += 8
 
-    # Pointer at 300 on bank 0 is outside the bounds and counts up to 511
+    # A pointer on bank 0 outside the bounds counts up modulo the bank
     s.put(w, "alu1 mov 3 -> sp0ptr")
     w += 2
     for e in range(3):
@@ -519,7 +530,7 @@ def scratch(depth):
 # Back-to-back reads
 # ============================================================================
 
-def backtoback(depth):
+def backtoback(depth, halfwords=HALFWORDS):
     s = Schedule()
     generator = random.Random(7)
     w = 0
@@ -574,7 +585,8 @@ def backtoback(depth):
     w += 40
     for name, entry in (("alu0_b", 1), ("alu1_a", 0), ("mul0_a", 0), ("mul1_b", 0)):
         w = s.show(w, name, entry) + 1
-    return Case("backtoback", s.words(), s.inbound(), Settings(in_threshold=5, out_threshold=7))
+    settings = Settings(in_threshold=5, out_threshold=7, halfwords=halfwords)
+    return Case("backtoback", s.words(), s.inbound(), settings)
 
 
 # ============================================================================
@@ -616,23 +628,25 @@ def _edge(generator):
     return generator.getrandbits(16)
 
 
-def _bounds(generator):
+def _bounds(generator, halfwords):
+    """Bounds over the whole bank, the lower above the upper at times."""
     if generator.random() < 0.15:
-        return generator.randrange(512), generator.randrange(512)
-    lower = generator.randrange(500)
-    return lower, generator.randrange(lower, 512)
+        return generator.randrange(halfwords), generator.randrange(halfwords)
+    lower = generator.randrange(halfwords - 12)
+    return lower, generator.randrange(lower, halfwords)
 
 
-def random_case(index, depth):
+def random_case(index, depth, halfwords=HALFWORDS):
     generator = random.Random(1000 + index)
-    sp0 = _bounds(generator)
-    sp1 = _bounds(generator)
+    sp0 = _bounds(generator, halfwords)
+    sp1 = _bounds(generator, halfwords)
     settings = Settings(sp0_lower=sp0[0], sp0_upper=sp0[1], sp1_lower=sp1[0],
                         sp1_upper=sp1[1],
                         in_threshold=generator.choice([1, 2, 5, 16, 64, 255, 256,
                                                        generator.randint(1, 256)]),
                         out_threshold=generator.choice([1, 3, 8, 32, 128, 256,
-                                                        generator.randint(1, 256)]))
+                                                        generator.randint(1, 256)]),
+                        halfwords=halfwords)
     s = Schedule()
     rows = min(depth, 12)
     w = s.fill_scratchpad(0, settings, (generator.getrandbits(15) * 2 + 1,
@@ -686,7 +700,7 @@ def random_case(index, depth):
 
     # A window of each scratchpad bank
     for bank in (0, 1):
-        start = generator.randrange(512)
+        start = generator.randrange(halfwords)
         s.pop(w, start)
         s.put(w + 2, f"move lo -> sp{bank}ptr")
         w += 3
@@ -743,26 +757,31 @@ def frames_case(name, in_frame, out_frame, frames, settings):
     return case
 
 
-def thresholds_case(name, threshold, words):
+def thresholds_case(name, threshold, words, halfwords=HALFWORDS):
     samples = stream_samples(2 * words, threshold)
     s = stream_program(samples, len(samples))
     return Case(name, s.words(), s.inbound(),
-                Settings(in_threshold=threshold, out_threshold=threshold))
+                Settings(in_threshold=threshold, out_threshold=threshold,
+                         halfwords=halfwords))
 
 
-def midupdate(depth):
+def midupdate(depth, halfwords=HALFWORDS):
     first = Settings(sp0_lower=0, sp0_upper=15, sp1_lower=40, sp1_upper=47,
-                     in_threshold=8, out_threshold=16, in_frame=20, out_frame=60)
+                     in_threshold=8, out_threshold=16, in_frame=20, out_frame=60,
+                     halfwords=halfwords)
     second = Settings(sp0_lower=16, sp0_upper=40, sp1_lower=2, sp1_upper=9,
-                      in_threshold=64, out_threshold=5, in_frame=20, out_frame=34)
+                      in_threshold=64, out_threshold=5, in_frame=20, out_frame=34,
+                      halfwords=halfwords)
     samples = stream_samples(2 * 118, 3)
     s = Schedule()
     start = s.fill_scratchpad(0, first)
     stream_program(samples, len(samples), s, start)
 
-    # Scratchpad traffic across the update on both banks
+    # Scratchpad traffic across the update on both banks. The pattern is
+    # placed by the word index of the released case, whose fill is shorter.
+    shift = 2 * (halfwords - HALFWORDS)
     for index in range(start, s.end - 2):
-        if index % 3 == 0:
+        if (index - shift) % 3 == 0:
             s.put(index + 1, f"mul0 mull 31 31 -> sp{index % 2}")
         bank = (index // 4) % 2
         if index % 4 == 1 and s.free(index, "mem") and (index, SP0 + bank) not in s.landings:
@@ -786,26 +805,27 @@ def midupdate(depth):
 # Case list
 # ============================================================================
 
-def all_cases(depth):
+def all_cases(depth, halfwords=HALFWORDS):
+    """Every case for RF_DEPTH depth and banks of the given halfwords."""
     cases = [
-        fir_case("fir", 256, 11),
-        fir_case("fir_short", 32, 12),
-        alu_ops(depth),
-        mul_ops(depth),
-        div_ops(depth),
-        latency(depth),
-        collide(depth),
-        scratch(depth),
-        backtoback(depth),
+        fir_case("fir", 256, 11, halfwords),
+        fir_case("fir_short", 32, 12, halfwords),
+        alu_ops(depth, halfwords),
+        mul_ops(depth, halfwords),
+        div_ops(depth, halfwords),
+        latency(depth, halfwords),
+        collide(depth, halfwords),
+        scratch(depth, halfwords),
+        backtoback(depth, halfwords),
     ]
-    cases += [random_case(index, depth) for index in range(6)]
+    cases += [random_case(index, depth, halfwords) for index in range(6)]
     cases += [
         frames_case("frames_100", 50, 100, 5,
-                    Settings(in_threshold=64, out_threshold=64)),
+                    Settings(in_threshold=64, out_threshold=64, halfwords=halfwords)),
         frames_case("frames_101", 51, 101, 4,
-                    Settings(in_threshold=64, out_threshold=64)),
-        thresholds_case("thresholds_1", 1, 64),
-        thresholds_case("thresholds_256", 256, 600),
-        midupdate(depth),
+                    Settings(in_threshold=64, out_threshold=64, halfwords=halfwords)),
+        thresholds_case("thresholds_1", 1, 64, halfwords),
+        thresholds_case("thresholds_256", 256, 600, halfwords),
+        midupdate(depth, halfwords),
     ]
     return cases

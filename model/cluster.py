@@ -5,7 +5,7 @@
 from dataclasses import dataclass, field
 
 from .isa import OUT, SP0, SP0PTR, POP, SPRD0, Word
-from .settings import Settings
+from .settings import HALFWORDS, Settings
 
 MASK = 0xFFFF
 RF_COUNT = 10
@@ -106,10 +106,11 @@ def div_result(a, b):
     return quotient & MASK, 0
 
 
-def advance(pointer, lower, upper):
+def advance(pointer, lower, upper, halfwords=HALFWORDS):
+    """Next pointer after an access to a bank of the given depth."""
     if pointer == upper:
         return lower
-    return (pointer + 1) & 0x1FF
+    return (pointer + 1) % halfwords
 
 
 # ============================================================================
@@ -136,12 +137,20 @@ class Result:
 
 class Cluster:
     def __init__(self, depth, inbound=(), settings=None, update_point=0,
-                 second=None):
+                 second=None, halfwords=None):
         if not 1 <= depth <= 32:
             raise ValueError("RF_DEPTH out of range")
+        # Bank depth in halfwords, by default that of the settings
+        if halfwords is None:
+            halfwords = settings.halfwords if settings else HALFWORDS
+        for item in (settings, second):
+            if item is not None and item.halfwords != halfwords:
+                raise ValueError(f"settings for banks of {item.halfwords} halfwords "
+                                 f"in a cluster with banks of {halfwords}")
         self.depth = depth
+        self.halfwords = halfwords
         self.inbound = list(inbound)
-        self.first = settings or Settings()
+        self.first = settings or Settings(halfwords=halfwords)
         self.second = second
         self.update_point = update_point
         self.rf = [[0] * depth for _ in range(RF_COUNT)]
@@ -151,7 +160,7 @@ class Cluster:
         self.pointer = [0, 0]
         # The SRAMs are not reset, so a read of a halfword that the program
         # has not written has no defined value and is recorded.
-        self.spad = [[0] * 512 for _ in range(2)]
+        self.spad = [[0] * halfwords for _ in range(2)]
         self.spad_written = [set(), set()]
         self.quotient = 0
         self.flags = 0
@@ -313,9 +322,10 @@ class Cluster:
                 if writing:
                     self.set_flag(CONFLICT, f"scratchpad {bank} read and write")
             if reading or writing:
-                next_pointer = advance(pointer, *settings.bounds(bank))
+                next_pointer = advance(pointer, *settings.bounds(bank), self.halfwords)
             if loading:
-                next_pointer = loading.value & 0x1FF
+                # Bits 8:0 of the value, or 9:0 in a bank of 1,024
+                next_pointer = loading.value % self.halfwords
             self.pointer[bank] = next_pointer
 
         # End of cycle

@@ -13,11 +13,12 @@ if __package__ in (None, ""):
 from .cases import all_cases
 from .gen_cases import choose_frames, read_depth, simulate
 from .isa import disassemble
+from .settings import BANK_DEPTHS, HALFWORDS
 from .streams import pack_outbound
 
 
-def explain(name, depth, first=0, last=None):
-    cases = {case.name: case for case in all_cases(depth)}
+def explain(name, depth, first=0, last=None, halfwords=HALFWORDS):
+    cases = {case.name: case for case in all_cases(depth, halfwords)}
     if name not in cases:
         raise SystemExit(f"unknown case {name}")
     case = cases[name]
@@ -45,8 +46,10 @@ def main(argv=None):
     parser.add_argument("first", type=int, nargs="?", default=0)
     parser.add_argument("last", type=int, nargs="?")
     parser.add_argument("--depth", type=int)
+    parser.add_argument("--halfwords", type=int, default=HALFWORDS, choices=BANK_DEPTHS,
+                        help="scratchpad bank depth in halfwords, default 512")
     args = parser.parse_args(argv)
-    explain(args.case, args.depth or read_depth(), args.first, args.last)
+    explain(args.case, args.depth or read_depth(), args.first, args.last, args.halfwords)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# gen_cases.py  Writes the test vectors under tests/cases
+# gen_cases.py  Writes the test vectors under tests/cases or sp512/cases
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -7,6 +7,7 @@ import dataclasses
 import random
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 if __package__ in (None, ""):
@@ -17,11 +18,14 @@ from .cases import all_cases
 from .cluster import Cluster, signed
 from .isa import assemble
 from .program import FLUSH
+from .settings import BANK_DEPTHS, HALFWORDS, Settings
 from .streams import check_inbound, check_outbound, pack_outbound
 
 ROOT = Path(__file__).resolve().parent.parent
 PACKAGE = ROOT / "rtl" / "alc_pkg.sv"
 META_WORDS = 16
+# Vector folders by bank depth in halfwords
+FOLDERS = {512: ROOT / "tests" / "cases", 1024: ROOT / "sp512" / "cases"}
 
 
 class GenerationError(Exception):
@@ -43,18 +47,19 @@ def divisors(count, limit):
     return [value for value in range(1, min(count, limit) + 1) if count % value == 0]
 
 
-def choose_frames(case, halfwords):
+def choose_frames(case, outbound):
+    """Frame lengths for a case of outbound halfwords."""
     settings = dataclasses.replace(case.settings)
     inbound = len(case.inbound)
     if case.frame_seed is not None:
         generator = random.Random(case.frame_seed)
         settings.in_frame = generator.choice(divisors(inbound, 65536)) if inbound else 65536
-        settings.out_frame = generator.choice(divisors(halfwords, 65536)) if halfwords else 65536
+        settings.out_frame = generator.choice(divisors(outbound, 65536)) if outbound else 65536
     else:
         if case.auto_in_frame:
             settings.in_frame = inbound or 65536
         if case.auto_out_frame:
-            settings.out_frame = halfwords or 65536
+            settings.out_frame = outbound or 65536
     return settings
 
 
@@ -106,9 +111,12 @@ def build(case, depth):
             raise GenerationError(f"{case.name}: model differs from the plain FIR reference")
 
     second = case.second.meta_words() if case.second else [0, 0, 0]
+    # Word 14 holds the bank depth of the derivative and stays 0 in the
+    # released vectors
+    halfwords = settings.halfwords
     meta = ([len(case.words), len(case.inbound), len(outbound.words), result.flags]
             + settings.meta_words() + [depth, case.update_point] + second
-            + list(case.window) + [0, 0])
+            + list(case.window) + [0 if halfwords == HALFWORDS else halfwords, 0])
     assert len(meta) == META_WORDS
     return {
         "program.hex": [f"{word.pack():028x}" for word in case.words],
@@ -125,26 +133,102 @@ def write_case(folder, files):
         (folder / name).write_text(text)
 
 
-def generate(target, depth, names=None):
+def generate(target, depth, names=None, halfwords=HALFWORDS):
     summary = []
-    for case in all_cases(depth):
+    target = Path(target)
+    for case in all_cases(depth, halfwords):
         if names and case.name not in names:
             continue
         files, result, outbound = build(case, depth)
         write_case(target / case.name, files)
         summary.append((case.name, len(case.words), len(case.inbound),
                         len(outbound.words), result.flags))
+    if halfwords != HALFWORDS:
+        (target / "README.rst").write_text(derivative_readme(halfwords))
     return summary
+
+
+# ============================================================================
+# Derivative
+# ============================================================================
+
+# Cases whose expected outbound words or flags differ between banks of 512
+# and 1,024 halfwords, with the reason. The tests check this list against the
+# committed vectors.
+RANDOM_REASON = (
+    "The bounds and the window starts are drawn over 1,024 halfwords (the "
+    "bounds come out about twice the released ones), so the fill start "
+    "pointers and the windows differ, and the pointer loads of the random "
+    "words take bit 9. The random words are those of the released case. In "
+    "random_5 the draw also changes the thresholds (255 and 32, not 5 and 1), "
+    "the fill steps and the first 22 register values.")
+DEPTH_DEPENDENT = {
+    "collide": (
+        "The pointer load of 0x0A11 on bank 1 takes bit 9 (529, not 17), so "
+        "the second read after it returns the fill value of halfword 530, not "
+        "18 (out.hex word 60, bits 31:16). The other loads of 0x0A00, 0x0A11, "
+        "0x0B00 and 0x0B11 also move to 512, 529, 768 and 785 with the same "
+        "results."),
+    "scratch": (
+        "Two reads one past the written halfwords return fill values: bank 1's "
+        "second run starts at 510, not 20, and crosses from 511 to 512 (out.hex "
+        "word 10, bits 15:0), and the pointer above the bounds on bank 0 starts "
+        "at 1,022, not 300, takes bit 9 and wraps from 1,023 to 0 (word 12, "
+        "bits 15:0). Bank 1 also wraps from 1,023, not 511, and the load with "
+        "high bits ignored is 0xFC05, not 0xFE05, with the same results."),
+}
+DEPTH_DEPENDENT.update({f"random_{index}": RANDOM_REASON for index in range(6)})
+
+
+def derivative_readme(halfwords):
+    bits = halfwords.bit_length() - 1
+    ring = Settings(halfwords=halfwords).layout.ring_bits
+    title = f"alc_cluster_sp512 test vectors ({halfwords:,} halfwords a bank)"
+    reasons = [(name, reason) for name, reason in DEPTH_DEPENDENT.items()
+               if not name.startswith("random_")] + [("random_0 to random_5", RANDOM_REASON)]
+    lines = [
+        "=" * len(title), title, "=" * len(title), "",
+        "These folders are generated by ``model/gen_cases.py`` and must not be",
+        "edited by hand. They are regenerated from the project root with either",
+        "of the following commands::", "",
+        "    make cases-sp512",
+        f"    python3 model/gen_cases.py --halfwords {halfwords} --out sp512/cases", "",
+        "The case set, the files and the meta words are those of",
+        "``tests/cases/README.rst``, for the scratchpad of ``doc/plan.rst``,",
+        f"section 17.2: banks of {halfwords:,} halfwords, {bits}-bit pointers and bounds,",
+        f"pointer loads of bits {bits - 1}:0 and upper bounds that reset to {halfwords - 1:,}.",
+        "They differ from ``tests/cases`` in the following points.", "",
+        f"- Meta words 4 to 6 and 9 to 11 hold the {ring}-bit settings, bits 31:0,",
+        f"  63:32 and {ring - 1}:64. Every field from ``in_threshold`` up is four bits",
+        "  higher than in the released map.",
+        f"- Meta word 14 is {halfwords}, the bank depth. It is 0 in ``tests/cases``.",
+        "- collide, scratch, random_0 to random_5 and midupdate first write",
+        f"  all {halfwords:,} halfwords of both banks, so their programs are",
+        f"  {halfwords:,} words longer, and the update point of midupdate (meta",
+        "  word 8) moves with its program.",
+        "- The flags of every case are the same. The expected outbound words",
+        "  differ only in the following cases.", "",
+    ]
+    for name, reason in reasons:
+        lines.append(name)
+        lines += ["    " + line for line in textwrap.wrap(reason, 72)]
+        lines.append("")
+    return "\n".join(lines)
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test vectors.")
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--out", type=Path,
+                        help="folder, default tests/cases (512) or sp512/cases (1024)")
     parser.add_argument("--depth", type=int, help="RF_DEPTH, default from rtl/alc_pkg.sv")
+    parser.add_argument("--halfwords", type=int, default=HALFWORDS, choices=BANK_DEPTHS,
+                        help="scratchpad bank depth in halfwords, default 512")
     parser.add_argument("cases", nargs="*", help="case names, default all")
     args = parser.parse_args(argv)
     depth = args.depth or read_depth()
-    for name, words, inbound, outbound, flags in generate(args.out, depth, args.cases):
+    target = args.out or FOLDERS[args.halfwords]
+    for name, words, inbound, outbound, flags in generate(target, depth, args.cases,
+                                                          args.halfwords):
         print(f"{name:16s} {words:6d} words {inbound:5d} in {outbound:5d} out  flags {flags}")
     return 0
 

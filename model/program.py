@@ -99,12 +99,14 @@ class Schedule:
     def fill_scratchpad(self, word, settings, steps=(0x9E37, 0x7F4B)):
         """Write every halfword of both banks. Returns the next free word.
 
-        Starting one above the upper bound, 512 accesses visit every
-        halfword once whatever the lower bound. Each bank gets a counter
-        that moves by an odd step, so all 512 values differ. The pointers
-        end at the lower bounds.
+        The bank depth is that of the settings (512 or 1,024 halfwords).
+        Starting one above the upper bound, one access per halfword visits
+        every halfword once whatever the lower bound. Each bank gets a
+        counter that moves by an odd step, so all values differ. The
+        pointers end at the lower bounds.
         """
-        starts = [(settings.bounds(bank)[1] + 1) & 0x1FF for bank in (0, 1)]
+        halfwords = settings.halfwords
+        starts = [(settings.bounds(bank)[1] + 1) % halfwords for bank in (0, 1)]
         self.pop(word, starts[0] | starts[1] << 16)
         self.put(word + 2, "move lo -> sp0ptr")
         self.put(word + 3, "move hi -> sp1ptr")
@@ -112,7 +114,7 @@ class Schedule:
         self.put(word + 4, "move lo -> alu0_b 0")
         self.put(word + 5, "move hi -> alu1_b 0")
         word += 6
-        for _ in range(512):
+        for _ in range(halfwords):
             self.put(word, "alu0 add 0 0 -> alu0_a 0 ; alu1 add 0 0 -> alu1_a 0")
             self.put(word + 1, "alu0 mov 0 -> sp0 ; alu1 mov 0 -> sp1")
             word += 2

@@ -9,10 +9,10 @@ from pathlib import Path
 import pytest
 
 from model import fir
-from model.cluster import (CONFLICT, DIVIDE_BY_ZERO, OVERFLOW, Cluster, alu_result,
+from model.cluster import (CONFLICT, DIVIDE_BY_ZERO, OVERFLOW, Cluster, advance, alu_result,
                            div_result, live_values, mul_result, signed)
 from model.isa import LAYOUT, Word, assemble, assemble_program, disassemble, nop
-from model.settings import Settings
+from model.settings import RING_BITS, Settings, layout
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -399,6 +399,214 @@ def test_pointer_load_with_access():
     assert cluster.spad[0][0] == 1
     assert cluster.pointer[0] == 2
     assert result.flags == 0
+
+
+# ============================================================================
+# Scratchpad depth: 512 halfwords (released) and 1,024 (alc_cluster_sp512)
+# ============================================================================
+
+ADVANCE_CASES = [
+    # halfwords  pointer  lower  upper  next
+    (512,        511,     0,     511,   0),       # reset bounds
+    (512,        510,     0,     511,   511),
+    (512,        511,     5,     511,   5),
+    (512,        511,     0,     300,   0),       # above the upper bound: modulo 512
+    (512,        400,     0,     300,   401),
+    (512,        300,     450,   300,   450),
+    # doc/plan.rst, section 17.2
+    (1024,       511,     0,     1023,  512),     # reset bounds
+    (1024,       511,     0,     511,   0),
+    (1024,       1023,    0,     1023,  0),       # reset bounds
+    (1024,       1023,    600,   1023,  600),
+    (1024,       1023,    0,     700,   0),       # above the upper bound: modulo 1,024
+    (1024,       800,     0,     700,   801),
+    (1024,       700,     900,   700,   900),
+    (1024,       1022,    0,     1023,  1023),
+    (1024,       600,     550,   900,   601),     # lower bound above 511
+    (1024,       0,       700,   512,   1),       # below the lower bound counts up
+]
+
+
+@pytest.mark.parametrize("halfwords, pointer, lower, upper, expected", ADVANCE_CASES)
+def test_advance(halfwords, pointer, lower, upper, expected):
+    assert advance(pointer, lower, upper, halfwords) == expected
+
+
+def test_advance_default_is_released():
+    assert advance(511, 0, 1023) == 0
+    assert advance(511, 0, 511) == 0
+
+
+def access(value, halfwords, settings=None, reads=1):
+    """Load the pointer of bank 0 with value, then read it reads times."""
+    settings = settings or Settings(halfwords=halfwords)
+    program = """
+        mem pop
+        nop
+        move lo -> sp0ptr
+    """ + "mem sprd0\n" * reads
+    cluster = Cluster(16, [value], settings)
+    cluster.run(assemble_program(program) + [nop()] * 20)
+    return cluster
+
+
+@pytest.mark.parametrize("halfwords, value, pointer", [
+    (512, 0x0211, 0x011), (1024, 0x0211, 0x211),     # bit 9 ignored, then taken
+    (512, 0x03FF, 0x1FF), (1024, 0x03FF, 0x3FF),
+    (512, 0xFE05, 0x005), (1024, 0xFC05, 0x005),     # bits above the pointer ignored
+    (1024, 0xFE05, 0x205),
+])
+def test_pointer_load_width(halfwords, value, pointer):
+    assert access(value, halfwords, reads=0).pointer[0] == pointer
+
+
+@pytest.mark.parametrize("halfwords, value, bounds, expected", [
+    (512, 511, None, 0),
+    (1024, 511, None, 512),
+    (1024, 1023, None, 0),
+    (1024, 1023, (600, 1023), 600),           # lower bound above 511
+    (1024, 700, (0, 700), 0),                 # upper bound above 511
+    (1024, 800, (0, 700), 801),
+    (1024, 1023, (0, 700), 0),
+    (1024, 700, (900, 700), 900),
+    (512, 0x2FF, (0, 300), 0x100),            # bit 9 ignored: 255 counts up
+])
+def test_advance_in_cluster(halfwords, value, bounds, expected):
+    settings = Settings(halfwords=halfwords)
+    if bounds:
+        settings.sp0_lower, settings.sp0_upper = bounds
+    assert access(value, halfwords, settings).pointer[0] == expected
+
+
+def test_bank_holds_1024_halfwords():
+    program = """
+        mem pop
+        nop
+        move lo -> sp1ptr
+        move hi -> sp1
+        move lo -> sp1
+        mem sprd1
+        nop
+        move spad -> out
+    """
+    inbound = [0xABCD03FF]
+    cluster, result = run(program, inbound=inbound, settings=Settings(halfwords=1024))
+    # 0xABCD lands at 1023, 0x03FF at 0, and the read returns halfword 1023 after
+    # a load through bits 9:0
+    assert len(cluster.spad[1]) == 1024
+    assert cluster.spad[1][1023] == 0xABCD and cluster.spad[1][0] == 0x03FF
+    assert cluster.pointer[1] == 2
+    cluster, _ = run(program, inbound=inbound)
+    assert len(cluster.spad[1]) == 512
+    assert cluster.spad[1][511] == 0xABCD and cluster.spad[1][0] == 0x03FF
+
+
+def test_cluster_takes_depth_of_settings():
+    assert Cluster(16).halfwords == 512
+    assert Cluster(16, settings=Settings(halfwords=1024)).halfwords == 1024
+    assert Cluster(16, halfwords=1024).first == Settings(halfwords=1024)
+    with pytest.raises(ValueError):
+        Cluster(16, settings=Settings(), halfwords=1024)
+    with pytest.raises(ValueError):
+        Cluster(16, settings=Settings(halfwords=1024), second=Settings(), update_point=3)
+
+
+# doc/plan.rst, sections 8.1 and 17.2: (name, high bit, low bit)
+RING_MAPS = {
+    512: [("sp0_lower", 8, 0), ("sp0_upper", 17, 9), ("sp1_lower", 26, 18),
+          ("sp1_upper", 35, 27), ("in_threshold", 43, 36), ("out_threshold", 51, 44),
+          ("in_frame", 67, 52), ("out_frame", 83, 68), ("clear", 86, 84)],
+    1024: [("sp0_lower", 9, 0), ("sp0_upper", 19, 10), ("sp1_lower", 29, 20),
+           ("sp1_upper", 39, 30), ("in_threshold", 47, 40), ("out_threshold", 55, 48),
+           ("in_frame", 71, 56), ("out_frame", 87, 72), ("clear", 90, 88)],
+}
+OFFSETS = {"in_threshold": 1, "out_threshold": 1, "in_frame": 1, "out_frame": 1}
+
+
+@pytest.mark.parametrize("halfwords, bits", [(512, 87), (1024, 91)])
+def test_ring_map(halfwords, bits):
+    map_ = layout(halfwords)
+    assert map_.ring_bits == bits
+    assert map_.pointer_bits == halfwords.bit_length() - 1
+    assert [(name, low + width - 1, low) for name, low, width, _ in map_.fields] \
+        == RING_MAPS[halfwords]
+    assert RING_BITS == 87
+
+
+@pytest.mark.parametrize("halfwords, name, high, low", [
+    (halfwords, *field) for halfwords, fields in RING_MAPS.items() for field in fields])
+def test_pack_every_field(halfwords, name, high, low):
+    width = high - low + 1
+    offset = OFFSETS.get(name, 0)
+    base = Settings(halfwords=halfwords).pack()
+    clear = base & ~(((1 << width) - 1) << low)
+    for item in (0, 1, (1 << width) - 1, 0x2AAAAAAA & ((1 << width) - 1)):
+        settings = Settings(halfwords=halfwords)
+        setattr(settings, name, item + offset)
+        value = settings.pack()
+        assert value == clear | item << low
+        assert value >> layout(halfwords).ring_bits == 0
+        assert Settings.unpack(value, halfwords) == settings
+    settings = Settings(halfwords=halfwords)
+    setattr(settings, name, (1 << width) + offset)
+    with pytest.raises(ValueError):
+        settings.pack()
+
+
+def test_reset_words():
+    released = Settings()
+    derivative = Settings(halfwords=1024)
+    assert (released.sp0_upper, released.sp1_upper) == (511, 511)
+    assert (derivative.sp0_upper, derivative.sp1_upper) == (1023, 1023)
+    assert released.pack() == 0xF_FFFF_FFFF_FFFF_F803_FE00
+    assert derivative.pack() == 0xFF_FFFF_FFFF_FFFF_C00F_FC00
+    assert derivative.meta_words() == [0xC00FFC00, 0xFFFFFFFF, 0x00FFFFFF]
+    assert released.meta_words() == [0xF803FE00, 0xFFFFFFFF, 0x000FFFFF]
+    assert Settings.unpack(derivative.pack(), 1024) == derivative
+    assert Settings.unpack(released.pack()) == released
+
+
+def test_meta_words_hold_bits_90_to_64():
+    settings = Settings(out_frame=65536, clear=7, halfwords=1024)
+    assert settings.meta_words()[2] == 0x7FFFFFF
+    assert Settings(clear=7).meta_words()[2] == 0x7FFFFF
+
+
+@pytest.mark.parametrize("halfwords", [512, 1024])
+@pytest.mark.parametrize("name", ["sp0_lower", "sp0_upper", "sp1_lower", "sp1_upper"])
+def test_bound_range(halfwords, name):
+    settings = Settings(halfwords=halfwords)
+    setattr(settings, name, halfwords - 1)
+    assert Settings.unpack(settings.pack(), halfwords) == settings
+    setattr(settings, name, halfwords)
+    with pytest.raises(ValueError):
+        settings.pack()
+    setattr(settings, name, -1)
+    with pytest.raises(ValueError):
+        settings.pack()
+
+
+def test_bank_depth_checks():
+    for halfwords in (256, 511, 513, 2048):
+        with pytest.raises(ValueError):
+            Settings(halfwords=halfwords)
+        with pytest.raises(ValueError):
+            layout(halfwords)
+    with pytest.raises(ValueError):
+        Settings.unpack(1 << 87)
+    assert Settings.unpack(1 << 90, 1024).clear == 4
+    with pytest.raises(ValueError):
+        Settings.unpack(1 << 91, 1024)
+
+
+def test_ring_map_matches_package():
+    text = (ROOT / "rtl" / "alc_pkg.sv").read_text()
+    assert int(re.search(r"localparam int RING_BITS\s*=\s*(\d+);", text).group(1)) == RING_BITS
+    lows = {name.lower(): int(value) for name, value in
+            re.findall(r"localparam int RING_(\w+)\s*=\s*(\d+);", text)}
+    lows["clear"] = lows.pop("flags")
+    del lows["bits"]
+    assert lows == {name: low for name, low, _, _ in layout(512).fields}
 
 
 # ============================================================================
