@@ -24,20 +24,23 @@ FLOW_HOME    ?= /opt/orfs/flow
 KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM         := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAMS        ?= $(SRAM)
 
 # Cell views from the flow's platform, as sign-off reads them; the SRAM's
 # views from the kit
 TECH_LEF   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 LIBS_SLOW  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+              $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 LIBS_FAST  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+              $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 RC_FILE    := $(PLATFORM_DIR)/setRC.tcl
 KIT_FILES  := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIBS_SLOW) $(LIBS_FAST) $(RC_FILE)
 
-export DESIGN TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST RC_FILE THREADS
+SRAM_CELL  := $(SRAMS)
+
+export DESIGN TECH_LEF SC_LEF MACRO_LEFS LIBS_SLOW LIBS_FAST RC_FILE THREADS SRAM_CELL
 
 # ============================================================================
 # Sources
@@ -124,7 +127,11 @@ trial: $(foreach depth,$(TRIAL_DEPTHS),$(TRIAL)/depth$(depth)/results.txt)
 FLOW := $(BUILD)/flow
 # A derivative names its own settings file, which sources flow/settings.tcl
 FLOW_SETTINGS ?= flow/settings.tcl
-FLOW_TCL := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/reset_tree.tcl $(PNR_HOOK)
+# Settings files that a level's settings source, followed down the chain
+settings_sources = $(1) $(foreach file,$(shell sed -n 's|^source \(flow/[^ ]*\)$$|\1|p' $(1)),$(call settings_sources,$(file)))
+
+FLOW_TCL := flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/reset_tree.tcl $(PNR_HOOK) \
+            $(filter-out flow/settings.tcl $(FLOW_SETTINGS),$(call settings_sources,$(FLOW_SETTINGS)))
 
 export FLOW_SETTINGS
 
@@ -176,7 +183,7 @@ $(FINAL).def $(FINAL).v: $(FLOW)/6_1_final.odb
 
 # Layout of the cells and SRAMs from the kit, merged over the final DEF
 GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
-CELL_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+CELL_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
 IN_gds    = scripts/merge_gds.py $(FINAL).def $(GDS_MAP) $(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -261,7 +268,7 @@ $(STAMPS)/$(1).sha: $(FINAL).def $(SPEF_SLOW) $(SPEF_FAST)
 $(REPORTS)/$(1).txt: $(STAMPS)/$(1).sha
 	@mkdir -p $(REPORTS)
 	@TIMING_DEF=$(FINAL).def SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) REPORT_FILE=$$@.tmp CLOCKS_PROPAGATED=1 \
-	  SIGNOFF_MODE=$(3) SRAM_CELL=$(SRAM) $(call PNR_CMD,$(REPORTS)/$(1).log,scripts/$(2).tcl) > /dev/null 2>&1 \
+	  SIGNOFF_MODE=$(3) $(call PNR_CMD,$(REPORTS)/$(1).log,scripts/$(2).tcl) > /dev/null 2>&1 \
 	  || { grep -v "^read " $(REPORTS)/$(1).log | tail -20; exit 1; }
 	@mv $$@.tmp $$@
 	@sed -e '/^max slew/,$$$$d' -e '/^Startpoint/,$$$$d' $$@ | head -24
@@ -314,7 +321,7 @@ check-selftest: $(PLACED).odb
 
 # Static drop of the supply nets, fed over the block pins
 LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-               $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+               $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 IR_ACTIVITY ?= 0.2
 
 IN_ir_drop    = scripts/ir_drop.tcl $(call sdc_sources,$(SDC_FILE)) $(SDC_HELPER) $(KIT_FILES) $(LIBS_TYP) $(FINAL).def $(SPEF)

@@ -4,7 +4,7 @@
 
 # Macros inside the core, on the grid, apart, pins facing their pair's channel
 proc check_macros {} {
-    global macro_cell macro_channel_min macro_channel_max
+    global macro_cell macro_channel_min macro_channel_max macro_arrangement
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set grid  [[ord::get_db_tech] getManufacturingGrid]
@@ -34,7 +34,19 @@ proc check_macros {} {
         lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 
-    foreach pair {u_ibuf u_obuf u_spad} {
+    set pairs {u_ibuf u_obuf u_spad}
+    if {$macro_arrangement ne "stacked"} {
+        set pairs {u_ibuf u_obuf}
+        foreach name {u_spad0.u_macro u_spad1.u_macro} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend faults "$name is missing"
+            } elseif {[pin_edge $inst] ne "south"} {
+                lappend faults "$name does not turn its pins to the core"
+            }
+        }
+    }
+    foreach pair $pairs {
         set lower [$block findInst ${pair}0.u_macro]
         set upper [$block findInst ${pair}1.u_macro]
         if {$lower eq "NULL" || $upper eq "NULL"} {
@@ -149,7 +161,7 @@ proc report_stage_timing {stage} {
 proc report_sram_hold {stage} {
     global flow_results macro_cell
     set lines [list [format "%-16s %-5s %9s %7s %7s" SRAM corner "hold wns" inputs failing]]
-    foreach sram [get_cells -filter "ref_name == $macro_cell"] {
+    foreach sram [sram_cells] {
         set inputs [get_pins -of_objects $sram -filter "direction == input"]
         foreach corner {slow fast} {
             set worst 1e30

@@ -13,7 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # That covers most of the 0.97 ns of hold that their inputs need.
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_cell} continue
+    if {[[$inst getMaster] getName] ni $macro_cell} continue
     set pin [$inst findITerm $sram_clock_pin]
     lappend srams $inst [$pin getNet]
     $pin disconnect
@@ -76,7 +76,7 @@ proc pair_channel {inst} {
     global macro_cell
     set own [$inst getBBox]
     foreach other [[ord::get_db_block] getInsts] {
-        if {$other eq $inst || [[$other getMaster] getName] ne $macro_cell} continue
+        if {$other eq $inst || [[$other getMaster] getName] ni $macro_cell} continue
         set box [$other getBBox]
         if {[$box xMax] <= [$own xMin] || [$box xMin] >= [$own xMax]} continue
         set x0 [expr {min([$own xMin], [$box xMin])}]
@@ -182,7 +182,7 @@ set ::clock_tree_built 1
 read_sdc [flow_env SDC_FILE]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold [expr {0.05 + $hold_margin_sram}] \
-    [get_pins -of_objects [get_cells -filter "ref_name == $macro_cell"] -filter "name == $sram_clock_pin"]
+    [get_pins -of_objects [sram_cells] -filter "name == $sram_clock_pin"]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $repair_setup_margin

@@ -17,6 +17,15 @@ proc flow_env {name} {
     return $::env($name)
 }
 
+# SRAM instances of every master that macro_cell lists
+proc sram_cells {} {
+    set cells {}
+    foreach master $::macro_cell {
+        lappend cells {*}[get_cells -quiet -filter "ref_name == $master"]
+    }
+    return $cells
+}
+
 # Timing corners
 define_corners slow fast
 foreach lib [flow_env LIBS_SLOW] {
@@ -49,8 +58,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
     # The SRAM inputs get a hold margin of their own, as an uncertainty on
     # the SRAM clock pins that only the layout sets
-    set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_cell"] \
-        -filter "name == $sram_clock_pin"]
+    set sram_clock_pins [get_pins -of_objects [sram_cells] -filter "name == $sram_clock_pin"]
     set_clock_uncertainty -hold [expr {0.05 + $hold_margin_sram}] $sram_clock_pins
 
     # Registers that capture an input port see it with no minimum delay, so

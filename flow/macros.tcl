@@ -16,16 +16,20 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # SRAMs by query
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro_cell} {
+    if {[[$inst getMaster] getName] in $macro_cell} {
         dict set srams [$inst getName] $inst
     }
 }
 if {[dict size $srams] != 6} {
     error "macros: expected 6 instances of $macro_cell, found [dict size $srams]"
 }
-set master [[lindex [dict values $srams] 0] getMaster]
+
+set master [[dict get $srams u_ibuf0.u_macro] getMaster]
 set sram_width  [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
+set master [[dict get $srams u_spad0.u_macro] getMaster]
+set spad_width  [expr {double([$master getWidth]) / $dbu}]
+set spad_height [expr {double([$master getHeight]) / $dbu}]
 
 proc snap_down {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
@@ -34,14 +38,11 @@ proc snap_up {value origin step} {
     expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
 }
 
-# Columns and rows of the pairs
+# Stream pairs in the south corners
 set west_x        $core_x0
 set east_x        [snap_down [expr {$core_x1 - $sram_width}] $core_x0 $fp_site_width]
-set centre_x      [snap_down [expr {($core_x0 + $core_x1 - $sram_width) / 2}] $core_x0 $fp_site_width]
 set south_lower_y $core_y0
 set south_upper_y [snap_up [expr {$core_y0 + $sram_height + $macro_channel}] $core_y0 $fp_row_height]
-set north_upper_y [snap_down [expr {$core_y1 - $sram_height}] $core_y0 $fp_row_height]
-set north_lower_y [snap_down [expr {$north_upper_y - $macro_channel - $sram_height}] $core_y0 $fp_row_height]
 
 # The SRAM's pins lie on its south edge as drawn, so the lower macro of each
 # pair is mirrored (MX) to turn its pins up into the channel.
@@ -49,9 +50,30 @@ set placements [list \
     u_ibuf0 $west_x   $south_lower_y MX \
     u_ibuf1 $west_x   $south_upper_y R0 \
     u_obuf0 $east_x   $south_lower_y MX \
-    u_obuf1 $east_x   $south_upper_y R0 \
-    u_spad0 $centre_x $north_lower_y MX \
-    u_spad1 $centre_x $north_upper_y R0 ]
+    u_obuf1 $east_x   $south_upper_y R0 ]
+
+# Scratchpad banks at the north edge
+set spad_top_y [snap_down [expr {$core_y1 - $spad_height}] $core_y0 $fp_row_height]
+switch $macro_arrangement {
+    stacked {
+        set centre_x [snap_down [expr {($core_x0 + $core_x1 - $spad_width) / 2}] $core_x0 $fp_site_width]
+        set lower_y  [snap_down [expr {$spad_top_y - $macro_channel - $spad_height}] $core_y0 $fp_row_height]
+        lappend placements u_spad0 $centre_x $lower_y MX u_spad1 $centre_x $spad_top_y R0
+    }
+    side {
+        set middle  [expr {($core_x0 + $core_x1) / 2}]
+        set west_x0 [snap_down [expr {$middle - $macro_side_gap / 2 - $spad_width}] $core_x0 $fp_site_width]
+        set east_x0 [snap_up [expr {$middle + $macro_side_gap / 2}] $core_x0 $fp_site_width]
+        lappend placements u_spad0 $west_x0 $spad_top_y R0 u_spad1 $east_x0 $spad_top_y R0
+    }
+    split {
+        set east_x0 [snap_down [expr {$core_x1 - $spad_width}] $core_x0 $fp_site_width]
+        lappend placements u_spad0 $core_x0 $spad_top_y R0 u_spad1 $east_x0 $spad_top_y R0
+    }
+    default {
+        error "macros: unknown macro_arrangement $macro_arrangement"
+    }
+}
 
 foreach {name x y orient} $placements {
     set inst_name $name.u_macro

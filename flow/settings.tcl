@@ -29,6 +29,8 @@ set async_inputs       {rst_n rst_ring_n}
 # Macros
 # ============================================================================
 set macro_cell         RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_arrangement  stacked
+set macro_side_gap     20.0
 set macro_channel      50.0
 set macro_channel_min  40.0
 set macro_channel_max  60.0

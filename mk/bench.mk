@@ -24,7 +24,7 @@ BENCH_KIT    ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 BENCH_MODELS ?= $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+                $(foreach sram,$(SRAMS),$(BENCH_KIT)/sg13g2_sram/verilog/$(sram).v)
 
 # ============================================================================
 # Runs

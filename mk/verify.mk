@@ -10,7 +10,7 @@ VERIFY_DIR    := $(BUILD)/verify
 VERIFY_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                 $(KIT)/sg13g2_sram/verilog/$(SRAM).v
+                 $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
 
 # A run passes on exit code 0 with its pass line last and no error line:
 # $(call sim_verdict,name,log,pass line)
@@ -31,7 +31,7 @@ endef
 # Four-state reset check
 # ============================================================================
 FOURSTATE_DIR     := $(VERIFY_DIR)/fourstate
-FOURSTATE_TB      := tb/alc_fourstate_tb.sv
+FOURSTATE_TB      ?= tb/alc_fourstate_tb.sv
 FOURSTATE_RTL     ?= $(RTL_FILES)
 FOURSTATE_NETLIST ?= $(SYNTH_NETLIST)
 

@@ -41,6 +41,11 @@ def read_settings(path, settings=None):
     return settings
 
 
+def sram_masters(settings):
+    value = settings["macro_cell"]
+    return set(value) if isinstance(value, list) else {value}
+
+
 def read_lef_sizes(paths):
     sizes, pins = {}, {}
     for path in paths:
@@ -180,9 +185,9 @@ def check_utilization(report, floorplan, sizes, settings):
 
 
 def check_macros(report, design, sizes, lef_pins, settings, core):
-    macro_cell = settings["macro_cell"]
+    masters = sram_masters(settings)
     macros = {name: component for name, component in design["components"].items()
-              if component["master"] == macro_cell}
+              if component["master"] in masters}
     report.check(len(macros) == 6, "six SRAMs placed", f"{len(macros)} SRAMs found, six expected")
     boxes = {}
     for name, macro in macros.items():
@@ -200,13 +205,28 @@ def check_macros(report, design, sizes, lef_pins, settings, core):
             overlap = a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
             report.check(not overlap, f"{name} clear of {other}", f"{name} overlaps {other}")
 
-    # Pin edge of the SRAM as drawn
-    rectangles = lef_pins.get(macro_cell, [])
-    height = sizes[macro_cell][1]
-    drawn_south = sum((rect[1] + rect[3]) / 2 for rect in rectangles) / max(len(rectangles), 1) < height / 2
+    # Pin edge of each SRAM as drawn
+    def pin_edge(macro):
+        rectangles = lef_pins.get(macro["master"], [])
+        height = sizes[macro["master"]][1]
+        drawn_south = sum((rect[1] + rect[3]) / 2 for rect in rectangles) / max(len(rectangles), 1) < height / 2
+        flipped = macro["orient"] in ("S", "FS")
+        return "south" if drawn_south != flipped else "north"
+
+    pairs = PAIRS
+    if settings.get("macro_arrangement", "stacked") != "stacked":
+        pairs = [pair for pair in PAIRS if pair != "u_spad"]
+        for name in ("u_spad0.u_macro", "u_spad1.u_macro"):
+            macro = macros.get(name)
+            if not macro:
+                report.faults.append(f"{name} is missing")
+                continue
+            edge = pin_edge(macro)
+            report.check(edge == "south", f"{name} {macro['orient']} pins face the core",
+                         f"{name} in {macro['orient']} turns its pins {edge}, away from the core")
 
     minimum, maximum = float(settings["macro_channel_min"]), float(settings["macro_channel_max"])
-    for pair in PAIRS:
+    for pair in pairs:
         lower, upper = macros.get(pair + "0.u_macro"), macros.get(pair + "1.u_macro")
         if not lower or not upper or pair + "0.u_macro" not in boxes or pair + "1.u_macro" not in boxes:
             report.faults.append(f"pair {pair} is incomplete")
@@ -215,8 +235,7 @@ def check_macros(report, design, sizes, lef_pins, settings, core):
         report.check(minimum <= channel <= maximum, f"{pair} channel {channel:.2f} um",
                      f"{pair} channel {channel:.2f} um is outside {minimum} to {maximum}")
         for macro, wanted in ((lower, "north"), (upper, "south")):
-            flipped = macro["orient"] in ("S", "FS")
-            edge = "south" if drawn_south != flipped else "north"
+            edge = pin_edge(macro)
             report.check(edge == wanted, f"{pair} {macro['orient']} pins face the channel",
                          f"{pair} macro in {macro['orient']} turns its pins {edge}, away from the channel")
     return boxes
@@ -237,7 +256,7 @@ def check_halos(report, design, sizes, boxes, settings, legal):
     if not legal:
         return
     intruders = [name for name, component in design["components"].items()
-                 if component["master"] != settings["macro_cell"] and component["x"] is not None
+                 if component["master"] not in sram_masters(settings) and component["x"] is not None
                  and inside(box_of(component, sizes))]
     report.check(not intruders, "no cell within the halos",
                  f"{len(intruders)} cells within the macro halos, such as {intruders[:3]}")

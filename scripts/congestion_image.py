@@ -8,7 +8,7 @@ import struct
 import sys
 import zlib
 
-from check_floorplan import read_def, read_lef_sizes, read_settings
+from check_floorplan import read_def, read_lef_sizes, read_settings, sram_masters
 
 BACKGROUND = (24, 24, 24)
 CORE = (70, 70, 70)
@@ -96,7 +96,7 @@ def main():
 
         place(*core, CORE)
         for component in design["components"].values():
-            if component["master"] == settings["macro_cell"]:
+            if component["master"] in sram_masters(settings):
                 width, height = sizes[component["master"]]
                 place(component["x"], component["y"], component["x"] + width, component["y"] + height, SRAM)
         for edge_direction, box, excess in sorted(edges, key=lambda edge: edge[2]):

@@ -80,16 +80,25 @@ def main():
 
     pocket = regions["south pocket"]
     band = regions["central band"]
-    north_west, north_east = regions["north-west corner"], regions["north-east corner"]
     inbound, outbound = regions["inbound channel"], regions["outbound channel"]
     cuts = [
         ("pocket top", (pocket[0], pocket[3], pocket[2], pocket[3])),
-        ("north-west bottom", (north_west[0], north_west[1], north_west[2], north_west[1])),
-        ("north-east bottom", (north_east[0], north_east[1], north_east[2], north_east[1])),
         ("inbound channel mouth", (inbound[2], inbound[1], inbound[2], inbound[3])),
         ("outbound channel mouth", (outbound[0], outbound[1], outbound[0], outbound[3])),
-        ("band, west of scratchpad", (north_west[2], band[1], north_west[2], band[3])),
     ]
+    if "north middle" in regions:
+        middle = regions["north middle"]
+        cuts += [
+            ("north middle bottom", (middle[0], middle[1], middle[2], middle[1])),
+            ("band, west of north middle", (middle[0], band[1], middle[0], band[3])),
+        ]
+    else:
+        north_west, north_east = regions["north-west corner"], regions["north-east corner"]
+        cuts[1:1] = [
+            ("north-west bottom", (north_west[0], north_west[1], north_west[2], north_west[1])),
+            ("north-east bottom", (north_east[0], north_east[1], north_east[2], north_east[1])),
+        ]
+        cuts.append(("band, west of scratchpad", (north_west[2], band[1], north_west[2], band[3])))
     print(f"{'cut':26s} {'length':>7s} " + " ".join(f"{layer:>7s}" for layer in LAYERS) + "   tracks M2/M4 or M3/M5")
     for name, cut in cuts:
         counts = crossings(wires, cut)

@@ -46,7 +46,10 @@ proc capture_arrival {path} {
 }
 
 # Register, port and SRAM pins that set the classes
-set srams      [get_cells -filter "ref_name == $::env(SRAM_CELL)"]
+set srams {}
+foreach master $::env(SRAM_CELL) {
+    lappend srams {*}[get_cells -quiet -filter "ref_name == $master"]
+}
 set sram_pins  [get_pins -of_objects $srams -filter "direction == input"]
 set registers  [all_registers -edge_triggered]
 set reg_clocks [all_registers -edge_triggered -clock_pins]

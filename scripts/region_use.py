@@ -6,7 +6,7 @@ import argparse
 import re
 import sys
 
-from check_floorplan import read_def, read_lef_sizes, read_settings
+from check_floorplan import read_def, read_lef_sizes, read_settings, sram_masters
 
 FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
 
@@ -15,12 +15,13 @@ FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
 # Regions
 # ============================================================================
 def regions_of(design, sizes, settings):
-    """Regions bounded by the SRAM pairs and their halos: the south pocket
-    between the corner pairs, the channel of each pair, the band between the
-    south pairs and the scratchpad pair, and the two corners beside the
-    scratchpad pair."""
+    """Regions bounded by the SRAMs and their halos: the south pocket between
+    the stream pairs, the channel of each pair, the band between the stream
+    pairs and the scratchpad banks, and the rows beside the banks at the
+    north edge."""
     halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
     row_height = float(settings["fp_row_height"])
+    arrangement = settings.get("macro_arrangement", "stacked")
     rows = design["rows"]
     x0, y0 = min(row[0] for row in rows), min(row[1] for row in rows)
     x1 = max(row[2] for row in rows)
@@ -28,9 +29,10 @@ def regions_of(design, sizes, settings):
     die = design["die"]
     x0, y0, x1, y1 = min(x0, die[0] + 14.88), min(y0, die[1] + 15.12), max(x1, die[2] - 14.88), max(y1, die[3] - 15.12)
 
+    masters = sram_masters(settings)
     boxes = {}
     for name, component in design["components"].items():
-        if component["master"] != settings["macro_cell"]:
+        if component["master"] not in masters:
             continue
         width, height = sizes[component["master"]]
         boxes[name.split(".")[0]] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
@@ -39,17 +41,31 @@ def regions_of(design, sizes, settings):
             sys.exit(f"region_use: no SRAM {name}.u_macro in the DEF")
 
     south_top = max(boxes["u_ibuf1"][3], boxes["u_obuf1"][3]) + halo_y
-    north_bottom = boxes["u_spad0"][1] - halo_y
+    north_bottom = min(boxes["u_spad0"][1], boxes["u_spad1"][1]) - halo_y
     regions = [
         ("south pocket", (boxes["u_ibuf0"][2] + halo_x, y0, boxes["u_obuf0"][0] - halo_x, south_top)),
         ("inbound channel", (x0, boxes["u_ibuf0"][3] + halo_y, boxes["u_ibuf0"][2] + halo_x, boxes["u_ibuf1"][1] - halo_y)),
         ("outbound channel", (boxes["u_obuf0"][0] - halo_x, boxes["u_obuf0"][3] + halo_y, x1, boxes["u_obuf1"][1] - halo_y)),
         ("central band", (x0, south_top, x1, north_bottom)),
-        ("scratchpad channel", (boxes["u_spad0"][0] - halo_x, boxes["u_spad0"][3] + halo_y,
-                                boxes["u_spad0"][2] + halo_x, boxes["u_spad1"][1] - halo_y)),
-        ("north-west corner", (x0, north_bottom, boxes["u_spad0"][0] - halo_x, y1)),
-        ("north-east corner", (boxes["u_spad0"][2] + halo_x, north_bottom, x1, y1)),
     ]
+    if arrangement == "stacked":
+        regions += [
+            ("scratchpad channel", (boxes["u_spad0"][0] - halo_x, boxes["u_spad0"][3] + halo_y,
+                                    boxes["u_spad0"][2] + halo_x, boxes["u_spad1"][1] - halo_y)),
+            ("north-west corner", (x0, north_bottom, boxes["u_spad0"][0] - halo_x, y1)),
+            ("north-east corner", (boxes["u_spad0"][2] + halo_x, north_bottom, x1, y1)),
+        ]
+    elif arrangement == "side":
+        regions += [
+            ("north-west corner", (x0, north_bottom, boxes["u_spad0"][0] - halo_x, y1)),
+            ("north-east corner", (boxes["u_spad1"][2] + halo_x, north_bottom, x1, y1)),
+        ]
+    elif arrangement == "split":
+        regions += [
+            ("north middle", (boxes["u_spad0"][2] + halo_x, north_bottom, boxes["u_spad1"][0] - halo_x, y1)),
+        ]
+    else:
+        sys.exit(f"region_use: unknown arrangement {arrangement}")
     return regions
 
 
@@ -85,7 +101,7 @@ def main():
     outside = 0.0
     for name, component in design["components"].items():
         master = component["master"]
-        if master == settings["macro_cell"] or master.startswith(FILLERS):
+        if master in sram_masters(settings) or master.startswith(FILLERS):
             continue
         if component["x"] is None:
             unplaced += 1

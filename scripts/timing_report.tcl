@@ -28,7 +28,11 @@ foreach corner {slow fast} {
 # Hold at the SRAM inputs, which the early SRAM clocks and delay cells cover
 lappend lines ""
 lappend lines [format "%-16s %-6s %9s %7s" SRAM corner "hold wns" failing]
-foreach sram [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] {
+set srams {}
+foreach master [required SRAM_CELL] {
+    lappend srams {*}[get_cells -quiet -filter "ref_name == $master"]
+}
+foreach sram $srams {
     set inputs [get_pins -of_objects $sram -filter "direction == input"]
     foreach corner {slow fast} {
         set ends [find_timing_paths -to $inputs -path_delay min -corner $corner \
