@@ -57,7 +57,7 @@ lp-bench: lp-src
 # Views, own checks and sign-off
 # ============================================================================
 LP_SCRIPTS := check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final \
-              fourstate scan-sim check-views power-estimate power-selftest power-idle
+              fourstate scan-sim check-views power-estimate power-selftest power-idle sram-energy
 
 .PHONY: lp-views lp-views-update lp-checks lp-signoff
 lp-views: lp-src

@@ -55,7 +55,7 @@ fast-lockstep: fast-src
 # Views, own checks and sign-off
 # ============================================================================
 FAST_SCRIPTS := check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final \
-                fourstate scan-sim check-views power-estimate power-selftest power-idle reset-report
+                fourstate scan-sim check-views power-estimate power-selftest power-idle sram-energy reset-report
 
 .PHONY: fast-views fast-views-update fast-checks fast-signoff
 fast-views: fast-src

@@ -14,7 +14,7 @@ POWER_MIN_ANNOTATED := 0.95
 # The bench lies beside the RTL: tb for the release RTL, and the patched
 # copy's own for a patched level
 POWER_TB_DIR   ?= $(patsubst %rtl,%tb,$(RTL_DIR))
-POWER_WORKLOAD := $(addprefix $(POWER_TB_DIR)/,$(notdir $(BENCH_FILES))) tb/alc_power_tb.sv
+POWER_WORKLOAD ?= $(addprefix $(POWER_TB_DIR)/,$(notdir $(BENCH_FILES))) tb/alc_power_tb.sv
 POWER_IDLE     := tb/alc_idle_tb.sv
 
 # ============================================================================
@@ -114,3 +114,48 @@ power-selftest:
 	  echo "power-selftest: half of the pins without activity passed"; exit 1; fi
 	@grep -m 1 -o "power_estimate: .* of the pins annotated, below .*" $(POWER_SELFTEST)/power.log
 	@echo "power-selftest: the estimate fails on both broken inputs"
+
+# ============================================================================
+# SRAM access energy
+# ============================================================================
+# The estimate weighs the clock energy of each SRAM state by the static
+# probability of each enable, as if the enables were independent, while a
+# write or read enable is asserted only together with the macro enable.
+# Here every clock edge is counted by the state of the enables instead. The
+# power run deletes its dump, so the workload runs again from that run's
+# file list, and the dump is kept while it is newer than the run's bench log
+# and netlist.
+SRAM_ENERGY_DIR     := $(POWER_LAST)/sram_energy
+SRAM_ENERGY_NETLIST := $(call POWER_NETLIST,$(POWER_LAST))
+SRAM_ENERGY_LIBS    := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+
+.PHONY: sram-energy
+sram-energy:
+	@for file in $(POWER_LAST)/bench.log $(POWER_LAST)/bench.f $(SRAM_ENERGY_NETLIST) $(SRAM_ENERGY_LIBS); do \
+	  test -f $$file || { echo "sram-energy: no file $$file, run power-estimate first"; exit 1; }; \
+	done
+	@mkdir -p $(SRAM_ENERGY_DIR)
+	@if [ $(SRAM_ENERGY_DIR)/bench.vcd -nt $(POWER_LAST)/bench.log ] \
+	  && [ $(SRAM_ENERGY_DIR)/bench.vcd -nt $(SRAM_ENERGY_NETLIST) ]; then \
+	  echo "sram-energy: dump of the workload reused from $(SRAM_ENERGY_DIR)"; \
+	else \
+	  rm -rf $(SRAM_ENERGY_DIR)/obj $(SRAM_ENERGY_DIR)/bench.vcd $(SRAM_ENERGY_DIR)/bench.log; \
+	  echo "sram-energy: workload on the $(POWER_STAGE) netlist"; \
+	  $(call POWER_SIM_BUILD,alc_power_tb,$(SRAM_ENERGY_DIR)/obj,$(POWER_LAST)/bench.f) > $(SRAM_ENERGY_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SRAM_ENERGY_DIR)/build.log; echo "sram-energy: the bench does not build"; exit 1; }; \
+	  status=0; $(call POWER_SIM_RUN,$(SRAM_ENERGY_DIR)/obj/alc_power_tb,+dump=$(SRAM_ENERGY_DIR)/bench.vcd.tmp \
+	    +period_ns=$(BENCH_PERIOD) +test=workload) > $(SRAM_ENERGY_DIR)/bench.log 2>&1 || status=$$?; \
+	  rm -rf $(SRAM_ENERGY_DIR)/obj; \
+	  last=$$(grep -v $(SIM_NOTES) -e '^FIGURE ' -e '^[[:space:]]*$$' $(SRAM_ENERGY_DIR)/bench.log | tail -n 1 || true); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] \
+	    || grep -q -e 'BENCH FAIL' $(SIM_ERRORS) $(SIM_RUN_ERRORS) $(SRAM_ENERGY_DIR)/bench.log; then \
+	    echo "sram-energy: the bench failed, exit code $$status ($(SRAM_ENERGY_DIR)/bench.log)"; exit 1; \
+	  fi; \
+	  mv $(SRAM_ENERGY_DIR)/bench.vcd.tmp $(SRAM_ENERGY_DIR)/bench.vcd; \
+	fi
+	@cmp -s <(grep '^FIGURE power_' $(POWER_LAST)/bench.log) <(grep '^FIGURE power_' $(SRAM_ENERGY_DIR)/bench.log) \
+	  || { echo "sram-energy: the window differs from that of $(POWER_LAST)/bench.log"; exit 1; }
+	@python3 scripts/sram_energy.py --vcd $(SRAM_ENERGY_DIR)/bench.vcd --log $(SRAM_ENERGY_DIR)/bench.log \
+	  --scope alc_power_tb.bench.dut --netlist $(SRAM_ENERGY_NETLIST) $(addprefix --cell ,$(SRAMS)) \
+	  $(addprefix --liberty ,$(SRAM_ENERGY_LIBS)) $(addprefix --configured ,$(SRAM_ENERGY_CONFIG)) \
+	  --out $(POWER_LAST)/sram_energy.txt
