@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 
 CI_OUT      := $(BUILD)/ci
-CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl fast-function fast-gpl
+CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl fast-function fast-gpl \
+               sp512-function sp512-gpl
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl \
-        ci-fast-function ci-fast-gpl
+        ci-fast-function ci-fast-gpl ci-sp512-function ci-sp512-gpl
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -66,3 +67,12 @@ ci-fast-function: fast-src
 
 # 160 MHz level through global placement, with its floorplan and scan targets
 ci-fast-gpl: fast-gpl fast-check-gpl
+
+# Testbench of the scratchpad derivative on its RTL, the new tests and the
+# fill figure among them
+ci-sp512-function: sp512-src
+	signoff run $(SP512_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-sp512-function
+
+# Scratchpad derivative through global placement, with its floorplan and
+# scan targets
+ci-sp512-gpl: sp512-gpl sp512-check-gpl
