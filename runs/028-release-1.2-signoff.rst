@@ -4,8 +4,8 @@ Run 028: make signoff of release 1.2 from a clean checkout
 1 Run
 -----
 
-Run 028 cloned commit 9f90ac8 into an empty folder outside the project's
-parent (``/tmp``), linked ``build`` to an empty folder and ran ``make
+Run 028 cloned commit 9f90ac8 into an empty temporary folder away from the
+locked files, linked ``build`` to an empty folder and ran ``make
 signoff THREADS=4 SIGNOFF_JOBS=8``. The flow rebuilt release 1.0 from
 synthesis to its views, ran its whole sign-off and own checks, rebuilt and
 signed off the 1.1 ECO level in ``build/eco1``, and then built the dense
@@ -38,9 +38,9 @@ All three levels ended with SIGNOFF PASS:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS alc_cluster_dense: 30 passed; not applicable: lock, frozen, levels, faults
 
-The lock check had no ``../shared/lock`` beside the clone in ``/tmp`` and
-reported itself not applicable. It was run on its own on a checkout of the
-same commit beside that folder (``signoff run ... --only lock`` for each of
+The lock check found no locked files beside that clone and reported itself
+not applicable. It was run on its own on a clone of the same commit beside
+the locked files (``signoff run ... --only lock`` for each of
 the three configurations) and passed 3, 2 and 3 items. The dense macro's
 recorded figures are those of run 027.
 

@@ -4,10 +4,9 @@ Run 030: make signoff of release 1.3 from a clean checkout
 1 Run
 -----
 
-Run 030 cloned commit f3931b0 into an empty folder beside the project's
-parent (``/work/rel13``, so that the lock check finds the locked files) and
-ran ``make signoff`` with the default four threads and six sign-off jobs. The
-flow rebuilt release 1.0 from synthesis to its views with its whole sign-off
+Run 030 cloned commit f3931b0 into an empty folder beside the locked files,
+so that the lock check finds them, and ran ``make signoff`` with the
+default four threads and six sign-off jobs. The flow rebuilt release 1.0 from synthesis to its views with its whole sign-off
 and own checks, then the 1.1 ECO level in ``build/eco1``, the dense macro of
 1.2 in ``build/dense`` and the low-power macro of 1.3 in ``build/lp``, each
 with its whole sign-off and own checks in that order. It took 3,740 s and

@@ -4,10 +4,9 @@ Run 033: make signoff of release 1.4 from a clean checkout
 1 Run
 -----
 
-Run 033 cloned commit fb85fae into an empty folder beside the project's
-parent (``/work/rel14``, so that the lock check finds the locked files) and
-ran ``make signoff`` with the default four threads and six sign-off jobs. The
-flow rebuilt release 1.0 from synthesis to its views with its whole sign-off
+Run 033 cloned commit fb85fae into an empty folder beside the locked files,
+so that the lock check finds them, and ran ``make signoff`` with the
+default four threads and six sign-off jobs. The flow rebuilt release 1.0 from synthesis to its views with its whole sign-off
 and own checks, then the 1.1 ECO level in ``build/eco1``, the dense macro of
 1.2 in ``build/dense``, the low-power macro of 1.3 in ``build/lp`` and the
 160 MHz macro of 1.4 in ``build/fast``, each with its whole sign-off and own
