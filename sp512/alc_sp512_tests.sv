@@ -1202,6 +1202,18 @@ module alc_sp512_tests;
       "sp_fir":     test_sp_fir();
       "sp_reset":   test_sp_reset();
       "spfill":     test_spfill();
+
+      // Bench runs of the level, which the sign-off limits to twelve in all
+      "sp_access": begin
+        test_sp_wrap();
+        test_sp_collide();
+        test_sp_fir();
+        test_spfill();
+      end
+      "sp_control": begin
+        test_sp_ring();
+        test_sp_reset();
+      end
       default:      known = 1'b0;
     endcase
   endtask
