@@ -104,3 +104,28 @@ alc_cluster_lp,synth_cells,20191
 alc_cluster_lp,timed_endpoints,33463
 alc_cluster_lp,vliw_words_per_cycle,1
 alc_cluster_lp,wire_length_um,1.41412e+06
+alc_cluster_sp512,bench_fir_cycles,1920
+alc_cluster_sp512,bench_fir_outputs,240
+alc_cluster_sp512,bench_power_from_ns,3997
+alc_cluster_sp512,bench_power_to_ns,20510
+alc_cluster_sp512,bench_sp_bank_halfwords,1024
+alc_cluster_sp512,bench_sp_fir_cycles,1920
+alc_cluster_sp512,bench_sp_fir_outputs,240
+alc_cluster_sp512,bench_vliw_cycles,1920
+alc_cluster_sp512,bench_vliw_words,1920
+alc_cluster_sp512,cell_area_um2,536139
+alc_cluster_sp512,core_area_um2,1.17315e+06
+alc_cluster_sp512,die_area_um2,1.23967e+06
+alc_cluster_sp512,excepted_endpoints,11670
+alc_cluster_sp512,exceptions,12
+alc_cluster_sp512,fir_cycles_per_output,8
+alc_cluster_sp512,hold_slack_ns,0.105363
+alc_cluster_sp512,max_delays_ns,47.5
+alc_cluster_sp512,period_ns,7.5
+alc_cluster_sp512,power_mw,19.8554
+alc_cluster_sp512,scratchpad_halfwords_per_bank,1024
+alc_cluster_sp512,setup_slack_ns,0.360457
+alc_cluster_sp512,synth_cells,20220
+alc_cluster_sp512,timed_endpoints,33551
+alc_cluster_sp512,vliw_words_per_cycle,1
+alc_cluster_sp512,wire_length_um,1.3338e+06
