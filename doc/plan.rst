@@ -1629,35 +1629,36 @@ because the joining NAND gate then drove a longer wire into a slower setup.
 
 In the chosen arrangement (section 17.5) the two banks lie side by side, so
 each bit of the data register is near one bank and far from the other. In
-the closing layout the far pin lies 233 to 375 um from its bit (median 274
-um), and repair buffers those wires, so the read keeps +0.361 to +0.446 ns
-over the 32 bits at the slow corner, +0.260 ns with every capacitance 10%
-higher and +0.001 ns with 20% (run 034). It is the worst path of that layout.
-It was not the worst path of every trial: trial A's worst path ran from the
+the closing layout the far pin lies 233 to 376 um from its bit (median 275
+um), and repair buffers those wires, so the read keeps +0.355 to +0.472 ns
+over the 32 bits at the slow corner and is the worst path of that layout
+(run 034). With every capacitance 10% and 20% higher the worst paths are the
+loop's, +0.255 and +0.050 ns, and the read is not among the ten worst. It
+was not the worst path of every trial: trial A's worst path ran from the
 compute reset to an inbound clock-gate enable and trial B's into a stream
 SRAM's write data.
 
 The offset of the SRAM clocks is derived again on the closing layout, where
-the realized offsets are 0.497 to 0.634 ns at the slow corner (aim 0.60 ns).
+the realized offsets are 0.493 to 0.632 ns at the slow corner (aim 0.60 ns).
 An offset of *d* at the slow corner is about 0.40 *d* at the fast corner, so
 read and write setup move by *d* and hold at the fast corner by 0.40 *d*.
 The bounds are listed in the following table.
 
-==================================================  =========
-Bound                                               Offset
-==================================================  =========
-Scratchpad read at zero slack (lower)               0.15 ns
-Address and data hold at the fast corner, with      0.38 ns
-the 0.10 ns repair margin (lower, ``u_ibuf0``)
-Write data of ``u_obuf0`` at zero slack, one aim    1.04 ns
-for all SRAMs (upper)
-Scratchpad write data at zero slack (upper)         1.95 ns
-==================================================  =========
+======================================================  =============
+Bound                                                   Offset
+======================================================  =============
+Scratchpad read at zero slack (lower, ``u_spad1``)      0.16 ns
+Input hold at the fast corner with the 0.10 ns repair   0.34 to 0.53
+margin (lower, ``u_spad0`` to ``u_obuf1``)              ns
+Write data of ``u_obuf0`` at zero slack (upper)         1.49 ns
+Scratchpad write data at zero slack (upper)             1.81 ns
+======================================================  =============
 
-The offset aim stays 0.60 ns, inside the window from 0.38 to 1.04 ns, and
-every realized offset must lie in that window. A larger aim would buy read
-slack, but the aims of 0.75 and 0.90 ns were realized between 0.39 and
-0.85 ns in run 032, and the stream SRAMs' write data would pay for it.
+The offset aim stays 0.60 ns, and every realized offset lies inside the
+bounds of its own SRAM, the closest being ``u_obuf1`` at 0.632 ns against
+its hold bound of 0.53 ns. A larger aim would buy read slack, but the aims
+of 0.75 and 0.90 ns were realized between 0.39 and 0.85 ns in run 032, and
+the stream SRAMs' write data would pay for it.
 
 17.4 Outline
 ------------
@@ -1883,9 +1884,10 @@ and are not taken, because power binds this level and neither is needed at
 The placer spreads the cells to its target density, so the registers spread
 over the whole band and the tree grows with them. Raised from 0.75 to 0.85
 and 0.95, the target brought the estimate from 19.404 to 19.197 and
-19.072 mW, the clock tree from 5.374 to 5.179 and 5.057 mW, with no more
-than 8 gcell edges over the adjusted capacity and a clean route. The target
-is set to 0.95. The other tree settings of release 1.3 stay: a leaf span of
+19.072 mW, the clock tree from 5.374 to 5.179 and 5.057 mW, with a clean
+route each time. The target is set to 0.95, where the closing layout has 19
+gcell edges over the adjusted capacity at global route, each with free
+tracks. The other tree settings of release 1.3 stay: a leaf span of
 250 um saved 0.02 mW and lost the fill margin, a tree without
 sg13g2_buf_8 drew 1.5 mW more, and clock wires without the spacing rule drew
 the router's flag on a set or reset net.
