@@ -24,7 +24,9 @@ of the 1.1 logic in a smaller outline, which the chip can place instead, and
 section 16 lists how it differs. Release 1.3 adds a third, the dense macro
 with less power in the same outline, and section 17 lists how it differs.
 Release 1.4 adds a fourth, the low-power macro closed at 160 MHz, and section
-18 lists how it differs.
+18 lists how it differs. Release 1.5 adds a fifth, the low-power macro with
+1,024 halfwords in each scratchpad bank in an outline of its own, and
+section 19 lists how it differs.
 Each section names the run or report that it quotes.
 
 The main figures of the macro in sign-off run ``full5`` are listed in the
@@ -593,6 +595,16 @@ The following points were not checked or are left to the chip.
   lockstep simulation of 1,000,000 cycles found every register, port and SRAM
   pin equal (section 17). Its idle power comes from the project's own
   simulation, not from sign-off, and neither figure counts glitch power.
+* The power analysis of sign-off weighs each SRAM's access energy by the
+  enables' own probabilities, as if they were independent. Counted access by
+  access, the stream SRAMs draw 0.951 mW at 7.5 ns and 1.141 mW at 6.25 ns,
+  against 0.130 and 0.156 mW in sign-off, so release 1.3 draws about
+  19.70 mW and release 1.4 about 24.50 mW, above its 24.0 mW limit
+  (``runs/034-scratchpad-derivative.rst`` section 3). The derivative of
+  release 1.5 adds the count in its own sign-off.
+* The derivative of release 1.5 keeps +0.355 ns on the scratchpad read and
+  0.145 mW of power margin; its RTL is not compared with that of an earlier
+  release by lockstep, because its ring map differs.
 
 15 Release 1.1
 ==============
@@ -963,3 +975,149 @@ setup slack is +0.043 ns, and at 20% it is -0.192 ns on five endpoints
 (``make fast-fill-margin``). A test program that releases a reset with
 ``test_mode`` = 1 keeps the arcs of section 18.4.
 
+
+19 Release 1.5: the scratchpad derivative
+=========================================
+
+19.1 What changed
+-----------------
+
+Release 1.5 adds ``alc_cluster_sp512``, the low-power macro of release 1.3
+with each scratchpad bank on an ``RM_IHPSG13_1P_512x32_c2_bm_bist``, so that
+each bank holds 1,024 halfwords (``doc/plan.rst`` section 17,
+``runs/034-scratchpad-derivative.rst``). Its cell is still named
+``alc_cluster``, with the ports, layers, edges and pin order of section 2 and
+the clocks of release 1.3. The views are built by ``make sp512-views`` into
+``build/sp512/views``, with the LEF, the timing models and ``MANIFEST.txt``
+committed in ``views/1.5/``. It differs from release 1.3 in these points:
+
+- the outline is 1266.24 x 979.02 um (1,239,674 um2), so the pins, straps and
+  die of section 16 do not apply;
+- the scratchpad banks stand side by side at the north edge with their pins
+  facing south, and the stream pairs keep their corners;
+- the pointers and bounds are 10 bits, and the ring holds 91 bits a cluster,
+  with every field from the inbound threshold up four bits higher
+  (``doc/interface.rst`` section 7); the upper bounds reset to 1,023;
+- the scan chains hold 578 flops each on chains 0 to 7, 573 on chain 8 and
+  191 on the ``clk_ring`` chain 9, in a new order.
+
+19.2 Outline and pins
+---------------------
+
+The die is the core of 1236.48 x 948.78 um plus the margins of section 2.
+The pin groups are listed in the following table, with the positions of
+their centres.
+
+==============================================  ======  ================  ==============
+Pins                                            Count   Position (um)     Layer
+==============================================  ======  ================  ==============
+``scan_in[0..9]``                               10      y 339.36 to       Metal3
+                                                        377.16
+``scan_out[0..9]``                              10      y 381.36 to       Metal3
+                                                        419.16
+ring group, ``rst_ring_n`` to ``ring_out``      7       y 423.36 to       Metal3
+                                                        448.56
+``vliw_valid``, ``vliw_word[0..55]``            57      y 452.76 to       Metal3
+                                                        687.96
+``scan_en``, ``test_mode``, ``rst_n``, ``clk``  4       y 692.16 to       Metal3
+                                                        704.76
+``vliw_word[56..111]``, ``vliw_stall``          57      y 708.96 to       Metal3
+                                                        944.16
+``sin_valid``, ``sin_data[0..31]``,             34      x 458.40 to       Metal2, Metal4
+``sin_ready``                                           616.80
+``sout_ready``, ``sout_data[0..31]``,           34      x 649.92 to       Metal2, Metal4
+``sout_valid``                                          808.32
+==============================================  ======  ================  ==============
+
+The west pins stand 4.20 um apart (ten tracks) and the south pins 4.80 um
+(ten tracks), alternating between Metal2 and Metal4 from the west end of
+each group. ``clk`` lies at y = 704.76 um and ``clk_ring`` at y = 427.56 um.
+The supply straps keep the layers and widths of section 16.2, with the 12
+VSS straps at x = 54.00 + 100 *n* um and the 12 VDD straps at
+x = 104.00 + 100 *n* um.
+
+19.3 Clocks and budgets
+-----------------------
+
+``clk`` runs at 7.5 ns and ``clk_ring`` at 40 ns, with the budgets and
+uncertainty of release 1.3. The mean clock arrival at the registers, from
+the clock pin, is listed in the following table as the views' SDC notes it.
+
+============  ============  ============  ============
+Clock         Slow          Typical       Fast
+============  ============  ============  ============
+``clk``       1.404 ns      0.906 ns      0.616 ns
+``clk_ring``  0.826 ns      0.538 ns      0.370 ns
+============  ============  ============  ============
+
+The skew of ``clk`` is 0.138 ns at the slow corner, every port register lies
+within 0.081 ns of the mean, and the clock slew is at most 58 ps at the
+typical corner.
+
+19.4 Timing models
+------------------
+
+The models come from the derivative's own layout and pass the view check
+(``make sp512-views``, 425 arcs a corner). The arcs that differ most from
+release 1.3 are listed in the following table (the view check's arc tables,
+the worst bit of a bus, in ns).
+
+=============================================  ========  ========  ========  ========
+Arc                                            1.3 slow  1.5 slow  1.3 fast  1.5 fast
+=============================================  ========  ========  ========  ========
+``rst_ring_n`` setup against ``clk_ring``      2.010     3.219     0.764     1.198
+``test_mode`` setup against ``clk_ring``       2.145     2.875     0.827     1.066
+``rst_n`` setup against ``clk``                4.803     4.248     1.842     1.585
+``sin_valid`` setup                            1.410     0.647     0.450     0.142
+``sin_valid`` hold                             0.611     0.844     0.304     0.409
+``scan_en`` setup against ``clk``              1.246     1.731     0.532     0.655
+``sin_ready`` clock to output                  2.216     2.591     0.908     1.067
+``clk`` minimum period                         6.669     7.145     2.828     2.968
+``clk_ring`` minimum period                    3.433     4.533     1.464     1.877
+=============================================  ========  ========  ========  ========
+
+The ``clk`` minimum period of the slow model is 7.145 ns, under the 7.5 ns
+clock, and is set by the scratchpad read. Every data port stays inside its
+budget.
+
+19.5 Power
+----------
+
+The power is listed in the following table beside release 1.3. The
+sustained figures are those of sign-off on the FIR workload at 7.5 ns. The
+derivative's sign-off adds the stream SRAMs' access power that the analysis
+leaves out (0.221 mW an instance, counted edge by edge by ``make
+sp512-sram-energy``); the same count gives release 1.3 0.951 mW of SRAM
+access power, against the 0.130 mW of its sign-off.
+
+================================  =====================  =====================
+Figure                            Release 1.3            Release 1.5
+================================  =====================  =====================
+Sustained, total                  18.88 mW (19.70 mW     19.86 mW
+                                  with the SRAM count)
+Clock network                     4.68 mW                4.99 mW
+Registers                         9.09 mW                9.17 mW
+Logic and repair                  4.98 mW                4.68 mW
+SRAMs                             0.13 mW                1.01 mW
+Static drop, VDD                  0.118% (1.42 mV)       0.094% (1.13 mV)
+Idle                              3.37 mW                3.60 mW
+Energy per FIR output             1.13 nJ                1.19 nJ
+================================  =====================  =====================
+
+Four clusters on the chip draw 79.4 mW on the sustained workload and
+14.4 mW idle. A program that reads and writes the scratchpad adds, for each
+access, 36.0 pJ a read or 42.3 pJ a write of a 512 x 32 bank.
+
+19.6 What the chip changes
+--------------------------
+
+To take the derivative, the chip replaces the LEF, GDS, netlist, SPEF,
+timing models, SDC and scan chain file with those of ``build/sp512/views``,
+places the larger outline and connects its pins and straps at the positions
+of section 19.2. The ring chain of four derivative clusters is 364 bits
+long, and the software that writes the settings uses the map of
+``doc/plan.rst`` section 17.2. The chip times the ring links and the
+``vliw_word`` hold again with the clock arrivals of section 19.3. Its fill
+may raise the macro's line capacitance by up to 20%: the setup slack is
++0.255 ns with every capacitance 10% higher and +0.050 ns at 20%
+(``make sp512-fill-margin``).
