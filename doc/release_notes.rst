@@ -2,10 +2,104 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Release
+-----------
+
+Release 1.5 adds ``alc_cluster_sp512``, the low-power macro of release 1.3
+with each scratchpad bank on a 512 x 32 SRAM, so that each bank holds 1,024
+halfwords, at the 133 MHz of release 1.3 in an outline of its own. Its cell
+is named ``alc_cluster``, with the ports and pin order of the earlier
+macros. Its RTL is that of release 1.3 with 10-bit scratchpad pointers and
+bounds and a 91-bit ring (``sp512/rtl.patch``), and its testbench is the
+locked testbench with the changes that the depth requires and new tests
+(``sp512/tb.patch``, ``sp512/alc_sp512_tests.sv``). Releases 1.0 to 1.4 are
+unchanged. ``make signoff`` from a clean checkout of the release commit
+(run 035, ``runs/035-release-1.5-signoff.rst``) rebuilt all six levels and
+ended with SIGNOFF PASS for each.
+
+1.2 Function
+------------
+
+A program written for the released macros changes in four points
+(``doc/plan.rst`` section 17.2, ``doc/interface.rst`` section 7):
+
+- a settings write or read shifts 91 bits a cluster, 364 bits through the
+  chip's chain of four, and every field from the inbound threshold up lies
+  four bits higher;
+- the bounds are 10 bits and the upper bounds reset to 1,023, so a program
+  that relies on the reset bounds to wrap at 511 writes 511 into them;
+- a pointer load takes bit 9 of its value;
+- a program that works in the upper half of a bank loads its pointers after
+  a compute reset, which sets them to 0.
+
+1.3 Layout
+----------
+
+The banks stand side by side at the north edge with their pins facing the
+band of logic, which drew 0.30 mW less than the stacked pair of release 1.2
+and left the fewest gcell edges over the global router's adjusted capacity of the three
+arrangements tried. The read of a 512 x 32 bank takes 1.25 ns longer at the
+slow corner and is the worst path, with +0.355 ns. The placement density is
+raised to 0.95, which shortens the clock tree, and the planned reset tree
+and SRAM clock buffers of release 1.4 are not used. The figures against
+release 1.3 are listed in the following table (run 034).
+
+================================  =========================  =========================
+Figure                            Release 1.3                Release 1.5
+================================  =========================  =========================
+Die                               1,124,425 um2              1,239,674 um2 (goal
+                                                             1,241,000)
+Scratchpad, halfwords a bank      512                        1,024 (goal 1,024)
+Power, sustained FIR workload     18.88 mW                   19.86 mW with the SRAM
+                                                             access power (goal 20.0)
+Power, idle (own simulation)      3.37 mW                    3.60 mW
+Energy per FIR output             1.13 nJ                    1.19 nJ
+Setup slack, func, slow / fast    +0.913 / +2.834 ns         +0.360 / +2.766 ns
+Hold slack, slow / fast           +0.314 / +0.080 ns         +0.328 / +0.105 ns
+Bypass loop, slow / fast          +1.028 / +4.964 ns         +0.639 / +4.782 ns
+Skew, port registers              0.171 ns, 0.035 ns         0.138 ns, 0.081 ns
+Cells but fill                    25,838, 534,310 um2        25,517, 536,139 um2
+Static drop, VDD                  0.118% (1.42 mV)           0.094% (1.13 mV)
+Fill margin at 1.2 times          +0.396 ns                  +0.050 ns
+================================  =========================  =========================
+
+1.4 SRAM access energy
+----------------------
+
+The sign-off's power analysis weighs each SRAM's access energy by the
+enables' own probabilities, as if they were independent. Counted access by
+access (``make sram-energy``), the stream SRAMs draw 0.951 mW on the
+workload at 7.5 ns, against the 0.130 mW that the sign-off of release 1.3
+reports. The derivative's sign-off adds the difference to each stream SRAM,
+so its 19.86 mW includes it. Counted the same way, release 1.3 draws about
+19.70 mW, below its limit, and release 1.4 about 24.50 mW, above its limit
+of 24.0 mW. The released figures and views are unchanged, and release 1.4's
+excess is open.
+
+1.5 Views
+---------
+
+The views are built by ``make sp512-views`` into ``build/sp512/views`` and
+listed with their sha256 in ``views/1.5/MANIFEST.txt``, and the abstract and
+timing models are committed in ``views/1.5/``. ``doc/integration.rst``
+section 19 gives the outline, pins, model arcs and what the chip changes.
+
+1.6 Open items
+--------------
+
+Release 1.4's power exceeds its limit when the SRAM accesses are counted.
+The derivative keeps 0.145 mW of power margin and +0.050 ns of setup slack
+with every capacitance 20% higher. The two equivalent survivors of the
+control draw of release 1.3 survive here too. The derivative's RTL is not
+compared with an earlier release by lockstep, because its ring map differs.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Release 1.4 adds ``alc_cluster_fast``, the low-power macro of release 1.3
@@ -21,7 +115,7 @@ from a clean checkout of the release commit (run 033,
 ``runs/033-release-1.4-signoff.rst``) rebuilt all five levels and ended with
 SIGNOFF PASS for each.
 
-1.2 Closing at 160 MHz
+2.2 Closing at 160 MHz
 ----------------------
 
 The 1.3 layout timed at 6.25 ns missed 319 endpoints by up to 0.417 ns
@@ -49,7 +143,7 @@ Cells but fill                    25,838, 534,310 um2        25,914, 549,640 um2
 Static drop, VDD                  0.118% (1.42 mV)           0.104% (1.25 mV)
 ================================  =========================  =========================
 
-1.3 Loop report
+2.3 Loop report
 ---------------
 
 The loop report now starts at every register that launches into the loop
@@ -58,7 +152,7 @@ levels, rebuilt unchanged, are therefore lower than those that their
 release notes give: release 1.0 and 1.1 +1.021 ns slow and +4.919 ns fast,
 release 1.2 +1.410 and +4.985 ns, release 1.3 +1.028 and +4.964 ns.
 
-1.4 Views
+2.4 Views
 ---------
 
 The views are built by ``make fast-views`` into ``build/fast/views`` and
@@ -67,7 +161,7 @@ timing models are committed in ``views/1.4/``. The SDC of the views has
 ``clk`` at 6.25 ns. ``doc/integration.rst`` section 18 gives the budgets at
 160 MHz, the arcs that differ and what the chip changes.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The open items of release 1.3 stand. With every capacitance 20% higher the
@@ -77,10 +171,10 @@ than about 15% to the line capacitance; the aim of 10% is met with
 The two equivalent survivors of the control draw of release 1.3 survive
 here too, on the same RTL.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
@@ -94,7 +188,7 @@ to 1.2 are unchanged. ``make signoff`` from a clean checkout of the release
 commit (run 030, ``runs/030-release-1.3-signoff.rst``) rebuilt all four
 levels and ended with SIGNOFF PASS for each.
 
-2.2 Power recovery
+3.2 Power recovery
 ------------------
 
 The levers were planned from the 1.2 power report (``doc/plan.rst`` section
@@ -119,7 +213,7 @@ Cells but fill                    23,914, 522,261 um2        25,838, 534,310 um2
 Static drop, VDD                  0.094% (1.12 mV)           0.118% (1.42 mV)
 ================================  =========================  =========================
 
-2.3 Views
+3.3 Views
 ---------
 
 The views are built by ``make lp-views`` into ``build/lp/views`` and listed
@@ -129,7 +223,7 @@ and obstructions of release 1.2; the timing models, netlist, SPEF, SDC notes
 and scan order are new. ``doc/integration.rst`` section 17 gives the arcs that
 differ and what the chip changes.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.2 stand. The new RTL is not proved equal to the
@@ -141,10 +235,10 @@ because the SRAM clocks arrive 0.1 ns earlier in the new tree, and the ALU
 file write paths, which carry the data hold, follow at +0.99 ns. Glitch
 power is not counted.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
@@ -157,7 +251,7 @@ unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
 ``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
 SIGNOFF PASS for each.
 
-3.2 Derivative
+4.2 Derivative
 --------------
 
 The derivative keeps the floorplan of release 1.1 in the outline of
@@ -180,7 +274,7 @@ Power, sustained FIR workload     22.98 mW                   22.82 mW
 Static drop, VDD                  0.09% (1.08 mV)            0.094% (1.12 mV)
 ================================  =========================  =========================
 
-3.3 Views
+4.3 Views
 ---------
 
 The views of the derivative are built by ``make dense-views`` into
@@ -192,7 +286,7 @@ its clocks and budgets, with the derivative's mean clock arrivals as notes,
 and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
 to take the derivative.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items of release 1.1 stand for the derivative: no metal fill, no
@@ -202,10 +296,10 @@ pair is 85.8% full, and the clock skew of the chosen leaf span is the
 largest of the three spans tried, 0.047 ns above the smallest
 (``runs/027-dense-floorplan.rst``).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
@@ -217,7 +311,7 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-4.2 Change
+5.2 Change
 ----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
@@ -230,7 +324,7 @@ moves to the net of the existing bypass mux, and only the two nets of that
 pin are routed again on Metal1 to Metal3. Every cell, the fill, the clock
 trees, the pins and the layers from Via3 up are those of release 1.0.
 
-4.3 Changed views
+5.3 Changed views
 -----------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
@@ -256,7 +350,7 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-4.4 What the chip team updates
+5.4 What the chip team updates
 ------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
@@ -267,7 +361,7 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-4.5 Sign-off
+5.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
@@ -294,10 +388,10 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 The open items of release 1.0 (section 3.4) stand, except the ring reset
 with ``test_mode`` = 1, which this release corrects.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
@@ -309,7 +403,7 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-5.2 Delivered
+6.2 Delivered
 -------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
@@ -334,7 +428,7 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The main figures of run 022 are listed in the following table.
@@ -352,7 +446,7 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's
