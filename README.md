@@ -26,6 +26,62 @@ The macro of release 1.4, the low-power macro closed at 160 MHz:
 
 ![Routed 160 MHz macro](doc/images/alc_cluster_fast_routed.png)
 
+The scratchpad derivative of release 1.5, with its two 512 x 32 banks side by
+side at the north edge, routed:
+
+![Routed scratchpad derivative](doc/images/alc_cluster_sp512_routed.png)
+
+## Release 1.5
+
+Release 1.5 is commit a3b42e3 (tag `v1.5` where the repository keeps tags;
+the documents name the commit in any case). It adds a fifth hard macro,
+signed off as `alc_cluster_sp512`: the low-power macro of release 1.3 with
+each scratchpad bank on an `RM_IHPSG13_1P_512x32_c2_bm_bist`, so that each
+bank holds 1,024 halfwords, at 7.5 ns in an outline of its own derived at 65%
+starting utilization (`doc/plan.rst`, section 17; settings in
+`flow/sp512.tcl`). Its RTL is that of release 1.3 with `sp512/rtl.patch`
+(10-bit pointers and bounds, a 91-bit ring), and its testbench is the locked
+testbench with `sp512/tb.patch` and the new tests of `sp512/`. A program for
+it writes a ring of 91 bits a cluster with the map of `doc/plan.rst`
+section 17.2. Releases 1.0 to 1.4 are unchanged and rebuild byte for byte.
+Its views are in `views/1.5/` with their `MANIFEST.txt`.
+
+The figures of release 1.5 come from run 035, `make signoff` from a clean
+checkout of commit a3b42e3, which rebuilt all six levels and ended with
+SIGNOFF PASS for each (`runs/035-release-1.5-signoff.rst`); its layout and
+trials are recorded in run 034 (`runs/034-scratchpad-derivative.rst`), and
+the chip team's notes are in `doc/integration.rst` section 19. Its sign-off
+power includes the stream SRAMs' access energy, which the sign-off's power
+analysis leaves out and the project counts edge by edge (`make
+sp512-sram-energy`). Counted the same way, release 1.4 draws about
+24.50 mW, above its limit of 24.0 mW, although its sign-off passed with
+23.52 mW; that is open (see below). Later commits change only documents and
+run records.
+
+| Target | Required | Release 1.5, scratchpad derivative |
+|---|---|---|
+| Die | at most 1,241,000 um2 | 1266.24 x 979.02 um, 1,239,674 um2 |
+| SRAMs | at least 357,300 um2 | four 256 x 32 and two 512 x 32, 357,394 um2 |
+| Scratchpad | at least 1,024 halfwords a bank | 1,024 (`FIGURE sp_bank_halfwords`), 512 on an RTL whose pointer keeps 9 bits |
+| Starting utilization | 65%, aspect 1.3:1 | 65.2% |
+| Power, sustained FIR workload | at most 20.0 mW | 19.86 mW with the SRAM access power (clock 4.99, registers 9.17, logic 4.68, SRAMs 1.01) |
+| Power, idle after reset | reported | 3.60 mW |
+| Energy per FIR output | reported | 1.19 nJ |
+| Compute clock, slow corner, 5% OCV | 7.5 ns, setup uncertainty 225 ps | setup slack +0.360 ns; scratchpad read +0.355 ns |
+| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.105 ns |
+| Bypass loop in one cycle | slack >= 0 at both corners | +0.639 ns slow, +4.782 ns fast |
+| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 0.081 ns of the mean |
+| Clock tree | clock slew <= 150 ps, port registers within 0.1 ns | 58 ps, skew 0.138 ns, 1,139 buffers |
+| Skew at leaf spans 50 um shorter and longer | moves by less than 0.05 ns | 0.129, 0.138, 0.137 ns at 150, 200, 250 um (0.009 ns) |
+| Fill margin | setup >= 0 with every capacitance 20% higher | +0.255 ns at 1.1, +0.050 ns at 1.2 |
+| FIR, 16 taps Q15 | <= 8 cycles per output | 8.0, also with the coefficients at halfwords 520 to 535 |
+| VLIW issue | 1 word per cycle | 1.0 |
+| Static IR drop | <= 3% per rail | 0.094% (1.13 mV) |
+| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 |
+| Coverage | 90% lines and branches | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 18 of 20 caught, the 2 equivalent survivors of release 1.3 |
+| Equivalence | final netlist against the RTL | proved |
+
 ## Release 1.4
 
 Release 1.4 is commit fb85fae (tag `v1.4` where the repository keeps tags;
@@ -92,8 +148,8 @@ with it (run 032 section 3).
 | ECO on the 1.0 layout (1.1) | metal-only, trees, pins and placement kept | 0 cells added, removed, resized or moved, 2 nets rerouted | not applicable | not applicable | not applicable |
 | Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 | 18,449 (20,191 with buffers and ties) | 18,418 (20,162 with buffers and ties) |
 
-The mutant figures of run 033 are listed in the following table as caught,
-proved equivalent and surviving.
+The mutant figures of run 033 (and of run 035 for release 1.5) are listed
+in the following table as caught, proved equivalent and surviving.
 
 | Level | All modules (30) | Control logic (20) |
 |---|---|---|
@@ -102,6 +158,7 @@ proved equivalent and surviving.
 | Release 1.2, dense | 30, 1, 0 | 20, 2, 0 |
 | Release 1.3, low power | 30, 1, 0 | 18, 1, 2 |
 | Release 1.4, 160 MHz | 30, 1, 0 | 18, 1, 2 |
+| Release 1.5, scratchpad derivative (run 035) | 30, 1, 0 | 18, 1, 2 |
 
 The two survivors of the low-power level, and of the 160 MHz level on the
 same RTL, each hold `write_enable` at 1 in
@@ -127,6 +184,15 @@ only when its proof ends within about a minute, which a busier machine can
 miss. The bench and the RTL stay as they are.
 
 ### Closed and open
+
+Closed in release 1.5: the scratchpad derivative with SIGNOFF PASS at
+19.86 mW and 1,024 halfwords a bank (run 034); its ring map, pointer and
+bound rules in the specification first, reviewed by a separate reviewer
+(`doc/design_review.rst` section 8); the model's bank depth as a parameter,
+tested at both depths; the flow and checks for several SRAM cells and three
+scratchpad arrangements; an own count of the SRAM access energy; a repair
+stage that gives a port its buffer back; layout stages that follow every
+settings file their settings source.
 
 Closed in release 1.4: the 160 MHz macro with SIGNOFF PASS at 6.25 ns and
 23.52 mW (`runs/032-speed-grade.rst`), without an RTL change; a planned tree
@@ -164,6 +230,17 @@ measured and the view manifest.
 
 No sign-off item is pending at any level. The following are open or were
 not run:
+
+- Release 1.4 draws about 24.50 mW on its workload when its SRAM accesses
+  are counted one by one, 0.50 mW above its limit of 24.0 mW; its sign-off
+  passed with 23.52 mW because the power analysis weighs the SRAMs' access
+  energy by independent enable probabilities (run 034 section 3). Release
+  1.3 draws about 19.70 mW, below its limit. Neither level's sign-off
+  configuration was changed.
+- The scratchpad derivative keeps 0.145 mW below its power limit and
+  +0.050 ns of setup slack with every capacitance 20% higher; its scratchpad
+  read (+0.355 ns) is its worst path. One seed was tried. Its RTL is not
+  compared with an earlier release by lockstep, since its ring map differs.
 
 - The 160 MHz macro keeps +0.043 ns of setup slack with every capacitance
   10% higher, its fill aim, and misses by 0.192 ns on five endpoints at 20%
@@ -222,8 +299,10 @@ the flow through global placement with its floorplan check, equivalence of
 that netlist with the RTL, the early sign-off, the dense macro's flow through
 global placement with its floorplan check, for the low-power macro its
 testbench, the lockstep run against the 1.1 RTL and its flow through global
-placement with its floorplan check, and the same three for the 160 MHz macro
-with the bench and the lockstep at 6.25 ns, in eleven steps.
+placement with its floorplan check, the same three for the 160 MHz macro
+with the bench and the lockstep at 6.25 ns, and for the scratchpad derivative
+its testbench and its flow through global placement with its floorplan
+check, in thirteen steps. The model tests cover both bank depths.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (loop report, hold report by
@@ -235,10 +314,12 @@ checks, in `build/eco1/`. Then it builds and signs off the dense macro of
 release 1.2 (`make dense-signoff`) from the patched RTL in `build/dense/`,
 with the same own checks, then the low-power macro of release 1.3 (`make
 lp-signoff`) in `build/lp/`, with the same own checks and its power estimate,
-idle power and lockstep run, and last the 160 MHz macro of release 1.4 (`make
-fast-signoff`) in `build/fast/`, with the same checks at 6.25 ns and its reset
-report. Each level's own checks run before the next
-level. `make` alone builds every result from committed files into `build/`,
+idle power, SRAM access energy and lockstep run, then the 160 MHz macro of
+release 1.4 (`make fast-signoff`) in `build/fast/`, with the same checks at
+6.25 ns and its reset report, and last the scratchpad derivative of release
+1.5 (`make sp512-signoff`) in `build/sp512/`, with the same checks, its reset
+report and the check that its sign-off adds the counted SRAM access power.
+Each level's own checks run before the next level. `make` alone builds every result from committed files into `build/`,
 and `make views` writes the hand-off views described in
 `doc/integration.rst`.
 
@@ -255,12 +336,13 @@ equivalence tools, their versions and the step each one runs are listed in
 | `rtl/` | SystemVerilog, one module per file, as frozen for release 1.0 |
 | `eco/` | patches of the RTL and the testbench for release 1.1 |
 | `lp/` | patch of the 1.1 RTL for the low-power macro of release 1.3, whose RTL the 160 MHz macro of release 1.4 takes |
+| `sp512/` | patches of the 1.3 RTL and testbench for the scratchpad derivative of release 1.5, its new tests and vectors (`sp512/cases/`) |
 | `tb/` | self-checking testbench, the four-state and scan benches, and the project's power, idle and lockstep benches |
 | `model/` | reference model, assembler, FIR kernel, vector generator |
 | `tests/` | model tests and generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of both modes, the layout's SDC of the patched levels, and the 160 MHz level's files that set its period |
-| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, `flow/lp.tcl`, `flow/fast.tcl`, trials in `flow/trials/`) and checks |
-| `signoff/` | sign-off configurations of the five levels and locked limits |
-| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`, the low-power macro of 1.3 in `views/1.3/`, the 160 MHz macro of 1.4 in `views/1.4/`) |
+| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, `flow/lp.tcl`, `flow/fast.tcl`, `flow/sp512.tcl`, trials in `flow/trials/`) and checks |
+| `signoff/` | sign-off configurations of the six levels and locked limits |
+| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`, the low-power macro of 1.3 in `views/1.3/`, the 160 MHz macro of 1.4 in `views/1.4/`, the scratchpad derivative of 1.5 in `views/1.5/`) |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, tool notes |
