@@ -1797,13 +1797,15 @@ Bypass loop                                        +0.406    +0.618    +0.519   
 Hold, fast corner                                  +0.038    +0.078    +0.083    +0.086
 Gcell edges over the adjusted capacity at global   152       133       4         18
 route
-Power, own estimate (mW)                           --        19.707    19.403    --
+Setup slack, every capacitance 20% higher         -0.212    +0.137    -0.049    -0.613
+Power, own estimate (mW)                           19.477    19.707    19.403    19.311
 Data register to the register files' centroid      277 um    280 um    425 um    418 um
 Data register to the ALUs' centroid                477 um    473 um    328 um    321 um
 =================================================  ========  ========  ========  ========
 
 Arrangement B is taken, because power binds this level (section 17.9) and B
-draws 0.30 mW less than A2 on the same settings. B's banks leave the whole
+draws 0.30 mW less than A2 on the same settings. Only C draws less, by
+0.09 mW, at the cost of its loop. B's banks leave the whole
 band below them to the logic, so its clock tree and wires are the shorter,
 and its congestion is the lowest of the four trials. The banks' pins face
 the band directly, so the write data and address come up from the crossbar
