@@ -57,6 +57,14 @@ the ECO at the extracted capacitance. Trial A with the level's own settings
 the router flagged as at risk from switching neighbours inside the
 scratchpad channel.
 
+The floorplan check now takes the arrangement from the settings. For banks
+that face the core it asks each bank to turn its pins south, and it fails on
+the placed layout with ``u_spad0.u_macro`` turned to FS:
+
+.. code-block:: text
+
+   FAIL  u_spad0.u_macro in FS turns its pins north, away from the core
+
 3 SRAM access energy
 --------------------
 
