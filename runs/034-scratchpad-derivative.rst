@@ -48,8 +48,23 @@ the derived outline with the settings of release 1.3 (``make`` with
 ``FLOW_SETTINGS=flow/trials/sp512_stacked.tcl``, ``sp512_side.tcl`` and
 ``sp512_split.tcl``), and trial A again with the straps clear of the stacked
 pair (``sp512_stacked_grid.tcl``). Each was built twice with the same
-figures. The table of plan 17.5 holds their timing, congestion and
-distances. Their own power estimates on the workload were 19.477 mW (A),
+figures. The worst setup slack at the slow corner at each stage, with the
+parasitics of that stage, and the gcell edges over the adjusted capacity at
+the first pass of global route, are listed in the following table.
+
+=========================  =========  ==========  ===========  ========  =======
+Trial                      Placed     Trees       Global       Routed    Edges
+                                                  route
+=========================  =========  ==========  ===========  ========  =======
+A, stacked                 +0.067     +0.391      +0.516       +0.299    194
+A2, straps clear           +0.063     +0.462      +0.556       +0.537    150
+B, side by side            -0.113     +0.358      +0.390       +0.340    6
+C, split                   -0.197     +0.248      +0.358       +0.038    21
+=========================  =========  ==========  ===========  ========  =======
+
+B and C met timing from the trees on, and A's congestion showed from global
+route on. The table of plan 17.5 holds their routed timing by class,
+congestion after rerouting and distances. Their own power estimates on the workload were 19.477 mW (A),
 19.707 mW (A2), 19.403 mW (B) and 19.311 mW (C). Setup slack with every
 capacitance 20% higher was -0.212, +0.137, -0.049 and -0.613 ns, each with
 the ECO at the extracted capacitance. Trial A with the level's own settings
