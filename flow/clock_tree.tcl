@@ -19,7 +19,12 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Trees
+# Trees. With cts_leaf_buffers set, only those cells drive the clusters of
+# registers at the leaves.
+set cts_options {}
+if {$cts_leaf_buffers ne ""} {
+    lappend cts_options -sink_clustering_buffer $cts_leaf_buffers
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list $cts_buffers \
@@ -27,7 +32,8 @@ clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_span \
     -max_skew $cts_max_skew \
-    -apply_ndr $cts_ndr
+    -apply_ndr $cts_ndr \
+    {*}$cts_options
 estimate_parasitics -placement
 
 # Latency at a pin at the slow corner, midway between early and late

@@ -97,6 +97,7 @@ set layout_dont_use    {
 # Clock tree
 # ============================================================================
 set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffers   ""
 set cts_root_buffer    sg13g2_buf_16
 set cts_cluster_size   8
 set cts_cluster_span   250.0

@@ -55,7 +55,11 @@ fast-lockstep: fast-src
 # Views, own checks and sign-off
 # ============================================================================
 FAST_SCRIPTS := check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final \
-                fourstate scan-sim check-views power-estimate power-selftest power-idle sram-energy reset-report
+                fourstate scan-sim check-views power-estimate power-selftest power-idle sram-energy reset-report \
+                fill-margin
+
+# Least setup slack with every capacitance 10% higher (plan 16.6)
+FAST_FILL_AIMS := 1.1:0.0
 
 .PHONY: fast-views fast-views-update fast-checks fast-signoff
 fast-views: fast-src
@@ -65,7 +69,7 @@ fast-views-update: fast-src
 	@$(FAST_MAKE) views-update manifest VIEWS_COMMITTED=$(FAST_VIEWS) MANIFEST=$(FAST_VIEWS)/MANIFEST.txt
 
 fast-checks: fast-src
-	@$(FAST_MAKE) $(FAST_SCRIPTS)
+	@$(FAST_MAKE) $(FAST_SCRIPTS) FILL_AIMS="$(FAST_FILL_AIMS)"
 	@$(MAKE) --no-print-directory fast-lockstep
 
 fast-signoff: fast-src

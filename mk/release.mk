@@ -66,6 +66,11 @@ $(REPORTS)/fill_$(1).txt: $(STAMPS)/fill_$(1).sha
 endef
 $(foreach scale,$(FILL_SCALES),$(eval $(call fill_scale,$(scale))))
 
+# A level with an aim on the fill margin names it in FILL_AIMS, as scale:least
+# setup slack at the slow corner in ns; the target then fails on a miss or on
+# a report without that row.
+FILL_AIMS ?=
+
 .PHONY: fill-margin
 fill-margin: $(REPORTS)/routed_timing.txt $(foreach scale,$(FILL_SCALES),$(REPORTS)/fill_$(scale).txt)
 	@printf "%-10s %-6s %-6s %9s %11s %9s\n" capacitance corner check wns tns failing
@@ -74,6 +79,39 @@ fill-margin: $(REPORTS)/routed_timing.txt $(foreach scale,$(FILL_SCALES),$(REPOR
 	  awk -v scale="x $${scale:-1.0}" '$$1 ~ /^(slow|fast)$$/ && $$2 ~ /^(setup|hold)$$/ && NF == 5 \
 	    {printf "%-10s %-6s %-6s %9s %11s %9s\n", scale, $$1, $$2, $$3, $$4, $$5}' $$report; \
 	done
+	@status=0; for aim in $(FILL_AIMS); do \
+	  scale=$${aim%%:*}; least=$${aim#*:}; report=$(REPORTS)/fill_$$scale.txt; \
+	  wns=$$(awk '$$1 == "slow" && $$2 == "setup" && NF == 5 {print $$3}' $$report 2>/dev/null); \
+	  if [ -z "$$wns" ]; then echo "fill-margin: no slow setup row in $$report"; status=1; \
+	  elif awk -v wns=$$wns -v least=$$least 'BEGIN {exit !(wns + 0 < least + 0)}'; then \
+	    echo "fill-margin: MISS at $$scale times the capacitance, $$wns ns against at least $$least ns"; status=1; \
+	  else echo "fill-margin: met at $$scale times the capacitance, $$wns ns against at least $$least ns"; fi; \
+	done; exit $$status
+
+# ============================================================================
+# Pins of a replacement
+# ============================================================================
+# A level that replaces a released macro pin for pin names that macro's
+# abstract in PINS_OF. The cell name, size and every pin's direction, use,
+# layers and rectangles must equal it.
+PINS_OF ?=
+PINS_SELFTEST := $(BUILD)/pins_selftest
+
+.PHONY: check-pins check-pins-selftest
+check-pins: $(VIEWS)/$(DESIGN).lef
+	@test -n "$(PINS_OF)" || { echo "check-pins: PINS_OF names no released abstract"; exit 1; }
+	@python3 scripts/compare_pins.py $< $(PINS_OF)
+
+# The comparison must fail on a pin moved by one track
+check-pins-selftest: $(VIEWS)/$(DESIGN).lef
+	@test -n "$(PINS_OF)" || { echo "check-pins-selftest: PINS_OF names no released abstract"; exit 1; }
+	@mkdir -p $(PINS_SELFTEST)
+	@awk '/^ *PIN sin_valid$$/ {pin = 1} pin && /^ *RECT / {$$3 += 0.42; $$5 += 0.42; pin = 0} {print}' $< \
+	  > $(PINS_SELFTEST)/pin_moved.lef
+	@if python3 scripts/compare_pins.py $(PINS_SELFTEST)/pin_moved.lef $(PINS_OF) > $(PINS_SELFTEST)/pin_moved.txt 2>&1; then \
+	  echo "check-pins-selftest: the comparison passed a moved pin"; exit 1; fi
+	@grep "pin sin_valid: shapes differ" $(PINS_SELFTEST)/pin_moved.txt
+	@echo "check-pins-selftest: the comparison fails on a moved pin"
 
 # ============================================================================
 # Manifest of the views

@@ -71,7 +71,11 @@ sp512-bench: sp512-src
 # Views, own checks and sign-off
 # ============================================================================
 SP512_SCRIPTS := check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final \
-                 fourstate scan-sim check-views power-estimate power-selftest power-idle sram-energy reset-report
+                 fourstate scan-sim check-views power-estimate power-selftest power-idle sram-energy reset-report \
+                 fill-margin
+
+# Least setup slack with every capacitance 20% higher (plan 17.10)
+SP512_FILL_AIMS := 1.2:0.0
 
 .PHONY: sp512-views sp512-views-update sp512-checks sp512-signoff
 sp512-views: sp512-src
@@ -81,7 +85,7 @@ sp512-views-update: sp512-src
 	@$(SP512_MAKE) views-update manifest VIEWS_COMMITTED=$(SP512_VIEWS) MANIFEST=$(SP512_VIEWS)/MANIFEST.txt
 
 sp512-checks: sp512-src
-	@$(SP512_MAKE) $(SP512_SCRIPTS)
+	@$(SP512_MAKE) $(SP512_SCRIPTS) FILL_AIMS="$(SP512_FILL_AIMS)"
 
 sp512-signoff: sp512-src
 	@$(SP512_MAKE) gds views
