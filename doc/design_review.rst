@@ -400,3 +400,78 @@ cover each fix are in ``runs/034-scratchpad-derivative.rst``.
      - low
      - Described as measured, and trial A2 moves the straps (DR-43)
      - Run 034, trial A2
+
+9 Findings on the plan of the power revision
+============================================
+
+The plan of the power revision of the 160 MHz macro (``doc/plan.rst``
+section 18) was reviewed against the requirements, the locked limits of the
+level, release 1.4's figures and the trial layouts of run 036 with the cases
+in the following table. The plan was corrected before the level's settings
+(``flow/fast_b.tcl``) were written; the runs that cover each fix are in
+``runs/036-power-revision.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-53
+     - The lever set first planned (a tree of ``sg13g2_buf_2`` and ``buf_4`` only) put a ring port register 0.136 ns from its clock's mean at a span of 200 um and moved the skew by 0.095 ns between 200 and 250 um, both outside the tree aims of release 1.4, and the plan did not say so
+     - high
+     - The taken set keeps ``sg13g2_buf_8`` in the tree (no ``buf_16``) at a span of 150 um, which meets both aims in sign-off at 100, 150 and 200 um; the first set is listed with its misses and its power (plan 18.4)
+     - Run 036, sign-off clock figures at three spans
+   * - DR-54
+     - The first set's clock arrived 0.43 ns later at the slow corner than release 1.4's, so the ``vliw_word`` hold arcs grew by up to 0.26 ns at the fast corner, and a chip closed against the 1.4 arcs could fail hold
+     - high
+     - The taken set keeps the mean arrival near release 1.4's; every arc of the three models is compared with release 1.4's (``scripts/compare_arcs.py``), and the arcs that move by more than 0.05 ns are listed for the chip (plan 18.6)
+     - Run 036 arc table; integration notes section 20
+   * - DR-55
+     - The plan said the reset tree and the clock tree do not move each other, but the reset buffers shape the clock tree's clusters (run 034), and recovery and removal are measured against the clock arrivals that the new tree changes; the first set lost 0.045 ns of recovery and removal with no cause stated
+     - high
+     - Both interactions are stated, the recovery and removal of the closing layout stand beside release 1.4's with the cause of any drop, and removal at 1.1 and 1.2 times the capacitance is read from the fill reports (plan 18.5)
+     - ``make fastb-reset-report``; ``make fastb-fill-margin``
+   * - DR-56
+     - The lever table gave the density lever as costing nothing, though alone it broke setup (-0.043 ns, -0.511 ns at 1.2 times), gave fill figures as changes rather than slack, and counted the margin as a separate lever although it only closes the smaller tree; savings of 0.07 mW lay within the spread of neighbouring trials
+     - medium
+     - The table gives the routed slack at 1.0, 1.1 and 1.2 times for each lever, measures the tree and the margin together, and states the noise between neighbouring trials (plan 18.4)
+     - Run 036 lever table
+   * - DR-57
+     - Hold drops at the fast corner were not addressed: sign-off hold of the first set fell from 0.084 to 0.065 ns, the scan-shift class from 0.086 to 0.067 ns and the SRAM-input class from 0.166 to 0.131 ns; the ECO at 1.2 times scales the fast corner too
+     - medium
+     - Each hold class of the closing layout is listed beside release 1.4's with the cause of each drop; hold at the nominal fast corner is judged by sign-off; downsizing on the routed layout was tried as an ECO step on a trial and changed no cell, so none is used and the step was not kept
+     - ``make fastb-hold-report``; sign-off slack
+   * - DR-58
+     - The addition of 0.177 mW an instance exceeds the count by 0.004 mW in all, and rests on the analysis putting exactly the independent weighing on ``A_CLK``; nothing showed the check failing just below the needed value
+     - medium
+     - The count runs on the sign-off window, and the check is seen failing at 0.176 mW (plan 18.7); the share that the analysis puts on the clock pin is not measured apart from the input pins and stays listed as open
+     - ``make fastb-sram-energy`` and its failing run in run 036
+   * - DR-59
+     - The acceptance list left out figures for the chip (idle power, energy per FIR output, static drop, congestion, cells, delay cells, each lever's saving), the fill margin of releases 1.4 and 1.5, the views of release 1.6, the superseding notes and CI; the corrected power figures of the released levels still read 19.70 and 24.50 mW in plan 17.9, run 034, run 035, the README, the release notes and the integration notes
+     - medium
+     - Acceptance extended (plan 18.8); the figures are corrected to 19.76 and 24.58 mW by one method (plan 18.2) in every document
+     - Run 036; a search of the documents for the old figures
+   * - DR-60
+     - RTL gating was dismissed because the pipelines "load new data in most cycles", against section 18.3's own 30 to 49%; only one lever set was planned, where three are asked before a miss is accepted
+     - medium
+     - The reason is stated as it is (the gates already open on every issued multiply, and what the registers draw is the change of their values); three sets are listed with their figures (plan 18.3, 18.4)
+     - Run 036
+   * - DR-61
+     - The claim of no RTL change needed stating in checkable terms
+     - low
+     - The revision reads the RTL of release 1.4 from the same patched sources, and its final netlist is proved equal to it (plan 18.8)
+     - ``make fastb-equiv-final``; sign-off equivalence
+   * - DR-62
+     - The addition puts 0.177 mW on each idle scratchpad bank and understates each stream SRAM by 0.08 to 0.11 mW, so the static drop near the stream pairs is understated
+     - low
+     - Stated in plan 18.2; the level's static drop is about 0.1% of the supply against a limit of 3%, so the local error cannot approach the limit
+     - Sign-off ``ir``; ``make fastb-ir-drop``
+   * - DR-63
+     - The tree option for leaf cells changed files that every released level's stages hash, so every released level reruns
+     - low
+     - Every released level is rebuilt by the clean-checkout sign-off run and compared with its committed views and GDS
+     - Run 037

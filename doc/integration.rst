@@ -599,7 +599,7 @@ The following points were not checked or are left to the chip.
   enables' own probabilities, as if they were independent. Counted access by
   access, the stream SRAMs draw 0.951 mW at 7.5 ns and 1.141 mW at 6.25 ns,
   against 0.130 and 0.156 mW in sign-off, so release 1.3 draws about
-  19.70 mW and release 1.4 about 24.50 mW, above its 24.0 mW limit
+  19.76 mW and release 1.4 about 24.58 mW, above its 24.0 mW limit
   (``runs/034-scratchpad-derivative.rst`` section 3). The derivative of
   release 1.5 adds the count in its own sign-off.
 * The derivative of release 1.5 keeps +0.355 ns on the scratchpad read and
@@ -1093,7 +1093,7 @@ access power, against the 0.130 mW of its sign-off.
 ================================  =====================  =====================
 Figure                            Release 1.3            Release 1.5
 ================================  =====================  =====================
-Sustained, total                  18.88 mW (19.70 mW     19.86 mW
+Sustained, total                  18.88 mW (19.76 mW     19.86 mW
                                   with the SRAM count)
 Clock network                     4.68 mW                4.99 mW
 Registers                         9.09 mW                9.17 mW

@@ -1797,7 +1797,7 @@ Bypass loop                                        +0.406    +0.618    +0.519   
 Hold, fast corner                                  +0.038    +0.078    +0.083    +0.086
 Gcell edges over the adjusted capacity at global   152       133       4         18
 route
-Setup slack, every capacitance 20% higher         -0.212    +0.137    -0.049    -0.613
+Setup slack, every capacitance 20% higher          -0.212    +0.137    -0.049    -0.613
 Power, own estimate (mW)                           19.477    19.707    19.403    19.311
 Data register to the register files' centroid      277 um    280 um    425 um    418 um
 Data register to the ALUs' centroid                477 um    473 um    328 um    321 um
@@ -1936,9 +1936,9 @@ Limit                                          20.0
 
 The estimate leaves no margin, so every trial is judged by its own power
 (section 17.8), and the limit is met only if the clock tree stays near that
-of release 1.3. The same count applied to release 1.3 gives 19.70 mW
-against its 20.0 mW limit, and to release 1.4 24.50 mW against 24.0 mW
-(run 034). Both released figures stand as signed off, and release 1.4's
+of release 1.3. The same count applied to release 1.3 gives 19.76 mW
+against its 20.0 mW limit, and to release 1.4 24.58 mW against 24.0 mW
+(run 034, by the method of section 18.2). Both released figures stand as signed off, and release 1.4's
 excess is listed as open.
 
 17.10 Verification and acceptance
@@ -1974,3 +1974,261 @@ excess is listed as open.
   1.3 figure without a reason; a static drop of at most 0.5% on each rail;
   setup slack of at least zero with every capacitance 20% higher (``make
   fill-margin``), the scratchpad read among it, with a miss listed.
+
+18 Power revision of the 160 MHz macro (release 1.6)
+====================================================
+
+18.1 Sources and aim
+--------------------
+
+``alc_cluster_fast_b`` is a revision of release 1.4 that a chip places in
+its stead with no other change: the cell ``alc_cluster``, the outline of
+1204.32 x 933.66 um, every pin with its layer and rectangle, the straps and
+the grid stay those of ``views/1.4/alc_cluster.lef``. Its limits are those
+of release 1.4 (``clk`` at 6.25 ns, the same port budgets in nanoseconds,
+``die_area_um2`` at most 1,125,000, ``macro_area_um2`` at least 296,900,
+``power_mw`` at most 24.0 on the run ``workload``). Its sign-off power
+includes the SRAM access power that the analysis leaves out (section 18.2),
+and the aim is at least 0.3 mW below the limit, 23.7 mW, because glitch
+power and a second placement seed are counted in no figure. Releases 1.0 to
+1.5 rebuild byte for byte.
+
+18.2 The SRAM access power in sign-off
+--------------------------------------
+
+The count of section 17.9 on the workload at 6.25 ns gives the four stream
+SRAMs 1.1406 mW, where the independent weighing of the same conditions gives
+0.0825 mW (``make fast-sram-energy`` on release 1.4). Release 1.4 therefore
+draws 23.520 + 1.141 - 0.083 = 24.578 mW, 0.58 mW over its limit.
+
+One method is used everywhere: the sign-off total, plus the counted access
+power, less the independent figure of the same conditions. Sign-off's whole
+SRAM figure (0.156 mW for release 1.4) also holds the SRAMs' leakage and the
+internal power of their input pins, which they draw whatever the count says,
+so subtracting all of it, as run 034 first did (19.70 and 24.50 mW),
+understates the total by that part. By the one method release 1.3 draws
+18.878 + 0.951 - 0.069 = 19.760 mW and release 1.4 24.578 mW.
+
+``[power] macro_mw`` adds its value to every instance of the 256 x 32, the
+two scratchpad banks included, which the workload never accesses. The level
+adds 0.177 mW, the left-out power over six instances rounded up
+(1.0581 / 6 = 0.1764 mW), and ``make fastb-sram-energy`` fails if the value
+falls below that. In total the addition is 1.062 mW, 0.004 mW above the
+count, so sign-off's ``power_mw`` is never below the counted total. Per
+instance it understates ``u_ibuf0`` by 0.110 mW and the other three stream
+SRAMs by 0.080 mW each, and overstates each scratchpad bank by 0.177 mW,
+which moves only where the static drop analysis draws current.
+
+18.3 Where the power goes at 6.25 ns
+------------------------------------
+
+Sign-off's instance table of release 1.4, split by ``scripts/power_table.py``
+(run 036 section 1), is listed in the following table.
+
+==================================================  ======  ========
+Group                                               Cells   mW
+==================================================  ======  ========
+Clock tree buffers, eight levels                    982     5.494
+Clock gates                                         244     0.738
+Registers clocked every cycle, loading new data     52      0.503
+Registers clocked every cycle, holding              109     0.770
+Registers behind a clock gate                       5,213   9.696
+Repair and hold buffers                             6,999   3.317
+Logic                                               12,315  2.846
+SRAMs (sign-off)                                    6       0.156
+Total                                                       23.520
+SRAM access power left out (section 18.2)                   +1.058
+Total with the count                                        24.578
+==================================================  ======  ========
+
+The clock tree is the largest part that the layout decides. In the routed
+layout of release 1.4 its 112 ``sg13g2_buf_16`` and 220 ``sg13g2_buf_8``
+take 3.81 of its 5.55 mW (own estimate): an ``sg13g2_buf_8`` at a leaf that
+toggles every cycle draws 6.9 uW of internal power, an ``sg13g2_buf_4``
+1.1 uW, and the tree builder picks the larger cells wherever the list allows
+them. The registers that toggle every cycle are busy: the multiplier
+pipelines (``m1_row_q``, ``m2_*``, ``m3_*``, 2 x 246 bits, 4.7 mW) are
+clocked in 96% of the cycles and load new data in 30 to 49% of them, and
+``u_issue.port_word_q`` loads a VLIW word every cycle. The multiplier
+pipelines already sit behind clock gates that open on every issued
+multiply, and the FIR issues one to each multiplier in nearly every cycle;
+what they draw is the change of their values, which no gate can save. The
+repair buffers serve the cycle at 6.25 ns, and the logic is the arithmetic
+itself.
+
+18.4 Levers
+-----------
+
+Each lever was measured on trial layouts of the 1.4 netlist in scratch build
+folders (``flow/trials/fastb_*.tcl``, run 036), judged at the trees and
+routed by the own power estimate, the worst slack of each path class and,
+for the candidates, sign-off's clock figures. Neighbouring trials that
+differ only in the leaf span or in the ECO differ by up to 0.15 mW and
+0.1 ns with the same settings elsewhere, so a lever is taken only where it
+gains more than that. The levers work together: the density lever alone
+breaks setup, and the smaller tree needs the repair margin of P3. The table
+gives each lever's routed own estimate against the trial before it, and the
+worst setup slack at the slow corner at 1.0, 1.1 and 1.2 times the
+capacitance.
+
+=====  ==========================================  ===========  ======================  ===
+Lever  Change (trial)                              Saving       Setup 1.0 / 1.1 / 1.2   RTL
+=====  ==========================================  ===========  ======================  ===
+none   Release 1.4 (``fastb_base``)                23.632 mW    +0.279 / +0.043 /       no
+                                                                -0.192
+P1     Placement density 0.95 in place of 0.75     0.33 mW      -0.043 / -0.233 /       no
+       (``fastb_d95``): at 66% of the core the                  -0.511
+       placer spreads the registers, and the
+       tree and its wires with them (run 034)
+P2     No SRAM clock buffers                       0.07 mW,     +0.171 / -0.011 /       no
+       (``fastb_d95_nosram``)                      within the   -0.263
+                                                   noise
+P3     Clock tree without ``sg13g2_buf_16``        0.34 mW      +0.231 / +0.045 /       no
+       (``cts_buffers`` buf_2, buf_4 and buf_8),                -0.143
+       with a setup margin of 0.2 ns in every
+       repair and the ECO at 1.2 times the
+       capacitance (``fastb_buf8_m20``)
+P4     Leaf span of 150 um in place of 200 um      0.10 mW,     +0.298 / +0.073 /       no
+       (``fastb_buf8_span150``)                    within the   -0.151
+                                                   noise
+=====  ==========================================  ===========  ======================  ===
+
+The tree and the margin of P3 were measured together: with a margin of
+0.1 ns and ``buf_2`` and ``buf_4`` at the leaves (``fastb_buf8_m10``) the
+tree saved 0.65 mW but kept -0.060 ns at 1.1 times the capacitance, so the
+margin costs about 0.3 mW and buys the fill aims.
+
+P1 to P4 bring the routed own estimate from 23.632 to 22.797 mW (0.84 mW).
+Sign-off read 0.11 to 0.12 mW below the own estimate on release 1.4 and on
+the trials, so with the addition of section 18.2 the level is estimated at
+23.520 - 0.84 + 1.062 = 23.74 mW: 0.26 mW under the limit, 0.04 mW short of
+the aim of 0.3 mW. In that trial sign-off gives a skew of 0.282 ns
+(release 1.4: 0.155 ns), port registers within 0.077 ns of the mean
+(0.052 ns), a clock slew of 60 ps (65 ps), and 0.251 and 0.241 ns of skew at
+spans of 100 and 200 um, a move of 0.031 and 0.041 ns.
+
+The three sets of levers tried, with the reason each was or was not taken:
+
+- Set 1, the tree of ``sg13g2_buf_2`` and ``buf_4`` only with P1, P2 and
+  the margin and ECO of P3 (``fastb_buf4_m20``): 22.304 mW own, 23.244 mW in sign-off with the
+  addition, 0.76 mW under the limit. It misses two tree aims of release 1.4:
+  the ring's port registers lie 0.136 ns from their mean (``u_ring.shift_q``),
+  and the skew moves by 0.095 ns between spans of 200 and 250 um. Its clock
+  arrives 0.43 ns later than in release 1.4 at the slow corner, so the
+  ``vliw_word`` hold arcs of its model grow by up to 0.26 ns at the fast
+  corner. Building the ring's tree first with larger cells (two tree runs)
+  broke the gated branches, and at 100 um the layout stopped on the router's
+  flag on a net ahead of set or reset pins.
+- Set 2, P1 to P4, taken: it meets every tree aim, keeps the clock within
+  about 0.1 ns of release 1.4's arrival, and misses only the 0.3 mW aim by
+  about 0.04 mW, within the noise of the estimate.
+- Set 3, P1 and P2 with only ``sg13g2_buf_4`` at the register leaves
+  and the upper tree as before (``cts_leaf_buffers``, ``fastb_leaf4``):
+  0.10 mW, since the buffers that toggle every cycle also drive the clock
+  gates, which the leaf setting leaves on ``buf_16``.
+
+Levers measured and not taken:
+
+- A tree of ``buf_2``, ``buf_4`` and ``buf_16`` drew 2.4 mW more than set 1.
+- Density 0.85 with set 1: 0.59 mW more than at 0.95, for a fill margin of
+  +0.106 ns at 1.2 times.
+- The wider clock wires on the upper levels only (``cts_ndr`` half): no
+  gain (+0.01 mW).
+- A leaf span of 250 um with P1 and P2 and the tree of release 1.4, a
+  layout without the reset tree, and set 1 at a skew limit of 0.05 ns each
+  stopped on the router's flag on a net ahead of set or reset pins.
+- Downsizing on the routed layout (``repair_timing -recover_power`` in the
+  ECO of a trial, down to 0.1 ns of slack at 1.2 times the capacitance)
+  took back every step and changed no cell, so the step was not kept.
+- RTL clock gating: section 18.3. No RTL change is made, so the testbench,
+  the lockstep against release 1.1 and the mutants of release 1.4 cover the
+  revision's RTL, which is read from the same patched sources, and its final
+  netlist is proved equal to it.
+
+18.5 Reset tree
+---------------
+
+The reset tree of release 1.4 (section 16.4) stays as it is: it is built at
+the start of the repair stage, from the placement, and its nets and buffers
+are kept from every repair. The two trees act on each other in two ways:
+
+- The reset buffers are placed before the clock tree is built, so the clock
+  tree's leaves are clustered around them; run 034 saw the tree come out one
+  level deeper with them. The clock tree changes neither the reset buffers
+  nor their nets, and legalization after it moves a reset buffer by a few
+  sites at most.
+- Recovery and removal are measured against each reset pin's clock arrival.
+  A later or more spread clock takes from removal at the fast corner and
+  gives to recovery, and the reverse for an earlier one.
+
+The recovery and removal of every reset pin at both corners stand in the run
+record (``make fastb-reset-report``) beside release 1.4 (+3.553 ns slow,
++0.630 ns fast), with the cause of any drop. Removal must keep at least the
+hold margin of repair (0.02 ns) at the fast corner, also with every
+capacitance 10% and 20% higher, which the fill reports time.
+
+18.6 Timing at the ports and for the chip
+-----------------------------------------
+
+Every relayout moves the model arcs: the port registers and their clock
+arrivals move, and release 1.3 against 1.2, or 1.4 against 1.3, moved
+single arcs by up to 0.9 ns. The chip's contract is the port budgets in
+nanoseconds, which sign-off judges against the built tree, so a chip closed
+to the budgets meets the revision. A chip closed against the arcs of the
+1.4 models must time the revision with its own models, as at every release.
+``scripts/compare_arcs.py`` lists every arc of the revision's three models
+against release 1.4's with the change for the worse (a larger setup or hold
+requirement, a later clock-to-output, an earlier shortest clock-to-output),
+and the run record and the integration notes list the arcs that move by
+more than 0.05 ns, the ``vliw_word`` hold first. A tree with the clock of
+release 1.4 at its mean arrival keeps those moves smallest, which is one
+reason set 2 is taken over set 1.
+
+18.7 SRAM access power, checked
+-------------------------------
+
+The addition rests on the analysis putting the independent weighing of
+section 18.2 on ``A_CLK``. The level's count is checked against the
+addition (``make fastb-sram-energy``), and is seen failing once at
+0.176 mW. The count is made on the same workload window as sign-off's
+(3,856 to 17,617 ns); the enables' time at 1 is the same on every layout,
+since the netlist is proved equal to the RTL and every simulation is
+zero-delay.
+
+18.8 Verification and acceptance
+--------------------------------
+
+- The revision's RTL and testbench are those of release 1.4, read from the
+  same patched sources; its design description sets ``clk`` to 6.25 ns, so
+  every bench run of sign-off, ``workload`` among them, runs at 160 MHz. The
+  final netlist is proved equal to the RTL. No register is new, so no gate
+  opens in a new cycle, and scan shift of all ten chains runs on the final
+  netlist.
+- The abstract's cell, size and pins equal those of release 1.4 (``make
+  fastb-check-pins``, seen failing on a pin moved by one track).
+- Own checks, in order with sign-off: loop report at both corners, hold
+  report by class, floorplan check and self-test, view check, four-state,
+  scan shift, power estimate and its self-test, idle power, the SRAM count
+  against the addition, the reset report, the fill margin (failing on a
+  miss of its aims) and the pin comparison. The fill margin also runs among
+  the own checks of releases 1.4 (at least zero at 1.1 times) and 1.5 (at
+  least zero at 1.2 times).
+- Acceptance: SIGNOFF PASS with ``power_mw`` at most 24.0 including the
+  addition, aiming at 23.7 mW; the tree aims of release 1.4 (clock slew at
+  most 150 ps, port registers within 0.1 ns of the mean arrival, skew moving
+  by less than 0.05 ns with the leaf span 50 um shorter and longer); hold
+  classes at or above their 1.4 figures or each drop with its reason;
+  recovery and removal as in section 18.5; setup slack of at least zero
+  with every capacitance 10% higher and no worse than -0.192 ns at 20%.
+- Figures for the chip in the run record: power by group and by unit on the
+  same window (sign-off, and with the count), idle power, energy per FIR
+  output, each lever's saving beside its estimate, setup and hold at both
+  corners, loop, recovery and removal, the trees' and repair buffers, delay
+  cells, skew and port spread, static drop, congestion at global route,
+  fill margin, cells and area, and the arcs that differ.
+- Release: ``views/1.6`` with its manifest and ``check-views``; the
+  integration notes and release notes state that release 1.6 supersedes
+  release 1.4, whose counted power exceeds its limit; ``make signoff`` from
+  a clean checkout signs off releases 1.0 to 1.5 unchanged and then the
+  revision; CI runs the revision's flow through global placement with its
+  floorplan check.

@@ -75,7 +75,7 @@ access (``make sram-energy``), the stream SRAMs draw 0.951 mW on the
 workload at 7.5 ns, against the 0.130 mW that the sign-off of release 1.3
 reports. The derivative's sign-off adds the difference to each stream SRAM,
 so its 19.86 mW includes it. Counted the same way, release 1.3 draws about
-19.70 mW, below its limit, and release 1.4 about 24.50 mW, above its limit
+19.76 mW, below its limit, and release 1.4 about 24.58 mW, above its limit
 of 24.0 mW. The released figures and views are unchanged, and release 1.4's
 excess is open.
 

@@ -105,18 +105,21 @@ independent weighing gives 0.069 mW:
 The script fails on a dump without an enable pin, a missing SRAM, a window
 outside the dump or an empty one, a missing dump, a condition it cannot read
 and a Liberty without the cell. The same count on the released levels gives
-the figures in the following table (sign-off total plus the counted power
-less sign-off's whole SRAM figure).
+the figures in the following table: the sign-off total, plus the counted
+access power, less the independent figure of the same conditions, which is
+what the derivative's sign-off adds. (This record first subtracted
+sign-off's whole SRAM figure, which also holds the SRAMs' leakage and
+input-pin power, and gave 19.70 and 24.50 mW; corrected in run 036.)
 
-================  ==============  =============  ===========  ========
-Level             Sign-off power  Counted SRAM   Corrected    Limit
-                                  access power
-================  ==============  =============  ===========  ========
-1.3, 7.5 ns       18.878 mW       0.951 mW       19.70 mW     20.0 mW
-1.4, 6.25 ns      23.520 mW       1.141 mW       24.50 mW     24.0 mW
-================  ==============  =============  ===========  ========
+================  ==============  =============  ============  ===========  ========
+Level             Sign-off power  Counted SRAM   Independent   Corrected    Limit
+                                  access power   figure
+================  ==============  =============  ============  ===========  ========
+1.3, 7.5 ns       18.878 mW       0.951 mW       0.069 mW      19.760 mW    20.0 mW
+1.4, 6.25 ns      23.520 mW       1.141 mW       0.083 mW      24.578 mW    24.0 mW
+================  ==============  =============  ============  ===========  ========
 
-Release 1.4 therefore exceeds its power limit by about 0.5 mW when the SRAM
+Release 1.4 therefore exceeds its power limit by about 0.58 mW when the SRAM
 accesses are counted, although its sign-off passed. Its figures and views
 stand as released, and the excess is listed as open. The derivative's
 sign-off configuration adds the power left out, 0.221 mW, to each instance
@@ -285,9 +288,9 @@ report gives 0.16% on VDD and 0.12% on VSS.
 8 Not run or open
 -----------------
 
-- Release 1.4's power is 24.50 mW when its SRAM accesses are counted, above
-  its 24.0 mW limit (section 3). Release 1.3 stays below its limit at
-  19.70 mW. Neither level's sign-off configuration was changed.
+- Release 1.4's power is 24.58 mW when its SRAM accesses are counted, above
+  its 24.0 mW limit (section 3, figures corrected in run 036). Release 1.3
+  stays below its limit at 19.76 mW. Neither level's sign-off configuration was changed.
 - The derivative's power leaves 0.145 mW below its limit, with the access
   power added. Glitch power is not counted.
 - The read of the scratchpad keeps +0.355 ns and is the worst path. At 1.2

@@ -101,6 +101,6 @@ design and listed in ``tb/pending``.
 build (``make sp512-fill-margin``, run 034: +0.255 and +0.050 ns at 1.1 and
 1.2 times the capacitance). The derivative has no lockstep run, because its
 ring map differs from that of release 1.1. The SRAM access count shows
-release 1.4 at about 24.50 mW, above its 24.0 mW limit, although its
+release 1.4 at about 24.58 mW (corrected in run 036), above its 24.0 mW limit, although its
 sign-off passed (run 034 section 3). Glitch power is counted by neither
 sign-off nor the own estimate. The other open items of the README stand.
