@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# fastb_buf4_fill12.tcl  Power revision: density 0.95, no SRAM clock buffers, a tree of sg13g2_buf_2 and buf_4, ECO at 1.2 times the capacitance
+# ----------------------------------------------------------------------------
+
+source flow/fast.tcl
+
+set gpl_density        0.95
+set cts_sram_buffer    ""
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4}
+set cts_sram_tap_cells {sg13g2_buf_4}
+set eco_fill_scale     1.2

@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# fastb_leaf4.tcl  Power revision: density 0.95, no SRAM clock buffers, sg13g2_buf_4 at the leaves
+# ----------------------------------------------------------------------------
+
+source flow/fast.tcl
+
+set gpl_density      0.95
+set cts_sram_buffer  ""
+set cts_leaf_buffers sg13g2_buf_4

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# fastb_span100.tcl  Power revision: the settings of fastb_buf4_m20 with a leaf span of 100 um
+# ----------------------------------------------------------------------------
+
+source flow/trials/fastb_buf4_m20.tcl
+
+set cts_cluster_span 100.0
