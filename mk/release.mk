@@ -121,3 +121,30 @@ MANIFEST ?= views/1.0/MANIFEST.txt
 .PHONY: manifest
 manifest: $(VIEW_FILES) scripts/manifest.py
 	@python3 scripts/manifest.py --design $(DESIGN) --out $(MANIFEST) $(VIEW_FILES)
+
+# ============================================================================
+# Timing-model arcs against a released macro
+# ============================================================================
+# Every arc of the level's models against those of the macro in PINS_OF, in
+# the same port environment: the changes for the worse that a chip closed
+# with the released models would see. A report; it fails only on a missing
+# model or arc.
+ARCS_OF = $(patsubst %/,%,$(dir $(PINS_OF)))
+
+define arcs_released
+$(VIEWS_WORK)/arcs_released_$(1).txt: $(VIEWS)/$(DESIGN).lef scripts/liberty_arcs.tcl
+	@test -n "$(PINS_OF)" || { echo "compare-arcs: PINS_OF names no released abstract"; exit 1; }
+	@test -f $(ARCS_OF)/$(DESIGN)_$(1).lib || { echo "compare-arcs: no $(ARCS_OF)/$(DESIGN)_$(1).lib"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)
+	@$$(call VIEW_MODEL_ARCS,$(1),$(ARCS_OF)/$(DESIGN)_$(1).lib,$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call arcs_released,$(corner))))
+
+.PHONY: compare-arcs
+compare-arcs: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/arcs_model_$(corner).txt $(VIEWS_WORK)/arcs_released_$(corner).txt)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "compare-arcs: $$corner against $(ARCS_OF)"; \
+	  python3 scripts/compare_arcs.py $(VIEWS_WORK)/arcs_model_$$corner.txt $(VIEWS_WORK)/arcs_released_$$corner.txt --top 12 \
+	    || exit 1; \
+	done
+

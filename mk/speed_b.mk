@@ -18,7 +18,8 @@ FASTB_PINS_OF  := $(FAST_VIEWS)/$(DESIGN).lef
 
 FASTB_MAKE = $(MAKE) --no-print-directory BUILD=$(FASTB) RTL_DIR=$(LP_SRC)/rtl FLOW_SETTINGS=$(FASTB_SETTINGS) \
              SDC_FILE=$(FAST_SDC) LAYOUT_SDC=$(FAST_LAYOUT_SDC) BENCH_PERIOD=$(FAST_PERIOD) \
-             IMAGE_NAME=$(DESIGN)_fast_b SRAM_ENERGY_CONFIG=$(FASTB_CONFIG)
+             IMAGE_NAME=$(DESIGN)_fast_b SRAM_ENERGY_CONFIG=$(FASTB_CONFIG) \
+             FILL_AIMS="$(FASTB_FILL_AIMS)" PINS_OF=$(FASTB_PINS_OF)
 
 # Least setup slack at each capacitance scale: zero at 1.1 times, and no
 # worse than release 1.4 at 1.2 times
@@ -52,7 +53,7 @@ fastb-%: fastb-src
 # final netlist is proved equal to it here.
 FASTB_SCRIPTS := check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final \
                  fourstate scan-sim check-views power-estimate power-selftest power-idle sram-energy reset-report \
-                 fill-margin check-pins check-pins-selftest
+                 fill-margin check-pins check-pins-selftest compare-arcs
 
 .PHONY: fastb-views fastb-views-update fastb-checks fastb-signoff
 fastb-views: fastb-src
@@ -62,7 +63,7 @@ fastb-views-update: fastb-src
 	@$(FASTB_MAKE) views-update manifest VIEWS_COMMITTED=$(FASTB_VIEWS) MANIFEST=$(FASTB_VIEWS)/MANIFEST.txt
 
 fastb-checks: fastb-src
-	@$(FASTB_MAKE) $(FASTB_SCRIPTS) FILL_AIMS="$(FASTB_FILL_AIMS)" PINS_OF=$(FASTB_PINS_OF)
+	@$(FASTB_MAKE) $(FASTB_SCRIPTS)
 
 fastb-signoff: fastb-src
 	@$(FASTB_MAKE) gds views
