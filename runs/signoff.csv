@@ -83,6 +83,27 @@ alc_cluster_fast,synth_cells,20162
 alc_cluster_fast,timed_endpoints,33463
 alc_cluster_fast,vliw_words_per_cycle,1
 alc_cluster_fast,wire_length_um,1.49753e+06
+alc_cluster_fast_b,bench_fir_cycles,1920
+alc_cluster_fast_b,bench_fir_outputs,240
+alc_cluster_fast_b,bench_power_from_ns,3856
+alc_cluster_fast_b,bench_power_to_ns,17617
+alc_cluster_fast_b,bench_vliw_cycles,1920
+alc_cluster_fast_b,bench_vliw_words,1920
+alc_cluster_fast_b,cell_area_um2,546613
+alc_cluster_fast_b,core_area_um2,1.06112e+06
+alc_cluster_fast_b,die_area_um2,1.12443e+06
+alc_cluster_fast_b,excepted_endpoints,11626
+alc_cluster_fast_b,exceptions,12
+alc_cluster_fast_b,fir_cycles_per_output,8
+alc_cluster_fast_b,hold_slack_ns,0.061312
+alc_cluster_fast_b,max_delays_ns,46.25
+alc_cluster_fast_b,period_ns,6.25
+alc_cluster_fast_b,power_mw,23.7389
+alc_cluster_fast_b,setup_slack_ns,0.311223
+alc_cluster_fast_b,synth_cells,20162
+alc_cluster_fast_b,timed_endpoints,33463
+alc_cluster_fast_b,vliw_words_per_cycle,1
+alc_cluster_fast_b,wire_length_um,1.43149e+06
 alc_cluster_lp,bench_fir_cycles,1920
 alc_cluster_lp,bench_fir_outputs,240
 alc_cluster_lp,bench_power_from_ns,3832
