@@ -857,6 +857,12 @@ the larger arc of section 17.3. The scan chains keep their ten chains of 577,
 18 Release 1.4: the macro at 160 MHz
 ====================================
 
+Release 1.4 is superseded by release 1.6 (section 20). Its sign-off power of
+23.52 mW weighs the SRAMs' access energy as if their enables were
+independent; counted access by access on the same workload it draws about
+24.58 mW, 0.58 mW above its limit of 24.0 mW (``runs/036-power-revision.rst``
+section 4). Release 1.6 replaces it pin for pin within the limit.
+
 18.1 What changed
 -----------------
 
@@ -1121,3 +1127,120 @@ long, and the software that writes the settings uses the map of
 may raise the macro's line capacitance by up to 20%: the setup slack is
 +0.255 ns with every capacitance 10% higher and +0.050 ns at 20%
 (``make sp512-fill-margin``).
+
+
+20 Release 1.6: the 160 MHz macro within its power limit
+========================================================
+
+20.1 What changed
+-----------------
+
+Release 1.6 adds ``alc_cluster_fast_b``, a revision of the 160 MHz macro of
+release 1.4 that a chip places in its stead. Its cell is named
+``alc_cluster``; its outline (1204.32 x 933.66 um), pins with their layers
+and rectangles, straps and grid are those of release 1.4, which ``make
+fastb-check-pins`` compares with ``views/1.4/alc_cluster.lef``. Its RTL,
+function, scheduled latencies, ports and scan chain lengths are those of
+release 1.4 (and 1.3), and its limits are those of release 1.4. The layout
+differs (``doc/plan.rst`` section 18, ``runs/036-power-revision.rst``):
+
+- placement at a target density of 0.95 in place of 0.75;
+- a clock tree built from ``sg13g2_buf_2``, ``buf_4`` and ``buf_8`` below
+  its root, at a leaf span of 150 um, with no ``buf_16`` at the leaves and
+  the clock gates, and no SRAM clock buffers;
+- every repair with 0.2 ns of setup margin, and the ECO at 1.2 times the
+  capacitance.
+
+The planned reset tree of release 1.4 stays. The views are built by ``make
+fastb-views`` into ``build/fastb/views``, with the LEF, the timing models and
+``MANIFEST.txt`` committed in ``views/1.6/``.
+
+20.2 Power
+----------
+
+The sign-off of release 1.6 adds the SRAM access power that its power
+analysis leaves out, 0.177 mW to each of the six 256 x 32 instances
+(1.062 mW; the count gives 1.058 mW on the four stream SRAMs, and the
+scratchpad banks are not accessed by the workload). The figures on the FIR
+workload at 6.25 ns (window 3,856 to 17,617 ns) are listed in the following
+table. Figures with the count are the sign-off total plus the counted
+access power less the analysis's own weighing of the same conditions.
+
+==================================  =================  =================
+Figure                              Release 1.4        Release 1.6
+==================================  =================  =================
+Sustained, sign-off analysis        23.52 mW           22.68 mW
+Sustained, with the access count    24.58 mW           23.74 mW (sign-off)
+Limit                               24.0 mW            24.0 mW
+Clock network                       6.23 mW            5.47 mW
+Registers                           10.97 mW           10.98 mW
+Logic and repair                    6.16 mW            6.07 mW
+Static drop, VDD                    0.104%             0.187%
+Idle (own simulation)               4.41 mW            3.82 mW
+Energy per FIR output, with count   1.23 nJ            1.19 nJ
+==================================  =================  =================
+
+Four clusters draw 95.0 mW on the sustained workload at 160 MHz with the
+access power counted, and 15.3 mW idle. The margin under the limit is
+0.26 mW a cluster; glitch power is not counted. The access power sits on the
+stream SRAMs in the cluster (about 0.26 to 0.29 mW each), while sign-off
+spreads it over all six SRAMs for its static drop analysis.
+
+20.3 Clocks and budgets
+-----------------------
+
+The budgets, modes and uncertainties are those of section 18.2. The mean
+clock arrival at the registers, as the SDC of the views notes it:
+
+============  ============  ============  ============
+Clock         Slow          Typical       Fast
+============  ============  ============  ============
+``clk``       1.259 ns      0.812 ns      0.551 ns
+``clk_ring``  1.002 ns      0.652 ns      0.448 ns
+============  ============  ============  ============
+
+The port registers of ``clk`` lie within 0.077 ns of the mean at the slow
+corner (release 1.4: 0.052 ns). The skew over all registers is 0.282 ns
+against 0.155 ns, mostly between gated and free branches inside the macro.
+
+20.4 Timing models
+------------------
+
+The models come from the revision's own layout and pass the view check (425
+arcs a corner). ``make fastb-compare-arcs`` times the 1.4 and 1.6 models in
+the same port environment; 211, 172 and 59 arcs of 425 are worse for the
+chip by more than 0.05 ns at the slow, typical and fast corners. The arcs
+that change most are listed in the following table (ns).
+
+=============================================  ========  ========  ========  ========
+Arc                                            1.4 slow  1.6 slow  1.4 fast  1.6 fast
+=============================================  ========  ========  ========  ========
+``test_mode`` setup against ``clk``            3.156     4.047     1.109     1.426
+``rst_n`` setup against ``clk``                3.327     4.029     1.156     1.400
+``ring_capture`` setup against ``clk_ring``    2.604     3.354     0.898     1.151
+``ring_out`` clock to output                   2.070     2.540     -         -
+``vliw_word`` hold, worst                      0.519     0.980     0.265     0.413
+``sin_data`` hold, worst                       0.519     0.925     0.279     0.404
+``sout_ready`` setup                           -         -         0.079     0.224
+``clk`` minimum period                         5.971     5.954     2.526     2.530
+``clk_ring`` minimum period                    4.927     4.175     2.049     1.713
+=============================================  ========  ========  ========  ========
+
+Every arc stays inside its port budget. The ``vliw_word`` hold of 0.980 ns
+at the slow corner stays below the 0.991 ns of release 1.1.
+
+20.5 What the chip changes
+--------------------------
+
+To take release 1.6 in place of release 1.4, the chip replaces the LEF,
+GDS, netlist, SPEF, timing models, SDC and scan chain file with those of
+``build/fastb/views`` (listed in ``views/1.6/MANIFEST.txt``). Placement,
+pins, supply and the budgets stay. The chip times again with the new
+models: the ``vliw_word`` and ``sin_data`` hold of its launching registers
+(up to 0.149 ns more at the fast corner), the reset and ``test_mode``
+setup, and the ring links with the new ``clk_ring`` arrivals. Its fill must
+raise the macro's line capacitance by less than about 15%: the setup slack
+is +0.073 ns with every capacitance 10% higher and -0.151 ns at 20%
+(``make fastb-fill-margin``). The scan chains keep ten chains of the
+lengths of release 1.4, in a new order.
+
