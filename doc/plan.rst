@@ -2129,7 +2129,8 @@ The three sets of levers tried, with the reason each was or was not taken:
 
 Levers measured and not taken:
 
-- A tree of ``buf_2``, ``buf_4`` and ``buf_16`` drew 2.4 mW more than set 1.
+- A tree of ``buf_2``, ``buf_4`` and ``buf_16`` drew 3.5 mW more than
+  ``buf_2`` and ``buf_4`` alone after the trees.
 - Density 0.85 with set 1: 0.59 mW more than at 0.95, for a fill margin of
   +0.106 ns at 1.2 times.
 - The wider clock wires on the upper levels only (``cts_ndr`` half): no

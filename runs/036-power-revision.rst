@@ -121,7 +121,7 @@ of ``clk`` (the second run left the gated branches unbuilt, slew 5.2 ns), and
 
 The cost of the buffer lists reads from the tree's cells: a tree of
 ``buf_2``, ``buf_4`` and ``buf_16`` (``fastb_buf16``) put ``buf_16`` where
-the other lists put ``buf_8`` and drew 2.4 mW more than ``buf_2`` and
+the other lists put ``buf_8`` and drew 3.5 mW more after the trees than ``buf_2`` and
 ``buf_4`` alone. The leaf setting (``fastb_leaf4``) took only the register
 clusters to ``buf_4``; the buffers that drive the clock gates stayed on
 ``buf_16`` and ``buf_8`` and kept 1.6 mW.
