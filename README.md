@@ -31,6 +31,73 @@ side at the north edge, routed:
 
 ![Routed scratchpad derivative](doc/images/alc_cluster_sp512_routed.png)
 
+The power revision of the 160 MHz macro, release 1.6, routed in the outline
+of release 1.4:
+
+![Routed power revision](doc/images/alc_cluster_fast_b_routed.png)
+
+## Release 1.6
+
+Release 1.6 is commit 8d05918 (tag `v1.6` where the repository keeps tags;
+the documents name the commit in any case). It adds a sixth hard macro,
+signed off as `alc_cluster_fast_b`: a revision of the 160 MHz macro of
+release 1.4 that a chip places in its stead, with the cell name, outline,
+pins, layers and straps of release 1.4 (`make fastb-check-pins` compares
+its abstract with `views/1.4/alc_cluster.lef`). It supersedes release 1.4,
+whose power with the SRAM accesses counted one by one is about 24.58 mW,
+above its limit of 24.0 mW. Its RTL and testbench are those of release 1.4,
+unchanged; its layout is built at a placement density of 0.95 with a clock
+tree without `sg13g2_buf_16` below its root, at a leaf span of 150 um,
+without the SRAM clock buffers of release 1.4 and with 0.2 ns of setup
+margin in every repair (`doc/plan.rst`, section 18; settings in
+`flow/fast_b.tcl`). Its sign-off adds the SRAM access power that the power
+analysis leaves out, 0.177 mW to each 256 x 32 (`make fastb-sram-energy`
+checks it against the count). Releases 1.0 to 1.5 are unchanged and rebuild
+byte for byte. Its views are in `views/1.6/` with their `MANIFEST.txt`.
+
+The figures of release 1.6 come from run 037, `make signoff` from a clean
+checkout of commit 8d05918, which rebuilt all seven levels in 6,904 s and
+ended with SIGNOFF PASS for each, every manifest equal to the views it built
+(`runs/037-release-1.6-signoff.rst`); its trials and
+closing layout are recorded in run 036 (`runs/036-power-revision.rst`), and
+the chip team's notes are in `doc/integration.rst` section 20. Later commits
+change only documents and run records.
+
+| Target | Required | Release 1.6, power revision of the 160 MHz macro |
+|---|---|---|
+| Die, pins, straps | those of release 1.4, at most 1,125,000 um2 | 1204.32 x 933.66 um, 1,124,425 um2; abstract's pins and size equal to 1.4 |
+| SRAMs | at least 296,900 um2 | six 256 x 32 |
+| Power, sustained FIR workload at 6.25 ns | at most 24.0 mW with the SRAM access power | 23.74 mW (analysis 22.68 mW plus 1.06 mW of access power; clock 5.47, registers 10.98, logic 6.07, SRAMs 1.22) |
+| Power, idle after reset | reported | 3.82 mW |
+| Energy per FIR output | reported | 1.19 nJ |
+| Compute clock, slow corner, 5% OCV | 6.25 ns, setup uncertainty 225 ps | setup slack +0.311 ns |
+| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.061 ns |
+| Bypass loop in one cycle | slack >= 0 at both corners | +0.313 ns slow, +3.851 ns fast |
+| Compute reset | recovery and removal at both corners | +3.619 ns recovery slow, +0.612 ns removal fast |
+| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met, port registers within 0.077 ns of the mean |
+| Clock tree | clock slew <= 150 ps, port registers within 0.1 ns | 60 ps, skew 0.282 ns, 1,121 buffers |
+| Skew at leaf spans 50 um shorter and longer | moves by less than 0.05 ns | 0.251, 0.282, 0.241 ns at 100, 150, 200 um (0.041 ns) |
+| Fill margin | setup >= 0 at 1.1 times the capacitance, no worse than -0.192 ns at 1.2 | +0.073 ns at 1.1, -0.151 ns at 1.2 |
+| FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 at 6.25 ns |
+| VLIW issue | 1 word per cycle | 1.0 |
+| Static IR drop | <= 3% per rail | 0.187% (2.25 mV) |
+| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 |
+| Coverage | 90% lines and branches | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 18 of 20 caught, the 2 equivalent survivors of release 1.3 |
+| Equivalence | final netlist against the RTL | proved |
+
+The power of every level with a power limit, as signed off and with the SRAM
+accesses counted one by one (the sign-off total plus the counted access
+power less the analysis's own weighing of the same conditions, run 036
+section 4):
+
+| Level | Limit | Sign-off | With the access count |
+|---|---|---|---|
+| Release 1.3, low power, 7.5 ns | 20.0 mW | 18.88 mW | 19.76 mW |
+| Release 1.4, 160 MHz | 24.0 mW | 23.52 mW | 24.58 mW, above the limit; superseded by 1.6 |
+| Release 1.5, scratchpad derivative, 7.5 ns | 20.0 mW | 19.86 mW, count included | 19.86 mW |
+| Release 1.6, power revision, 6.25 ns | 24.0 mW | 23.74 mW, count included | 23.74 mW |
+
 ## Release 1.5
 
 Release 1.5 is commit a3b42e3 (tag `v1.5` where the repository keeps tags;
@@ -54,9 +121,8 @@ the chip team's notes are in `doc/integration.rst` section 19. Its sign-off
 power includes the stream SRAMs' access energy, which the sign-off's power
 analysis leaves out and the project counts edge by edge (`make
 sp512-sram-energy`). Counted the same way, release 1.4 draws about
-24.50 mW, above its limit of 24.0 mW, although its sign-off passed with
-23.52 mW; that is open (see below). Later commits change only documents and
-run records.
+24.58 mW, above its limit of 24.0 mW, although its sign-off passed with
+23.52 mW; release 1.6 supersedes it.
 
 | Target | Required | Release 1.5, scratchpad derivative |
 |---|---|---|
@@ -148,7 +214,8 @@ with it (run 032 section 3).
 | ECO on the 1.0 layout (1.1) | metal-only, trees, pins and placement kept | 0 cells added, removed, resized or moved, 2 nets rerouted | not applicable | not applicable | not applicable |
 | Size | planned about 17,200 cells (`doc/plan.rst`, 11.1; the limits take 34,400, with at most 1.5 times it synthesized) | 17,072 cells without buffers and ties (patched RTL) | 17,072 | 18,449 (20,191 with buffers and ties) | 18,418 (20,162 with buffers and ties) |
 
-The mutant figures of run 033 (and of run 035 for release 1.5) are listed
+The mutant figures of run 033 (and of runs 035 and 037 for releases 1.5 and
+1.6, which gave the same figures for the earlier levels) are listed
 in the following table as caught, proved equivalent and surviving.
 
 | Level | All modules (30) | Control logic (20) |
@@ -159,6 +226,7 @@ in the following table as caught, proved equivalent and surviving.
 | Release 1.3, low power | 30, 1, 0 | 18, 1, 2 |
 | Release 1.4, 160 MHz | 30, 1, 0 | 18, 1, 2 |
 | Release 1.5, scratchpad derivative (run 035) | 30, 1, 0 | 18, 1, 2 |
+| Release 1.6, power revision (run 037) | 30, 1, 0 | 18, 1, 2 |
 
 The two survivors of the low-power level, and of the 160 MHz level on the
 same RTL, each hold `write_enable` at 1 in
@@ -184,6 +252,14 @@ only when its proof ends within about a minute, which a busier machine can
 miss. The bench and the RTL stay as they are.
 
 ### Closed and open
+
+Closed in release 1.6: the 160 MHz macro within its power limit with the
+SRAM access power counted, SIGNOFF PASS at 23.74 mW, pin for pin in place
+of release 1.4 (run 036); the plan of its levers first, reviewed by a
+separate reviewer (`doc/design_review.rst` section 9); one method for the
+counted power of every level; the fill margin as a check with aims among
+the own checks of releases 1.4, 1.5 and 1.6; a comparison of an abstract's
+pins and of the timing-model arcs with a released macro's.
 
 Closed in release 1.5: the scratchpad derivative with SIGNOFF PASS at
 19.86 mW and 1,024 halfwords a bank (run 034); its ring map, pointer and
@@ -231,12 +307,21 @@ measured and the view manifest.
 No sign-off item is pending at any level. The following are open or were
 not run:
 
-- Release 1.4 draws about 24.50 mW on its workload when its SRAM accesses
-  are counted one by one, 0.50 mW above its limit of 24.0 mW; its sign-off
+- Release 1.4 draws about 24.58 mW on its workload when its SRAM accesses
+  are counted one by one, 0.58 mW above its limit of 24.0 mW; its sign-off
   passed with 23.52 mW because the power analysis weighs the SRAMs' access
-  energy by independent enable probabilities (run 034 section 3). Release
-  1.3 draws about 19.70 mW, below its limit. Neither level's sign-off
-  configuration was changed.
+  energy by independent enable probabilities (run 034 section 3, corrected
+  in run 036). Release 1.6 supersedes it. Release 1.3 draws about
+  19.76 mW, below its limit. Neither level's sign-off configuration was
+  changed.
+- Release 1.6 keeps 0.26 mW under its power limit, 0.04 mW short of the
+  plan's aim of 0.3 mW for glitch power and a second seed, which no figure
+  counts; one seed was tried. Its timing models differ from release 1.4's
+  (`doc/integration.rst` section 20.4): the `vliw_word` hold grows by up to
+  0.149 ns at the fast corner, so a chip closed against the 1.4 models times
+  again. The share of the SRAMs' sign-off power that the analysis puts on
+  their clock pins is not measured apart from their input pins. Its fill
+  margin at 1.2 times the capacitance is -0.151 ns.
 - The scratchpad derivative keeps 0.145 mW below its power limit and
   +0.050 ns of setup slack with every capacitance 20% higher; its scratchpad
   read (+0.355 ns) is its worst path. One seed was tried. Its RTL is not
@@ -300,9 +385,11 @@ that netlist with the RTL, the early sign-off, the dense macro's flow through
 global placement with its floorplan check, for the low-power macro its
 testbench, the lockstep run against the 1.1 RTL and its flow through global
 placement with its floorplan check, the same three for the 160 MHz macro
-with the bench and the lockstep at 6.25 ns, and for the scratchpad derivative
+with the bench and the lockstep at 6.25 ns, for the scratchpad derivative
 its testbench and its flow through global placement with its floorplan
-check, in thirteen steps. The model tests cover both bank depths.
+check, and the power revision's flow through global placement with its
+floorplan check (its RTL and bench are those of the 160 MHz macro), in
+fourteen steps. The model tests cover both bank depths.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (loop report, hold report by
@@ -316,9 +403,13 @@ with the same own checks, then the low-power macro of release 1.3 (`make
 lp-signoff`) in `build/lp/`, with the same own checks and its power estimate,
 idle power, SRAM access energy and lockstep run, then the 160 MHz macro of
 release 1.4 (`make fast-signoff`) in `build/fast/`, with the same checks at
-6.25 ns and its reset report, and last the scratchpad derivative of release
+6.25 ns and its reset report, then the scratchpad derivative of release
 1.5 (`make sp512-signoff`) in `build/sp512/`, with the same checks, its reset
-report and the check that its sign-off adds the counted SRAM access power.
+report and the check that its sign-off adds the counted SRAM access power,
+and last the power revision of release 1.6 (`make fastb-signoff`) in
+`build/fastb/`, with the checks of the 160 MHz macro, the comparison of its
+pins and model arcs with release 1.4's and its SRAM count. The fill margin
+runs with its aims among the own checks of releases 1.4, 1.5 and 1.6.
 Each level's own checks run before the next level. `make` alone builds every result from committed files into `build/`,
 and `make views` writes the hand-off views described in
 `doc/integration.rst`.
