@@ -475,3 +475,67 @@ in the following table. The plan was corrected before the level's settings
      - low
      - Every released level is rebuilt by the clean-checkout sign-off run and compared with its committed views and GDS
      - Run 037
+
+10 Findings on the plan of the tall outline
+===========================================
+
+The plan of the tall-outline derivative (``doc/plan.rst`` section 19) was
+reviewed against the requirements, the locked limits of the level, the
+released scripts and the final layout of release 1.6, with the cases in the
+following table. The plan was corrected before the first layout; the runs
+that cover each fix are in ``runs/038-tall-outline.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-64
+     - The worst setup class of release 1.6 runs from an ALU operand register through the crossbar to ``u_obuf0`` ``A_DIN[14]`` (about 978 um, +0.298 ns, +0.073 ns at 1.1 times the capacitance); arrangement A put the scratchpad and outbound write pins about 1,130 um from the ALUs, and the plan treated the change as wire and power only
+     - high
+     - The plan judges each arrangement first by the distance from the ALUs to the far ``A_DIN`` of the two pairs that the crossbar writes, adds arrangement C with those pairs together (647 um), and holds the write class at 1.0, 1.1 and 1.2 times the capacitance to release 1.6's slack (plan 19.4, 19.9)
+     - Path classes at placement and after the trees for A, B and C; fill margin of the closing layout
+   * - DR-65
+     - Arrangement B's scratchpad channel opens east only, so its wires turn back along the channel (about 800 um to its centre, not 565 um), and the gap beside it is 66 um between the SRAMs with 46 um of rows and a strap in it, carrying about 120 scratchpad nets and every wire of the region above the inbound pair
+     - medium
+     - Distances, gap and region sizes corrected; B is still built to the trees for the comparison (plan 19.4)
+     - Trial ``tall_b``, path classes and congestion
+   * - DR-66
+     - The SRAM positions in the plan's tables lay off the 3.78 um row grid (B) or disagreed with their own gaps (A: 21.08 um, not 10.08 um), so pocket, pin spans and regions rested on positions that would not be built
+     - medium
+     - Every position is derived by the macro script's rule and restated (plan 19.4); the floorplan check fails on a macro off the row or site grid
+     - ``macros:`` lines of the macro stage log; ``make tall-check-floorplan``
+   * - DR-67
+     - The power estimate of 23.5 to 23.9 mW was not derived, the tree figure was not sourced, and "700 um to a few hundred wires" read as 15% more wire; release 1.6 is already 0.039 mW above the aim with every lever in place
+     - medium
+     - A bit-weighted wire change per arrangement, the tree figure from run 036's instance table, and a named reserve lever (the tree of ``buf_2`` and ``buf_4``, set 1 of plan 18.4, on the shorter trunk) with a plain statement that the aim may stay open (plan 19.8)
+     - Own estimate at placement and after the trees; sign-off ``power_mw``
+   * - DR-68
+     - ``clk`` stood at y = 661.50 um, not about 605 um, ``rst_n`` is the pin next to it, and the farthest register is about 1,417 um from the clock pin, not 1,130 um; release 1.6's farthest register was about 1,850 um
+     - low
+     - Positions and distances recomputed from the pin order (plan 19.3, 19.6)
+     - Pin stage DEF; clock trace after the trees
+   * - DR-69
+     - The static-drop estimate used the sign-off power while the own report runs at an activity of 0.2 (79.4 mW on release 1.6) and feeds each strap along its length; the rail free ends were measured from the die edge, and the Metal5 stripes over the column end 100 um past their last strap, beyond the 89 um sized before
+     - medium
+     - One basis stated (the sign-off power, the block's 12 mV share), the own report's activity and feeding stated with the drop the same sum gives at that activity, free ends corrected, the Metal5 term added (plan 19.5)
+     - ``make tall-ir-drop``; sign-off static drop
+   * - DR-70
+     - In a core of 900.00 um a ninth VDD strap stood on the core's east edge with no partner on the west edge, so the straps were not symmetric, no check tested their symmetry, and ``SYMMETRY X Y`` declared a mirror (MX) that reverses the broadcast pins' order
+     - medium
+     - The core is one site narrower (899.52 um), which leaves nine VSS and eight VDD straps symmetric about x = 464.64 um; the floorplan check fails on a strap without a mirror image of its net (self-test moves one strap by 0.48 um); the abstract declares ``SYMMETRY Y`` only (plan 19.2, 19.5)
+     - ``make tall-check-floorplan``, ``make tall-check-mirror-selftest``; the abstract in ``views/1.7``
+   * - DR-71
+     - The stream pocket touches the back of one SRAM of each stream pair, so the inbound write and outbound read paths leave the pocket through a channel mouth, about 500 to 700 um, and the plan did not estimate them or say where the prefetch registers go
+     - medium
+     - Pocket-to-channel distances stated for each arrangement; the SRAM read classes are reported on each trial beside release 1.6's, and where the prefetch registers land is read from the placement (plan 19.4)
+     - Path classes on each trial; run 038
+   * - DR-72
+     - The pin check tested only the distance from the edge, so a stream pin beside an SRAM on the east edge passed
+     - low
+     - The floorplan check fails on any signal pin within 10 um of an SRAM that reaches its edge, and on any pin off its track grid; its self-test moves ``sin_data[0]`` beside the outbound pair
+     - ``make tall-check-mirror-selftest``

@@ -2233,3 +2233,344 @@ zero-delay.
   a clean checkout signs off releases 1.0 to 1.5 unchanged and then the
   revision; CI runs the revision's flow through global placement with its
   floorplan check.
+
+19 Tall outline (release 1.7)
+=============================
+
+19.1 Sources and aim
+--------------------
+
+``alc_cluster_tall`` is a derivative of release 1.6 for a chip that stacks
+two clusters in a column on each side of a vertical stream register file.
+The cluster faces the stream register file with a vertical edge and takes
+the VLIW word, the stall and the ring from a broadcast channel on the
+column's outer side. Its RTL, testbench, clocks and port budgets are those
+of release 1.6 (``clk`` at 6.25 ns, ``clk_ring`` at 40 ns, every clock at
+40 ns in shift, the same budgets in nanoseconds), and its final netlist is
+proved equal to that RTL. Its limits (``signoff/alc_cluster_tall.limits.toml``)
+are those of release 1.6 with one more goal, ``die_aspect`` = die height
+over die width between 1.28 and 1.32. The die is at most 1,125,000 um2,
+``power_mw`` at most 24.0 mW on the run ``workload`` with the SRAM access
+power added as in section 18.2, and the aim is 0.3 mW below that, 23.7 mW,
+as for release 1.6. The cell name stays ``alc_cluster``. The chip's west
+column places the macro as drawn (R0), with its streams on the east edge;
+its east column places it mirrored about its vertical axis (MY), with its
+streams on the west edge. The macro is not turned by 90 degrees, because
+its metal would then run across the chip's preferred directions. Releases
+1.0 to 1.6 build as they are: the derivative's floorplan, macro and pin
+steps are scripts of their own or settings that no released level sets.
+
+19.2 Outline
+------------
+
+The outline follows from the synthesized area of release 1.6 and the SRAMs
+on the site grid (0.48 um) and the row grid (3.78 um), with the margins of
+every release (14.88 um beside and 15.12 um above and below the core).
+
+===================================  ===================  ============
+Step                                 Width x height (um)  Area (um2)
+===================================  ===================  ============
+Standard cells, scan flops (1.6)                          407,627
+Six SRAMs (416.64 x 118.78 um)                            296,931
+Die at most 1,125,000 um2, 1.3:1     930.27 x 1209.35     1,125,000
+Core, 1,874 sites and 312 rows       899.52 x 1179.36     1,060,858
+Die                                  929.28 x 1209.60     1,124,057
+===================================  ===================  ============
+
+The die aspect is 1209.60 / 929.28 = 1.3017, inside 1.28 to 1.32, and the
+core aspect (width over height) is 0.7627. One row more (313) would put the
+die above 1,125,000 um2. One site column more (core 900.00 um, die
+1,124,639 um2) would still fit, but its straps cannot stand symmetric about
+the vertical axis (section 19.5), so the core is one site narrower. The
+starting utilization is 704,558 / 1,060,858 = 66.4%, as in release 1.6
+(66.4% on a core of 1,061,120 um2). The die width is a whole number of
+0.48 um tracks (1,936), so the vertical tracks of Metal2 and Metal4 fall on
+the same grid in R0 and MY; the height is 2,880 tracks of 0.42 um, and MY
+keeps every y.
+
+19.3 Edges and pins
+-------------------
+
+The pins are listed in the following table. Positions are die coordinates
+of arrangements A and C (section 19.4).
+
+==================  =====  ======================================  ======  ==========  ===================
+Edge and group      Pins   Order                                   Layer   Pitch       Span (um)
+==================  =====  ======================================  ======  ==========  ===================
+West, broadcast     145    south to north: ``scan_in``,            Metal3  3.78 um     y = 332.64 to
+                           ``scan_out``, ring and ``rst_ring_n``,          (9 tracks)  876.96
+                           ``clk_ring``, ``vliw_valid``, lower
+                           VLIW half, ``scan_en``, ``test_mode``,
+                           ``rst_n``, ``clk``, upper VLIW half,
+                           ``vliw_stall``
+East, stream in     34     ``sin_valid`` nearest the inbound       Metal3  3.36 um     half of the pocket
+                           pair, ``sin_data[0:31]``,                       (8 tracks)  on the inbound side
+                           ``sin_ready``
+East, stream out    34     ``sout_valid`` nearest the outbound     Metal3  3.36 um     half of the pocket
+                           pair, ``sout_data[31:0]``,                      (8 tracks)  on the outbound side
+                           ``sout_ready``
+==================  =====  ======================================  ======  ==========  ===================
+
+- The west pins keep the order of release 1.6, so the chip's broadcast
+  channel meets them in the same sequence. At 9 tracks they span 544 um of
+  the 1,179 um edge, as in release 1.6 (545 um), which keeps the distance
+  from each VLIW pin to its port register and so the ``vliw_*`` arcs near
+  release 1.6's. They are centred on the die height in A and C, and on the
+  edge below the scratchpad pair in B (y = 179.76 to 724.08 um).
+- The stream pins stand on the east edge in the pocket between the two
+  stream pairs, each group centred in its half of the pocket (297.02 um
+  high, about 129 um for each group less the gaps), 20 um clear of each
+  SRAM. Each group of 34 spans 111 um. No pin stands beside an SRAM, and
+  the floorplan check fails on a stream pin outside the pocket.
+- All signal pins are on Metal3, the horizontal layer; Metal2 and Metal4
+  are vertical. Every pin centre lies on the 0.42 um track grid, which MY
+  keeps.
+- ``clk`` is the 88th west pin from the south, at y = 661.50 um in A and
+  C, and ``rst_n`` the pin below it (657.72 um). The root buffer of each
+  tree stands beside its pin, and the trunk runs east into the band.
+- Under MY every pin keeps its y and its layer; the stream pins move to
+  the west edge, facing the stream register file, and the broadcast pins
+  to the east edge, facing the column's outer channel.
+
+19.4 SRAM arrangements
+----------------------
+
+The SRAMs stay 416.64 um wide. The kit's abstract lists X, Y and R90
+symmetry, but R90 would turn the macro's Metal2 pins and its Metal4 supply
+bands across their layers' directions, so only R0 and MX are used, as in
+every release. Two SRAMs take 833.28 of the 900 um core width, so the
+pairs stay stacked with their pin edges facing a channel of 51.32 um (the
+lower macro MX, the upper R0). Their signal pins spread over the whole
+long edge, ``A_CLK`` and the controls in the middle at about 203 um.
+
+The data flow sets which wires are critical. The inbound pair is written
+from registers of the stream logic and read into the stream word register,
+and the outbound pair is read into its prefetch registers beside it, so
+those paths run from register to register and cross the core in a cycle.
+The outbound and scratchpad pairs are written from the crossbar, whose
+data comes from an ALU or multiplier result in the same cycle. In release
+1.6 that class is the worst setup path (an ALU operand register through
+the ALU and crossbar to ``u_obuf0`` ``A_DIN[14]``, about 978 um; +0.298 ns
+routed, +0.073 ns with every capacitance 1.1 times). So the arrangement is
+judged first by the distance from the ALUs to the far ``A_DIN`` pins of
+the outbound and scratchpad pairs.
+
+Three arrangements are derived. Positions are core coordinates (um) of the
+lower macro (MX) and upper macro (R0) of each pair, on the site and row
+grid, as the macro script builds them from the outline.
+
+==============  ===========================  ===========================  ===========================
+Pair            A, column                    B, corner                    C, write pairs together
+==============  ===========================  ===========================  ===========================
+Scratchpad      x 482.88, y 888.30, 1058.40  x 0.00, y 888.30, 1058.40    x 482.88, y 888.30, 1058.40
+Inbound         x 482.88, y 585.90, 756.00   x 482.88, y 737.10, 907.20   x 482.88, y 0.00, 170.10
+Outbound        x 482.88, y 0.00, 170.10     x 482.88, y 151.20, 321.30   x 482.88, y 585.90, 756.00
+Pocket (y)      288.88 to 585.90             440.08 to 737.10             288.88 to 585.90
+==============  ===========================  ===========================  ===========================
+
+- A puts the three pairs in one column at the east edge, from the north:
+  scratchpad, inbound, pocket, outbound. The pairs are 13.52 um apart
+  between the scratchpad and inbound pairs (the two halos and the row
+  grid). The band west of the column is 472.88 um wide over the whole
+  height, and every channel opens west into it.
+- B puts the stream pairs round a pocket centred on the east edge and the
+  scratchpad pair in the north-west corner. Its channel opens only to the
+  east, into a gap of 66.24 um between the SRAMs (46.24 um of rows, with a
+  VSS strap in it), and the region of 472.88 x 153 um above the inbound
+  pair joins the band only through that gap. The west pins move below the
+  scratchpad pair.
+- C keeps A's column and reverses the order below the scratchpad pair:
+  scratchpad, outbound, pocket, inbound. The two pairs that the crossbar
+  writes stand next to each other, and the inbound pair, whose paths are
+  all registered, takes the south-east corner.
+
+The distances in the following table are Manhattan estimates, from the
+ALUs at the best place in the band for the two write pairs to the far
+``A_DIN`` pin (x = 896 um), and through the channel mouth where it opens
+on one side only. Release 1.6 is measured on its final layout.
+
+=========================================  =======  =======  =======  =======
+Distance (um)                              1.6      A        B        C
+=========================================  =======  =======  =======  =======
+ALU to far outbound ``A_DIN``              978      940      815      647
+ALU to far scratchpad ``A_DIN``            727      940      815      647
+Pocket to the inbound channel              540      about    about    about
+                                                    520      520      700
+Pocket to the outbound channel             about    about    about    about
+                                           540      500      520      500
+Inbound channel to the band's centre       695      590      710      about
+(stream word register to the crossbar)                                1,050
+Clock pin to the farthest register         1,850    1,417    1,230    1,417
+=========================================  =======  =======  =======  =======
+
+C shortens the worst class by about 330 um against release 1.6, at the
+cost of a longer registered path from the inbound pair's read register
+into the crossbar, which has no ALU in it. A lengthens neither class much
+but puts the ALUs midway between two corners. B's scratchpad wires turn
+back along the channel through the 66.24 um gap, which must also carry
+about 120 scratchpad nets and every wire of the region above the inbound
+pair on about 167 usable vertical tracks. C is expected to be taken. All
+three are built to placement and after the trees and judged by the
+level's own power estimate, the worst path of each class at the slow corner
+(the write class, the SRAM read classes, the stream registers against the
+inbound ``A_DIN`` and from the outbound ``A_DOUT``, the loop) and the
+half-perimeter wire length, and the best one or two at global route by the
+congestion map, as run 034 judged its three.
+
+Rows outside the halos total about 724,000 um2 in A and C (the band
+558,000, the pocket 426.64 x 287 um, three channels) and 716,000 um2 in B,
+against 723,906 um2 in release 1.2's outline. The prefetch registers of
+the outbound pair and the stream word register are expected in their
+channels, beside ``A_DOUT``; where they land is read from the placement
+(``scripts/region_use.py``), and the two read classes are reported beside
+release 1.6's. The halos stay 10 um beside and 5 um above and below each
+SRAM.
+
+19.5 Power grid
+---------------
+
+The grid keeps the layers and widths of section 11.2: Metal1 rails on every
+row edge, TopMetal1 straps of 4.0 um at a pitch of 100 um per net (VDD and
+VSS 50 um apart) over the whole core height, and Metal5 stripes of 1.6 um
+at 22.68 um over each SRAM only. The straps are the block's supply pins.
+They stand symmetric about the die's vertical axis (x = 464.64 um), with a
+VSS strap on it, as listed in the following table.
+
+=====  ================================  ================================
+Net    R0, centre x (um)                 MY, centre x (um)
+=====  ================================  ================================
+VSS    64.64 + 100 n, n = 0 to 8         864.64 - 100 n, the same nine
+VDD    114.64 + 100 n, n = 0 to 7        814.64 - 100 n, the same eight
+=====  ================================  ================================
+
+The grid builder places a strap whose centre lies on the core edge, so in
+a core of 900.00 um a ninth VDD strap stood on its east edge (914.88 um) with
+no partner, and the core is 899.52 um wide instead. The floorplan check
+fails if any TopMetal1 strap lacks a strap of its net at 929.28 um less its
+x. A chip grid that meets the straps of one column therefore meets those of
+the other: with the macro's origin 64.64 um short of a chip VSS position on
+a 100 um grid, its VSS straps fall on the chip's VSS positions and its VDD
+straps 50 um from them, in both orientations. The straps run from
+y = 15.12 to 1194.48 um, symmetric in y as well. The abstract declares
+``SYMMETRY Y``, the mirror that the chip uses, and nothing more: MX would
+reverse the broadcast pins' order.
+
+Static drop is estimated at the sign-off power of release 1.6 (22.7 mW in
+analysis, 18.9 mA per net at 1.2 V), the basis of section 11.2's 1% share
+(12 mV). The project's own drop report runs at an activity of 0.2 (79.4 mW
+on release 1.6) and feeds each strap along its length; it measured 0.187%
+on release 1.6 in sign-off, and rail drop dominates it.
+
+- Rails: the same current flows through the same rail length per strap as
+  in release 1.2, 92 uA per 100 um and 1.2 mV between straps. The rails'
+  free ends reach 50 um (VSS) and 100 um (VDD) from the core edge to the
+  first strap; the VDD end drops about 1.4 mV along its length and 1.1 mV
+  in its stack.
+- Straps, fed by the chip at their ends only: each VDD strap feeds a band
+  of 100 um over 1,179 um, 2.4 mA; at 0.00525 ohm/um the drop at the middle
+  is I R L / 8 = 2.4 mA x 6.19 ohm / 8 = 1.9 mV, and 2.8 mV for the busiest
+  band (1.5 times the mean). The point furthest from any feed is the middle
+  of the core height on the VDD rail's free end: about 1.4 + 1.1 + 2.8 =
+  5.3 mV, 0.44% of the supply, within the block's 12 mV. At the activity of
+  the own report (3.5 times the current) the same sum is about 19 mV, 1.6%,
+  within sign-off's 3%. A chip that feeds the straps from TopMetal2 along
+  their length removes most of the strap term.
+- Metal5 stripes over the column: the SRAMs lie under four straps of each
+  net (VDD at core x = 499.76 to 799.76, VSS at 549.76 to 849.76 um), and
+  the VDD stripes end 99.76 um past their last strap, against 89.12 um in release
+  1.2, which raises their drop from about 2.0 to 2.5 mV. B's scratchpad
+  pair lies under VDD at 100 to 400 and VSS at 50 to 350 um.
+- No strap stands within 30 um beside the open end of a pair (section
+  14.5): the column's west ends are at die x = 497.76 um, with straps at
+  464.64 (33.12 um outside) and 514.64 um (over the SRAMs).
+
+19.6 Clock and reset trees
+--------------------------
+
+The trees keep the settings of release 1.6 (sections 18.4 and 18.5): a
+tree of ``sg13g2_buf_2``, ``buf_4`` and ``buf_8`` at a leaf span of 150 um,
+SRAM taps of ``buf_4`` and ``buf_8``, no SRAM buffers, the reset tree of
+section 16.4. The root stands at the west edge at y = 661.50 um. The
+farthest register lies about 1,417 um away in A and C (the far ends of the
+corner channels) against about 1,850 um in release 1.6, so the trunk is
+shorter and no branch runs across a pair. The aims are those of release
+1.6: slew at most 150 ps, port registers within 0.1 ns of the mean
+arrival, skew moving by less than 0.05 ns with the span 50 um shorter and
+longer, recovery and removal of the compute reset at both corners.
+
+19.7 Ports and model arcs
+-------------------------
+
+- ``vliw_*`` (3.75 ns budget, 2.5 ns left at 6.25 ns): the pins and the
+  issue queue's port registers keep their span and their distance from the
+  west edge, so the paths stay as in release 1.6. The word's broadcast to
+  the units runs from the port registers, inside the cycle, and is judged
+  in the timing report.
+- ``sin_*`` and ``sout_*`` (3.0 ns): the stream port registers sit in the
+  pocket within about 150 um of their pins. ``sin_ready`` and
+  ``sout_valid`` come from registers, and ``sout_ready`` feeds the
+  outbound pop logic as in release 1.6.
+- ``ring_*`` (18 ns) and the test pins keep ample budgets.
+- Every arc moves with its pin and with the tree. The shorter trunk is
+  expected to bring the clock earlier (release 1.6: 1.442 ns mean latency
+  at the slow corner), so clock-to-output arcs shorten and input hold
+  requirements shrink, while input setup requirements grow by the same
+  amount. ``scripts/compare_arcs.py`` lists every arc against release
+  1.6's, and the run record lists those that move by more than 0.05 ns.
+
+19.8 Power
+----------
+
+Release 1.6 signs off at 23.739 mW with 1.062 mW of access power added,
+0.261 mW under the limit and 0.039 mW above the aim of 23.7 mW, with every
+lever of section 18.4 in place. The derivative's RTL, workload and access
+count are the same, so it differs only by wire and buffers.
+
+- Signal wire: weighted by bits, C moves the write bits of the outbound
+  and scratchpad pairs (16 and 32, with about 24 address and enable nets)
+  closer to the ALUs by 330 and 80 um, and the inbound read bits (32) away
+  by about 350 um, so the routed wire (1.428 m in release 1.6) changes by
+  well under 1% and the power by less than 0.05 mW either way. A adds
+  about 33 mm (2.3%, about +0.1 mW).
+- Clock tree: release 1.6's tree took 4.74 mW in its sign-off instance
+  table (1,121 buffers, run 036). A trunk about 430 um shorter to the
+  farthest register is expected to save a few tens of buffers.
+- The estimate is 23.6 to 23.8 mW with the count, so the aim is not
+  assured by the outline alone. The reserve lever is the tree of
+  ``sg13g2_buf_2`` and ``buf_4`` only (set 1 of section 18.4), which saved
+  0.43 mW in sign-off in the wide outline but spread the ring's port
+  registers by 0.136 ns and moved the skew by 0.095 ns with span; in a
+  core whose farthest register is 430 um nearer, its branches are shorter,
+  and it is tried on the taken arrangement against the same aims. If
+  neither meets 23.7 mW with the tree aims met, the aim stays open with its
+  best figure.
+
+19.9 Verification and acceptance
+--------------------------------
+
+- The final netlist is proved equal to the RTL of release 1.6; scan shift
+  of all ten chains and four-state run on it.
+- The floorplan check holds the pin sides (``sin_*`` and ``sout_*`` east,
+  the rest west), each pin's distance from any SRAM that reaches its edge,
+  the die aspect (1.28 to 1.32), the macro orientations, rows and
+  channels, the halos, the straps' symmetry about the vertical axis, the
+  chains and the routing layers. Its self-tests move ``sin_valid`` to the
+  south edge, move ``sin_data[0]`` beside an SRAM on the east edge, and
+  move one strap by 0.48 um; each must fail.
+- The abstract carries ``SYMMETRY Y`` so that a chip may place it in MY.
+- Own checks with sign-off: loop report at both corners, hold report by
+  class, floorplan check and self-tests, static drop, view check,
+  four-state, scan shift, power estimate and its self-test, idle power,
+  SRAM count against the addition, reset report, fill margin with the aims
+  of release 1.6 (at least zero at 1.1 times, no worse than -0.192 ns at
+  1.2 times), arc comparison against release 1.6, equivalence of the final
+  netlist.
+- Acceptance: SIGNOFF PASS with ``power_mw`` at most 24.0 mW with the
+  addition, aiming at 23.7 mW; the tree aims of section 19.6; hold classes
+  at or above their 1.6 figures or each drop with its cause; the write
+  class at 1.0, 1.1 and 1.2 times the capacitance no worse than release
+  1.6's (+0.298, +0.073 and -0.151 ns); figures for the chip in the run
+  record (power by group and unit, idle power, energy per FIR output,
+  slack, loop, recovery and removal, trees, repair and hold buffers, delay
+  cells, skew and port spread, static drop, congestion, wire length, fill
+  margin, cells and area, arcs).
