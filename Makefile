@@ -143,6 +143,10 @@ export RESULTS_DIR := $(FLOW)
 export NETLIST     := $(SYNTH_NETLIST)
 export PNR_HOOK
 
+# A derivative in another outline places its SRAMs and pins by scripts of its own
+MACROS_SCRIPT ?= macros
+PINS_SCRIPT   ?= pins
+
 # stage, script, stage that it reads (- for the netlist)
 define flow_stage
 IN_$(1)    = flow/$(2).tcl $(FLOW_TCL) $(call sdc_sources,$(LAYOUT_SDC)) $(SDC_HELPER) tools/tools.mk tools/log_errors.txt \
@@ -158,8 +162,8 @@ $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 endef
 
 $(eval $(call flow_stage,2_1_floorplan,floorplan,-))
-$(eval $(call flow_stage,2_2_macros,macros,2_1_floorplan))
-$(eval $(call flow_stage,2_3_pins,pins,2_2_macros))
+$(eval $(call flow_stage,2_2_macros,$(MACROS_SCRIPT),2_1_floorplan))
+$(eval $(call flow_stage,2_3_pins,$(PINS_SCRIPT),2_2_macros))
 $(eval $(call flow_stage,2_4_scan,scan,2_3_pins))
 $(eval $(call flow_stage,2_5_pdn,pdn,2_4_scan))
 $(eval $(call flow_stage,3_1_gpl,global_place,2_5_pdn))
@@ -239,6 +243,28 @@ $(eval $(call report_rule,place_timing,timing_report,3_4_place))
 $(eval $(call report_rule,gpl_loop,loop_report,3_1_gpl))
 $(eval $(call report_rule,cts_trace,clock_trace,4_1_cts))
 
+# Setup endpoints within 1.0 ns at the slow corner, at placement and after the trees
+define classes_rule
+IN_$(1)_classes    = scripts/path_classes.tcl $(TIMING_TCL) $(FLOW)/$(2).odb
+WORDS_$(1)_classes = $(TOOL_VERSIONS) 1.0
+$(STAMPS)/$(1)_classes.sha: $(FLOW)/$(2).odb
+$(REPORTS)/$(1)_classes.txt: $(STAMPS)/$(1)_classes.sha
+	@mkdir -p $(REPORTS)
+	@CLASS_SLACK_MAX=1.0 TIMING_DEF=$(FLOW)/$(2).def REPORT_FILE=$$@.tmp \
+	  $(call PNR_CMD,$(REPORTS)/$(1)_classes.log,scripts/path_classes.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(REPORTS)/$(1)_classes.log | tail -20; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(eval $(call classes_rule,place,3_4_place))
+$(eval $(call classes_rule,cts,4_1_cts))
+
+# Worst setup path of each class at the slow corner, at placement and after
+# the trees, to judge a floorplan or lever before routing
+.PHONY: path-classes
+path-classes: $(REPORTS)/place_classes.txt $(REPORTS)/cts_classes.txt
+	@for stage in place cts; do echo "path-classes: $$stage"; \
+	  python3 scripts/path_classes.py $(REPORTS)/$${stage}_classes.txt --limit 1.0 || exit 1; done
+
 # Parasitics of the final layout. The kit's rules are nominal, so the slow
 # and fast corners take their capacitance 12% higher and lower.
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -297,10 +323,12 @@ clock-trace: $(REPORTS)/cts_trace.txt $(REPORTS)/routed_trace.txt
 # Each check must fail on a broken input: a pin moved to the wrong edge, a
 # multicycle path laid over the bypass loop, and a loop report that leaves out
 # one of the ALU's launch registers.
+SELFTEST_PIN_AT ?= 500 400000
+
 .PHONY: check-selftest
 check-selftest: $(PLACED).odb
 	@mkdir -p $(FLOW)/selftest
-	@awk '/^ *- sin_valid /{pin=1} pin && /FIXED/{sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 500 400000 )"); pin=0} {print}' \
+	@awk '/^ *- sin_valid /{pin=1} pin && /FIXED/{sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( $(SELFTEST_PIN_AT) )"); pin=0} {print}' \
 	  $(PLACED).def > $(FLOW)/selftest/pin_moved.def
 	@if $(CHECK_FP) --def $(FLOW)/selftest/pin_moved.def > $(FLOW)/selftest/pin_moved.txt 2>&1; then \
 	  echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
@@ -318,6 +346,27 @@ check-selftest: $(PLACED).odb
 	  echo "loop_report passed a report without u_datapath.u_alu0.address_q"; exit 1; fi
 	@grep -m1 "u_datapath.u_alu0.address_q: .* missing from the report" $(FLOW)/selftest/loop_dropped.log
 	@echo "check-selftest: every check fails on its broken input"
+
+# A level placed mirrored by the chip: the check must fail on a stream pin
+# beside an SRAM and on a strap moved by one site
+SELFTEST_BESIDE_AT ?=
+
+.PHONY: check-mirror-selftest
+check-mirror-selftest: $(PLACED).odb
+	@test -n "$(SELFTEST_BESIDE_AT)" || { echo "check-mirror-selftest: SELFTEST_BESIDE_AT is not set"; exit 1; }
+	@mkdir -p $(FLOW)/selftest
+	@awk '/^ *- sin_data\[0\] /{pin=1} pin && /FIXED/{sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( $(SELFTEST_BESIDE_AT) )"); pin=0} {print}' \
+	  $(PLACED).def > $(FLOW)/selftest/pin_beside.def
+	@if $(CHECK_FP) --def $(FLOW)/selftest/pin_beside.def > $(FLOW)/selftest/pin_beside.txt 2>&1; then \
+	  echo "check_floorplan passed a pin beside an SRAM"; exit 1; fi
+	@grep "FAIL.*sin_data\[0\].*beside" $(FLOW)/selftest/pin_beside.txt
+	@awk '!done && / TopMetal1 [0-9]+ \+ SHAPE STRIPE \( [0-9]+ [0-9]+ \) \( [0-9]+ [0-9]+ \)/ { \
+	    for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 480; i += 3 }; done = 1 } {print}' \
+	  $(PLACED).def > $(FLOW)/selftest/strap_moved.def
+	@if $(CHECK_FP) --def $(FLOW)/selftest/strap_moved.def > $(FLOW)/selftest/strap_moved.txt 2>&1; then \
+	  echo "check_floorplan passed a strap moved by one site"; exit 1; fi
+	@grep "FAIL.*straps without a mirror" $(FLOW)/selftest/strap_moved.txt
+	@echo "check-mirror-selftest: the check fails on a pin beside an SRAM and on a moved strap"
 
 # Static drop of the supply nets, fed over the block pins
 LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -435,7 +484,7 @@ $(VIEWS)/$(DESIGN)_scan_chains.txt: $(FLOW)/scan_chains.txt
 # Abstract and netlist
 IN_abstract    = scripts/abstract.tcl scripts/abstract_lef.py tools/tools.mk tools/views.mk tools/log_errors.txt \
                  $(VIEW_ODB) $(FINAL).def
-WORDS_abstract = $(TOOL_VERSIONS) $(VIEW_BLOCKED) $(VIEW_FREE)
+WORDS_abstract = $(TOOL_VERSIONS) $(VIEW_BLOCKED) $(VIEW_FREE) $(VIEW_SYMMETRY)
 $(STAMPS)/abstract.sha: $(VIEW_ODB) $(FINAL).def
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(STAMPS)/abstract.sha
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -445,7 +494,8 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(STAMPS)/abstract.sha
 	@python3 scripts/check_log.py $(VIEWS_WORK)/abstract.log tools/log_errors.txt
 	@$(PNR_UNSTAMP) $(VIEWS_WORK)/bloated.lef > $(VIEWS_WORK)/unstamped.lef
 	@python3 scripts/abstract_lef.py --lef $(VIEWS_WORK)/unstamped.lef --def $(FINAL).def \
-	  --blocked $(VIEW_BLOCKED) --free $(VIEW_FREE) --out $(VIEWS)/$(DESIGN).lef.tmp
+	  --blocked $(VIEW_BLOCKED) --free $(VIEW_FREE) $(if $(VIEW_SYMMETRY),--symmetry $(VIEW_SYMMETRY)) \
+	  --out $(VIEWS)/$(DESIGN).lef.tmp
 	@$(PNR_UNSTAMP) $(VIEWS_WORK)/netlist.v > $(VIEWS)/$(DESIGN).v
 	@mv $(VIEWS)/$(DESIGN).lef.tmp $(VIEWS)/$(DESIGN).lef
 

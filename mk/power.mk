@@ -4,7 +4,7 @@
 
 POWER_STAGE  ?= final
 POWER_DIR    ?= $(BUILD)/power
-POWER_STAGES := final cts
+POWER_STAGES := final cts place
 
 # Port environment of sign-off and the least share of annotated pins
 POWER_DRIVER        := sg13g2_buf_4
@@ -29,6 +29,11 @@ POWER_SPEF_final    := $(SPEF)
 
 POWER_ODB_cts       := $(FLOW)/4_1_cts.odb
 POWER_DEF_cts       := $(FLOW)/4_1_cts.def
+
+# Before the trees: the clock nets are ideal, so the clock tree's buffers
+# and wire are missing from this estimate
+POWER_ODB_place     := $(PLACED).odb
+POWER_DEF_place     := $(PLACED).def
 
 POWER_ODB    = $(POWER_ODB_$(POWER_STAGE))
 POWER_DEF    = $(POWER_DEF_$(POWER_STAGE))

@@ -125,15 +125,16 @@ manifest: $(VIEW_FILES) scripts/manifest.py
 # ============================================================================
 # Timing-model arcs against a released macro
 # ============================================================================
-# Every arc of the level's models against those of the macro in PINS_OF, in
-# the same port environment: the changes for the worse that a chip closed
-# with the released models would see. A report; it fails only on a missing
-# model or arc.
-ARCS_OF = $(patsubst %/,%,$(dir $(PINS_OF)))
+# Every arc of the level's models against those of the macro in PINS_OF (or
+# the release folder in ARCS_OF, for a level in another outline), in the
+# same port environment: the changes for the worse that a chip closed with
+# the released models would see. A report; it fails only on a missing model
+# or arc.
+ARCS_OF ?= $(patsubst %/,%,$(dir $(PINS_OF)))
 
 define arcs_released
 $(VIEWS_WORK)/arcs_released_$(1).txt: $(VIEWS)/$(DESIGN).lef scripts/liberty_arcs.tcl
-	@test -n "$(PINS_OF)" || { echo "compare-arcs: PINS_OF names no released abstract"; exit 1; }
+	@test -n "$(ARCS_OF)" || { echo "compare-arcs: neither PINS_OF nor ARCS_OF names a released macro"; exit 1; }
 	@test -f $(ARCS_OF)/$(DESIGN)_$(1).lib || { echo "compare-arcs: no $(ARCS_OF)/$(DESIGN)_$(1).lib"; exit 1; }
 	@mkdir -p $(VIEWS_WORK)
 	@$$(call VIEW_MODEL_ARCS,$(1),$(ARCS_OF)/$(DESIGN)_$(1).lib,$$@)

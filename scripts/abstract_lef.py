@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--blocked", nargs="+", required=True, help="layers blocked over the whole die")
     parser.add_argument("--free", nargs="*", default=[], help="layers that hold only supply pins")
+    parser.add_argument("--symmetry", nargs="*", default=[], help="placements the chip may use, such as X Y")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -230,6 +231,13 @@ def main():
     start = next(index for index, line in enumerate(lines) if line.split() == ["OBS"])
     end = next(index for index in range(start + 1, len(lines)) if lines[index].split() == ["END"])
     lines[start:end + 1] = obstruction
+
+    # The obstructions cover the whole die and the straps lie symmetric, so a
+    # level that says so may be mirrored by the chip.
+    if args.symmetry:
+        size_line = next(index for index, line in enumerate(lines) if line.split()[:1] == ["SIZE"])
+        indent = lines[size_line][:len(lines[size_line]) - len(lines[size_line].lstrip())]
+        lines.insert(size_line + 1, f"{indent}SYMMETRY {' '.join(args.symmetry)} ;")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     notch_count = sum(len(boxes) for boxes in notches.values())

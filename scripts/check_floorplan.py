@@ -127,8 +127,17 @@ def read_def(path):
             design["net_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", entry))
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    design["straps"] = []
     if section:
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", section.group(1)))
+        for entry in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
+            net = entry.split()[0]
+            for match in re.finditer(r"(?:ROUTED|NEW) TopMetal1 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) "
+                                     r"\( (-?\d+|\*) (-?\d+|\*) \)", entry):
+                x0, y0, x1, y1 = match.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                design["straps"].append((net, int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units))
 
     if re.search(r"^SCANCHAINS", text, re.M):
         design["scanchains"] = len(re.findall(r"^\s*- \S+\s*$|^\s*- \S+ ", re.search(
@@ -184,6 +193,19 @@ def check_utilization(report, floorplan, sizes, settings):
     return (x0, y0, x1, y0 + core_height)
 
 
+def check_die_aspect(report, design, settings):
+    """Die height over die width, where a level bounds it"""
+    bounds = settings.get("fp_die_aspect")
+    if not bounds:
+        return
+    low, high = (float(value) for value in bounds)
+    x0, y0, x1, y1 = design["die"]
+    aspect = (y1 - y0) / (x1 - x0)
+    report.check(low <= aspect <= high,
+                 f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {aspect:.4f} (within {low} to {high})",
+                 f"die height over width {aspect:.4f} is outside {low} to {high}")
+
+
 def check_macros(report, design, sizes, lef_pins, settings, core):
     masters = sram_masters(settings)
     macros = {name: component for name, component in design["components"].items()
@@ -194,6 +216,13 @@ def check_macros(report, design, sizes, lef_pins, settings, core):
         if macro["status"] not in ("FIXED", "FIRM", "COVER"):
             report.faults.append(f"{name} is not fixed")
             continue
+        report.check(macro["orient"] in ("N", "S", "FN", "FS"), f"{name} in {macro['orient']}, not turned",
+                     f"{name} in {macro['orient']} is turned by 90 degrees")
+        rows = (macro["y"] - core[1]) / float(settings["fp_row_height"])
+        sites = (macro["x"] - core[0]) / float(settings["fp_site_width"])
+        report.check(abs(rows - round(rows)) < 1e-3 and abs(sites - round(sites)) < 1e-3,
+                     f"{name} on the row and site grid",
+                     f"{name} at ({macro['x']:.2f}, {macro['y']:.2f}) is off the row or site grid")
         boxes[name] = box_of(macro, sizes)
         inside = (core[0] - 1e-3 <= boxes[name][0] and core[1] - 1e-3 <= boxes[name][1]
                   and boxes[name][2] <= core[2] + 1e-3 and boxes[name][3] <= core[3] + 1e-3)
@@ -262,7 +291,70 @@ def check_halos(report, design, sizes, boxes, settings, legal):
                  f"{len(intruders)} cells within the macro halos, such as {intruders[:3]}")
 
 
-def check_pins(report, design):
+def pin_sides(settings):
+    """Edge of each port group: the settings' pin_sides (prefix and edge in
+    pairs) where a level sets it, else the edges of the wide outline."""
+    value = settings.get("pin_sides")
+    if not value:
+        return PIN_SIDES
+    return list(zip(value[0::2], value[1::2]))
+
+
+def edge_blocks(design, boxes, reach=30.0):
+    """Stretches of each die edge that an SRAM reaching that edge covers"""
+    x0, y0, x1, y1 = design["die"]
+    blocks = {"west": [], "east": [], "south": [], "north": []}
+    for box in boxes.values():
+        if box[0] - x0 < reach:
+            blocks["west"].append((box[1], box[3]))
+        if x1 - box[2] < reach:
+            blocks["east"].append((box[1], box[3]))
+        if box[1] - y0 < reach:
+            blocks["south"].append((box[0], box[2]))
+        if y1 - box[3] < reach:
+            blocks["north"].append((box[0], box[2]))
+    return blocks
+
+
+def check_pin_places(report, design, boxes, settings, clearance=10.0):
+    """No signal pin beside an SRAM that reaches its edge, and every pin on
+    its layer's track grid"""
+    x0, y0, x1, y1 = design["die"]
+    blocks = edge_blocks(design, boxes)
+    pitch_x, pitch_y = float(settings["fp_track_pitch_x"]), float(settings["fp_track_pitch_y"])
+    beside, off_track = [], []
+    for name, pin in design["pins"].items():
+        if pin["supply"] or pin["x"] is None:
+            continue
+        if abs(pin["x"] - x0) < 5.0 or abs(pin["x"] - x1) < 5.0:
+            edge = "west" if abs(pin["x"] - x0) < 5.0 else "east"
+            along, pitch = pin["y"], pitch_y
+        else:
+            edge = "south" if abs(pin["y"] - y0) < 5.0 else "north"
+            along, pitch = pin["x"], pitch_x
+        if any(low - clearance < along < high + clearance for low, high in blocks[edge]):
+            beside.append(f"{name} at {along:.2f} um beside an SRAM on the {edge} edge")
+        if abs(along / pitch - round(along / pitch)) > 1e-3:
+            off_track.append(f"{name} at {along:.3f} um")
+    report.check(not beside, f"no signal pin within {clearance} um of an SRAM on its edge",
+                 "; ".join(beside[:5]) + (f" and {len(beside) - 5} more" if len(beside) > 5 else ""))
+    report.check(not off_track, "every signal pin on its track grid", f"pins off the track grid: {off_track[:5]}")
+
+
+def check_mirror(report, design, settings):
+    """Supply straps symmetric about the die's vertical axis, net for net,
+    where the level is to be placed mirrored"""
+    if settings.get("fp_mirror_y", "0") != "1":
+        return
+    x0, y0, x1, y1 = design["die"]
+    straps = {(net, round(sx0, 3)) for net, sx0, sy0, sx1, sy1 in design["straps"] if abs(sx0 - sx1) < 1e-6}
+    report.check(bool(straps), f"{len(straps)} upright TopMetal1 straps", "no upright TopMetal1 strap found")
+    lonely = sorted(f"{net} at {x:.2f}" for net, x in straps if (net, round(x0 + x1 - x, 3)) not in straps)
+    report.check(not lonely, f"TopMetal1 straps symmetric about x = {(x0 + x1) / 2:.2f} um, net for net",
+                 f"straps without a mirror image of their net: {lonely[:5]}")
+
+
+def check_pins(report, design, sides=PIN_SIDES):
     x0, y0, x1, y1 = design["die"]
     centre = (x0 + x1) / 2
     wrong, layers = [], []
@@ -275,7 +367,7 @@ def check_pins(report, design):
             wrong.append(f"{name} unplaced")
             continue
         side = None
-        for prefix, wanted in PIN_SIDES:
+        for prefix, wanted in sides:
             if name.startswith(prefix):
                 side = wanted
                 break
@@ -284,6 +376,8 @@ def check_pins(report, design):
             continue
         if side == "west":
             good = abs(pin["x"] - x0) < 5.0
+        elif side == "east":
+            good = abs(pin["x"] - x1) < 5.0
         elif side == "south-left":
             good = abs(pin["y"] - y0) < 5.0 and pin["x"] < centre
         else:
@@ -369,7 +463,10 @@ def main():
     core = check_utilization(report, floorplan, sizes, settings)
     boxes = check_macros(report, design, sizes, lef_pins, settings, core)
     check_halos(report, design, sizes, boxes, settings, not args.rough)
-    check_pins(report, design)
+    check_die_aspect(report, design, settings)
+    check_pins(report, design, pin_sides(settings))
+    check_pin_places(report, design, boxes, settings)
+    check_mirror(report, design, settings)
     check_layers(report, design, settings)
     check_scan(report, design, settings)
 

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# tall_a.tcl  Tall outline: arrangement A, the inbound pair above the pocket
+# ----------------------------------------------------------------------------
+
+source flow/tall.tcl
+
+set macro_column_order {u_spad u_ibuf pocket u_obuf}

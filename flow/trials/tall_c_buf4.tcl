@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# tall_c_buf4.tcl  Tall outline C with the tree of buf_2 and buf_4 (set 1)
+# ----------------------------------------------------------------------------
+
+source flow/tall.tcl
+
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4}
+set cts_sram_tap_cells {sg13g2_buf_4}
