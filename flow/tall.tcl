@@ -19,11 +19,11 @@ set fp_die_aspect      {1.28 1.32}
 # Macros
 # ============================================================================
 # Every pair stays stacked over its channel, down the east edge from the
-# north. The outbound and scratchpad pairs, which the crossbar writes in the
-# cycle of an ALU result, stand together; the inbound pair, whose paths all
-# start or end at registers, takes the south-east corner.
+# north: scratchpad, inbound pair, the stream pocket, outbound pair. With the
+# outbound and scratchpad pairs together the layout drew 0.47 mW more after
+# routing, and the crossbar's write paths kept over 0.5 ns in either order.
 set macro_column_plan  column
-set macro_column_order {u_spad u_obuf pocket u_ibuf}
+set macro_column_order {u_spad u_ibuf pocket u_obuf}
 set macro_pocket       297.0
 
 # ============================================================================
@@ -36,6 +36,13 @@ set pin_sides {
     vliw_ west  ring_ west  scan_ west  clk west  rst_ west  test_mode west
     sin_ east   sout_ east
 }
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The stream port registers lie at the east edge, about 900 um from the
+# clock pin, and arrive last. A span of 100 um drew 0.7 mW less than 75 um.
+set cts_cluster_span   100.0
 
 # ============================================================================
 # Power grid

@@ -16,7 +16,7 @@ TALL_VIEWS    := views/1.7
 TALL_FILL_AIMS := 1.1:0.0 1.2:-0.192
 
 # The floorplan self-tests move sin_valid to the south edge, sin_data[0]
-# beside the outbound pair and one strap by a site
+# beside the inbound pair and one strap by a site
 TALL_MAKE = $(MAKE) --no-print-directory BUILD=$(TALL) RTL_DIR=$(LP_SRC)/rtl FLOW_SETTINGS=$(TALL_SETTINGS) \
             SDC_FILE=$(FAST_SDC) LAYOUT_SDC=$(FAST_LAYOUT_SDC) BENCH_PERIOD=$(FAST_PERIOD) \
             IMAGE_NAME=$(DESIGN)_tall SRAM_ENERGY_CONFIG=$(TALL_CONFIG) FILL_AIMS="$(TALL_FILL_AIMS)" \

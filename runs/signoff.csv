@@ -150,3 +150,25 @@ alc_cluster_sp512,synth_cells,20220
 alc_cluster_sp512,timed_endpoints,33551
 alc_cluster_sp512,vliw_words_per_cycle,1
 alc_cluster_sp512,wire_length_um,1.3338e+06
+alc_cluster_tall,bench_fir_cycles,1920
+alc_cluster_tall,bench_fir_outputs,240
+alc_cluster_tall,bench_power_from_ns,3856
+alc_cluster_tall,bench_power_to_ns,17617
+alc_cluster_tall,bench_vliw_cycles,1920
+alc_cluster_tall,bench_vliw_words,1920
+alc_cluster_tall,cell_area_um2,547931
+alc_cluster_tall,core_area_um2,1.06086e+06
+alc_cluster_tall,die_area_um2,1.12406e+06
+alc_cluster_tall,die_aspect,1.30165
+alc_cluster_tall,excepted_endpoints,11626
+alc_cluster_tall,exceptions,12
+alc_cluster_tall,fir_cycles_per_output,8
+alc_cluster_tall,hold_slack_ns,0.087782
+alc_cluster_tall,max_delays_ns,46.25
+alc_cluster_tall,period_ns,6.25
+alc_cluster_tall,power_mw,23.3852
+alc_cluster_tall,setup_slack_ns,0.37434
+alc_cluster_tall,synth_cells,20162
+alc_cluster_tall,timed_endpoints,33463
+alc_cluster_tall,vliw_words_per_cycle,1
+alc_cluster_tall,wire_length_um,1.36853e+06

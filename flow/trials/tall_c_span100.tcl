@@ -4,4 +4,7 @@
 
 source flow/tall.tcl
 
+# Arrangement C: outbound and scratchpad pairs together
+set macro_column_order {u_spad u_obuf pocket u_ibuf}
+
 set cts_cluster_span 100.0

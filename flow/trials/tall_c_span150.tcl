@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# tall_c_span150.tcl  Tall outline C with a leaf span of 150 um (first layout)
+# ----------------------------------------------------------------------------
+
+source flow/tall.tcl
+
+# Arrangement C: outbound and scratchpad pairs together
+set macro_column_order {u_spad u_obuf pocket u_ibuf}
+
+set cts_cluster_span 150.0
