@@ -2409,7 +2409,7 @@ into the crossbar, which has no ALU in it. A lengthens neither class much
 but puts the ALUs midway between two corners. B's scratchpad wires turn
 back along the channel through the 66.24 um gap, which must also carry
 about 120 scratchpad nets and every wire of the region above the inbound
-pair on about 167 usable vertical tracks. C is expected to be taken. All
+pair on about 167 usable vertical tracks. C was expected to be taken. All
 three are built to placement and after the trees and judged by the
 level's own power estimate, the worst path of each class at the slow corner
 (the write class, the SRAM read classes, the stream registers against the
@@ -2425,6 +2425,15 @@ channels, beside ``A_DOUT``; where they land is read from the placement
 (``scripts/region_use.py``), and the two read classes are reported beside
 release 1.6's. The halos stay 10 um beside and 5 um above and below each
 SRAM.
+
+The layouts decided otherwise (run 038). The write paths kept more than
+0.5 ns of slack after the trees in every arrangement, so C's shorter write
+wires bought nothing, while A drew the least power after routing (22.44 mW
+own at a leaf span of 100 um, against 22.91 mW for C). A is taken, with the
+scratchpad pair in the north-east corner, the inbound pair below it, the
+pocket and the outbound pair in the south-east corner. Its stream pins lie
+in the pocket between die y = 304.0 and 601.0 um, ``sin_*`` in the upper
+half beside the inbound pair and ``sout_*`` in the lower half.
 
 19.5 Power grid
 ---------------
@@ -2487,10 +2496,10 @@ on release 1.6 in sign-off, and rail drop dominates it.
 19.6 Clock and reset trees
 --------------------------
 
-The trees keep the settings of release 1.6 (sections 18.4 and 18.5): a
-tree of ``sg13g2_buf_2``, ``buf_4`` and ``buf_8`` at a leaf span of 150 um,
-SRAM taps of ``buf_4`` and ``buf_8``, no SRAM buffers, the reset tree of
-section 16.4. The root stands at the west edge at y = 661.50 um. The
+The trees keep the settings of release 1.6 (sections 18.4 and 18.5) but
+for the leaf span, which is 100 um (run 038): a tree of ``sg13g2_buf_2``,
+``buf_4`` and ``buf_8``, SRAM taps of ``buf_4`` and ``buf_8``, no SRAM
+buffers, the reset tree of section 16.4. The root stands at the west edge at y = 661.50 um. The
 farthest register lies about 1,417 um away in A and C (the far ends of the
 corner channels) against about 1,850 um in release 1.6, so the trunk is
 shorter and no branch runs across a pair. The aims are those of release
@@ -2544,6 +2553,13 @@ count are the same, so it differs only by wire and buffers.
   and it is tried on the taken arrangement against the same aims. If
   neither meets 23.7 mW with the tree aims met, the aim stays open with its
   best figure.
+- Outcome (run 038): the tree of ``buf_2`` and ``buf_4`` saved 0.85 mW
+  after the trees but again spread the port registers (0.111 to 0.185 ns)
+  and moved the skew by 0.057 ns with span. The leaf span of 100 um saved
+  0.2 to 0.6 mW against 150 um and is taken. No trial kept every tree aim
+  and 23.7 mW together: the taken layout meets the power aim, and its
+  stream port registers arrive 0.112 ns after the mean at the slow corner,
+  against the aim of 0.1 ns.
 
 19.9 Verification and acceptance
 --------------------------------
