@@ -1244,3 +1244,156 @@ is +0.073 ns with every capacitance 10% higher and -0.151 ns at 20%
 (``make fastb-fill-margin``). The scan chains keep ten chains of the
 lengths of release 1.4, in a new order.
 
+
+21 Release 1.7: the tall derivative for column placement
+========================================================
+
+21.1 What changed
+-----------------
+
+Release 1.7 adds ``alc_cluster_tall``, the 160 MHz macro of release 1.6 in
+an outline of 929.28 x 1209.60 um (1,124,057 um2, height over width 1.3017)
+for a chip that runs its stream register file as a vertical strip and
+stacks two clusters in a column on each side of it. The cell is named
+``alc_cluster``. Its RTL, function, scheduled latencies, ports, scan chain
+lengths, clocks and port budgets are those of release 1.6, and its final
+netlist is proved equal to that RTL. The layout differs (``doc/plan.rst``
+section 19, ``runs/038-tall-outline.rst``):
+
+- the six SRAMs stand in one column at the east edge, from the north the
+  scratchpad pair, the inbound pair, a pocket of 297 um for the stream pins
+  and logic, and the outbound pair; the logic fills the band of 473 um west
+  of the column;
+- the stream pins lie on the east edge, the other signal pins on the west
+  edge;
+- the clock tree is that of release 1.6 at a leaf span of 100 um.
+
+The views are built by ``make tall-views`` into ``build/tall/views``, with
+the LEF, the timing models and ``MANIFEST.txt`` committed in
+``views/1.7/``.
+
+21.2 Column arrangement and pins
+--------------------------------
+
+In the chip's west column the macro is placed as drawn (R0), with its
+streams facing east to the stream register file and its broadcast pins
+facing the column's outer channel. In the east column it is placed mirrored
+about its vertical axis (MY), and the abstract declares ``SYMMETRY Y`` for
+that placement only. The pins are listed in the following table in R0;
+under MY each keeps its y and its layer, and its x becomes 929.28 um less
+its x, so the two groups change edges.
+
+==================  =====  ============  ==============================  ============
+Group               Pins   Edge in R0    y of the pin centres (um)       Pitch
+==================  =====  ============  ==============================  ============
+Broadcast (VLIW,    145    west          332.64 to 876.96, south to      3.78 um
+stall, ring,                             north in the order of release
+clocks, reset,                           1.6; ``clk`` at 661.50,
+test, scan)                              ``rst_n`` 657.72, ``clk_ring``
+                                         412.02
+``sin_*``           34     east          466.62 to 577.50,               3.36 um
+                                         ``sin_valid`` at the top
+``sout_*``          34     east          328.02 to 438.90,               3.36 um
+                                         ``sout_valid`` at the bottom
+==================  =====  ============  ==============================  ============
+
+Every signal pin is 1.0 x 0.2 um on Metal3 at the die edge, on the 0.42 um
+track grid. The supply pins are the TopMetal1 straps, 4.0 um wide, from
+y = 14.90 to 1194.70 um, listed in the following table.
+
+=====  =====================================  =====================================
+Net    R0, centre x (um)                      MY, centre x (um)
+=====  =====================================  =====================================
+VSS    64.64 + 100 n, n = 0 to 8              the same nine positions
+VDD    114.64 + 100 n, n = 0 to 7             the same eight positions
+=====  =====================================  =====================================
+
+The straps stand symmetric about x = 464.64 um, net for net, so a chip grid
+on a 100 um pitch meets them at the same offsets in both columns: with the
+macro's origin 64.64 um short of a chip VSS position, the VSS straps fall
+on the chip's VSS positions and the VDD straps 50 um from them. The
+obstructions cover the whole die on Metal1 to Metal5 with a notch at each
+signal pin, so they mirror with the pins. The floorplan check of the level
+fails on a strap without its mirror image (``make tall-check-floorplan``,
+self-test ``make tall-check-mirror-selftest``).
+
+21.3 Power
+----------
+
+The sign-off of release 1.7 adds the SRAM access power as release 1.6 does
+(0.177 mW to each 256 x 32, checked against the count by ``make
+tall-sram-energy``). The figures on the FIR workload at 6.25 ns are listed in
+the following table.
+
+==================================  =================  =================
+Figure                              Release 1.6        Release 1.7
+==================================  =================  =================
+Sustained, sign-off analysis        22.68 mW           22.32 mW
+Sustained, with the access power    23.74 mW           23.39 mW
+Limit                               24.0 mW            24.0 mW
+Clock tree buffers and gates        5.47 mW            5.31 mW
+Registers                           10.98 mW           10.94 mW
+Logic and repair                    6.07 mW            5.92 mW
+Static drop, VDD                    0.187%             0.153%
+Idle (own simulation)               3.82 mW            3.63 mW
+Energy per FIR output, with count   1.19 nJ            1.17 nJ
+==================================  =================  =================
+
+Four clusters draw 93.5 mW on the sustained workload at 160 MHz with the
+access power counted, and 14.5 mW idle. The margin under the limit is
+0.61 mW a cluster; glitch power is not counted.
+
+21.4 Clocks, budgets and timing models
+--------------------------------------
+
+The budgets, modes and uncertainties are those of section 18.2. The mean
+clock arrival at the registers, as the SDC of the views notes it:
+
+============  ============  ============  ============
+Clock         Slow          Typical       Fast
+============  ============  ============  ============
+``clk``       1.219 ns      0.774 ns      0.515 ns
+``clk_ring``  0.797 ns      0.524 ns      0.363 ns
+============  ============  ============  ============
+
+The port registers of ``clk`` lie within 0.112 ns of their mean at the slow
+corner (0.054 ns typical, 0.036 ns fast); the latest are the stream port
+registers at the east edge. The models pass the view check (425 arcs a
+corner). ``make tall-compare-arcs`` times the 1.6 and 1.7 models in the same
+port environment; 182, 155 and 90 arcs of 425 are worse for the chip by
+more than 0.05 ns at the slow, typical and fast corners, most of them by
+the earlier clock. The arcs that change most are listed in the following
+table (ns).
+
+=============================================  ========  ========  ========  ========
+Arc                                            1.6 slow  1.7 slow  1.6 fast  1.7 fast
+=============================================  ========  ========  ========  ========
+``sin_ready`` shortest clock to output         2.504     2.021     0.990     0.799
+``ring_out`` shortest clock to output          2.406     2.002     -         -
+``vliw_word[16]`` setup                        -0.640    -0.162    -0.272    -0.076
+``sin_data[11]`` setup                         -0.596    -0.174    -0.264    -0.088
+``test_mode`` hold against ``clk``             0.114     0.371     0.080     0.151
+``vliw_word`` hold, worst                      0.980     0.877     0.413     0.358
+``sin_data`` hold, worst                       0.945     0.760     0.413     0.333
+Clock to output against ``clk``, longest       2.600     2.367     1.037     0.940
+=============================================  ========  ========  ========  ========
+
+Every arc stays inside its port budget.
+
+21.5 What the chip changes
+--------------------------
+
+A chip takes release 1.7 as a new macro: its LEF, GDS, netlist, SPEF,
+timing models, SDC and scan chain file are those of ``build/tall/views``
+(listed in ``views/1.7/MANIFEST.txt``). It places the macro in R0 in the
+west column and in MY in the east column, with the macro's origin on its
+strap grid as in section 21.2, and routes the stream register file to the
+east pins (R0) or the west pins (MY) in the order of section 21.2. Its
+TopMetal2 grid joins the straps through TopVia2 cuts, at least two a strap
+crossing. The chip times the ports with the 1.7 models; the shortest
+clock-to-output of ``sin_ready`` and ``sout_*`` falls by up to 0.48 ns at
+the slow corner, which takes from the hold of the stream register file's
+capture registers. Its fill must raise the macro's line capacitance by
+less than about 19%: the setup slack is +0.188 ns with every capacitance
+10% higher and -0.016 ns at 20% (``make tall-fill-margin``). The scan chains
+keep ten chains of the lengths of release 1.6, in a new order.

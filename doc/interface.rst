@@ -197,3 +197,14 @@ released map (``doc/plan.rst``, section 8.1, against section 17.2), and the
 flags are captured into bits 90 to 88. ``SP0PTR`` and ``SP1PTR`` load bits
 9:0 of their value. A compute reset sets both pointers to 0, so a program
 that works in the upper half of a bank loads its pointers after the reset.
+
+8 Tall derivative
+=================
+
+``alc_cluster_tall`` (release 1.7) has the ports, protocols, timing and
+rules of sections 1 to 6. Only its edges differ: the inbound and outbound
+streams are placed on the east edge, the inbound stream above the outbound
+stream, and every other port on the west edge in the order of the wide
+macros. A chip that places it mirrored about its vertical axis (MY) finds
+the streams on the west edge and the other ports on the east edge, at the
+same heights (``doc/integration.rst``, section 21.2).

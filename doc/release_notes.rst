@@ -2,10 +2,73 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 Release
+-----------
+
+Release 1.7 adds ``alc_cluster_tall``, the 160 MHz macro of release 1.6 in
+a tall outline (929.28 x 1209.60 um, height over width 1.3017) for a chip
+that stacks its clusters in columns beside a vertical stream register file.
+The streams lie on the east edge and the other signal pins on the west
+edge, and the chip's east column places the macro mirrored about its
+vertical axis (MY), which the abstract allows and the symmetric straps
+keep. The cell is named ``alc_cluster``. Its RTL, testbench, clocks and port
+budgets are those of release 1.6, and its limits are those of release 1.6
+with a bound on the die's aspect. Releases 1.0 to 1.6 are unchanged. ``make
+signoff`` from a clean checkout of the release commit (run 039,
+``runs/039-release-1.7-signoff.rst``) rebuilt all eight levels and ended
+with SIGNOFF PASS for each.
+
+1.2 Layout and power
+--------------------
+
+The six SRAMs stand in one column at the east edge, from the north the
+scratchpad pair, the inbound pair, the stream pocket and the outbound pair,
+chosen from three arrangements by their layouts (``doc/plan.rst`` section
+19, ``runs/038-tall-outline.rst``). The clock tree is that of release 1.6 at
+a leaf span of 100 um. The level's sign-off adds the SRAM access power as
+release 1.6 does.
+
+================================  =========================  =========================
+Figure                            Release 1.6                Release 1.7
+================================  =========================  =========================
+Die                               1204.32 x 933.66 um        929.28 x 1209.60 um
+Power, sign-off analysis          22.68 mW                   22.32 mW
+Power with the access power       23.74 mW (goal 24.0)       23.39 mW (goal 24.0)
+Power, idle (own simulation)      3.82 mW                    3.63 mW
+Energy per FIR output, counted    1.19 nJ                    1.17 nJ
+Setup slack, func, slow / fast    +0.311 / +1.540 ns         +0.374 / +1.554 ns
+Hold slack, slow / fast           +0.284 / +0.061 ns         +0.317 / +0.088 ns
+Bypass loop, slow / fast          +0.313 / +3.851 ns         +0.409 / +3.905 ns
+Compute reset recovery / removal  +3.619 / +0.612 ns         +3.798 / +0.551 ns
+Skew, port registers              0.282 ns, 0.077 ns         0.202 ns, 0.112 ns
+Cells but fill                    25,699, 546,613 um2        26,147, 547,930 um2
+Fill margin at 1.1 / 1.2 times    +0.073 / -0.151 ns         +0.188 / -0.016 ns
+================================  =========================  =========================
+
+1.3 Views
+---------
+
+The views are built by ``make tall-views`` into ``build/tall/views`` and
+listed with their sha256 in ``views/1.7/MANIFEST.txt``, and the abstract and
+timing models are committed in ``views/1.7/``. The abstract declares
+``SYMMETRY Y``. ``doc/integration.rst`` section 21 gives the pins and straps
+in R0 and MY, the arcs that differ from release 1.6 and what a chip changes.
+
+1.4 Open items
+--------------
+
+The stream port registers arrive 0.112 ns after the mean of the port
+registers at the slow corner, against the aim of 0.1 ns. One placement seed
+was used, and glitch power is counted in no figure. The two equivalent
+survivors of the control draw of release 1.3 survive here too.
+
+2 Release 1.6
+=============
+
+2.1 Release
 -----------
 
 Release 1.6 adds ``alc_cluster_fast_b``, a revision of the 160 MHz macro of
@@ -19,7 +82,7 @@ are those of release 1.4, and its limits are those of release 1.4. Releases
 release commit (run 037, ``runs/037-release-1.6-signoff.rst``) rebuilt all
 seven levels and ended with SIGNOFF PASS for each.
 
-1.2 Power
+2.2 Power
 ---------
 
 The level's sign-off adds the SRAM access power that its power analysis
@@ -50,7 +113,7 @@ span of 150 um, the placement density is 0.95, the SRAM clock buffers of
 release 1.4 are dropped, and every repair keeps 0.2 ns of setup margin with
 the ECO at 1.2 times the capacitance. The reset tree stays.
 
-1.3 Views
+2.3 Views
 ---------
 
 The views are built by ``make fastb-views`` into ``build/fastb/views`` and
@@ -60,7 +123,7 @@ equal those of ``views/1.4`` (``make fastb-check-pins``). The timing models
 differ from release 1.4's; ``doc/integration.rst`` section 20 lists the
 arcs that change and what the chip times again.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The power keeps 0.26 mW under its limit, 0.04 mW short of the aim of
@@ -68,10 +131,10 @@ The power keeps 0.26 mW under its limit, 0.04 mW short of the aim of
 ``vliw_word`` hold arcs grow by up to 0.149 ns at the fast corner. The two
 equivalent survivors of the control draw of release 1.3 survive here too.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.5 adds ``alc_cluster_sp512``, the low-power macro of release 1.3
@@ -86,7 +149,7 @@ unchanged. ``make signoff`` from a clean checkout of the release commit
 (run 035, ``runs/035-release-1.5-signoff.rst``) rebuilt all six levels and
 ended with SIGNOFF PASS for each.
 
-2.2 Function
+3.2 Function
 ------------
 
 A program written for the released macros changes in four points
@@ -101,7 +164,7 @@ A program written for the released macros changes in four points
 - a program that works in the upper half of a bank loads its pointers after
   a compute reset, which sets them to 0.
 
-2.3 Layout
+3.3 Layout
 ----------
 
 The banks stand side by side at the north edge with their pins facing the
@@ -132,7 +195,7 @@ Static drop, VDD                  0.118% (1.42 mV)           0.094% (1.13 mV)
 Fill margin at 1.2 times          +0.396 ns                  +0.050 ns
 ================================  =========================  =========================
 
-2.4 SRAM access energy
+3.4 SRAM access energy
 ----------------------
 
 The sign-off's power analysis weighs each SRAM's access energy by the
@@ -145,7 +208,7 @@ so its 19.86 mW includes it. Counted the same way, release 1.3 draws about
 of 24.0 mW. The released figures and views are unchanged, and release 1.4's
 excess is open.
 
-2.5 Views
+3.5 Views
 ---------
 
 The views are built by ``make sp512-views`` into ``build/sp512/views`` and
@@ -153,7 +216,7 @@ listed with their sha256 in ``views/1.5/MANIFEST.txt``, and the abstract and
 timing models are committed in ``views/1.5/``. ``doc/integration.rst``
 section 19 gives the outline, pins, model arcs and what the chip changes.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 Release 1.4's power exceeds its limit when the SRAM accesses are counted.
@@ -162,14 +225,14 @@ with every capacitance 20% higher. The two equivalent survivors of the
 control draw of release 1.3 survive here too. The derivative's RTL is not
 compared with an earlier release by lockstep, because its ring map differs.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is superseded by release 1.6. Its sign-off power of 23.52 mW
 leaves out most of the SRAM access power; counted access by access it
 draws about 24.58 mW, above its limit of 24.0 mW (run 036 section 4).
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 adds ``alc_cluster_fast``, the low-power macro of release 1.3
@@ -185,7 +248,7 @@ from a clean checkout of the release commit (run 033,
 ``runs/033-release-1.4-signoff.rst``) rebuilt all five levels and ended with
 SIGNOFF PASS for each.
 
-3.2 Closing at 160 MHz
+4.2 Closing at 160 MHz
 ----------------------
 
 The 1.3 layout timed at 6.25 ns missed 319 endpoints by up to 0.417 ns
@@ -213,7 +276,7 @@ Cells but fill                    25,838, 534,310 um2        25,914, 549,640 um2
 Static drop, VDD                  0.118% (1.42 mV)           0.104% (1.25 mV)
 ================================  =========================  =========================
 
-3.3 Loop report
+4.3 Loop report
 ---------------
 
 The loop report now starts at every register that launches into the loop
@@ -222,7 +285,7 @@ levels, rebuilt unchanged, are therefore lower than those that their
 release notes give: release 1.0 and 1.1 +1.021 ns slow and +4.919 ns fast,
 release 1.2 +1.410 and +4.985 ns, release 1.3 +1.028 and +4.964 ns.
 
-3.4 Views
+4.4 Views
 ---------
 
 The views are built by ``make fast-views`` into ``build/fast/views`` and
@@ -231,7 +294,7 @@ timing models are committed in ``views/1.4/``. The SDC of the views has
 ``clk`` at 6.25 ns. ``doc/integration.rst`` section 18 gives the budgets at
 160 MHz, the arcs that differ and what the chip changes.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The open items of release 1.3 stand. With every capacitance 20% higher the
@@ -241,10 +304,10 @@ than about 15% to the line capacitance; the aim of 10% is met with
 The two equivalent survivors of the control draw of release 1.3 survive
 here too, on the same RTL.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
@@ -258,7 +321,7 @@ to 1.2 are unchanged. ``make signoff`` from a clean checkout of the release
 commit (run 030, ``runs/030-release-1.3-signoff.rst``) rebuilt all four
 levels and ended with SIGNOFF PASS for each.
 
-4.2 Power recovery
+5.2 Power recovery
 ------------------
 
 The levers were planned from the 1.2 power report (``doc/plan.rst`` section
@@ -283,7 +346,7 @@ Cells but fill                    23,914, 522,261 um2        25,838, 534,310 um2
 Static drop, VDD                  0.094% (1.12 mV)           0.118% (1.42 mV)
 ================================  =========================  =========================
 
-4.3 Views
+5.3 Views
 ---------
 
 The views are built by ``make lp-views`` into ``build/lp/views`` and listed
@@ -293,7 +356,7 @@ and obstructions of release 1.2; the timing models, netlist, SPEF, SDC notes
 and scan order are new. ``doc/integration.rst`` section 17 gives the arcs that
 differ and what the chip changes.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The open items of release 1.2 stand. The new RTL is not proved equal to the
@@ -305,10 +368,10 @@ because the SRAM clocks arrive 0.1 ns earlier in the new tree, and the ALU
 file write paths, which carry the data hold, follow at +0.99 ns. Glitch
 power is not counted.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
@@ -321,7 +384,7 @@ unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
 ``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
 SIGNOFF PASS for each.
 
-5.2 Derivative
+6.2 Derivative
 --------------
 
 The derivative keeps the floorplan of release 1.1 in the outline of
@@ -344,7 +407,7 @@ Power, sustained FIR workload     22.98 mW                   22.82 mW
 Static drop, VDD                  0.09% (1.08 mV)            0.094% (1.12 mV)
 ================================  =========================  =========================
 
-5.3 Views
+6.3 Views
 ---------
 
 The views of the derivative are built by ``make dense-views`` into
@@ -356,7 +419,7 @@ its clocks and budgets, with the derivative's mean clock arrivals as notes,
 and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
 to take the derivative.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The open items of release 1.1 stand for the derivative: no metal fill, no
@@ -366,10 +429,10 @@ pair is 85.8% full, and the clock skew of the chosen leaf span is the
 largest of the three spans tried, 0.047 ns above the smallest
 (``runs/027-dense-floorplan.rst``).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
@@ -381,7 +444,7 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-6.2 Change
+7.2 Change
 ----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
@@ -394,7 +457,7 @@ moves to the net of the existing bypass mux, and only the two nets of that
 pin are routed again on Metal1 to Metal3. Every cell, the fill, the clock
 trees, the pins and the layers from Via3 up are those of release 1.0.
 
-6.3 Changed views
+7.3 Changed views
 -----------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
@@ -420,7 +483,7 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-6.4 What the chip team updates
+7.4 What the chip team updates
 ------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
@@ -431,7 +494,7 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-6.5 Sign-off
+7.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
@@ -458,10 +521,10 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 The open items of release 1.0 (section 3.4) stand, except the ring reset
 with ``test_mode`` = 1, which this release corrects.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
@@ -473,7 +536,7 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-7.2 Delivered
+8.2 Delivered
 -------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
@@ -498,7 +561,7 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-7.3 Sign-off
+8.3 Sign-off
 ------------
 
 The main figures of run 022 are listed in the following table.
@@ -516,7 +579,7 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-7.4 Open items
+8.4 Open items
 --------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's

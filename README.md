@@ -36,6 +36,62 @@ of release 1.4:
 
 ![Routed power revision](doc/images/alc_cluster_fast_b_routed.png)
 
+The tall derivative of release 1.7, routed, with its SRAMs in one column at
+the east edge and its stream pins between the inbound and outbound pairs:
+
+![Routed tall derivative](doc/images/alc_cluster_tall_routed.png)
+
+## Release 1.7
+
+Release 1.7 is commit e65fc5a (tag `v1.7` where the repository keeps tags;
+the documents name the commit in any case). It adds a seventh hard macro,
+signed off as `alc_cluster_tall`: the 160 MHz macro of release 1.6 in an
+outline 1.3 times taller than wide, for a chip that stacks its clusters in
+columns beside a vertical stream register file. The streams (`sin_*`,
+`sout_*`) lie on the east edge and the VLIW word, stall, ring, clocks,
+reset and test pins on the west edge; the chip's east column places the
+macro mirrored about its vertical axis (MY), which its abstract allows
+(`SYMMETRY Y`) and its straps keep, since they stand symmetric about that
+axis. The cell name stays `alc_cluster`. Its RTL, testbench, clocks and
+port budgets are those of release 1.6, and its final netlist is proved equal
+to that RTL. The SRAMs stand in one column at the east edge, from the north
+the scratchpad pair, the inbound pair, the stream pocket and the outbound
+pair, and the clock tree has a leaf span of 100 um (`doc/plan.rst` section
+19; settings in `flow/tall.tcl`, SRAMs and pins placed by
+`flow/macros_tall.tcl` and `flow/pins_tall.tcl`). Releases 1.0 to 1.6 are
+unchanged. Its views are in `views/1.7/` with their `MANIFEST.txt`.
+
+The figures of release 1.7 come from run 039, `make signoff` from a clean
+checkout of commit e65fc5a (`runs/039-release-1.7-signoff.rst`); its
+arrangements, levers and closing layout are recorded in run 038
+(`runs/038-tall-outline.rst`), and the chip team's notes are in
+`doc/integration.rst` section 21. Later commits change only documents and
+run records.
+
+| Target | Required | Release 1.7, tall derivative |
+|---|---|---|
+| Die | at most 1,125,000 um2, height over width 1.28 to 1.32 | 929.28 x 1209.60 um, 1,124,057 um2, 1.3017 |
+| Pins | streams east, the rest west; placeable in R0 and MY | 68 stream pins east, 145 west, all Metal3; straps symmetric, `SYMMETRY Y` |
+| SRAMs | at least 296,900 um2 | six 256 x 32 |
+| Power, sustained FIR workload at 6.25 ns | at most 24.0 mW with the SRAM access power, aim 23.7 mW | 23.39 mW (analysis 22.32 mW plus 1.06 mW of access power), 0.61 mW under the limit |
+| Power, idle after reset | reported | 3.63 mW |
+| Energy per FIR output | reported | 1.17 nJ |
+| Compute clock, slow corner, 5% OCV | 6.25 ns, setup uncertainty 225 ps | setup slack +0.374 ns |
+| Hold, fast corner | hold uncertainty 50 ps | hold slack +0.088 ns |
+| Bypass loop in one cycle | slack >= 0 at both corners | +0.409 ns slow, +3.905 ns fast |
+| Compute reset | recovery and removal at both corners | +3.798 ns recovery slow, +0.551 ns removal fast |
+| Port budgets | 3.0 ns streams, 3.75 ns sequencer, 18 ns ring | met |
+| Clock tree | clock slew <= 150 ps, port registers within 0.1 ns of the mean | 61 ps, skew 0.202 ns, 1,240 buffers; port registers within 0.112 ns, aim missed |
+| Skew at leaf spans 50 um shorter and longer | moves by less than 0.05 ns | 0.189, 0.202, 0.193 ns at 50, 100, 150 um (0.013 ns) |
+| Fill margin | setup >= 0 at 1.1 times the capacitance, no worse than -0.192 ns at 1.2 | +0.188 ns at 1.1, -0.016 ns at 1.2 |
+| FIR, 16 taps Q15 | <= 8 cycles per output | 8.0 at 6.25 ns |
+| VLIW issue | 1 word per cycle | 1.0 |
+| Static IR drop | <= 3% per rail | 0.153% (1.84 mV) |
+| DRC with the extra rules, LVS, antennas | clean | 0 markers, clean, 0 |
+| Coverage | 90% lines and branches | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 18 of 20 caught, the 2 equivalent survivors of release 1.3 |
+| Equivalence | final netlist against the RTL | proved |
+
 ## Release 1.6
 
 Release 1.6 is commit 8d05918 (tag `v1.6` where the repository keeps tags;
@@ -97,6 +153,7 @@ section 4):
 | Release 1.4, 160 MHz | 24.0 mW | 23.52 mW | 24.58 mW, above the limit; superseded by 1.6 |
 | Release 1.5, scratchpad derivative, 7.5 ns | 20.0 mW | 19.86 mW, count included | 19.86 mW |
 | Release 1.6, power revision, 6.25 ns | 24.0 mW | 23.74 mW, count included | 23.74 mW |
+| Release 1.7, tall derivative, 6.25 ns | 24.0 mW | 23.39 mW, count included | 23.39 mW |
 
 ## Release 1.5
 
@@ -227,6 +284,7 @@ in the following table as caught, proved equivalent and surviving.
 | Release 1.4, 160 MHz | 30, 1, 0 | 18, 1, 2 |
 | Release 1.5, scratchpad derivative (run 035) | 30, 1, 0 | 18, 1, 2 |
 | Release 1.6, power revision (run 037) | 30, 1, 0 | 18, 1, 2 |
+| Release 1.7, tall derivative (run 039) | 30, 1, 0 | 18, 1, 2 |
 
 The two survivors of the low-power level, and of the 160 MHz level on the
 same RTL, each hold `write_enable` at 1 in
@@ -252,6 +310,15 @@ only when its proof ends within about a minute, which a busier machine can
 miss. The bench and the RTL stay as they are.
 
 ### Closed and open
+
+Closed in release 1.7: the 160 MHz macro in a tall outline with its
+streams on the east edge, placeable as drawn and mirrored, with SIGNOFF
+PASS at 23.39 mW (run 038); the plan of its edges, outline, arrangements,
+grid and trees first, reviewed by a separate reviewer (`doc/design_review.rst`
+section 10); a floorplan check that takes its pin sides and die aspect from
+the settings and fails on a macro off the row grid, a pin beside an SRAM or
+a strap without its mirror image; path classes at placement and after the
+trees; the own power estimate at placement.
 
 Closed in release 1.6: the 160 MHz macro within its power limit with the
 SRAM access power counted, SIGNOFF PASS at 23.74 mW, pin for pin in place
@@ -314,6 +381,13 @@ not run:
   in run 036). Release 1.6 supersedes it. Release 1.3 draws about
   19.76 mW, below its limit. Neither level's sign-off configuration was
   changed.
+- Release 1.7 keeps its stream port registers within 0.112 ns of the
+  mean clock arrival of the port registers at the slow corner, against the
+  aim of 0.1 ns (0.054 ns typical, 0.036 ns fast); the layouts that kept
+  them within 0.06 ns drew 0.6 to 0.7 mW more (run 038). One seed was
+  tried, and neighbouring trials differ by up to 0.7 mW. Its timing models
+  differ from release 1.6's (`doc/integration.rst` section 21.4), as its
+  pins lie elsewhere. Arrangement B of the plan was not routed.
 - Release 1.6 keeps 0.26 mW under its power limit, 0.04 mW short of the
   plan's aim of 0.3 mW for glitch power and a second seed, which no figure
   counts; one seed was tried. Its timing models differ from release 1.4's
@@ -387,9 +461,10 @@ testbench, the lockstep run against the 1.1 RTL and its flow through global
 placement with its floorplan check, the same three for the 160 MHz macro
 with the bench and the lockstep at 6.25 ns, for the scratchpad derivative
 its testbench and its flow through global placement with its floorplan
-check, and the power revision's flow through global placement with its
-floorplan check (its RTL and bench are those of the 160 MHz macro), in
-fourteen steps. The model tests cover both bank depths.
+check, the power revision's flow through global placement with its
+floorplan check (its RTL and bench are those of the 160 MHz macro), and the
+tall derivative's flow through global placement with its floorplan check,
+pin sides, die aspect and strap symmetry among them, in fifteen steps. The model tests cover both bank depths.
 
 `make signoff` rebuilds the macro from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (loop report, hold report by
@@ -406,10 +481,13 @@ release 1.4 (`make fast-signoff`) in `build/fast/`, with the same checks at
 6.25 ns and its reset report, then the scratchpad derivative of release
 1.5 (`make sp512-signoff`) in `build/sp512/`, with the same checks, its reset
 report and the check that its sign-off adds the counted SRAM access power,
-and last the power revision of release 1.6 (`make fastb-signoff`) in
+then the power revision of release 1.6 (`make fastb-signoff`) in
 `build/fastb/`, with the checks of the 160 MHz macro, the comparison of its
-pins and model arcs with release 1.4's and its SRAM count. The fill margin
-runs with its aims among the own checks of releases 1.4, 1.5 and 1.6.
+pins and model arcs with release 1.4's and its SRAM count, and last the
+tall derivative of release 1.7 (`make tall-signoff`) in `build/tall/`, with
+the same checks, the floorplan self-tests of its mirrored placement and the
+comparison of its model arcs with release 1.6's. The fill margin runs with
+its aims among the own checks of releases 1.4 to 1.7.
 Each level's own checks run before the next level. `make` alone builds every result from committed files into `build/`,
 and `make views` writes the hand-off views described in
 `doc/integration.rst`.
@@ -432,8 +510,8 @@ equivalence tools, their versions and the step each one runs are listed in
 | `model/` | reference model, assembler, FIR kernel, vector generator |
 | `tests/` | model tests and generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of both modes, the layout's SDC of the patched levels, and the 160 MHz level's files that set its period |
-| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, `flow/lp.tcl`, `flow/fast.tcl`, `flow/sp512.tcl`, trials in `flow/trials/`) and checks |
-| `signoff/` | sign-off configurations of the six levels and locked limits |
-| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`, the low-power macro of 1.3 in `views/1.3/`, the 160 MHz macro of 1.4 in `views/1.4/`, the scratchpad derivative of 1.5 in `views/1.5/`) |
+| `flow/`, `scripts/` | layout stages, settings (`flow/settings.tcl`, `flow/dense.tcl`, `flow/lp.tcl`, `flow/fast.tcl`, `flow/sp512.tcl`, `flow/fast_b.tcl`, `flow/tall.tcl`, trials in `flow/trials/`) and checks |
+| `signoff/` | sign-off configurations of the eight levels and locked limits |
+| `views/` | committed abstract, timing models and manifest (1.1; 1.0 in `views/1.0/`, the dense macro of 1.2 in `views/1.2/`, the low-power macro of 1.3 in `views/1.3/`, the 160 MHz macro of 1.4 in `views/1.4/`, the scratchpad derivative of 1.5 in `views/1.5/`, the power revision of 1.6 in `views/1.6/`, the tall derivative of 1.7 in `views/1.7/`) |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, tool notes |
