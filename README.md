@@ -62,7 +62,9 @@ pair, and the clock tree has a leaf span of 100 um (`doc/plan.rst` section
 unchanged. Its views are in `views/1.7/` with their `MANIFEST.txt`.
 
 The figures of release 1.7 come from run 039, `make signoff` from a clean
-checkout of commit e65fc5a (`runs/039-release-1.7-signoff.rst`); its
+checkout of commit e65fc5a, which rebuilt all eight levels in 8,178 s and
+ended with SIGNOFF PASS for each, every manifest equal to the views it built
+(`runs/039-release-1.7-signoff.rst`); its
 arrangements, levers and closing layout are recorded in run 038
 (`runs/038-tall-outline.rst`), and the chip team's notes are in
 `doc/integration.rst` section 21. Later commits change only documents and
