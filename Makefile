@@ -60,14 +60,14 @@ export SDC_FILE
 # ============================================================================
 # A step reruns when the content of its inputs changes, not their dates. Each
 # stamp holds the sha256 of the inputs of its step and the words that set it
-# up, and is rewritten only when these change.
+# up, and is rewritten only when these change. Each make writes its own
+# temporary copy, so that two makes side by side can test the same stamp.
 STAMPS := $(BUILD)/stamps
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(IN_$*) > $@.new
-	@echo '$(WORDS_$*)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(IN_$*) > $$new; echo '$(WORDS_$*)' >> $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -368,6 +368,25 @@ check-mirror-selftest: $(PLACED).odb
 	@grep "FAIL.*straps without a mirror" $(FLOW)/selftest/strap_moved.txt
 	@echo "check-mirror-selftest: the check fails on a pin beside an SRAM and on a moved strap"
 
+# A level that keeps straps clear of the open ends of its pairs: the check
+# must fail on the strap at the first x of SELFTEST_STRAP_AT moved to the
+# second (database units)
+SELFTEST_STRAP_AT ?=
+
+.PHONY: check-strap-selftest
+check-strap-selftest: $(PLACED).odb
+	@test -n "$(SELFTEST_STRAP_AT)" || { echo "check-strap-selftest: SELFTEST_STRAP_AT is not set"; exit 1; }
+	@mkdir -p $(FLOW)/selftest
+	@set -- $(SELFTEST_STRAP_AT); \
+	awk -v from=$$1 -v to=$$2 '/ TopMetal1 [0-9]+ \+ SHAPE STRIPE \( [0-9]+ [0-9]+ \) \( [0-9]+ [0-9]+ \)/ { \
+	    for (i = 1; i <= NF; i++) if ($$i == "(" && $$(i + 1) == from) { $$(i + 1) = to; moved++ } } {print} \
+	    END { if (!moved) exit 1 }' $(PLACED).def > $(FLOW)/selftest/strap_end.def \
+	  || { echo "check-strap-selftest: no TopMetal1 strap at x = $$1"; exit 1; }
+	@if $(CHECK_FP) --def $(FLOW)/selftest/strap_end.def > $(FLOW)/selftest/strap_end.txt 2>&1; then \
+	  echo "check_floorplan passed a strap beside the open end of a pair"; exit 1; fi
+	@grep "FAIL.*straps within" $(FLOW)/selftest/strap_end.txt
+	@echo "check-strap-selftest: the check fails on a strap beside the open end of a pair"
+
 # Static drop of the supply nets, fed over the block pins
 LIBS_TYP    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
@@ -394,6 +413,16 @@ COMMIT ?=
 run-row: $(PLACED).odb
 	@python3 scripts/run_row.py --run $(RUN) --label $(LABEL) --flow $(FLOW) --libs $(LIBS_SLOW) \
 	  $(if $(COMMIT),--commit $(COMMIT))
+
+# Cells that the layout added after synthesis, by class, stage and cause,
+# with their power on the workload at the typical corner
+.PHONY: census
+census: $(FINAL).def $(FINAL).v $(REPORTS)/hold_func.txt $(REPORTS)/hold_shift.txt
+	@test -f $(POWER_DIR)/final/instances.tsv || { echo "census: no $(POWER_DIR)/final/instances.tsv, run power-estimate first"; exit 1; }
+	@mkdir -p $(REPORTS)
+	@python3 scripts/census.py --flow $(FLOW) --synth $(SYNTH_NETLIST) --lef $(SC_LEF) $(MACRO_LEFS) \
+	  --liberty $(firstword $(LIBS_TYP)) --power $(POWER_DIR)/final/instances.tsv --macro $(SRAM) > $(REPORTS)/census.txt
+	@sed -n '/^1 Cells added/,/^all added/p' $(REPORTS)/census.txt
 
 # Pictures for the documents, of the placed and of the final layout
 IMAGE_NAME ?= $(DESIGN)
@@ -439,13 +468,34 @@ early: $(EARLY_DEF:.def=.odb)
 SIGNOFF_SCRIPTS += check-floorplan check-selftest loop-report timing-report hold-report ir-drop equiv-final
 
 # Whole sign-off of the layout built from this checkout, then the own checks,
-# then each later level in release order. All always run, and any failing
-# fails the target.
+# then the later levels. All always run, and any failing fails the target.
 .PHONY: signoff
 signoff: gds
 	@status=0; \
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) $(SIGNOFF_LEVELS) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	exit $$status
+
+# The later levels run side by side, SIGNOFF_PARALLEL at a time in release
+# order, each in a make of its own without parallel jobs and with its output
+# in a log of its own, printed in release order at the end. The sources that
+# several levels share are built first, so that no two makes build them.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_SHARED   ?=
+SIGNOFF_LOGS     := $(BUILD)/signoff/levels
+
+.PHONY: signoff-levels
+signoff-levels:
+	@$(if $(SIGNOFF_SHARED),$(MAKE) --no-print-directory -j1 $(SIGNOFF_SHARED),true)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); status=0; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
+	  'begin=$$(date +%s); if $(MAKE) --no-print-directory -j1 {} > $(SIGNOFF_LOGS)/{}.log 2>&1; then verdict=passed; \
+	   else verdict=FAILED; fi; echo "signoff-levels: {} $$verdict in $$(( $$(date +%s) - begin )) s" \
+	   >> $(SIGNOFF_LOGS)/{}.log; test $$verdict = passed' || status=1; \
+	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	echo "signoff-levels: $(words $(SIGNOFF_LEVELS)) levels, $(SIGNOFF_PARALLEL) at a time, in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # ============================================================================

@@ -150,6 +150,7 @@ eco-signoff: eco-views
 
 # make signoff runs the patched level after release 1.0
 SIGNOFF_LEVELS += eco-signoff
+SIGNOFF_SHARED += eco-src
 
 .PHONY: eco-clean
 eco-clean:

@@ -81,6 +81,7 @@ lp-signoff: lp-src
 
 # make signoff runs the low-power level after releases 1.0 to 1.2
 SIGNOFF_LEVELS += lp-signoff
+SIGNOFF_SHARED += lp-src
 
 .PHONY: lp-clean
 lp-clean:

@@ -200,10 +200,14 @@ def check_die_aspect(report, design, settings):
         return
     low, high = (float(value) for value in bounds)
     x0, y0, x1, y1 = design["die"]
-    aspect = (y1 - y0) / (x1 - x0)
+    width, height = x1 - x0, y1 - y0
+    if settings.get("fp_die_aspect_of", "height") == "width":
+        aspect, label = width / height, "width over height"
+    else:
+        aspect, label = height / width, "height over width"
     report.check(low <= aspect <= high,
-                 f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {aspect:.4f} (within {low} to {high})",
-                 f"die height over width {aspect:.4f} is outside {low} to {high}")
+                 f"die {width:.2f} x {height:.2f} um, {label} {aspect:.4f} (within {low} to {high})",
+                 f"die {label} {aspect:.4f} is outside {low} to {high}")
 
 
 def check_macros(report, design, sizes, lef_pins, settings, core):
@@ -354,6 +358,35 @@ def check_mirror(report, design, settings):
                  f"straps without a mirror image of their net: {lonely[:5]}")
 
 
+def check_strap_ends(report, design, boxes, settings, core):
+    """No supply strap within the clearance beside the open end of a pair's
+    channel, where a level asks for it"""
+    clearance = settings.get("pdn_end_clearance")
+    if not clearance:
+        return
+    clearance = float(clearance)
+    half = float(settings["pdn_tm1_width"]) / 2
+    halo = float(settings["macro_halo_x"])
+    straps = sorted({round(sx0, 3) for net, sx0, sy0, sx1, sy1 in design["straps"] if abs(sx0 - sx1) < 1e-6})
+    report.check(bool(straps), f"{len(straps)} upright TopMetal1 straps", "no upright TopMetal1 strap found")
+    for pair in PAIRS:
+        lower, upper = boxes.get(pair + "0.u_macro"), boxes.get(pair + "1.u_macro")
+        if not lower or not upper or abs(lower[0] - upper[0]) > 1e-3:
+            continue
+        ends = []
+        if lower[0] - core[0] > halo + 1e-3:
+            ends.append(("west", lower[0], lower[0] - clearance, lower[0]))
+        if core[2] - lower[2] > halo + 1e-3:
+            ends.append(("east", lower[2], lower[2], lower[2] + clearance))
+        for side, end, low, high in ends:
+            near = [x for x in straps if x - half < high - 1e-3 and x + half > low + 1e-3]
+            gaps = [min(abs(x - half - end), abs(x + half - end)) for x in straps
+                    if (x + half <= end + 1e-3 if side == "west" else x - half >= end - 1e-3)]
+            report.check(not near, f"{pair} {side} end at {end:.2f} um, nearest strap {min(gaps):.2f} um beside it",
+                         f"{pair} {side} end at {end:.2f} um has straps within {clearance} um beside it, at "
+                         f"{', '.join(f'{x:.2f}' for x in near)}")
+
+
 def check_pins(report, design, sides=PIN_SIDES):
     x0, y0, x1, y1 = design["die"]
     centre = (x0 + x1) / 2
@@ -467,6 +500,7 @@ def main():
     check_pins(report, design, pin_sides(settings))
     check_pin_places(report, design, boxes, settings)
     check_mirror(report, design, settings)
+    check_strap_ends(report, design, boxes, settings, core)
     check_layers(report, design, settings)
     check_scan(report, design, settings)
 
