@@ -539,3 +539,64 @@ that cover each fix are in ``runs/038-tall-outline.rst``.
      - low
      - The floorplan check fails on any signal pin within 10 um of an SRAM that reaches its edge, and on any pin off its track grid; its self-test moves ``sin_data[0]`` beside the outbound pair
      - ``make tall-check-mirror-selftest``
+
+11 Findings on the plan of the compact outline
+==============================================
+
+The plan of the compact revision (``doc/plan.rst`` section 20) was reviewed
+against the requirements, the locked limits of the level, the released
+scripts, the census of release 1.6 and the first trial layouts of the
+outline, with the cases in the following table. The first layouts of the
+arrangements were trials that fed the plan; the plan was corrected before
+the layout that is released was built. The runs that cover each fix are in
+``runs/040-compact-outline.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-73
+     - The strap offset of 47.04 um set the straps' centres, not their west edges, so a VSS strap's edge stood 28.40 um east of the inbound pair's open end (431.52 um), and the strap at 761.92 um stood 13.5 um inside the mouths of the east channels; 5 of the first B layout's 11 overflowed gcell edges lay at x = 756 to 763 um in the scratchpad channel, and no check tested the clearance
+     - high
+     - Offset 49.04 um (centres at die x = 63.92 + 50 n): nearest edges 30.40 and 30.48 um outside the open ends, the next strap 15.52 um inside the east mouths; the floorplan check holds the clearance where a level sets ``pdn_end_clearance``, and its self-test moves the strap east of the inbound pair 2 um closer (plan 20.6)
+     - ``make compact-check-floorplan``, ``make compact-check-strap-selftest``; congestion map of the closing layout
+   * - DR-74
+     - Arrangement B was described as one logic region of 731 x 877 um, while 149,615 of its 676,225 um2 of rows (22%) lie east of x = 746.40 um in the gap and channels, reached only through the gap's west face and two mouths; the first B layout put all 340 flops of ``u_rf_div_b`` and ``u_rf_mul0_a`` in the gap, about 790 um from ALU0's result on the bypass loop, and the VLIW broadcast distances (700 and 800 um) had no source (measured 801 and 910 um)
+     - high
+     - B described with its gap and the rows of each region, the measured broadcast distances stated, and the loop slack on B read from the loop report (plan 20.5, 20.7)
+     - ``make compact-loop-report`` at both corners; path classes of the trials
+   * - DR-75
+     - The power estimate (23.4 to 23.7 mW) did not follow from the stated savings, and the first B layout with release 1.6's tree drew 22.881 mW routed (own), about 23.82 mW with the count, over the aim; the only lever left, the tree of ``buf_2`` and ``buf_4``, had missed the port-register aim in releases 1.6 and 1.7
+     - high
+     - The measured figures stand in the plan, and the plan states which aim gives way: the power aim is kept and the port-register spread is reported against its aim with its cause (plan 20.8, 20.9)
+     - Sign-off ``power_mw`` with the addition; port spread at spans of 50, 100 and 150 um (run 040)
+   * - DR-76
+     - Lever C4 (repair margin 0.1 ns) had been measured to break the fill aim (-0.060 ns at 1.1 times in run 036) or to save nothing at 100 um (run 038), and ``compact_ne_span100_m10`` drew 22.745 against 22.707 mW after the trees; its expected saving had no source
+     - medium
+     - C4 listed with these figures and not taken (plan 20.3)
+     - Trial ``compact_ne_span100_m10``
+   * - DR-77
+     - Lever C5 (a planned tree on ``scan_en``) cannot be built without changing the released reset-tree and repair scripts, and a tree built before the clock tree made that tree a level deeper in run 034, a risk not listed
+     - medium
+     - C5 listed with its count (272 cells, 2,380 um2, no power), the script change and the risk, and not taken (plan 20.3)
+     - Census of the closing layout
+   * - DR-78
+     - The static-drop estimate took release 1.7's 1,179 um straps and counted 24 straps in release 1.6, which has 23 (12 VSS, 11 VDD); the straps are 877 um long against 903 um
+     - low
+     - The estimate scales release 1.6's measured 0.187% by the strap length (plan 20.6)
+     - ``make compact-ir-drop``; sign-off static drop
+   * - DR-79
+     - The census quotes put 2,547 and 537 repair buffers at 3_1 and 3_3 (the census gives 2,545 and 587), read pin counts of the SRAM inputs as cell counts, and gave the leaf power and slew aim without a source
+     - low
+     - Counts corrected, pins named as pins, the leaf figures sourced to the instance table and the tree stage's log (plan 20.2)
+     - ``make census`` on release 1.6
+   * - DR-80
+     - Release 1.6's stream pocket is 341.28 um wide, not 347 um; the core is 5.1% smaller and the standard-cell region 7.1% (square root 3.6%), and B's gap holds 287 um of rows, not 297 um
+     - low
+     - Text corrected (plan 20.4, 20.5, 20.7, 20.9)
+     - None needed

@@ -2590,3 +2590,322 @@ count are the same, so it differs only by wire and buffers.
   slack, loop, recovery and removal, trees, repair and hold buffers, delay
   cells, skew and port spread, static drop, congestion, wire length, fill
   margin, cells and area, arcs).
+
+20 Compact outline (release 1.8)
+================================
+
+20.1 Sources and aim
+--------------------
+
+``alc_cluster_compact`` is an area revision of release 1.6 for the
+four-cluster chip, which takes the macro four times. Its RTL, testbench,
+clocks and port budgets are those of release 1.6 (``clk`` at 6.25 ns,
+``clk_ring`` at 40 ns, every clock at 40 ns in shift, the same budgets in
+nanoseconds), and its final netlist is proved equal to that RTL. Its limits
+(``signoff/alc_cluster_compact.limits.toml``) are those of release 1.6 with
+the die at most 1,069,000 um2 and one more goal, ``die_aspect`` = die width
+over die height between 1.28 and 1.32. ``power_mw`` stays at most 24.0 mW on
+the run ``workload`` with the SRAM access power added as in section 18.2,
+and the aim is 0.3 mW below that, 23.7 mW. The pins keep the sides and the
+order of release 1.6: streams on the south edge, inbound left and outbound
+right of centre, and the VLIW word, stall, ring, clocks, resets and test
+pins on the west edge. The cell name stays ``alc_cluster``. Releases 1.0 to
+1.7 build as they are: the revision's macro step is a script of its own
+(``flow/macros_compact.tcl``), and its other steps take the released
+scripts with settings that no released level sets.
+
+20.2 Cells that the layout adds
+-------------------------------
+
+The census (``scripts/census.py``, ``make census``) reads every stage's DEF
+of a level, the synthesized and final netlists and the per-instance power of
+the workload at the typical corner, and sorts each cell that is not in the
+synthesized netlist by class, by the stage that first has it and by the
+cause read from its nets. On release 1.6 it reconciles exactly: 20,162
+cells and 407,627 um2 from synthesis, 7,973 cells and 82,882 um2 added,
+78,005 um2 from the swap to scan flops, 2,436 cells and 21,891 um2 taken
+out (1,998 of them buffers of synthesis), 25,699 cells and 546,613 um2 in
+the final layout. The following table lists the added classes of release
+1.6 with the command that inserted them.
+
+==========================  ======  ======  =====  =======================================
+Class                       Cells   um2     mW     Inserted by (stage: cells)
+==========================  ======  ======  =====  =======================================
+Repair buffers              4,434   34,007  2.552  placement's timing repair (3_1: 2,545),
+(rebuffer, fanout,                                 repair_design and repair_timing
+load_slew)                                         -setup (3_3: 587, 4_1: 1,124,
+                                                   5_1: 176, 5_3: 2)
+Clock-tree buffers          1,121   20,817  4.797  clock_tree_synthesis (4_1)
+Reset-tree buffers          744     12,929  0.004  the planned reset tree (3_3)
+Tie cells                   596     4,326   0.000  repair_design (3_3)
+Rebuilt logic (remap)       529     5,024   0.280  repair_timing -setup (4_1: 479, 5_1: 50)
+Hold buffers                260     1,887   0.007  repair_timing -hold (4_1, 5_1, 5_3)
+Delay cells                 201     3,208   0.085  repair_timing -hold, of which 122 are
+                                                   port buffers resized at 5_1
+Port buffers                88      684     0.010  buffer_ports (3_3)
+All added                   7,973   82,882  7.735
+==========================  ======  ======  =====  =======================================
+
+The causes, read from the nets (``build/census`` output of release 1.6):
+
+- Repair buffers by driver: ``scan_en`` takes 1,076 buffers for its 5,618
+  pins (9,429 um2, no power in func). The crossbar's write data into the
+  register files, driven by logic behind the ALUs, multipliers and divider,
+  take about 1,100 (0.81 mW), the issue stage's decodes and selects into the
+  units and files about 810, register outputs 636 (0.50 mW), the compute
+  reset's logic branch 63, the ring reset 45, ``ring_capture`` 34, and a
+  dead chain on a tie net 26. Nets of 9 to 32 pins carry 2,477 buffers
+  (56%) and 2.31 mW, of which 0.34 mW is the buffers' internal power; the
+  rest is the wire and pins they drive, which stay. The fanout limit of 8
+  alone requires at least 1,586 of these 2,477.
+- Hold buffers and delay cells (461) by cause: port inputs 210 (2,608 um2,
+  behind 112 ``vliw_word``, 85 ``sin_data`` and 13 ``scan_in`` pins), SRAM
+  inputs 163 (1,818 um2, ahead of 113 ``A_DIN``, 49 ``A_ADDR`` and 44
+  ``A_BM`` pins), scan shift 48, register to register 34. Every scan and register hold cell sits on a
+  link between flops on different clock leaves; none of the 1,941 scan links
+  within one leaf needed one.
+- Clock-tree buffers: 853 leaves (3.292 mW, 1.504 mW internal, in the
+  instance table of release 1.6's routed power estimate) and 268 above them
+  (1.505 mW). The leaves aim at a slew of 83.6 ps at the registers and drive
+  at most 8 pins (LPN-0154 in the tree stage's log).
+- Reset tree: 743 buffers in 5 levels at a fanout of 8 and the logic
+  branch's buffer.
+
+20.3 Levers
+-----------
+
+The classes are bounded by two rules that the revision keeps. Sign-off
+holds every net of an IHP design, clock nets included, to a fanout of 8
+(``signoff help timing``, electrical), so the repair of the write data and
+selects, the reset tree and the clock leaves cannot take more pins a
+driver. The port budgets keep a minimum input delay of 0 ns, and repair keeps
+0.08 ns of hold margin at the port registers (section 16.4), which sets the
+port-input hold cells. The levers that remain act on the clock tree, which draws 4.8 mW,
+and on the placement that the wires follow.
+
+======  ============================================  ===============  ==========================================
+Lever   Change and cause                              Expected saving  Risk, and the check that covers it
+======  ============================================  ===============  ==========================================
+C1      Scratchpad pair out of the middle of the      Congestion at    Longer scratchpad wires from the ALUs'
+        north edge (section 20.5): the wires into     global route,    address registers; path classes at
+        its channel turn round its south-west         0.1 to 0.3 mW    placement and after the trees
+        corner through the logic                      of wire
+C2      Leaf span 100 um in place of 150 um: shorter  0.2 to 0.6 mW    Skew's move with span; port-register
+        leaf wires (run 038)                          (release 1.7)    spread; sign-off clocks check
+C3      Tree of ``sg13g2_buf_2`` and ``buf_4`` only   0.4 to 0.8 mW    Port registers spread 0.111 to 0.185 ns
+        (set 1 of section 18.4): fewer strong                          in release 1.7; later clock, larger
+        buffers toggling every cycle                                   ``vliw_word`` hold arcs; sign-off clocks
+                                                                       check, compare-arcs
+C4      Repair margin 0.1 ns in place of 0.2 ns       None without     Fill margin at 1.1 times the capacitance
+        before routing                                the fill aims    (-0.060 ns in run 036, nothing saved at
+                                                      broken           100 um in run 038); make fill-margin
+C5      Planned tree on ``scan_en`` at a fanout of 8  272 cells and    A change to the released reset-tree and
+        (703 + 88 + 11 + 2 = 804 buffers against      2,380 um2, no    repair scripts; shift-mode setup at the
+        1,076)                                        power            ``scan_en`` pins in the merged layout
+                                                                       mode; a tree built before the clock tree
+                                                                       made that tree a level deeper in run 034
+======  ============================================  ===============  ==========================================
+
+Levers that the census offers and the revision does not take:
+
+- A fanout limit of 16 for the write data, the selects, the reset tree
+  (743 to 348 buffers) and the clock leaves: sign-off's fanout limit of 8
+  forbids it.
+- Chain order by clock leaf for the 48 scan hold cells (348 um2), and
+  shared tie cells for 596 tie cells: no power, below 1% of the area.
+- C4: the margin bought the fill aims in release 1.6, and no measurement
+  shows a saving without breaking them.
+- C5: no power, under 0.5% of the cell area, and a change to scripts that
+  every released level builds with.
+- A larger early clock for the SRAMs against their 163 hold cells: tried in
+  run 032, it removed 8 to 11 cells.
+
+20.4 Outline
+------------
+
+The outline follows from the synthesized area of release 1.6 and the SRAMs
+on the site grid (0.48 um) and the row grid (3.78 um), with the margins of
+every release (14.88 um beside and 15.12 um above and below the core), as
+listed in the following table.
+
+===================================  ===================  ============
+Step                                 Width x height (um)  Area (um2)
+===================================  ===================  ============
+Standard cells, scan flops (1.6)                          407,627
+Six SRAMs (416.64 x 118.78 um)                            296,931
+Core at 70%, 1.3:1                   1143.90 x 879.92     1,006,511
+Core, 2,392 sites and 232 rows       1148.16 x 876.96     1,006,891
+Die                                  1177.92 x 907.20     1,068,609
+===================================  ===================  ============
+
+The die aspect is 1177.92 / 907.20 = 1.2984 and the die is 391 um2 under
+its limit; one row more (233 rows, die 910.98 um high) would put it above
+1,069,000 um2 at this width. The starting utilization is 704,558 /
+1,006,891 = 69.97%. The die is 55,816 um2 (5.0%) and the core 54,229 um2
+(5.1%) smaller than release 1.6's.
+
+The standard cells of release 1.6's routed layout (546,613 um2) fill 71.5%
+of its core less the SRAMs (764,189 um2) and would fill 77.0% of the new
+core less the SRAMs (709,960 um2). Counted on the rows that the halos and
+channels leave (727,827 um2 in release 1.6, about 676,000 um2 here), the
+densities are 75.1% and 80.9%. The cells that the layout adds are not cut
+by area (section 20.3), so the rows of the new core stand at about 81%.
+
+Routing capacity, on the signal layers over the core less the SRAMs (Metal1
+to Metal4 are blocked over them) and Metal5 over the whole core less its
+supply stripes, against release 1.6's routed wire (1,431,486 um in all):
+
+======  =====  ============================  ==========================
+Layer   Pitch  Release 1.6, used / tracks    Compact, at 1.6's wire
+======  =====  ============================  ==========================
+Metal2  0.48   355,828 / 1,592,000 um, 22%   24%
+Metal3  0.42   547,295 / 1,819,000 um, 30%   32%
+Metal4  0.48   275,980 / 1,592,000 um, 17%   19%
+Metal5  0.42   235,118 / 2,173,000 um, 11%   11%
+======  =====  ============================  ==========================
+
+The means stay low; the overflow of release 1.6 (56 gcell edges at global
+route, each by at most two tracks) came from hot spots, chiefly where the
+wires into the scratchpad channel turn round the pair's corners (run 027).
+A standard-cell region 7.1% smaller that keeps the same hot spots is
+expected to overflow more there, so each arrangement is judged by its
+congestion map at global route. The layer means do not show the channels:
+a pair's channel of 51.32 um carries about 61 Metal3 tracks at half use and
+104 Metal5 tracks, and a channel that opens at one end only (B's
+scratchpad and outbound pairs) takes all its wires through that mouth.
+
+20.5 SRAM arrangements
+----------------------
+
+The data flow places the stream pairs: the inbound pair is written from the
+``sin_*`` pins and the outbound pair read towards the ``sout_*`` pins, both
+on the south edge, so the stream pairs keep the south corners of release
+1.6, each with its channel opening towards the pins. The scratchpad pair
+serves the ALUs' loads and stores over the crossbar and has no pin. Three
+places for it were laid out to placement, after the trees and to global
+route, each pair with its channel of 51.32 um and halos of 10 um beside and
+5 um above and below each SRAM:
+
+- A, as release 1.6: the scratchpad pair centred on the north edge, its
+  channel open at both ends. The logic wraps round it, and the wires into
+  the channel turn round its corners.
+- B: the scratchpad pair in the north-east corner above the outbound pair,
+  297.02 um apart (287 um of rows after the halos). The logic keeps the
+  region west of the east column (x below 746.40 um, about 526,600 um2 of
+  rows), facing the west pins, and the gap between the east pairs with the
+  two channels (149,615 um2 of rows, 22%), reached only through the gap's
+  west face and the channels' west mouths. The scratchpad channel opens
+  towards the logic at its west end only.
+- S: the two scratchpad banks side by side at the north edge, each with its
+  pins facing down into the core and no channel between them.
+
+The arrangement taken is the one with the least own power after the trees
+and no worse congestion than release 1.6 at global route, provided that the
+worst path of each class at the slow corner stays within 0.1 ns of the
+others. The register files that the placer puts into B's gap (in the first
+B layout all 340 flops of ``u_rf_div_b`` and of ``u_rf_mul0_a``) lie about
+790 um from ALU0's result, on the one-cycle bypass loop, which the loop
+report times at both corners.
+
+20.6 Power grid
+---------------
+
+The grid keeps the layers, widths and pitch of release 1.6: Metal1 rails on
+every row edge, TopMetal1 straps of 4.0 um at a pitch of 100 um per net
+(VDD and VSS 50 um apart) over the whole core height, and Metal5 stripes of
+1.6 um at 22.68 um over each SRAM. No strap stands within 30 um beside the
+open end of a pair (section 14.5): with the straps' centres at core
+x = 49.04 + 50 n um (die x = 63.92 + 50 n), B's nearest strap edges stand
+30.40 um east of the inbound pair's open end (die x = 431.52 um) and
+30.48 um west of the other pairs' open ends (746.40 um). With 4.0 um straps
+every 50 um an end can be clear by 30 um on one side only, so the next
+strap stands 15.52 um inside the east pairs' channel mouths, over their
+channel rows. The floorplan check holds the 30 um where a level sets
+``pdn_end_clearance``, and its self-test moves the strap east of the
+inbound pair 2 um closer. The core holds 23 straps (12 VSS and 11 VDD), as
+in release 1.6.
+
+Static drop is estimated against release 1.6, which measured 0.187% in
+sign-off. The straps span the core height, 876.96 um against 903.42 um,
+and both cores hold 11 VDD straps, so each strap carries the same current
+over a length 2.9% shorter; the strap term, which grows with the square of
+the length, falls by about 6%, and the rails' term is unchanged (the same
+current a rail length). The drop is expected near release 1.6's 0.187%,
+far within sign-off's 3%.
+
+20.7 Ports and model arcs
+-------------------------
+
+- ``vliw_*`` (3.75 ns budget, 2.5 ns left at 6.25 ns): the 145 west pins
+  keep 9 tracks (3.78 um) and span 544 um above the inbound pair. Their
+  port registers sit at the west edge of the logic, so the port paths keep
+  release 1.6's length. The longest wire of the word is its broadcast from
+  the issue queue to the units, inside the cycle; in the first B layout
+  ``issue_word_q`` reaches its farthest first sink over 801 um against
+  910 um in release 1.6, timed by the path classes.
+- ``sin_*`` and ``sout_*`` (3.0 ns): the 68 south pins stand between the
+  stream pairs (die x = 431.52 to 746.40 um, 315 um against 341 um in
+  release 1.6), each group in its half, 20 um clear of each SRAM. The port
+  registers sit within about 150 um of their pins.
+- ``ring_*`` (18 ns) and the test pins keep ample budgets.
+- Every arc moves with its pin and with the tree. The die is 26 um narrower
+  and 26 um lower, so the clock pin sits lower on the west edge and the
+  trunk to the farthest register (the east column's channels) is about
+  60 um shorter; the mean clock arrival is expected within 0.1 ns of
+  release 1.6's (1.442 ns at the slow corner) unless C3 is taken, which
+  delays it by about 0.4 ns. ``make compact-compare-arcs`` lists every arc
+  against release 1.6's.
+
+20.8 Clock and reset trees
+--------------------------
+
+The trees keep the settings of release 1.6 but for the leaf span of lever
+C2, and, if taken, the cells of C3. The aims are those of release 1.6:
+clock slew at most 150 ps, port registers within 0.1 ns of the mean
+arrival, skew moving by less than 0.05 ns with the span 50 um shorter and
+longer, recovery and removal of the compute reset at both corners. The
+reset tree stays at a fanout of 8 (743 buffers in 5 levels).
+
+20.9 Power
+----------
+
+Release 1.6 signs off at 23.739 mW with 1.062 mW of access power added,
+0.261 mW under the limit. The revision's RTL, workload and access count are
+the same, so it differs by wire, tree and buffers only.
+
+- Signal wire: a standard-cell region 7.1% smaller shortens the wires of
+  the logic by about 3.6% (the square root), about 0.1 mW of switching
+  power. A crowded row
+  raises repair and the length of detours, which takes some of it back.
+- Clock tree: C2 saved 0.2 to 0.6 mW on the tall outline. C3 saved 0.85 mW
+  after the trees there, at the cost of the port-register spread.
+- Buffers: the census gives 2.55 mW to the repair buffers, of which
+  0.39 mW is their internal power; the fanout limit fixes most of them, so
+  no saving is counted.
+- Estimate: 23.4 to 23.7 mW with the count and C1 and C2, within the aim
+  only at its upper edge, so C3 is tried on the taken arrangement against
+  the tree aims. Neighbouring trials differ by up to 0.7 mW routed (run
+  038), so a lever is judged against that noise and on more than one
+  stage.
+
+20.10 Verification and acceptance
+---------------------------------
+
+- Floorplan check with pin sides (streams south, the rest west), die aspect
+  (width over height, 1.28 to 1.32), macros on the row and site grid and
+  not turned, channels, halos and keep-outs, no pin beside an SRAM, pins on
+  tracks, chains and routing layers. Its self-test moves ``sin_valid`` to
+  the west edge and must fail.
+- Own checks with sign-off: loop report at both corners, hold report by
+  class, static drop, view check, four-state, scan shift of all ten chains,
+  power estimate and its self-test, idle power, SRAM count against the
+  addition, reset report, fill margin with the aims of release 1.6 (at
+  least zero at 1.1 times, no worse than -0.192 ns at 1.2 times), arc
+  comparison against release 1.6, equivalence of the final netlist.
+- Acceptance: SIGNOFF PASS with ``power_mw`` at most 24.0 mW with the
+  addition, aiming at 23.7 mW; the tree aims of section 20.8; hold classes
+  at or above their 1.6 figures or each drop with its cause; figures for
+  the chip in the run record (census of release 1.6 and the revision, power
+  by group and unit, idle power, energy per FIR output, slack, loop,
+  recovery and removal, skew and port spread, static drop, congestion, wire
+  length, fill margin, cells and area, arcs).
