@@ -2860,11 +2860,21 @@ far within sign-off's 3%.
 --------------------------
 
 The trees keep the settings of release 1.6 but for the leaf span of lever
-C2, and, if taken, the cells of C3. The aims are those of release 1.6:
-clock slew at most 150 ps, port registers within 0.1 ns of the mean
-arrival, skew moving by less than 0.05 ns with the span 50 um shorter and
-longer, recovery and removal of the compute reset at both corners. The
-reset tree stays at a fanout of 8 (743 buffers in 5 levels).
+C2 and the cells of C3. The aims are those of release 1.6: clock slew at
+most 150 ps, port registers within 0.1 ns of the mean arrival, skew moving
+by less than 0.05 ns with the span 50 um shorter and longer, recovery and
+removal of the compute reset at both corners. The reset tree stays at a
+fanout of 8 (743 buffers in 5 levels).
+
+The first B layouts measured both trees at a span of 100 um (run 040):
+release 1.6's tree kept the port registers within 0.096 and 0.102 ns of the
+mean, and the tree of ``buf_2`` and ``buf_4`` within 0.100 to 0.121 ns at
+spans of 50 to 150 um and 0.107 ns with a skew limit of 0.08 ns. In both
+the early port registers are the ``vliw_word`` and ``vliw_stall`` registers
+beside the clock pin. Where the two aims cannot be met together, the power
+aim is kept and the port-register spread is reported against its aim with
+that cause: the chip takes four macros, so 0.7 mW a macro outweighs
+0.02 ns of spread that sign-off's own limit (0.5 ns) covers many times.
 
 20.9 Power
 ----------
@@ -2882,11 +2892,14 @@ the same, so it differs by wire, tree and buffers only.
 - Buffers: the census gives 2.55 mW to the repair buffers, of which
   0.39 mW is their internal power; the fanout limit fixes most of them, so
   no saving is counted.
-- Estimate: 23.4 to 23.7 mW with the count and C1 and C2, within the aim
-  only at its upper edge, so C3 is tried on the taken arrangement against
-  the tree aims. Neighbouring trials differ by up to 0.7 mW routed (run
-  038), so a lever is judged against that noise and on more than one
-  stage.
+- Estimate: the savings above, 0.4 to 1.0 mW in all, would bring the
+  level to 22.7 to 23.3 mW with the count. Neighbouring trials differ by
+  up to 0.7 mW routed (run 038), so a lever is judged against that noise
+  and on more than one stage.
+- Measured (run 040): B with release 1.6's tree at 100 um drew 22.881 mW
+  routed by the own estimate, about 23.82 mW with the count and sign-off's
+  usual 0.12 mW below the own estimate, over the aim. With C3 the same
+  layout drew 22.161 mW, about 23.1 mW, so C3 is taken.
 
 20.10 Verification and acceptance
 ---------------------------------
