@@ -20,6 +20,28 @@ alc_cluster,synth_cells,18487
 alc_cluster,timed_endpoints,33429
 alc_cluster,vliw_words_per_cycle,1
 alc_cluster,wire_length_um,1.44168e+06
+alc_cluster_compact,bench_fir_cycles,1920
+alc_cluster_compact,bench_fir_outputs,240
+alc_cluster_compact,bench_power_from_ns,3856
+alc_cluster_compact,bench_power_to_ns,17617
+alc_cluster_compact,bench_vliw_cycles,1920
+alc_cluster_compact,bench_vliw_words,1920
+alc_cluster_compact,cell_area_um2,547597
+alc_cluster_compact,core_area_um2,1.00689e+06
+alc_cluster_compact,die_area_um2,1.06861e+06
+alc_cluster_compact,die_aspect,1.29841
+alc_cluster_compact,excepted_endpoints,11626
+alc_cluster_compact,exceptions,12
+alc_cluster_compact,fir_cycles_per_output,8
+alc_cluster_compact,hold_slack_ns,0.063731
+alc_cluster_compact,max_delays_ns,46.25
+alc_cluster_compact,period_ns,6.25
+alc_cluster_compact,power_mw,23.0657
+alc_cluster_compact,setup_slack_ns,0.219692
+alc_cluster_compact,synth_cells,20162
+alc_cluster_compact,timed_endpoints,33463
+alc_cluster_compact,vliw_words_per_cycle,1
+alc_cluster_compact,wire_length_um,1.39895e+06
 alc_cluster_dense,bench_fir_cycles,1920
 alc_cluster_dense,bench_fir_outputs,240
 alc_cluster_dense,bench_power_from_ns,3832
