@@ -1397,3 +1397,134 @@ capture registers. Its fill must raise the macro's line capacitance by
 less than about 19%: the setup slack is +0.188 ns with every capacitance
 10% higher and -0.016 ns at 20% (``make tall-fill-margin``). The scan chains
 keep ten chains of the lengths of release 1.6, in a new order.
+
+22 Release 1.8: the compact revision for the four-cluster chip
+==============================================================
+
+22.1 What changed
+-----------------
+
+Release 1.8 adds ``alc_cluster_compact``, the 160 MHz power revision of
+release 1.6 laid out again at 70% starting utilization in an outline of
+1177.92 x 907.20 um (1,068,609 um2, width over height 1.2984), 55,816 um2
+smaller than release 1.6's. It is the macro that the four-cluster chip
+should take. The cell is named ``alc_cluster``. Its RTL, function,
+scheduled latencies, ports, scan chain lengths, clocks and port budgets are
+those of release 1.6, and its final netlist is proved equal to that RTL.
+The layout differs (``doc/plan.rst`` section 20,
+``runs/040-compact-outline.rst``):
+
+- the stream pairs keep the south corners, and the scratchpad pair stands
+  in the north-east corner above the outbound pair;
+- the pins keep the sides and order of release 1.6 on the smaller die;
+- the clock tree is built of ``sg13g2_buf_2`` and ``buf_4`` at a leaf span
+  of 100 um, and the clock comes about 0.21 ns later.
+
+The views are built by ``make compact-views`` into ``build/compact/views``,
+with the LEF, the timing models and ``MANIFEST.txt`` committed in
+``views/1.8/``.
+
+22.2 Outline and pins
+---------------------
+
+The pins are listed in the following table against release 1.6. Every
+signal pin is 1.0 x 0.2 um at the die edge, on the track grid of its layer.
+
+==================  =====  ======  ==============================  ==============================
+Group               Pins   Edge    Release 1.6                     Release 1.8
+==================  =====  ======  ==============================  ==============================
+Broadcast (VLIW,    145    west    y = 346.92 to 891.24 um at      y = 333.48 to 877.80 um at
+stall, ring,                       3.78 um on Metal3; ``clk`` at   3.78 um on Metal3; ``clk`` at
+clocks, reset,                     675.78, ``rst_n`` 672.00,       662.34, ``rst_n`` 658.56,
+test, scan)                        ``clk_ring`` 426.30             ``clk_ring`` 412.86
+``sin_*``           34     south   x = 458.88 to 585.60 um at      x = 459.84 to 570.72 um at
+                                   3.84 um, Metal2 and Metal4      3.36 um, Metal2 and Metal4
+``sout_*``          34     south   x = 619.20 to 745.92 um         x = 607.68 to 718.56 um
+==================  =====  ======  ==============================  ==============================
+
+Every pin keeps its order and layer; the broadcast pins move 13.44 um
+down with the lower die, and the stream pins lie closer together in the
+pocket between the south pairs (die x = 431.52 to 746.40 um). The supply
+pins are the TopMetal1 straps, 4.0 um wide, from y = 14.90 to 892.30 um,
+with centres at die x = 63.92 + 100 n um (VSS) and 113.92 + 100 n um
+(VDD), n = 0 to 10 for each. The obstructions cover the whole die
+on Metal1 to Metal5 with a notch at each signal pin.
+
+22.3 Power
+----------
+
+The sign-off of release 1.8 adds the SRAM access power as release 1.6 does
+(0.177 mW to each 256 x 32, checked against the count by ``make
+compact-sram-energy``). The figures on the FIR workload at 6.25 ns are
+listed in the following table.
+
+==================================  =================  =================
+Figure                              Release 1.6        Release 1.8
+==================================  =================  =================
+Sustained, sign-off analysis        22.68 mW           22.00 mW
+Sustained, with the access power    23.74 mW           23.07 mW
+Limit                               24.0 mW            24.0 mW
+Clock tree buffers and gates        5.47 mW            4.97 mW
+Registers                           10.98 mW           10.96 mW
+Logic and repair                    6.07 mW            5.92 mW
+Static drop, VDD                    0.187%             0.104%
+Idle (own simulation)               3.82 mW            3.39 mW
+Energy per FIR output, with count   1.19 nJ            1.15 nJ
+==================================  =================  =================
+
+Four clusters draw 92.3 mW on the sustained workload at 160 MHz with the
+access power counted, 2.7 mW less than four of release 1.6, and 13.6 mW
+idle. The margin under the limit is 0.93 mW a cluster; glitch power is not
+counted.
+
+22.4 Clocks, budgets and timing models
+--------------------------------------
+
+The budgets, modes and uncertainties are those of section 18.2. The mean
+clock arrival at the registers, as the SDC of the views notes it:
+
+============  ============  ============  ============
+Clock         Slow          Typical       Fast
+============  ============  ============  ============
+``clk``       1.470 ns      0.942 ns      0.628 ns
+``clk_ring``  0.989 ns      0.636 ns      0.427 ns
+============  ============  ============  ============
+
+The port registers of ``clk`` lie within 0.138 ns of their mean at the slow
+corner; the inbound port register ``u_inbound.beat_q`` is the latest, and
+the VLIW port registers beside the clock pin the earliest. The models pass
+the view check (425 arcs a corner). ``make compact-compare-arcs`` times the
+1.6 and 1.8 models in the same port environment; 192, 174 and 157 arcs of
+425 are worse for the chip by more than 0.05 ns at the slow, typical and
+fast corners, most of them by the later clock. The arcs that change most
+are listed in the following table (ns).
+
+=============================================  ========  ========  ========  ========
+Arc                                            1.6 slow  1.8 slow  1.6 fast  1.8 fast
+=============================================  ========  ========  ========  ========
+``test_mode`` hold against ``clk``             0.114     1.018     0.080     0.423
+``vliw_word[107]`` hold                        0.674     1.148     0.291     0.472
+``sout_data[29]`` clock to output              2.175     2.769     0.894     1.069
+=============================================  ========  ========  ========  ========
+
+Every clock-to-output arc grows by 0.123 to 0.594 ns at the slow corner,
+and every input setup arc falls by up to 0.785 ns. Every arc stays inside
+its port budget.
+
+22.5 What the chip changes
+--------------------------
+
+A chip takes release 1.8 as a new macro in place of release 1.6: its LEF,
+GDS, netlist, SPEF, timing models, SDC and scan chain file are those of
+``build/compact/views`` (listed in ``views/1.8/MANIFEST.txt``). The pins
+keep their edges and order, so the sequencer's broadcast channel and the
+stream register file meet them as before, at the positions of section
+22.2. Its TopMetal2 grid joins the straps through TopVia2 cuts, at least
+two a strap crossing. The chip times the ports with the 1.8 models: the
+sequencer must hold ``vliw_word`` up to 0.47 ns longer after the clock
+(0.18 ns at the fast corner) and ``test_mode`` up to 1.02 ns, and the
+stream register file receives ``sout_*`` up to 0.59 ns later. Its fill must
+raise the macro's line capacitance by less than about 20%: the setup slack
+is +0.188 ns with every capacitance 10% higher and +0.020 ns at 20%
+(``make compact-fill-margin``). The scan chains keep ten chains of the
+lengths of release 1.6, in a new order.

@@ -208,3 +208,11 @@ stream, and every other port on the west edge in the order of the wide
 macros. A chip that places it mirrored about its vertical axis (MY) finds
 the streams on the west edge and the other ports on the east edge, at the
 same heights (``doc/integration.rst``, section 21.2).
+
+9 Compact revision
+==================
+
+``alc_cluster_compact`` (release 1.8) has the ports, protocols, timing and
+rules of sections 1 to 6, on the edges and in the order of the wide
+macros. Only the pin positions differ with its smaller die
+(``doc/integration.rst``, section 22.2).

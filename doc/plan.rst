@@ -2822,8 +2822,8 @@ every 50 um an end can be clear by 30 um on one side only, so the next
 strap stands 15.52 um inside the east pairs' channel mouths, over their
 channel rows. The floorplan check holds the 30 um where a level sets
 ``pdn_end_clearance``, and its self-test moves the strap east of the
-inbound pair 2 um closer. The core holds 23 straps (12 VSS and 11 VDD), as
-in release 1.6.
+inbound pair 2 um closer. The core holds 22 straps (11 of each net)
+against 23 in release 1.6 (12 VSS and 11 VDD).
 
 Static drop is estimated against release 1.6, which measured 0.187% in
 sign-off. The straps span the core height, 876.96 um against 903.42 um,
