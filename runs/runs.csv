@@ -39,3 +39,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 038,tall-closing-layout,e65fc5a,signoff pass (tall --record),0.374,0.000,0.088,0,0,547930,1060858
 039,release-1.7-clean-checkout,e65fc5a,signoff pass (eight levels),0.374,0.000,0.088,0,0,547930,1060858
 040,compact-closing-layout,ba1272a,signoff pass (compact --record),0.220,0.000,0.064,0,0,547597,1006891
+041,release-1.8-clean-checkout,ba1272a,signoff pass (nine levels),0.220,0.000,0.064,0,0,547597,1006891
