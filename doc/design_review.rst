@@ -600,3 +600,64 @@ the layout that is released was built. The runs that cover each fix are in
      - low
      - Text corrected (plan 20.4, 20.5, 20.7, 20.9)
      - None needed
+
+12 Findings on the plan of the filled macro
+===========================================
+
+The plan of the filled level (``doc/plan.rst`` section 21) was reviewed
+against the requirements, the locked limits of the level, the kit's density
+and fill decks, and trial fills and extractions of release 1.8's routed
+database, with the cases in the following table. The first filled layout
+(plan F1) was built while the review ran, and its figures entered the fixes;
+the plan was corrected before the fill plan that is released was chosen. The
+runs that cover each fix are in ``runs/043-fill-plans.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-81
+     - The capacitance and slack figures of plan 21.6 came from a trial with 1.0 um to drawn metal and smaller shapes, not from F1: the router's F1 fill alone adds 6.5% (90th percentile 12.1%, clock nets 11.9%, port nets 20 to 32%), so the expected 0.03 to 0.1 ns of setup and 0.1 to 0.3 mW were low, and the fill margin at 1.2 times could pass the -0.192 ns aim
+     - high
+     - Plan 21.6 gives the figures of the built F1 layout by class of net (6.85% in all, clock 12.8%, ports 37.5%), its slack, fill margin (+0.093 and -0.188 ns) and power (+0.34 mW), and the fill plans F2 and F3 that keep fill further from the clock and port wires
+     - ``make filled-capacitance``, ``filled-timing-report``, ``filled-fill-margin``, ``filled-power-estimate``; trials F1 to F3
+   * - DR-82
+     - Metal2 cannot reach the aim of 38%: after the router's fill, 106,176 um2 of Metal2 stay free at 0.42 um from all metal, but only 16,467 um2 of it takes a shape 1.0 um wide, so F1 ends at 35.53%, and any plan that keeps fill further from wires on Metal2 takes it under 35% (F2: 33.86%)
+     - high
+     - The aims are set per layer from the measured top-up: Metal2 at the 35% rule, the other metals at 35% with the margin each plan reaches; no plan keeps more than the common clearance on Metal2 (plan 21.6, 21.8)
+     - ``make filled-density``; the density deck in sign-off
+   * - DR-83
+     - The locked limits judge the density rules, and ``TM2.c`` (25% of TopMetal2) fails at 0% because the macro leaves TopMetal2 to the chip, so the level can never reach SIGNOFF PASS, and the kit has no waiver on IHP
+     - high
+     - The acceptance is SIGNOFF OPEN with ``TM2.c`` the only open item, listed in ``signoff/pending`` with the requirement as its reason; no TopMetal2 is drawn and the density rules stay in the sign-off, as the limits set them (plan 21.1, 21.8)
+     - The level's sign-off run; ``signoff/pending``
+   * - DR-84
+     - The filler width and spacing rules (``MFil.a1``, ``MFil.b``, ``TM1Fil.a``, ``AFil.a1``, ``GFil.b`` and others) are only in the kit's extra rules, which a ``--release`` run of over 10,000 cells leaves out; the plan gave no run time, and the kit's rule values file lists 2.0 and 0.6 um for its own filler pattern where the deck checks 1.0 and 0.42 um
+     - medium
+     - The level is judged by plain runs, which include the extra rules, with their run time in the run record; plan 21.3 quotes the values that the deck checks
+     - The level's sign-off run (drc with its extra parts)
+   * - DR-85
+     - Hold was to be judged with fill on every net and without fill; the worst case for hold, the capture clock with fill and the data path without, was in neither
+     - medium
+     - Two bounds: hold with the clock nets taken from the extraction with fill and all other nets from the one without, setup the other way round (plan 21.6, 21.9)
+     - ``make filled-hold-bound``, ``make filled-setup-bound``
+   * - DR-86
+     - No aim bounded skew, port-register spread or the arcs with fill, so no result could fail; release 1.8 already misses the port-register aim of 0.1 ns
+     - medium
+     - Aims: skew and port-register spread no more than 0.02 ns above release 1.8's (0.245 and 0.138 ns at the slow corner), sign-off's own clock limits, every arc of the models inside its port budget, and each arc that moves by more than 0.05 ns listed for the chip (plan 21.9)
+     - Sign-off clocks and sdc checks, ``make filled-check-views``, ``filled-compare-arcs``
+   * - DR-87
+     - Front-end fill at 1.1 um from an SRAM outline would stand 0.875 um from the SRAM's NWell, which reaches 0.225 um outside the outline, against 1.0 um (``AFil.d``); ``AFil.i`` was missing from the table
+     - low
+     - The script keeps its clearance from the drawn layers of the streamed layout (NWell, Activ, GatPoly, Cont, implants, PWell:block, TRANS), SRAMs included, as well as from every outline; ``AFil.i`` added (plan 21.3)
+     - The main and extra rules in the level's sign-off
+   * - DR-88
+     - Metal5 outside the SRAMs is 6.5% of that area, not about 12%; ``scripts/density.py`` measures four windows where the deck checks three, and the deck did not flag the lower-left window at 16.4% of Metal2
+     - low
+     - Figures corrected; plan 21.2 says that the report takes one window more than the deck and is the stricter
+     - None needed

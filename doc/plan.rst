@@ -2922,3 +2922,277 @@ the same, so it differs by wire, tree and buffers only.
   by group and unit, idle power, energy per FIR output, slack, loop,
   recovery and removal, skew and port spread, static drop, congestion, wire
   length, fill margin, cells and area, arcs).
+
+21 Filled compact macro (release 1.9)
+=====================================
+
+21.1 Sources and aim
+--------------------
+
+``alc_cluster_compact_fill`` is release 1.8 filled for hand-off. Its cells,
+wires, vias, pins and power grid are those of release 1.8's routed database
+(``build/compact/flow/6_1_final.odb``), and a scripted stage adds fill
+shapes on every layer that the macro owns: Activ, GatPoly, Metal1 to Metal5
+and TopMetal1. TopMetal2 belongs to the chip and gets none. The cell name
+stays ``alc_cluster``, and the RTL, testbench, constraints and limits are
+those of release 1.8 with the kit's density rules judged
+(``signoff/alc_cluster_compact_fill.limits.toml``, ``[decks] density =
+true``). Releases 1.0 to 1.8 build as they are.
+
+The locked limits judge the kit's density rules, TopMetal2's among them,
+which the macro cannot meet because it leaves that layer to the chip. The
+level is therefore accepted with SIGNOFF OPEN and ``TM2.c`` as the only open
+item in ``signoff/pending`` (section 21.8), every other check passed, setup,
+hold and loop slack at least zero at both corners and ``power_mw`` at most
+24.0 mW with the SRAM access power added, all with the fill's capacitance,
+and the fill margin of release 1.8 on top of the fill.
+
+21.2 Baseline
+-------------
+
+The kit's density rules on release 1.8's GDS as built (run 042: sign-off's
+``drc`` group alone with ``density = true``, its own output folder; the
+density deck took 254 s on one thread). Window figures are those of
+``scripts/density.py``, which counts as the deck does (drawing, filler and,
+for Activ, its mask purpose, with slits taken out) and agrees with each
+window that the deck flags. It takes four windows of 800 x 800 um at a step
+of 400 um, the last flush with the far edge, one more than the deck checks
+(the deck left the lower-left window, at 16.4% of Metal2, unchecked), so its
+worst window is the stricter figure.
+
+===========  =========================  ========  ============  ============  ======
+Layer        Rules (section)            Die %     Worst window  Best window   Result
+===========  =========================  ========  ============  ============  ======
+Activ        AFil.g, g1, g2, g3 (5.6)   35.66     36.50         37.97         pass
+GatPoly      GFil.g (5.9)               17.87     17.24         17.97         pass
+Metal1       M1.j, k (5.16); M1Fil.h,   34.11     34.92         36.29         M1.j
+             k (5.18)
+Metal2       M2.j, k (5.17); M2Fil.h, k 17.50     14.76         17.90         j, Fil.h
+Metal3       same                       21.47     19.48         22.70         j, Fil.h
+Metal4       same                       18.68     14.18         19.66         j, Fil.h
+Metal5       same                       8.73      8.27          9.81          j, Fil.h
+TopMetal1    TM1.c, d (5.22)            7.23      7.36          7.36          TM1.c
+TopMetal2    TM2.c, d (5.25)            0.00      0.00          0.00          TM2.c
+===========  =========================  ========  ============  ============  ======
+
+Minimums: 35% over the die for Activ and Metal1 to Metal5, 25% in any
+window for Activ and the metals, 15% for GatPoly, 25% for TopMetal1 and
+TopMetal2. Maximums: 55% (Activ), 60% (metals), 65% and 75% in a window,
+70% (top metals). The six SRAMs (296,900 um2, 27.8% of the die) bring
+their own layout: Metal1 39.1%, Metal2 36.5%, Metal3 40.2%, Metal4 47.3%
+of their outline, Activ 37.0%, GatPoly 19.7%, and no Metal5, TopMetal1 or
+mark of a no-fill area (``*.nofill``, ``NoMetFiller``). The rest of the die
+holds Metal2 at about 10% and Metal5 at 6.5% (the straps and routes over the
+SRAMs make up the rest of Metal5's 8.73%), so the minimum on the metals is
+reached only by fill in the standard-cell region.
+
+21.3 Fill shapes
+----------------
+
+Figures from *SG13G2 Layout Rules*, sections 5.6 (Activ:filler), 5.9
+(GatPoly:filler), 5.18 (Metal(n):filler) and 5.23 (TopMetal1:filler), with
+the values that the kit's DRC deck checks. The kit's rule values file gives
+larger ones (2.0 um wide, 0.6 um apart) for its own filler pattern, which is
+not used. All fill is drawn on the filler purpose (datatype 22), which the
+density deck counts. The filler width and spacing rules are among the kit's
+extra rules, which every run of the level includes (no run is a
+``--release`` run, which leaves them out above 10,000 cells).
+
+=========  ========================  ===================  =====================  ==================
+Layer      Kit rules                 Shapes               Clearance              Held in
+=========  ========================  ===================  =====================  ==================
+Metal1 to  width 1.0 to 5.0 um       5 x 5, then 5 x 1    0.42 um to any drawn   database (DEF
+Metal5     (MFil.a1, a2); space      along the layer's    metal, pin or          FILLS), first by
+           0.42 (MFil.b); 0.42 to    direction, 1 x 5,    obstruction; 1.0 um    the router's fill
+           metal (MFil.c); 1.0 to    2 x 1, 1 x 1 um;     to the die edge;       command, then a
+           TRANS (MFil.d)            0.42 um apart        section 21.4           top-up (21.5)
+TopMetal1  width 5.0 to 10.0 um      10 x 10, 5 x 10,     3.0 um to the straps   database, the
+           (TM1Fil.a, a1); space     5 x 5 um; 3.0 um     and the die edge       router's fill
+           3.0 (TM1Fil.b), 3.0 to    apart                                       command
+           TopMetal1 (c), 4.9 to
+           TRANS (d)
+Activ      width 1.0 to 5.0 um       3 x 3 um squares     1.1 um to every        GDS only (top
+           (AFil.a1, a); space 0.42  on a 4.4 um          instance outline and   cell), own script
+           (b), 0.42 to Activ (c1),  checkerboard         1.1 um to drawn        (21.5)
+           1.1 to Cont and GatPoly                        Activ, GatPoly, Cont,
+           (c), 1.0 to NWell (d),                         NWell, implants,
+           1.0 to TRANS (e), 1.5                          PWell:block and
+           to PWell:block (i)                             TRANS of the streamed
+                                                          layout, SRAMs
+                                                          included; 1.0 um to
+                                                          the die edge
+GatPoly    width 0.7 to 5.0 um       2 x 2 um squares     as Activ; never over   GDS only, own
+           (GFil.b, a); space 0.8    on the other cells   Activ fill, so that    script
+           (c); 1.1 to Activ,        of the checkerboard  no fill forms a gate
+           GatPoly, Cont, pSD,                            (GFil.j does not
+           nSD:block, SalBlock (d);                       arise)
+           1.1 to NWell (e), TRANS
+           (f)
+=========  ========================  ===================  =====================  ==================
+
+The kit's own fill scripts are not used: the router's fill command and the
+project's script take their figures from this table. The router's fill
+command skips GatPoly and the technology LEF has no Activ layer,
+so the front-end fill is drawn into the GDS by the project's script, where
+sign-off allows extra shapes in the top cell but no device layer over a
+cell.
+
+21.4 What stays clear
+---------------------
+
+- SRAMs: no fill on Metal1 to Metal5 over an SRAM or within 1.0 um of its
+  outline. Their layouts have no Metal5, and Metal5 fill 1.2 um above their
+  Metal4 wiring would load nets inside the memory that its Liberty does not
+  see. TopMetal1 fill may cross them as the straps do (3.0 um of
+  dielectric and more above Metal5, and the SRAMs draw nothing above
+  Metal4). No front-end fill within 1.1 um of an SRAM.
+- Pins: no fill on a signal pin's layer within 2.0 um of the pin, which
+  covers the abstract's notch (the pin widened by 0.6 um along its edge) and
+  a chip wire's 0.42 um clearance beyond it; the abstract's obstructions on
+  the other layers keep chip wires and vias off the pin's surroundings.
+- Die edge: fill keeps 1.0 um (metals and front end) and 3.0 um
+  (TopMetal1) from the die edge, so that the chip's fill may come up to
+  the macro's outline and still keep the filler spacing (0.42, 0.8 and
+  3.0 um) across it.
+- Clock and port nets: on Metal3 to Metal5 and TopMetal1, fill keeps
+  1.0 um from the wires of every clock net and of every net on a signal pin
+  (plan F3 of section 21.6). Metal2 keeps the common 0.42 um, because the
+  wider clearance took it under its 35% minimum.
+- No cell is added or moved for density: front-end fill goes only where no
+  cell is, namely the ring of 14.88 and 15.12 um between the die edge and
+  the rows, the SRAM halos (10 um beside, 5 um above and below each SRAM)
+  and the SRAM channels where they hold no rows.
+
+21.5 Fill stage
+---------------
+
+``make filled-gds`` and the ``filled-*`` targets build the level in
+``build/compact_fill`` from release 1.8's routed database:
+
+1. ``flow/fill.tcl`` (the router): reads the 1.8 database, runs the
+   router's fill command on Metal1 to Metal5 and TopMetal1 with a rules
+   file that it writes from the settings (``flow/compact_fill.tcl``), and
+   removes each fill shape within a keep-out of section 21.4, finding SRAM
+   instances, pins and the clock and port nets by query. It writes the
+   keep-outs for the next step.
+2. ``scripts/fill_topup.py`` (KLayout): streams that database with the
+   cells' layouts, measures each layer, and where a metal stays under its
+   aim (38% over the die, 28% in each window) draws more fill of the same
+   sizes into the space that the command left, with the same clearances and
+   keep-outs. It draws the front-end fill of section 21.3
+   into a GDS of its own.
+3. ``flow/fill_import.tcl`` (the router): adds the top-up shapes to the
+   database as fill, and writes the final database, DEF and netlist.
+4. The GDS is streamed from the final DEF, fill included, with the
+   front-end fill merged into the top cell.
+
+With the fill's area set to the die, the router's fill command reaches
+Metal2 35.10% and Metal3 36.81% at 0.42 um (plan F1), and places its shapes
+on a grid that leaves narrow gaps empty. Metal2 cannot go much further: of
+the 106,176 um2 left free at 0.42 um from all metal, 16,467 um2 take a
+shape 1.0 um wide, and the top-up raises it to 35.53%.
+
+21.6 Effect on timing and power
+-------------------------------
+
+The extraction that the project's reports use (the router's
+``extract_parasitics`` on the final DEF with the kit's rules) sees fill
+held in the database: the filled DEF gives every net the same resistors and
+couplings and more capacitance to ground. Fill has no net, so its coupling
+is taken as capacitance to ground. That is an upper bound on each net,
+since floating fill couples two wires in series and adds less. Whether
+sign-off's own extraction sees the fill is found by comparing its timing
+and power on the filled level with release 1.8's and with the project's
+figures with and without fill. Where it does not, the project's timing and
+power with fill stand as own checks beside sign-off.
+
+Two more bounds cover the mix that the grounded fill hides. Hold is worst
+with the clock nets at their filled capacitance and every other net bare,
+and setup with the reverse, so each is timed with a parasitics file that
+takes the clock nets from one extraction and the rest from the other
+(``make filled-hold-bound``, ``filled-setup-bound``). The fill margin is
+taken again on top of the fill, at 1.1 and 1.2 times the filled
+parasitics, with release 1.8's aims (at least 0 and -0.192 ns).
+
+Three fill plans were laid out and timed, each with the own timing and
+power of its routed layout (run 043). F1 keeps every shape 0.42 um from all
+metal. The clock and port nets gained most, so F2 and F3 keep fill 1.0 um
+from their wires. F2 does so on every layer and F3 on Metal3 and above. The
+following table compares them with release 1.8 (setup and loop at the slow
+corner, hold at the fast, own power estimate without the access power).
+
+==========================  ========  ========  ========  ========
+Figure                      1.8       F1        F2        F3
+==========================  ========  ========  ========  ========
+Capacitance added, all      --        6.85%     5.83%     5.96%
+Clock nets                  --        12.78%    8.67%     9.07%
+Nets on a signal pin        --        37.54%    24.76%    30.22%
+Setup, ns                   +0.213    +0.195    +0.198    +0.197
+Hold, ns                    +0.067    +0.061    +0.064    +0.064
+Bypass loop, ns             +0.532    +0.376    +0.423    +0.420
+Fill margin at 1.1, ns      +0.188    +0.093    +0.136    +0.135
+Fill margin at 1.2, ns      +0.020    -0.188    -0.131    -0.136
+Own power, mW               22.118    22.462    22.391    22.396
+Metal2 over the die         17.50%    35.53%    33.86%    35.57%
+==========================  ========  ========  ========  ========
+
+F1 meets every aim, with 4 ps to spare at 1.2 times. F2 gains 0.057 ns
+there and 0.07 mW, but takes Metal2 under its minimum. F3 keeps nearly all
+of F2's gain and Metal2 above 35%, so F3 is taken. No cell or wire is
+changed.
+
+Power: switching power grows with the capacitance, most on the clock nets,
+which toggle every cycle. F3 adds 0.28 mW to the own estimate of release
+1.8, against the 0.934 mW left under 24.0 mW with the access power counted.
+
+21.7 Abstract and timing models
+-------------------------------
+
+- The abstract obstructs Metal1 to Metal5 over the whole die less the pin
+  notches, as in release 1.8, and now TopMetal1 too, over the whole die
+  less the supply pins' own shapes, so that the chip routes nothing over the
+  fill and reaches every strap from TopMetal2.
+- The timing models are characterised from the parasitics with fill, so
+  they carry it; the arcs that differ from release 1.8 by more than 0.05 ns
+  are listed in the integration notes (``make filled-compare-arcs`` against
+  ``views/1.8``).
+
+21.8 Density expected and what stays open
+-----------------------------------------
+
+The top-up aims at 38% over the die and 28% in every window, which each
+metal but Metal2 reaches. Metal2 is held to its rule of 35%, the most that
+the clearances allow (section 21.5). No layer may exceed 55% over the die
+or 70% in a window, TopMetal1 is aimed at 40 to 60%, and Activ and GatPoly
+stay above their baseline. TopMetal2 stays at 0%. ``TM2.c`` therefore fails
+by the specification, which leaves TopMetal2 to the chip, and it stands in
+``signoff/pending`` with that reason. It is not a fault of the sign-off
+command. The chip's fill of TopMetal2 over the macro brings that layer up.
+
+21.9 Verification and acceptance
+--------------------------------
+
+- Frozen: sign-off's ``frozen`` check against release 1.8's final DEF for
+  the netlist, placement, pins and outline, and the project's comparison of
+  every line of the final DEF outside its FILLS section with release 1.8's,
+  whose self-test moves one routed wire by one grid step and must fail.
+- Sign-off with every check that release 1.8 passed and the density rules;
+  the main and extra DRC rules on the fill; LVS with the fill floating.
+- Own checks: those of release 1.8 on the filled layout (timing and hold
+  reports, loop report, static drop, power estimate and its self-test, idle
+  power, SRAM count, reset report, equivalence, four-state, scan shift,
+  view check, arcs against views/1.8), the fill margin on top of the fill,
+  the hold and setup bounds of section 21.6, and the capacitance added by
+  class of net. The floorplan checks and their self-tests are release
+  1.8's, which the frozen checks hold unchanged, and run with that level.
+- Aims with fill: skew and port-register spread at most 0.02 ns above
+  release 1.8's (0.245 and 0.138 ns at the slow corner), sign-off's own
+  clock limits, every arc of the timing models inside its port budget, and
+  each arc that moves by more than 0.05 ns against release 1.8 listed for
+  the chip.
+- Figures for the chip in the run record: each density rule before and
+  after (global and worst window), fill shapes and area per layer, GDS size,
+  the run time of the DRC and density rules, capacitance added by class,
+  setup and hold at both corners, loop slack, skew and port spread, power
+  with the fill with and without the access power, and the arcs that
+  differ.

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# density.py  Metal density of a GDS against the kit's rules
+# density.py  Density of a GDS against the kit's rules
 # ----------------------------------------------------------------------------
+# Figures of each layer that the kit's density rules judge (SG13G2 Layout
+# Rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25): over the die and in
+# its 800 x 800 um windows, drawing and filler together, slits taken out.
 import argparse
 import json
 import re
@@ -10,6 +13,9 @@ import sys
 import klayout.db as db
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+# Front-end layers, which the stream map does not name: purposes that count,
+# read from the layer properties
+FRONT_END = {"Activ": ["drawing", "filler", "mask"], "GatPoly": ["drawing", "filler"]}
 
 
 # ============================================================================
@@ -42,6 +48,19 @@ def read_slits(path):
     return slits
 
 
+def read_purposes(path):
+    # Sources of the front-end purposes that count towards density
+    with open(path) as properties:
+        text = properties.read()
+    sources = {}
+    for layer, purposes in FRONT_END.items():
+        for purpose in purposes:
+            match = re.search(rf"<name>{layer}\.{purpose}</name>\s*<source>(\d+)/(\d+)", text)
+            if match:
+                sources.setdefault(layer, []).append((int(match.group(1)), int(match.group(2))))
+    return sources
+
+
 def read_rules(paths):
     values = {}
     for path in paths:
@@ -52,8 +71,15 @@ def read_rules(paths):
 
 def layer_rules(values, layer):
     # name, scope (global or window), bound (min or max), limit
-    if layer == "TopMetal1":
-        return [("TM1.c", "global", "min", values["TM1_c"]), ("TM1.d", "global", "max", values["TM1_d"])]
+    if layer == "Activ":
+        return [("AFil.g", "global", "min", values["AFil_g"]), ("AFil.g1", "global", "max", values["AFil_g1"]),
+                ("AFil.g2", "window", "min", values["AFil_g2"]), ("AFil.g3", "window", "max", values["AFil_g3"])]
+    if layer == "GatPoly":
+        return [("GFil.g", "global", "min", values["GFil_g"])]
+    if layer.startswith("TopMetal"):
+        index = layer[-1]
+        return [(f"TM{index}.c", "global", "min", values[f"TM{index}_c"]),
+                (f"TM{index}.d", "global", "max", values[f"TM{index}_d"])]
     index = layer[-1]
     key = "M1" if index == "1" else "Mn"
     return [
@@ -98,7 +124,7 @@ def region(layout, top, source):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reports the metal density of a GDS against the kit's rules.")
+    parser = argparse.ArgumentParser(description="Reports the density of a GDS against the kit's rules.")
     parser.add_argument("--gds", required=True, help="GDS to measure")
     parser.add_argument("--top", required=True, help="name of the top cell")
     parser.add_argument("--map", required=True, help="stream layer map of the kit")
@@ -134,22 +160,30 @@ def main():
     size = values["MFil_h_w"]
     boxes = windows(die, size, 0.5 * size)
 
-    # Drawing and fill less slits, as the deck counts them
-    results, unreadable = [], []
+    # Drawing and fill less slits, as the deck counts them. The front-end
+    # layers and every metal layer that the block draws must have shapes;
+    # TopMetal2 is the chip's and may be empty.
+    purposes = read_purposes(args.properties)
+    sources = {layer: purposes.get(layer, []) for layer in FRONT_END}
     for layer in LAYERS:
-        metal = region(layout, top, drawing[layer])
-        if metal is None or metal.is_empty():
-            unreadable.append(f"{layer} ({drawing[layer][0]}/{drawing[layer][1]})")
+        sources[layer] = [drawing[layer]] + ([fill[layer]] if layer in fill else [])
+    sources["TopMetal2"] = [drawing["TopMetal2"]] + ([fill["TopMetal2"]] if "TopMetal2" in fill else [])
+    results, unreadable = [], []
+    for layer, layer_sources in sources.items():
+        shapes = db.Region()
+        for source in layer_sources:
+            part = region(layout, top, source)
+            if part is not None:
+                shapes += part
+        if shapes.is_empty() and layer != "TopMetal2":
+            unreadable.append(f"{layer} ({', '.join(f'{number}/{datatype}' for number, datatype in layer_sources)})")
             continue
-        extra = region(layout, top, fill.get(layer))
-        if extra is not None:
-            metal += extra
         slit = region(layout, top, slits.get(layer))
         if slit is not None:
-            metal -= slit
-        metal.merge()
-        area = metal.area() * dbu * dbu
-        window_densities = [metal.area(box.to_itype(dbu)) * dbu * dbu / box.area() for box in boxes]
+            shapes -= slit
+        shapes.merge()
+        area = shapes.area() * dbu * dbu
+        window_densities = [shapes.area(box.to_itype(dbu)) * dbu * dbu / box.area() for box in boxes]
         results.append((layer, area / die_area, min(window_densities), max(window_densities)))
         print(f"density: {layer} {100 * area / die_area:.2f}%")
     if unreadable:
@@ -164,7 +198,7 @@ def main():
         f"{'layer':<10} {'gds':>6} {'die %':>7} {'min window %':>13} {'max window %':>13}",
     ]
     for layer, die_density, low, high in results:
-        source = f"{drawing[layer][0]}/{drawing[layer][1]}"
+        source = f"{sources[layer][0][0]}/{sources[layer][0][1]}"
         lines.append(f"{layer:<10} {source:>6} {100 * die_density:7.2f} {100 * low:13.2f} {100 * high:13.2f}")
 
     lines += ["", f"{'rule':<9} {'layer':<10} {'scope':<7} {'limit':>9} {'measured':>9}  result"]
