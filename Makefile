@@ -190,13 +190,17 @@ GDS_MAP   := $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
-IN_gds    = scripts/merge_gds.py $(FINAL).def $(GDS_MAP) $(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+# A filled level adds its front-end fill, which no DEF holds
+GDS_FILL ?=
+
+IN_gds    = scripts/merge_gds.py $(FINAL).def $(GDS_MAP) $(CELL_GDS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(GDS_FILL)
 WORDS_gds = $(TOOL_VERSIONS)
-$(STAMPS)/gds.sha: $(FINAL).def
+$(STAMPS)/gds.sha: $(FINAL).def $(GDS_FILL)
 $(FINAL).gds: $(STAMPS)/gds.sha
 	@echo "gds: $@"
 	@$(PYTHON) scripts/merge_gds.py --def $(FINAL).def --map $(GDS_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) --top $(DESIGN) --out $@.tmp > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+	  --gds $(CELL_GDS) --top $(DESIGN) $(if $(GDS_FILL),--fill-gds $(GDS_FILL)) --out $@.tmp > $(FLOW)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW)/gds.log; exit 1; }
 	@mv $@.tmp $@
 	@tail -3 $(FLOW)/gds.log
 
@@ -510,6 +514,7 @@ VIEW_SDC     := $(VIEWS_WORK)/model.sdc
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5
 VIEW_FREE    := TopMetal1
+VIEW_COVERED :=
 VIEW_DRIVER  := sg13g2_buf_4
 VIEW_LOAD    := 0.020
 
@@ -534,7 +539,7 @@ $(VIEWS)/$(DESIGN)_scan_chains.txt: $(FLOW)/scan_chains.txt
 # Abstract and netlist
 IN_abstract    = scripts/abstract.tcl scripts/abstract_lef.py tools/tools.mk tools/views.mk tools/log_errors.txt \
                  $(VIEW_ODB) $(FINAL).def
-WORDS_abstract = $(TOOL_VERSIONS) $(VIEW_BLOCKED) $(VIEW_FREE) $(VIEW_SYMMETRY)
+WORDS_abstract = $(TOOL_VERSIONS) $(VIEW_BLOCKED) $(VIEW_FREE) $(VIEW_COVERED) $(VIEW_SYMMETRY)
 $(STAMPS)/abstract.sha: $(VIEW_ODB) $(FINAL).def
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(STAMPS)/abstract.sha
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -544,7 +549,8 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(STAMPS)/abstract.sha
 	@python3 scripts/check_log.py $(VIEWS_WORK)/abstract.log tools/log_errors.txt
 	@$(PNR_UNSTAMP) $(VIEWS_WORK)/bloated.lef > $(VIEWS_WORK)/unstamped.lef
 	@python3 scripts/abstract_lef.py --lef $(VIEWS_WORK)/unstamped.lef --def $(FINAL).def \
-	  --blocked $(VIEW_BLOCKED) --free $(VIEW_FREE) $(if $(VIEW_SYMMETRY),--symmetry $(VIEW_SYMMETRY)) \
+	  --blocked $(VIEW_BLOCKED) --free $(VIEW_FREE) $(if $(VIEW_COVERED),--covered $(VIEW_COVERED)) \
+	  $(if $(VIEW_SYMMETRY),--symmetry $(VIEW_SYMMETRY)) \
 	  --out $(VIEWS)/$(DESIGN).lef.tmp
 	@$(PNR_UNSTAMP) $(VIEWS_WORK)/netlist.v > $(VIEWS)/$(DESIGN).v
 	@mv $(VIEWS)/$(DESIGN).lef.tmp $(VIEWS)/$(DESIGN).lef

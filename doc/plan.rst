@@ -2667,7 +2667,7 @@ The causes, read from the nets (``build/census`` output of release 1.6):
 - Clock-tree buffers: 853 leaves (3.292 mW, 1.504 mW internal, in the
   instance table of release 1.6's routed power estimate) and 268 above them
   (1.505 mW). The leaves aim at a slew of 83.6 ps at the registers and drive
-  at most 8 pins (LPN-0154 in the tree stage's log).
+  at most 8 pins (the tree stage's log).
 - Reset tree: 743 buffers in 5 levels at a fanout of 8 and the logic
   branch's buffer.
 

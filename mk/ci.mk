@@ -4,11 +4,11 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl fast-function fast-gpl \
-               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl
+               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl filled
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl \
-        ci-fast-function ci-fast-gpl ci-sp512-function ci-sp512-gpl ci-fastb-gpl ci-tall-gpl ci-compact-gpl
+        ci-fast-function ci-fast-gpl ci-sp512-function ci-sp512-gpl ci-fastb-gpl ci-tall-gpl ci-compact-gpl ci-filled
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -89,3 +89,7 @@ ci-tall-gpl: tall-gpl tall-check-gpl
 # Compact outline through global placement, with its floorplan and scan
 # targets, pin sides and die aspect among them
 ci-compact-gpl: compact-gpl compact-check-gpl
+
+# Compact outline routed and filled, with the kit's density figures of the
+# filled GDS and the frozen comparison against the routed database
+ci-filled: filled-density filled-check-frozen filled-frozen-selftest

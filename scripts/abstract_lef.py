@@ -171,11 +171,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--blocked", nargs="+", required=True, help="layers blocked over the whole die")
     parser.add_argument("--free", nargs="*", default=[], help="layers that hold only supply pins")
+    parser.add_argument("--covered", nargs="*", default=[],
+                        help="layers that hold supply pins and fill, blocked but for the supply pins")
     parser.add_argument("--symmetry", nargs="*", default=[], help="placements the chip may use, such as X Y")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    layers = args.blocked + args.free
+    layers = args.blocked + args.free + args.covered
     shapes, dbu = read_def_shapes(args.def_file, layers)
     lines, size, pins, obstruction_layers = read_lef(args.lef, dbu)
     faults = []
@@ -183,18 +185,20 @@ def main():
     for layer in obstruction_layers:
         if layer not in layers:
             faults.append(f"the layout uses {layer}, which is neither blocked nor free")
-    for layer in args.free:
+    for layer in args.free + args.covered:
         signals = {net for net, box in shapes[layer] if net not in pins or pins[net]["use"] == "SIGNAL"}
         if signals:
             faults.append(f"{layer} carries signal nets such as {sorted(signals)[0]}")
 
     # Notches around the signal pins
     clearance = to_dbu(WIDE_SPACING_UM, dbu)
-    notches = {layer: [] for layer in args.blocked}
+    notches = {layer: [] for layer in args.blocked + args.covered}
     for name, pin in sorted(pins.items()):
         for layer, box in pin["shapes"]:
             if pin["use"] != "SIGNAL":
-                if layer not in args.free:
+                if layer in args.covered:
+                    notches[layer].append(box)
+                elif layer not in args.free:
                     faults.append(f"supply pin {name} lies on {layer}")
                 continue
             if layer not in args.blocked:
@@ -221,7 +225,9 @@ def main():
     # Obstructions of the blocked layers, without the notches
     obstruction = ["  OBS"]
     count = 0
-    for layer in args.blocked:
+    for layer in args.blocked + args.covered:
+        if args.covered and layer in args.covered and not notches[layer]:
+            sys.exit(f"abstract_lef: no supply pin on {layer}, which is covered")
         obstruction.append(f"    LAYER {layer} ;")
         for box in subtract(size, notches[layer]):
             obstruction.append("     RECT  " + " ".join(microns(value, dbu) for value in box) + " ;")
@@ -241,7 +247,7 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     notch_count = sum(len(boxes) for boxes in notches.values())
-    print(f"abstract_lef: {count} obstruction rectangles on {len(args.blocked)} layers, "
+    print(f"abstract_lef: {count} obstruction rectangles on {len(args.blocked) + len(args.covered)} layers, "
           f"{notch_count} pin notches, nothing on {' '.join(args.free) or 'no layer'}")
 
 

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEF")
     parser.add_argument("--gds", nargs="+", required=True, help="GDS of the cells and macros")
     parser.add_argument("--top", required=True, help="name of the top cell")
+    parser.add_argument("--fill-gds", help="GDS whose top cell holds fill to draw into the top cell")
     parser.add_argument("--out", required=True, help="GDS to write")
     args = parser.parse_args()
 
@@ -65,6 +66,23 @@ def main():
             cell.prune_cell()
     if len(layout.top_cells()) != 1:
         sys.exit(f"merge_gds: {len(layout.top_cells())} top cells")
+
+    # Fill that the DEF cannot carry, as shapes of the top cell itself
+    if args.fill_gds:
+        extra = db.Layout()
+        extra.read(args.fill_gds)
+        if len(extra.top_cells()) != 1 or extra.top_cells()[0].child_instances() != 0:
+            sys.exit(f"merge_gds: {args.fill_gds} must hold one top cell of shapes alone")
+        shapes_added = 0
+        for index in extra.layer_indexes():
+            region = db.Region(extra.top_cells()[0].shapes(index))
+            if extra.dbu != layout.dbu:
+                sys.exit(f"merge_gds: {args.fill_gds} has a database unit of {extra.dbu}")
+            top.shapes(layout.layer(extra.get_info(index))).insert(region)
+            shapes_added += region.count()
+        if shapes_added == 0:
+            sys.exit(f"merge_gds: no fill in {args.fill_gds}")
+        print(f"merge_gds: {shapes_added} fill shapes from {args.fill_gds}")
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# fill_f1.tcl  Fill trial F1: every wire at the rule's clearance
+# ----------------------------------------------------------------------------
+
+source flow/compact_fill.tcl
+
+set fill_net_clearance    0.0

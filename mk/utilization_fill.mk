@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# utilization_fill.mk  Filled compact macro (release 1.9)
+# ----------------------------------------------------------------------------
+# Release 1.8's routed database with fill on Activ, GatPoly, Metal1 to Metal5
+# and TopMetal1, in a build folder of its own. Every later step runs the
+# released scripts on the filled database.
+
+FILLED          := $(BUILD)/compact_fill
+FILLED_FLOW     := $(FILLED)/flow
+FILLED_SETTINGS := flow/compact_fill.tcl
+FILLED_CONFIG   := signoff/$(DESIGN)_compact_fill.toml
+FILLED_OUT      := $(BUILD)/signoff/$(DESIGN)_compact_fill
+FILLED_VIEWS    := views/1.9
+FILLED_START    := $(COMPACT)/flow/6_1_final.odb
+FILLED_FRONT    := $(FILLED_FLOW)/front_fill.gds
+
+# The stage writes the final database, so the sub-make never rebuilds it
+FILLED_MAKE = $(MAKE) --no-print-directory BUILD=$(FILLED) RTL_DIR=$(LP_SRC)/rtl FLOW_SETTINGS=$(FILLED_SETTINGS) \
+              SDC_FILE=$(FAST_SDC) LAYOUT_SDC=$(FAST_LAYOUT_SDC) BENCH_PERIOD=$(FAST_PERIOD) \
+              IMAGE_NAME=$(DESIGN)_compact_fill SRAM_ENERGY_CONFIG=$(FILLED_CONFIG) FILL_AIMS="$(COMPACT_FILL_AIMS)" \
+              ARCS_OF=$(COMPACT_VIEWS) GDS_FILL=$(FILLED_FRONT) VIEW_BLOCKED="Metal1 Metal2 Metal3 Metal4 Metal5" \
+              VIEW_COVERED=TopMetal1 VIEW_FREE= \
+              -o $(FILLED_FLOW)/6_1_final.odb -o $(FILLED_FLOW)/3_2_chains.odb
+
+# ============================================================================
+# Fill stage
+# ============================================================================
+FILLED_TCL := flow/fill.tcl flow/fill_import.tcl flow/load.tcl flow/checks.tcl $(call settings_sources,$(FILLED_SETTINGS)) \
+              $(PNR_HOOK) tools/tools.mk tools/log_errors.txt
+
+IN_filled_stage    = $(FILLED_TCL) scripts/fill_topup.py scripts/merge_gds.py scripts/density.py \
+                     $(call sdc_sources,$(FAST_LAYOUT_SDC)) $(SDC_HELPER) $(KIT_FILES) $(GDS_MAP) $(CELL_GDS) \
+                     $(DENSITY_MAP) $(DENSITY_LYP) $(DENSITY_RULES) $(FILLED_START) $(COMPACT)/flow/scan_chains.txt
+WORDS_filled_stage = $(TOOL_VERSIONS)
+
+FILLED_ENV = RESULTS_DIR=$(FILLED_FLOW) FLOW_SETTINGS=$(FILLED_SETTINGS) SDC_FILE=$(FAST_LAYOUT_SDC)
+
+$(STAMPS)/filled_stage.sha: $(FILLED_START)
+$(FILLED_FLOW)/6_1_final.odb: $(STAMPS)/filled_stage.sha
+	@mkdir -p $(FILLED_FLOW)/reports
+	@cp $(FILLED_START) $(FILLED_FLOW)/6_0_routed.odb
+	@cp $(COMPACT)/flow/scan_chains.txt $(FILLED_FLOW)/scan_chains.txt
+	@echo "flow: fill"
+	@$(FILLED_ENV) FLOW_FROM=6_0_routed $(call PNR_CMD,$(FILLED_FLOW)/fill.log,flow/fill.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(FILLED_FLOW)/fill.log | tail -20; exit 1; }
+	@python3 scripts/check_log.py $(FILLED_FLOW)/fill.log tools/log_errors.txt
+	@grep "^fill: " $(FILLED_FLOW)/fill.log
+	@$(PYTHON) scripts/merge_gds.py --def $(FILLED_FLOW)/6_2_fill.def --map $(GDS_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN) --out $(FILLED_FLOW)/6_2_fill.gds \
+	  > $(FILLED_FLOW)/fill_gds.log 2>&1 || { tail -20 $(FILLED_FLOW)/fill_gds.log; exit 1; }
+	@$(PYTHON) scripts/fill_topup.py --gds $(FILLED_FLOW)/6_2_fill.gds --top $(DESIGN) --settings $(FILLED_SETTINGS) \
+	  --map $(DENSITY_MAP) --properties $(DENSITY_LYP) --rules $(DENSITY_RULES) --srams $(SRAMS) \
+	  --keepouts $(FILLED_FLOW)/fill_keepouts.txt \
+	  --metal $(FILLED_FLOW)/topup.txt --front $(FILLED_FRONT) > $(FILLED_FLOW)/topup.log 2>&1 \
+	  || { tail -20 $(FILLED_FLOW)/topup.log; exit 1; }
+	@grep "^topup: " $(FILLED_FLOW)/topup.log
+	@$(FILLED_ENV) FLOW_FROM=6_2_fill FILL_TOPUP=$(FILLED_FLOW)/topup.txt \
+	  $(call PNR_CMD,$(FILLED_FLOW)/fill_import.log,flow/fill_import.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(FILLED_FLOW)/fill_import.log | tail -20; rm -f $@; exit 1; }
+	@python3 scripts/check_log.py $(FILLED_FLOW)/fill_import.log tools/log_errors.txt || { rm -f $@; exit 1; }
+	@grep "^fill_import: " $(FILLED_FLOW)/fill_import.log
+
+.PHONY: filled-stage
+filled-stage: compact-src
+	@$(COMPACT_MAKE) final
+	@$(MAKE) --no-print-directory $(FILLED_FLOW)/6_1_final.odb
+
+# Any target of the filled level's build: make filled-gds, filled-timing-report and so on
+.PHONY: filled-%
+filled-%: filled-stage
+	@$(FILLED_MAKE) $*
+
+# ============================================================================
+# Frozen database
+# ============================================================================
+# Every line of the final DEF outside its fill equals release 1.8's, and the
+# comparison must fail on one routed wire moved by one track
+FILLED_SELFTEST := $(FILLED)/selftest
+
+.PHONY: filled-check-frozen filled-frozen-selftest
+filled-check-frozen: filled-stage
+	@python3 scripts/compare_def.py --start $(COMPACT)/flow/final.def --final $(FILLED_FLOW)/final.def
+
+filled-frozen-selftest: filled-stage
+	@mkdir -p $(FILLED_SELFTEST)
+	@perl -pe 'if (!$$moved && s/(\+ ROUTED Metal2 \( )(\d+)/$$1 . ($$2 + 480)/e) { $$moved = 1 }' \
+	  $(FILLED_FLOW)/final.def > $(FILLED_SELFTEST)/moved.def
+	@if python3 scripts/compare_def.py --start $(COMPACT)/flow/final.def --final $(FILLED_SELFTEST)/moved.def \
+	  > $(FILLED_SELFTEST)/moved.txt 2>&1; then echo "filled-frozen-selftest: a moved wire passed"; exit 1; fi
+	@head -1 $(FILLED_SELFTEST)/moved.txt
+	@echo "filled-frozen-selftest: the comparison fails on a wire moved by one track"
+
+# ============================================================================
+# Bounds of the fill's capacitance
+# ============================================================================
+# The extraction takes floating fill as capacitance to ground, an upper
+# bound on each net. Hold is worst with the clock nets filled and the data
+# nets bare, setup the other way round: each bound times the layout with
+# such a mix of the extractions with and without fill.
+FILLED_BOUND := $(FILLED_FLOW)/bound
+
+# bound, SPEF of the clock nets, SPEF of the other nets, reports
+define filled_bound
+.PHONY: filled-$(1)-bound
+filled-$(1)-bound: filled-stage
+	@$$(COMPACT_MAKE) $(COMPACT)/flow/final.spef
+	@$$(FILLED_MAKE) $(FILLED_FLOW)/final.spef
+	@mkdir -p $(FILLED_BOUND)/$(1)
+	@python3 scripts/mix_spef.py --def $(FILLED_FLOW)/final.def --clock-from $(2) --data-from $(3) \
+	  --out $(FILLED_BOUND)/$(1)/final.spef
+	@$$(FILLED_MAKE) -o $(FILLED_BOUND)/$(1)/final.spef SPEF=$(FILLED_BOUND)/$(1)/final.spef \
+	  SPEF_SLOW=$(FILLED_BOUND)/$(1)/final.slow.spef SPEF_FAST=$(FILLED_BOUND)/$(1)/final.fast.spef \
+	  REPORTS=$(FILLED_BOUND)/$(1) STAMPS=$(FILLED_BOUND)/$(1)/stamps $(4)
+endef
+$(eval $(call filled_bound,hold,$(FILLED_FLOW)/final.spef,$(COMPACT)/flow/final.spef,timing-report hold-report))
+$(eval $(call filled_bound,setup,$(COMPACT)/flow/final.spef,$(FILLED_FLOW)/final.spef,timing-report loop-report))
+
+# ============================================================================
+# Capacitance added by class of net
+# ============================================================================
+.PHONY: filled-capacitance
+filled-capacitance: filled-stage
+	@$(COMPACT_MAKE) $(COMPACT)/flow/final.spef
+	@$(FILLED_MAKE) $(FILLED_FLOW)/final.spef
+	@python3 scripts/fill_capacitance.py --def $(FILLED_FLOW)/final.def --before $(COMPACT)/flow/final.spef \
+	  --after $(FILLED_FLOW)/final.spef --out $(FILLED_FLOW)/reports/capacitance.txt
+
+# ============================================================================
+# Views, own checks and sign-off
+# ============================================================================
+# The floorplan and its self-tests are release 1.8's, which the frozen checks
+# hold unchanged, and run with that level. The fill margin scales the
+# parasitics with the fill in them.
+FILLED_SCRIPTS := loop-report timing-report hold-report ir-drop equiv-final fourstate scan-sim check-views \
+                  power-estimate power-selftest power-idle sram-energy reset-report fill-margin compare-arcs density
+
+.PHONY: filled-views-update filled-checks filled-signoff
+filled-views-update: filled-stage
+	@$(FILLED_MAKE) views-update manifest VIEWS_COMMITTED=$(FILLED_VIEWS) MANIFEST=$(FILLED_VIEWS)/MANIFEST.txt
+
+filled-checks: filled-stage
+	@$(MAKE) --no-print-directory filled-check-frozen filled-frozen-selftest filled-capacitance \
+	  filled-hold-bound filled-setup-bound
+	@$(FILLED_MAKE) $(FILLED_SCRIPTS)
+
+filled-signoff: filled-stage
+	@$(FILLED_MAKE) gds views
+	@status=0; \
+	$(SIGNOFF_EXE) run $(FILLED_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(FILLED_OUT) || status=1; \
+	$(MAKE) --no-print-directory filled-checks || status=1; \
+	exit $$status
+
+# make signoff runs the filled level after release 1.8, whose routed
+# database is built first, before the levels run side by side
+SIGNOFF_LEVELS += filled-signoff
+SIGNOFF_SHARED += compact-final
+
+.PHONY: filled-clean
+filled-clean:
+	rm -rf $(FILLED) $(STAMPS)/filled_*
+
+clean: filled-clean
