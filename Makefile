@@ -308,6 +308,7 @@ $(eval $(call routed_report_rule,routed_timing,timing_report))
 $(eval $(call routed_report_rule,hold_func,hold_report,func))
 $(eval $(call routed_report_rule,hold_shift,hold_report,shift))
 $(eval $(call routed_report_rule,routed_trace,clock_trace))
+$(eval $(call routed_report_rule,routed_clocks,clock_spread))
 $(eval $(call routed_report_rule,routed_reset,reset_report))
 
 .PHONY: loop-report timing-report hold-report place-loop-report place-timing-report clock-trace reset-report
@@ -323,6 +324,11 @@ place-timing-report: $(REPORTS)/place_timing.txt
 # Clock arrivals and the path of the latest branch, as the tree builder
 # estimated them and as routed
 clock-trace: $(REPORTS)/cts_trace.txt $(REPORTS)/routed_trace.txt
+
+# Skew and port-register spread with the layout's own parasitics
+.PHONY: clock-spread
+clock-spread: $(REPORTS)/routed_clocks.txt
+	@cat $<
 
 # Each check must fail on a broken input: a pin moved to the wrong edge, a
 # multicycle path laid over the bypass loop, and a loop report that leaves out

@@ -624,8 +624,8 @@ runs that cover each fix are in ``runs/043-fill-plans.rst``.
    * - DR-81
      - The capacitance and slack figures of plan 21.6 came from a trial with 1.0 um to drawn metal and smaller shapes, not from F1: the router's F1 fill alone adds 6.5% (90th percentile 12.1%, clock nets 11.9%, port nets 20 to 32%), so the expected 0.03 to 0.1 ns of setup and 0.1 to 0.3 mW were low, and the fill margin at 1.2 times could pass the -0.192 ns aim
      - high
-     - Plan 21.6 gives the figures of the built F1 layout by class of net (6.85% in all, clock 12.8%, ports 37.5%), its slack, fill margin (+0.093 and -0.188 ns) and power (+0.34 mW), and the fill plans F2 and F3 that keep fill further from the clock and port wires
-     - ``make filled-capacitance``, ``filled-timing-report``, ``filled-fill-margin``, ``filled-power-estimate``; trials F1 to F3
+     - Plan 21.6 gives the figures of the built F1 layout by class of net (6.85% in all, clock 12.8%, ports 37.5%), its slack, fill margin (+0.093 and -0.188 ns) and power (+0.34 mW), and the fill plans F2 to F4 that keep fill further from the clock and port wires
+     - ``make filled-capacitance``, ``filled-timing-report``, ``filled-fill-margin``, ``filled-power-estimate``; trials F1 to F4
    * - DR-82
      - Metal2 cannot reach the aim of 38%: after the router's fill, 106,176 um2 of Metal2 stay free at 0.42 um from all metal, but only 16,467 um2 of it takes a shape 1.0 um wide, so F1 ends at 35.53%, and any plan that keeps fill further from wires on Metal2 takes it under 35% (F2: 33.86%)
      - high
@@ -649,8 +649,8 @@ runs that cover each fix are in ``runs/043-fill-plans.rst``.
    * - DR-86
      - No aim bounded skew, port-register spread or the arcs with fill, so no result could fail; release 1.8 already misses the port-register aim of 0.1 ns
      - medium
-     - Aims: skew and port-register spread no more than 0.02 ns above release 1.8's (0.245 and 0.138 ns at the slow corner), sign-off's own clock limits, every arc of the models inside its port budget, and each arc that moves by more than 0.05 ns listed for the chip (plan 21.9)
-     - Sign-off clocks and sdc checks, ``make filled-check-views``, ``filled-compare-arcs``
+     - Aims: skew and port-register spread no more than 0.02 ns above release 1.8's (0.245 and 0.138 ns at the slow corner), sign-off's own clock limits, every arc of the models inside its port budget, and each arc that moves by more than 0.05 ns listed for the chip (plan 21.9). F1 to F3 missed the skew and spread aims by up to 0.014 ns, and plan F4, which keeps fill off the layers next to the clock trunks, was added to meet them (plan 21.6)
+     - ``make filled-clock-spread`` against ``make compact-clock-spread``, sign-off clocks and sdc checks, ``make filled-check-views``, ``filled-compare-arcs``
    * - DR-87
      - Front-end fill at 1.1 um from an SRAM outline would stand 0.875 um from the SRAM's NWell, which reaches 0.225 um outside the outline, against 1.0 um (``AFil.d``); ``AFil.i`` was missing from the table
      - low

@@ -3055,9 +3055,10 @@ cell.
   the macro's outline and still keep the filler spacing (0.42, 0.8 and
   3.0 um) across it.
 - Clock and port nets: on Metal3 to Metal5 and TopMetal1, fill keeps
-  1.0 um from the wires of every clock net and of every net on a signal pin
-  (plan F3 of section 21.6). Metal2 keeps the common 0.42 um, because the
-  wider clearance took it under its 35% minimum.
+  1.0 um from the wires of every clock net and of every net on a signal pin,
+  and on the layers next to a clock trunk's it keeps 1.0 um from the trunk
+  (plan F4 of section 21.6). Metal2 keeps the common 0.42 um from other
+  nets' wires, because the wider clearance took it under its 35% minimum.
 - No cell is added or moved for density: front-end fill goes only where no
   cell is, namely the ring of 14.88 and 15.12 um between the die edge and
   the rows, the SRAM halos (10 um beside, 5 um above and below each SRAM)
@@ -3073,7 +3074,7 @@ cell.
    router's fill command on Metal1 to Metal5 and TopMetal1 with a rules
    file that it writes from the settings (``flow/compact_fill.tcl``), and
    removes each fill shape within a keep-out of section 21.4, finding SRAM
-   instances, pins and the clock and port nets by query. It writes the
+   instances, pins, the clock and port nets and the clock trunks by query. It writes the
    keep-outs for the next step.
 2. ``scripts/fill_topup.py`` (KLayout): streams that database with the
    cells' layouts, measures each layer, and where a metal stays under its
@@ -3100,11 +3101,14 @@ The extraction that the project's reports use (the router's
 held in the database: the filled DEF gives every net the same resistors and
 couplings and more capacitance to ground. Fill has no net, so its coupling
 is taken as capacitance to ground. That is an upper bound on each net,
-since floating fill couples two wires in series and adds less. Whether
-sign-off's own extraction sees the fill is found by comparing its timing
-and power on the filled level with release 1.8's and with the project's
-figures with and without fill. Where it does not, the project's timing and
-power with fill stand as own checks beside sign-off.
+since floating fill couples two wires in series and adds less. Sign-off's
+own extraction does not see the fill: on the filled level its typical
+parasitics give each of the 26,648 nets the capacitance that they give on
+release 1.8 (219.108 pF in all, against 227.462 pF without and 237.413 pF
+with fill in the project's extraction), and its power and slack equal
+release 1.8's to the last digit, although its layout holds the fill. The
+project's timing and power with fill therefore stand as own checks beside
+sign-off.
 
 Two more bounds cover the mix that the grounded fill hides. Hold is worst
 with the clock nets at their filled capacitance and every other net bare,
@@ -3114,35 +3118,45 @@ takes the clock nets from one extraction and the rest from the other
 taken again on top of the fill, at 1.1 and 1.2 times the filled
 parasitics, with release 1.8's aims (at least 0 and -0.192 ns).
 
-Three fill plans were laid out and timed, each with the own timing and
+Four fill plans were laid out and timed, each with the own timing and
 power of its routed layout (run 043). F1 keeps every shape 0.42 um from all
 metal. The clock and port nets gained most, so F2 and F3 keep fill 1.0 um
-from their wires. F2 does so on every layer and F3 on Metal3 and above. The
-following table compares them with release 1.8 (setup and loop at the slow
-corner, hold at the fast, own power estimate without the access power).
+from their wires, F2 on every layer and F3 on Metal3 and above. The clock
+tree still gained 9% and its skew and port spread missed their aims
+(section 21.9), because most of its capacitance to fill lies above and
+below its trunks: 469 nets that drive buffers alone, with 25.0 mm of wire
+on Metal4 and 28.7 mm on Metal5. F4 is F3 with fill on the layers next to
+a trunk's kept 1.0 um from it as well. The following table compares the
+plans with release 1.8 (setup, loop, skew and port spread at the slow
+corner, hold at the fast, own power estimate without the access power,
+skew and spread by ``make clock-spread``).
 
-==========================  ========  ========  ========  ========
-Figure                      1.8       F1        F2        F3
-==========================  ========  ========  ========  ========
-Capacitance added, all      --        6.85%     5.83%     5.96%
-Clock nets                  --        12.78%    8.67%     9.07%
-Nets on a signal pin        --        37.54%    24.76%    30.22%
-Setup, ns                   +0.213    +0.195    +0.198    +0.197
-Hold, ns                    +0.067    +0.061    +0.064    +0.064
-Bypass loop, ns             +0.532    +0.376    +0.423    +0.420
-Fill margin at 1.1, ns      +0.188    +0.093    +0.136    +0.135
-Fill margin at 1.2, ns      +0.020    -0.188    -0.131    -0.136
-Own power, mW               22.118    22.462    22.391    22.396
-Metal2 over the die         17.50%    35.53%    33.86%    35.57%
-==========================  ========  ========  ========  ========
+==========================  ========  ========  ========  ========  ========
+Figure                      1.8       F1        F2        F3        F4
+==========================  ========  ========  ========  ========  ========
+Capacitance added, all      --        6.85%     5.83%     5.96%     4.37%
+Clock nets                  --        12.78%    8.67%     9.07%     3.47%
+Nets on a signal pin        --        37.54%    24.76%    30.22%    29.38%
+Setup, ns                   +0.213    +0.195    +0.198    +0.197    +0.210
+Hold, ns                    +0.067    +0.061    +0.064    +0.064    +0.064
+Bypass loop, ns             +0.532    +0.376    +0.423    +0.420    +0.476
+Fill margin at 1.1, ns      +0.188    +0.093    +0.136    +0.135    +0.168
+Fill margin at 1.2, ns      +0.020    -0.188    -0.131    -0.136    -0.071
+Skew, ns                    0.246     0.280     0.271     0.271     0.262
+Port spread, ns             0.135     0.174     0.164     0.164     0.155
+Own power, mW               22.118    22.462    22.391    22.396    22.282
+Metal2 over the die         17.50%    35.53%    33.86%    35.57%    35.45%
+Lowest other metal          8.73%     37.12%    33.86%    37.12%    36.61%
+==========================  ========  ========  ========  ========  ========
 
-F1 meets every aim, with 4 ps to spare at 1.2 times. F2 gains 0.057 ns
-there and 0.07 mW, but takes Metal2 under its minimum. F3 keeps nearly all
-of F2's gain and Metal2 above 35%, so F3 is taken. No cell or wire is
-changed.
+F1 meets the slack and margin aims, with 4 ps to spare at 1.2 times. F2
+takes Metal2 under its minimum. F3 keeps Metal2 and most of F2's gain, but
+its skew and spread miss their aims. F4 meets every aim, with skew 0.016 ns
+and spread 0.020 ns above release 1.8, and keeps every metal above 35%, so
+F4 is taken. No cell or wire is changed.
 
 Power: switching power grows with the capacitance, most on the clock nets,
-which toggle every cycle. F3 adds 0.28 mW to the own estimate of release
+which toggle every cycle. F4 adds 0.16 mW to the own estimate of release
 1.8, against the 0.934 mW left under 24.0 mW with the access power counted.
 
 21.7 Abstract and timing models
@@ -3186,7 +3200,10 @@ command. The chip's fill of TopMetal2 over the macro brings that layer up.
   class of net. The floorplan checks and their self-tests are release
   1.8's, which the frozen checks hold unchanged, and run with that level.
 - Aims with fill: skew and port-register spread at most 0.02 ns above
-  release 1.8's (0.245 and 0.138 ns at the slow corner), sign-off's own
+  release 1.8's at the slow corner (0.245 and 0.138 ns in sign-off, 0.246
+  and 0.135 ns by ``make clock-spread``, which measures both levels with
+  their own parasitics, since sign-off's extraction leaves the fill out),
+  sign-off's own
   clock limits, every arc of the timing models inside its port budget, and
   each arc that moves by more than 0.05 ns against release 1.8 listed for
   the chip.

@@ -41,6 +41,13 @@ set fill_net_clearance    1.0
 set fill_net_classes      {clock ports}
 set fill_net_layers       {Metal3 Metal4 Metal5 TopMetal1}
 
+# The trunks of the clock tree, long wires on Metal4 and Metal5 that drive
+# buffers alone, took the mean clock arrival 0.09 ns later and the port
+# registers 0.03 ns further apart through the fill above and below them.
+# Fill on the layers next to a trunk's keeps 1.0 um from it.
+set fill_trunk_clearance  1.0
+set fill_trunk_layers     {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
 # ============================================================================
 # Top-up
 # ============================================================================

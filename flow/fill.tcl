@@ -104,7 +104,48 @@ if {$margin > 0} {
         }
     }
 }
-puts "fill: keep-outs of $sram_count SRAM outlines, $pin_count pins and $net_count nets,\
+# Clock trunks, the clock nets that drive buffers alone, keep fill off the
+# layers next to theirs as well
+set margin [expr {round($fill_trunk_clearance * $dbu)}]
+set trunk_count 0
+if {$margin > 0} {
+    set levels {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            lappend levels [$layer getName]
+        }
+    }
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A"} {
+                set trunk 0
+                break
+            }
+        }
+        if {!$trunk} continue
+        incr trunk_count
+        set walker [odb::dbWirePathItr]
+        $walker begin [$net getWire]
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                if {[$shape isVia]} continue
+                set level [lsearch $levels [[$shape getTechLayer] getName]]
+                foreach neighbour [list [lindex $levels [expr {$level - 1}]] [lindex $levels [expr {$level + 1}]]] {
+                    if {$neighbour ni $fill_trunk_layers} continue
+                    lappend keepouts [list $neighbour \
+                        [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+                }
+            }
+        }
+    }
+}
+puts "fill: keep-outs of $sram_count SRAM outlines, $pin_count pins, $net_count nets and $trunk_count clock trunks,\
       [llength $keepouts] in all"
 
 # The top-up keeps out of the same places

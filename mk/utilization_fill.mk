@@ -14,13 +14,14 @@ FILLED_VIEWS    := views/1.9
 FILLED_START    := $(COMPACT)/flow/6_1_final.odb
 FILLED_FRONT    := $(FILLED_FLOW)/front_fill.gds
 
-# The stage writes the final database, so the sub-make never rebuilds it
+# The stage writes the final database, so the sub-make never rebuilds it,
+# and the netlist of synthesis is release 1.8's
 FILLED_MAKE = $(MAKE) --no-print-directory BUILD=$(FILLED) RTL_DIR=$(LP_SRC)/rtl FLOW_SETTINGS=$(FILLED_SETTINGS) \
               SDC_FILE=$(FAST_SDC) LAYOUT_SDC=$(FAST_LAYOUT_SDC) BENCH_PERIOD=$(FAST_PERIOD) \
               IMAGE_NAME=$(DESIGN)_compact_fill SRAM_ENERGY_CONFIG=$(FILLED_CONFIG) FILL_AIMS="$(COMPACT_FILL_AIMS)" \
               ARCS_OF=$(COMPACT_VIEWS) GDS_FILL=$(FILLED_FRONT) VIEW_BLOCKED="Metal1 Metal2 Metal3 Metal4 Metal5" \
-              VIEW_COVERED=TopMetal1 VIEW_FREE= \
-              -o $(FILLED_FLOW)/6_1_final.odb -o $(FILLED_FLOW)/3_2_chains.odb
+              VIEW_COVERED=TopMetal1 VIEW_FREE= SYNTH=$(COMPACT)/synth \
+              -o $(FILLED_FLOW)/6_1_final.odb -o $(FILLED_FLOW)/3_2_chains.odb -o $(COMPACT)/synth/$(DESIGN).v
 
 # ============================================================================
 # Fill stage
@@ -89,6 +90,18 @@ filled-frozen-selftest: filled-stage
 	  > $(FILLED_SELFTEST)/moved.txt 2>&1; then echo "filled-frozen-selftest: a moved wire passed"; exit 1; fi
 	@head -1 $(FILLED_SELFTEST)/moved.txt
 	@echo "filled-frozen-selftest: the comparison fails on a wire moved by one track"
+
+# The routed picture alone, since the placement is release 1.8's, and Metal3
+# with its fill beside the west pins
+FILLED_DETAIL := 0 330 100 390
+
+.PHONY: filled-image
+filled-image: filled-stage
+	@$(FILLED_MAKE) doc/images/$(DESIGN)_compact_fill_routed.png $(FILLED_FLOW)/final.gds
+	@$(PYTHON) scripts/fill_image.py --gds $(FILLED_FLOW)/final.gds --top $(DESIGN) --window $(FILLED_DETAIL) \
+	  --width 900 --out doc/images/$(DESIGN)_compact_fill_detail.png
+	@if command -v convert > /dev/null; then \
+	  convert doc/images/$(DESIGN)_compact_fill_detail.png -colors 32 PNG8:doc/images/$(DESIGN)_compact_fill_detail.png; fi
 
 # ============================================================================
 # Bounds of the fill's capacitance

@@ -5,3 +5,4 @@
 source flow/compact_fill.tcl
 
 set fill_net_clearance    0.0
+set fill_trunk_clearance  0.0
