@@ -10,15 +10,17 @@ DENSITY_MAP   := $(KIT_KLAYOUT)/tech/sg13g2.map
 DENSITY_LYP   := $(KIT_KLAYOUT)/tech/sg13g2.lyp
 DENSITY_RULES := $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
                  $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+# Width of the band along the die edge that the report measures, none where 0
+DENSITY_EDGE  ?= 0
 DENSITY_CMD    = $(PYTHON) scripts/density.py --top $(DESIGN) --map $(DENSITY_MAP) --properties $(DENSITY_LYP) \
                  --rules $(DENSITY_RULES)
 
 IN_density    = scripts/density.py $(FINAL).gds $(DENSITY_MAP) $(DENSITY_LYP) $(DENSITY_RULES)
-WORDS_density = $(DESIGN)
+WORDS_density = $(DESIGN) $(DENSITY_EDGE)
 $(STAMPS)/density.sha: $(FINAL).gds
 $(REPORTS)/density.txt: $(STAMPS)/density.sha
 	@mkdir -p $(REPORTS)
-	@$(DENSITY_CMD) --gds $(FINAL).gds --out $@.tmp > $(REPORTS)/density.log 2>&1 \
+	@$(DENSITY_CMD) --gds $(FINAL).gds --edge $(DENSITY_EDGE) --out $@.tmp > $(REPORTS)/density.log 2>&1 \
 	  || { tail -5 $(REPORTS)/density.log; exit 1; }
 	@mv $@.tmp $@
 

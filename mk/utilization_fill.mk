@@ -19,7 +19,7 @@ FILLED_FRONT    := $(FILLED_FLOW)/front_fill.gds
 FILLED_MAKE = $(MAKE) --no-print-directory BUILD=$(FILLED) RTL_DIR=$(LP_SRC)/rtl FLOW_SETTINGS=$(FILLED_SETTINGS) \
               SDC_FILE=$(FAST_SDC) LAYOUT_SDC=$(FAST_LAYOUT_SDC) BENCH_PERIOD=$(FAST_PERIOD) \
               IMAGE_NAME=$(DESIGN)_compact_fill SRAM_ENERGY_CONFIG=$(FILLED_CONFIG) FILL_AIMS="$(COMPACT_FILL_AIMS)" \
-              ARCS_OF=$(COMPACT_VIEWS) GDS_FILL=$(FILLED_FRONT) VIEW_BLOCKED="Metal1 Metal2 Metal3 Metal4 Metal5" \
+              ARCS_OF=$(COMPACT_VIEWS) GDS_FILL=$(FILLED_FRONT) DENSITY_EDGE=100 VIEW_BLOCKED="Metal1 Metal2 Metal3 Metal4 Metal5" \
               VIEW_COVERED=TopMetal1 VIEW_FREE= SYNTH=$(COMPACT)/synth \
               -o $(FILLED_FLOW)/6_1_final.odb -o $(FILLED_FLOW)/3_2_chains.odb -o $(COMPACT)/synth/$(DESIGN).v
 
@@ -29,15 +29,18 @@ FILLED_MAKE = $(MAKE) --no-print-directory BUILD=$(FILLED) RTL_DIR=$(LP_SRC)/rtl
 FILLED_TCL := flow/fill.tcl flow/fill_import.tcl flow/load.tcl flow/checks.tcl $(call settings_sources,$(FILLED_SETTINGS)) \
               $(PNR_HOOK) tools/tools.mk tools/log_errors.txt
 
-IN_filled_stage    = $(FILLED_TCL) scripts/fill_topup.py scripts/merge_gds.py scripts/density.py \
+# A stamp of each build folder, so that trials beside the level keep theirs
+FILLED_STAMP := filled_stage_$(notdir $(FILLED))
+
+IN_$(FILLED_STAMP)    = $(FILLED_TCL) scripts/fill_topup.py scripts/merge_gds.py scripts/density.py \
                      $(call sdc_sources,$(FAST_LAYOUT_SDC)) $(SDC_HELPER) $(KIT_FILES) $(GDS_MAP) $(CELL_GDS) \
                      $(DENSITY_MAP) $(DENSITY_LYP) $(DENSITY_RULES) $(FILLED_START) $(COMPACT)/flow/scan_chains.txt
-WORDS_filled_stage = $(TOOL_VERSIONS)
+WORDS_$(FILLED_STAMP) = $(TOOL_VERSIONS)
 
 FILLED_ENV = RESULTS_DIR=$(FILLED_FLOW) FLOW_SETTINGS=$(FILLED_SETTINGS) SDC_FILE=$(FAST_LAYOUT_SDC)
 
-$(STAMPS)/filled_stage.sha: $(FILLED_START)
-$(FILLED_FLOW)/6_1_final.odb: $(STAMPS)/filled_stage.sha
+$(STAMPS)/$(FILLED_STAMP).sha: $(FILLED_START)
+$(FILLED_FLOW)/6_1_final.odb: $(STAMPS)/$(FILLED_STAMP).sha
 	@mkdir -p $(FILLED_FLOW)/reports
 	@cp $(FILLED_START) $(FILLED_FLOW)/6_0_routed.odb
 	@cp $(COMPACT)/flow/scan_chains.txt $(FILLED_FLOW)/scan_chains.txt
@@ -145,7 +148,8 @@ filled-capacitance: filled-stage
 # hold unchanged, and run with that level. The fill margin scales the
 # parasitics with the fill in them.
 FILLED_SCRIPTS := loop-report timing-report hold-report ir-drop equiv-final fourstate scan-sim check-views \
-                  power-estimate power-selftest power-idle sram-energy reset-report fill-margin compare-arcs density
+                  power-estimate power-selftest power-idle sram-energy reset-report fill-margin compare-arcs density \
+                  clock-spread
 
 .PHONY: filled-views-update filled-checks filled-signoff
 filled-views-update: filled-stage
@@ -155,6 +159,8 @@ filled-checks: filled-stage
 	@$(MAKE) --no-print-directory filled-check-frozen filled-frozen-selftest filled-capacitance \
 	  filled-hold-bound filled-setup-bound
 	@$(FILLED_MAKE) $(FILLED_SCRIPTS)
+	@echo "clock-spread: release 1.8 with its own parasitics"
+	@$(COMPACT_MAKE) clock-spread
 
 filled-signoff: filled-stage
 	@$(FILLED_MAKE) gds views

@@ -42,6 +42,28 @@ alc_cluster_compact,synth_cells,20162
 alc_cluster_compact,timed_endpoints,33463
 alc_cluster_compact,vliw_words_per_cycle,1
 alc_cluster_compact,wire_length_um,1.39895e+06
+alc_cluster_compact_fill,bench_fir_cycles,1920
+alc_cluster_compact_fill,bench_fir_outputs,240
+alc_cluster_compact_fill,bench_power_from_ns,3856
+alc_cluster_compact_fill,bench_power_to_ns,17617
+alc_cluster_compact_fill,bench_vliw_cycles,1920
+alc_cluster_compact_fill,bench_vliw_words,1920
+alc_cluster_compact_fill,cell_area_um2,547597
+alc_cluster_compact_fill,core_area_um2,1.00689e+06
+alc_cluster_compact_fill,die_area_um2,1.06861e+06
+alc_cluster_compact_fill,die_aspect,1.29841
+alc_cluster_compact_fill,excepted_endpoints,11626
+alc_cluster_compact_fill,exceptions,12
+alc_cluster_compact_fill,fir_cycles_per_output,8
+alc_cluster_compact_fill,hold_slack_ns,0.063731
+alc_cluster_compact_fill,max_delays_ns,46.25
+alc_cluster_compact_fill,period_ns,6.25
+alc_cluster_compact_fill,power_mw,23.0657
+alc_cluster_compact_fill,setup_slack_ns,0.219692
+alc_cluster_compact_fill,synth_cells,20162
+alc_cluster_compact_fill,timed_endpoints,33463
+alc_cluster_compact_fill,vliw_words_per_cycle,1
+alc_cluster_compact_fill,wire_length_um,1.39895e+06
 alc_cluster_dense,bench_fir_cycles,1920
 alc_cluster_dense,bench_fir_outputs,240
 alc_cluster_dense,bench_power_from_ns,3832

@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--map", required=True, help="stream layer map of the kit")
     parser.add_argument("--properties", required=True, help="layer properties of the kit, for the slit layers")
     parser.add_argument("--rules", nargs="+", required=True, help="rule values of the kit, later files override")
+    parser.add_argument("--edge", type=float, default=0.0, help="width of a band along the die edge to measure, um")
     parser.add_argument("--out", required=True, help="report to write")
     args = parser.parse_args()
 
@@ -184,7 +185,11 @@ def main():
         shapes.merge()
         area = shapes.area() * dbu * dbu
         window_densities = [shapes.area(box.to_itype(dbu)) * dbu * dbu / box.area() for box in boxes]
-        results.append((layer, area / die_area, min(window_densities), max(window_densities)))
+        edge_density = None
+        if args.edge > 0:
+            band = db.Region(die.to_itype(dbu)) - db.Region(die.enlarged(-args.edge, -args.edge).to_itype(dbu))
+            edge_density = (shapes & band).area() / band.area()
+        results.append((layer, area / die_area, min(window_densities), max(window_densities), edge_density))
         print(f"density: {layer} {100 * area / die_area:.2f}%")
     if unreadable:
         sys.exit(f"density: no shapes on {', '.join(unreadable)} in {args.gds}")
@@ -195,15 +200,17 @@ def main():
         f"Die {die.width():.2f} x {die.height():.2f} um from the {die_source}",
         f"Windows {size:g} x {size:g} um at a step of {0.5 * size:g} um, {len(boxes)} windows clipped to the die",
         "",
-        f"{'layer':<10} {'gds':>6} {'die %':>7} {'min window %':>13} {'max window %':>13}",
+        f"{'layer':<10} {'gds':>6} {'die %':>7} {'min window %':>13} {'max window %':>13}"
+        + (f" {f'edge {args.edge:g} um %':>15}" if args.edge > 0 else ""),
     ]
-    for layer, die_density, low, high in results:
+    for layer, die_density, low, high, edge_density in results:
         source = f"{sources[layer][0][0]}/{sources[layer][0][1]}"
-        lines.append(f"{layer:<10} {source:>6} {100 * die_density:7.2f} {100 * low:13.2f} {100 * high:13.2f}")
+        lines.append(f"{layer:<10} {source:>6} {100 * die_density:7.2f} {100 * low:13.2f} {100 * high:13.2f}"
+                     + (f" {100 * edge_density:15.2f}" if edge_density is not None else ""))
 
     lines += ["", f"{'rule':<9} {'layer':<10} {'scope':<7} {'limit':>9} {'measured':>9}  result"]
     failed = 0
-    for layer, die_density, low, high in results:
+    for layer, die_density, low, high, _ in results:
         for name, scope, bound, limit in layer_rules(values, layer):
             if scope == "global":
                 measured = die_density
