@@ -1528,3 +1528,125 @@ raise the macro's line capacitance by less than about 20%: the setup slack
 is +0.188 ns with every capacitance 10% higher and +0.020 ns at 20%
 (``make compact-fill-margin``). The scan chains keep ten chains of the
 lengths of release 1.6, in a new order.
+
+23 Release 1.9: the filled compact macro
+========================================
+
+23.1 What changed
+-----------------
+
+Release 1.9 adds ``alc_cluster_compact_fill``, release 1.8 filled for
+hand-off. Its cells, wires, vias, pins, power grid, netlist and scan chains
+are those of release 1.8: every line of its final DEF outside the fill
+equals release 1.8's (``make filled-check-frozen``), and sign-off's frozen
+check holds the netlist, placement, clock tree, ports, pins and outline.
+It adds 139,020 metal fill shapes, held in the database and the DEF, and
+2,498 front-end fill shapes, drawn in the GDS alone. The cell is named
+``alc_cluster``, and its outline, pins and supply straps are those of
+section 22.2. The views are built by ``make filled-views`` into
+``build/compact_fill/views``, with the LEF, the timing models and
+``MANIFEST.txt`` committed in ``views/1.9/``.
+
+23.2 Fill and density
+---------------------
+
+The fill of each layer and the density that the kit's rules judge are
+listed in the following table (``make filled-density``; windows of 800 um,
+and a band of 100 um along the die edge).
+
+==========  =======  ========  =========  =========  ==========  =========
+Layer       Shapes   Fill,     Die, 1.8   Die, 1.9   Worst       Edge band
+                     um2                             window      1.8 / 1.9
+==========  =======  ========  =========  =========  ==========  =========
+Activ       1,117    10,053    35.66%     36.60%     37.07%      28.0 / 30.6
+GatPoly     1,381    5,524     17.87%     18.39%     17.59%      19.5 / 20.8
+Metal1      11,215   77,208    34.11%     41.33%     40.73%      25.0 / 42.4
+Metal2      38,306   191,836   17.50%     35.45%     31.31%      17.0 / 48.3
+Metal3      26,762   161,836   21.47%     36.61%     31.99%      18.3 / 48.7
+Metal4      22,871   219,456   18.68%     39.21%     33.70%      19.4 / 54.5
+Metal5      36,214   299,729   8.73%      36.78%     33.47%      6.2 / 47.4
+TopMetal1   3,652    354,550   7.23%      40.41%     36.25%      5.5 / 49.2
+TopMetal2   0        0         0.00%      0.00%      0.00%       0 / 0
+==========  =======  ========  =========  =========  ==========  =========
+
+Every rule of the kit's density deck passes but ``TM2.c``, the 25% minimum
+of TopMetal2, which the macro leaves to the chip. No fill lies over an SRAM
+on Metal1 to Metal5, within 2.0 um of a signal pin on its layer, within
+1.0 um of the die edge (3.0 um on TopMetal1), or within 1.0 um of a clock
+or port wire on Metal3 and above. The GDS grows from 36.1 to 45.2 MB.
+
+23.3 What the chip's fill does
+------------------------------
+
+- TopMetal2 over the macro is the chip's: the abstract leaves it free, and
+  the chip's grid and fill must bring it to 25% in every window over the
+  macro, as over the rest of the chip.
+- The abstract obstructs Metal1 to Metal5 over the whole die, with a notch
+  at each signal pin, and now TopMetal1 too, over the whole die but the 22
+  supply straps, which stay reachable from TopMetal2. The chip's fill keeps
+  out of the obstructions.
+- The macro's fill keeps 1.0 um (3.0 um on TopMetal1) inside the outline,
+  so the chip's fill may come up to the outline and still keep the kit's
+  filler spacing across it.
+- A chip window that crosses the macro's edge sees the edge band of the
+  table above: every metal between 42 and 55% within 100 um of the edge,
+  Activ at 30.6%.
+
+23.4 Timing and power with the fill
+-----------------------------------
+
+Sign-off's extraction leaves the fill out, so its figures for release 1.9
+are release 1.8's (``power_mw`` 23.066 mW, setup +0.220 ns, hold +0.064
+ns). The project's extraction takes the fill as capacitance to ground, an
+upper bound, and adds 4.37% to the nets (3.47% to the clock nets, 29.4% to
+the nets on a signal pin). The figures with the fill are listed in the
+following table (own reports, ``make filled-checks``).
+
+=====================================  ===========  ===========
+Figure                                 Release 1.8  Release 1.9
+=====================================  ===========  ===========
+Setup, slow / fast                     +0.213 /     +0.210 /
+                                       +1.514 ns    +1.505 ns
+Hold, slow / fast                      +0.275 /     +0.268 /
+                                       +0.067 ns    +0.064 ns
+Hold, clock filled and data bare       --           +0.064 ns
+Setup, data filled and clock bare      --           +0.198 ns
+Bypass loop, slow                      +0.532 ns    +0.476 ns
+Setup at 1.1 / 1.2 times the           +0.188 /     +0.168 /
+capacitance                            +0.020 ns    -0.071 ns
+Skew, slow                             0.246 ns     0.262 ns
+Port-register spread, slow             0.135 ns     0.155 ns
+Own power estimate                     22.118 mW    22.282 mW
+With the SRAM access power             23.180 mW    23.344 mW
+Idle (own)                             3.388 mW     3.422 mW
+=====================================  ===========  ===========
+
+The timing models carry the fill. The mean ``clk`` arrival that the SDC
+notes moves from 1.470, 0.942 and 0.628 ns to 1.484, 0.951 and 0.633 ns at
+the slow, typical and fast corners. ``make filled-compare-arcs`` finds 27,
+6 and 1 of 425 arcs worse for the chip than release 1.8's by more than
+0.05 ns; the largest changes are listed in the following table (ns, slow
+corner).
+
+=============================================  ========  ========
+Arc                                            1.8       1.9
+=============================================  ========  ========
+``scan_out[8]`` clock to output                2.701     2.862
+``scan_in[9]`` setup against ``clk_ring``      -0.250    -0.118
+``ring_capture`` setup against ``clk_ring``    3.392     3.512
+``vliw_stall`` clock to output                 2.603     2.708
+``sin_ready`` clock to output                  2.802     2.888
+=============================================  ========  ========
+
+Every arc stays inside its port budget (the models pass the view check).
+
+23.5 What the chip changes
+--------------------------
+
+A chip takes release 1.9 in place of release 1.8 by its views in
+``build/compact_fill/views`` (listed in ``views/1.9/MANIFEST.txt``): the
+same pins and straps, the abstract with TopMetal1 obstructed, the GDS with
+the fill, and the timing models and SPEF with the fill's capacitance. It
+times the ports with the 1.9 models, fills TopMetal2 over the macro, and
+runs the kit's density rules on the chip, where the macro's own layers
+already meet them.

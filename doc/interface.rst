@@ -216,3 +216,11 @@ same heights (``doc/integration.rst``, section 21.2).
 rules of sections 1 to 6, on the edges and in the order of the wide
 macros. Only the pin positions differ with its smaller die
 (``doc/integration.rst``, section 22.2).
+
+10 Filled compact macro
+=======================
+
+``alc_cluster_compact_fill`` (release 1.9) is the compact revision of
+section 9 with fill. Its ports, pins, protocols and budgets are those of
+release 1.8, and its timing models carry the fill's capacitance
+(``doc/integration.rst``, section 23).

@@ -40,3 +40,5 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 039,release-1.7-clean-checkout,e65fc5a,signoff pass (eight levels),0.374,0.000,0.088,0,0,547930,1060858
 040,compact-closing-layout,ba1272a,signoff pass (compact --record),0.220,0.000,0.064,0,0,547597,1006891
 041,release-1.8-clean-checkout,ba1272a,signoff pass (nine levels),0.220,0.000,0.064,0,0,547597,1006891
+042,density-baseline-1.8,ba1272a,drc density only (11 rules under their minimum),-,-,-,-,11,547597,1006891
+043,fill-plan-f4,c78d645,signoff open (filled --record; TM2.c by the specification),0.220,0.000,0.064,0,1,547597,1006891
