@@ -2,10 +2,119 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 1.8
+1 Release 1.9
 =============
 
 1.1 Release
+-----------
+
+Release 1.9 adds ``alc_cluster_compact_fill``, release 1.8 filled for
+hand-off, the macro that the four-cluster chip should take. Its cells,
+wires, vias, pins, power grid, netlist and scan chains are those of release
+1.8's routed database, and fill on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1 meets every density rule of the kit but that of TopMetal2, which
+the macro leaves to the chip. It is commit c78d645 (tag ``v1.9`` where the
+repository keeps tags; the documents name the commit in any case). The
+cell is named ``alc_cluster``. Its limits are those of release 1.8 with the
+kit's density rules judged. Releases 1.0 to 1.8 are unchanged.
+
+Its sign-off ends with SIGNOFF OPEN: every check passes but drc, whose one
+open item is the density of TopMetal2 (``TM2.c``), listed in
+``tb/pending`` by the specification. The fill plans, the closing layout and
+its figures against release 1.8 are recorded in run 043
+(``runs/043-fill-plans.rst``), the baseline in run 042, and the chip team's
+notes are in ``doc/integration.rst`` section 23.
+
+1.2 Fill
+--------
+
+The fill is a stage on release 1.8's routed database (``make
+filled-stage``, settings in ``flow/compact_fill.tcl``). The router's fill
+command draws the metal fill, held in the database and the DEF, and a
+top-up fills the gaps that its grid leaves on the layers under their aims.
+The front-end fill is drawn into the GDS where no cell is. Fill keeps off
+the SRAMs on Metal1 to Metal5, 2.0 um from each signal pin on its layer,
+and 1.0 um from the wires of the clock and port nets on Metal3 and above
+and from the clock trunks on the layers next to theirs. The filled macro is
+shown in the following pictures, whole and beside the west pins (Metal3
+wires dark, Metal3 fill light).
+
+.. image:: images/alc_cluster_compact_fill_routed.png
+   :alt: Routed filled macro of release 1.9
+
+.. image:: images/alc_cluster_compact_fill_detail.png
+   :alt: Metal3 and its fill beside the west pins
+
+The density of each layer before and after the fill is listed in the
+following table (``make filled-density``, four windows of 800 um).
+
+==========  ================  ================  ================
+Layer       Limits            Release 1.8       Release 1.9
+==========  ================  ================  ================
+Activ       35 to 55%         35.66%            36.60%
+GatPoly     at least 15%      17.87%            18.39%
+Metal1      35 to 60%         34.11%            41.33%
+Metal2      35 to 60%         17.50%            35.45%
+Metal3      35 to 60%         21.47%            36.61%
+Metal4      35 to 60%         18.68%            39.21%
+Metal5      35 to 60%         8.73%             36.78%
+Metal1 to   windows 25 to     8.27% worst       31.31% worst
+Metal5      75%
+TopMetal1   25 to 70%         7.23%             40.41%
+TopMetal2   25 to 70%         0.00%             0.00%, the chip's
+==========  ================  ================  ================
+
+1.3 Timing and power with the fill
+----------------------------------
+
+Sign-off's extraction leaves the fill out, so its figures equal release
+1.8's (``power_mw`` 23.066 mW with the access power, setup +0.220 ns, hold
++0.064 ns). The project's extraction takes the fill as capacitance to
+ground, a bound, and adds 4.37% to the nets. With it, setup is +0.210 ns
+at the slow corner and hold +0.064 ns at the fast, and the two mixed
+bounds give +0.198 and +0.064 ns. The bypass loop keeps +0.476 ns, the
+setup at 1.2 times the capacitance is -0.071 ns against the aim of
+-0.192 ns, skew is 0.262 ns and port spread 0.155 ns, and the own power
+estimate is 22.282 mW, 23.344 mW with the access power, under 24.0 mW.
+
+1.4 Views
+---------
+
+The views are built by ``make filled-views`` into
+``build/compact_fill/views`` and listed with their sha256 in
+``views/1.9/MANIFEST.txt``, and the abstract and timing models are
+committed in ``views/1.9/``. The abstract obstructs TopMetal1 as well as
+Metal1 to Metal5, but for the supply straps, and the timing models carry
+the fill: 27, 6 and 1 of 425 arcs are worse than release 1.8's by more than
+0.05 ns at the slow, typical and fast corners.
+
+1.5 Closed
+----------
+
+Release 1.9 meets the density rules on every layer that the macro owns,
+which no earlier release did. The plan came first, with the baseline of
+run 042, and its review findings are in ``doc/design_review.rst`` section
+12. Of four fill plans, the one taken keeps the clock and port nets and the
+clock trunks clear, which brought the setup at 1.2 times the capacitance
+from -0.188 to -0.071 ns and the added power from 0.34 to 0.16 mW.
+
+1.6 Open items
+--------------
+
+``TM2.c`` stays open: the specification leaves TopMetal2 to the chip, so
+release 1.9 cannot reach SIGNOFF PASS under its limits, and the chip's fill
+over the macro meets the rule. Sign-off times and weighs release 1.9
+without the fill; its figures with the fill are the project's, with the
+fill taken as grounded. Skew and port spread grow by 0.016 and 0.020 ns,
+at the edge of their aim of 0.02 ns, and the port spread stays above the
+0.1 ns aim of release 1.8. Metal2 keeps 0.45 points above its 35% minimum,
+the most that the clearances allow. One fill grid was tried, and no fill
+was tried over the SRAMs.
+
+2 Release 1.8
+=============
+
+2.1 Release
 -----------
 
 Release 1.8 adds ``alc_cluster_compact``, the 160 MHz power revision of
@@ -30,7 +139,7 @@ levers and closing layout are recorded in run 040
 ``doc/integration.rst`` section 22. Later commits change only documents and
 run records.
 
-1.2 Layout and power
+2.2 Layout and power
 --------------------
 
 The stream pairs keep the south corners of release 1.6, and the scratchpad
@@ -74,7 +183,7 @@ Cells but fill                    25,699, 546,613 um2        26,290, 547,597 um2
 Fill margin at 1.1 / 1.2 times    +0.073 / -0.151 ns         +0.188 / +0.020 ns
 ================================  =========================  =========================
 
-1.3 Sign-off figures
+2.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 041 are listed in the
@@ -117,7 +226,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-1.4 Views
+2.4 Views
 ---------
 
 The views are built by ``make compact-views`` into ``build/compact/views``
@@ -126,7 +235,7 @@ abstract and timing models are committed in ``views/1.8/``.
 ``doc/integration.rst`` section 22 gives the outline and pins against
 release 1.6, the arcs that differ and what a chip changes.
 
-1.5 Closed
+2.5 Closed
 ----------
 
 Release 1.8 closed the 160 MHz macro in a die 5.0% smaller than release
@@ -137,7 +246,7 @@ are in ``doc/design_review.rst`` section 11. The floorplan check holds the
 straps 30 um clear of the pairs' open ends where a level asks for it.
 ``make signoff`` runs the levels after release 1.0 two at a time.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The port registers of ``clk`` lie 0.138 ns from their mean at the slow
@@ -152,10 +261,10 @@ grow (``doc/integration.rst`` section 22.4). One placement seed was used,
 and glitch power is counted in no figure. The two equivalent survivors of
 the control draw of release 1.3 survive here too.
 
-2 Release 1.7
+3 Release 1.7
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.7 adds ``alc_cluster_tall``, the 160 MHz macro of release 1.6 in
@@ -180,7 +289,7 @@ built. The arrangements, levers and closing layout are recorded in run 038
 ``doc/integration.rst`` section 21. Later commits change only documents and
 run records.
 
-2.2 Layout and power
+3.2 Layout and power
 --------------------
 
 The six SRAMs stand in one column at the east edge, from the north the
@@ -219,7 +328,7 @@ Cells but fill                    25,699, 546,613 um2        26,147, 547,930 um2
 Fill margin at 1.1 / 1.2 times    +0.073 / -0.151 ns         +0.188 / -0.016 ns
 ================================  =========================  =========================
 
-2.3 Sign-off figures
+3.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 039 are listed in the
@@ -263,7 +372,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-2.4 Views
+3.4 Views
 ---------
 
 The views are built by ``make tall-views`` into ``build/tall/views`` and
@@ -272,7 +381,7 @@ timing models are committed in ``views/1.7/``. The abstract declares
 ``SYMMETRY Y``. ``doc/integration.rst`` section 21 gives the pins and straps
 in R0 and MY, the arcs that differ from release 1.6 and what a chip changes.
 
-2.5 Closed
+3.5 Closed
 ----------
 
 Release 1.7 closed the 160 MHz macro in a tall outline with its streams on
@@ -284,7 +393,7 @@ settings and fails on a macro off the row grid, a pin beside an SRAM or a
 strap without its mirror image. Path classes are reported at placement and
 after the trees, and the own power estimate runs at placement.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The stream port registers arrive 0.112 ns after the mean of the port
@@ -297,10 +406,10 @@ because the pins lie elsewhere. Arrangement B of the plan was not routed.
 The two equivalent survivors of the control draw of release 1.3 survive here
 too.
 
-3 Release 1.6
+4 Release 1.6
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.6 adds ``alc_cluster_fast_b``, a revision of the 160 MHz macro of
@@ -323,7 +432,7 @@ built. The trials and closing layout are recorded in run 036
 ``doc/integration.rst`` section 20. Later commits change only documents and
 run records.
 
-3.2 Power
+4.2 Power
 ---------
 
 The level's sign-off adds the SRAM access power that its power analysis
@@ -361,7 +470,7 @@ picture.
 .. image:: images/alc_cluster_fast_b_routed.png
    :alt: Routed power revision of release 1.6
 
-3.3 Sign-off figures
+4.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 037 are listed in the
@@ -404,7 +513,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-3.4 Power of every level
+4.4 Power of every level
 ------------------------
 
 The power of every level with a power limit, as signed off and with the
@@ -423,7 +532,7 @@ Release 1.6, power revision, 6.25 ns            24.0 mW   23.74 mW, count includ
 Release 1.7, tall derivative, 6.25 ns           24.0 mW   23.39 mW, count included    23.39 mW
 ==============================================  ========  ==========================  ========================================
 
-3.5 Views
+4.5 Views
 ---------
 
 The views are built by ``make fastb-views`` into ``build/fastb/views`` and
@@ -433,7 +542,7 @@ equal those of ``views/1.4`` (``make fastb-check-pins``). The timing models
 differ from release 1.4's; ``doc/integration.rst`` section 20 lists the
 arcs that change and what the chip times again.
 
-3.6 Closed
+4.6 Closed
 ----------
 
 Release 1.6 closed the 160 MHz macro within its power limit with the SRAM
@@ -444,7 +553,7 @@ counted power of every level. The fill margin became a check with aims
 among the own checks of releases 1.4, 1.5 and 1.6, and an abstract's pins
 and the timing-model arcs can be compared with a released macro's.
 
-3.7 Open items
+4.7 Open items
 --------------
 
 The power keeps 0.26 mW under its limit, 0.04 mW short of the aim of
@@ -457,10 +566,10 @@ on their clock pins is not measured apart from their input pins. The fill
 margin at 1.2 times the capacitance is -0.151 ns. The two equivalent
 survivors of the control draw of release 1.3 survive here too.
 
-4 Release 1.5
+5 Release 1.5
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.5 adds ``alc_cluster_sp512``, the low-power macro of release 1.3
@@ -483,7 +592,7 @@ SIGNOFF PASS for each. The layout and trials are recorded in run 034
 (``runs/034-scratchpad-derivative.rst``), and the chip team's notes are in
 ``doc/integration.rst`` section 19.
 
-4.2 Function
+5.2 Function
 ------------
 
 A program written for the released macros changes in four points
@@ -498,7 +607,7 @@ A program written for the released macros changes in four points
 - a program that works in the upper half of a bank loads its pointers after
   a compute reset, which sets them to 0.
 
-4.3 Layout
+5.3 Layout
 ----------
 
 The banks stand side by side at the north edge with their pins facing the
@@ -535,7 +644,7 @@ edge, is shown in the following picture.
 .. image:: images/alc_cluster_sp512_routed.png
    :alt: Routed scratchpad derivative of release 1.5
 
-4.4 SRAM access energy
+5.4 SRAM access energy
 ----------------------
 
 The sign-off's power analysis weighs each SRAM's access energy by the
@@ -549,7 +658,7 @@ about 24.58 mW, above its limit of 24.0 mW, although its sign-off passed
 with 23.52 mW. The released figures and views are unchanged, and release
 1.6 supersedes release 1.4.
 
-4.5 Sign-off figures
+5.5 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 035 are listed in the
@@ -592,7 +701,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-4.6 Views
+5.6 Views
 ---------
 
 The views are built by ``make sp512-views`` into ``build/sp512/views`` and
@@ -600,7 +709,7 @@ listed with their sha256 in ``views/1.5/MANIFEST.txt``, and the abstract and
 timing models are committed in ``views/1.5/``. ``doc/integration.rst``
 section 19 gives the outline, pins, model arcs and what the chip changes.
 
-4.7 Closed
+5.7 Closed
 ----------
 
 Release 1.5 closed the scratchpad derivative with SIGNOFF PASS at 19.86 mW
@@ -612,7 +721,7 @@ cells and three scratchpad arrangements, the SRAM access energy has an own
 count, a repair stage gives a port its buffer back, and the layout stages
 follow every settings file that their settings source.
 
-4.8 Open items
+5.8 Open items
 --------------
 
 Release 1.4's power exceeds its limit when the SRAM accesses are counted.
@@ -622,14 +731,14 @@ its worst path. One seed was tried. The two equivalent survivors of the
 control draw of release 1.3 survive here too. The derivative's RTL is not
 compared with an earlier release by lockstep, because its ring map differs.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 is superseded by release 1.6. Its sign-off power of 23.52 mW
 leaves out most of the SRAM access power; counted access by access it
 draws about 24.58 mW, above its limit of 24.0 mW (run 036 section 4).
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.4 adds ``alc_cluster_fast``, the low-power macro of release 1.3
@@ -655,7 +764,7 @@ signoff`` from a clean checkout of commit fb85fae (run 033,
 ``runs/033-release-1.4-signoff.rst``) rebuilt all five levels and ended with
 SIGNOFF PASS for each.
 
-5.2 Closing at 160 MHz
+6.2 Closing at 160 MHz
 ----------------------
 
 The 1.3 layout timed at 6.25 ns missed 319 endpoints by up to 0.417 ns
@@ -688,7 +797,7 @@ The routed macro is shown in the following picture.
 .. image:: images/alc_cluster_fast_routed.png
    :alt: Routed 160 MHz macro of release 1.4
 
-5.3 Sign-off figures of releases 1.1 to 1.4
+6.3 Sign-off figures of releases 1.1 to 1.4
 -------------------------------------------
 
 The figures of this section come from run 033, ``make signoff`` from a clean
@@ -777,7 +886,7 @@ Size                                         planned about 17,200      17,072 ce
                                              times it synthesized)
 ===========================================  ========================  ======================  ======================  ======================  ======================
 
-5.4 Mutants
+6.4 Mutants
 -----------
 
 The mutant figures of run 033 (and of runs 035 and 037 for releases 1.5 and
@@ -822,7 +931,7 @@ catch them. Sign-off replaces such a mutant only when its proof ends within
 about a minute, which a busier machine can miss. The bench and the RTL stay
 as they are.
 
-5.5 Loop report
+6.5 Loop report
 ---------------
 
 The loop report now starts at every register that launches into the loop
@@ -831,7 +940,7 @@ levels, rebuilt unchanged, are therefore lower than those that their
 release notes give: release 1.0 and 1.1 +1.021 ns slow and +4.919 ns fast,
 release 1.2 +1.410 and +4.985 ns, release 1.3 +1.028 and +4.964 ns.
 
-5.6 Views
+6.6 Views
 ---------
 
 The views are built by ``make fast-views`` into ``build/fast/views`` and
@@ -840,7 +949,7 @@ timing models are committed in ``views/1.4/``. The SDC of the views has
 ``clk`` at 6.25 ns. ``doc/integration.rst`` section 18 gives the budgets at
 160 MHz, the arcs that differ and what the chip changes.
 
-5.7 Closed
+6.7 Closed
 ----------
 
 Release 1.4 closed the 160 MHz macro with SIGNOFF PASS at 6.25 ns and
@@ -853,7 +962,7 @@ every register launching into the loop cycle, found on the timing graph,
 with a self-test that leaves one out (``runs/031-loop-report.rst``). The
 constraints take the period of a speed grade from the level's own file.
 
-5.8 Open items
+6.8 Open items
 --------------
 
 The open items of release 1.3 stand. Release 1.4 draws about 24.58 mW on its
@@ -874,10 +983,10 @@ of release 1.3 and takes 0.62 mW more than the clock ratio gives. One seed
 and one placement density were tried. The two equivalent survivors of the
 control draw of release 1.3 survive here too, on the same RTL.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
@@ -891,7 +1000,7 @@ to 1.2 are unchanged. ``make signoff`` from a clean checkout of the release
 commit (run 030, ``runs/030-release-1.3-signoff.rst``) rebuilt all four
 levels and ended with SIGNOFF PASS for each.
 
-6.2 Power recovery
+7.2 Power recovery
 ------------------
 
 The levers were planned from the 1.2 power report (``doc/plan.rst`` section
@@ -922,7 +1031,7 @@ picture.
 .. image:: images/alc_cluster_lp_routed.png
    :alt: Routed low-power macro of release 1.3
 
-6.3 Views
+7.3 Views
 ---------
 
 The views are built by ``make lp-views`` into ``build/lp/views`` and listed
@@ -932,7 +1041,7 @@ and obstructions of release 1.2; the timing models, netlist, SPEF, SDC notes
 and scan order are new. ``doc/integration.rst`` section 17 gives the arcs that
 differ and what the chip changes.
 
-6.4 Closed
+7.4 Closed
 ----------
 
 Release 1.3 closed the low-power macro at 18.88 mW with SIGNOFF PASS,
@@ -946,7 +1055,7 @@ before the next level. ``make fill-margin`` ran on the dense macro (setup
 the low-power macro (+0.833, +0.633, +0.396 ns), with hold unchanged within
 0.01 ns.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The open items of release 1.2 stand. The new RTL is not proved equal to the
@@ -969,10 +1078,10 @@ closing layout, and one seed and one placement density were tried. The
 outbound and scratchpad SRAM channels are 89.2% and 86.8% full; both routed
 without a marker.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
@@ -985,7 +1094,7 @@ unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
 ``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
 SIGNOFF PASS for each.
 
-7.2 Derivative
+8.2 Derivative
 --------------
 
 The derivative keeps the floorplan of release 1.1 in the outline of
@@ -1018,7 +1127,7 @@ tracks) are shown in the following pictures.
 .. image:: images/alc_cluster_dense_congestion.png
    :alt: Congestion of the dense macro of release 1.2
 
-7.3 Views
+8.3 Views
 ---------
 
 The views of the derivative are built by ``make dense-views`` into
@@ -1030,7 +1139,7 @@ its clocks and budgets, with the derivative's mean clock arrivals as notes,
 and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
 to take the derivative.
 
-7.4 Closed
+8.4 Closed
 ----------
 
 Release 1.2 closed the dense macro at 1,124,425 um2 with SIGNOFF PASS. The
@@ -1041,7 +1150,7 @@ The congestion beside the scratchpad pair was traced to a supply strap's
 via stacks and cut from 76 to 22 gcell edges over their adjusted capacity
 by moving the straps (``runs/027-dense-floorplan.rst``).
 
-7.5 Open items
+8.5 Open items
 --------------
 
 The open items of release 1.1 stand for the derivative: no metal fill, no
@@ -1058,10 +1167,10 @@ Sign-off times func and shift with the constraints of release 1.0. In the
 dense macro the setup arcs of ``rst_n``, ``rst_ring_n`` and ``test_mode``
 grow by up to 2.7 ns (``doc/integration.rst`` section 16.3).
 
-8 Release 1.1
+9 Release 1.1
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
@@ -1073,7 +1182,7 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-8.2 Change
+9.2 Change
 ----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
@@ -1091,7 +1200,7 @@ The routed macro of release 1.1 is shown in the following picture.
 .. image:: images/alc_cluster_routed.png
    :alt: Routed layout of release 1.1
 
-8.3 Changed views
+9.3 Changed views
 -----------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
@@ -1117,7 +1226,7 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-8.4 What the chip team updates
+9.4 What the chip team updates
 ------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
@@ -1128,7 +1237,7 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-8.5 Sign-off
+9.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
@@ -1152,12 +1261,12 @@ DRC with extra rules, LVS         0 markers, clean
 Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 ================================  ===================================
 
-8.6 Closed
+9.6 Closed
 ----------
 
 Release 1.1 closed the ring reset with ``test_mode`` = 1.
 
-8.7 Open items
+9.7 Open items
 --------------
 
 The open items of release 1.0 (section 9.5) stand, except the ring reset
@@ -1166,10 +1275,10 @@ with ``test_mode`` = 1, which this release corrects. The released trees of
 sg13g2_buf_2 tap, so their skew must be judged again after any netlist
 change.
 
-9 Release 1.0
+10 Release 1.0
 =============
 
-9.1 Release
+10.1 Release
 -----------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
@@ -1181,7 +1290,7 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-9.2 Delivered
+10.2 Delivered
 -------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
@@ -1206,7 +1315,7 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-9.3 Sign-off
+10.3 Sign-off
 ------------
 
 The main figures of run 022 are listed in the following table.
@@ -1224,7 +1333,7 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-9.4 Closed
+10.4 Closed
 ----------
 
 Release 1.0 closed the frozen outline as a goal, clock trees by plan, hold
@@ -1233,7 +1342,7 @@ the sustained workload, the grid derived in the specification, timing
 models that are never optimistic (``make check-views``, 425 arcs a corner),
 metal density measured and the view manifest.
 
-9.5 Open items
+10.5 Open items
 --------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's

@@ -12,13 +12,14 @@ cell name `alc_cluster`, and a chip takes a level by the views of its folder.
 
 ## Macro for the four-cluster chip
 
-The four-cluster chip should take release 1.8, `alc_cluster_compact`: the
-160 MHz power revision of release 1.6 laid out again at 70% starting
-utilization, in a die of 1177.92 x 907.20 um (5.0% smaller than release
-1.6's) with the pins of release 1.6, at 23.066 mW on the workload with the
-SRAM accesses counted.
+The four-cluster chip should take release 1.9, `alc_cluster_compact_fill`:
+release 1.8, the 160 MHz macro in a die of 1177.92 x 907.20 um with the pins
+of release 1.6, filled for hand-off. Its cells, wires and pins are those of
+release 1.8, and its fill meets the PDK's density rules on every layer that
+the macro owns. TopMetal2 is the chip's, so the rule on that layer stays
+open and the level ends with SIGNOFF OPEN (see "Closed and open").
 
-![Routed layout of release 1.8](doc/images/alc_cluster_compact_routed.png)
+![Routed layout of release 1.9](doc/images/alc_cluster_compact_fill_routed.png)
 
 ## Targets and results
 
@@ -26,23 +27,24 @@ The targets and results of the levels that a chip may take are listed in the
 following table. Each column's figures come from the named `make signoff` run
 on a clean checkout of its release commit, which matched `runs/signoff.csv`.
 
-| Figure | Target | 1.1 | 1.2 dense | 1.3 low power | 1.5 scratchpad | 1.6 power revision | 1.7 tall | 1.8 compact |
-|---|---|---|---|---|---|---|---|---|
-| Commit | | b86a73a | 9f90ac8 | f3931b0 | a3b42e3 | 8d05918 | e65fc5a | ba1272a |
-| Run | | run 025 | run 028 | run 030 | run 035 | run 037 | run 039 | run 041 |
-| Clock `clk` | 7.5 ns (1.1, 1.2, 1.3, 1.5), 6.25 ns (1.6, 1.7, 1.8) | 7.5 ns, 133 MHz | 7.5 ns, 133 MHz | 7.5 ns, 133 MHz | 7.5 ns, 133 MHz | 6.25 ns, 160 MHz | 6.25 ns, 160 MHz | 6.25 ns, 160 MHz |
-| Die, um | | 1295.52 x 1005.48 | 1204.32 x 933.66 | 1204.32 x 933.66 | 1266.24 x 979.02 | 1204.32 x 933.66 | 929.28 x 1209.60 | 1177.92 x 907.20 |
-| Die area, um2 | at most 1,302,620 (1.1), 1,241,000 (1.5), 1,069,000 (1.8), else 1,125,000 | 1,302,619 | 1,124,425 | 1,124,425 | 1,239,674 | 1,124,425 | 1,124,057 | 1,068,609 |
-| Aspect | 1.28 to 1.32, height over width (1.7), width over height (1.8) | no limit | no limit | no limit | no limit | no limit | 1.3017 | 1.2984 |
-| `power_mw`, mW | at most 20.0 (1.3, 1.5), 24.0 (1.6 to 1.8), reported otherwise | 22.981 | 22.824 | 18.878 | 19.855 with the SRAM access power | 23.739 with 1.062 of SRAM access power | 23.385 with 1.062 of SRAM access power | 23.066 with 1.062 of SRAM access power |
-| Setup slack, slow, ns | at least 0 | +0.870 | +1.227 | +0.913 | +0.360 | +0.311 | +0.374 | +0.220 |
-| Hold slack, fast, ns | at least 0 | +0.061 | +0.089 | +0.080 | +0.105 | +0.061 | +0.088 | +0.064 |
-| Static IR drop | at most 3% a rail | 0.09% (1.08 mV) | 0.094% (1.12 mV) | 0.118% (1.42 mV) | 0.094% (1.13 mV) | 0.187% (2.25 mV) | 0.153% (1.84 mV) | 0.104% (1.24 mV) |
-| SRAM macro area | at least 296,900 um2 (357,300 for 1.5) | six 256 x 32, met | six 256 x 32, met | six 256 x 32, met | 357,394 um2 | six 256 x 32, met | six 256 x 32, met | six 256 x 32, met |
-| FIR cycles per output | at most 8 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 |
-| VLIW words per cycle | at least 1 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Synthesized cells | at most 34,400 | 18,494 | 18,494 | 20,191 | 20,220 | 20,162 | 20,162 | 20,162 |
-| Sign-off | SIGNOFF PASS | PASS, 32 passed | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed |
+| Figure | Target | 1.1 | 1.2 dense | 1.3 low power | 1.5 scratchpad | 1.6 power revision | 1.7 tall | 1.8 compact | 1.9 compact, filled |
+|---|---|---|---|---|---|---|---|---|---|
+| Commit | | b86a73a | 9f90ac8 | f3931b0 | a3b42e3 | 8d05918 | e65fc5a | ba1272a | c78d645 |
+| Run | | run 025 | run 028 | run 030 | run 035 | run 037 | run 039 | run 041 | run 044 |
+| Clock `clk` | 7.5 ns (1.1, 1.2, 1.3, 1.5), 6.25 ns (1.6 to 1.9) | 7.5 ns, 133 MHz | 7.5 ns, 133 MHz | 7.5 ns, 133 MHz | 7.5 ns, 133 MHz | 6.25 ns, 160 MHz | 6.25 ns, 160 MHz | 6.25 ns, 160 MHz | 6.25 ns, 160 MHz |
+| Die, um | | 1295.52 x 1005.48 | 1204.32 x 933.66 | 1204.32 x 933.66 | 1266.24 x 979.02 | 1204.32 x 933.66 | 929.28 x 1209.60 | 1177.92 x 907.20 | 1177.92 x 907.20 |
+| Die area, um2 | at most 1,302,620 (1.1), 1,241,000 (1.5), 1,069,000 (1.8, 1.9), else 1,125,000 | 1,302,619 | 1,124,425 | 1,124,425 | 1,239,674 | 1,124,425 | 1,124,057 | 1,068,609 | 1,068,609 |
+| Aspect | 1.28 to 1.32, height over width (1.7), width over height (1.8, 1.9) | no limit | no limit | no limit | no limit | no limit | 1.3017 | 1.2984 | 1.2984 |
+| `power_mw`, mW | at most 20.0 (1.3, 1.5), 24.0 (1.6 to 1.9), reported otherwise | 22.981 | 22.824 | 18.878 | 19.855 with the SRAM access power | 23.739 with 1.062 of SRAM access power | 23.385 with 1.062 of SRAM access power | 23.066 with 1.062 of SRAM access power | 23.066 without the fill (sign-off), 23.344 with it (own estimate) |
+| Setup slack, slow, ns | at least 0 | +0.870 | +1.227 | +0.913 | +0.360 | +0.311 | +0.374 | +0.220 | +0.220 without the fill, +0.210 with it (own) |
+| Hold slack, fast, ns | at least 0 | +0.061 | +0.089 | +0.080 | +0.105 | +0.061 | +0.088 | +0.064 | +0.064, +0.064 with the fill (own) |
+| Static IR drop | at most 3% a rail | 0.09% (1.08 mV) | 0.094% (1.12 mV) | 0.118% (1.42 mV) | 0.094% (1.13 mV) | 0.187% (2.25 mV) | 0.153% (1.84 mV) | 0.104% (1.24 mV) | 0.104% (1.24 mV) |
+| SRAM macro area | at least 296,900 um2 (357,300 for 1.5) | six 256 x 32, met | six 256 x 32, met | six 256 x 32, met | 357,394 um2 | six 256 x 32, met | six 256 x 32, met | six 256 x 32, met | six 256 x 32, met |
+| FIR cycles per output | at most 8 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 | 8.0 |
+| VLIW words per cycle | at least 1 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Synthesized cells | at most 34,400 | 18,494 | 18,494 | 20,191 | 20,220 | 20,162 | 20,162 | 20,162 | 20,162 |
+| PDK density rules | judged at 1.9 | not judged | not judged | not judged | not judged | not judged | not judged | not judged | all met but TopMetal2's (the chip's) |
+| Sign-off | SIGNOFF PASS | PASS, 32 passed | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | OPEN, 30 passed, `TM2.c` open |
 
 Releases 1.0 and 1.4 are superseded by 1.1 and 1.6. The figures and layout
 pictures of every release are in `doc/release_notes.rst`, and what a chip
@@ -65,7 +67,8 @@ views folder holds the committed abstract and timing models with the
 | 1.5 | `alc_cluster_sp512` | `make sp512-gds` | `make sp512-signoff` | `views/1.5/` | current |
 | 1.6 | `alc_cluster_fast_b` | `make fastb-gds` | `make fastb-signoff` | `views/1.6/` | current |
 | 1.7 | `alc_cluster_tall` | `make tall-gds` | `make tall-signoff` | `views/1.7/` | current |
-| 1.8 | `alc_cluster_compact` | `make compact-gds` | `make compact-signoff` | `views/1.8/` | current |
+| 1.8 | `alc_cluster_compact` | `make compact-gds` | `make compact-signoff` | `views/1.8/` | current, unfilled |
+| 1.9 | `alc_cluster_compact_fill` | `make filled-gds` | `make filled-signoff` | `views/1.9/` | current, 1.8 filled |
 
 ## Build, test and sign-off
 
@@ -77,10 +80,12 @@ simulator and the equivalence tool, with their versions and the step that
 each one runs, are listed in [tools/README.rst](tools/README.rst).
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. Its sixteen steps run the model tests, the testbench with coverage
-and mutants, the benches and lockstep runs of the derived RTLs, equivalence,
-the early sign-off and every level's flow through global placement with its
-floorplan check.
+it needs. Its seventeen steps run the model tests, the testbench with
+coverage and mutants, the benches and lockstep runs of the derived RTLs,
+equivalence, the early sign-off, every level's flow through global placement
+with its floorplan check, and the compact layout routed and filled with its
+density figures and the comparison of the filled database with the routed
+one.
 
 `make` builds the layout of release 1.0 with its reports into `build/`, and
 `make views` writes its hand-off views. `make signoff` rebuilds every level
@@ -95,33 +100,42 @@ settings are in `flow/`, the checks in `scripts/` and the runs in `runs/`.
 
 ## Closed and open
 
-Every level from 1.0 to 1.8 ended with SIGNOFF PASS in run 041, and no
-sign-off item is pending. What each release closed, and the detail of each
-item below, is in the section of `doc/release_notes.rst` given in
-parentheses. The following are open or were not run:
+Every level from 1.0 to 1.8 ended with SIGNOFF PASS in run 044, and release
+1.9 with SIGNOFF OPEN, its one open item listed in `tb/pending`. What each
+release closed, and the detail of each item below, is in the section of
+`doc/release_notes.rst` given in parentheses. The following are open or
+were not run:
 
+- Release 1.9 leaves TopMetal2 to the chip, so the PDK's 25% minimum on
+  that layer (`TM2.c`) fails on the macro and stays open, by the
+  specification; the chip's fill over the macro meets it (1.6).
+- Sign-off's extraction leaves fill out, so its timing and power of release
+  1.9 are those of release 1.8. The figures with the fill are the project's
+  own, with the fill taken as capacitance to ground (1.3).
+- Release 1.9's skew and port spread grow by 0.016 and 0.020 ns with the
+  fill, and its Metal2 keeps 0.45 points above its 35% minimum (1.6).
 - Release 1.8 keeps its port registers within 0.138 ns of their mean
-  against an aim of 0.1 ns, and its skew moves by 0.068 ns with the leaf
-  span 50 um longer against an aim of 0.05 ns (1.6).
+  against an aim of 0.1 ns (0.155 ns with the fill), and its skew moves by
+  0.068 ns with the leaf span 50 um longer against an aim of 0.05 ns (2.6).
 - Release 1.4 draws about 24.58 mW with its SRAM accesses counted, above its
-  24.0 mW limit (5.8).
+  24.0 mW limit (6.8).
 - Release 1.7 keeps its stream port registers within 0.112 ns of the mean
-  against an aim of 0.1 ns, and arrangement B was not routed (2.6).
+  against an aim of 0.1 ns, and arrangement B was not routed (3.6).
 - Release 1.6 keeps 0.26 mW under its power limit, 0.04 mW short of its
-  aim, and its `vliw_word` hold arcs grow by up to 0.149 ns (3.7).
-- Release 1.5 keeps 0.145 mW of power margin and has no lockstep run (4.8).
+  aim, and its `vliw_word` hold arcs grow by up to 0.149 ns (4.7).
+- Release 1.5 keeps 0.145 mW of power margin and has no lockstep run (5.8).
 - With every capacitance 20% higher the 160 MHz levels miss setup by 0.192,
-  0.151 and 0.016 ns at 1.4, 1.6 and 1.7 (5.8, 3.3, 2.3); release 1.8
-  keeps +0.020 ns (1.3).
-- No macro holds metal fill, so the PDK's density rules fail on every metal
-  layer, and no chip route was tried against any abstract (9.5).
+  0.151 and 0.016 ns at 1.4, 1.6 and 1.7 (6.8, 4.3, 3.3); release 1.8
+  keeps +0.020 ns (2.3), and release 1.9 -0.071 ns on top of its fill (1.3).
+- No level before 1.9 holds fill, and no chip route was tried against any
+  abstract (10.5).
 - The ring link's hold is left to the chip, and the timing models hold for
   an sg13g2_buf_4 driver (`doc/integration.rst` sections 7 and 14).
-- The trees of 1.0 and 1.1 must be judged again after a netlist change (8.7).
+- The trees of 1.0 and 1.1 must be judged again after a netlist change (9.7).
 - The dense macro's outbound channel is 85.8% full, and its merged layout
-  mode takes `test_mode` at the clock edge (7.5).
+  mode takes `test_mode` at the clock edge (8.5).
 - The RTL of release 1.3 is not proved equal to that of release 1.1 and
-  rests on a lockstep run (6.5).
+  rests on a lockstep run (7.5).
 - Glitch power is counted in no figure, and one seed was tried at each level
-  from 1.3 on (1.6, 2.6, 3.7, 4.8, 5.8, 6.5).
-- Two equivalent mutant survivors stand from 1.3 on (5.4, `tb/pending`).
+  from 1.3 on (2.6, 3.6, 4.7, 5.8, 6.8, 7.5).
+- Two equivalent mutant survivors stand from 1.3 on (6.4, `tb/pending`).
