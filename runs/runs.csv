@@ -42,3 +42,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 041,release-1.8-clean-checkout,ba1272a,signoff pass (nine levels),0.220,0.000,0.064,0,0,547597,1006891
 042,density-baseline-1.8,ba1272a,drc density only (11 rules under their minimum),-,-,-,-,11,547597,1006891
 043,fill-plan-f4,c78d645,signoff open (filled --record; TM2.c by the specification),0.220,0.000,0.064,0,1,547597,1006891
+044,release-1.9-clean-checkout,c78d645,signoff pass (nine levels) and open (filled; TM2.c by the specification),0.220,0.000,0.064,0,1,547597,1006891
