@@ -18,9 +18,14 @@ repository keeps tags; the documents name the commit in any case). The
 cell is named ``alc_cluster``. Its limits are those of release 1.8 with the
 kit's density rules judged. Releases 1.0 to 1.8 are unchanged.
 
-Its sign-off ends with SIGNOFF OPEN: every check passes but drc, whose one
-open item is the density of TopMetal2 (``TM2.c``), listed in
-``tb/pending`` by the specification. The fill plans, the closing layout and
+``make signoff`` from a clean checkout of commit c78d645 (run 044,
+``runs/044-release-1.9-signoff.rst``) rebuilt all ten levels, the nine
+after release 1.0 two at a time, in 6,419 s. Releases 1.0 to 1.8 ended
+with SIGNOFF PASS. Release 1.9 ended with SIGNOFF OPEN: every check passes
+but drc, whose one open item is the density of TopMetal2 (``TM2.c``),
+listed in ``tb/pending`` by the specification. Every manifest equals the
+views that the run built. Later commits change only documents and run
+records. The fill plans, the closing layout and
 its figures against release 1.8 are recorded in run 043
 (``runs/043-fill-plans.rst``), the baseline in run 042, and the chip team's
 notes are in ``doc/integration.rst`` section 23.
