@@ -468,9 +468,21 @@ EARLY_DEF      ?= $(FLOW)/3_1_gpl.def
 SIGNOFF_OUT    ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_JOBS   ?= 6
 
-.PHONY: early
-early: $(EARLY_DEF:.def=.odb)
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+# Early sign-off of a level, on the first DEF that holds the scan ports that
+# its constraints name. Fragments under mk/ add their levels with a line
+# each. Every run writes to a folder named after its configuration, so that
+# levels can run side by side.
+# $(call early_level,target,configuration,DEF,targets that place the DEF)
+define early_level
+EARLY_TARGETS    += $(1)
+EARLY_PLACEMENTS += $(4)
+.PHONY: $(1)
+$(1): $(4)
+	$$(SIGNOFF_EXE) run $(2) -D build=$$(BUILD) -j $$(SIGNOFF_JOBS) --early $(3) \
+	  --out $$(BUILD)/signoff/$(basename $(notdir $(2))).early
+endef
+
+$(eval $(call early_level,early,$(SIGNOFF_CONFIG),$(EARLY_DEF),$(EARLY_DEF:.def=.odb)))
 
 # The project's own checks beside the sign-off command. Fragments under mk/
 # add theirs to this list, and the later levels to SIGNOFF_LEVELS, which run

@@ -42,8 +42,30 @@ ci-gpl: gpl check-gpl
 # Global-placement netlist against the RTL
 ci-equivalence: equiv-gpl
 
-# Constraints of every mode and corner on the placed design
-ci-early: early
+# Constraints of every mode and corner, each level on its global placement,
+# EARLY_PARALLEL levels at a time with a log each. A run times its six modes
+# and corners side by side, so two levels keep the machine busy. The
+# placements are brought up to date first and then taken as they are, so
+# that no two makes build the same one.
+EARLY_PARALLEL ?= 2
+EARLY_LOGS     := $(CI_OUT)/early
+EARLY_SKIP      = $(addprefix -o ,$(sort $(EARLY_PLACEMENTS)))
+
+ci-early:
+	@$(MAKE) --no-print-directory -j1 $(sort $(EARLY_PLACEMENTS))
+	@rm -rf $(EARLY_LOGS) && mkdir -p $(EARLY_LOGS)
+	@start=$$(date +%s); status=0; \
+	printf '%s\n' $(EARLY_TARGETS) | xargs -P $(EARLY_PARALLEL) -I{} sh -c \
+	  'begin=$$(date +%s); $(MAKE) --no-print-directory -j1 $(EARLY_SKIP) {} > $(EARLY_LOGS)/{}.log 2>&1 || touch $(EARLY_LOGS)/{}.failed; \
+	   verdict=$$(sed -n "s/^\(SIGNOFF [A-Z]* [^ ]*\).*/\1/p" $(EARLY_LOGS)/{}.log | tail -n 1); \
+	   echo "ci-early: {}: $${verdict:-no verdict} in $$(( $$(date +%s) - begin )) s" > $(EARLY_LOGS)/{}.verdict; \
+	   test ! -f $(EARLY_LOGS)/{}.failed' || status=1; \
+	for target in $(EARLY_TARGETS); do \
+	  test ! -f $(EARLY_LOGS)/$$target.failed || cat $(EARLY_LOGS)/$$target.log; \
+	done; \
+	cat $(foreach target,$(EARLY_TARGETS),$(EARLY_LOGS)/$(target).verdict); \
+	echo "ci-early: $(words $(EARLY_TARGETS)) levels, $(EARLY_PARALLEL) at a time, in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # Dense derivative through global placement, with its floorplan and scan
 # targets
@@ -93,3 +115,4 @@ ci-compact-gpl: compact-gpl compact-check-gpl
 # Compact outline routed and filled, with the kit's density figures of the
 # filled GDS and the frozen comparison against the routed database
 ci-filled: filled-density filled-check-frozen filled-frozen-selftest
+

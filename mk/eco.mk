@@ -152,6 +152,10 @@ eco-signoff: eco-views
 SIGNOFF_LEVELS += eco-signoff
 SIGNOFF_SHARED += eco-src
 
+# The patched level changes the routed 1.0 database, so its constraints are
+# judged on the 1.0 placement
+$(eval $(call early_level,eco-early,$(ECO_CONFIG),$(FLOW)/3_1_gpl.def,$(FLOW)/3_1_gpl.odb eco-src))
+
 .PHONY: eco-clean
 eco-clean:
 	rm -rf $(ECO) $(STAMPS)/eco_*

@@ -57,6 +57,9 @@ dense-signoff: eco-src
 # make signoff runs the derivative after releases 1.0 and 1.1
 SIGNOFF_LEVELS += dense-signoff
 
+# Early sign-off on the global placement
+$(eval $(call early_level,dense-early,$(DENSE_CONFIG),$(DENSE)/flow/3_1_gpl.def,dense-gpl))
+
 .PHONY: dense-clean
 dense-clean:
 	rm -rf $(DENSE)

@@ -83,6 +83,9 @@ lp-signoff: lp-src
 SIGNOFF_LEVELS += lp-signoff
 SIGNOFF_SHARED += lp-src
 
+# Early sign-off on the global placement
+$(eval $(call early_level,lp-early,$(LP_CONFIG),$(LP)/flow/3_1_gpl.def,lp-gpl))
+
 .PHONY: lp-clean
 lp-clean:
 	rm -rf $(LP)

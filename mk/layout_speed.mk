@@ -82,6 +82,9 @@ fast-signoff: fast-src
 # make signoff runs the 160 MHz level after releases 1.0 to 1.3
 SIGNOFF_LEVELS += fast-signoff
 
+# Early sign-off on the global placement
+$(eval $(call early_level,fast-early,$(FAST_CONFIG),$(FAST)/flow/3_1_gpl.def,fast-gpl))
+
 .PHONY: fast-clean
 fast-clean:
 	rm -rf $(FAST)

@@ -97,6 +97,9 @@ sp512-signoff: sp512-src
 # make signoff runs the derivative after releases 1.0 to 1.4
 SIGNOFF_LEVELS += sp512-signoff
 
+# Early sign-off on the global placement
+$(eval $(call early_level,sp512-early,$(SP512_CONFIG),$(SP512)/flow/3_1_gpl.def,sp512-gpl))
+
 .PHONY: sp512-clean
 sp512-clean:
 	rm -rf $(SP512)

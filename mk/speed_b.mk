@@ -76,6 +76,9 @@ fastb-signoff: fastb-src
 # read in the order of their names)
 SIGNOFF_LEVELS += fastb-signoff
 
+# Early sign-off on the global placement
+$(eval $(call early_level,fastb-early,$(FASTB_CONFIG),$(FASTB)/flow/3_1_gpl.def,fastb-gpl))
+
 .PHONY: fastb-clean
 fastb-clean:
 	rm -rf $(FASTB)

@@ -75,6 +75,9 @@ tall-signoff: tall-src
 # are read in the order of their names)
 SIGNOFF_LEVELS += tall-signoff
 
+# Early sign-off on the global placement
+$(eval $(call early_level,tall-early,$(TALL_CONFIG),$(TALL)/flow/3_1_gpl.def,tall-gpl))
+
 .PHONY: tall-clean
 tall-clean:
 	rm -rf $(TALL)

@@ -72,6 +72,9 @@ compact-signoff: compact-src
 # are read in the order of their names)
 SIGNOFF_LEVELS += compact-signoff
 
+# Early sign-off on the global placement
+$(eval $(call early_level,compact-early,$(COMPACT_CONFIG),$(COMPACT)/flow/3_1_gpl.def,compact-gpl))
+
 .PHONY: compact-clean
 compact-clean:
 	rm -rf $(COMPACT)

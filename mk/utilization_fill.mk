@@ -11,7 +11,6 @@ FILLED_SETTINGS := flow/compact_fill.tcl
 FILLED_CONFIG   := signoff/$(DESIGN)_compact_fill.toml
 FILLED_OUT      := $(BUILD)/signoff/$(DESIGN)_compact_fill
 FILLED_VIEWS    := views/1.9
-FILLED_START    := $(COMPACT)/flow/6_1_final.odb
 FILLED_FRONT    := $(FILLED_FLOW)/front_fill.gds
 
 # The stage writes the final database, so the sub-make never rebuilds it,
@@ -29,40 +28,44 @@ FILLED_MAKE = $(MAKE) --no-print-directory BUILD=$(FILLED) RTL_DIR=$(LP_SRC)/rtl
 FILLED_TCL := flow/fill.tcl flow/fill_import.tcl flow/load.tcl flow/checks.tcl $(call settings_sources,$(FILLED_SETTINGS)) \
               $(PNR_HOOK) tools/tools.mk tools/log_errors.txt
 
-# A stamp of each build folder, so that trials beside the level keep theirs
-FILLED_STAMP := filled_stage_$(notdir $(FILLED))
+# The stage of one filled folder from the final database of a routed one:
+# $(call fill_stage,filled folder,routed folder). Each build folder keeps a
+# stamp of its own, so that trials beside the level keep theirs.
+define fill_stage
+IN_filled_stage_$(notdir $(1))    = $$(FILLED_TCL) scripts/fill_topup.py scripts/merge_gds.py scripts/density.py \
+    $$(call sdc_sources,$$(FAST_LAYOUT_SDC)) $$(SDC_HELPER) $$(KIT_FILES) $$(GDS_MAP) $$(CELL_GDS) \
+    $$(DENSITY_MAP) $$(DENSITY_LYP) $$(DENSITY_RULES) $(2)/flow/6_1_final.odb $(2)/flow/scan_chains.txt
+WORDS_filled_stage_$(notdir $(1)) = $$(TOOL_VERSIONS)
 
-IN_$(FILLED_STAMP)    = $(FILLED_TCL) scripts/fill_topup.py scripts/merge_gds.py scripts/density.py \
-                     $(call sdc_sources,$(FAST_LAYOUT_SDC)) $(SDC_HELPER) $(KIT_FILES) $(GDS_MAP) $(CELL_GDS) \
-                     $(DENSITY_MAP) $(DENSITY_LYP) $(DENSITY_RULES) $(FILLED_START) $(COMPACT)/flow/scan_chains.txt
-WORDS_$(FILLED_STAMP) = $(TOOL_VERSIONS)
-
-FILLED_ENV = RESULTS_DIR=$(FILLED_FLOW) FLOW_SETTINGS=$(FILLED_SETTINGS) SDC_FILE=$(FAST_LAYOUT_SDC)
-
-$(STAMPS)/$(FILLED_STAMP).sha: $(FILLED_START)
-$(FILLED_FLOW)/6_1_final.odb: $(STAMPS)/$(FILLED_STAMP).sha
-	@mkdir -p $(FILLED_FLOW)/reports
-	@cp $(FILLED_START) $(FILLED_FLOW)/6_0_routed.odb
-	@cp $(COMPACT)/flow/scan_chains.txt $(FILLED_FLOW)/scan_chains.txt
+$$(STAMPS)/filled_stage_$(notdir $(1)).sha: $(2)/flow/6_1_final.odb
+$(1)/flow/6_1_final.odb: $$(STAMPS)/filled_stage_$(notdir $(1)).sha
+	@mkdir -p $(1)/flow/reports
+	@cp $(2)/flow/6_1_final.odb $(1)/flow/6_0_routed.odb
+	@cp $(2)/flow/scan_chains.txt $(1)/flow/scan_chains.txt
 	@echo "flow: fill"
-	@$(FILLED_ENV) FLOW_FROM=6_0_routed $(call PNR_CMD,$(FILLED_FLOW)/fill.log,flow/fill.tcl) > /dev/null 2>&1 \
-	  || { grep -v "^read " $(FILLED_FLOW)/fill.log | tail -20; exit 1; }
-	@python3 scripts/check_log.py $(FILLED_FLOW)/fill.log tools/log_errors.txt
-	@grep "^fill: " $(FILLED_FLOW)/fill.log
-	@$(PYTHON) scripts/merge_gds.py --def $(FILLED_FLOW)/6_2_fill.def --map $(GDS_MAP) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN) --out $(FILLED_FLOW)/6_2_fill.gds \
-	  > $(FILLED_FLOW)/fill_gds.log 2>&1 || { tail -20 $(FILLED_FLOW)/fill_gds.log; exit 1; }
-	@$(PYTHON) scripts/fill_topup.py --gds $(FILLED_FLOW)/6_2_fill.gds --top $(DESIGN) --settings $(FILLED_SETTINGS) \
-	  --map $(DENSITY_MAP) --properties $(DENSITY_LYP) --rules $(DENSITY_RULES) --srams $(SRAMS) \
-	  --keepouts $(FILLED_FLOW)/fill_keepouts.txt \
-	  --metal $(FILLED_FLOW)/topup.txt --front $(FILLED_FRONT) > $(FILLED_FLOW)/topup.log 2>&1 \
-	  || { tail -20 $(FILLED_FLOW)/topup.log; exit 1; }
-	@grep "^topup: " $(FILLED_FLOW)/topup.log
-	@$(FILLED_ENV) FLOW_FROM=6_2_fill FILL_TOPUP=$(FILLED_FLOW)/topup.txt \
-	  $(call PNR_CMD,$(FILLED_FLOW)/fill_import.log,flow/fill_import.tcl) > /dev/null 2>&1 \
-	  || { grep -v "^read " $(FILLED_FLOW)/fill_import.log | tail -20; rm -f $@; exit 1; }
-	@python3 scripts/check_log.py $(FILLED_FLOW)/fill_import.log tools/log_errors.txt || { rm -f $@; exit 1; }
-	@grep "^fill_import: " $(FILLED_FLOW)/fill_import.log
+	@$$(call FILLED_ENV,$(1)/flow) FLOW_FROM=6_0_routed $$(call PNR_CMD,$(1)/flow/fill.log,flow/fill.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(1)/flow/fill.log | tail -20; exit 1; }
+	@python3 scripts/check_log.py $(1)/flow/fill.log tools/log_errors.txt
+	@grep "^fill: " $(1)/flow/fill.log
+	@$$(PYTHON) scripts/merge_gds.py --def $(1)/flow/6_2_fill.def --map $$(GDS_MAP) \
+	  --lef $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS) --gds $$(CELL_GDS) --top $$(DESIGN) --out $(1)/flow/6_2_fill.gds \
+	  > $(1)/flow/fill_gds.log 2>&1 || { tail -20 $(1)/flow/fill_gds.log; exit 1; }
+	@$$(PYTHON) scripts/fill_topup.py --gds $(1)/flow/6_2_fill.gds --top $$(DESIGN) --settings $$(FILLED_SETTINGS) \
+	  --map $$(DENSITY_MAP) --properties $$(DENSITY_LYP) --rules $$(DENSITY_RULES) --srams $$(SRAMS) \
+	  --keepouts $(1)/flow/fill_keepouts.txt \
+	  --metal $(1)/flow/topup.txt --front $(1)/flow/front_fill.gds > $(1)/flow/topup.log 2>&1 \
+	  || { tail -20 $(1)/flow/topup.log; exit 1; }
+	@grep "^topup: " $(1)/flow/topup.log
+	@$$(call FILLED_ENV,$(1)/flow) FLOW_FROM=6_2_fill FILL_TOPUP=$(1)/flow/topup.txt \
+	  $$(call PNR_CMD,$(1)/flow/fill_import.log,flow/fill_import.tcl) > /dev/null 2>&1 \
+	  || { grep -v "^read " $(1)/flow/fill_import.log | tail -20; rm -f $$@; exit 1; }
+	@python3 scripts/check_log.py $(1)/flow/fill_import.log tools/log_errors.txt || { rm -f $$@; exit 1; }
+	@grep "^fill_import: " $(1)/flow/fill_import.log
+endef
+
+FILLED_ENV = RESULTS_DIR=$(1) FLOW_SETTINGS=$(FILLED_SETTINGS) SDC_FILE=$(FAST_LAYOUT_SDC)
+
+$(eval $(call fill_stage,$(FILLED),$(COMPACT)))
 
 .PHONY: filled-stage
 filled-stage: compact-src
@@ -173,6 +176,10 @@ filled-signoff: filled-stage
 # database is built first, before the levels run side by side
 SIGNOFF_LEVELS += filled-signoff
 SIGNOFF_SHARED += compact-final
+
+# Fill leaves the netlist and placement of release 1.8 as they are, so the
+# constraints are judged on its placement
+$(eval $(call early_level,filled-early,$(FILLED_CONFIG),$(COMPACT)/flow/3_1_gpl.def,compact-gpl))
 
 .PHONY: filled-clean
 filled-clean:
