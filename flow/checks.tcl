@@ -113,12 +113,30 @@ proc check_supply_pins {} {
     puts "check_supply_pins: all supply pins connected"
 }
 
-# Every endpoint timed, every input but the asynchronous ones with a delay
+# Every endpoint timed, every input but the asynchronous ones with a delay.
+# A synchronizer that samples an asynchronous input is timed by that input's
+# set_max_delay alone, which check_setup does not count, so such an endpoint
+# passes when a max-delay path from the input reaches it.
 proc check_constraints {} {
     global async_inputs
     with_output_to_variable report {
         check_setup -verbose -no_output_delay -multiple_clock -no_clock \
-            -unconstrained_endpoints -loops -generated_clocks -clock_gating
+            -loops -generated_clocks -clock_gating
+    }
+    with_output_to_variable endpoints {check_setup -verbose -unconstrained_endpoints}
+    set untimed {}
+    foreach line [split $endpoints \n] {
+        if {![string match "  *" $line]} continue
+        set pin [string trim $line]
+        set paths [find_timing_paths -from [get_ports $async_inputs] -to [get_pins $pin] -path_delay max]
+        if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] eq "INF"} {
+            lappend untimed $pin
+        } else {
+            puts "check_constraints: $pin timed by the set_max_delay of an asynchronous input"
+        }
+    }
+    if {[llength $untimed]} {
+        append report "unconstrained endpoints:\n  [join $untimed "\n  "]\n"
     }
     with_output_to_variable inputs {check_setup -verbose -no_input_delay}
     set missing {}

@@ -4,11 +4,12 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl fast-function fast-gpl \
-               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl filled
+               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl filled eco2-function eco2-gpl
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl \
-        ci-fast-function ci-fast-gpl ci-sp512-function ci-sp512-gpl ci-fastb-gpl ci-tall-gpl ci-compact-gpl ci-filled
+        ci-fast-function ci-fast-gpl ci-sp512-function ci-sp512-gpl ci-fastb-gpl ci-tall-gpl ci-compact-gpl ci-filled \
+        ci-eco2-function ci-eco2-gpl
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -116,3 +117,12 @@ ci-compact-gpl: compact-gpl compact-check-gpl
 # filled GDS and the frozen comparison against the routed database
 ci-filled: filled-density filled-check-frozen filled-frozen-selftest
 
+# Patched testbench of the clocked-reset level on its RTL, from the sign-off
+# command, and the SRAM input check on both RTLs
+ci-eco2-function: eco2-src
+	signoff run $(ECO2_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco2-function
+	$(MAKE) --no-print-directory eco2-bench
+
+# Clocked-reset layout through global placement, with its floorplan and scan
+# targets
+ci-eco2-gpl: eco2-layout-gpl eco2-layout-check-gpl

@@ -106,6 +106,28 @@ alc_cluster_eco1,synth_cells,18494
 alc_cluster_eco1,timed_endpoints,33429
 alc_cluster_eco1,vliw_words_per_cycle,1
 alc_cluster_eco1,wire_length_um,1.44168e+06
+alc_cluster_eco2,bench_fir_cycles,1920
+alc_cluster_eco2,bench_fir_outputs,240
+alc_cluster_eco2,bench_power_from_ns,3856
+alc_cluster_eco2,bench_power_to_ns,17617
+alc_cluster_eco2,bench_vliw_cycles,1920
+alc_cluster_eco2,bench_vliw_words,1920
+alc_cluster_eco2,cell_area_um2,543781
+alc_cluster_eco2,core_area_um2,1.00689e+06
+alc_cluster_eco2,die_area_um2,1.06861e+06
+alc_cluster_eco2,die_aspect,1.29841
+alc_cluster_eco2,excepted_endpoints,11640
+alc_cluster_eco2,exceptions,12
+alc_cluster_eco2,fir_cycles_per_output,8
+alc_cluster_eco2,hold_slack_ns,0.081655
+alc_cluster_eco2,max_delays_ns,46.25
+alc_cluster_eco2,period_ns,6.25
+alc_cluster_eco2,power_mw,22.8893
+alc_cluster_eco2,setup_slack_ns,0.264184
+alc_cluster_eco2,synth_cells,20161
+alc_cluster_eco2,timed_endpoints,33484
+alc_cluster_eco2,vliw_words_per_cycle,1
+alc_cluster_eco2,wire_length_um,1.35858e+06
 alc_cluster_fast,bench_fir_cycles,1920
 alc_cluster_fast,bench_fir_outputs,240
 alc_cluster_fast,bench_power_from_ns,3856
