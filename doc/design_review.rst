@@ -661,3 +661,69 @@ runs that cover each fix are in ``runs/043-fill-plans.rst``.
      - low
      - Figures corrected; plan 21.2 says that the report takes one window more than the deck and is the stricter
      - None needed
+
+13 Findings on the plan of the clocked compute reset
+====================================================
+
+The plan of release 2.0 (``doc/plan.rst`` sections 10.2 and 22) was
+reviewed against the requirements and the rest of the plan, with the cases
+in the following table. The first RTL of the level took the register files
+and the other registers in two separate forms, with reset terms in the data
+inputs, and was laid out once. The review found DR-89 and DR-91 in it, and
+the RTL and the plan were corrected before the released layout was built.
+The runs that cover each fix are in ``runs/045-clocked-reset.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-89
+     - The register files cleared when ``rst_n`` fell while the words already taken kept running for two more edges: a pointer load through an ALU then took 0 from a cleared file, and a later SP0 write of a word taken before the fall wrote halfword 0, which no word was writing
+     - high
+     - The register files take the clocked form like every register but the three port flops (plan 10.2, 22.2)
+     - ``make eco2-bench`` (``spad_reset`` with the SRAM input checker)
+   * - DR-90
+     - With ``test_mode`` = 1 the clocked synchronizer is bypassed, so ``rst_n`` reaches the registers directly, and a fall near an edge can split the reset between the pointer and the write enables, as in release 1.9
+     - high
+     - The bypass stays, because the test-mode edge counts of plan 10.2 depend on it. Plan 10.2 asks the chip to assert ``rst_n`` at least half a ``clk`` period from a rising edge in test mode, and plan 22.3 lists the point as open
+     - Not covered: a zero-delay run cannot show it
+   * - DR-91
+     - The clocked form fed about 1,990 data inputs through reset terms, with no planned tree and a reset term on the bypass-loop operand registers, so a register that missed setup would take the reset an edge later and split it again
+     - high
+     - Registers keep their asynchronous clears, and the clocked synchronizer drives them, so the planned reset tree of section 16.4 is rooted at it by query and the data paths are those of release 1.9 (plan 22.2)
+     - ``make eco2-reset-report`` (recovery and removal of 5,182 pins), ``make eco2-loop-report``
+   * - DR-92
+     - The two synchronizers resolve the release of ``rst_n`` independently, so either form may end an edge later than the other, and the ports then open at the eighth edge; the wire from ``rst_n`` to the new synchronizer is bounded only by one period
+     - medium
+     - Plan 10.2 gives the late alternative. The port flops follow the port window, so a release of the form asserted at once an edge before or after the clocked one changes no port. The edge counts hold while the wire stays well inside its bound (plan 22.2)
+     - Sign-off ``constrained`` and ``slack``; ``make eco2-reset-report``
+   * - DR-93
+     - A ring reset asserted just before the capture of the settings at the third edge after ``rst_n`` rises clears the ring's settings register during that capture and can load a mix of bounds, which then act from the seventh edge
+     - medium
+     - Plan 10.2 forbids a ring reset in the ``clk`` cycle of that capture as well as in the ``clk_ring`` cycle after an update
+     - Not covered: the mix needs a non-zero delay
+   * - DR-94
+     - The rule against a ring reset during a capture stood only in section 22.3, while section 10.2 promised that the compute side keeps its settings in use during any ring reset
+     - medium
+     - The rule and its consequence stand in plan 10.2 and in the integration notes; section 22.3 names the rules of section 10.2 that keep the ring's settings register clearing at once
+     - None needed
+   * - DR-95
+     - No area, utilization, power or fill-margin figures were set for a netlist that was then 1,147 cells larger inside the frozen outline of release 1.9
+     - medium
+     - With the clears kept, synthesis gives 20,161 cells against 20,162 and the floorplan check holds 70% as in release 1.8; the figures against release 1.9 are in run 045
+     - ``make eco2-checks``; the level's sign-off
+   * - DR-96
+     - The level is laid out again rather than changed by a script on the routed database, and the fill stage of release 1.9 was rewritten
+     - medium
+     - A new layout run carries the RTL change, which rewires the clear of 5,182 pins, with the patches applied to a copy and the limits of release 1.9 included, as release 1.1 includes those of release 1.0. Release 1.9 rebuilds through the rewritten fill stage to the eleven views of its manifest, byte for byte
+     - ``make filled-views`` against ``views/1.9/MANIFEST.txt``; run 046
+   * - DR-97
+     - Section 10.2 still spoke of three bypassed synchronizers, and the cell baseline of 20,168 was the synthesis log's rather than sign-off's 20,162
+     - low
+     - Wording and figures corrected (plan 10.2, 22.2)
+     - None needed

@@ -332,9 +332,10 @@ shift    1            1              40 ns      40 ns
 =======  ===========  =============  =========  ==============
 
 ``scan_en`` also holds every clock gate open. Sign-off run ``full5`` timed
-shift mode with a worst hold slack of 0.061 ns at the fast corner. The block
-provides the chains alone. No test patterns, no ATPG model and no capture
-mode (``scan_en`` = 0 with ``test_mode`` = 1) come with it.
+shift mode with a worst hold slack of 0.061 ns at the fast corner. With
+``scan_en`` = 0 and ``test_mode`` = 1 the block works as in func mode, with
+the reset counts of ``doc/plan.rst``, section 10.2. The block provides the
+chains alone, and no capture patterns and no ATPG model come with it.
 
 9 Supply
 ========
@@ -1650,3 +1651,82 @@ the fill, and the timing models and SPEF with the fill's capacitance. It
 times the ports with the 1.9 models, fills TopMetal2 over the macro, and
 runs the kit's density rules on the chip, where the macro's own layers
 already meet them.
+
+24 Release 2.0: the clocked compute reset
+=========================================
+
+24.1 What changed
+-----------------
+
+Release 2.0 adds ``alc_cluster_eco2``, release 1.9 with the clocked
+compute reset of ``doc/plan.rst`` section 10.2. A second synchronizer
+samples ``rst_n`` and drives the reset tree, so the clear of every compute
+register but the ``vliw_stall``, ``sin_ready`` and ``sout_valid`` flops
+starts at a ``clk`` edge, and no SRAM input changes between edges when
+``rst_n`` falls. The patched netlist is laid out again with the settings of
+release 1.8 and filled with the plan of release 1.9. Sign-off's frozen
+check holds its ports, pin shapes, pin order and outline to release 1.9's,
+so the chip takes it in place of release 1.9 by its views in
+``build/eco2_fill/views``, with the LEF, the timing models and
+``MANIFEST.txt`` committed in ``views/2.0/``. The cell is named
+``alc_cluster``.
+
+24.2 What the chip must do
+--------------------------
+
+- Hold ``rst_n`` low over at least two rising ``clk`` edges, so that the
+  clocked form is asserted. Words and beats taken before the fall may go on
+  for two or three edges and are then lost. Every scratchpad halfword that
+  no word taken before the fall was writing keeps its value.
+- With ``test_mode`` = 1, assert ``rst_n`` at least half a ``clk`` period
+  away from a rising ``clk`` edge, and release it clear of the edges as
+  before, because the synchronizers are bypassed and the clear reaches the
+  registers directly.
+- Do not assert ``rst_ring_n`` in the ``clk_ring`` cycle after an edge with
+  ``ring_update`` high, nor in the ``clk`` cycle that ends at the third
+  rising edge after ``rst_n`` rises. The ring's settings register clears at
+  once, as in every release, and a capture of the settings in use in
+  progress then can take a mix of the old and the default settings, which
+  act until the capture at the end of the ring reset.
+
+24.3 Timing, power and density
+------------------------------
+
+The figures of release 2.0 against release 1.9 are listed in the following
+table. Sign-off's figures leave the fill out (run 045); the own figures
+take the fill as capacitance to ground (``make eco2-checks``, against
+``make filled-checks`` of run 043).
+
+=====================================  ===========  ===========
+Figure                                 Release 1.9  Release 2.0
+=====================================  ===========  ===========
+Sign-off setup, slow                   +0.220 ns    +0.264 ns
+Sign-off hold, fast                    +0.064 ns    +0.082 ns
+Sign-off ``power_mw``, access power    23.066 mW    22.889 mW
+included
+Own setup, slow / fast                 +0.210 /     +0.237 /
+                                       +1.505 ns    +1.612 ns
+Own hold, slow / fast                  +0.268 /     +0.255 /
+                                       +0.064 ns    +0.083 ns
+Bypass loop, slow                      +0.476 ns    +0.386 ns
+Setup at 1.1 / 1.2 times the           +0.168 /     +0.075 /
+capacitance                            -0.071 ns    -0.092 ns
+Compute reset recovery, slow           +3.762 ns    +3.355 ns
+Compute reset removal, fast            +0.567 ns    +0.670 ns
+Skew, slow (own)                       0.262 ns     0.400 ns
+Port-register spread, slow (own)       0.155 ns     0.119 ns
+Own power estimate                     22.282 mW    22.128 mW
+Idle (own)                             3.422 mW     3.462 mW
+Metal2 density                         35.45%       35.66%
+=====================================  ===========  ===========
+
+The layout is new, so its timing models differ from release 1.9's more
+than a fill does: ``make eco2-compare-arcs`` finds 127, 105 and 88 of 425
+arcs worse for the chip by more than 0.05 ns at the slow, typical and fast
+corners. The largest are ``test_mode`` setup against ``clk_ring`` (1.998 to
+2.717 ns at the slow corner), the shortest clock to output of ``ring_out``,
+``scan_out[9]`` and ``sin_ready`` (2.772 to 2.250, 2.783 to 2.261 and
+2.781 to 2.311 ns), which the chip's hold sees, and the setup of the upper
+``vliw_word`` bits (-0.804 to -0.402 ns). Every arc stays inside its port
+budget (the models pass the view check), and the chip times its ports with
+the 2.0 models.

@@ -85,8 +85,8 @@ order presented, one per executed cycle.
 
 The sequencer samples ``vliw_stall`` at each rising edge of ``clk``. When it
 samples it high, it presents no word in the next cycle and none until it
-samples it low again. A word presented in the same cycle as a high
-``vliw_stall`` is still taken.
+samples it low again, except after a compute reset (below). A word presented
+in the same cycle as a high ``vliw_stall`` is still taken.
 
 ``vliw_stall`` comes from a flop. It is high in cycle *t*\ +1 when, at the end
 of cycle *t*, three or more words have been taken and not yet loaded into the
@@ -97,7 +97,9 @@ stays low and one word executes per cycle.
 
 ``vliw_stall`` is also high while the compute domain is in reset and until the
 seventh rising ``clk`` edge after ``rst_n`` rises. A word presented while
-``vliw_stall`` is high for this reason is ignored.
+``vliw_stall`` is high for this reason is ignored. A word presented in the
+cycle that starts at the seventh rising ``clk`` edge after ``rst_n`` rises (the
+fifth with ``test_mode`` = 1) is taken.
 
 3 Inbound stream
 ================
@@ -115,11 +117,13 @@ specified in ``doc/plan.rst``, section 6.2.
 
 A beat moves on every rising edge of ``clk`` at which ``sout_valid`` and
 ``sout_ready`` are both high. ``sout_valid`` and ``sout_data`` come from flops.
-``sout_ready`` is the load enable of that output register, so with
-``sout_ready`` held high a passed bank drains at one beat per cycle, and a beat
-offered while ``sout_ready`` is low stays on the port unchanged until it is
-taken. The first beat of a passed bank appears within four cycles after the
-bank passes, when the previous bank has drained. ``sout_valid`` is low while
+While that output register holds a beat, ``sout_ready`` is its load enable, so
+with ``sout_ready`` held high a passed bank drains at one beat per cycle, and a
+beat offered while ``sout_ready`` is low stays on the port unchanged until it
+is taken. An empty output register loads whatever ``sout_ready`` is, so
+``sout_valid`` can rise while ``sout_ready`` is low. The first beat of a
+passed bank appears within four cycles after the bank passes, when the
+previous bank has drained. ``sout_valid`` is low while
 the compute domain is in reset and until the seventh rising ``clk`` edge after
 ``rst_n`` rises.
 
@@ -224,3 +228,33 @@ macros. Only the pin positions differ with its smaller die
 section 9 with fill. Its ports, pins, protocols and budgets are those of
 release 1.8, and its timing models carry the fill's capacitance
 (``doc/integration.rst``, section 23).
+
+11 Clocked compute reset
+========================
+
+``alc_cluster_eco2`` (release 2.0) is the filled compact macro of section
+10 with the compute reset of ``doc/plan.rst`` section 10.2 in two forms.
+Its ports, pins, protocols and budgets are those of release 1.9, and the
+following differ when ``rst_n`` falls.
+
+=====================================  ==================================  ====================================
+Seen                                   Releases 1.0 to 1.9                 Release 2.0
+=====================================  ==================================  ====================================
+``vliw_stall``, ``sin_ready``,         closed when ``rst_n`` falls         closed when ``rst_n`` falls
+``sout_valid``
+Word presented after the fall          ignored                             ignored
+Words and beats already taken          lost at once                        may go on to the second rising edge
+                                                                           after the fall (third if the
+                                                                           synchronizer resolves late), then
+                                                                           lost
+Scratchpad halfwords                   any may be lost if the fall meets   each keeps its value unless a word
+                                       an edge within about 1 ns           taken before the fall was writing it
+Inputs of every SRAM                   change when the clear arrives       change only after a rising ``clk``
+                                                                           edge, in func mode
+Shortest compute reset                 any pulse                           low over two rising ``clk`` edges
+=====================================  ==================================  ====================================
+
+After the release, every count of section 2 and of ``doc/plan.rst`` section
+10.2 holds as in release 1.9. The ring reset is that of release 1.9, with
+the rule of ``doc/plan.rst`` section 10.2 against a ring reset while a
+capture of the settings in use can be in progress.

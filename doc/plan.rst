@@ -61,6 +61,9 @@ M1-M4  *k*\ +1 to *k*\ +4   multiplier: partial products, reduction, final add,
 D      *k*\ +1 to *k*\ +16  divider iterations
 =====  ===================  ====================================================
 
+A word presented in cycle *t* is in the issue register, and executes, in cycle
+*t*\ +2 at the earliest.
+
 The multiplier has four execute stages behind its operand registers. The
 divider is radix-2 restoring and not pipelined. It holds its quotient in a
 result register until the next divide ends.
@@ -313,8 +316,8 @@ latches the inbound threshold in use (*T*\ :sub:`in`, 1 to 256 words). When a
 word is the first of a frame, the inbound frame length in use (*L*\ :sub:`in`,
 1 to 65536 words) is latched for that frame in the same way. The bank passes to
 the cluster when it holds *T*\ :sub:`in` words, or when the word just written
-ends the frame. The frame count restarts only at the end of a frame, so a
-frame longer than the threshold spans several banks.
+ends the frame. The frame count restarts at the end of a frame and not when a
+bank passes, so a frame longer than the threshold spans several banks.
 
 The cluster pops the passed banks in the order in which they passed. A bank
 returns to the stream side at the end of the executed cycle that loads its last
@@ -335,6 +338,8 @@ the outbound frame length in use (*L*\ :sub:`out`, 1 to 65536 halfwords) for
 that frame. When the frame's last halfword is the first of a pair, the word is
 completed with zero in bits 31:16. The bank passes to the stream side when it
 holds *T*\ :sub:`out` words, or when the frame's last word has been written.
+It passes at the end of the executed cycle of the ``OUT`` write that completes
+it (section 5.3).
 
 The stream side presents the passed banks in order on ``sout_*``. A bank
 returns to the cluster once its last word has left the SRAM for the output
@@ -438,8 +443,9 @@ captures the ring's settings register when the synchronized update toggle
 changes, at the third rising ``clk`` edge after ``rst_n`` rises, and at the
 third rising ``clk`` edge after ``rst_ring_n`` rises (the first edge with
 ``test_mode`` = 1, section 10.2). While the synchronized ring reset is
-asserted it ignores the toggle. The captured clear bits clear
-their flags once, in the capturing cycle.
+asserted it ignores the toggle. The captured clear bits clear their flags
+once. A clear acts at the ``clk`` edge at which the settings in use load, and
+a flag set at that same edge stays set.
 
 An update is in use at most four ``clk`` cycles after the ``clk_ring`` edge
 that made it. A clear is seen by a capture three or more ``clk_ring`` edges
@@ -482,6 +488,11 @@ compute    ``clk``       7.5 ns         40 ns
 ring       ``clk_ring``  40 ns          40 ns        asynchronous to clk
 =========  ============  =============  ===========  ===================
 
+Either clock may run slower than its rated period, provided that four ``clk``
+periods stay shorter than one ``clk_ring`` period. ``clk_ring`` may stop while
+``clk`` runs. The settings in use and the flags are kept, and the ring goes on
+from where it stopped.
+
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``test_mode`` = 1). Every flop is a scan flop. Chains 0 to 8
 run on ``clk`` and chain 9 on ``clk_ring``, each of at most about 600 flops,
@@ -498,11 +509,46 @@ Each domain has its own active-low reset, asserted asynchronously and released
 through an ``alc_sync`` in that domain, which ends the reset at the second
 rising edge after the pin rises.
 
+The compute reset acts in two forms, listed in the following table. The
+clocked form comes from a second two-flop synchronizer, which samples
+``rst_n`` as data, so it is asserted as well as released at a rising ``clk``
+edge. Its clear reaches the registers on a path timed from that edge, and no
+SRAM input changes between edges when ``rst_n`` falls.
+
+==========  ===============================================  ===================================
+Form        Registers                                        Clears them
+==========  ===============================================  ===================================
+at once     ``vliw_stall``, ``sin_ready`` and ``sout_valid``  when ``rst_n`` falls
+            flops
+clocked     every other register of the compute domain,      in the cycle that starts at the
+            register files included                          second rising ``clk`` edge after
+                                                             ``rst_n`` falls (third if the
+                                                             synchronizer resolves late)
+==========  ===============================================  ===================================
+
+``rst_n`` must stay low over at least two rising ``clk`` edges so that the
+clocked form is asserted. Until it acts, the queue, the pipeline and the
+stream banks keep working on what they hold. No word presented after
+``rst_n`` falls is taken, because the form asserted at once also gates the
+valid bit of the port register. Words taken before may still execute, and their
+register-file, scratchpad and ``OUT`` writes may be done or lost. A beat that
+the source presents, or the sink takes, while the port shows the reset may be
+taken or sent inside and is lost with the reset. Every scratchpad halfword
+that no word taken before ``rst_n`` fell was writing keeps its value.
+
+Both forms end at the second rising edge after ``rst_n`` rises. Each
+synchronizer may end its form one edge later if ``rst_n`` rises within its
+setup window, and the ports then open at the seventh or, with the clocked
+form late, the eighth rising edge. Releases 1.0 to 1.9 take the whole
+compute reset at once (section 22).
+
 A compute reset alone empties the queue, the pipeline and all four stream
 banks, and returns every register file entry, predicate, pointer, data
 register, the divider and the three flags to 0. Words and stream data in
-flight are lost. SRAM contents are not reset, so a scratchpad halfword read
-before it has been written returns an undefined value. Every clock gate is
+flight are lost. A compute reset also restarts both frame counts, so the next
+inbound word and the next ``OUT`` halfword each start a frame. SRAM contents
+are not reset, so a scratchpad halfword read before it has been written
+returns an undefined value. Every clock gate is
 open while its domain is in reset, so gated registers take their reset values
 whatever their power-up state. The ring keeps its shift and settings registers. The settings
 in use are captured from the ring's settings register at the third rising
@@ -524,9 +570,18 @@ the ring, so a capture at the third or fourth ``clk_ring`` edge after
 ``rst_ring_n`` rises reads the three flags as 0, and a capture from the fifth
 edge on reads the kept flags.
 
-With ``test_mode`` = 1 the three synchronizers are bypassed, and each reset
-ends when its pin rises. The chip then releases ``rst_n`` and ``rst_ring_n``
-clear of the edges of the clocks that they reset. Every other rule of this
+The ring's settings register clears at once, and the settings in use take it
+as data. The chip must therefore not assert ``rst_ring_n`` while a capture can
+be in progress: in the ``clk_ring`` cycle after an edge with ``ring_update``
+high, and in the ``clk`` cycle that ends at the third rising edge after
+``rst_n`` rises. A ring reset asserted then can leave a mix of the old and the
+default settings in use until the capture at the end of the ring reset.
+
+With ``test_mode`` = 1 the synchronizers are bypassed, so each reset reaches
+its registers directly and ends when its pin rises. The chip then releases
+``rst_n`` and ``rst_ring_n`` clear of the edges of the clocks that they
+reset, and asserts ``rst_n`` at least half a ``clk`` period away from a
+rising ``clk`` edge, since its clear then changes SRAM inputs between edges. Every other rule of this
 section holds, with the edge counts that follow.
 
 * A compute reset alone: the settings in use are captured from the ring's
@@ -3213,3 +3268,111 @@ command. The chip's fill of TopMetal2 over the macro brings that layer up.
   setup and hold at both corners, loop slack, skew and port spread, power
   with the fill with and without the access power, and the arcs that
   differ.
+
+22 Clocked compute reset (release 2.0)
+======================================
+
+22.1 Fault and aim
+------------------
+
+In releases 1.0 to 1.9 the compute reset tree is driven by the synchronizer
+whose flops ``rst_n`` clears at once, so every compute register clears when
+the pin falls. The scratchpad pointer, which drives A_ADDR and A_BM, and the
+registers behind A_MEN, A_WEN and A_DIN therefore clear between ``clk``
+edges, each at its own time. A reset that falls within about 1 ns of the
+edge that ends a scratchpad write breaks the SRAM's setup and hold arcs
+(address held until about 0.85 ns after A_CLK at the slow corner, enables
+needed 0.31 to 0.85 ns before it), and the SRAM can write a row that the
+program never addressed, or the other half of the row. SRAM contents are not
+reset, so a table that a program keeps across the reset is then silently
+wrong. The stream SRAMs see the same changes.
+
+``alc_cluster_eco2`` is release 1.9 with the clocked compute reset of
+section 10.2. The reset tree is driven by a synchronizer that samples
+``rst_n`` as data, so the clear of every compute register but the three port
+flops starts at a ``clk`` edge and reaches the registers, and through them the
+SRAM inputs, on timed paths. The ports still close at once. The RTL and
+testbench of release 1.9 get the patches of ``eco/reset`` in a copy made by
+``make``, and the level is signed off with the limits of release 1.9
+(``signoff/alc_cluster_eco2.toml``). Releases 1.0 to 1.9 build as they are.
+
+22.2 RTL
+--------
+
+The changes are listed in the following table.
+
+=====================  ======================================================
+Module                 Change
+=====================  ======================================================
+``alc_reset``          a second ``alc_sync`` samples ``rst_n`` as data and
+                       gives the clocked form, with the test bypass; the
+                       port window takes the clocked form
+``alc_cluster``        every unit takes the clocked form, the port flops the
+                       form asserted at once
+``alc_issue``          ``vliw_stall`` takes the form asserted at once, which
+                       also gates the valid bit of the port register
+``alc_inbound``,       a port copy of ``sin_ready`` and of ``sout_valid``
+``alc_outbound``       takes the form asserted at once, and the internal
+                       flop, which enables the fill and the output register,
+                       the clocked form
+=====================  ======================================================
+
+Registers keep their asynchronous clear, so the cells are those of release
+1.9 with four flops more: 20,161 cells and 5,378 registers in synthesis
+against 20,162 and 5,374. Only the valid bit of the port register sees the
+form asserted at once as data. It is one flop, so a reset that falls near an
+edge makes it take the word or not, and never part of a word.
+
+The path from ``rst_n`` to the new synchronizer's first stage is timed by the
+existing ``set_max_delay`` of one ``clk`` period, and the edge counts of
+section 10.2 hold while that wire stays well inside it. The flow's
+constraint check takes an endpoint that only such a path reaches as timed.
+The planned reset tree (section 16.4) is rooted, by query, at the net that
+reaches the most reset pins, which is now the clocked form's.
+
+22.3 What stays open
+--------------------
+
+- The ring reset is unchanged. The ring's settings register clears at once,
+  because the rules of section 10.2 ask for it: ``ring_out`` 0 at the first
+  edge in reset, a ring reset pulse that no ``clk_ring`` edge sees in test
+  mode, and the defaults in use at the first ``clk`` edge after such a pulse.
+  The settings in use take that register as data, so section 10.2 forbids a
+  ring reset while a capture can be in progress.
+- With ``test_mode`` = 1 the clocked synchronizer is bypassed with the
+  others, so the edge counts of test mode hold, and ``rst_n`` clears the
+  registers at once. Section 10.2 asks the chip to assert it half a period
+  away from the edges. No test checks this at zero delay.
+
+22.4 Layout
+-----------
+
+The patched netlist is laid out again with the settings of release 1.8
+(``flow/eco2.tcl`` sources ``flow/compact.tcl``) in its outline, grid and
+pins at 70% starting utilization, and filled with the plan of release 1.9
+(section 21), each stage in a build folder of its own (``build/eco2``,
+``build/eco2_fill``). The fill stage is written once as a make macro for
+both levels, and release 1.9 rebuilds through it to the same eleven views,
+byte for byte. The level replaces release 1.9 in the chip, so sign-off's
+``frozen`` check holds its ports, pin shapes, pin order and outline to
+release 1.9's final DEF.
+
+22.5 Verification and acceptance
+--------------------------------
+
+- Testbench: the run ``spad_reset`` fills both scratchpad banks, asserts
+  ``rst_n`` at nine offsets within the period (and two with ``test_mode`` =
+  1) during writes, reads and pointer loads of both banks, and reads back
+  every halfword. The project's own runs add a checker bound to every SRAM
+  macro, which fails a run in which an SRAM input changes in func mode other
+  than at a rising A_CLK edge. It stays out of sign-off's bench, which must
+  not reach inside the design. The new run must fail on the RTL of release
+  1.9 with a pin error, and every run must pass on the patched RTL with the
+  checker (``make eco2-bench``).
+- Sign-off with the limits of release 1.9, every check that release 1.9
+  passed, and ``TM2.c`` open for the same reason (section 21.8).
+- Own checks of release 1.9 on the filled layout, and the floorplan checks
+  and their self-tests on the unfilled one.
+- Figures for the chip in the run record: setup, hold and loop slack at
+  both corners, recovery and removal, skew and port spread, power, density,
+  and the arcs that differ from release 1.9.

@@ -43,3 +43,5 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 042,density-baseline-1.8,ba1272a,drc density only (11 rules under their minimum),-,-,-,-,11,547597,1006891
 043,fill-plan-f4,c78d645,signoff open (filled --record; TM2.c by the specification),0.220,0.000,0.064,0,1,547597,1006891
 044,release-1.9-clean-checkout,c78d645,signoff pass (nine levels) and open (filled; TM2.c by the specification),0.220,0.000,0.064,0,1,547597,1006891
+045,clocked-reset-first-layout,-,signoff fail (eco2 --record; design bench/inside, electrical rst_n, drc TM2.c, rebuilt),0.185,0.000,0.064,0,1,560060,1006891
+045,clocked-reset-layout,3f83cb4,signoff open-ready (eco2 --record; TM2.c by the specification),0.264,0.000,0.082,0,1,543780,1006891
