@@ -1408,8 +1408,7 @@ keep ten chains of the lengths of release 1.6, in a new order.
 Release 1.8 adds ``alc_cluster_compact``, the 160 MHz power revision of
 release 1.6 laid out again at 70% starting utilization in an outline of
 1177.92 x 907.20 um (1,068,609 um2, width over height 1.2984), 55,816 um2
-smaller than release 1.6's. It is the macro that the four-cluster chip
-should take. The cell is named ``alc_cluster``. Its RTL, function,
+smaller than release 1.6's. Release 2.0 supersedes it (section 24). The cell is named ``alc_cluster``. Its RTL, function,
 scheduled latencies, ports, scan chain lengths, clocks and port budgets are
 those of release 1.6, and its final netlist is proved equal to that RTL.
 The layout differs (``doc/plan.rst`` section 20,

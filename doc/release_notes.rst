@@ -2,14 +2,99 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 1.9
+1 Release 2.0
 =============
 
 1.1 Release
 -----------
 
+Release 2.0 adds ``alc_cluster_eco2``, release 1.9 with a clocked compute
+reset, the macro that the four-cluster chip should take. A second
+synchronizer samples ``rst_n`` and drives the reset tree, so the clear of
+every compute register but the three port flops starts at a ``clk`` edge
+and no SRAM input changes between edges when ``rst_n`` falls, while the
+ports still close at once. The RTL and testbench of release 1.9 get the
+patches of ``eco/reset`` in a copy made by ``make``, the netlist is laid
+out again with release 1.8's settings and filled with release 1.9's plan,
+and the ports, pins and outline are held to release 1.9's. It is commit
+3f83cb4. The cell is named ``alc_cluster``. Its limits are release
+1.9's. Releases 1.0 to 1.9 build as they are, and each of them carries the
+fault of section 1.2, so release 2.0 supersedes them all.
+
+``make signoff`` from a clean checkout of commit 3f83cb4 (run 046,
+``runs/046-release-2.0-signoff.rst``) rebuilt all eleven levels, the ten
+after release 1.0 two at a time, in 7,628 s. Releases 1.0 to 1.8 ended with
+SIGNOFF PASS. Releases 1.9 and 2.0 ended with SIGNOFF OPEN, each with
+``TM2.c`` the one open item, listed in ``tb/pending`` by the specification.
+Every manifest equals the views that the run built. Later commits change
+only documents and run records. The layouts and their figures are in run
+045 (``runs/045-clocked-reset.rst``).
+
+1.2 Fault
+---------
+
+In releases 1.0 to 1.9 the compute reset tree is driven by a synchronizer
+that ``rst_n`` clears at once, so every compute register clears when the
+pin falls, each at its own time. A fall within about 1 ns of the edge that
+ends a scratchpad write moves A_ADDR, A_BM and the enables inside the SRAM's
+setup and hold windows, and the SRAM can write a row that the program never
+addressed. A table that a program keeps across the reset is then wrong.
+The plan of the change is ``doc/plan.rst`` sections 10.2 and 22, and its
+review findings are in ``doc/design_review.rst`` section 13.
+
+1.3 Test
+--------
+
+The run ``spad_reset`` fills both scratchpad banks, asserts ``rst_n`` at
+nine offsets within the period and at two with ``test_mode`` = 1 during
+writes, reads and pointer loads of both banks, and reads back all 1,024
+halfwords after each reset. The project's own runs bind a checker to every
+SRAM macro, which fails a run in which an SRAM input changes in func mode
+other than at a rising A_CLK edge. On the RTL of release 1.9 the new run
+fails with 98 such changes, the first an A_DIN of ``u_ibuf0`` and then the
+A_ADDR of ``u_spad0`` and ``u_spad1``, each at the moment of a fall, and
+every other run of the testbench fails as well except ``workload``. On the patched RTL all eleven
+runs pass (``make eco2-bench``). Sign-off's bench runs ``spad_reset``
+without the checker, which reaches inside the design.
+
+1.4 Figures
+-----------
+
+The level's own sign-off (run 045) gives setup +0.264 ns at the slow
+corner, hold +0.082 ns at the fast, ``power_mw`` 22.889 mW with the SRAM
+access power, 20,161 synthesized cells and 70% starting utilization in
+release 1.9's die. With the fill in the extraction the own reports give
+setup +0.237 ns, hold +0.083 ns, bypass loop +0.386 ns, setup at 1.2 times
+the capacitance -0.092 ns against the aim of -0.192 ns, and 22.128 mW. The
+density rules pass but ``TM2.c``, Metal2 at 35.66%. The figures against
+release 1.9 and the arcs that differ are in ``doc/integration.rst`` section
+24.
+
+.. image:: images/alc_cluster_eco2_routed.png
+   :alt: Routed filled macro of release 2.0
+
+1.5 Open items
+--------------
+
+``TM2.c`` stays open as in release 1.9. The ring reset is unchanged: the
+rules of ``doc/plan.rst`` section 10.2 keep the ring's settings register
+clearing at once, so a ring reset during a capture of the settings in use
+can leave a mix of old and default settings, and the chip must not assert
+it then. With ``test_mode`` = 1 the clocked synchronizer is bypassed with
+the others, and the chip must assert ``rst_n`` half a period away from the
+edges, which no zero-delay run can check. Skew grows from 0.262 to 0.400 ns
+at the slow corner (own figure), while the port-register spread falls from
+0.155 to 0.119 ns. The new layout moves 127 of 425 arcs by more than
+0.05 ns at the slow corner. One placement seed was used.
+
+2 Release 1.9
+=============
+
+2.1 Release
+-----------
+
 Release 1.9 adds ``alc_cluster_compact_fill``, release 1.8 filled for
-hand-off, the macro that the four-cluster chip should take. Its cells,
+hand-off, superseded by release 2.0. Its cells,
 wires, vias, pins, power grid, netlist and scan chains are those of release
 1.8's routed database, and fill on Activ, GatPoly, Metal1 to Metal5 and
 TopMetal1 meets every density rule of the kit but that of TopMetal2, which
@@ -30,7 +115,7 @@ its figures against release 1.8 are recorded in run 043
 (``runs/043-fill-plans.rst``), the baseline in run 042, and the chip team's
 notes are in ``doc/integration.rst`` section 23.
 
-1.2 Fill
+2.2 Fill
 --------
 
 The fill is a stage on release 1.8's routed database (``make
@@ -69,7 +154,7 @@ TopMetal1   25 to 70%         7.23%             40.41%
 TopMetal2   25 to 70%         0.00%             0.00%, the chip's
 ==========  ================  ================  ================
 
-1.3 Timing and power with the fill
+2.3 Timing and power with the fill
 ----------------------------------
 
 Sign-off's extraction leaves the fill out, so its figures equal release
@@ -82,7 +167,7 @@ setup at 1.2 times the capacitance is -0.071 ns against the aim of
 -0.192 ns, skew is 0.262 ns and port spread 0.155 ns, and the own power
 estimate is 22.282 mW, 23.344 mW with the access power, under 24.0 mW.
 
-1.4 Views
+2.4 Views
 ---------
 
 The views are built by ``make filled-views`` into
@@ -93,7 +178,7 @@ Metal1 to Metal5, but for the supply straps, and the timing models carry
 the fill: 27, 6 and 1 of 425 arcs are worse than release 1.8's by more than
 0.05 ns at the slow, typical and fast corners.
 
-1.5 Closed
+2.5 Closed
 ----------
 
 Release 1.9 meets the density rules on every layer that the macro owns,
@@ -103,7 +188,7 @@ run 042, and its review findings are in ``doc/design_review.rst`` section
 clock trunks clear, which brought the setup at 1.2 times the capacitance
 from -0.188 to -0.071 ns and the added power from 0.34 to 0.16 mW.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 ``TM2.c`` stays open: the specification leaves TopMetal2 to the chip, so
@@ -116,16 +201,16 @@ at the edge of their aim of 0.02 ns, and the port spread stays above the
 the most that the clearances allow. One fill grid was tried, and no fill
 was tried over the SRAMs.
 
-2 Release 1.8
+3 Release 1.8
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.8 adds ``alc_cluster_compact``, the 160 MHz power revision of
 release 1.6 laid out again at 70% starting utilization in a die of
 1177.92 x 907.20 um (1,068,609 um2, width over height 1.2984), 5.0% smaller
-than release 1.6's. It is the macro that the four-cluster chip should take.
+than release 1.6's, superseded by releases 1.9 and 2.0.
 It is commit ba1272a (tag ``v1.8`` where the repository keeps tags; the
 documents name the commit in any case). The pins keep the sides and order
 of release 1.6: the streams on the south edge, the VLIW word, stall, ring,
@@ -144,7 +229,7 @@ levers and closing layout are recorded in run 040
 ``doc/integration.rst`` section 22. Later commits change only documents and
 run records.
 
-2.2 Layout and power
+3.2 Layout and power
 --------------------
 
 The stream pairs keep the south corners of release 1.6, and the scratchpad
@@ -188,7 +273,7 @@ Cells but fill                    25,699, 546,613 um2        26,290, 547,597 um2
 Fill margin at 1.1 / 1.2 times    +0.073 / -0.151 ns         +0.188 / +0.020 ns
 ================================  =========================  =========================
 
-2.3 Sign-off figures
+3.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 041 are listed in the
@@ -231,7 +316,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-2.4 Views
+3.4 Views
 ---------
 
 The views are built by ``make compact-views`` into ``build/compact/views``
@@ -240,7 +325,7 @@ abstract and timing models are committed in ``views/1.8/``.
 ``doc/integration.rst`` section 22 gives the outline and pins against
 release 1.6, the arcs that differ and what a chip changes.
 
-2.5 Closed
+3.5 Closed
 ----------
 
 Release 1.8 closed the 160 MHz macro in a die 5.0% smaller than release
@@ -251,7 +336,7 @@ are in ``doc/design_review.rst`` section 11. The floorplan check holds the
 straps 30 um clear of the pairs' open ends where a level asks for it.
 ``make signoff`` runs the levels after release 1.0 two at a time.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The port registers of ``clk`` lie 0.138 ns from their mean at the slow
@@ -266,10 +351,10 @@ grow (``doc/integration.rst`` section 22.4). One placement seed was used,
 and glitch power is counted in no figure. The two equivalent survivors of
 the control draw of release 1.3 survive here too.
 
-3 Release 1.7
+4 Release 1.7
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.7 adds ``alc_cluster_tall``, the 160 MHz macro of release 1.6 in
@@ -294,7 +379,7 @@ built. The arrangements, levers and closing layout are recorded in run 038
 ``doc/integration.rst`` section 21. Later commits change only documents and
 run records.
 
-3.2 Layout and power
+4.2 Layout and power
 --------------------
 
 The six SRAMs stand in one column at the east edge, from the north the
@@ -333,7 +418,7 @@ Cells but fill                    25,699, 546,613 um2        26,147, 547,930 um2
 Fill margin at 1.1 / 1.2 times    +0.073 / -0.151 ns         +0.188 / -0.016 ns
 ================================  =========================  =========================
 
-3.3 Sign-off figures
+4.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 039 are listed in the
@@ -377,7 +462,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-3.4 Views
+4.4 Views
 ---------
 
 The views are built by ``make tall-views`` into ``build/tall/views`` and
@@ -386,7 +471,7 @@ timing models are committed in ``views/1.7/``. The abstract declares
 ``SYMMETRY Y``. ``doc/integration.rst`` section 21 gives the pins and straps
 in R0 and MY, the arcs that differ from release 1.6 and what a chip changes.
 
-3.5 Closed
+4.5 Closed
 ----------
 
 Release 1.7 closed the 160 MHz macro in a tall outline with its streams on
@@ -398,7 +483,7 @@ settings and fails on a macro off the row grid, a pin beside an SRAM or a
 strap without its mirror image. Path classes are reported at placement and
 after the trees, and the own power estimate runs at placement.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The stream port registers arrive 0.112 ns after the mean of the port
@@ -411,10 +496,10 @@ because the pins lie elsewhere. Arrangement B of the plan was not routed.
 The two equivalent survivors of the control draw of release 1.3 survive here
 too.
 
-4 Release 1.6
+5 Release 1.6
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.6 adds ``alc_cluster_fast_b``, a revision of the 160 MHz macro of
@@ -437,7 +522,7 @@ built. The trials and closing layout are recorded in run 036
 ``doc/integration.rst`` section 20. Later commits change only documents and
 run records.
 
-4.2 Power
+5.2 Power
 ---------
 
 The level's sign-off adds the SRAM access power that its power analysis
@@ -475,7 +560,7 @@ picture.
 .. image:: images/alc_cluster_fast_b_routed.png
    :alt: Routed power revision of release 1.6
 
-4.3 Sign-off figures
+5.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 037 are listed in the
@@ -518,7 +603,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-4.4 Power of every level
+5.4 Power of every level
 ------------------------
 
 The power of every level with a power limit, as signed off and with the
@@ -537,7 +622,7 @@ Release 1.6, power revision, 6.25 ns            24.0 mW   23.74 mW, count includ
 Release 1.7, tall derivative, 6.25 ns           24.0 mW   23.39 mW, count included    23.39 mW
 ==============================================  ========  ==========================  ========================================
 
-4.5 Views
+5.5 Views
 ---------
 
 The views are built by ``make fastb-views`` into ``build/fastb/views`` and
@@ -547,7 +632,7 @@ equal those of ``views/1.4`` (``make fastb-check-pins``). The timing models
 differ from release 1.4's; ``doc/integration.rst`` section 20 lists the
 arcs that change and what the chip times again.
 
-4.6 Closed
+5.6 Closed
 ----------
 
 Release 1.6 closed the 160 MHz macro within its power limit with the SRAM
@@ -558,7 +643,7 @@ counted power of every level. The fill margin became a check with aims
 among the own checks of releases 1.4, 1.5 and 1.6, and an abstract's pins
 and the timing-model arcs can be compared with a released macro's.
 
-4.7 Open items
+5.7 Open items
 --------------
 
 The power keeps 0.26 mW under its limit, 0.04 mW short of the aim of
@@ -571,10 +656,10 @@ on their clock pins is not measured apart from their input pins. The fill
 margin at 1.2 times the capacitance is -0.151 ns. The two equivalent
 survivors of the control draw of release 1.3 survive here too.
 
-5 Release 1.5
+6 Release 1.5
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.5 adds ``alc_cluster_sp512``, the low-power macro of release 1.3
@@ -597,7 +682,7 @@ SIGNOFF PASS for each. The layout and trials are recorded in run 034
 (``runs/034-scratchpad-derivative.rst``), and the chip team's notes are in
 ``doc/integration.rst`` section 19.
 
-5.2 Function
+6.2 Function
 ------------
 
 A program written for the released macros changes in four points
@@ -612,7 +697,7 @@ A program written for the released macros changes in four points
 - a program that works in the upper half of a bank loads its pointers after
   a compute reset, which sets them to 0.
 
-5.3 Layout
+6.3 Layout
 ----------
 
 The banks stand side by side at the north edge with their pins facing the
@@ -649,7 +734,7 @@ edge, is shown in the following picture.
 .. image:: images/alc_cluster_sp512_routed.png
    :alt: Routed scratchpad derivative of release 1.5
 
-5.4 SRAM access energy
+6.4 SRAM access energy
 ----------------------
 
 The sign-off's power analysis weighs each SRAM's access energy by the
@@ -663,7 +748,7 @@ about 24.58 mW, above its limit of 24.0 mW, although its sign-off passed
 with 23.52 mW. The released figures and views are unchanged, and release
 1.6 supersedes release 1.4.
 
-5.5 Sign-off figures
+6.5 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 035 are listed in the
@@ -706,7 +791,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-5.6 Views
+6.6 Views
 ---------
 
 The views are built by ``make sp512-views`` into ``build/sp512/views`` and
@@ -714,7 +799,7 @@ listed with their sha256 in ``views/1.5/MANIFEST.txt``, and the abstract and
 timing models are committed in ``views/1.5/``. ``doc/integration.rst``
 section 19 gives the outline, pins, model arcs and what the chip changes.
 
-5.7 Closed
+6.7 Closed
 ----------
 
 Release 1.5 closed the scratchpad derivative with SIGNOFF PASS at 19.86 mW
@@ -726,7 +811,7 @@ cells and three scratchpad arrangements, the SRAM access energy has an own
 count, a repair stage gives a port its buffer back, and the layout stages
 follow every settings file that their settings source.
 
-5.8 Open items
+6.8 Open items
 --------------
 
 Release 1.4's power exceeds its limit when the SRAM accesses are counted.
@@ -736,14 +821,14 @@ its worst path. One seed was tried. The two equivalent survivors of the
 control draw of release 1.3 survive here too. The derivative's RTL is not
 compared with an earlier release by lockstep, because its ring map differs.
 
-6 Release 1.4
+7 Release 1.4
 =============
 
 Release 1.4 is superseded by release 1.6. Its sign-off power of 23.52 mW
 leaves out most of the SRAM access power; counted access by access it
 draws about 24.58 mW, above its limit of 24.0 mW (run 036 section 4).
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.4 adds ``alc_cluster_fast``, the low-power macro of release 1.3
@@ -769,7 +854,7 @@ signoff`` from a clean checkout of commit fb85fae (run 033,
 ``runs/033-release-1.4-signoff.rst``) rebuilt all five levels and ended with
 SIGNOFF PASS for each.
 
-6.2 Closing at 160 MHz
+7.2 Closing at 160 MHz
 ----------------------
 
 The 1.3 layout timed at 6.25 ns missed 319 endpoints by up to 0.417 ns
@@ -802,7 +887,7 @@ The routed macro is shown in the following picture.
 .. image:: images/alc_cluster_fast_routed.png
    :alt: Routed 160 MHz macro of release 1.4
 
-6.3 Sign-off figures of releases 1.1 to 1.4
+7.3 Sign-off figures of releases 1.1 to 1.4
 -------------------------------------------
 
 The figures of this section come from run 033, ``make signoff`` from a clean
@@ -891,7 +976,7 @@ Size                                         planned about 17,200      17,072 ce
                                              times it synthesized)
 ===========================================  ========================  ======================  ======================  ======================  ======================
 
-6.4 Mutants
+7.4 Mutants
 -----------
 
 The mutant figures of run 033 (and of runs 035 and 037 for releases 1.5 and
@@ -936,7 +1021,7 @@ catch them. Sign-off replaces such a mutant only when its proof ends within
 about a minute, which a busier machine can miss. The bench and the RTL stay
 as they are.
 
-6.5 Loop report
+7.5 Loop report
 ---------------
 
 The loop report now starts at every register that launches into the loop
@@ -945,7 +1030,7 @@ levels, rebuilt unchanged, are therefore lower than those that their
 release notes give: release 1.0 and 1.1 +1.021 ns slow and +4.919 ns fast,
 release 1.2 +1.410 and +4.985 ns, release 1.3 +1.028 and +4.964 ns.
 
-6.6 Views
+7.6 Views
 ---------
 
 The views are built by ``make fast-views`` into ``build/fast/views`` and
@@ -954,7 +1039,7 @@ timing models are committed in ``views/1.4/``. The SDC of the views has
 ``clk`` at 6.25 ns. ``doc/integration.rst`` section 18 gives the budgets at
 160 MHz, the arcs that differ and what the chip changes.
 
-6.7 Closed
+7.7 Closed
 ----------
 
 Release 1.4 closed the 160 MHz macro with SIGNOFF PASS at 6.25 ns and
@@ -967,7 +1052,7 @@ every register launching into the loop cycle, found on the timing graph,
 with a self-test that leaves one out (``runs/031-loop-report.rst``). The
 constraints take the period of a speed grade from the level's own file.
 
-6.8 Open items
+7.8 Open items
 --------------
 
 The open items of release 1.3 stand. Release 1.4 draws about 24.58 mW on its
@@ -988,10 +1073,10 @@ of release 1.3 and takes 0.62 mW more than the clock ratio gives. One seed
 and one placement density were tried. The two equivalent survivors of the
 control draw of release 1.3 survive here too, on the same RTL.
 
-7 Release 1.3
+8 Release 1.3
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
@@ -1005,7 +1090,7 @@ to 1.2 are unchanged. ``make signoff`` from a clean checkout of the release
 commit (run 030, ``runs/030-release-1.3-signoff.rst``) rebuilt all four
 levels and ended with SIGNOFF PASS for each.
 
-7.2 Power recovery
+8.2 Power recovery
 ------------------
 
 The levers were planned from the 1.2 power report (``doc/plan.rst`` section
@@ -1036,7 +1121,7 @@ picture.
 .. image:: images/alc_cluster_lp_routed.png
    :alt: Routed low-power macro of release 1.3
 
-7.3 Views
+8.3 Views
 ---------
 
 The views are built by ``make lp-views`` into ``build/lp/views`` and listed
@@ -1046,7 +1131,7 @@ and obstructions of release 1.2; the timing models, netlist, SPEF, SDC notes
 and scan order are new. ``doc/integration.rst`` section 17 gives the arcs that
 differ and what the chip changes.
 
-7.4 Closed
+8.4 Closed
 ----------
 
 Release 1.3 closed the low-power macro at 18.88 mW with SIGNOFF PASS,
@@ -1060,7 +1145,7 @@ before the next level. ``make fill-margin`` ran on the dense macro (setup
 the low-power macro (+0.833, +0.633, +0.396 ns), with hold unchanged within
 0.01 ns.
 
-7.5 Open items
+8.5 Open items
 --------------
 
 The open items of release 1.2 stand. The new RTL is not proved equal to the
@@ -1083,10 +1168,10 @@ closing layout, and one seed and one placement density were tried. The
 outbound and scratchpad SRAM channels are 89.2% and 86.8% full; both routed
 without a marker.
 
-8 Release 1.2
+9 Release 1.2
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
@@ -1099,7 +1184,7 @@ unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
 ``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
 SIGNOFF PASS for each.
 
-8.2 Derivative
+9.2 Derivative
 --------------
 
 The derivative keeps the floorplan of release 1.1 in the outline of
@@ -1132,7 +1217,7 @@ tracks) are shown in the following pictures.
 .. image:: images/alc_cluster_dense_congestion.png
    :alt: Congestion of the dense macro of release 1.2
 
-8.3 Views
+9.3 Views
 ---------
 
 The views of the derivative are built by ``make dense-views`` into
@@ -1144,7 +1229,7 @@ its clocks and budgets, with the derivative's mean clock arrivals as notes,
 and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
 to take the derivative.
 
-8.4 Closed
+9.4 Closed
 ----------
 
 Release 1.2 closed the dense macro at 1,124,425 um2 with SIGNOFF PASS. The
@@ -1155,7 +1240,7 @@ The congestion beside the scratchpad pair was traced to a supply strap's
 via stacks and cut from 76 to 22 gcell edges over their adjusted capacity
 by moving the straps (``runs/027-dense-floorplan.rst``).
 
-8.5 Open items
+9.5 Open items
 --------------
 
 The open items of release 1.1 stand for the derivative: no metal fill, no
@@ -1172,11 +1257,11 @@ Sign-off times func and shift with the constraints of release 1.0. In the
 dense macro the setup arcs of ``rst_n``, ``rst_ring_n`` and ``test_mode``
 grow by up to 2.7 ns (``doc/integration.rst`` section 16.3).
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
 reset with ``test_mode`` = 1 by a functional ECO of the 1.0 layout. It is
@@ -1187,8 +1272,8 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-9.2 Change
-----------
+10.2 Change
+-----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
 were, because the reload read the output of ``u_ring_clk_sync``, which rises
@@ -1205,8 +1290,8 @@ The routed macro of release 1.1 is shown in the following picture.
 .. image:: images/alc_cluster_routed.png
    :alt: Routed layout of release 1.1
 
-9.3 Changed views
------------------
+10.3 Changed views
+------------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
 those of release 1.0 in ``views/1.0/``. How each view changed is listed in the
@@ -1231,8 +1316,8 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-9.4 What the chip team updates
-------------------------------
+10.4 What the chip team updates
+-------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
 SDC and the scan chain order are unchanged, so placement, routing and the
@@ -1242,8 +1327,8 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-9.5 Sign-off
-------------
+10.5 Sign-off
+-------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
 ``runs/025-release-1.1-signoff.rst``) ended with SIGNOFF PASS at both levels.
@@ -1266,13 +1351,13 @@ DRC with extra rules, LVS         0 markers, clean
 Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 ================================  ===================================
 
-9.6 Closed
-----------
+10.6 Closed
+-----------
 
 Release 1.1 closed the ring reset with ``test_mode`` = 1.
 
-9.7 Open items
---------------
+10.7 Open items
+---------------
 
 The open items of release 1.0 (section 9.5) stand, except the ring reset
 with ``test_mode`` = 1, which this release corrects. The released trees of
@@ -1280,11 +1365,11 @@ with ``test_mode`` = 1, which this release corrects. The released trees of
 sg13g2_buf_2 tap, so their skew must be judged again after any netlist
 change.
 
-10 Release 1.0
-=============
+11 Release 1.0
+==============
 
-10.1 Release
------------
+11.1 Release
+------------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
 arithmetic cluster on IHP SG13G2, for a 7.5 ns compute clock and a 40 ns ring
@@ -1295,8 +1380,8 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-10.2 Delivered
--------------
+11.2 Delivered
+--------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
 sha256 in ``views/1.0/MANIFEST.txt`` (11 files, 165 MB, of which the GDS is 34.0 MB
@@ -1320,8 +1405,8 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-10.3 Sign-off
-------------
+11.3 Sign-off
+-------------
 
 The main figures of run 022 are listed in the following table.
 
@@ -1338,8 +1423,8 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-10.4 Closed
-----------
+11.4 Closed
+-----------
 
 Release 1.0 closed the frozen outline as a goal, clock trees by plan, hold
 by class with a margin for port registers, a post-route ECO stage, power on
@@ -1347,8 +1432,8 @@ the sustained workload, the grid derived in the specification, timing
 models that are never optimistic (``make check-views``, 425 arcs a corner),
 metal density measured and the view manifest.
 
-10.5 Open items
---------------
+11.5 Open items
+---------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's
 minimum density rules fail on every metal layer (``make density``), and the

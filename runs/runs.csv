@@ -45,3 +45,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 044,release-1.9-clean-checkout,c78d645,signoff pass (nine levels) and open (filled; TM2.c by the specification),0.220,0.000,0.064,0,1,547597,1006891
 045,clocked-reset-first-layout,-,signoff fail (eco2 --record; design bench/inside, electrical rst_n, drc TM2.c, rebuilt),0.185,0.000,0.064,0,1,560060,1006891
 045,clocked-reset-layout,3f83cb4,signoff open-ready (eco2 --record; TM2.c by the specification),0.264,0.000,0.082,0,1,543780,1006891
+046,release-2.0-clean-checkout,3f83cb4,signoff pass (nine levels) and open (filled and eco2; TM2.c by the specification),0.264,0.000,0.082,0,1,543780,1006891
