@@ -310,13 +310,15 @@ $(eval $(call routed_report_rule,hold_shift,hold_report,shift))
 $(eval $(call routed_report_rule,routed_trace,clock_trace))
 $(eval $(call routed_report_rule,routed_clocks,clock_spread))
 $(eval $(call routed_report_rule,routed_reset,reset_report))
+$(eval $(call routed_report_rule,routed_clear,clear_paths))
 
-.PHONY: loop-report timing-report hold-report place-loop-report place-timing-report clock-trace reset-report
+.PHONY: loop-report timing-report hold-report place-loop-report place-timing-report clock-trace reset-report clear-paths
 hold-report: $(REPORTS)/hold_func.txt $(REPORTS)/hold_shift.txt
 loop-report: $(REPORTS)/routed_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
 timing-report: $(REPORTS)/routed_timing.txt
 reset-report: $(REPORTS)/routed_reset.txt
+clear-paths: $(REPORTS)/routed_clear.txt
 place-loop-report: $(REPORTS)/place_loop.txt
 	@tail -n +4 $< | sed -n '1,/^worst/p'
 place-timing-report: $(REPORTS)/place_timing.txt

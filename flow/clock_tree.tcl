@@ -193,6 +193,10 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$port_buffers_late} {
+    source flow/port_buffers.tcl
+    buffer_ports_again clock_tree
+}
 detailed_placement -max_displacement $dpl_max_displace
 check_placement -verbose
 

@@ -57,6 +57,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$port_buffers_late} {
+    source flow/port_buffers.tcl
+    buffer_ports_again global_route
+}
 detailed_placement -max_displacement $dpl_max_displace
 global_route -end_incremental
 check_placement -verbose

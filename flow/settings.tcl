@@ -83,6 +83,9 @@ set mode_ports         {scan_en test_mode}
 set repair_setup_margin 0.0
 set dpl_max_displace   40
 
+# Input ports that repair after the tree leaves on logic get a buffer again
+set port_buffers_late  0
+
 # A reset net with this many pins or more gets a planned tree (0: none)
 set reset_tree_min_sinks 0
 set reset_tree_fanout    8

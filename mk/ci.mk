@@ -4,12 +4,12 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl fast-function fast-gpl \
-               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl filled eco2-function eco2-gpl
+               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl filled eco3-function eco3-gpl
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl \
         ci-fast-function ci-fast-gpl ci-sp512-function ci-sp512-gpl ci-fastb-gpl ci-tall-gpl ci-compact-gpl ci-filled \
-        ci-eco2-function ci-eco2-gpl
+        ci-eco3-function ci-eco3-gpl
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -117,12 +117,12 @@ ci-compact-gpl: compact-gpl compact-check-gpl
 # filled GDS and the frozen comparison against the routed database
 ci-filled: filled-density filled-check-frozen filled-frozen-selftest
 
-# Patched testbench of the clocked-reset level on its RTL, from the sign-off
-# command, and the SRAM input check on both RTLs
-ci-eco2-function: eco2-src
-	signoff run $(ECO2_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco2-function
-	$(MAKE) --no-print-directory eco2-bench
+# Patched testbench of the ring-reset level on its RTL, from the sign-off
+# command, and both checkers on the RTLs of releases 2.0 and 2.1
+ci-eco3-function: eco3-src
+	signoff run $(ECO3_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco3-function
+	$(MAKE) --no-print-directory eco3-bench
 
-# Clocked-reset layout through global placement, with its floorplan and scan
+# Ring-reset layout through global placement, with its floorplan and scan
 # targets
-ci-eco2-gpl: eco2-layout-gpl eco2-layout-check-gpl
+ci-eco3-gpl: eco3-layout-gpl eco3-layout-check-gpl

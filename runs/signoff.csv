@@ -128,6 +128,28 @@ alc_cluster_eco2,synth_cells,20161
 alc_cluster_eco2,timed_endpoints,33484
 alc_cluster_eco2,vliw_words_per_cycle,1
 alc_cluster_eco2,wire_length_um,1.35858e+06
+alc_cluster_eco3,bench_fir_cycles,1920
+alc_cluster_eco3,bench_fir_outputs,240
+alc_cluster_eco3,bench_power_from_ns,3856
+alc_cluster_eco3,bench_power_to_ns,17617
+alc_cluster_eco3,bench_vliw_cycles,1920
+alc_cluster_eco3,bench_vliw_words,1920
+alc_cluster_eco3,cell_area_um2,551710
+alc_cluster_eco3,core_area_um2,1.00689e+06
+alc_cluster_eco3,die_area_um2,1.06861e+06
+alc_cluster_eco3,die_aspect,1.29841
+alc_cluster_eco3,excepted_endpoints,11911
+alc_cluster_eco3,exceptions,13
+alc_cluster_eco3,fir_cycles_per_output,8
+alc_cluster_eco3,hold_slack_ns,0.061766
+alc_cluster_eco3,max_delays_ns,46.25
+alc_cluster_eco3,period_ns,6.25
+alc_cluster_eco3,power_mw,23.212
+alc_cluster_eco3,setup_slack_ns,0.243834
+alc_cluster_eco3,synth_cells,20302
+alc_cluster_eco3,timed_endpoints,33494
+alc_cluster_eco3,vliw_words_per_cycle,1
+alc_cluster_eco3,wire_length_um,1.41432e+06
 alc_cluster_fast,bench_fir_cycles,1920
 alc_cluster_fast,bench_fir_outputs,240
 alc_cluster_fast,bench_power_from_ns,3856

@@ -131,7 +131,8 @@ def compare(args):
 
 def margin(args):
     """Writes the model with the clock lateness that its lumped clock pins add
-    taken off the setup and early clock-to-output arcs."""
+    taken off the setup and early clock-to-output arcs, and no hold arc
+    below the layout's."""
     layout = read_arcs(args.layout)
     model = read_arcs(args.model)
     lateness = {}
@@ -151,6 +152,21 @@ def margin(args):
         notes.append(f"{clock} {late_ps:.1f} ps")
         print(f"check_liberty: {clock} arrives {late_ps:.1f} ps late in the model, "
               f"added to setup and taken off the early clock-to-output")
+
+    # A hold arc that the model writes below the layout's is raised to it,
+    # with every hold arc of its clock
+    deficit = {}
+    for (kind, port, clock), value in model.items():
+        if kind == "hold" and (kind, port, clock) in layout:
+            short_ps = (layout[kind, port, clock] - value) * 1000
+            if short_ps > args.tolerance_ps:
+                deficit[clock] = max(deficit.get(clock, 0.0), short_ps)
+    for clock in sorted(deficit):
+        short_ps = round(deficit[clock] + 0.05, 1)
+        shifts["hold", clock] = short_ps / 1000
+        notes.append(f"{clock} hold {short_ps:.1f} ps")
+        print(f"check_liberty: a hold arc of {clock} is {short_ps:.1f} ps short in the model, "
+              f"added to every hold arc of {clock}")
 
     with open(args.lib) as lib_file:
         text = lib_file.read()
@@ -191,6 +207,7 @@ def main():
     adjust.add_argument("--model", required=True, help="arcs of that model")
     adjust.add_argument("--layout", required=True, help="arcs of the layout")
     adjust.add_argument("--driver", required=True, help="driving cell of both arc files")
+    adjust.add_argument("--tolerance-ps", type=float, default=0.01, help="rounding of the arc files")
     adjust.add_argument("--out", required=True)
     adjust.set_defaults(run=margin)
 
