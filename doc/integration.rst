@@ -1677,15 +1677,18 @@ so the chip takes it in place of release 1.9 by its views in
   clocked form is asserted. Words and beats taken before the fall may go on
   for two or three edges and are then lost. Every scratchpad halfword that
   no word taken before the fall was writing keeps its value.
-- With ``test_mode`` = 1, assert ``rst_n`` at least half a ``clk`` period
-  away from a rising ``clk`` edge, and release it clear of the edges as
-  before, because the synchronizers are bypassed and the clear reaches the
-  registers directly.
+- With ``test_mode`` = 1, assert ``rst_n`` from a rising ``clk`` edge to
+  6.1 ns before the next one, which a 6.25 ns clock leaves 0.15 ns for, so
+  a test clock of 10 ns or more is needed, and ``rst_ring_n`` from 0.25 ns after
+  a rising ``clk`` edge to 1.82 ns before the next, and release both clear
+  of the edges as before. The synchronizers are bypassed, so the clears
+  reach the registers directly, and the scratchpad enables settle up to
+  6.09 ns after ``rst_n`` at the slow corner (run 047).
 - Do not assert ``rst_ring_n`` in the ``clk_ring`` cycle after an edge with
   ``ring_update`` high, nor in the ``clk`` cycle that ends at the third
   rising edge after ``rst_n`` rises. The ring's settings register clears at
-  once, as in every release, and a capture of the settings in use in
-  progress then can take a mix of the old and the default settings, which
+  once, as in every release before 2.1, and a capture of the settings in use
+  in progress then can take a mix of the old and the default settings, which
   act until the capture at the end of the ring reset.
 
 24.3 Timing, power and density
@@ -1729,3 +1732,100 @@ corners. The largest are ``test_mode`` setup against ``clk_ring`` (1.998 to
 ``vliw_word`` bits (-0.804 to -0.402 ns). Every arc stays inside its port
 budget (the models pass the view check), and the chip times its ports with
 the 2.0 models.
+
+25 Release 2.1: the two-form ring reset
+=======================================
+
+25.1 What changed
+-----------------
+
+Release 2.1 adds ``alc_cluster_eco3``, release 2.0 with the ring reset of
+``doc/plan.rst`` section 10.2 in two forms and every SRAM enable gated by the
+clocked compute reset. A ring reset no longer changes the data or the enable
+of a load of the settings in use between ``clk`` edges, and the scratchpads
+are off from the edge after the compute reset reaches the registers. The
+patched netlist is laid out again with the settings of release 1.8 and a
+clock-tree skew limit of 0.18 ns, and filled with the plan of release 1.9.
+Sign-off's frozen check holds its ports, pin shapes, pin order and outline
+to release 1.9's, so the chip takes it in place of release 2.0 by its views
+in ``build/eco3_fill/views``, with the LEF, the timing models and
+``MANIFEST.txt`` committed in ``views/2.1/``. The cell is named
+``alc_cluster``.
+
+25.2 What the chip must do
+--------------------------
+
+- Hold ``rst_n`` low over at least two rising ``clk`` edges, as for release
+  2.0.
+- Hold ``rst_ring_n`` low over at least two rising ``clk`` edges and over at
+  least one rising ``clk_ring`` edge that comes 2 ns or more after the fall
+  (the layout needs 0.229 ns, run 047).
+- At power-up, hold ``rst_ring_n`` low over at least two rising ``clk_ring``
+  edges, and ``rst_n`` low until the fourth rising ``clk`` edge after the
+  second of them.
+- Do not assert ``rst_ring_n`` from three ``clk`` periods before to two after
+  the third rising ``clk`` edge after ``rst_n`` rises while a ring update can
+  act at a ``clk_ring`` edge in the cycle that ends at that edge.
+- With ``test_mode`` = 1, assert ``rst_n`` and ``rst_ring_n`` from 1.0 ns
+  after a rising ``clk`` edge to 3.5 ns before the next, and release them
+  clear of the edges as before. The layout needs ``rst_n`` within 0.000 ns
+  after and 3.200 ns before, and ``rst_ring_n`` within 0.496 ns after and
+  2.804 ns before, at both corners (run 047).
+
+The rule of release 2.0 against a ring reset in the ``clk_ring`` cycle after
+an update is gone.
+
+25.3 Timing, power and density
+------------------------------
+
+The figures of release 2.1 against release 2.0 are listed in the following
+table. Sign-off's figures leave the fill out; the own figures take the fill
+as capacitance to ground (``make eco3-checks``, against ``make eco2-checks``
+of run 045).
+
+=====================================  ===========  ===========
+Figure                                 Release 2.0  Release 2.1
+=====================================  ===========  ===========
+Sign-off setup, slow                   +0.264 ns    +0.244 ns
+Sign-off hold, fast                    +0.082 ns    +0.062 ns
+Sign-off ``power_mw``, access power    22.889 mW    23.212 mW
+included
+Static drop                            0.126%       0.112%
+Synthesized cells                      20,161       20,302
+Own setup, slow / fast                 +0.237 /     +0.235 /
+                                       +1.612 ns    +1.499 ns
+Own hold, slow / fast                  +0.255 /     +0.218 /
+                                       +0.083 ns    +0.065 ns
+Bypass loop, slow                      +0.386 ns    +0.524 ns
+Setup at 1.1 / 1.2 times the           +0.075 /     +0.209 /
+capacitance                            -0.092 ns    -0.010 ns
+Compute reset recovery, slow           +3.355 ns    +3.418 ns
+Compute reset removal, fast            +0.670 ns    +0.615 ns
+Skew, slow (own)                       0.400 ns     0.296 ns
+Port-register spread, slow (own)       0.119 ns     0.120 ns
+Mean ``clk`` arrival, slow (own)       1.631 ns     1.785 ns
+Own power estimate                     22.128 mW    22.433 mW
+Idle (own)                             3.462 mW     3.607 mW
+Metal2 density                         35.66%       35.38%
+=====================================  ===========  ===========
+
+``make eco3-compare-arcs`` finds 212, 210 and 201 of 425 arcs worse for the
+chip than release 2.0's by more than 0.05 ns at the slow, typical and fast
+corners, because the layout and its clock tree are new and the clock
+arrives 0.154 ns later on the mean. The largest at the slow corner are
+listed in the following table (ns).
+
+=============================================  ========  ========
+Arc                                            2.0       2.1
+=============================================  ========  ========
+``rst_ring_n`` setup against ``clk``           0.928     2.587
+``rst_n`` setup against ``clk``                2.923     3.930
+``test_mode`` hold against ``clk_ring``        -0.487    0.252
+``sin_data[22]`` hold against ``clk``          0.744     1.168
+``sout_data[28]`` clock to output              2.393     2.794
+=============================================  ========  ========
+
+Every arc stays inside its port budget (the models pass the view check), and
+the chip times its ports with the 2.1 models. The setup arc of
+``rst_ring_n`` comes from the new ``clk`` synchronizer, which samples the
+pin as data under a bound of one ``clk`` period.

@@ -248,13 +248,49 @@ Words and beats already taken          lost at once                        may g
                                                                            synchronizer resolves late), then
                                                                            lost
 Scratchpad halfwords                   any may be lost if the fall meets   each keeps its value unless a word
-                                       an edge within about 1 ns           taken before the fall was writing it
+                                       an edge within about 1 ns           taken before the fall was writing it,
+                                                                           at zero delay (the enables settle
+                                                                           after the next edge, ``doc/plan.rst``
+                                                                           section 22.1)
 Inputs of every SRAM                   change when the clear arrives       change only after a rising ``clk``
                                                                            edge, in func mode
 Shortest compute reset                 any pulse                           low over two rising ``clk`` edges
 =====================================  ==================================  ====================================
 
 After the release, every count of section 2 and of ``doc/plan.rst`` section
-10.2 holds as in release 1.9. The ring reset is that of release 1.9, with
-the rule of ``doc/plan.rst`` section 10.2 against a ring reset while a
-capture of the settings in use can be in progress.
+10.2 holds as in release 1.9. The ring reset is that of release 1.9, with a
+rule against a ring reset while a capture of the settings in use can be in
+progress (``doc/integration.rst`` section 24.2).
+
+12 Two-form ring reset
+======================
+
+``alc_cluster_eco3`` (release 2.1) is the macro of section 11 with the ring
+reset of ``doc/plan.rst`` section 10.2 in two forms and the SRAM enables
+gated by the compute reset. Its ports, pins, protocols and budgets are those
+of release 1.9, and the following differ when ``rst_ring_n`` falls.
+
+=====================================  ==================================  ====================================
+Seen                                   Releases 1.0 to 2.0                 Release 2.1
+=====================================  ==================================  ====================================
+``ring_out``                           0 when ``rst_ring_n`` falls         0 when ``rst_ring_n`` falls
+Ring inputs at the first rising        ignored                             act: a shift moves the shift
+``clk_ring`` edge after the fall                                           register, an update loads whole
+                                                                           settings
+Settings in use during the reset       the old ones, or a mix of old,      the old ones, or those of an update
+                                       new and default bits if the fall    made before the reset or at its
+                                       meets a capture                     first edge, whole
+Flag clears                            some may act if the fall meets a    by that update's request or not at
+                                       capture                             all
+Defaults in use                        from the third rising ``clk``       from the third rising ``clk`` edge
+                                       edge after the rise                 after the rise
+Shortest ring reset                    any pulse                           low over two rising ``clk`` edges
+                                                                           and over a rising ``clk_ring`` edge
+                                                                           2 ns or more after the fall
+=====================================  ==================================  ====================================
+
+The compute side follows the update toggle without a reset, so at power-up
+``rst_n`` stays low until the fourth rising ``clk`` edge after the second
+rising ``clk_ring`` edge of the ring reset. With ``test_mode`` = 1 both
+resets fall from 1.0 ns after a rising ``clk`` edge to 3.5 ns before the
+next. Every other count of section 2 holds as in release 2.0.

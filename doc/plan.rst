@@ -440,11 +440,12 @@ for bit.
 
 The compute side keeps its own copy of the settings, the settings in use. It
 captures the ring's settings register when the synchronized update toggle
-changes, at the third rising ``clk`` edge after ``rst_n`` rises, and at the
-third rising ``clk`` edge after ``rst_ring_n`` rises (the first edge with
-``test_mode`` = 1, section 10.2). While the synchronized ring reset is
-asserted it ignores the toggle. The captured clear bits clear their flags
-once. A clear acts at the ``clk`` edge at which the settings in use load, and
+changes and at the third rising ``clk`` edge after ``rst_n`` rises. It loads
+the defaults of section 8.1 at the third rising ``clk`` edge after
+``rst_ring_n`` rises (the first edge with ``test_mode`` = 1, section 10.2).
+While the synchronized ring reset is asserted it ignores the toggle, and a
+load after a compute reset takes the defaults. The captured clear bits clear
+their flags once, and a load of the defaults clears none. A clear acts at the ``clk`` edge at which the settings in use load, and
 a flag set at that same edge stays set.
 
 An update is in use at most four ``clk`` cycles after the ``clk_ring`` edge
@@ -550,39 +551,83 @@ inbound word and the next ``OUT`` halfword each start a frame. SRAM contents
 are not reset, so a scratchpad halfword read before it has been written
 returns an undefined value. Every clock gate is
 open while its domain is in reset, so gated registers take their reset values
-whatever their power-up state. The ring keeps its shift and settings registers. The settings
-in use are captured from the ring's settings register at the third rising
-``clk`` edge after ``rst_n`` rises. While the domain is in reset and for four
+whatever their power-up state. The clocked form also disables every SRAM
+from the edge after it is asserted, because the clears reach the SRAM
+address, data and mask inputs through the datapath, which can take more than
+a cycle. The ring keeps its shift and settings registers. The settings in use
+are captured from the ring's settings register at the third rising ``clk``
+edge after ``rst_n`` rises, or loaded with the defaults if the compute side
+sees the ring in reset then. While the domain is in reset and for four
 cycles after that capture, ``vliw_stall`` is high, ``sin_ready`` is low and
 ``sout_valid`` is low. The ports open at the seventh rising edge after
 ``rst_n`` rises. The window lets a ring update that collides with the capture
 reach the settings in use before any bank latches a threshold.
 
-A ring reset alone returns the shift register, the settings register and the
-update toggle to the values of section 8.1 and makes ``ring_out`` 0. The ring
-ignores its inputs until the third rising ``clk_ring`` edge after
-``rst_ring_n`` rises, which is the first edge that acts. The compute side keeps
-running on its settings in use until the third rising ``clk`` edge after
-``rst_ring_n`` rises, when it captures the defaults. A bank fill or a frame in
-progress keeps the threshold and length that it latched. The flags are kept in
-the compute domain, but their synchronizers into ``clk_ring`` are reset with
-the ring, so a capture at the third or fourth ``clk_ring`` edge after
-``rst_ring_n`` rises reads the three flags as 0, and a capture from the fifth
-edge on reads the kept flags.
+The ring reset also acts in two forms on ``clk_ring``, listed in the
+following table. The clocked form is asserted two edges after the form
+asserted at once and released with it, so the registers that the compute
+side reads change only at ``clk_ring`` edges. The compute side sees the ring
+reset through a synchronizer that samples ``rst_ring_n`` as data, so it stops
+and starts following the update toggle at a ``clk`` edge, and it clears none
+of its own registers.
 
-The ring's settings register clears at once, and the settings in use take it
-as data. The chip must therefore not assert ``rst_ring_n`` while a capture can
-be in progress: in the ``clk_ring`` cycle after an edge with ``ring_update``
-high, and in the ``clk`` cycle that ends at the third rising edge after
-``rst_n`` rises. A ring reset asserted then can leave a mix of the old and the
-default settings in use until the capture at the end of the ring reset.
+==========  ===============================================  ===================================
+Form        Registers                                        Clears them
+==========  ===============================================  ===================================
+at once     the flag synchronizers, and the copy of shift    when ``rst_ring_n`` falls
+            register bit 0 that drives ``ring_out``
+clocked     the shift register, the settings register and    in the cycle that starts at the
+            the update toggle                                second rising ``clk_ring`` edge
+                                                             after ``rst_ring_n`` falls (third
+                                                             if the synchronizer resolves late)
+==========  ===============================================  ===================================
+
+A ring reset alone makes ``ring_out`` 0 at once and returns the shift
+register, the settings register and the update toggle to the values of
+section 8.1. The ring still acts on its inputs at the first rising
+``clk_ring`` edge after ``rst_ring_n`` falls, where a shift moves the shift
+register behind ``ring_out`` and an update loads whole settings. From the
+next edge it ignores its inputs until the third rising ``clk_ring`` edge after
+``rst_ring_n`` rises, which is the first edge that acts. The compute side
+keeps running on its settings in use. It takes an update whose capture edge
+is at or before the second rising ``clk`` edge after ``rst_ring_n`` falls
+(third if the synchronizer resolves late), drops later ones, and loads the
+defaults at the third rising ``clk`` edge after ``rst_ring_n`` rises.
+Throughout a ring reset the settings in use are therefore the old settings or
+those of an update made before it or at its first ``clk_ring`` edge, each
+whole, and a flag is cleared by that update's request or not at all. A bank
+fill or a frame in progress keeps the threshold and length that it latched.
+The flags are kept in the compute domain, but their synchronizers into
+``clk_ring`` are reset with the ring, so a capture at the third or fourth
+``clk_ring`` edge after ``rst_ring_n`` rises reads the three flags as 0, and a
+capture from the fifth edge on reads the kept flags.
+
+``rst_ring_n`` must stay low over at least two rising ``clk`` edges, so that
+the compute side sees it, and over at least one rising ``clk_ring`` edge that
+comes 2 ns or more after it falls, so that the clocked form is asserted an
+edge before both forms are released. The compute side follows the update
+toggle without a reset, so at power-up ``rst_ring_n`` must stay low over at
+least two rising ``clk_ring`` edges, and ``rst_n`` low until the fourth
+rising ``clk`` edge after the second of them.
+
+A ring update at a ``clk_ring`` edge in the ``clk`` cycle that ends at the
+third rising edge after ``rst_n`` rises can leave a mix of old and new
+settings in that capture, which the capture of the update replaces three or
+four edges later, inside the port window. A ring reset asserted from three
+``clk`` periods before that edge to two after it can drop the second capture
+and leave the mix in use until the ring reset ends, so the chip must not
+assert ``rst_ring_n`` then while such an update can occur.
 
 With ``test_mode`` = 1 the synchronizers are bypassed, so each reset reaches
 its registers directly and ends when its pin rises. The chip then releases
 ``rst_n`` and ``rst_ring_n`` clear of the edges of the clocks that they
-reset, and asserts ``rst_n`` at least half a ``clk`` period away from a
-rising ``clk`` edge, since its clear then changes SRAM inputs between edges. Every other rule of this
-section holds, with the edge counts that follow.
+reset, and asserts each of them from 1.0 ns after a rising ``clk`` edge to
+3.5 ns before the next one. Falling in that window, ``rst_n`` disables every
+SRAM by the next edge while each SRAM input holds past the edge before, and
+``rst_ring_n`` turns the load of the settings in use to the defaults and the
+flag clears off by the next edge while their inputs hold past the edge
+before, at both corners. Every other rule of this section holds, with the
+edge counts that follow.
 
 * A compute reset alone: the settings in use are captured from the ring's
   settings register at the first rising ``clk`` edge after ``rst_n`` rises.
@@ -596,11 +641,11 @@ section holds, with the edge counts that follow.
   acts, so a shift at that edge moves the shift register. The compute side
   keeps running on its settings in use while ``rst_ring_n`` is low and
   ignores the update toggle. At the first rising ``clk`` edge after
-  ``rst_ring_n`` rises it captures the ring's settings register, which holds
-  the values of section 8.1 unless a ring update has acted before that edge.
-  From that edge on the defaults are in use: a scratchpad access in the
-  ``clk`` cycle that starts at that edge advances its pointer by the default
-  bounds (section 6.4). A bank fill or a frame in progress keeps the threshold
+  ``rst_ring_n`` rises it loads the defaults of section 8.1, and an update
+  that acts at a ``clk_ring`` edge after the rise comes into use as any
+  update does (section 8.3). From that edge on the defaults are in use: a
+  scratchpad access in the ``clk`` cycle that starts at that edge advances
+  its pointer by the default bounds (section 6.4). A bank fill or a frame in progress keeps the threshold
   and length that it latched, and no compute port closes, since the compute
   side is not in reset. A capture at the first or second ``clk_ring`` edge
   after ``rst_ring_n`` rises reads the three flags as 0, and a capture from
@@ -3290,8 +3335,17 @@ wrong. The stream SRAMs see the same changes.
 ``alc_cluster_eco2`` is release 1.9 with the clocked compute reset of
 section 10.2. The reset tree is driven by a synchronizer that samples
 ``rst_n`` as data, so the clear of every compute register but the three port
-flops starts at a ``clk`` edge and reaches the registers, and through them the
-SRAM inputs, on timed paths. The ports still close at once. The RTL and
+flops starts at a ``clk`` edge and reaches the registers on paths timed by
+recovery and removal. The ports still close at once. The timer follows the
+clear through the registers to the SRAM inputs only with its clear-to-output
+arcs enabled, which sign-off and the flow leave off. ``make eco2-clear-paths``
+(``scripts/clear_paths.tcl``) enables them: every SRAM input holds past the
+launching edge (+0.842 ns at the fast corner), but the scratchpad enables
+settle up to 1.114 ns after the next edge at the slow corner, because the
+clear of the ALU control registers reaches them through the datapath. In
+release 2.0 a scratchpad can therefore still take an access at that edge
+with its address and data in transit, and release 2.1 (section 23) gates
+the enables with the reset. The RTL and
 testbench of release 1.9 get the patches of ``eco/reset`` in a copy made by
 ``make``, and the level is signed off with the limits of release 1.9
 (``signoff/alc_cluster_eco2.toml``). Releases 1.0 to 1.9 build as they are.
@@ -3333,16 +3387,20 @@ reaches the most reset pins, which is now the clocked form's.
 22.3 What stays open
 --------------------
 
-- The ring reset is unchanged. The ring's settings register clears at once,
-  because the rules of section 10.2 ask for it: ``ring_out`` 0 at the first
-  edge in reset, a ring reset pulse that no ``clk_ring`` edge sees in test
-  mode, and the defaults in use at the first ``clk`` edge after such a pulse.
-  The settings in use take that register as data, so section 10.2 forbids a
-  ring reset while a capture can be in progress.
+- The ring reset is that of release 1.9. The ring's settings register clears
+  at once and the settings in use take it as data, so the chip must not
+  assert ``rst_ring_n`` in the ``clk_ring`` cycle after an edge with
+  ``ring_update`` high. Release 2.1 mends it (section 23).
+- The scratchpad enables miss setup at the edge after the clocked form is
+  asserted (section 22.1).
 - With ``test_mode`` = 1 the clocked synchronizer is bypassed with the
   others, so the edge counts of test mode hold, and ``rst_n`` clears the
-  registers at once. Section 10.2 asks the chip to assert it half a period
-  away from the edges. No test checks this at zero delay.
+  registers at once. The scratchpad enables then settle 6.09 ns after the
+  pin at the slow corner, so ``rst_n`` must fall at most 0.16 ns after a
+  rising edge of a 6.25 ns clock, or at least 6.1 ns before the next edge of
+  a slower test clock, and ``rst_ring_n`` from 0.25 ns after a rising
+  ``clk`` edge to 1.82 ns before the next (run 047). No test checks these at
+  zero delay.
 
 22.4 Layout
 -----------
@@ -3376,3 +3434,131 @@ release 1.9's final DEF.
 - Figures for the chip in the run record: setup, hold and loop slack at
   both corners, recovery and removal, skew and port spread, power, density,
   and the arcs that differ from release 1.9.
+
+23 Two-form ring reset (release 2.1)
+====================================
+
+23.1 Fault and aim
+------------------
+
+In releases 1.0 to 2.0 the ring reset clears the ring's settings register
+and the update toggle at once, and the compute side's toggle synchronizer and
+its follower with them. A ring reset that falls near the ``clk`` edge of a
+capture changes both the data and the enable of that load between edges, so
+the settings in use can take a mix of old, new and default bits, or a runt
+clock, and keep it until the ring reset ends. A mixed bound sends scratchpad
+writes outside the program's region, and a mixed threshold or frame length
+passes a stream bank at a place nobody wrote. The clear requests of the same
+load can clear some flags and not others.
+
+Release 2.0 also leaves the clocked compute reset's path to the scratchpad
+enables untimed and long (section 22.1).
+
+``alc_cluster_eco3`` is release 2.0 with the two ring reset forms of section
+10.2 and the SRAM enables gated by the clocked compute reset. The RTL and
+testbench of release 2.0 get the patches of ``eco/ring`` in a copy made by
+``make``, and the level is signed off with the limits of release 1.9
+(``signoff/alc_cluster_eco3.toml``).
+
+23.2 RTL
+--------
+
+The changes are listed in the following table.
+
+=====================  ======================================================
+Module                 Change
+=====================  ======================================================
+``alc_reset``          a late synchronizer, held clear outside a ring reset,
+                       counts two ``clk_ring`` edges of the form asserted at
+                       once and gives the clocked form; the ``clk``
+                       synchronizer of the ring reset samples ``rst_ring_n``
+                       as data; a load of the settings in use takes the
+                       defaults after a ring reset and while the compute
+                       side sees the ring in reset
+``alc_ring``           the shift register, the settings register and the
+                       toggle take the clocked form; a copy of shift register
+                       bit 0 takes the form asserted at once and drives
+                       ``ring_out``
+``alc_settings``       the toggle synchronizer and its follower have no
+                       reset; a toggle change captures only while the ring is
+                       out of reset; the load takes the defaults when told
+                       to, with no flag clear
+``alc_sram_256x32``    ``A_MEN`` is gated by the clocked compute reset
+=====================  ======================================================
+
+The toggle follower is left without a reset because a cleared follower
+captures a toggle that stands at 1 once more after a compute reset, where a
+ring update can collide with that capture after the port window has opened.
+The settings in use after a ring reset are loaded as constants because the
+ring's settings register clears only at the second ``clk_ring`` edge of the
+ring reset, which can come after that load when the reset is short.
+
+23.3 Timing of the clears
+-------------------------
+
+The clocked compute reset gates every SRAM enable on a plain path from the
+clocked synchronizer, which sign-off times (+1.947 ns at the slow corner,
++0.833 ns hold at the fast, run 047). Through the clear-to-output arcs of the
+registers the clear still reaches the scratchpad enables up to 1.367 ns
+after the next edge, where the gate masks it, and the address, data and mask
+inputs after that edge too, where the scratchpad is disabled. Those inputs
+are therefore timed against the edge after it (+5.069 ns), every input with
+a hold check at the launching edge (+0.910 ns at the fast corner). The testbench asserts that every
+SRAM has ``A_MEN`` = 0 at every rising edge from the third after ``rst_n``
+falls to the seventh after it rises (func), and while ``rst_n`` is low in
+test mode, in every run (the SRAM checker, ``ERROR sram enable``). The
+stream banks are emptied by the compute reset, so their SRAMs are reported
+and not judged. ``make eco3-clear-paths`` reports these paths at both
+corners, the test-mode windows of section 10.2 and the lead that
+``rst_ring_n`` needs before a ``clk_ring`` edge.
+
+``constraints/alc_cluster_eco3.sdc`` bounds the wire from ``rst_ring_n`` to
+the ``clk`` synchronizer to one ``clk`` period, so the compute side ignores
+the toggle at least one ``clk`` period before the ring's registers clear
+(four ``clk`` periods are shorter than one ``clk_ring`` period).
+
+23.4 Layout
+-----------
+
+The patched netlist is laid out again with the settings of release 1.8
+(``flow/eco3.tcl`` sources ``flow/compact.tcl``) in its outline, grid and
+pins, with a clock-tree skew limit of 0.18 ns, which keeps the tree at nine
+levels (run 047), and filled with the plan of release 1.9, each stage in a build folder
+of its own (``build/eco3``, ``build/eco3_fill``). Setup repair after the
+clock tree takes the port buffer of ``rst_n`` off its paths through the test
+bypass to the SRAM enables, so this level checks the input ports again after
+the repairs of the tree and global route stages (``port_buffers_late``,
+0 for every other level). The frozen check holds ports, pin shapes, pin order
+and outline to release 1.9's final DEF, and the arcs are compared with
+release 2.0's models.
+
+23.5 Verification and acceptance
+--------------------------------
+
+- Testbench: the run ``ring_capture`` shifts new settings with flag clear
+  requests, updates, and asserts ``rst_ring_n`` at 25 offsets from 2.9
+  ``clk`` periods before the capture edge to 1.9 after it, for both toggle
+  values. A checker bound to ``alc_settings`` fails a run in which the load
+  enable changes other than at a ``clk`` edge, or its data or the flag
+  clears change inside a cycle that ends in an update capture, and checks the
+  settings in use against the old and new settings through the reset and the
+  defaults from the third edge after the rise. The run checks through the
+  ports which settings were in use (inbound bank threshold), ``ring_out``,
+  the defaults read back and the flags. It must fail on the RTL of release
+  2.0 and every run must pass on the patched RTL with both checkers
+  (``make eco3-bench``).
+- Sign-off with the limits of release 1.9, every check that release 2.0
+  passed, and ``TM2.c`` open for the same reason (section 21.8).
+- Own checks of release 2.0 on the filled layout, the clear paths of section
+  23.3, and the floorplan checks on the unfilled one.
+
+23.6 What stays open
+--------------------
+
+- The collision of a ring update with the capture after a compute reset,
+  with a ring reset around it (section 10.2), is a rule for the chip.
+- The minimum ring reset, the power-up order and the test-mode windows of
+  section 10.2 are rules for the chip, and no zero-delay run checks them.
+- The testbench never makes an SRAM access in the cycles that the enable
+  gate covers, so removing the gate passes every run; the gate rests on its
+  timed path and the assertion on the RTL's cleared registers.
