@@ -33,7 +33,7 @@ inside a capture cycle.
 
 ``scripts/clear_paths.tcl`` times the clocked compute reset through the
 timer's clear-to-output arcs, which sign-off and the flow leave off. On
-release 2.0 (``make eco2-clear-paths``, an earlier form of the script that
+release 2.0 (``make eco2-clear-paths``, earlier forms of the script that
 timed the enables through the clears as well):
 
 .. code-block:: text
