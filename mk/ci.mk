@@ -4,12 +4,12 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := model function eco-function gpl equivalence early dense-gpl lp-function lp-gpl fast-function fast-gpl \
-               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl filled eco3-function eco3-gpl
+               sp512-function sp512-gpl fastb-gpl tall-gpl compact-gpl filled eco4-function eco4-gpl
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-eco-function ci-gpl ci-equivalence ci-early ci-dense-gpl ci-lp-function ci-lp-gpl \
         ci-fast-function ci-fast-gpl ci-sp512-function ci-sp512-gpl ci-fastb-gpl ci-tall-gpl ci-compact-gpl ci-filled \
-        ci-eco3-function ci-eco3-gpl
+        ci-eco4-function ci-eco4-gpl
 
 # Each step logs to its own file. The last line counts the steps.
 ci:
@@ -117,12 +117,12 @@ ci-compact-gpl: compact-gpl compact-check-gpl
 # filled GDS and the frozen comparison against the routed database
 ci-filled: filled-density filled-check-frozen filled-frozen-selftest
 
-# Patched testbench of the ring-reset level on its RTL, from the sign-off
-# command, and both checkers on the RTLs of releases 2.0 and 2.1
-ci-eco3-function: eco3-src
-	signoff run $(ECO3_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco3-function
-	$(MAKE) --no-print-directory eco3-bench
+# Patched testbench of the settled ring-reset level on its RTL, from the
+# sign-off command, and both checkers on the RTLs of releases 2.1 and 2.2
+ci-eco4-function: eco4-src
+	signoff run $(ECO4_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci-eco4-function
+	$(MAKE) --no-print-directory eco4-bench
 
-# Ring-reset layout through global placement, with its floorplan and scan
-# targets
-ci-eco3-gpl: eco3-layout-gpl eco3-layout-check-gpl
+# Settled ring-reset layout through global placement, with its floorplan and
+# scan targets
+ci-eco4-gpl: eco4-layout-gpl eco4-layout-check-gpl

@@ -150,6 +150,28 @@ alc_cluster_eco3,synth_cells,20302
 alc_cluster_eco3,timed_endpoints,33494
 alc_cluster_eco3,vliw_words_per_cycle,1
 alc_cluster_eco3,wire_length_um,1.41432e+06
+alc_cluster_eco4,bench_fir_cycles,1920
+alc_cluster_eco4,bench_fir_outputs,240
+alc_cluster_eco4,bench_power_from_ns,3856
+alc_cluster_eco4,bench_power_to_ns,17617
+alc_cluster_eco4,bench_vliw_cycles,1920
+alc_cluster_eco4,bench_vliw_words,1920
+alc_cluster_eco4,cell_area_um2,547100
+alc_cluster_eco4,core_area_um2,1.00689e+06
+alc_cluster_eco4,die_area_um2,1.06861e+06
+alc_cluster_eco4,die_aspect,1.29841
+alc_cluster_eco4,excepted_endpoints,11915
+alc_cluster_eco4,exceptions,13
+alc_cluster_eco4,fir_cycles_per_output,8
+alc_cluster_eco4,hold_slack_ns,0.070959
+alc_cluster_eco4,max_delays_ns,46.25
+alc_cluster_eco4,period_ns,6.25
+alc_cluster_eco4,power_mw,22.9661
+alc_cluster_eco4,setup_slack_ns,0.325371
+alc_cluster_eco4,synth_cells,20347
+alc_cluster_eco4,timed_endpoints,33502
+alc_cluster_eco4,vliw_words_per_cycle,1
+alc_cluster_eco4,wire_length_um,1.37328e+06
 alc_cluster_fast,bench_fir_cycles,1920
 alc_cluster_fast,bench_fir_outputs,240
 alc_cluster_fast,bench_power_from_ns,3856

@@ -144,6 +144,32 @@ foreach corner {slow fast} {
     set lead [expr {max($lead, $ring_period - $slack)}]
 }
 lappend lines [format "rst_ring_n must fall %.3f ns or more before a rising clk_ring edge that it stays low over" $lead]
+
+# The form asserted at once must still be held at that edge, or it ends with
+# the clocked form and the ring's registers are never cleared. rst_ring_n
+# must trail the edge by the removal of the first stage of its synchronizer.
+set ring_stage [get_cells -hierarchical *u_ring_sync.first_q*]
+if {[llength $ring_stage] != 1} {
+    error "clear_paths: [llength $ring_stage] ring synchronizer first stages"
+}
+set lag 0.0
+foreach corner {slow fast} {
+    set paths [find_timing_paths -from [get_ports rst_ring_n] \
+        -to [get_pins -of_objects $ring_stage -filter "name == RESET_B"] -path_delay min -corner $corner]
+    set slack ""
+    foreach path $paths {
+        if {[$path is_check] && [$path check_role] eq "removal"} {
+            set slack [expr {[$path slack] * 1e9}]
+        }
+    }
+    if {$slack eq ""} {
+        lappend faults "rst_ring_n: no removal check at the ring synchronizer at the $corner corner"
+        continue
+    }
+    lappend lines [format "%-46s %-6s %-6s %6d %9.3f" "to the ring synchronizer's clear" $corner removal 1 $slack]
+    set lag [expr {max($lag, -$slack)}]
+}
+lappend lines [format "rst_ring_n must rise %.3f ns or more after that edge" $lag]
 set_false_path -hold -from [get_ports rst_ring_n]
 
 set channel [open $report_file w]
