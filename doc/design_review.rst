@@ -727,3 +727,58 @@ The runs that cover each fix are in ``runs/045-clocked-reset.rst``.
      - low
      - Wording and figures corrected (plan 10.2, 22.2)
      - None needed
+
+14 Findings on the plan of the settled ring reset
+=================================================
+
+The plan of release 2.2 (``doc/plan.rst`` sections 8.3, 10.2 and 24), with
+the two-form resets of releases 2.0 and 2.1 that it keeps, was reviewed
+against the requirements and the rest of the plan, with the cases in the
+following table. Every finding is on the plan's rules and wording; the RTL
+of the level was not changed by it. The runs that cover each fix are in
+``runs/049-settled-ring-reset.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-98
+     - ``rst_ring_n`` rises 0.1 ns after the one ``clk_ring`` edge that it spans: the ring synchronizer's first stage can see the clear removed before that edge, so the form asserted at once ends at the next edge together with the clocked form, which is then a runt or absent, and the ring's registers keep old or mixed bits while the compute side loads the defaults
+     - medium
+     - The shortest ring reset spans a ``clk_ring`` edge that comes 2 ns or more after the fall and 2 ns or more before the rise (plan 10.2). The layout needs 0.939 ns before the rise
+     - ``make eco4-clear-paths`` (removal at the ring synchronizer's first stage); no zero-delay run can show it
+   * - DR-99
+     - ``rst_n`` falls 0.01 ns before a ``clk`` edge and rises 0.01 ns after the next: both edges are inside the clocked synchronizer's window, so the clocked form may never act while the ports closed, and a beat taken inside is sent again; the same pulse on ``rst_ring_n`` can escape the compute side's synchronizer while the ring still clears
+     - medium
+     - Both resets stay low for at least two ``clk`` periods, which gives one edge that samples the pin low clear of the window (plan 10.2)
+     - None at zero delay; a rule for the chip
+   * - DR-100
+     - The reset table put every compute register under the clocked compute reset, which would clear the ring reset's ``clk`` synchronizers and the flop that times the defaults load, and make a compute reset alone load the defaults or hide a ring reset in progress
+     - medium
+     - Plan 10.2 states that these, and the toggle synchronizer and follower, take no compute reset, as the RTL has them
+     - Runs ``reset`` and ``ring_capture`` (a compute reset alone keeps the ring's settings; one just after a ring reset loads the defaults)
+   * - DR-101
+     - ``rst_ring_n`` rises just before a ``clk_ring`` edge and the ring synchronizer resolves late: the third edge after the rise, given as the first that acts, is ignored and an update made there is lost, and the kept flags are read one edge later than given
+     - medium
+     - Plan 10.2 gives the fourth edge and the flag counts one edge later for a late synchronizer, and tells the chip to make an update that must not be lost from the fourth edge
+     - None at zero delay, where synchronizers resolve at once
+   * - DR-102
+     - The compute reset's capture and the port opening were given in sections 8.3 and 10.2, once without the late edge; the defaults load after a ring reset had no late edge
+     - low
+     - Section 8.3 refers to section 10.2, which gives each count once with its late value
+     - None needed
+   * - DR-103
+     - With ``test_mode`` = 1, ``rst_ring_n`` rises 50 ps before a ``clk`` edge: it reaches the load of the settings in use and the toggle capture through the bypass, so part of the settings can load the defaults and part keep the old value
+     - low
+     - Plan 10.2 asks the chip to release ``rst_ring_n`` in the same window of the ``clk`` period as it is asserted, whose paths are the same
+     - ``make eco4-clear-paths`` (test-mode window)
+   * - DR-104
+     - Section 8.3 gave the update and flag counts without saying that a ring reset changes them
+     - low
+     - Section 8.3 scopes them to cycles away from a ring reset and refers to section 10.2
+     - None needed

@@ -1829,3 +1829,101 @@ Every arc stays inside its port budget (the models pass the view check), and
 the chip times its ports with the 2.1 models. The setup arc of
 ``rst_ring_n`` comes from the new ``clk`` synchronizer, which samples the
 pin as data under a bound of one ``clk`` period.
+
+26 Release 2.2: the settled ring reset
+======================================
+
+26.1 What changed
+-----------------
+
+Release 2.2 adds ``alc_cluster_eco4``, release 2.1 with the compute side's
+view of the ring reset of ``doc/plan.rst`` section 10.2, which lasts until
+the ring's registers have cleared and been released. After both resets
+end, the settings in use are those that a ring capture reads back, also
+after a short ring reset met by a compute reset. The patched netlist is laid
+out again with release 2.1's settings and constraints and filled with the
+plan of release 1.9. Sign-off's frozen check holds its ports, pin shapes,
+pin order and outline to release 1.9's, so the chip takes it in place of
+release 2.1 by its views in ``build/eco4_fill/views``, with the LEF, the
+timing models and ``MANIFEST.txt`` committed in ``views/2.2/``. The cell is
+named ``alc_cluster``.
+
+26.2 What the chip must do
+--------------------------
+
+- Hold ``rst_n`` low for at least two ``clk`` periods.
+- Hold ``rst_ring_n`` low for at least two ``clk`` periods and over at least
+  one rising ``clk_ring`` edge that comes 2 ns or more after the fall and
+  2 ns or more before the rise (the layout needs 0.160 ns before that edge
+  and 0.939 ns after it, run 049).
+- At power-up, hold ``rst_ring_n`` low over at least two rising ``clk_ring``
+  edges, and ``rst_n`` low until the fourth rising ``clk`` edge after the
+  second of them.
+- Make a ring update that must not be lost from the fourth rising
+  ``clk_ring`` edge after ``rst_ring_n`` rises.
+- Do not assert ``rst_ring_n`` from three ``clk`` periods before to two after
+  the third rising ``clk`` edge after ``rst_n`` rises while a ring update can
+  act at a ``clk_ring`` edge in the cycle that ends at that edge.
+- With ``test_mode`` = 1, assert ``rst_n`` and ``rst_ring_n``, and release
+  ``rst_ring_n``, from 1.0 ns after a rising ``clk`` edge to 3.5 ns before
+  the next, and release both clear of the edges of the clocks that they
+  reset. The layout needs ``rst_n`` within 0.000 ns after and 2.554 ns
+  before, and ``rst_ring_n`` within 0.115 ns after and 3.070 ns before, at
+  both corners (run 049).
+
+The margins of the shortest resets hold for releases 2.0 and 2.1 as well,
+whose rules counted edges only.
+
+26.3 Timing, power and density
+------------------------------
+
+The figures of release 2.2 against release 2.1 are listed in the following
+table. Sign-off's figures leave the fill out; the own figures take the fill
+as capacitance to ground (``make eco4-checks``, against ``make eco3-checks``
+of run 047).
+
+=====================================  ===========  ===========
+Figure                                 Release 2.1  Release 2.2
+=====================================  ===========  ===========
+Sign-off setup, slow                   +0.244 ns    +0.325 ns
+Sign-off hold, fast                    +0.062 ns    +0.071 ns
+Sign-off ``power_mw``, access power    23.212 mW    22.966 mW
+included
+Static drop                            0.112%       0.087%
+Synthesized cells                      20,302       20,347
+Own setup, slow / fast                 +0.235 /     +0.296 /
+                                       +1.499 ns    +1.558 ns
+Own hold, slow / fast                  +0.218 /     +0.251 /
+                                       +0.065 ns    +0.071 ns
+Bypass loop, slow                      +0.524 ns    +0.409 ns
+Setup at 1.1 / 1.2 times the           +0.209 /     +0.159 /
+capacitance                            -0.010 ns    -0.091 ns
+Compute reset recovery, slow           +3.418 ns    +3.689 ns
+Compute reset removal, fast            +0.615 ns    +0.571 ns
+Skew, slow (own)                       0.296 ns     0.276 ns
+Port-register spread, slow (own)       0.120 ns     0.119 ns
+Mean ``clk`` arrival, slow (own)       1.785 ns     1.564 ns
+Own power estimate                     22.433 mW    22.189 mW
+Idle (own)                             3.607 mW     3.501 mW
+Metal2 density                         35.38%       35.71%
+=====================================  ===========  ===========
+
+``make eco4-compare-arcs`` finds 199, 195 and 194 of 425 arcs worse for the
+chip than release 2.1's by more than 0.05 ns at the slow, typical and fast
+corners, because the layout and its clock tree are new and the clock
+arrives 0.221 ns earlier on the mean. The largest at the slow corner are
+listed in the following table (ns).
+
+=============================================  ========  ========
+Arc                                            2.1       2.2
+=============================================  ========  ========
+``test_mode`` setup against ``clk``            3.154     3.765
+``ring_out`` clock to output                   2.076     2.678
+``scan_out[9]`` clock to output                2.419     2.991
+``ring_capture`` hold against ``clk_ring``     -0.187    0.379
+``rst_ring_n`` setup against ``clk_ring``      2.422     2.980
+``vliw_word[25]`` setup against ``clk``        -0.884    -0.374
+=============================================  ========  ========
+
+Every arc stays inside its port budget (the models pass the view check), and
+the chip times its ports with the 2.2 models.

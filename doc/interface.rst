@@ -294,3 +294,36 @@ The compute side follows the update toggle without a reset, so at power-up
 rising ``clk_ring`` edge of the ring reset. With ``test_mode`` = 1 both
 resets fall from 1.0 ns after a rising ``clk`` edge to 3.5 ns before the
 next. Every other count of section 2 holds as in release 2.0.
+
+13 Settled ring reset
+=====================
+
+``alc_cluster_eco4`` (release 2.2) is the macro of section 12 with the
+compute side's view of the ring reset of ``doc/plan.rst`` section 10.2,
+which lasts until the ring's registers have cleared and been released. Its
+ports, pins, protocols and budgets are those of release 1.9, and the
+following differ after a ring reset.
+
+=====================================  ==================================  ====================================
+Seen                                   Release 2.1                         Release 2.2
+=====================================  ==================================  ====================================
+Settings in use after a short ring     the ring's register before its      the defaults
+reset and a compute reset whose        clear (the old settings), or a
+capture comes before the clear or in   mix of old and default bits, kept
+its ``clk`` cycle                      until an update with the toggle at
+                                       0, or until a few cycles after the
+                                       clear with the toggle at 1
+Shortest compute reset                 low over two rising ``clk`` edges   low for two ``clk`` periods
+Shortest ring reset                    low over two rising ``clk`` edges   low for two ``clk`` periods and over
+                                       and over a rising ``clk_ring``      a rising ``clk_ring`` edge 2 ns or
+                                       edge 2 ns or more after the fall    more after the fall and 2 ns or more
+                                                                           before the rise
+=====================================  ==================================  ====================================
+
+After both resets end, the settings in use are those that a ring capture
+reads back, until an update. The first ``clk_ring`` edge that acts after a
+ring reset is the third after the rise, or the fourth if the ring's
+synchronizer resolves late, so an update that must not be lost is made from
+the fourth. With ``test_mode`` = 1, ``rst_ring_n`` is released in the same
+window of the ``clk`` period as it is asserted. Every other count of
+section 2 holds as in release 2.1.

@@ -440,15 +440,16 @@ for bit.
 
 The compute side keeps its own copy of the settings, the settings in use. It
 captures the ring's settings register when the synchronized update toggle
-changes and at the third rising ``clk`` edge after ``rst_n`` rises. It loads
-the defaults of section 8.1 at the third rising ``clk`` edge after
-``rst_ring_n`` rises (the first edge with ``test_mode`` = 1, section 10.2).
-While the synchronized ring reset is asserted it ignores the toggle, and a
-load after a compute reset takes the defaults. The captured clear bits clear
-their flags once, and a load of the defaults clears none. A clear acts at the ``clk`` edge at which the settings in use load, and
-a flag set at that same edge stays set.
+changes and once after a compute reset, and it loads the defaults of section
+8.1 once after a ring reset, at the edges that section 10.2 gives. While it
+sees the ring in reset (section 10.2), which lasts until the ring's registers
+have cleared and been released, it ignores the toggle, and a load after a
+compute reset takes the defaults. The captured clear bits clear their flags
+once, and a load of the defaults clears none. A clear acts at the ``clk`` edge
+at which the settings in use load, and a flag set at that same edge stays set.
 
-An update is in use at most four ``clk`` cycles after the ``clk_ring`` edge
+Away from a ring reset, whose own counts are given in section 10.2, an
+update is in use at most four ``clk`` cycles after the ``clk_ring`` edge
 that made it. A clear is seen by a capture three or more ``clk_ring`` edges
 after that update edge. A flag set in the compute domain is seen by a capture
 at the third ``clk_ring`` edge after it is set or later. An earlier capture may
@@ -527,15 +528,16 @@ clocked     every other register of the compute domain,      in the cycle that s
                                                              synchronizer resolves late)
 ==========  ===============================================  ===================================
 
-``rst_n`` must stay low over at least two rising ``clk`` edges so that the
-clocked form is asserted. Until it acts, the queue, the pipeline and the
-stream banks keep working on what they hold. No word presented after
+``rst_n`` must stay low for at least two ``clk`` periods, so that a rising
+``clk`` edge samples it low clear of the synchronizer's setup and hold window
+and the clocked form is asserted. Until it acts, the queue, the pipeline and
+the stream banks keep working on what they hold. No word presented after
 ``rst_n`` falls is taken, because the form asserted at once also gates the
-valid bit of the port register. Words taken before may still execute, and their
-register-file, scratchpad and ``OUT`` writes may be done or lost. A beat that
-the source presents, or the sink takes, while the port shows the reset may be
-taken or sent inside and is lost with the reset. Every scratchpad halfword
-that no word taken before ``rst_n`` fell was writing keeps its value.
+valid bit of the port register. Words taken before may still execute, and
+their register-file, scratchpad and ``OUT`` writes may be done or lost. A beat
+that the source presents, or the sink takes, while the port shows the reset
+may be taken or sent inside and is lost with the reset. Every scratchpad
+halfword that no word taken before ``rst_n`` fell was writing keeps its value.
 
 Both forms end at the second rising edge after ``rst_n`` rises. Each
 synchronizer may end its form one edge later if ``rst_n`` rises within its
@@ -549,27 +551,25 @@ register, the divider and the three flags to 0. Words and stream data in
 flight are lost. A compute reset also restarts both frame counts, so the next
 inbound word and the next ``OUT`` halfword each start a frame. SRAM contents
 are not reset, so a scratchpad halfword read before it has been written
-returns an undefined value. Every clock gate is
-open while its domain is in reset, so gated registers take their reset values
-whatever their power-up state. The clocked form also disables every SRAM
-from the edge after it is asserted, because the clears reach the SRAM
-address, data and mask inputs through the datapath, which can take more than
-a cycle. The ring keeps its shift and settings registers. The settings in use
-are captured from the ring's settings register at the third rising ``clk``
-edge after ``rst_n`` rises, or loaded with the defaults if the compute side
-sees the ring in reset then. While the domain is in reset and for four
-cycles after that capture, ``vliw_stall`` is high, ``sin_ready`` is low and
-``sout_valid`` is low. The ports open at the seventh rising edge after
-``rst_n`` rises. The window lets a ring update that collides with the capture
-reach the settings in use before any bank latches a threshold.
+returns an undefined value. Every clock gate is open while its domain is in
+reset, so gated registers take their reset values whatever their power-up
+state. The clocked form also disables every SRAM from the edge after it is
+asserted, because the clears reach the SRAM address, data and mask inputs
+through the datapath, which can take more than a cycle. The ring keeps its
+shift and settings registers. The settings in use are captured from the ring's
+settings register at the third rising ``clk`` edge after ``rst_n`` rises
+(fourth with the clocked form late), or loaded with the defaults if the
+compute side sees the ring in reset then (defined below). While the domain is
+in reset and for four cycles after that capture, ``vliw_stall`` is high,
+``sin_ready`` is low and ``sout_valid`` is low. The window lets a ring update
+that collides with the capture reach the settings in use before any bank
+latches a threshold.
 
 The ring reset also acts in two forms on ``clk_ring``, listed in the
 following table. The clocked form is asserted two edges after the form
 asserted at once and released with it, so the registers that the compute
-side reads change only at ``clk_ring`` edges. The compute side sees the ring
-reset through a synchronizer that samples ``rst_ring_n`` as data, so it stops
-and starts following the update toggle at a ``clk`` edge, and it clears none
-of its own registers.
+side reads change only at ``clk_ring`` edges. For a short ring reset that
+edge comes after ``rst_ring_n`` has risen.
 
 ==========  ===============================================  ===================================
 Form        Registers                                        Clears them
@@ -582,33 +582,56 @@ clocked     the shift register, the settings register and    in the cycle that s
                                                              if the synchronizer resolves late)
 ==========  ===============================================  ===================================
 
-A ring reset alone makes ``ring_out`` 0 at once and returns the shift
-register, the settings register and the update toggle to the values of
-section 8.1. The ring still acts on its inputs at the first rising
-``clk_ring`` edge after ``rst_ring_n`` falls, where a shift moves the shift
-register behind ``ring_out`` and an update loads whole settings. From the
-next edge it ignores its inputs until the third rising ``clk_ring`` edge after
-``rst_ring_n`` rises, which is the first edge that acts. The compute side
-keeps running on its settings in use. It takes an update whose capture edge
-is at or before the second rising ``clk`` edge after ``rst_ring_n`` falls
-(third if the synchronizer resolves late), drops later ones, and loads the
-defaults at the third rising ``clk`` edge after ``rst_ring_n`` rises.
-Throughout a ring reset the settings in use are therefore the old settings or
-those of an update made before it or at its first ``clk_ring`` edge, each
-whole, and a flag is cleared by that update's request or not at all. A bank
-fill or a frame in progress keeps the threshold and length that it latched.
-The flags are kept in the compute domain, but their synchronizers into
-``clk_ring`` are reset with the ring, so a capture at the third or fourth
-``clk_ring`` edge after ``rst_ring_n`` rises reads the three flags as 0, and a
-capture from the fifth edge on reads the kept flags.
+The compute side sees the ring reset through two synchronizers on ``clk``,
+and it clears none of its own registers. One samples ``rst_ring_n`` as data
+and times the load of the defaults after the rise. The other samples the
+ring's form asserted at once, which ends only after the clocked form has
+cleared the ring's registers. The compute side sees the ring in reset from
+the second rising ``clk`` edge after ``rst_ring_n`` falls until the second
+rising ``clk`` edge after the form asserted at once ends, which is at the
+second rising ``clk_ring`` edge after ``rst_ring_n`` rises (each synchronizer
+may take one edge more). It follows the update toggle only outside that
+span, so it stops and starts at a ``clk`` edge and never reads the ring's
+registers before or while they clear. These two synchronizers, the flop
+that times the load of the defaults, and the toggle synchronizer and its
+follower take no compute reset, so a compute reset never changes what the
+compute side sees of the ring.
 
-``rst_ring_n`` must stay low over at least two rising ``clk`` edges, so that
-the compute side sees it, and over at least one rising ``clk_ring`` edge that
-comes 2 ns or more after it falls, so that the clocked form is asserted an
-edge before both forms are released. The compute side follows the update
-toggle without a reset, so at power-up ``rst_ring_n`` must stay low over at
-least two rising ``clk_ring`` edges, and ``rst_n`` low until the fourth
-rising ``clk`` edge after the second of them.
+A ring reset alone makes ``ring_out`` 0 at once and returns the shift
+register, the settings register and the update toggle to the values of section
+8.1. The ring still acts on its inputs at the first rising ``clk_ring`` edge
+after ``rst_ring_n`` falls, where a shift moves the shift register behind
+``ring_out`` and an update loads whole settings. From the next edge it ignores
+its inputs until the third rising ``clk_ring`` edge after ``rst_ring_n`` rises
+(fourth if its synchronizer resolves late), which is the first edge that acts.
+An update that must not be lost is therefore made from the fourth edge. The
+compute side keeps running on its settings in use. It takes an update whose
+capture edge is at or before the second rising ``clk`` edge after
+``rst_ring_n`` falls (third if the synchronizer resolves late), drops later
+ones, and loads the defaults at the third rising ``clk`` edge after
+``rst_ring_n`` rises (fourth if the synchronizer resolves late). Throughout a
+ring reset the settings in use are therefore the old settings or those of an
+update made before it or at its first ``clk_ring`` edge, each whole, and a
+flag is cleared by that update's request or not at all. From the defaults load
+until an update the settings in use are the defaults, as the ring's settings
+register is once it has cleared, also when a compute reset's capture comes
+before that clear. The ring acts again only after the compute side follows the
+toggle again, so every later update comes into use as section 8.3 gives. A
+bank fill or a frame in progress keeps the threshold and length that it
+latched. The flags are kept in the compute domain, but their synchronizers
+into ``clk_ring`` are reset with the ring, so a capture at the third or fourth
+``clk_ring`` edge after ``rst_ring_n`` rises reads the three flags as 0, and a
+capture from the fifth edge on reads the kept flags (each one edge later if
+the synchronizer resolves late).
+
+``rst_ring_n`` must stay low for at least two ``clk`` periods, so that the
+compute side sees it, and over at least one rising ``clk_ring`` edge that
+comes 2 ns or more after it falls and 2 ns or more before it rises. The late
+synchronizer then counts that edge and the form asserted at once still holds
+at it, so the clocked form is asserted an edge before both forms are released.
+The compute side follows the update toggle without a reset, so at power-up
+``rst_ring_n`` must stay low over at least two rising ``clk_ring`` edges, and
+``rst_n`` low until the fourth rising ``clk`` edge after the second of them.
 
 A ring update at a ``clk_ring`` edge in the ``clk`` cycle that ends at the
 third rising edge after ``rst_n`` rises can leave a mix of old and new
@@ -620,14 +643,15 @@ assert ``rst_ring_n`` then while such an update can occur.
 
 With ``test_mode`` = 1 the synchronizers are bypassed, so each reset reaches
 its registers directly and ends when its pin rises. The chip then releases
-``rst_n`` and ``rst_ring_n`` clear of the edges of the clocks that they
-reset, and asserts each of them from 1.0 ns after a rising ``clk`` edge to
-3.5 ns before the next one. Falling in that window, ``rst_n`` disables every
-SRAM by the next edge while each SRAM input holds past the edge before, and
-``rst_ring_n`` turns the load of the settings in use to the defaults and the
-flag clears off by the next edge while their inputs hold past the edge
-before, at both corners. Every other rule of this section holds, with the
-edge counts that follow.
+``rst_n`` and ``rst_ring_n`` clear of the edges of the clocks that they reset,
+and asserts each of them from 1.0 ns after a rising ``clk`` edge to 3.5 ns
+before the next one. ``rst_ring_n`` then also reaches the load of the settings
+in use directly, so it is released in that window too. Falling in that window,
+``rst_n`` disables every SRAM by the next edge while each SRAM input holds
+past the edge before, and ``rst_ring_n`` turns the load of the settings in use
+to the defaults and the flag clears off by the next edge while their inputs
+hold past the edge before, at both corners. Every other rule of this section
+holds, with the edge counts that follow.
 
 * A compute reset alone: the settings in use are captured from the ring's
   settings register at the first rising ``clk`` edge after ``rst_n`` rises.
@@ -3562,3 +3586,105 @@ release 2.0's models.
 - The testbench never makes an SRAM access in the cycles that the enable
   gate covers, so removing the gate passes every run; the gate rests on its
   timed path and the assertion on the RTL's cleared registers.
+
+24 Ring reset settled before capture (release 2.2)
+==================================================
+
+24.1 Fault and aim
+------------------
+
+In release 2.1 the compute side sees the ring reset only through its
+synchronizer of ``rst_ring_n``, while the ring's registers clear at the
+second ``clk_ring`` edge after the fall. For a short ring reset that edge
+comes after the rise, so a compute reset whose capture falls between the
+third ``clk`` edge after the rise and that edge loads the old settings from
+the ring's settings register, or a mix of old and default bits when the
+clear comes inside the capturing cycle. With the toggle at 0 the clear makes
+no toggle change, and the old settings stay in use while the ring's register
+reads back the defaults.
+
+``alc_cluster_eco4`` is release 2.1 with the second ``clk`` synchronizer of
+section 10.2. The RTL and testbench of release 2.1 get the patches of
+``eco/settle`` in a copy made by ``make``, and the level is signed off with
+the limits of release 1.9 (``signoff/alc_cluster_eco4.toml``). Every count
+seen at the ports stays that of release 2.1, and the shortest resets take
+the margins of section 10.2.
+
+24.2 RTL
+--------
+
+The changes are listed in the following table.
+
+=====================  ======================================================
+Module                 Change
+=====================  ======================================================
+``alc_reset``          a second ``clk`` synchronizer samples the ring's form
+                       asserted at once; the compute side sees the ring in
+                       reset while either synchronizer shows it, and the
+                       defaults load after a ring reset is still timed from
+                       the synchronizer of ``rst_ring_n``
+``alc_settings``       comments only
+=====================  ======================================================
+
+The form asserted at once ends at the second ``clk_ring`` edge after the
+rise, and the late synchronizer has by then counted the two edges that
+assert the clocked form, because it started counting at the fall. A ring
+reset that spans one ``clk_ring`` edge with the margins of section 10.2
+therefore asserts the clocked form at the edge before the form asserted at
+once ends, and the compute side starts following the toggle again two
+``clk`` edges after that end. The toggle's clear at the clocked form's edge
+is seen on ``clk`` at most three edges after it, inside that span, so the
+follower takes it without a capture.
+
+24.3 Timing
+-----------
+
+The new synchronizer's input is a ``clk_ring`` register, so its path is
+held to one ``clk`` period by the crossing bound of the constraints, as the
+toggle's is. Sign-off's ``crossings`` check lists it as a synchronizer
+(``signoff/alc_cluster_eco4.toml``). The constraints and flow settings are
+those of release 2.1. ``make eco4-clear-paths`` reports the clear paths of
+section 23.3, the test-mode windows, and how far ``rst_ring_n`` must lead and
+trail the ``clk_ring`` edge that a short ring reset spans (recovery at the
+late synchronizer, removal at the ring synchronizer).
+
+24.4 Layout
+-----------
+
+The patched netlist is laid out again with the settings and constraints of
+release 2.1 (``flow/eco3.tcl``, ``constraints/alc_cluster_eco3.sdc``) and
+filled with the plan of release 1.9, each stage in a build folder of its own
+(``build/eco4``, ``build/eco4_fill``). The frozen check holds ports, pin
+shapes, pin order and outline to release 1.9's final DEF, and the arcs are
+compared with release 2.1's models.
+
+24.5 Verification and acceptance
+--------------------------------
+
+- Testbench: the run ``ring_capture`` gains six cases, because sign-off
+  takes twelve runs at most. They put known settings in use with the toggle
+  at 0 and at 1 and give the shortest ring reset of section 10.2 in three
+  timings: inside a compute reset whose capture comes before the ring's
+  clear, inside one whose capture is in the ``clk`` cycle that holds the
+  clear, and followed by a compute reset on its own whose capture comes
+  before the clear. After the ports open each case checks through the ports
+  that the defaults are in use (512 inbound beats before ``sin_ready``
+  falls) and that a ring capture reads them back, and the settings checker
+  checks the defaults from the load edge on. The run must fail on the RTL of
+  release 2.1 in those cases, and every run must pass on the patched RTL
+  with both checkers (``make eco4-bench``).
+- Sign-off with the limits of release 1.9, every check that release 2.1
+  passed, and ``TM2.c`` open for the same reason (section 21.8).
+- Own checks of release 2.1 on the filled layout, the clear paths of section
+  24.3, and the floorplan checks on the unfilled one.
+
+24.6 What stays open
+--------------------
+
+- The items of section 23.6.
+- At zero delay a capture in the ``clk`` cycle of the clear samples the
+  ring's register after the clear, so those cases of ``ring_capture`` also
+  pass on release 2.1. The settings checker skips the cycles that end in
+  a load after a reset, so no run shows a mix taken at that edge.
+- The margins of the shortest resets and the late edge counts of section
+  10.2 are rules for the chip, and no zero-delay run checks them.

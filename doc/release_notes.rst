@@ -2,15 +2,96 @@
 Thistledown-ALC cluster: release notes
 ==========================================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Release
 -----------
 
+Release 2.2 adds ``alc_cluster_eco4``, release 2.1 with a second ``clk``
+synchronizer of the ring reset, the macro that the four-cluster chip should
+take. The compute side now sees the ring in reset until the ring's own
+reset has ended, which is after the ring's registers have cleared, so no
+load of the settings in use reads those registers before or while they
+clear. The RTL and testbench of release 2.1 get the patches of
+``eco/settle`` in a copy made by ``make``, and the netlist is laid out again
+with release 2.1's settings and constraints and filled with release 1.9's
+plan. The ports, pins and outline are held to release 1.9's. It is commit
+20f4e7f. The cell is named ``alc_cluster``. Its limits are release
+1.9's. Releases 1.0 to 2.1 build as they are, and releases 2.1 and earlier
+carry the fault of section 1.2, so release 2.2 supersedes them.
+
+The layout, its sign-off and figures are in run 049
+(``runs/049-settled-ring-reset.rst``), and ``make signoff`` of every level
+from a clean checkout in run 050 (``runs/050-release-2.2-signoff.rst``).
+
+1.2 Fault
+---------
+
+In release 2.1 the ring's registers clear at the second ``clk_ring`` edge
+after ``rst_ring_n`` falls, while the compute side follows the pin. After a
+short ring reset that edge comes once the compute side already sees the
+ring out of reset, so a compute reset whose capture comes before the clear,
+or in the ``clk`` cycle that holds it, loads the old settings or a mix of
+old and default bits. With the toggle at 0 they stay in use until an
+update, while a ring capture reads back the defaults. With the toggle at 1
+the clear flips it and the defaults come into use a few cycles after the
+clear, possibly after the ports have opened. In releases 2.0 and 2.1 the
+shortest resets also had no margin against the synchronizers' windows
+(``doc/design_review.rst`` section 14). The plan of the change is
+``doc/plan.rst`` sections 10.2 and 24.
+
+1.3 Test
+--------
+
+The run ``ring_capture`` gains six cases: the shortest ring reset inside a
+compute reset whose capture comes before the ring's clear, inside one whose
+capture is in the ``clk`` cycle of the clear, and followed by a compute
+reset on its own, each with the toggle at 0 and at 1. After the ports open
+each case checks that the defaults are in use (512 inbound beats taken) and
+that a ring capture reads them back. On the RTL of release 2.1 three cases
+fail at the ports (6 or 259 beats taken) and the settings checker finds the
+old settings in use where the defaults are due. On the patched RTL every run
+passes with both checkers at 6.25 and 7.5 ns (``make eco4-bench``).
+
+1.4 Figures
+-----------
+
+The level's own sign-off (run 049) gives setup +0.325 ns at the slow corner,
+hold +0.071 ns at the fast, ``power_mw`` 22.966 mW with the SRAM access
+power, 20,347 synthesized cells and a static drop of 0.087% (1.04 mV). With the fill
+in the extraction the own reports give setup +0.296 ns, hold +0.071 ns,
+bypass loop +0.409 ns, setup at 1.1 and 1.2 times the capacitance +0.159 and
+-0.091 ns against the aims of 0 and -0.192 ns, and 22.189 mW. The density
+rules pass but ``TM2.c``, Metal2 at 35.71%. A short ring reset needs
+``rst_ring_n`` to fall 0.160 ns before and rise 0.939 ns after the
+``clk_ring`` edge that it spans, against the 2 ns of the rule. The figures
+against release 2.1 and the arcs that differ are in ``doc/integration.rst``
+section 26.
+
+.. image:: images/alc_cluster_eco4_routed.png
+   :alt: Routed filled macro of release 2.2
+
+1.5 Open items
+--------------
+
+``TM2.c`` stays open as in release 1.9. The open items of release 2.1
+other than its layout figures (section 2.5) stand for this release. The margins of the shortest resets and the late edge counts of
+``doc/plan.rst`` section 10.2 are rules for the chip that no zero-delay run
+checks. At zero delay the case with the capture in the clear's cycle also
+passes on release 2.1, because the capture samples the register after the
+clear. The new layout moves 199 of 425 arcs by more than 0.05 ns at the slow
+corner against release 2.1. One placement seed was used.
+
+2 Release 2.1
+=============
+
+2.1 Release
+-----------
+
 Release 2.1 adds ``alc_cluster_eco3``, release 2.0 with the ring reset in
-two forms and the SRAM enables gated by the compute reset, the macro that
-the four-cluster chip should take. The ring's shift register, settings
+two forms and the SRAM enables gated by the compute reset, superseded by
+release 2.2. The ring's shift register, settings
 register and update toggle clear at the second ``clk_ring`` edge of a ring
 reset, after the compute side has stopped following the toggle, and the
 settings in use load the defaults as constants when the ring reset ends, so
@@ -21,13 +102,13 @@ netlist is laid out again with release 1.8's settings and a clock-tree skew
 limit of 0.18 ns, and filled with release 1.9's plan. The ports, pins and
 outline are held to release 1.9's. It is commit 1db97c7. The cell is named
 ``alc_cluster``. Its limits are release 1.9's. Releases 1.0 to 2.0 build as
-they are and carry the fault of section 1.2, so release 2.1 supersedes them.
+they are and carry the fault of section 2.2, so release 2.1 supersedes them.
 
 The layout, its sign-off and figures are in run 047
 (``runs/047-ring-reset.rst``), and ``make signoff`` of every level from a
 clean checkout in run 048 (``runs/048-release-2.1-signoff.rst``).
 
-1.2 Fault
+2.2 Fault
 ---------
 
 In releases 1.0 to 2.0 the ring reset clears the ring's settings register,
@@ -42,7 +123,7 @@ next ``clk`` edge at the slow corner, a path that no run had timed, so a
 scratchpad could still take an access there with its address in transit.
 The plan of the change is ``doc/plan.rst`` sections 10.2 and 23.
 
-1.3 Test
+2.3 Test
 --------
 
 The run ``ring_capture`` shifts new settings with clear requests for the
@@ -61,7 +142,7 @@ checker also asserts that every SRAM is disabled at each edge from the third
 after ``rst_n`` falls to the seventh after it rises, which the timing of the
 clears rests on (``make eco3-bench``).
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The level's own sign-off (run 047) gives setup +0.244 ns at the slow corner,
@@ -78,7 +159,7 @@ and the arcs that differ are in ``doc/integration.rst`` section 25.
 .. image:: images/alc_cluster_eco3_routed.png
    :alt: Routed filled macro of release 2.1
 
-1.5 Open items
+2.5 Open items
 --------------
 
 ``TM2.c`` stays open as in release 1.9. A ring update that collides with the
@@ -91,14 +172,14 @@ moves 212 of 425 arcs by more than 0.05 ns at the slow corner against
 release 2.0, and its clock comes 0.154 ns later on the mean. One placement
 seed was used.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.0 adds ``alc_cluster_eco2``, release 1.9 with a clocked compute
-reset, the macro that the four-cluster chip should take. A second
+reset, superseded by release 2.1. A second
 synchronizer samples ``rst_n`` and drives the reset tree, so the clear of
 every compute register but the three port flops starts at a ``clk`` edge
 and no SRAM input changes between edges when ``rst_n`` falls, while the
@@ -108,7 +189,7 @@ out again with release 1.8's settings and filled with release 1.9's plan,
 and the ports, pins and outline are held to release 1.9's. It is commit
 3f83cb4. The cell is named ``alc_cluster``. Its limits are release
 1.9's. Releases 1.0 to 1.9 build as they are, and each of them carries the
-fault of section 2.2, so release 2.0 supersedes them all.
+fault of section 3.2, so release 2.0 supersedes them all.
 
 ``make signoff`` from a clean checkout of commit 3f83cb4 (run 046,
 ``runs/046-release-2.0-signoff.rst``) rebuilt all eleven levels, the ten
@@ -119,7 +200,7 @@ Every manifest equals the views that the run built. Later commits change
 only documents and run records. The layouts and their figures are in run
 045 (``runs/045-clocked-reset.rst``).
 
-2.2 Fault
+3.2 Fault
 ---------
 
 In releases 1.0 to 1.9 the compute reset tree is driven by a synchronizer
@@ -131,7 +212,7 @@ addressed. A table that a program keeps across the reset is then wrong.
 The plan of the change is ``doc/plan.rst`` sections 10.2 and 22, and its
 review findings are in ``doc/design_review.rst`` section 13.
 
-2.3 Test
+3.3 Test
 --------
 
 The run ``spad_reset`` fills both scratchpad banks, asserts ``rst_n`` at
@@ -146,7 +227,7 @@ every other run of the testbench fails as well except ``workload``. On the patch
 runs pass (``make eco2-bench``). Sign-off's bench runs ``spad_reset``
 without the checker, which reaches inside the design.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The level's own sign-off (run 045) gives setup +0.264 ns at the slow
@@ -162,7 +243,7 @@ release 1.9 and the arcs that differ are in ``doc/integration.rst`` section
 .. image:: images/alc_cluster_eco2_routed.png
    :alt: Routed filled macro of release 2.0
 
-2.5 Open items
+3.5 Open items
 --------------
 
 ``TM2.c`` stays open as in release 1.9. The ring reset is unchanged: the
@@ -178,10 +259,10 @@ at the slow corner (own figure), while the port-register spread falls from
 0.155 to 0.119 ns. The new layout moves 127 of 425 arcs by more than
 0.05 ns at the slow corner. One placement seed was used.
 
-3 Release 1.9
+4 Release 1.9
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.9 adds ``alc_cluster_compact_fill``, release 1.8 filled for
@@ -206,7 +287,7 @@ its figures against release 1.8 are recorded in run 043
 (``runs/043-fill-plans.rst``), the baseline in run 042, and the chip team's
 notes are in ``doc/integration.rst`` section 23.
 
-3.2 Fill
+4.2 Fill
 --------
 
 The fill is a stage on release 1.8's routed database (``make
@@ -245,7 +326,7 @@ TopMetal1   25 to 70%         7.23%             40.41%
 TopMetal2   25 to 70%         0.00%             0.00%, the chip's
 ==========  ================  ================  ================
 
-3.3 Timing and power with the fill
+4.3 Timing and power with the fill
 ----------------------------------
 
 Sign-off's extraction leaves the fill out, so its figures equal release
@@ -258,7 +339,7 @@ setup at 1.2 times the capacitance is -0.071 ns against the aim of
 -0.192 ns, skew is 0.262 ns and port spread 0.155 ns, and the own power
 estimate is 22.282 mW, 23.344 mW with the access power, under 24.0 mW.
 
-3.4 Views
+4.4 Views
 ---------
 
 The views are built by ``make filled-views`` into
@@ -269,7 +350,7 @@ Metal1 to Metal5, but for the supply straps, and the timing models carry
 the fill: 27, 6 and 1 of 425 arcs are worse than release 1.8's by more than
 0.05 ns at the slow, typical and fast corners.
 
-3.5 Closed
+4.5 Closed
 ----------
 
 Release 1.9 meets the density rules on every layer that the macro owns,
@@ -279,7 +360,7 @@ run 042, and its review findings are in ``doc/design_review.rst`` section
 clock trunks clear, which brought the setup at 1.2 times the capacitance
 from -0.188 to -0.071 ns and the added power from 0.34 to 0.16 mW.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 ``TM2.c`` stays open: the specification leaves TopMetal2 to the chip, so
@@ -292,10 +373,10 @@ at the edge of their aim of 0.02 ns, and the port spread stays above the
 the most that the clearances allow. One fill grid was tried, and no fill
 was tried over the SRAMs.
 
-4 Release 1.8
+5 Release 1.8
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.8 adds ``alc_cluster_compact``, the 160 MHz power revision of
@@ -320,7 +401,7 @@ levers and closing layout are recorded in run 040
 ``doc/integration.rst`` section 22. Later commits change only documents and
 run records.
 
-4.2 Layout and power
+5.2 Layout and power
 --------------------
 
 The stream pairs keep the south corners of release 1.6, and the scratchpad
@@ -364,7 +445,7 @@ Cells but fill                    25,699, 546,613 um2        26,290, 547,597 um2
 Fill margin at 1.1 / 1.2 times    +0.073 / -0.151 ns         +0.188 / +0.020 ns
 ================================  =========================  =========================
 
-4.3 Sign-off figures
+5.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 041 are listed in the
@@ -407,7 +488,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-4.4 Views
+5.4 Views
 ---------
 
 The views are built by ``make compact-views`` into ``build/compact/views``
@@ -416,7 +497,7 @@ abstract and timing models are committed in ``views/1.8/``.
 ``doc/integration.rst`` section 22 gives the outline and pins against
 release 1.6, the arcs that differ and what a chip changes.
 
-4.5 Closed
+5.5 Closed
 ----------
 
 Release 1.8 closed the 160 MHz macro in a die 5.0% smaller than release
@@ -427,7 +508,7 @@ are in ``doc/design_review.rst`` section 11. The floorplan check holds the
 straps 30 um clear of the pairs' open ends where a level asks for it.
 ``make signoff`` runs the levels after release 1.0 two at a time.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 The port registers of ``clk`` lie 0.138 ns from their mean at the slow
@@ -442,10 +523,10 @@ grow (``doc/integration.rst`` section 22.4). One placement seed was used,
 and glitch power is counted in no figure. The two equivalent survivors of
 the control draw of release 1.3 survive here too.
 
-5 Release 1.7
+6 Release 1.7
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.7 adds ``alc_cluster_tall``, the 160 MHz macro of release 1.6 in
@@ -470,7 +551,7 @@ built. The arrangements, levers and closing layout are recorded in run 038
 ``doc/integration.rst`` section 21. Later commits change only documents and
 run records.
 
-5.2 Layout and power
+6.2 Layout and power
 --------------------
 
 The six SRAMs stand in one column at the east edge, from the north the
@@ -509,7 +590,7 @@ Cells but fill                    25,699, 546,613 um2        26,147, 547,930 um2
 Fill margin at 1.1 / 1.2 times    +0.073 / -0.151 ns         +0.188 / -0.016 ns
 ================================  =========================  =========================
 
-5.3 Sign-off figures
+6.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 039 are listed in the
@@ -553,7 +634,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-5.4 Views
+6.4 Views
 ---------
 
 The views are built by ``make tall-views`` into ``build/tall/views`` and
@@ -562,7 +643,7 @@ timing models are committed in ``views/1.7/``. The abstract declares
 ``SYMMETRY Y``. ``doc/integration.rst`` section 21 gives the pins and straps
 in R0 and MY, the arcs that differ from release 1.6 and what a chip changes.
 
-5.5 Closed
+6.5 Closed
 ----------
 
 Release 1.7 closed the 160 MHz macro in a tall outline with its streams on
@@ -574,7 +655,7 @@ settings and fails on a macro off the row grid, a pin beside an SRAM or a
 strap without its mirror image. Path classes are reported at placement and
 after the trees, and the own power estimate runs at placement.
 
-5.6 Open items
+6.6 Open items
 --------------
 
 The stream port registers arrive 0.112 ns after the mean of the port
@@ -587,10 +668,10 @@ because the pins lie elsewhere. Arrangement B of the plan was not routed.
 The two equivalent survivors of the control draw of release 1.3 survive here
 too.
 
-6 Release 1.6
+7 Release 1.6
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.6 adds ``alc_cluster_fast_b``, a revision of the 160 MHz macro of
@@ -613,7 +694,7 @@ built. The trials and closing layout are recorded in run 036
 ``doc/integration.rst`` section 20. Later commits change only documents and
 run records.
 
-6.2 Power
+7.2 Power
 ---------
 
 The level's sign-off adds the SRAM access power that its power analysis
@@ -651,7 +732,7 @@ picture.
 .. image:: images/alc_cluster_fast_b_routed.png
    :alt: Routed power revision of release 1.6
 
-6.3 Sign-off figures
+7.3 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 037 are listed in the
@@ -694,7 +775,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-6.4 Power of every level
+7.4 Power of every level
 ------------------------
 
 The power of every level with a power limit, as signed off and with the
@@ -713,7 +794,7 @@ Release 1.6, power revision, 6.25 ns            24.0 mW   23.74 mW, count includ
 Release 1.7, tall derivative, 6.25 ns           24.0 mW   23.39 mW, count included    23.39 mW
 ==============================================  ========  ==========================  ========================================
 
-6.5 Views
+7.5 Views
 ---------
 
 The views are built by ``make fastb-views`` into ``build/fastb/views`` and
@@ -723,7 +804,7 @@ equal those of ``views/1.4`` (``make fastb-check-pins``). The timing models
 differ from release 1.4's; ``doc/integration.rst`` section 20 lists the
 arcs that change and what the chip times again.
 
-6.6 Closed
+7.6 Closed
 ----------
 
 Release 1.6 closed the 160 MHz macro within its power limit with the SRAM
@@ -734,7 +815,7 @@ counted power of every level. The fill margin became a check with aims
 among the own checks of releases 1.4, 1.5 and 1.6, and an abstract's pins
 and the timing-model arcs can be compared with a released macro's.
 
-6.7 Open items
+7.7 Open items
 --------------
 
 The power keeps 0.26 mW under its limit, 0.04 mW short of the aim of
@@ -747,10 +828,10 @@ on their clock pins is not measured apart from their input pins. The fill
 margin at 1.2 times the capacitance is -0.151 ns. The two equivalent
 survivors of the control draw of release 1.3 survive here too.
 
-7 Release 1.5
+8 Release 1.5
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.5 adds ``alc_cluster_sp512``, the low-power macro of release 1.3
@@ -773,7 +854,7 @@ SIGNOFF PASS for each. The layout and trials are recorded in run 034
 (``runs/034-scratchpad-derivative.rst``), and the chip team's notes are in
 ``doc/integration.rst`` section 19.
 
-7.2 Function
+8.2 Function
 ------------
 
 A program written for the released macros changes in four points
@@ -788,7 +869,7 @@ A program written for the released macros changes in four points
 - a program that works in the upper half of a bank loads its pointers after
   a compute reset, which sets them to 0.
 
-7.3 Layout
+8.3 Layout
 ----------
 
 The banks stand side by side at the north edge with their pins facing the
@@ -825,7 +906,7 @@ edge, is shown in the following picture.
 .. image:: images/alc_cluster_sp512_routed.png
    :alt: Routed scratchpad derivative of release 1.5
 
-7.4 SRAM access energy
+8.4 SRAM access energy
 ----------------------
 
 The sign-off's power analysis weighs each SRAM's access energy by the
@@ -839,7 +920,7 @@ about 24.58 mW, above its limit of 24.0 mW, although its sign-off passed
 with 23.52 mW. The released figures and views are unchanged, and release
 1.6 supersedes release 1.4.
 
-7.5 Sign-off figures
+8.5 Sign-off figures
 --------------------
 
 The targets of the level and the figures of run 035 are listed in the
@@ -882,7 +963,7 @@ Mutants                                      85% of 30, 70% of 20              3
 Equivalence                                  final netlist against the RTL     proved
 ===========================================  ================================  ==========================================
 
-7.6 Views
+8.6 Views
 ---------
 
 The views are built by ``make sp512-views`` into ``build/sp512/views`` and
@@ -890,7 +971,7 @@ listed with their sha256 in ``views/1.5/MANIFEST.txt``, and the abstract and
 timing models are committed in ``views/1.5/``. ``doc/integration.rst``
 section 19 gives the outline, pins, model arcs and what the chip changes.
 
-7.7 Closed
+8.7 Closed
 ----------
 
 Release 1.5 closed the scratchpad derivative with SIGNOFF PASS at 19.86 mW
@@ -902,7 +983,7 @@ cells and three scratchpad arrangements, the SRAM access energy has an own
 count, a repair stage gives a port its buffer back, and the layout stages
 follow every settings file that their settings source.
 
-7.8 Open items
+8.8 Open items
 --------------
 
 Release 1.4's power exceeds its limit when the SRAM accesses are counted.
@@ -912,14 +993,14 @@ its worst path. One seed was tried. The two equivalent survivors of the
 control draw of release 1.3 survive here too. The derivative's RTL is not
 compared with an earlier release by lockstep, because its ring map differs.
 
-8 Release 1.4
+9 Release 1.4
 =============
 
 Release 1.4 is superseded by release 1.6. Its sign-off power of 23.52 mW
 leaves out most of the SRAM access power; counted access by access it
 draws about 24.58 mW, above its limit of 24.0 mW (run 036 section 4).
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.4 adds ``alc_cluster_fast``, the low-power macro of release 1.3
@@ -945,7 +1026,7 @@ signoff`` from a clean checkout of commit fb85fae (run 033,
 ``runs/033-release-1.4-signoff.rst``) rebuilt all five levels and ended with
 SIGNOFF PASS for each.
 
-8.2 Closing at 160 MHz
+9.2 Closing at 160 MHz
 ----------------------
 
 The 1.3 layout timed at 6.25 ns missed 319 endpoints by up to 0.417 ns
@@ -978,7 +1059,7 @@ The routed macro is shown in the following picture.
 .. image:: images/alc_cluster_fast_routed.png
    :alt: Routed 160 MHz macro of release 1.4
 
-8.3 Sign-off figures of releases 1.1 to 1.4
+9.3 Sign-off figures of releases 1.1 to 1.4
 -------------------------------------------
 
 The figures of this section come from run 033, ``make signoff`` from a clean
@@ -1067,7 +1148,7 @@ Size                                         planned about 17,200      17,072 ce
                                              times it synthesized)
 ===========================================  ========================  ======================  ======================  ======================  ======================
 
-8.4 Mutants
+9.4 Mutants
 -----------
 
 The mutant figures of run 033 (and of runs 035 and 037 for releases 1.5 and
@@ -1112,7 +1193,7 @@ catch them. Sign-off replaces such a mutant only when its proof ends within
 about a minute, which a busier machine can miss. The bench and the RTL stay
 as they are.
 
-8.5 Loop report
+9.5 Loop report
 ---------------
 
 The loop report now starts at every register that launches into the loop
@@ -1121,7 +1202,7 @@ levels, rebuilt unchanged, are therefore lower than those that their
 release notes give: release 1.0 and 1.1 +1.021 ns slow and +4.919 ns fast,
 release 1.2 +1.410 and +4.985 ns, release 1.3 +1.028 and +4.964 ns.
 
-8.6 Views
+9.6 Views
 ---------
 
 The views are built by ``make fast-views`` into ``build/fast/views`` and
@@ -1130,7 +1211,7 @@ timing models are committed in ``views/1.4/``. The SDC of the views has
 ``clk`` at 6.25 ns. ``doc/integration.rst`` section 18 gives the budgets at
 160 MHz, the arcs that differ and what the chip changes.
 
-8.7 Closed
+9.7 Closed
 ----------
 
 Release 1.4 closed the 160 MHz macro with SIGNOFF PASS at 6.25 ns and
@@ -1143,7 +1224,7 @@ every register launching into the loop cycle, found on the timing graph,
 with a self-test that leaves one out (``runs/031-loop-report.rst``). The
 constraints take the period of a speed grade from the level's own file.
 
-8.8 Open items
+9.8 Open items
 --------------
 
 The open items of release 1.3 stand. Release 1.4 draws about 24.58 mW on its
@@ -1164,11 +1245,11 @@ of release 1.3 and takes 0.62 mW more than the clock ratio gives. One seed
 and one placement density were tried. The two equivalent survivors of the
 control draw of release 1.3 survive here too, on the same RTL.
 
-9 Release 1.3
-=============
+10 Release 1.3
+==============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.3 adds ``alc_cluster_lp``, the dense macro of release 1.2 with 17%
 less power on the sustained FIR workload, in the same outline and with the
@@ -1181,8 +1262,8 @@ to 1.2 are unchanged. ``make signoff`` from a clean checkout of the release
 commit (run 030, ``runs/030-release-1.3-signoff.rst``) rebuilt all four
 levels and ended with SIGNOFF PASS for each.
 
-9.2 Power recovery
-------------------
+10.2 Power recovery
+-------------------
 
 The levers were planned from the 1.2 power report (``doc/plan.rst`` section
 15) and measured in run 029: a data hold at the entries of the four ALU
@@ -1212,8 +1293,8 @@ picture.
 .. image:: images/alc_cluster_lp_routed.png
    :alt: Routed low-power macro of release 1.3
 
-9.3 Views
----------
+10.3 Views
+----------
 
 The views are built by ``make lp-views`` into ``build/lp/views`` and listed
 with their sha256 in ``views/1.3/MANIFEST.txt``, and the abstract and timing
@@ -1222,8 +1303,8 @@ and obstructions of release 1.2; the timing models, netlist, SPEF, SDC notes
 and scan order are new. ``doc/integration.rst`` section 17 gives the arcs that
 differ and what the chip changes.
 
-9.4 Closed
-----------
+10.4 Closed
+-----------
 
 Release 1.3 closed the low-power macro at 18.88 mW with SIGNOFF PASS,
 3.95 mW below release 1.2 in the same outline
@@ -1236,8 +1317,8 @@ before the next level. ``make fill-margin`` ran on the dense macro (setup
 the low-power macro (+0.833, +0.633, +0.396 ns), with hold unchanged within
 0.01 ns.
 
-9.5 Open items
---------------
+10.5 Open items
+---------------
 
 The open items of release 1.2 stand. The new RTL is not proved equal to the
 RTL of release 1.1: the equivalence checker ended NOT-EQUIVALENT on renamed
@@ -1259,10 +1340,10 @@ closing layout, and one seed and one placement density were tried. The
 outbound and scratchpad SRAM channels are 89.2% and 86.8% full; both routed
 without a marker.
 
-10 Release 1.2
+11 Release 1.2
 ==============
 
-10.1 Release
+11.1 Release
 ------------
 
 Release 1.2 adds ``alc_cluster_dense``, a second hard macro of the logic of
@@ -1275,7 +1356,7 @@ unchanged. ``make signoff`` from a clean checkout of commit 9f90ac8 (run 028,
 ``runs/028-release-1.2-signoff.rst``) rebuilt all three levels and ended with
 SIGNOFF PASS for each.
 
-10.2 Derivative
+11.2 Derivative
 ---------------
 
 The derivative keeps the floorplan of release 1.1 in the outline of
@@ -1308,7 +1389,7 @@ tracks) are shown in the following pictures.
 .. image:: images/alc_cluster_dense_congestion.png
    :alt: Congestion of the dense macro of release 1.2
 
-10.3 Views
+11.3 Views
 ----------
 
 The views of the derivative are built by ``make dense-views`` into
@@ -1320,7 +1401,7 @@ its clocks and budgets, with the derivative's mean clock arrivals as notes,
 and the scan chains keep their ten chains and lengths in a new order. ``doc/integration.rst`` section 16 gives what the chip changes
 to take the derivative.
 
-10.4 Closed
+11.4 Closed
 -----------
 
 Release 1.2 closed the dense macro at 1,124,425 um2 with SIGNOFF PASS. The
@@ -1331,7 +1412,7 @@ The congestion beside the scratchpad pair was traced to a supply strap's
 via stacks and cut from 76 to 22 gcell edges over their adjusted capacity
 by moving the straps (``runs/027-dense-floorplan.rst``).
 
-10.5 Open items
+11.5 Open items
 ---------------
 
 The open items of release 1.1 stand for the derivative: no metal fill, no
@@ -1348,10 +1429,10 @@ Sign-off times func and shift with the constraints of release 1.0. In the
 dense macro the setup arcs of ``rst_n``, ``rst_ring_n`` and ``test_mode``
 grow by up to 2.7 ns (``doc/integration.rst`` section 16.3).
 
-11 Release 1.1
+12 Release 1.1
 ==============
 
-11.1 Release
+12.1 Release
 ------------
 
 Release 1.1 of ``alc_cluster`` corrects the settings reload after a ring
@@ -1363,7 +1444,7 @@ checkout of commit b86a73a (run 025) rebuilt both levels and ended with
 SIGNOFF PASS for each: release 1.0 with its figures unchanged against
 ``runs/signoff.csv``, and the patched level with its frozen 1.0 layout.
 
-11.2 Change
+12.2 Change
 -----------
 
 With ``test_mode`` = 1 a ring reset alone left the settings in use as they
@@ -1381,7 +1462,7 @@ The routed macro of release 1.1 is shown in the following picture.
 .. image:: images/alc_cluster_routed.png
    :alt: Routed layout of release 1.1
 
-11.3 Changed views
+12.3 Changed views
 ------------------
 
 The views of release 1.1 are in ``views/`` and ``views/MANIFEST.txt``, and
@@ -1407,7 +1488,7 @@ In the models, the setup arc of ``rst_ring_n`` against ``clk`` grows from
 hold arc of ``test_mode`` falls by up to 24 ps, the minimum period of
 ``clk_ring`` moves by 0.9 ps, and no other arc changes by more than 0.5 ps.
 
-11.4 What the chip team updates
+12.4 What the chip team updates
 -------------------------------
 
 The chip takes the new GDS, netlist, SPEF and timing models. The LEF, the
@@ -1418,7 +1499,7 @@ arc before a ``clk`` edge, and can expect the default settings from that
 edge on. In func mode ``rst_ring_n`` stays an asynchronous reset through its
 synchronizer.
 
-11.5 Sign-off
+12.5 Sign-off
 -------------
 
 ``make signoff`` from a clean checkout of commit b86a73a (run 025,
@@ -1442,24 +1523,24 @@ DRC with extra rules, LVS         0 markers, clean
 Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 ================================  ===================================
 
-11.6 Closed
+12.6 Closed
 -----------
 
 Release 1.1 closed the ring reset with ``test_mode`` = 1.
 
-11.7 Open items
+12.7 Open items
 ---------------
 
-The open items of release 1.0 (section 12.5) stand, except the ring reset
+The open items of release 1.0 (section 13.5) stand, except the ring reset
 with ``test_mode`` = 1, which this release corrects. The released trees of
 1.0 and 1.1 keep their SRAM tap rule, which hangs ``u_ibuf0`` on an
 sg13g2_buf_2 tap, so their skew must be judged again after any netlist
 change.
 
-12 Release 1.0
+13 Release 1.0
 ==============
 
-12.1 Release
+13.1 Release
 ------------
 
 Release 1.0 of ``alc_cluster`` is the signed-off hard macro of one VLIW
@@ -1471,7 +1552,7 @@ trees by plan. ``make signoff`` from a clean checkout of commit 193f37a
 matched the figures recorded in ``runs/signoff.csv`` and rebuilt every view
 byte for byte.
 
-12.2 Delivered
+13.2 Delivered
 --------------
 
 The hand-off views are built by ``make views`` and listed with their sizes and
@@ -1496,7 +1577,7 @@ and sign-off fails when a rebuild differs from them. ``doc/integration.rst`` giv
 the pins, clocks, budgets, resets, ring, scan, supply, power, fill and the
 models' assumptions for the chip team.
 
-12.3 Sign-off
+13.3 Sign-off
 -------------
 
 The main figures of run 022 are listed in the following table.
@@ -1514,7 +1595,7 @@ Coverage, mutants                 100% lines and branches, 30 of 30, 20 of 20
 Die                               1295.52 x 1005.48 um
 ================================  ===================================
 
-12.4 Closed
+13.4 Closed
 -----------
 
 Release 1.0 closed the frozen outline as a goal, clock trees by plan, hold
@@ -1523,7 +1604,7 @@ the sustained workload, the grid derived in the specification, timing
 models that are never optimistic (``make check-views``, 425 arcs a corner),
 metal density measured and the view manifest.
 
-12.5 Open items
+13.5 Open items
 ---------------
 
 No sign-off item is pending. The macro holds no metal fill, so the PDK's

@@ -50,3 +50,6 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 047,ring-reset-skew-0.10,-,signoff fail (eco3; drc TM2.c, record against the first layout),0.142,0.000,0.075,0,1,557130,1006891
 047,ring-reset-layout,1db97c7,signoff open-ready (eco3 --record; TM2.c by the specification),0.244,0.000,0.062,0,1,551710,1006891
 048,release-2.1-clean-checkout,1db97c7,signoff pass (nine levels) and open (filled eco2 eco3; TM2.c by the specification),0.244,0.000,0.062,0,1,551710,1006891
+049,settled-ring-reset-before-cases,-,signoff fail (eco4 before the new cases; bench design coverage mutants gatesim on a missing run, rebuilt, record, drc TM2.c),0.325,0.000,0.071,0,1,547100,1006891
+049,settled-ring-reset-13-runs,-,signoff fail (eco4 --record; design bench/runs 13 of at most 12, drc TM2.c),0.325,0.000,0.071,0,1,547100,1006891
+049,settled-ring-reset-layout,20f4e7f,signoff open-ready (eco4 --record; TM2.c by the specification),0.325,0.000,0.071,0,1,547100,1006891
