@@ -53,3 +53,4 @@ run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_are
 049,settled-ring-reset-before-cases,-,signoff fail (eco4 before the new cases; bench design coverage mutants gatesim on a missing run, rebuilt, record, drc TM2.c),0.325,0.000,0.071,0,1,547100,1006891
 049,settled-ring-reset-13-runs,-,signoff fail (eco4 --record; design bench/runs 13 of at most 12, drc TM2.c),0.325,0.000,0.071,0,1,547100,1006891
 049,settled-ring-reset-layout,20f4e7f,signoff open-ready (eco4 --record; TM2.c by the specification),0.325,0.000,0.071,0,1,547100,1006891
+050,release-2.2-clean-checkout,20f4e7f,signoff pass (nine levels) and open (filled eco2 eco3 eco4; TM2.c by the specification),0.325,0.000,0.071,0,1,547100,1006891

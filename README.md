@@ -20,10 +20,10 @@ never changes the settings in use between `clk` edges and leaves the
 defaults in use once both resets have ended. In releases 1.0 to 2.1 a reset
 near a `clk` edge, or a short ring reset met by a compute reset, can make a
 scratchpad SRAM write a row that the program never addressed, or leave
-settings in use that nobody wrote, so release 2.2 supersedes them all. Its fill meets the PDK's density
-rules on every layer that the macro owns. TopMetal2 is the chip's, so the
-rule on that layer stays open and the level ends with SIGNOFF OPEN (see
-"Closed and open").
+settings in use that nobody wrote, so release 2.2 supersedes them all. Its
+fill meets the PDK's density rules on every layer that the macro owns.
+TopMetal2 is the chip's, so the rule on that layer stays open and the level
+ends with SIGNOFF OPEN (see "Closed and open").
 
 ![Routed layout of release 2.2](doc/images/alc_cluster_eco4_routed.png)
 
@@ -57,12 +57,11 @@ Releases 1.0 to 1.9 carry a compute reset that clears the registers when
 `rst_n` falls, which can corrupt a scratchpad row. Releases 1.0 to 2.0 carry
 a ring reset that can leave a mix of settings in use, and release 2.0's
 scratchpad enables settle after the edge that follows its clocked reset.
-Release 2.1 can leave the old settings, or a mix of old and default bits,
-in use after a short ring reset met by a compute reset. Release 2.2
-supersedes them all; they still build and sign off as they were released.
-The figures and layout
-pictures of every release are in `doc/release_notes.rst`, and what a chip
-changes to take a level in `doc/integration.rst`.
+Release 2.1 can leave the old settings, or a mix of old and default bits, in
+use after a short ring reset met by a compute reset. Release 2.2 supersedes
+them all; they still build and sign off as they were released. The figures
+and layout pictures of every release are in `doc/release_notes.rst`, and
+what a chip changes to take a level in `doc/integration.rst`.
 
 ## Levels
 
@@ -115,9 +114,9 @@ order (`SIGNOFF_PARALLEL`), each in a make of its own with its log in
 
 The RTL of release 1.0 is in `rtl/`, the later RTLs are patches in `eco/`
 (`eco/reset/` for release 2.0, `eco/ring/` for release 2.1 and `eco/settle/`
-for release 2.2), `lp/` and
-`sp512/`, and the testbenches are in `tb/`. The layout stages and settings
-are in `flow/`, the checks in `scripts/` and the runs in `runs/`.
+for release 2.2), `lp/` and `sp512/`, and the testbenches are in `tb/`. The
+layout stages and settings are in `flow/`, the checks in `scripts/` and the
+runs in `runs/`.
 
 ## Closed and open
 
